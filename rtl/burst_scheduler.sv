@@ -22,6 +22,7 @@ module burst_scheduler (
   output logic [4:0]             action_chain,
   output logic [10:0]            action_index,
   output logic                   action_remove,
+  output logic [3:0]             action_remove_port,
   output logic [47:0]            action_word,
 
   // trackers
@@ -319,6 +320,14 @@ module burst_scheduler (
   logic [63:0] command;
 
   assign s2_remove = !s2_grant || (s2_credit_limited && {3'd0, s2_device_length} <= s2_host);
+
+  // The same decision for each port, as if the action were there, so that
+  // each chain can take its own port's without the port select.
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      action_remove_port[p] = !s2_grant || (s2_credit_limited && {3'd0, s2_device_length} <= host_credits_p[p]);
+    end
+  end
 
   always_comb begin
     action_word = s2_word;

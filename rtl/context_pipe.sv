@@ -15,6 +15,7 @@ module context_pipe (
   output logic                   opa_ready,
   input  logic [2:0]             opa_kind,
   input  logic [10:0]            opa_index,
+  input  logic [7:0]             opa_banks,
   input  logic [4:0]             opa_nump,
   input  logic [4:0]             opa_seq,
   input  logic [15:0]            opa_stream,
@@ -42,6 +43,7 @@ module context_pipe (
   output logic [10:0]            slot_a_index,
   output logic [47:0]            slot_a_word,
   output logic                   slot_a_append,
+  output logic                   slot_a_ready,
   output logic                   slot_a_write,
   input  logic                   head_hit,
   input  logic [47:0]            head_hit_word,
@@ -156,57 +158,66 @@ module context_pipe (
   end
 
   // C5 writes
-  logic [WRITE_PORTS-1:0]        c5_valid;
-  logic [10:0]                   c5_index [WRITE_PORTS];
-  logic [47:0]                   c5_word [WRITE_PORTS];
-  logic [WRITE_PORTS-1:0][2:0]   c5_bank;
-  logic [WRITE_PORTS-1:0]        c5_accepted;
-  logic [BANKS-1:0]              bank_overflow;
-
-  always_comb begin
-    for (int k = 0; k < WRITE_PORTS; k++) begin
-      c5_bank[k] = bank_of(c5_index[k][2:0], c5_index[k][7:5]);
-    end
-  end
+  logic [WRITE_PORTS-1:0]            c5_valid;
+  logic [10:0]                       c5_index [WRITE_PORTS];
+  logic [47:0]                       c5_word [WRITE_PORTS];
+  logic [WRITE_PORTS-1:0][BANKS-1:0] c5_banks;
+  logic [WRITE_PORTS-1:0]            c5_accepted;
+  logic [BANKS-1:0]                  bank_overflow;
 
   // Queue room
   // A bank that slot A does not read drains this cycle, and its freed entry
   // counts as room. Slot B is kept off a bank whose drain is counted on, and
   // a freeze only adds drains, so the freeze depends on registers alone.
-  logic [2:0]            opa_bank;
+  // The writes to a bank are compared with its room as thresholds rather
+  // than counted, which keeps the freeze a few gates deep.
   logic [BANKS-1:0][2:0] queue_room;
   logic [BANKS-1:0]      drain_needed;
   logic [WRITE_PORTS-1:0][2:0] c5_rank;
   logic [WRITE_PORTS-1:0] c5_enqueue [BANKS];
 
-  assign opa_bank = bank_of(opa_index[2:0], opa_index[7:5]);
+  function automatic logic at_least(input logic [WRITE_PORTS-1:0] writes, input int count);
+    logic result;
+    result = 1'b0;
+    for (int m = 0; m < 2 ** WRITE_PORTS; m++) begin
+      if ($countones(m) == count && (writes & WRITE_PORTS'(m)) == WRITE_PORTS'(m)) begin
+        result = 1'b1;
+      end
+    end
+    return result;
+  endfunction
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      logic [2:0] needed;
-      logic       free_drain;
-      free_drain = queue_count[b] != 2'd0 && !(opa_valid && opa_bank == 3'(b));
+      logic                   free_drain;
+      logic [WRITE_PORTS-1:0] writes;
+      free_drain = queue_count[b] != 2'd0 && !(opa_valid && opa_banks[b]);
       queue_room[b] = 3'(QUEUE_DEPTH) - 3'(queue_count[b]) + 3'(free_drain);
-      needed = '0;
       for (int k = 0; k < WRITE_PORTS; k++) begin
-        if (c5_valid[k] && c5_bank[k] == 3'(b)) begin
-          needed = needed + 1'b1;
+        writes[k] = c5_valid[k] && c5_banks[k][b];
+      end
+      bank_overflow[b] = 1'b0;
+      drain_needed[b] = 1'b0;
+      for (int r = 0; r <= QUEUE_DEPTH; r++) begin
+        if (queue_room[b] == 3'(r) && at_least(writes, r + 1)) begin
+          bank_overflow[b] = 1'b1;
+        end
+        if (queue_count[b] == 2'(QUEUE_DEPTH - r) && at_least(writes, r + 1)) begin
+          drain_needed[b] = 1'b1;
         end
       end
-      bank_overflow[b] = needed > queue_room[b];
-      drain_needed[b] = needed > 3'(QUEUE_DEPTH) - 3'(queue_count[b]);
     end
     for (int k = 0; k < WRITE_PORTS; k++) begin
       c5_rank[k] = '0;
       for (int j = 0; j < WRITE_PORTS; j++) begin
-        if (j < k && c5_valid[j] && c5_bank[j] == c5_bank[k]) begin
+        if (j < k && c5_valid[j] && (c5_banks[j] & c5_banks[k]) != '0) begin
           c5_rank[k] = c5_rank[k] + 1'b1;
         end
       end
     end
     for (int b = 0; b < BANKS; b++) begin
       for (int k = 0; k < WRITE_PORTS; k++) begin
-        c5_enqueue[b][k] = c5_valid[k] && c5_bank[k] == 3'(b) && c5_rank[k] < queue_room[b];
+        c5_enqueue[b][k] = c5_valid[k] && c5_banks[k][b] && c5_rank[k] < queue_room[b];
       end
     end
     for (int k = 0; k < WRITE_PORTS; k++) begin
@@ -219,6 +230,19 @@ module context_pipe (
 
   assign freeze = |bank_overflow;
 
+  // Registers that only advance
+  // The C5 write data and the stage registers hold through a freeze and load
+  // otherwise, so they share one clock gate. The freeze then drives the gate
+  // and not every flop.
+  logic advance_clk;
+
+  clock_gate u_advance_gate (
+    .clk(clk),
+    .enable(!freeze),
+    .test_enable(scan_en),
+    .gated_clk(advance_clk)
+  );
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       c5_valid <= '0;
@@ -229,12 +253,11 @@ module context_pipe (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!freeze) begin
-      for (int k = 0; k < WRITE_PORTS; k++) begin
-        c5_index[k] <= write_index[k];
-        c5_word[k] <= write_word[k];
-      end
+  always_ff @(posedge advance_clk) begin
+    for (int k = 0; k < WRITE_PORTS; k++) begin
+      c5_index[k] <= write_index[k];
+      c5_word[k] <= write_word[k];
+      c5_banks[k] <= BANKS'(1) << bank_of(write_index[k][2:0], write_index[k][7:5]);
     end
   end
 
@@ -322,19 +345,26 @@ module context_pipe (
   logic [BANKS-1:0][7:0] read_row;
   logic [47:0]           opa_payload;
 
-  assign opa_ready = init_done && !freeze && queue_count[opa_bank] != 2'(QUEUE_DEPTH);
+  logic [BANKS-1:0] queue_at_depth;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      queue_at_depth[b] = queue_count[b] == 2'(QUEUE_DEPTH);
+    end
+  end
+
+  assign opa_ready = init_done && !freeze && (opa_banks & queue_at_depth) == '0;
   assign take_a = opa_valid && opa_ready;
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      refill_blocked[b] = !init_done || queue_count[b] == 2'(QUEUE_DEPTH) || drain_needed[b]
-                          || (opa_valid && opa_bank == 3'(b));
+      refill_blocked[b] = !init_done || queue_at_depth[b] || drain_needed[b] || (opa_valid && opa_banks[b]);
     end
   end
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      read_request[b] = (take_a && opa_bank == 3'(b)) || (refill_banks[b] && !freeze);
-      read_row[b] = (take_a && opa_bank == 3'(b)) ? opa_index[10:3] : refill_index[10:3];
+      read_request[b] = (take_a && opa_banks[b]) || (refill_banks[b] && !freeze);
+      read_row[b] = (take_a && opa_banks[b]) ? opa_index[10:3] : refill_index[10:3];
     end
   end
 
@@ -418,16 +448,35 @@ module context_pipe (
   // newest to oldest, then the patch, then the captured word. Each bank merges
   // its own captured word, and an operation frozen in C3 keeps its merged word
   // in its hold register instead.
-  function automatic logic [47:0] overlay_c5(input logic [47:0] word, input logic [10:0] index);
+  function automatic logic [47:0] overlay_c5(input logic [47:0] word, input logic [WRITE_PORTS-1:0] hits);
     logic [47:0] result;
     result = word;
     for (int k = 0; k < WRITE_PORTS; k++) begin
-      if (c5_valid[k] && c5_index[k] == index) begin
+      if (c5_valid[k] && hits[k]) begin
         result = apply_write(result, c5_word[k], k < FULL_PORTS);
       end
     end
     return result;
   endfunction
+
+  // C5 index matches
+  // Each stage compares its index with the C5 writes a cycle ahead, from the
+  // indices that will meet there, and registers the result. The C5 writes and
+  // the stage indices hold together through a freeze, so the matches stay
+  // exact for its whole length.
+  logic [WRITE_PORTS-1:0] c5_hits_a3;
+  logic [WRITE_PORTS-1:0] c5_hits_a4;
+  logic [WRITE_PORTS-1:0] c5_hits_b3;
+  logic [WRITE_PORTS-1:0] c5_hits_b4;
+
+  always_ff @(posedge advance_clk) begin
+    for (int k = 0; k < WRITE_PORTS; k++) begin
+      c5_hits_a3[k] <= write_index[k] == a2_index;
+      c5_hits_a4[k] <= write_index[k] == a3_index;
+      c5_hits_b3[k] <= write_index[k] == b2_index;
+      c5_hits_b4[k] <= write_index[k] == b3_index;
+    end
+  end
 
   logic [47:0] bank_word [BANKS];
 
@@ -457,8 +506,8 @@ module context_pipe (
 
   assign a3_source = a3_held ? a3_hold_word : bank_word[bank_of(a3_index[2:0], a3_index[7:5])];
   assign b3_source = b3_held ? b3_hold_word : bank_word[bank_of(b3_index[2:0], b3_index[7:5])];
-  assign a3_merged = overlay_c5(a3_source, a3_index);
-  assign b3_merged = overlay_c5(b3_source, b3_index);
+  assign a3_merged = overlay_c5(a3_source, c5_hits_a3);
+  assign b3_merged = overlay_c5(b3_source, c5_hits_b3);
 
   // C4 base words
   // C4 adds the writes that the previous C4 left in C5. During a freeze the
@@ -467,8 +516,8 @@ module context_pipe (
   logic [47:0] a4_word_in;
   logic [47:0] b4_forwarded;
 
-  assign a4_forwarded = overlay_c5(a4_base, a4_index);
-  assign b4_forwarded = overlay_c5(b4_base, b4_index);
+  assign a4_forwarded = overlay_c5(a4_base, c5_hits_a4);
+  assign b4_forwarded = overlay_c5(b4_base, c5_hits_b4);
 
   // A head's registers are its newest value, and a drop in this cycle has
   // already relinked the tail, which may be this context.
@@ -521,24 +570,27 @@ module context_pipe (
       a4_base <= a4_forwarded;
       b4_base <= b4_forwarded;
     end else begin
-      a2_kind <= opa_kind;
-      a2_index <= opa_index;
-      a2_payload <= opa_payload;
-      a3_kind <= a2_kind;
-      a3_index <= a2_index;
-      a3_payload <= a2_payload;
-      a4_kind <= a3_kind;
-      a4_index <= a3_index;
-      a4_payload <= a3_payload;
       a4_base <= a3_merged;
-      b2_chain <= refill_chain;
-      b2_index <= refill_index;
-      b3_chain <= b2_chain;
-      b3_index <= b2_index;
-      b4_chain <= b3_chain;
-      b4_index <= b3_index;
       b4_base <= b3_merged;
     end
+  end
+
+  always_ff @(posedge advance_clk) begin
+    a2_kind <= opa_kind;
+    a2_index <= opa_index;
+    a2_payload <= opa_payload;
+    a3_kind <= a2_kind;
+    a3_index <= a2_index;
+    a3_payload <= a2_payload;
+    a4_kind <= a3_kind;
+    a4_index <= a3_index;
+    a4_payload <= a3_payload;
+    b2_chain <= refill_chain;
+    b2_index <= refill_index;
+    b3_chain <= b2_chain;
+    b3_index <= b2_index;
+    b4_chain <= b3_chain;
+    b4_index <= b3_index;
   end
 
   // Head snoop request
@@ -615,9 +667,11 @@ module context_pipe (
   assign slot_a_index = a4_index;
   assign slot_a_word = new_word;
   assign slot_a_write = changes;
-  // Append test
-  // The test is taken per kind from the few base fields that decide it, so
-  // that it does not wait for the whole new word.
+  // Readiness and append test
+  // Both are taken per kind from the few base fields that decide them, so
+  // that they do not wait for the whole new word. The readiness is that of
+  // the new word for every kind that writes it, a disabled context included.
+  // The other kinds never load a head and give zero.
   logic base_ready;
   logic base_parked;
   logic payload_ready;
@@ -628,16 +682,15 @@ module context_pipe (
 
   always_comb begin
     case (a4_kind)
-      KIND_ACK: slot_a_append = base_ready && a4_word_in[WORK] && event_nump != 5'd0;
-      KIND_ERDY: slot_a_append = (base_ready || base_parked) && a4_word_in[WORK] && event_nump != 5'd0;
-      KIND_DOORBELL: slot_a_append = base_ready && a4_word_in[14:10] != 5'd0;
-      KIND_REG_WRITE: slot_a_append = payload_ready;
-      default: slot_a_append = 1'b0;
+      KIND_ACK: slot_a_ready = base_ready && a4_word_in[WORK] && event_nump != 5'd0;
+      KIND_ERDY: slot_a_ready = (base_ready || base_parked) && a4_word_in[WORK] && event_nump != 5'd0;
+      KIND_DOORBELL: slot_a_ready = base_ready && a4_word_in[14:10] != 5'd0;
+      KIND_REG_WRITE: slot_a_ready = payload_ready;
+      default: slot_a_ready = 1'b0;
     endcase
-    if (a4_word_in[LISTED]) begin
-      slot_a_append = 1'b0;
-    end
   end
+
+  assign slot_a_append = slot_a_ready && !a4_word_in[LISTED];
 
   // Slot-B install
   assign install_valid = b4_valid;

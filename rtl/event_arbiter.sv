@@ -9,6 +9,7 @@
 module event_arbiter (
   input  logic             clk,
   input  logic             reset_n,
+  input  logic             scan_en,
   input  logic             init_done,
   input  logic             doorbell_accepted,
   input  logic             freeze,
@@ -43,6 +44,7 @@ module event_arbiter (
   input  logic             opa_ready,
   output logic [2:0]       opa_kind,
   output logic [10:0]      opa_index,
+  output logic [7:0]       opa_banks,
   output logic [4:0]       opa_nump,
   output logic [4:0]       opa_seq,
   output logic [15:0]      opa_stream,
@@ -173,14 +175,25 @@ module event_arbiter (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      opa_index <= index_next;
-      opa_nump <= header[22:18];
-      opa_seq <= header[17:13];
-      opa_stream <= winner[SOURCE_DOORBELL] ? doorbell_stream : 16'd0;
-      opa_wdata <= winner[SOURCE_REGISTER] ? register_wdata : 48'd0;
-    end
+  // The data registers share one clock gate that opens on a take, because
+  // the take comes late, after the freeze. The bank is also kept one-hot,
+  // because the freeze and the read ports need it early in the cycle.
+  logic take_clk;
+
+  clock_gate u_take_gate (
+    .clk(clk),
+    .enable(take),
+    .test_enable(scan_en),
+    .gated_clk(take_clk)
+  );
+
+  always_ff @(posedge take_clk) begin
+    opa_index <= index_next;
+    opa_banks <= 8'(1) << (index_next[2:0] ^ index_next[7:5]);
+    opa_nump <= header[22:18];
+    opa_seq <= header[17:13];
+    opa_stream <= winner[SOURCE_DOORBELL] ? doorbell_stream : 16'd0;
+    opa_wdata <= winner[SOURCE_REGISTER] ? register_wdata : 48'd0;
   end
 
   // Ring-empty updates in C2 to C4

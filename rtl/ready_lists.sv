@@ -20,6 +20,7 @@ module ready_lists (
   input  logic [10:0]            slot_a_index,
   input  logic [47:0]            slot_a_word,
   input  logic                   slot_a_append,
+  input  logic                   slot_a_ready,
   input  logic                   slot_a_write,
   output logic                   head_hit,
   output logic [47:0]            head_hit_word,
@@ -41,6 +42,7 @@ module ready_lists (
   input  logic [4:0]             action_chain,
   input  logic [10:0]            action_index,
   input  logic                   action_remove,
+  input  logic [3:0]             action_remove_port,
   input  logic [47:0]            action_word,
 
   // drop link for the slot-A operation at C4
@@ -89,7 +91,8 @@ module ready_lists (
   // After the S2 action
   // A granted head that is alone in its chain stays resident with its update,
   // so the chain needs neither a write-back nor a refill. Each chain works out
-  // its own result from its bit of the one-hot action select.
+  // its own result from its bit of the one-hot action select, and takes the
+  // remove decision of its own port, which S2 computes for every port.
   logic [10:0]             action_head;
   logic [10:0]             action_new_head;
   logic [10:0]             action_tail;
@@ -122,14 +125,16 @@ module ready_lists (
     for (int c = 0; c < CHAINS; c++) begin
       logic acted;
       logic next_is_tail;
+      logic remove;
       acted = action_select[c];
+      remove = action_remove_port[c / 8];
       next_is_tail = head_word[c][NEXT_HIGH:NEXT_LOW] == tail_index[c];
-      stay_update[c] = acted && !action_remove && single[c];
-      occupied_after[c] = occupied[c] && !(acted && action_remove && single[c]);
+      stay_update[c] = acted && !remove && single[c];
+      occupied_after[c] = occupied[c] && !(acted && remove && single[c]);
       resident_after[c] = resident[c] && !(acted && !stay_update[c]);
       head_after[c] = acted ? head_word[c][NEXT_HIGH:NEXT_LOW] : head_index[c];
-      tail_after[c] = (acted && !action_remove) ? head_index[c] : tail_index[c];
-      single_after[c] = (acted && action_remove) ? next_is_tail : single[c];
+      tail_after[c] = (acted && !remove) ? head_index[c] : tail_index[c];
+      single_after[c] = (acted && remove) ? next_is_tail : single[c];
     end
   end
 
@@ -175,6 +180,7 @@ module ready_lists (
   logic [LISTS-1:0][10:0] list_head;
   logic [LISTS-1:0][10:0] list_tail;
   logic [LISTS-1:0]       list_tail_head;
+  logic [LISTS-1:0]       list_tail_install;
   logic [2:0]             append_list;
 
   always_comb begin
@@ -186,6 +192,7 @@ module ready_lists (
       list_head[l] = head_after[list_chain[l]];
       list_tail[l] = tail_after[list_chain[l]];
       list_tail_head[l] = resident_after[list_chain[l]] && single[list_chain[l]];
+      list_tail_install[l] = install_valid && list_tail[l] == install_index;
     end
   end
 
@@ -212,7 +219,7 @@ module ready_lists (
   // The tail of a non-empty chain takes the new link in its resident head, in
   // the refill being installed now, or else by a masked write to the SRAM.
   assign append_tail_head = list_tail_head[append_list];
-  assign append_tail_install = install_valid && append_tail == install_index;
+  assign append_tail_install = list_tail_install[append_list];
   assign append_link = appending && !append_install && !append_tail_head && !append_tail_install;
 
   // Slot-A word after the append
@@ -241,7 +248,10 @@ module ready_lists (
 
   // Head registers
   // The next field has its own clock gate, because an append to a chain of
-  // one rewrites only the resident head's link. The registers load their
+  // one rewrites only the resident head's link. The chain's head and tail
+  // indices share that gate, which opens for every action and append on the
+  // chain, so that the freeze reaches them through the gate alone. The
+  // registers load their
   // source without a hold path. A head that slot A installs points to itself,
   // and a head that slot A updates is listed, so it is never appended and
   // keeps its own link. That keeps the append decision and slot A's link out
@@ -266,10 +276,8 @@ module ready_lists (
     return word[1:0] == STATE_READY && word[WORK];
   endfunction
 
-  logic slot_a_ready;
   logic install_ready;
 
-  assign slot_a_ready = word_ready(slot_a_word);
   assign install_ready = word_ready(install_word);
 
   always_comb begin
@@ -281,7 +289,7 @@ module ready_lists (
       hit_write[c] = slot_a_valid && slot_a_write && hit_vector[c];
       link_head[c] = append_here[c] && occupied_after[c] && resident_after[c] && single[c];
       word_enable[c] = install_a[c] || install_b[c] || stay_update[c] || hit_write[c];
-      next_enable[c] = word_enable[c] || link_head[c];
+      next_enable[c] = word_enable[c] || link_head[c] || action_select[c] || append_here[c];
       stay_word = head_word[c];
       stay_word[14:10] = action_word[14:10];
       stay_word[47:43] = action_word[47:43];
@@ -319,6 +327,8 @@ module ready_lists (
     logic [NEXT_LOW-1:0]    low_field;
     logic [46-NEXT_HIGH:0]  high_field;
     logic [NEXT_HIGH-NEXT_LOW:0] next_field;
+    logic [10:0]            index_field;
+    logic [10:0]            tail_field;
 
     clock_gate u_word_gate (
       .clk(clk),
@@ -341,9 +351,13 @@ module ready_lists (
 
     always_ff @(posedge next_clk) begin
       next_field <= head_load[c][NEXT_HIGH:NEXT_LOW];
+      index_field <= install_a[c] ? slot_a_index : head_after[c];
+      tail_field <= append_to[c] ? slot_a_index : tail_after[c];
     end
 
     assign head_word[c] = {high_field, next_field, low_field};
+    assign head_index[c] = index_field;
+    assign tail_index[c] = tail_field;
   end
 
   always_ff @(posedge clk or negedge reset_n) begin
@@ -353,15 +367,6 @@ module ready_lists (
     end else if (!freeze) begin
       occupied <= occupied_after | install_a;
       resident <= resident_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!freeze) begin
-      for (int c = 0; c < CHAINS; c++) begin
-        head_index[c] <= install_a[c] ? slot_a_index : head_after[c];
-        tail_index[c] <= append_to[c] ? slot_a_index : tail_after[c];
-      end
     end
   end
 

@@ -282,6 +282,7 @@ module xhci_sched #(
   logic        opa_ready;
   logic [2:0]  opa_kind;
   logic [10:0] opa_index;
+  logic [7:0]  opa_banks;
   logic [4:0]  opa_nump;
   logic [4:0]  opa_seq;
   logic [15:0] opa_stream;
@@ -291,6 +292,7 @@ module xhci_sched #(
   event_arbiter u_event_arbiter (
     .clk(core_clk),
     .reset_n(core_reset_n),
+    .scan_en(scan_en),
     .init_done(init_done),
     .doorbell_accepted(doorbell_accepted),
     .freeze(freeze),
@@ -315,6 +317,7 @@ module xhci_sched #(
     .opa_ready(opa_ready),
     .opa_kind(opa_kind),
     .opa_index(opa_index),
+    .opa_banks(opa_banks),
     .opa_nump(opa_nump),
     .opa_seq(opa_seq),
     .opa_stream(opa_stream),
@@ -331,6 +334,7 @@ module xhci_sched #(
   logic [10:0]           slot_a_index;
   logic [47:0]           slot_a_word;
   logic                  slot_a_append;
+  logic                  slot_a_ready;
   logic                  slot_a_write;
   logic                  head_hit;
   logic [47:0]           head_hit_word;
@@ -358,6 +362,7 @@ module xhci_sched #(
     .opa_ready(opa_ready),
     .opa_kind(opa_kind),
     .opa_index(opa_index),
+    .opa_banks(opa_banks),
     .opa_nump(opa_nump),
     .opa_seq(opa_seq),
     .opa_stream(opa_stream),
@@ -380,6 +385,7 @@ module xhci_sched #(
     .slot_a_index(slot_a_index),
     .slot_a_word(slot_a_word),
     .slot_a_append(slot_a_append),
+    .slot_a_ready(slot_a_ready),
     .slot_a_write(slot_a_write),
     .head_hit(head_hit),
     .head_hit_word(head_hit_word),
@@ -411,6 +417,7 @@ module xhci_sched #(
   logic [4:0]            action_chain;
   logic [10:0]           action_index;
   logic                  action_remove;
+  logic [3:0]            action_remove_port;
   logic [47:0]           action_word;
 
   ready_lists u_ready_lists (
@@ -424,6 +431,7 @@ module xhci_sched #(
     .slot_a_index(slot_a_index),
     .slot_a_word(slot_a_word),
     .slot_a_append(slot_a_append),
+    .slot_a_ready(slot_a_ready),
     .slot_a_write(slot_a_write),
     .head_hit(head_hit),
     .head_hit_word(head_hit_word),
@@ -441,6 +449,7 @@ module xhci_sched #(
     .action_chain(action_chain),
     .action_index(action_index),
     .action_remove(action_remove),
+    .action_remove_port(action_remove_port),
     .action_word(action_word),
     .link_valid(link_valid),
     .link_index(link_index),
@@ -470,6 +479,7 @@ module xhci_sched #(
     .action_chain(action_chain),
     .action_index(action_index),
     .action_remove(action_remove),
+    .action_remove_port(action_remove_port),
     .action_word(action_word),
     .free_count_p(free_count_p),
     .next_tag_p(next_tag_p),
