@@ -8,7 +8,7 @@ FLOW_WORK := $(CURDIR)/build/flow
 RESULTS := build/flow/results/ihp-sg13g2/xhci_sched/base
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all model cases test-model fifo-depths bench mutants synth floorplan place cts route final early check-floorplan placed-timing scan-shift four-state signoff ci
+.PHONY: all model cases test-model fifo-depths bench mutants synth floorplan place cts route final early check-floorplan placed-timing scan-shift four-state power-sources signoff ci
 
 all: final
 
@@ -60,12 +60,17 @@ placed-timing: place
 scan-shift: place
 	NUM_CORES=$(NUM_CORES) sh scripts/scan_shift_sim.sh $(RESULTS)/3_place.odb
 
+# Supply feed points of the routed design against sign-off's configuration
+power-sources: final
+	ODB=$(RESULTS)/6_final.odb OUT=build/power_sources.toml openroad -no_splash -exit -threads $(NUM_CORES) scripts/power_sources.tcl > build/power_sources.log
+	sed -n '/^# feed points begin/,/^# feed points end/p' $(SIGNOFF_CONFIG) | sed '1d;$$d' | diff - build/power_sources.toml
+
 # Four-state reset check of the RTL
 four-state:
 	sh scripts/four_state_sim.sh
 
 # Full sign-off from a clean checkout
-signoff: final fifo-depths four-state check-floorplan scan-shift
+signoff: final fifo-depths four-state check-floorplan scan-shift power-sources
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
 
 # Continuous integration

@@ -24,7 +24,6 @@ run of the testbench then found B1 in the RTL.
        only the heads resident. A grant costs one write-back and one refill,
        and the chains refill in parallel.
      - workload (``burst_rate_pct``), stream_one, context_pipe model
-       (planned)
    * - R2
      - An NRDY parks head E at C4 while S0 still holds E eligible, and S1
        grants a parked endpoint in the next cycle. An ERDY meeting a drop
@@ -115,7 +114,7 @@ run of the testbench then found B1 in the RTL.
      - minor
      - Chain lengths are balanced from the synthesized flop count of each
        domain.
-     - floorplan check (chain balance), scan shift simulation (planned)
+     - floorplan check (chain balance), scan shift simulation
    * - C1
      - An operation reads bank b while an older write to its context waits in
        b's queue. The write drains in the next cycle, so at C4 the operation

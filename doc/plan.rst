@@ -588,9 +588,16 @@ Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, with ``scan_en`` on
 ``SCE`` so that gated flops shift. They serve the FIFO entries (one per
 entry), the bank read-capture registers (8), the resident heads (64, one for
 the word and one for ``next``, because an append to a chain of one rewrites only
-the head's ``next``), the trackers (4) and the register block (1). That is
-4 x ``FIFO_DEPTH`` + 77 gates, 109 at depth 8. The first synthesis, at depth
-16, counted the 141 that this gives.
+the head's ``next``), the trackers (4), the register block (1), the context
+pipeline's stage registers (1, open whenever the pipeline is not frozen) and
+the arbiter's slot-A operation register (1, open on a take). That is
+4 x ``FIFO_DEPTH`` + 79 gates, 111 at depth 8. The first synthesis, at depth
+16, counted the 141 that the count without the last two gives.
+
+The heads' chain indices sit behind the ``next`` gate as well. That gate also
+opens in a cycle in which its head is granted, dropped or appended to, and the
+``next`` field then reloads its own value. This keeps about 700 flops off the
+freeze's hold multiplexers.
 
 All flops are scan-replaced after synthesis. The scan ports stand in the RTL
 with ``scan_out`` tied low, and the flow stitches 16 chains after global

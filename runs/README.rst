@@ -68,3 +68,13 @@ does not apply. Each name links to its record in this folder.
      - --
      - 52.0% starting utilization
      - logic_cells 62,124; C4 forwarding paths miss by up to 3.8 ns
+   * - `place_round3 <place_round3.rst>`_
+     - dd4e308
+     - detailed placement
+     - -2.24
+     - -1,481
+     - --
+     - --
+     - --
+     - 52.0% starting utilization
+     - logic_cells 60,437; S2 remove decision into the heads misses by 2.2 ns
