@@ -34,7 +34,8 @@ run of the testbench then found B1 in the RTL.
        head that the slot-A operation in C3 or C4 hits, so S2 and slot A never
        change one head in one cycle, and a later event finds the grant's
        write-back or the updated head.
-     - collisions, context_pipe model
+     - collisions (including an NRDY on a head in its own S2 cycle), context_pipe
+       model
    * - R3
      - A read entering C1 finds its bank written at C5 by the event four
        cycles ahead and stalls. With uniform banks one read in eight stalls,
@@ -63,7 +64,7 @@ run of the testbench then found B1 in the RTL.
      - serious
      - The burst length is the smallest of device credits, ``max_burst`` + 1
        and host credits, and eligibility needs one host credit.
-     - credits
+     - credits (including two ports with different host credits)
    * - R6
      - A core reset hits with 40 bursts in flight. After the sweep an old
        completion for tag 0 retires the new burst on tag 0, clears ``work`` on
@@ -71,7 +72,8 @@ run of the testbench then found B1 in the RTL.
      - serious
      - A completion for a free tag is dropped, counted and changes no context.
        The transfer engine is reset with ``core_rst_n``.
-     - credits (free tag), reset_core (bursts in flight)
+     - credits (free tags, and a ring-empty completion for a freed tag on
+       every port), reset_core (bursts in flight)
    * - R7
      - An ACK for resident head X is at C1 when S2 grants X and rotates it
        out. At C4 the ACK reads X's stale SRAM word, and the write-back that
@@ -146,7 +148,8 @@ run of the testbench then found B1 in the RTL.
      - Each tag in flight has a doorbell flag set by any accepted doorbell,
        and ring-empty updates on their way to C4 are flagged the same way. A
        flagged update changes nothing.
-     - flow_control model, credits
+     - flow_control model, credits (a doorbell swept across the update's
+       cycle)
    * - C4
      - ``link_rst_n`` asserted asynchronously resets the link-side write
        pointer while the core half still runs. The core synchronizer samples

@@ -1175,17 +1175,24 @@ stream_two     two ports streaming, grants to one port in consecutive cycles
 latency        uncontended ERDY to ``burst_valid``, printing ``erdy_latency_cycles``
 same_endpoint  back-to-back events on one endpoint, a hot bank that fills its queue
                and freezes the pipeline, twelve chains refilling against a hot bank
-               (retry order), and two control endpoints taking turns against a
-               second port
+               (retry order), two control endpoints taking turns against a
+               second port, and a refill held by a hot bank while no other chain
+               waits, in either control chain of port 0
 collisions     NRDY, ERDY and ACK meeting a grant or a drop, doorbells against ring-empty
                completions, register writes against events, a completion for a free tag,
-               and the model counterexamples
+               the model counterexamples, and in every chain an append that lands in the
+               chain while its only head is granted and removed under an NRDY
 park_revive    parking, dropping, revival and re-append
 credits        device, host-buffer and tag exhaustion, the burst length rule, host credit
-               saturation
+               saturation, a ring-empty completion for a freed tag on every port, a
+               doorbell swept across the cycle of a ring-empty update (the last doorbell
+               that keeps ``work`` and the first that does not are two or more cycles
+               apart, because ``db_ready`` is low in the update's cycle), and ports with
+               different host credits, each cutting a grant in one round
 backpressure   ``burst_ready`` low, a FIFO filled by a burst, full doorbell and completion
                queues
-registers      all registers, the counts, ``CTX_CMD`` and undefined addresses
+registers      all registers, the counts, ``CTX_CMD``, a read and a doorbell on the
+               resident head of each of the 32 chains, and undefined addresses
 reset_core     core reset alone in mid-traffic with bursts in flight, the credit count, an
                access in the first cycle after the sweep
 reset_link     link reset alone in mid-traffic, a restart of exactly ``FIFO_DEPTH``
@@ -1199,6 +1206,27 @@ Sign-off's mutant check runs on each landing from the first one whose
 testbench passes, and a surviving mutant gets a better test. Line and branch
 coverage is judged from RTL freeze on. Excluded code is listed in the sign-off
 configuration with its reason.
+
+Four mutants of the current draw survive, and we know of no input at the
+ports that shows them. None of the reasons below is proved by the tool.
+
+* Two drop the reset of a tracker flop (``read_pending`` of tracker 1 and
+  ``stale_completion`` of tracker 3). Their next value is zero in reset,
+  because the completion input register is reset, so they differ only in the
+  first cycle of a reset. The flops they feed (``result_valid`` and the
+  ``STALE_CPL`` count) are held in reset in that cycle, and the index capture
+  that ``read_pending`` also enables is loaded again before any result uses
+  it. Only a reset shorter than a core cycle, which the interface
+  specification rules out, would show them.
+* One clears a bit of the OR that merges the hit head words into
+  ``head_hit_word``. It matters only when two chains hit one slot-A operation,
+  which needs one context resident in two chains.
+* One hides chain 0 in the search for the next refill to try. The search
+  starts at the chain tried now, and the pointer is at chain 0 whenever no
+  refill waits, so the wrap-around part of that search is never needed. If
+  it sits in the search from the pointer on, a blocked chain 0 is
+  passed over for another waiting chain and tried again after it, which still
+  keeps the retry rule under Refills.
 
 Own scripts
 ~~~~~~~~~~~

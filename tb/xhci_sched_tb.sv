@@ -2388,6 +2388,7 @@ module xhci_sched_tb;
 
     refill_order();
     control_turns();
+    lone_refill();
   endtask
 
   // ---------------------------------------------------------------- refill order and chain turns
@@ -2602,6 +2603,70 @@ module xhci_sched_tb;
       check_ctx(control[k], CMP_MASK, "control turns", w);
   endtask
 
+  // A refill that waits while no other chain waits. Three control endpoints
+  // of port 0 take both control chains, two in one and one in the other, and
+  // wait for host credits. Headers from ports 1 to 3 keep bank 5 busy, which
+  // holds the refill of the second endpoint of the longer chain. It must be
+  // retried once the bank is free. The append pointer moves by three in each
+  // round, so either control chain is the longer one in one of two rounds.
+  task automatic lone_refill();
+    int first;
+    int single;
+    int second;
+    int sink;
+    int hammer [3][5];
+    logic [47:0] w;
+
+    watchdog = cyc + 6000;
+
+    first = ctx_of(51, 1);
+    single = ctx_of(52, 2);
+    second = ctx_of(50, 7);
+    sink = ctx_of(53, 3);
+    if (bank_of(second) != 5 || bank_of(first) == 5 || bank_of(single) == 5)
+      fail("bench: lone refill contexts in the wrong banks");
+    for (int j = 0; j < 3; j++)
+      for (int k = 0; k < 5; k++) begin
+        int slot;
+        slot = 56 + k;
+        hammer[j][k] = ctx_of(slot, ((slot & 7) ^ 5) + 8 * j);
+        ctx_write(hammer[j][k], mkw(S_IDLE, 1 + j, 0, 0, 0, 0, 0, 0));
+      end
+    ctx_write(sink, mkw(S_READY, 0, 0, 15, 0, 16'h3F40, 1, 0));
+    drain_host(0, sink);
+
+    for (int round = 0; round < 2; round++) begin
+      int count [3];
+      int gap;
+      count[0] = burst_cnt[first];
+      count[1] = burst_cnt[single];
+      count[2] = burst_cnt[second];
+      ctx_write(first, mkw(S_READY, 0, 1, 0, 1, 16'h5D00 + 16'(round), 1, 0));
+      ctx_write(single, mkw(S_READY, 0, 1, 0, 1, 16'h5D10 + 16'(round), 1, 0));
+      ctx_write(second, mkw(S_READY, 0, 1, 0, 1, 16'h5D20 + 16'(round), 1, 0));
+      wait_quiet(20);
+      for (int j = 0; j < 3; j++)
+        for (int i = 0; i < 120; i++)
+          send_hdr(1 + j, mkh(0, hammer[j][rndr(5)], rndr(32), rndr(32), 0));
+      wait_cycles(40);
+      host_return(0, 3);
+      wait_quiet(20);
+      if (burst_cnt[first] - count[0] != 1 || burst_cnt[single] - count[1] != 1 ||
+          burst_cnt[second] - count[2] != 1) begin
+        fail($sformatf("lone refill, round %0d: %0d, %0d and %0d bursts, expected one each", round,
+                       burst_cnt[first] - count[0], burst_cnt[single] - count[1], burst_cnt[second] - count[2]));
+        continue;
+      end
+      gap = last_burst_cyc[second] - last_burst_cyc[first];
+      $display("lone refill, round %0d: the second endpoint of the chain was granted %0d cycles after the first", round,
+               gap);
+      if (gap <= FRESH_GAP)
+        fail($sformatf("bench: lone refill, round %0d: the refill did not wait (%0d cycles)", round, gap));
+      check_ctx(second, CMP_MASK, "lone refill", w);
+    end
+    check_rest("lone refill", 1'b1);
+  endtask
+
   // ---------------------------------------------------------------- collisions
 
   task automatic wait_lat_write(int limit = 200);
@@ -2737,6 +2802,85 @@ module xhci_sched_tb;
     check_rest("random collisions", 1'b1);
     foreach (xs[k])
       check_ctx(xs[k], CMP_MASK, "random collisions", w);
+    leaving_head();
+  endtask
+
+  // An append into the chain whose head leaves in the same cycle. Head x is
+  // alone in its chain and waits for host credits, the other chains of its
+  // list are made empty, and the list's append pointer is back at x's chain.
+  // An ACK appends y and an NRDY on x follows it, while the host credits let
+  // x be granted and removed about when the NRDY reaches x. Each round moves
+  // x to the next chain, so every chain is tried twice at each offset of the
+  // host credits. At the first offset x is always granted before the NRDY and
+  // at the last never, and the removal meets the NRDY at the last offset that
+  // grants x. The crossing adds a cycle of jitter, so that offset differs
+  // from round to round.
+  localparam int LEAVE_FIRST = 1;
+  localparam int LEAVE_LAST = 3;
+
+  task automatic leaving_head();
+    logic [47:0] w;
+    int tried [LEAVE_LAST + 1];
+    int granted [LEAVE_LAST + 1];
+
+    watchdog = cyc + 80000;
+    for (int d = 0; d <= LEAVE_LAST; d++) begin
+      tried[d] = 0;
+      granted[d] = 0;
+    end
+    auto_host = 1'b0;
+    te_on = 1'b1;
+    for (int p = 0; p < 4; p++)
+      for (int k = 0; k < 2; k++) begin
+        int chains;
+        int list;
+        int x;
+        int y;
+        int sink;
+        int fillers [5];
+        chains = k == 0 ? 2 : 6;
+        list = 2 * p + k;
+        x = ctx_of(26 + 4 * list, 12);
+        y = ctx_of(26 + 4 * list, 13);
+        sink = ctx_of(60 + p, 20);
+        for (int f = 0; f < 5; f++)
+          fillers[f] = ctx_of(26 + 4 * list + (f + 2) / 2, 12 + f % 2);
+        ctx_write(sink, mkw(S_READY, p, 0, 15, 0, 16'h7F00 + 16'(p), 1, 0));
+        ctx_write(x, mkw(S_PARK, p, k == 0, 1, 0, 16'h7000 + 16'(list), 1, 0));
+        ctx_write(y, mkw(S_READY, p, k == 0, 0, 0, 16'h7100 + 16'(list), 1, 0));
+        for (int f = 0; f < chains - 1; f++)
+          ctx_write(fillers[f], mkw(S_PARK, p, k == 0, 0, 0, 16'h7200 + 16'(8 * list + f), 1, 0));
+        for (int d = LEAVE_FIRST; d <= LEAVE_LAST; d++) begin
+          for (int round = 0; round < 2 * chains; round++) begin
+            int count;
+            drain_host(p, sink);
+            count = burst_cnt[x];
+            send_hdr(0, mkh(2, x, 0, 2, 0));
+            for (int f = 0; f < chains - 1; f++) begin
+              send_hdr(0, mkh(2, fillers[f], 0, 1, 0));
+              send_hdr(0, mkh(1, fillers[f], 0, 0, 0));
+            end
+            wait_quiet(16);
+            send_hdr(0, mkh(0, y, rndr(32), 1, 0));
+            lat_wcyc = -1;
+            send_hdr(0, mkh(1, x, 0, 0, 0), 0, 1);
+            wait_lat_write();
+            wait_cycles(d);
+            host_return(p, 3);
+            wait_quiet(16);
+            tried[d]++;
+            if (burst_cnt[x] != count)
+              granted[d]++;
+          end
+          check_ctx(x, CMP_MASK, $sformatf("leaving head, port %0d list %0d offset %0d", p, k, d), w);
+          check_ctx(y, CMP_MASK, $sformatf("appended beside a leaving head, port %0d list %0d offset %0d", p, k, d), w);
+        end
+      end
+    for (int d = LEAVE_FIRST; d <= LEAVE_LAST; d++)
+      $display("leaving head: offset %0d, x granted before its NRDY in %0d of %0d rounds", d, granted[d], tried[d]);
+    if (granted[LEAVE_FIRST] != tried[LEAVE_FIRST] || granted[LEAVE_LAST] != 0)
+      fail("bench: the offsets of the host credits do not span the NRDY on the leaving head");
+    check_rest("leaving heads", 1'b1);
   endtask
 
   // ---------------------------------------------------------------- credits and tags
@@ -2938,6 +3082,152 @@ module xhci_sched_tb;
     te_on = 1'b1;
     check_rest("credits", 1'b1);
     check_ctx(a, CMP_MASK, "credits", w);
+    te_on = 1'b0;
+
+    // A ring-empty completion for a tag that was used and then freed by a
+    // done completion is stale. No doorbell comes after the grant, so the
+    // tag's flag is clear and only the stale check keeps work set.
+    host_return(1, 8);
+    wait_mq_empty();
+    for (int p = 0; p < 4; p++) begin
+      int s;
+      int tag;
+      s = ctx_of(16 + p, 21 + p);
+      ctx_write(s, mkw(S_READY, p, 0, 0, 0, 16'h0E00 + 16'(p), 1, 0));
+      send_hdr(p, mkh(0, s, 0, 1, 0));
+      wait_quiet(20);
+      tag = -1;
+      for (int t = 0; t < 64; t++)
+        if (inflight[p][t] && tag_ctx[p][t] == s)
+          tag = t;
+      if (tag < 0) begin
+        fail($sformatf("stale ring empty: no burst for context %0d on port %0d", s, p));
+        continue;
+      end
+      complete(p, tag, 0);
+      wait_quiet(20);
+      complete(p, tag, 1);
+      wait_quiet(20);
+      check_ctx(s, CMP_MASK, "stale ring empty", w);
+      if (!w[42])
+        fail($sformatf("stale ring empty: port %0d tag %0d cleared work of context %0d", p, tag, s));
+    end
+    check_rest("stale ring empty", 1'b1);
+
+    // A doorbell that meets a ring-empty update. One doorbell to an invalid
+    // target is offered d cycles after the completion is taken. Doorbells
+    // taken up to the update's cycle keep work, later ones do not, and
+    // db_ready is low in the update's cycle, so the last doorbell that keeps
+    // work and the first that does not are at least two cycles apart.
+    begin
+      int r;
+      int kept_last;
+      int cleared_first;
+      r = ctx_of(18, 25);
+      kept_last = -1000;
+      cleared_first = 1000;
+      ctx_write(r, mkw(S_READY, 0, 0, 0, 0, 16'h0D00, 1, 0));
+      for (int d = 0; d < 24; d++) begin
+        int tag;
+        int taken;
+        int previous;
+        int doorbells;
+        send_hdr(0, mkh(0, r, 0, 1, 0));
+        wait_quiet(20);
+        tag = -1;
+        for (int t = 0; t < 64; t++)
+          if (inflight[0][t] && tag_ctx[0][t] == r)
+            tag = t;
+        if (tag < 0) begin
+          fail($sformatf("doorbell sweep offset %0d: no burst for context %0d", d, r));
+          continue;
+        end
+        previous = last_cpl_cyc;
+        complete(0, tag, 1);
+        while (last_cpl_cyc == previous)
+          @(posedge core_clk);
+        taken = last_cpl_cyc;
+        wait_cycles(d);
+        doorbells = db_log_n;
+        dq.push_back(32'h0);
+        wait_quiet(30);
+        if (db_log_n != doorbells + 1) begin
+          fail($sformatf("doorbell sweep offset %0d: the doorbell was not taken", d));
+          continue;
+        end
+        check_ctx(r, CMP_MASK, $sformatf("doorbell sweep offset %0d", d), w);
+        if (w[42] && db_log[doorbells] - taken > kept_last)
+          kept_last = db_log[doorbells] - taken;
+        if (!w[42] && db_log[doorbells] - taken < cleared_first)
+          cleared_first = db_log[doorbells] - taken;
+        if (!w[42]) begin
+          doorbell(r, 16'h0D01 + 16'(d));
+          wait_quiet(20);
+        end
+      end
+      $display("doorbell sweep: last doorbell that kept work %0d cycles after the completion, first that did not %0d",
+               kept_last, cleared_first);
+      if (kept_last < 0 || cleared_first == 1000)
+        fail("bench: the doorbell sweep did not reach both sides of the ring-empty update");
+      else if (cleared_first < kept_last)
+        fail($sformatf("doorbell sweep: a doorbell %0d cycles after the completion kept work, one at %0d did not",
+                       kept_last, cleared_first));
+      else if (cleared_first - kept_last < 2)
+        fail($sformatf("doorbell sweep: doorbells taken %0d and %0d cycles after the completion straddle the update, so db_ready was high in its cycle",
+                       kept_last, cleared_first));
+    end
+    check_rest("doorbell sweep", 1'b1);
+
+    // Ports with different host credits. Every head has 6 credits and a
+    // maximum burst of 8. A port with fewer host credits cuts the grant and
+    // its head stays listed with the rest, while a port with more grants all
+    // 6 and removes the head. Each port has fewer in one of the two rounds.
+    te_on = 1'b1;
+    for (int round = 0; round < 2; round++) begin
+      int sink [4];
+      int e [4];
+      int host [4];
+      int count0 [4];
+      int length0 [4];
+      if (round == 0)
+        host = '{1, 40, 2, 40};
+      else
+        host = '{40, 2, 40, 1};
+      for (int p = 0; p < 4; p++) begin
+        sink[p] = ctx_of(24 + p, 9 + p);
+        e[p] = ctx_of(28 + p, 13 + p + 4 * round);
+        ctx_write(sink[p], mkw(S_READY, p, 0, 15, 0, 16'h3F30 + 16'(p), 1, 0));
+        ctx_write(e[p], mkw(S_READY, p, 0, 7, 0, 16'h0F00 + 16'(4 * round + p), 1, 0));
+        count0[p] = burst_cnt[e[p]];
+        length0[p] = burst_len[e[p]];
+        drain_host(p, sink[p]);
+      end
+      for (int p = 0; p < 4; p++)
+        host_return(p, host[p]);
+      wait_mq_empty();
+      for (int p = 0; p < 4; p++)
+        send_hdr(p, mkh(0, e[p], 0, 6, 0));
+      wait_quiet(30);
+      for (int p = 0; p < 4; p++) begin
+        int expect_len;
+        expect_len = host[p] < 6 ? host[p] : 6;
+        if (burst_cnt[e[p]] - count0[p] != 1 || burst_len[e[p]] - length0[p] != expect_len)
+          fail($sformatf("host credits per port, round %0d: context %0d of port %0d got %0d bursts of %0d packets, expected one of %0d",
+                         round, e[p], p, burst_cnt[e[p]] - count0[p], burst_len[e[p]] - length0[p], expect_len));
+        check_ctx(e[p], CMP_MASK, "host credits per port", w);
+        if (w[2] != (host[p] < 6))
+          fail($sformatf("host credits per port, round %0d: context %0d of port %0d %s has listed = %0d", round, e[p],
+                         p, wstr(w), w[2]));
+      end
+      for (int p = 0; p < 4; p++)
+        if (host[p] < 6)
+          host_return(p, 31);
+      check_rest("host credits per port", 1'b1);
+      for (int p = 0; p < 4; p++)
+        if (burst_len[e[p]] - length0[p] != 6)
+          fail($sformatf("host credits per port, round %0d: context %0d of port %0d got %0d packets, expected 6",
+                         round, e[p], p, burst_len[e[p]] - length0[p]));
+    end
   endtask
 
   // ---------------------------------------------------------------- back-pressure and a filled FIFO
@@ -3039,38 +3329,59 @@ module xhci_sched_tb;
     expect_reg(A_DROPPED, 32'hFFFF, 0, "DROPPED after reset");
     expect_reg(A_STALE, 32'hFFFF, 0, "STALE_CPL after reset");
 
-    // Eight heads of port 0 wait for host credits, one per chain. A read and a
-    // doorbell on a resident head see and keep every field of its registers.
+    // Every chain of every port holds one head that waits for host credits.
+    // A read and a doorbell on a resident head see and keep every field of
+    // its registers. Ports 1 to 3 get exactly the credits their heads take,
+    // so they have none left for the cases below.
     begin
-      int heads [8];
-      int earlier [8];
-      for (int k = 0; k < 8; k++) begin
-        heads[k] = ctx_of(56 + k, 2 + k);
-        earlier[k] = burst_len[heads[k]];
-        ctx_write(heads[k], mkw(S_READY, 0, k < 2, 7, 4 + 9 * (k % 3) + k / 3, 16'h6000 + k, 1, 3 * k));
+      int heads [4][8];
+      int earlier [4][8];
+      int need [4];
+      int credits [8] = '{4, 13, 22, 7, 14, 31, 21, 28};
+      for (int p = 0; p < 4; p++) begin
+        need[p] = 0;
+        for (int k = 0; k < 8; k++) begin
+          heads[p][k] = ctx_of(56 + k, 2 + k + 7 * p);
+          earlier[p][k] = burst_len[heads[p][k]];
+          need[p] += credits[(k + p) % 8];
+          ctx_write(heads[p][k], mkw(S_READY, p, k < 2, 7, credits[(k + p) % 8], 16'h6000 + 16'(16 * p + k), 1,
+                                     3 * k + p));
+        end
       end
       wait_quiet(20);
-      for (int k = 0; k < 8; k++) begin
-        check_ctx(heads[k], CMP_MASK, "resident head read", w);
-        if (!w[2])
-          fail($sformatf("resident head read: context %0d %s should be listed", heads[k], wstr(w)));
-      end
-      for (int k = 0; k < 8; k++)
-        doorbell(heads[k], 16'h6100 + k);
+      for (int p = 0; p < 4; p++)
+        for (int k = 0; k < 8; k++) begin
+          check_ctx(heads[p][k], CMP_MASK, "resident head read", w);
+          if (!w[2])
+            fail($sformatf("resident head read: context %0d %s should be listed", heads[p][k], wstr(w)));
+        end
+      for (int p = 0; p < 4; p++)
+        for (int k = 0; k < 8; k++)
+          doorbell(heads[p][k], 16'h6100 + 16'(16 * p + k));
       wait_quiet(20);
-      for (int k = 0; k < 8; k++) begin
-        check_ctx(heads[k], CMP_MASK, "doorbell on a resident head", w);
-        if (w[30:15] != 16'h6100 + 16'(k))
-          fail($sformatf("doorbell on a resident head: context %0d %s did not take the stream", heads[k], wstr(w)));
-      end
+      for (int p = 0; p < 4; p++)
+        for (int k = 0; k < 8; k++) begin
+          check_ctx(heads[p][k], CMP_MASK, "doorbell on a resident head", w);
+          if (w[30:15] != 16'h6100 + 16'(16 * p + k))
+            fail($sformatf("doorbell on a resident head: context %0d %s did not take the stream", heads[p][k],
+                           wstr(w)));
+        end
       host_return(0, 255);
+      for (int p = 1; p < 4; p++)
+        host_return(p, need[p]);
       check_rest("resident heads granted", 1'b1);
-      for (int k = 0; k < 8; k++)
-        if (burst_len[heads[k]] - earlier[k] != 4 + 9 * (k % 3) + k / 3)
-          fail($sformatf("resident heads granted: context %0d got %0d packets", heads[k], burst_len[heads[k]] - earlier[k]));
-      for (int t = 0; t < 64; t++)
-        if (inflight[0][t])
-          complete(0, t, 0);
+      for (int p = 0; p < 4; p++)
+        for (int k = 0; k < 8; k++)
+          if (burst_len[heads[p][k]] - earlier[p][k] != credits[(k + p) % 8])
+            fail($sformatf("resident heads granted: context %0d got %0d packets", heads[p][k],
+                           burst_len[heads[p][k]] - earlier[p][k]));
+      for (int p = 0; p < 4; p++) begin
+        if (p > 0 && hret_total[p] != host_used[p])
+          fail($sformatf("resident heads granted: port %0d keeps %0d host credits", p, hret_total[p] - host_used[p]));
+        for (int t = 0; t < 64; t++)
+          if (inflight[p][t])
+            complete(p, t, 0);
+      end
       check_rest("resident heads completed", 1'b1);
     end
 
