@@ -29,7 +29,7 @@ does not apply. Each name links to its record in this folder.
      - --
      - event rate 96.67% with two-entry queues, 99.24% with three
    * - `mutants <mutants.rst>`_
-     - 78a3eca, 9637a2a
+     - 78a3eca to 472b00a
      - RTL bench
      - --
      - --
@@ -37,7 +37,7 @@ does not apply. Each name links to its record in this folder.
      - --
      - --
      - --
-     - 21, then 23 of 30 mutants caught (26 needed)
+     - 21, 23, 24, 25, then 26 of 30 mutants caught (26 needed)
    * - `synth_first <synth_first.rst>`_
      - 8b10f6c
      - synthesis

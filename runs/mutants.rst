@@ -50,3 +50,38 @@ Lines and branches are covered at 99.8% and 99.0%. The draw changed with the
 timing round, so the survivors are now 1, 16, 17, 26, 28 and 29. Mutant 26
 removes the mask of the head-hit vector when S2 moves that head, which the S1
 skips make unreachable. The mutant bar stays on the pending list.
+
+The run on commit 472b00a strengthened four runs without adding one. The
+same_endpoint run holds a refill on a hot bank while no other chain waits,
+collisions appends into every chain in the cycle in which its only head is
+granted and removed under an NRDY, credits adds a stale ring-empty completion
+on every port, a doorbell swept across the cycle of a ring-empty update and
+two ports with different host credits, and registers reads the resident head
+of all 32 chains. Each new check was seen to fail on a hand-made fault in a
+scratch copy of the RTL. Mutant 26 turned out to be reachable after all and is
+now caught by collisions, and control mutant 93 by credits::
+
+    PASS  bench        16 of 16 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    figures: bench_event_rate_pct=99.29 bench_burst_rate_pct=99.57
+             bench_erdy_latency_cycles=8 lines_percent=100.0
+             branches_percent=99.25 mutants_percent=86.67
+             control_mutants_percent=100.0
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - all modules
+     - control logic
+   * - dd4e308 (timing round 3)
+     - 25 of 30
+     - 17 of 20
+   * - 472b00a
+     - 26 of 30
+     - 20 of 20
+
+Survivors 1, 16, 17 and 28 remain. The plan's section on the verification
+runs gives the reasons we know of, none of them proved by the tool. The bench
+takes 3.3 s for all twelve runs.

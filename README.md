@@ -10,26 +10,26 @@ flat in IHP SG13G2 with 12 SRAMs, at 7.8 ns on `core_clk` and 8.0 ns on
 ![Placed layout](runs/layout.png)
 
 The design is not signed off. Its RTL, bench and constraints are complete and the
-flow reaches detailed placement, but placed timing misses by 3.84 ns and the
-clock tree, routing and full sign-off run are still to come. The figures below
-come from commit `541f357`; later commits add the project's own check scripts
-and change documents and the pending list, not the RTL, constraints or flow.
-Each row names the record under `runs/`.
+flow reaches detailed placement, but placed timing misses by 2.24 ns and the
+clock tree, routing and full sign-off run are still to come. The timing and size
+figures below come from commit `dd4e308` and the bench, coverage and mutant
+figures from `472b00a`, which changes only the bench. Each row names the record
+under `runs/`.
 
 ## Targets and measured results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at the slow corner | 7.8 ns | WNS -3.84 ns, TNS -3,998 ns after placement | place_depth8 |
-| placed WNS, before the clock tree | about -0.39 ns | -3.84 ns | place_depth8 |
+| core clock, setup at the slow corner | 7.8 ns | WNS -2.24 ns, TNS -1,481 ns after placement | place_round3 |
+| placed WNS, before the clock tree | about -0.39 ns | -2.24 ns | place_round3 |
 | event rate on the workload run | at least 99% | 99.29% | mutants |
 | burst rate on the workload run | at least 99% | 99.57% | mutants |
 | ERDY latency without contention | at most 10 cycles | 8 cycles | mutants |
 | bench runs | all pass | 12 of 12 | mutants |
-| coverage | 90% of lines and branches | 99.8% and 99.0% | mutants |
-| mutants caught | 26 of 30, 14 of 20 in control | 24 of 30, 17 of 20 | mutants |
-| logic cells | about 31,000 planned (bar 93,000) | 62,124 | place_depth8 |
-| outline | 4:3 at 52% starting utilization | 2,190.72 x 1,644.30 um, 52.0% | place_depth8 |
+| coverage | 90% of lines and branches | 100% and 99.25% | mutants |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | mutants |
+| logic cells | about 31,000 planned (bar 93,000) | 60,437 | place_round3 |
+| outline | 4:3 at 52% starting utilization | 2,185.92 x 1,640.52 um, 52.0% | place_round3 |
 | macro area | at least 768,700 um2 | 768,756 um2 from the macro views, not yet read by sign-off | -- |
 | static IR drop | 3% (36 mV) per rail | 9.7 mV on VSS, an estimate with assumed activity | not yet a sign-off run |
 | insertion delay | at most 3.0 ns | not measured on the flow's tree yet | -- |
@@ -56,24 +56,24 @@ Closed:
   depth, the scan flush of all 16 chains of the placed netlist and the
   four-state reset check of the RTL in Icarus (on a Yosys-elaborated copy,
   since Icarus cannot compile a variable index followed by a part select).
+- Sign-off's mutant check (26 of 30, 20 of 20 in control) and coverage check
+  (100% of lines, 99.25% of branches), both in CI.
 
 Open (each is in `signoff/pending` where sign-off or the project's own check
 measures it):
 
-- Placed timing misses by 3.84 ns. Every worst path starts at the C4
-  forwarding compare, and the next RTL steps are named in the pending list.
-- Mutants: 24 of 30 caught, 26 needed. Six survivors are argued unreachable
-  or rate-only in the pending list, without a proof.
-- The logic-cell count is twice the plan's estimate (62,124 against about
+- Placed timing misses by 2.24 ns. The worst paths run from the S2 burst
+  length through the remove decision into the heads, and the next RTL step is
+  named in the pending list.
+- Four mutants survive (1, 16, 17 and 28). The plan gives the reasons we know
+  of, none of them proved by the tool.
+- The logic-cell count is twice the plan's estimate (60,437 against about
   31,000) and no depth from 8 to 24 comes near it.
 - The clock tree (a trial tree reached 3.02 ns on one SRAM clock pin), hold
   repair, routing, GDS, the full sign-off run in both modes and the
   insertion-delay script are not done.
 - The workload's event rate is at least 99% on the bench's seed but fell to
   98.57% on one of nine other seeds.
-- The bench cannot see a doorbell accepted in the exact cycle in which a
-  ring-empty update takes effect. The `db_ready` hold that prevents it was
-  checked only by a probe inside the design, not by the bench.
 
 ## Building and testing
 
@@ -84,7 +84,7 @@ pytest, and rumur for the models.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: reference-model tests, the FIFO test at every depth, the four-state reset check, sign-off's lock, design, bench and mutant checks, the flow through placement, `signoff run --early` on the placed database, the floorplan check and the scan flush |
+| `make ci` | the test command: reference-model tests, the FIFO test at every depth, the four-state reset check, sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, `signoff run --early` on the placed database, the floorplan check and the scan flush |
 | `make model` | both Murphi models with rumur (outside CI, about three minutes) |
 | `make bench` | sign-off's bench check alone |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages, each saving its database under `build/flow` |
