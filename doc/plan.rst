@@ -371,6 +371,17 @@ credits and a maximum burst of 8, the burst is 2 packets long and the head keeps
 6 credits for later grants. Eligibility needs one host credit, so a head never
 waits for a whole burst's worth.
 
+The compare against the host credits is made in S1, a cycle before the length
+is used. The completion intake gives the value that its host-credit register
+loads at the end of the cycle, which already counts the S2 grant and any
+credit return of this cycle, and these are exactly the credits that S2 will
+see. S1 compares each head's device limit with that value and registers two
+bits for the chosen head, whether the credits cover the limit and whether they
+exceed it. S2 then takes the length from the device limit or from the host
+credits by the first bit, and the second tells S1 whether a grant leaves the
+port a credit. While the pipeline is frozen, S2 keeps its action but credit
+returns go on, so both bits are computed again in each frozen cycle.
+
 Output
 ~~~~~~
 
@@ -588,11 +599,13 @@ Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, with ``scan_en`` on
 ``SCE`` so that gated flops shift. They serve the FIFO entries (one per
 entry), the bank read-capture registers (8), the resident heads (64, one for
 the word and one for ``next``, because an append to a chain of one rewrites only
-the head's ``next``), the trackers (4), the register block (1), the context
-pipeline's stage registers (1, open whenever the pipeline is not frozen) and
-the arbiter's slot-A operation register (1, open on a take). That is
-4 x ``FIFO_DEPTH`` + 79 gates, 111 at depth 8. The first synthesis, at depth
-16, counted the 141 that the count without the last two gives.
+the head's ``next``), the trackers (4), the register block (1), the
+registers that the freeze holds in the context pipeline, the scheduler and the
+ready lists (3, open whenever the pipeline is not frozen), each bank's drain
+patch (8, open when a write drains) and the arbiter's slot-A operation
+register (1, open on a take). That is 4 x ``FIFO_DEPTH`` + 89 gates, 121 at
+depth 8. The first synthesis, at depth 16, counted 141, before the last 12
+were added.
 
 The heads' chain indices sit behind the ``next`` gate as well. That gate also
 opens in a cycle in which its head is granted, dropped or appended to, and the
@@ -1227,6 +1240,11 @@ ports that shows them. None of the reasons below is proved by the tool.
   it sits in the search from the pointer on, a blocked chain 0 is
   passed over for another waiting chain and tried again after it, which still
   keeps the retry rule under Refills.
+
+The RTL of the fourth timing round moved the draw, which now also leaves a
+mutant that inverts bit 7 of the tail index from which an append links. A
+chain of three or more on one list should show it, and the bench has no such
+test yet, so the mutant bar is open again (25 of 30).
 
 Own scripts
 ~~~~~~~~~~~

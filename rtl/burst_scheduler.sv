@@ -7,6 +7,7 @@
 module burst_scheduler (
   input  logic                   clk,
   input  logic                   reset_n,
+  input  logic                   scan_en,
   input  logic                   freeze,
 
   // heads
@@ -22,7 +23,6 @@ module burst_scheduler (
   output logic [4:0]             action_chain,
   output logic [10:0]            action_index,
   output logic                   action_remove,
-  output logic [3:0]             action_remove_port,
   output logic [47:0]            action_word,
 
   // trackers
@@ -35,6 +35,7 @@ module burst_scheduler (
 
   // host credits
   input  logic [3:0][7:0]        host_credits_p,
+  input  logic [3:0][7:0]        host_credits_next_p,
   output logic                   grant_valid,
   output logic [1:0]             grant_port,
   output logic [4:0]             grant_length,
@@ -53,15 +54,27 @@ module burst_scheduler (
 
   localparam int LISTED = 2;
 
+  // Registers that hold through a freeze
+  // They share one clock gate, so that the freeze reaches the gate and not
+  // every flop.
+  logic advance_clk;
+
+  clock_gate u_advance_gate (
+    .clk(clk),
+    .enable(!freeze),
+    .test_enable(scan_en),
+    .gated_clk(advance_clk)
+  );
+
   // S0 eligibility
   logic [CHAINS-1:0] eligible;
   logic [CHAINS-1:0] droppable;
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge advance_clk or negedge reset_n) begin
     if (!reset_n) begin
       eligible <= '0;
       droppable <= '0;
-    end else if (!freeze) begin
+    end else begin
       eligible <= resident_next & head_ready_next;
       droppable <= resident_next & ~head_ready_next;
     end
@@ -73,6 +86,12 @@ module burst_scheduler (
   logic [CHAINS-1:0][4:0] device_limit;
   logic [CHAINS-1:0]      credit_limited;
 
+  // Each limit is also compared with the host credits that its port will
+  // have in the next cycle, when a grant chosen now is in S2. That takes the
+  // compare, and so the length and the remove decision, off the S2 cycle.
+  logic [CHAINS-1:0]      covered_next;
+  logic [CHAINS-1:0]      exceeded_next;
+
   always_comb begin
     for (int c = 0; c < CHAINS; c++) begin
       logic [4:0] burst_limit;
@@ -81,6 +100,8 @@ module burst_scheduler (
       burst_limit = {1'b0, head_word[c][9:6]} + 5'd1;
       credit_limited[c] = credits <= burst_limit;
       device_limit[c] = credits < burst_limit ? credits : burst_limit;
+      covered_next[c] = {3'd0, device_limit[c]} <= host_credits_next_p[c / PORT_CHAINS];
+      exceeded_next[c] = {3'd0, device_limit[c]} < host_credits_next_p[c / PORT_CHAINS];
     end
   end
 
@@ -96,6 +117,8 @@ module burst_scheduler (
   logic              s2_grant;
   logic [1:0]        s2_port;
   logic [4:0]        s2_device_length;
+  logic              s2_covered;
+  logic              s2_exceeded;
   logic              s2_credit_limited;
   logic [4:0]        s2_credits;
   logic [4:0]        s2_seq;
@@ -105,7 +128,7 @@ module burst_scheduler (
   // S2 head and burst length
   logic [47:0] s2_word;
   logic [10:0] s2_index;
-  logic [7:0]  s2_host;
+  logic [4:0]  s2_host;
   logic [4:0]  s2_length;
   logic        s2_granting;
 
@@ -120,10 +143,12 @@ module burst_scheduler (
     end
   end
 
-  assign s2_host = host_credits_p[s2_port];
+  // The host credits are below the limit when not covered, so their low
+  // bits are the whole count.
+  assign s2_host = host_credits_p[s2_port][4:0];
   assign s2_granting = s2_valid && s2_grant;
 
-  assign s2_length = s2_host < {3'd0, s2_device_length} ? s2_host[4:0] : s2_device_length;
+  assign s2_length = s2_covered ? s2_device_length : s2_host;
 
   // S1 port room, net of the grant in S2
   // A grant leaves its port a host credit exactly when the head's own limit is
@@ -136,22 +161,26 @@ module burst_scheduler (
       logic host_room;
       logic tag_room;
       here = s2_granting && s2_port == 2'(p);
-      host_room = here ? {3'd0, s2_device_length} < host_credits_p[p] : host_credits_p[p] != 8'd0;
+      host_room = here ? s2_exceeded : host_credits_p[p] != 8'd0;
       tag_room = here ? free_count_p[p] > 7'd1 : free_count_p[p] != 7'd0;
       port_room[p] = host_room && tag_room;
     end
   end
 
   // S1 candidates
+  // Each port's choice is made twice, with and without room for a grant, so
+  // that the room, which waits on the S2 grant, only selects between them.
   logic [CHAINS-1:0] grant_candidate;
-  logic [CHAINS-1:0] action_candidate;
+  logic [CHAINS-1:0] open_candidate;
+  logic [CHAINS-1:0] drop_candidate;
 
   always_comb begin
     for (int c = 0; c < CHAINS; c++) begin
       logic excluded;
       excluded = busy_heads[c] || (s2_valid && s2_select[c]);
       grant_candidate[c] = eligible[c] && port_room[c / PORT_CHAINS] && !excluded;
-      action_candidate[c] = grant_candidate[c] || (droppable[c] && !excluded);
+      open_candidate[c] = (eligible[c] || droppable[c]) && !excluded;
+      drop_candidate[c] = droppable[c] && !excluded;
     end
   end
 
@@ -163,37 +192,49 @@ module burst_scheduler (
   logic [PORTS-1:0]     port_any;
   logic [PORTS-1:0][2:0] port_choice;
 
+  function automatic logic [4:0] port_pick(input logic [PORT_CHAINS-1:0] request, input logic control_first,
+                                           input logic [2:0] bulk_first);
+    logic [CONTROL_CHAINS-1:0] control_request;
+    logic [BULK_CHAINS-1:0]    bulk_request;
+    logic                      control;
+    logic                      found;
+    logic [2:0]                bulk_choice;
+    logic [2:0]                choice;
+    control_request = request[CONTROL_CHAINS-1:0];
+    bulk_request = request[PORT_CHAINS-1:CONTROL_CHAINS];
+    control = |control_request;
+
+    found = 1'b0;
+    bulk_choice = '0;
+    for (int i = 0; i < 2 * BULK_CHAINS; i++) begin
+      if (!found && i >= int'(bulk_first) && bulk_request[i % BULK_CHAINS]) begin
+        found = 1'b1;
+        bulk_choice = 3'(i % BULK_CHAINS);
+      end
+    end
+
+    if (control) begin
+      choice = control_request[control_first] ? {2'b00, control_first} : {2'b00, !control_first};
+    end else begin
+      choice = bulk_choice + 3'(CONTROL_CHAINS);
+    end
+    return {control || |bulk_request, control, choice};
+  endfunction
+
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      logic [CONTROL_CHAINS-1:0] control_request;
-      logic [BULK_CHAINS-1:0]    bulk_request;
-      logic                      found;
-      logic [2:0]                bulk_choice;
-      control_request = action_candidate[p * PORT_CHAINS +: CONTROL_CHAINS];
-      bulk_request = action_candidate[p * PORT_CHAINS + CONTROL_CHAINS +: BULK_CHAINS];
-      port_control[p] = |control_request;
-      port_any[p] = port_control[p] || |bulk_request;
-
-      found = 1'b0;
-      bulk_choice = '0;
-      for (int i = 0; i < 2 * BULK_CHAINS; i++) begin
-        if (!found && i >= int'(bulk_pointer[p]) && bulk_request[i % BULK_CHAINS]) begin
-          found = 1'b1;
-          bulk_choice = 3'(i % BULK_CHAINS);
-        end
-      end
-
-      if (port_control[p]) begin
-        port_choice[p] = (control_request[control_pointer[p]] ? {2'b00, control_pointer[p]}
-                                                              : {2'b00, !control_pointer[p]});
-      end else begin
-        port_choice[p] = bulk_choice + 3'(CONTROL_CHAINS);
-      end
+      logic [4:0] open_pick;
+      logic [4:0] drop_pick;
+      open_pick = port_pick(open_candidate[p * PORT_CHAINS +: PORT_CHAINS], control_pointer[p], bulk_pointer[p]);
+      drop_pick = port_pick(drop_candidate[p * PORT_CHAINS +: PORT_CHAINS], control_pointer[p], bulk_pointer[p]);
+      {port_any[p], port_control[p], port_choice[p]} = port_room[p] ? open_pick : drop_pick;
     end
   end
 
   // Head fields of each port's choice, ahead of the port round-robin
   logic [PORTS-1:0][4:0] port_device_length;
+  logic [PORTS-1:0]      port_covered;
+  logic [PORTS-1:0]      port_exceeded;
   logic [PORTS-1:0]      port_credit_limited;
   logic [PORTS-1:0][4:0] port_credits;
   logic [PORTS-1:0][4:0] port_seq;
@@ -203,6 +244,8 @@ module burst_scheduler (
       logic [4:0] c;
       c = {2'(p), port_choice[p]};
       port_device_length[p] = device_limit[c];
+      port_covered[p] = covered_next[c];
+      port_exceeded[p] = exceeded_next[c];
       port_credit_limited[p] = credit_limited[c];
       port_credits[p] = head_word[c][14:10];
       port_seq[p] = head_word[c][47:43];
@@ -240,18 +283,24 @@ module burst_scheduler (
   // They load in every cycle that is not frozen, because S2 uses them only
   // with s2_valid, and so only the valid flags wait for the skid room.
   logic [4:0] chosen_device_length;
+  logic       chosen_covered;
+  logic       chosen_exceeded;
   logic       chosen_credit_limited;
   logic [4:0] chosen_credits;
   logic [4:0] chosen_seq;
 
   always_comb begin
     chosen_device_length = '0;
+    chosen_covered = 1'b0;
+    chosen_exceeded = 1'b0;
     chosen_credit_limited = 1'b0;
     chosen_credits = '0;
     chosen_seq = '0;
     for (int p = 0; p < PORTS; p++) begin
       if (port_chosen[p]) begin
         chosen_device_length = chosen_device_length | port_device_length[p];
+        chosen_covered = chosen_covered | port_covered[p];
+        chosen_exceeded = chosen_exceeded | port_exceeded[p];
         chosen_credit_limited = chosen_credit_limited | port_credit_limited[p];
         chosen_credits = chosen_credits | port_credits[p];
         chosen_seq = chosen_seq | port_seq[p];
@@ -273,9 +322,9 @@ module burst_scheduler (
   assign skid_push = s2_granting && !freeze;
   assign skid_after = 3'(skid_count) + 3'(skid_push) - 3'(skid_pop);
   assign hold = skid_after > 3'd1;
-  assign take = any_action && !freeze && !hold;
+  assign take = any_action && !hold;
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge advance_clk or negedge reset_n) begin
     if (!reset_n) begin
       s2_valid <= 1'b0;
       s2_chain <= '0;
@@ -285,7 +334,7 @@ module burst_scheduler (
       port_pointer <= '0;
       control_pointer <= '0;
       bulk_pointer <= '0;
-    end else if (!freeze) begin
+    end else begin
       s2_valid <= any_action && !hold;
       action_select <= hold ? '0 : chosen_select;
       s2_chain <= chosen_chain;
@@ -304,13 +353,23 @@ module burst_scheduler (
     end
   end
 
+  // A frozen S2 keeps its action while credit returns go on and no grant
+  // leaves, so its compares follow the credits until it applies.
   always_ff @(posedge clk) begin
-    if (!freeze) begin
-      s2_device_length <= chosen_device_length;
-      s2_credit_limited <= chosen_credit_limited;
-      s2_credits <= chosen_credits;
-      s2_seq <= chosen_seq;
+    if (freeze) begin
+      s2_covered <= {3'd0, s2_device_length} <= host_credits_next_p[s2_port];
+      s2_exceeded <= {3'd0, s2_device_length} < host_credits_next_p[s2_port];
+    end else begin
+      s2_covered <= chosen_covered;
+      s2_exceeded <= chosen_exceeded;
     end
+  end
+
+  always_ff @(posedge advance_clk) begin
+    s2_device_length <= chosen_device_length;
+    s2_credit_limited <= chosen_credit_limited;
+    s2_credits <= chosen_credits;
+    s2_seq <= chosen_seq;
   end
 
   // S2 action
@@ -319,15 +378,7 @@ module burst_scheduler (
   logic        s2_remove;
   logic [63:0] command;
 
-  assign s2_remove = !s2_grant || (s2_credit_limited && {3'd0, s2_device_length} <= s2_host);
-
-  // The same decision for each port, as if the action were there, so that
-  // each chain can take its own port's without the port select.
-  always_comb begin
-    for (int p = 0; p < PORTS; p++) begin
-      action_remove_port[p] = !s2_grant || (s2_credit_limited && {3'd0, s2_device_length} <= host_credits_p[p]);
-    end
-  end
+  assign s2_remove = !s2_grant || (s2_credit_limited && s2_covered);
 
   always_comb begin
     action_word = s2_word;

@@ -41,42 +41,53 @@ module burst_tracker (
   assign release_tag = lookup_valid && lookup_allocated;
 
   // Mask update and lowest free tag
+  // The lowest free tag is found with and without the allocation, which
+  // comes late from the scheduler and so only selects between the two.
   logic [63:0] free_mask_next;
-  logic [7:0]  group_free;
-  logic [7:0][2:0] group_lowest;
+  logic [63:0] released_mask;
+  logic [63:0] taken_mask;
   logic [5:0]  next_tag_next;
-  logic        group_found;
 
   always_comb begin
-    free_mask_next = free_mask;
-    if (alloc) begin
-      free_mask_next[next_tag] = 1'b0;
-    end
+    released_mask = free_mask;
     if (release_tag) begin
-      free_mask_next[lookup_tag] = 1'b1;
+      released_mask[lookup_tag] = 1'b1;
     end
+    taken_mask = released_mask;
+    taken_mask[next_tag] = 1'b0;
+    if (release_tag && lookup_tag == next_tag) begin
+      taken_mask[next_tag] = 1'b1;
+    end
+    free_mask_next = alloc ? taken_mask : released_mask;
   end
 
   // The encoder works on groups of eight to keep the priority chains short.
-  always_comb begin
+  function automatic logic [5:0] lowest_free(input logic [63:0] mask);
+    logic [7:0]      group_free;
+    logic [7:0][2:0] group_lowest;
+    logic [5:0]      lowest;
+    logic            group_found;
     for (int g = 0; g < 8; g++) begin
-      group_free[g] = |free_mask_next[8*g +: 8];
+      group_free[g] = |mask[8*g +: 8];
       group_lowest[g] = '0;
       for (int b = 7; b >= 0; b--) begin
-        if (free_mask_next[8*g + b]) begin
+        if (mask[8*g + b]) begin
           group_lowest[g] = 3'(b);
         end
       end
     end
-    next_tag_next = '0;
+    lowest = '0;
     group_found = 1'b0;
     for (int g = 0; g < 8; g++) begin
       if (group_free[g] && !group_found) begin
-        next_tag_next = {3'(g), group_lowest[g]};
+        lowest = {3'(g), group_lowest[g]};
         group_found = 1'b1;
       end
     end
-  end
+    return lowest;
+  endfunction
+
+  assign next_tag_next = alloc ? lowest_free(taken_mask) : lowest_free(released_mask);
 
   // Tag state
   // doorbell_accepted is registered at the port, so it shows a doorbell one

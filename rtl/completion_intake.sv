@@ -18,6 +18,7 @@ module completion_intake (
 
   // host credits
   output logic [3:0][7:0]  host_credits,
+  output logic [3:0][7:0]  host_credits_next,
   input  logic             grant_valid,
   input  logic [1:0]       grant_port,
   input  logic [4:0]       grant_length,
@@ -125,13 +126,17 @@ module completion_intake (
     end
   end
 
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      host_credits_next[p] = credit_sum[p] > 9'd255 ? 8'd255 : 8'(credit_sum[p]);
+    end
+  end
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       host_credits <= '0;
     end else begin
-      for (int p = 0; p < 4; p++) begin
-        host_credits[p] <= credit_sum[p] > 9'd255 ? 8'd255 : 8'(credit_sum[p]);
-      end
+      host_credits <= host_credits_next;
     end
   end
 

@@ -44,6 +44,8 @@ module context_pipe (
   output logic [47:0]            slot_a_word,
   output logic                   slot_a_append,
   output logic                   slot_a_ready,
+  output logic [2:0]             slot_a_list,
+  output logic [3:0]             slot_a_rule,
   output logic                   slot_a_write,
   input  logic                   head_hit,
   input  logic [47:0]            head_hit_word,
@@ -65,7 +67,12 @@ module context_pipe (
   // C5 writes
   input  logic [3:0]             write_valid,
   input  logic [3:0][10:0]       write_index,
-  input  logic [3:0][47:0]       write_word
+  input  logic [3:0][47:0]       write_word,
+
+  // append link matches, made in the lists
+  output logic [3:0][10:0]       match_index,
+  input  logic [3:0]             append_tail_hits,
+  input  logic [7:0]             append_tail_banks
 );
 
   localparam int BANKS = 8;
@@ -73,6 +80,7 @@ module context_pipe (
   localparam int QUEUE_INDEX = QUEUE_DEPTH > 2 ? 2 : 1;
   localparam int WRITE_PORTS = 4;
   localparam int FULL_PORTS = 2;
+  localparam int APPEND_PORT = 3;
 
   localparam logic [2:0] KIND_ACK = 3'd0;
   localparam logic [2:0] KIND_NRDY = 3'd1;
@@ -187,25 +195,58 @@ module context_pipe (
     return result;
   endfunction
 
+  // C5 write counts per bank
+  // Each bank's count of C5 writes is kept as thresholds in registers, loaded
+  // with the writes and, during a freeze, with the writes that are left. The
+  // freeze then compares registers with the room.
+  logic [BANKS-1:0][WRITE_PORTS:1] c5_at_least;
+  logic [WRITE_PORTS-1:0][BANKS-1:0] write_banks;
+
+  always_comb begin
+    for (int k = 0; k < WRITE_PORTS; k++) begin
+      if (k == APPEND_PORT) begin
+        write_banks[k] = append_tail_banks;
+      end else begin
+        write_banks[k] = BANKS'(1) << bank_of(write_index[k][2:0], write_index[k][7:5]);
+      end
+    end
+  end
+
+  function automatic logic [WRITE_PORTS:1] bank_counts(input logic [WRITE_PORTS-1:0] valid,
+                                                      input logic [WRITE_PORTS-1:0][BANKS-1:0] banks,
+                                                      input logic [2:0] bank);
+    logic [WRITE_PORTS-1:0] writes;
+    logic [WRITE_PORTS:1]   result;
+    for (int k = 0; k < WRITE_PORTS; k++) begin
+      writes[k] = valid[k] && banks[k][bank];
+    end
+    for (int n = 1; n <= WRITE_PORTS; n++) begin
+      result[n] = at_least(writes, n);
+    end
+    return result;
+  endfunction
+
+  // The overflow is worked out with and without a read from slot A, which
+  // comes from another unit and so picks one last.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       logic                   free_drain;
-      logic [WRITE_PORTS-1:0] writes;
+      logic [2:0]             drained_room;
+      logic                   drained_overflow;
       free_drain = queue_count[b] != 2'd0 && !(opa_valid && opa_banks[b]);
       queue_room[b] = 3'(QUEUE_DEPTH) - 3'(queue_count[b]) + 3'(free_drain);
-      for (int k = 0; k < WRITE_PORTS; k++) begin
-        writes[k] = c5_valid[k] && c5_banks[k][b];
-      end
-      bank_overflow[b] = 1'b0;
+      drained_room = 3'(QUEUE_DEPTH) - 3'(queue_count[b]) + 3'(queue_count[b] != 2'd0);
+      drained_overflow = 1'b0;
       drain_needed[b] = 1'b0;
       for (int r = 0; r <= QUEUE_DEPTH; r++) begin
-        if (queue_room[b] == 3'(r) && at_least(writes, r + 1)) begin
-          bank_overflow[b] = 1'b1;
+        if (drained_room == 3'(r) && c5_at_least[b][r + 1]) begin
+          drained_overflow = 1'b1;
         end
-        if (queue_count[b] == 2'(QUEUE_DEPTH - r) && at_least(writes, r + 1)) begin
+        if (queue_count[b] == 2'(QUEUE_DEPTH - r) && c5_at_least[b][r + 1]) begin
           drain_needed[b] = 1'b1;
         end
       end
+      bank_overflow[b] = (opa_valid && opa_banks[b]) ? drain_needed[b] : drained_overflow;
     end
     for (int k = 0; k < WRITE_PORTS; k++) begin
       c5_rank[k] = '0;
@@ -246,18 +287,27 @@ module context_pipe (
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       c5_valid <= '0;
+      c5_at_least <= '0;
     end else if (freeze) begin
       c5_valid <= c5_valid & ~c5_accepted;
+      for (int b = 0; b < BANKS; b++) begin
+        c5_at_least[b] <= bank_counts(c5_valid & ~c5_accepted, c5_banks, 3'(b));
+      end
     end else begin
       c5_valid <= write_valid;
+      for (int b = 0; b < BANKS; b++) begin
+        c5_at_least[b] <= bank_counts(write_valid, write_banks, 3'(b));
+      end
     end
   end
 
+  // The append link's bank comes from the lists, which decode it for every
+  // list's tail before the append picks one.
   always_ff @(posedge advance_clk) begin
     for (int k = 0; k < WRITE_PORTS; k++) begin
       c5_index[k] <= write_index[k];
       c5_word[k] <= write_word[k];
-      c5_banks[k] <= BANKS'(1) << bank_of(write_index[k][2:0], write_index[k][7:5]);
+      c5_banks[k] <= write_banks[k];
     end
   end
 
@@ -361,10 +411,12 @@ module context_pipe (
     end
   end
 
+  // The row select leaves out the freeze, because slot B never asks for a
+  // bank that a waiting slot-A operation wants.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       read_request[b] = (take_a && opa_banks[b]) || (refill_banks[b] && !freeze);
-      read_row[b] = (take_a && opa_banks[b]) ? opa_index[10:3] : refill_index[10:3];
+      read_row[b] = (opa_valid && opa_banks[b]) ? opa_index[10:3] : refill_index[10:3];
     end
   end
 
@@ -437,10 +489,27 @@ module context_pipe (
       if (read_last[b]) begin
         capture_row[b] <= last_read_row[b];
       end
-      if (drain_hit[b]) begin
-        patch_data[b] <= apply_write(patch_data[b], drain_data[b], drain_full[b]);
-      end
     end
+  end
+
+  // The patch of each bank loads through its own clock gate, because its
+  // enable comes late, after the freeze and the bank's read decision.
+  for (genvar b = 0; b < BANKS; b++) begin : g_patch
+    logic        patch_clk;
+    logic [47:0] word;
+
+    clock_gate u_patch_gate (
+      .clk(clk),
+      .enable(drain_hit[b]),
+      .test_enable(scan_en),
+      .gated_clk(patch_clk)
+    );
+
+    always_ff @(posedge patch_clk) begin
+      word <= apply_write(word, drain_data[b], drain_full[b]);
+    end
+
+    assign patch_data[b] = word;
   end
 
   // C3 forwarding
@@ -463,25 +532,44 @@ module context_pipe (
   // Each stage compares its index with the C5 writes a cycle ahead, from the
   // indices that will meet there, and registers the result. The C5 writes and
   // the stage indices hold together through a freeze, so the matches stay
-  // exact for its whole length.
+  // exact for its whole length. The append link's index is picked late, so
+  // the lists compare every list's tail and pick the match instead.
   logic [WRITE_PORTS-1:0] c5_hits_a3;
   logic [WRITE_PORTS-1:0] c5_hits_a4;
   logic [WRITE_PORTS-1:0] c5_hits_b3;
   logic [WRITE_PORTS-1:0] c5_hits_b4;
 
+  assign match_index[0] = a2_index;
+  assign match_index[1] = a3_index;
+  assign match_index[2] = b2_index;
+  assign match_index[3] = b3_index;
+
   always_ff @(posedge advance_clk) begin
     for (int k = 0; k < WRITE_PORTS; k++) begin
-      c5_hits_a3[k] <= write_index[k] == a2_index;
-      c5_hits_a4[k] <= write_index[k] == a3_index;
-      c5_hits_b3[k] <= write_index[k] == b2_index;
-      c5_hits_b4[k] <= write_index[k] == b3_index;
+      if (k == APPEND_PORT) begin
+        c5_hits_a3[k] <= append_tail_hits[0];
+        c5_hits_a4[k] <= append_tail_hits[1];
+        c5_hits_b3[k] <= append_tail_hits[2];
+        c5_hits_b4[k] <= append_tail_hits[3];
+      end else begin
+        c5_hits_a3[k] <= write_index[k] == a2_index;
+        c5_hits_a4[k] <= write_index[k] == a3_index;
+        c5_hits_b3[k] <= write_index[k] == b2_index;
+        c5_hits_b4[k] <= write_index[k] == b3_index;
+      end
     end
   end
 
   logic [47:0] bank_word [BANKS];
 
+  // Every queue entry is matched with the captured row before the entries
+  // are put in age order, so that the order only selects match bits.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
+      logic [QUEUE_DEPTH-1:0] entry_match;
+      for (int e = 0; e < QUEUE_DEPTH; e++) begin
+        entry_match[e] = queue_row[b][e] == capture_row[b];
+      end
       bank_word[b] = capture_data[b];
       if (patch_rest_valid[b]) begin
         bank_word[b] = patch_data[b];
@@ -492,7 +580,7 @@ module context_pipe (
       for (int age = 0; age < QUEUE_DEPTH; age++) begin
         logic [QUEUE_INDEX-1:0] e;
         e = ring_slot(queue_head[b], 3'(age));
-        if (2'(age) < queue_count[b] && queue_row[b][e] == capture_row[b]) begin
+        if (2'(age) < queue_count[b] && entry_match[e]) begin
           bank_word[b] = apply_write(bank_word[b], queue_data[b][e], queue_full[b][e]);
         end
       end
@@ -671,26 +759,41 @@ module context_pipe (
   // Both are taken per kind from the few base fields that decide them, so
   // that they do not wait for the whole new word. The readiness is that of
   // the new word for every kind that writes it, a disabled context included.
-  // The other kinds never load a head and give zero.
-  logic base_ready;
-  logic base_parked;
+  // The other kinds never load a head and give zero. A head that slot A hits
+  // is always listed, so an append never comes from a hit, and the test and
+  // the list are taken from the forwarded word without the head select. The
+  // drop relink touches only next, which neither reads. For a hit, the lists
+  // apply the per-kind rule to each head's own word.
   logic payload_ready;
 
-  assign base_ready = a4_word_in[1:0] == STATE_READY;
-  assign base_parked = a4_word_in[1:0] == STATE_PARKED;
   assign payload_ready = a4_payload[1:0] == STATE_READY && a4_payload[WORK] && a4_payload[14:10] != 5'd0;
 
   always_comb begin
+    slot_a_rule = '0;
     case (a4_kind)
-      KIND_ACK: slot_a_ready = base_ready && a4_word_in[WORK] && event_nump != 5'd0;
-      KIND_ERDY: slot_a_ready = (base_ready || base_parked) && a4_word_in[WORK] && event_nump != 5'd0;
-      KIND_DOORBELL: slot_a_ready = base_ready && a4_word_in[14:10] != 5'd0;
-      KIND_REG_WRITE: slot_a_ready = payload_ready;
-      default: slot_a_ready = 1'b0;
+      KIND_ACK: slot_a_rule[0] = event_nump != 5'd0;
+      KIND_ERDY: slot_a_rule[1] = event_nump != 5'd0;
+      KIND_DOORBELL: slot_a_rule[2] = 1'b1;
+      KIND_REG_WRITE: slot_a_rule[3] = payload_ready;
+      default: begin
+      end
     endcase
   end
 
-  assign slot_a_append = slot_a_ready && !a4_word_in[LISTED];
+  logic forwarded_ready;
+  logic forwarded_state_ready;
+  logic forwarded_state_parked;
+
+  assign forwarded_state_ready = a4_forwarded[1:0] == STATE_READY;
+  assign forwarded_state_parked = a4_forwarded[1:0] == STATE_PARKED;
+  assign forwarded_ready = (slot_a_rule[0] && forwarded_state_ready && a4_forwarded[WORK])
+                           || (slot_a_rule[1] && (forwarded_state_ready || forwarded_state_parked) && a4_forwarded[WORK])
+                           || (slot_a_rule[2] && forwarded_state_ready && a4_forwarded[14:10] != 5'd0)
+                           || slot_a_rule[3];
+
+  assign slot_a_ready = forwarded_ready;
+  assign slot_a_append = !head_hit && forwarded_ready && !a4_forwarded[LISTED];
+  assign slot_a_list = a4_kind == KIND_REG_WRITE ? a4_payload[5:3] : a4_forwarded[5:3];
 
   // Slot-B install
   assign install_valid = b4_valid;

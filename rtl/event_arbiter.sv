@@ -149,6 +149,30 @@ module event_arbiter (
     end
   end
 
+  // Bank of each source's index, decoded before the choice, so that the
+  // winner only selects a one-hot value.
+  function automatic logic [7:0] bank_onehot(input logic [2:0] dci_low, input logic [2:0] slot_low);
+    return 8'(1) << (dci_low ^ slot_low);
+  endfunction
+
+  logic [SOURCES-1:0][7:0] source_banks;
+  logic [7:0]              banks_next;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      source_banks[p] = bank_onehot(fifo_data[p][10:8], fifo_data[p][4:2]);
+    end
+    source_banks[SOURCE_DOORBELL] = bank_onehot(doorbell_target[2:0], doorbell_slot[2:0]);
+    source_banks[SOURCE_UPDATE] = bank_onehot(update_index[2:0], update_index[7:5]);
+    source_banks[SOURCE_REGISTER] = bank_onehot(register_index[2:0], register_index[7:5]);
+    banks_next = '0;
+    for (int s = 0; s < SOURCES; s++) begin
+      if (winner[s]) begin
+        banks_next = banks_next | source_banks[s];
+      end
+    end
+  end
+
   // Operation register
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -189,7 +213,7 @@ module event_arbiter (
 
   always_ff @(posedge take_clk) begin
     opa_index <= index_next;
-    opa_banks <= 8'(1) << (index_next[2:0] ^ index_next[7:5]);
+    opa_banks <= banks_next;
     opa_nump <= header[22:18];
     opa_seq <= header[17:13];
     opa_stream <= winner[SOURCE_DOORBELL] ? doorbell_stream : 16'd0;

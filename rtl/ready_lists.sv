@@ -21,6 +21,8 @@ module ready_lists (
   input  logic [47:0]            slot_a_word,
   input  logic                   slot_a_append,
   input  logic                   slot_a_ready,
+  input  logic [2:0]             slot_a_list,
+  input  logic [3:0]             slot_a_rule,
   input  logic                   slot_a_write,
   output logic                   head_hit,
   output logic [47:0]            head_hit_word,
@@ -42,7 +44,6 @@ module ready_lists (
   input  logic [4:0]             action_chain,
   input  logic [10:0]            action_index,
   input  logic                   action_remove,
-  input  logic [3:0]             action_remove_port,
   input  logic [47:0]            action_word,
 
   // drop link for the slot-A operation at C4
@@ -54,6 +55,11 @@ module ready_lists (
   output logic [3:0]             write_valid,
   output logic [3:0][10:0]       write_index,
   output logic [3:0][47:0]       write_word,
+
+  // append link against the pipeline's stage indices
+  input  logic [3:0][10:0]       match_index,
+  output logic [3:0]             append_tail_hits,
+  output logic [7:0]             append_tail_banks,
 
   // heads toward the scheduler
   output logic [31:0][47:0]      head_word,
@@ -68,8 +74,8 @@ module ready_lists (
   localparam int BULK_CHAINS = 6;
 
   localparam logic [1:0] STATE_READY = 2'd2;
+  localparam logic [1:0] STATE_PARKED = 2'd3;
   localparam int LISTED = 2;
-  localparam int CLASS = 5;
   localparam int WORK = 42;
   localparam int NEXT_LOW = 31;
   localparam int NEXT_HIGH = 41;
@@ -91,8 +97,8 @@ module ready_lists (
   // After the S2 action
   // A granted head that is alone in its chain stays resident with its update,
   // so the chain needs neither a write-back nor a refill. Each chain works out
-  // its own result from its bit of the one-hot action select, and takes the
-  // remove decision of its own port, which S2 computes for every port.
+  // its own result from its bit of the one-hot action select. The remove
+  // decision is a register of S2.
   logic [10:0]             action_head;
   logic [10:0]             action_new_head;
   logic [10:0]             action_tail;
@@ -125,16 +131,14 @@ module ready_lists (
     for (int c = 0; c < CHAINS; c++) begin
       logic acted;
       logic next_is_tail;
-      logic remove;
       acted = action_select[c];
-      remove = action_remove_port[c / 8];
       next_is_tail = head_word[c][NEXT_HIGH:NEXT_LOW] == tail_index[c];
-      stay_update[c] = acted && !remove && single[c];
-      occupied_after[c] = occupied[c] && !(acted && remove && single[c]);
+      stay_update[c] = acted && !action_remove && single[c];
+      occupied_after[c] = occupied[c] && !(acted && action_remove && single[c]);
       resident_after[c] = resident[c] && !(acted && !stay_update[c]);
       head_after[c] = acted ? head_word[c][NEXT_HIGH:NEXT_LOW] : head_index[c];
-      tail_after[c] = (acted && !remove) ? head_index[c] : tail_index[c];
-      single_after[c] = (acted && remove) ? next_is_tail : single[c];
+      tail_after[c] = (acted && !action_remove) ? head_index[c] : tail_index[c];
+      single_after[c] = (acted && action_remove) ? next_is_tail : single[c];
     end
   end
 
@@ -183,21 +187,28 @@ module ready_lists (
   logic [LISTS-1:0]       list_tail_install;
   logic [2:0]             append_list;
 
+  // The remove decision comes last in the occupancy. The tail tests leave it
+  // out, because they only count while the chain stays occupied. A single
+  // head that stays is still the tail, and a chain that S2 acts on is resident,
+  // so its refill is not at C4 and neither its head nor its tail can be the
+  // context being installed.
   always_comb begin
     for (int l = 0; l < LISTS; l++) begin
       logic [1:0] port;
+      logic [4:0] chain;
       port = 2'(l / 2);
-      list_chain[l] = (l % 2 == 0) ? {port, 2'b00, control_pointer[port]} : {port, bulk_pointer[port] + 3'd2};
-      list_occupied[l] = occupied_after[list_chain[l]];
-      list_head[l] = head_after[list_chain[l]];
-      list_tail[l] = tail_after[list_chain[l]];
-      list_tail_head[l] = resident_after[list_chain[l]] && single[list_chain[l]];
-      list_tail_install[l] = install_valid && list_tail[l] == install_index;
+      chain = (l % 2 == 0) ? {port, 2'b00, control_pointer[port]} : {port, bulk_pointer[port] + 3'd2};
+      list_chain[l] = chain;
+      list_occupied[l] = occupied[chain] && !(action_select[chain] && single[chain] && action_remove);
+      list_head[l] = head_after[chain];
+      list_tail[l] = tail_after[chain];
+      list_tail_head[l] = resident[chain] && single[chain];
+      list_tail_install[l] = install_valid && tail_index[chain] == install_index;
     end
   end
 
-  assign append_port = slot_a_word[4:3];
-  assign append_control = slot_a_word[CLASS];
+  assign append_port = slot_a_list[1:0];
+  assign append_control = slot_a_list[2];
   assign append_list = {append_port, !append_control};
   assign appending = slot_a_valid && slot_a_append;
   assign append_install = appending && !list_occupied[append_list];
@@ -220,6 +231,23 @@ module ready_lists (
   // the refill being installed now, or else by a masked write to the SRAM.
   assign append_tail_head = list_tail_head[append_list];
   assign append_tail_install = list_tail_install[append_list];
+
+  // Each list's tail is matched and decoded ahead of the list select, which
+  // is the last step of the append link's index.
+  logic [LISTS-1:0][3:0] list_tail_hits;
+  logic [LISTS-1:0][7:0] list_tail_banks;
+
+  always_comb begin
+    for (int l = 0; l < LISTS; l++) begin
+      for (int s = 0; s < 4; s++) begin
+        list_tail_hits[l][s] = list_tail[l] == match_index[s];
+      end
+      list_tail_banks[l] = 8'(1) << (list_tail[l][2:0] ^ list_tail[l][7:5]);
+    end
+  end
+
+  assign append_tail_hits = list_tail_hits[append_list];
+  assign append_tail_banks = list_tail_banks[append_list];
   assign append_link = appending && !append_install && !append_tail_head && !append_tail_install;
 
   // Slot-A word after the append
@@ -238,10 +266,13 @@ module ready_lists (
   // both would have read its bank at C1 in one cycle. Only the link of an
   // append to this chain can land on it.
   logic [47:0] refill_word;
+  logic        refill_link;
+
+  assign refill_link = appending && !append_install && !append_tail_head && append_tail_install;
 
   always_comb begin
     refill_word = install_word;
-    if (appending && !append_install && !append_tail_head && append_tail_install) begin
+    if (refill_link) begin
       refill_word[NEXT_HIGH:NEXT_LOW] = slot_a_index;
     end
   end
@@ -264,6 +295,8 @@ module ready_lists (
   logic [CHAINS-1:0] word_enable;
   logic [CHAINS-1:0] next_enable;
   logic [CHAINS-1:0] link_head;
+  logic [CHAINS-1:0] next_to_slot_a;
+  logic [10:0]       next_load [CHAINS];
 
   // Readiness of each head after the cycle, for S0
   // A head that stays after a grant keeps credits, or it would have been
@@ -280,6 +313,18 @@ module ready_lists (
 
   assign install_ready = word_ready(install_word);
 
+  // Readiness of each head's word after slot A's update, by slot A's rule
+  function automatic logic rule_ready(input logic [47:0] word, input logic [3:0] rule);
+    logic state_ready;
+    logic state_parked;
+    state_ready = word[1:0] == STATE_READY;
+    state_parked = word[1:0] == STATE_PARKED;
+    return (rule[0] && state_ready && word[WORK])
+           || (rule[1] && (state_ready || state_parked) && word[WORK])
+           || (rule[2] && state_ready && word[14:10] != 5'd0)
+           || rule[3];
+  endfunction
+
   always_comb begin
     for (int c = 0; c < CHAINS; c++) begin
       logic [47:0] stay_word;
@@ -289,13 +334,12 @@ module ready_lists (
       hit_write[c] = slot_a_valid && slot_a_write && hit_vector[c];
       link_head[c] = append_here[c] && occupied_after[c] && resident_after[c] && single[c];
       word_enable[c] = install_a[c] || install_b[c] || stay_update[c] || hit_write[c];
-      next_enable[c] = word_enable[c] || link_head[c] || action_select[c] || append_here[c];
+      next_enable[c] = install_b[c] || hit_write[c] || action_select[c] || append_here[c];
       stay_word = head_word[c];
       stay_word[14:10] = action_word[14:10];
       stay_word[47:43] = action_word[47:43];
       stay_word[LISTED] = 1'b1;
       head_load[c] = slot_a_word;
-      head_load[c][NEXT_HIGH:NEXT_LOW] = head_word[c][NEXT_HIGH:NEXT_LOW];
       if (stay_update[c]) begin
         head_load[c] = stay_word;
       end
@@ -305,19 +349,26 @@ module ready_lists (
       if (!stay_update[c] && !install_b[c]) begin
         head_load[c][LISTED] = slot_a_word[LISTED] || install_a[c];
       end
-      if (install_a[c] || link_head[c]) begin
-        head_load[c][NEXT_HIGH:NEXT_LOW] = slot_a_index;
-      end
       if (install_b[c]) begin
         head_ready_next[c] = install_ready;
       end else if (stay_update[c]) begin
         head_ready_next[c] = word_active(head_word[c]);
-      end else if (install_a[c] || hit_write[c]) begin
+      end else if (install_a[c]) begin
         head_ready_next[c] = slot_a_ready;
+      end else if (hit_write[c]) begin
+        head_ready_next[c] = rule_ready(head_word[c], slot_a_rule);
       end else begin
         head_ready_next[c] = word_ready(head_word[c]);
       end
       resident_next[c] = resident_after[c] || install_a[c] || install_b[c];
+
+      // The link select is made per chain, so that the late append decision
+      // drives one select per head rather than the shared refill word.
+      next_to_slot_a[c] = install_a[c] || link_head[c] || (install_b[c] && refill_link);
+      next_load[c] = install_b[c] ? install_word[NEXT_HIGH:NEXT_LOW] : head_word[c][NEXT_HIGH:NEXT_LOW];
+      if (next_to_slot_a[c]) begin
+        next_load[c] = slot_a_index;
+      end
     end
   end
 
@@ -350,7 +401,7 @@ module ready_lists (
     end
 
     always_ff @(posedge next_clk) begin
-      next_field <= head_load[c][NEXT_HIGH:NEXT_LOW];
+      next_field <= next_load[c];
       index_field <= install_a[c] ? slot_a_index : head_after[c];
       tail_field <= append_to[c] ? slot_a_index : tail_after[c];
     end
@@ -360,11 +411,22 @@ module ready_lists (
     assign tail_index[c] = tail_field;
   end
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  // Chain state holds through a freeze behind one clock gate, so that the
+  // freeze reaches the gate and not every flop.
+  logic advance_clk;
+
+  clock_gate u_advance_gate (
+    .clk(clk),
+    .enable(!freeze),
+    .test_enable(scan_en),
+    .gated_clk(advance_clk)
+  );
+
+  always_ff @(posedge advance_clk or negedge reset_n) begin
     if (!reset_n) begin
       occupied <= '0;
       resident <= '0;
-    end else if (!freeze) begin
+    end else begin
       occupied <= occupied_after | install_a;
       resident <= resident_next;
     end
@@ -372,20 +434,20 @@ module ready_lists (
 
   // An append to a chain that is not empty makes a new tail, which is never
   // the head, because an appended context was not listed.
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge advance_clk or negedge reset_n) begin
     if (!reset_n) begin
       single <= '0;
-    end else if (!freeze) begin
+    end else begin
       single <= install_a | (single_after & ~append_to);
     end
   end
 
   // Append pointers
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge advance_clk or negedge reset_n) begin
     if (!reset_n) begin
       control_pointer <= '0;
       bulk_pointer <= '0;
-    end else if (appending && !freeze) begin
+    end else if (appending) begin
       if (append_control) begin
         control_pointer[append_port] <= !control_pointer[append_port];
       end else if (bulk_pointer[append_port] == 3'(BULK_CHAINS - 1)) begin
@@ -410,11 +472,11 @@ module ready_lists (
     end
   end
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge advance_clk or negedge reset_n) begin
     if (!reset_n) begin
       hit_vector <= '0;
       hit_any <= 1'b0;
-    end else if (!freeze) begin
+    end else begin
       for (int c = 0; c < CHAINS; c++) begin
         hit_vector[c] <= (snoop_match[c] && !(action_select[c] && !stay_update[c]))
                          || (same_append && install_a[c]) || (same_install && install_b[c]);

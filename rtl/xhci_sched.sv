@@ -156,6 +156,7 @@ module xhci_sched #(
 
   // Completions and host credits
   logic [3:0][7:0]  host_credits_p;
+  logic [3:0][7:0]  host_credits_next_p;
   logic             grant_valid;
   logic [1:0]       grant_port;
   logic [4:0]       grant_length;
@@ -181,6 +182,7 @@ module xhci_sched #(
     .cpl_data(cpl_data),
     .cpl_ready(cpl_ready),
     .host_credits(host_credits_p),
+    .host_credits_next(host_credits_next_p),
     .grant_valid(grant_valid),
     .grant_port(grant_port),
     .grant_length(grant_length),
@@ -335,6 +337,8 @@ module xhci_sched #(
   logic [47:0]           slot_a_word;
   logic                  slot_a_append;
   logic                  slot_a_ready;
+  logic [2:0]            slot_a_list;
+  logic [3:0]            slot_a_rule;
   logic                  slot_a_write;
   logic                  head_hit;
   logic [47:0]           head_hit_word;
@@ -353,6 +357,9 @@ module xhci_sched #(
   logic [3:0]            write_valid;
   logic [3:0][10:0]      write_index;
   logic [3:0][47:0]      write_word;
+  logic [3:0][10:0]      match_index;
+  logic [3:0]            append_tail_hits;
+  logic [7:0]            append_tail_banks;
 
   context_pipe u_context_pipe (
     .clk(core_clk),
@@ -386,6 +393,8 @@ module xhci_sched #(
     .slot_a_word(slot_a_word),
     .slot_a_append(slot_a_append),
     .slot_a_ready(slot_a_ready),
+    .slot_a_list(slot_a_list),
+    .slot_a_rule(slot_a_rule),
     .slot_a_write(slot_a_write),
     .head_hit(head_hit),
     .head_hit_word(head_hit_word),
@@ -403,7 +412,10 @@ module xhci_sched #(
     .install_word(install_word),
     .write_valid(write_valid),
     .write_index(write_index),
-    .write_word(write_word)
+    .write_word(write_word),
+    .match_index(match_index),
+    .append_tail_hits(append_tail_hits),
+    .append_tail_banks(append_tail_banks)
   );
 
   // Ready lists
@@ -417,7 +429,6 @@ module xhci_sched #(
   logic [4:0]            action_chain;
   logic [10:0]           action_index;
   logic                  action_remove;
-  logic [3:0]            action_remove_port;
   logic [47:0]           action_word;
 
   ready_lists u_ready_lists (
@@ -432,6 +443,8 @@ module xhci_sched #(
     .slot_a_word(slot_a_word),
     .slot_a_append(slot_a_append),
     .slot_a_ready(slot_a_ready),
+    .slot_a_list(slot_a_list),
+    .slot_a_rule(slot_a_rule),
     .slot_a_write(slot_a_write),
     .head_hit(head_hit),
     .head_hit_word(head_hit_word),
@@ -449,7 +462,6 @@ module xhci_sched #(
     .action_chain(action_chain),
     .action_index(action_index),
     .action_remove(action_remove),
-    .action_remove_port(action_remove_port),
     .action_word(action_word),
     .link_valid(link_valid),
     .link_index(link_index),
@@ -457,6 +469,9 @@ module xhci_sched #(
     .write_valid(write_valid),
     .write_index(write_index),
     .write_word(write_word),
+    .match_index(match_index),
+    .append_tail_hits(append_tail_hits),
+    .append_tail_banks(append_tail_banks),
     .head_word(head_word),
     .head_index(head_index),
     .head_ready_next(head_ready_next),
@@ -468,6 +483,7 @@ module xhci_sched #(
   burst_scheduler u_burst_scheduler (
     .clk(core_clk),
     .reset_n(core_reset_n),
+    .scan_en(scan_en),
     .freeze(freeze),
     .head_word(head_word),
     .head_index(head_index),
@@ -479,7 +495,6 @@ module xhci_sched #(
     .action_chain(action_chain),
     .action_index(action_index),
     .action_remove(action_remove),
-    .action_remove_port(action_remove_port),
     .action_word(action_word),
     .free_count_p(free_count_p),
     .next_tag_p(next_tag_p),
@@ -488,6 +503,7 @@ module xhci_sched #(
     .store_tag_p(store_tag_p),
     .store_data_p(store_data_p),
     .host_credits_p(host_credits_p),
+    .host_credits_next_p(host_credits_next_p),
     .grant_valid(grant_valid),
     .grant_port(grant_port),
     .grant_length(grant_length),
