@@ -23,7 +23,8 @@ run of the testbench then found B1 in the RTL.
      - Each list is split into circular chains (six bulk, two control) with
        only the heads resident. A grant costs one write-back and one refill,
        and the chains refill in parallel.
-     - workload (``burst_rate_pct``), stream_one, context_pipe model
+     - workload (``burst_rate_pct``), stream_one, park_revive (chains of three),
+       context_pipe model
    * - R2
      - An NRDY parks head E at C4 while S0 still holds E eligible, and S1
        grants a parked endpoint in the next cycle. An ERDY meeting a drop

@@ -1195,7 +1195,10 @@ collisions     NRDY, ERDY and ACK meeting a grant or a drop, doorbells against r
                completions, register writes against events, a completion for a free tag,
                the model counterexamples, and in every chain an append that lands in the
                chain while its only head is granted and removed under an NRDY
-park_revive    parking, dropping, revival and re-append
+park_revive    parking, dropping, revival and re-append, and chains of three on every list
+               of every port, built while no port has a host credit, after which every
+               endpoint gets exactly one burst, each chain in its append order and the
+               chains of a list taking turns
 credits        device, host-buffer and tag exhaustion, the burst length rule, host credit
                saturation, a ring-empty completion for a freed tag on every port, a
                doorbell swept across the cycle of a ring-empty update (the last doorbell
@@ -1241,10 +1244,12 @@ ports that shows them. None of the reasons below is proved by the tool.
   passed over for another waiting chain and tried again after it, which still
   keeps the retry rule under Refills.
 
-The RTL of the fourth timing round moved the draw, which now also leaves a
-mutant that inverts bit 7 of the tail index from which an append links. A
-chain of three or more on one list should show it, and the bench has no such
-test yet, so the mutant bar is open again (25 of 30).
+The RTL of the fourth timing round moved the draw, which then also left a
+mutant that inverts bit 7 of the tail index from which an append links. Only
+the third entry of a chain links through the SRAM word of a tail that is
+neither the resident head nor a refill, and no run built a chain of three.
+The park_revive run now builds chains of three on all eight lists and catches
+it.
 
 Own scripts
 ~~~~~~~~~~~

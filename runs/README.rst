@@ -29,7 +29,7 @@ does not apply. Each name links to its record in this folder.
      - --
      - event rate 96.67% with two-entry queues, 99.24% with three
    * - `mutants <mutants.rst>`_
-     - 78a3eca to 472b00a
+     - 78a3eca to the commit after 611925a
      - RTL bench
      - --
      - --
@@ -37,7 +37,7 @@ does not apply. Each name links to its record in this folder.
      - --
      - --
      - --
-     - 21, 23, 24, 25, then 26 of 30 mutants caught (26 needed)
+     - 21 to 26 of 30 mutants caught (26 needed)
    * - `synth_first <synth_first.rst>`_
      - 8b10f6c
      - synthesis
@@ -78,3 +78,13 @@ does not apply. Each name links to its record in this folder.
      - --
      - 52.0% starting utilization
      - logic_cells 60,437; S2 remove decision into the heads misses by 2.2 ns
+   * - `place_round4 <place_round4.rst>`_
+     - 611925a
+     - detailed placement
+     - -1.22
+     - -165
+     - --
+     - --
+     - --
+     - 52.0% starting utilization
+     - logic_cells 64,229; head paths meet, short families miss by up to 1.2 ns

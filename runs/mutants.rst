@@ -81,7 +81,24 @@ now caught by collisions, and control mutant 93 by credits::
    * - 472b00a
      - 26 of 30
      - 20 of 20
+   * - 611925a (timing round 4)
+     - 25 of 30
+     - 20 of 20
+   * - the commit after 611925a
+     - 26 of 30
+     - 20 of 20
 
 Survivors 1, 16, 17 and 28 remain. The plan's section on the verification
 runs gives the reasons we know of, none of them proved by the tool. The bench
 takes 3.3 s for all twelve runs.
+
+Timing round 4 moved the draw, and its new mutant 3 inverts bit 7 of the tail
+index from which an append links. No run built a chain of three, the only case
+in which the link goes through the SRAM word of a tail that is neither the
+resident head nor a refill. The park_revive run now builds chains of three on
+all eight lists, checks that every endpoint is granted exactly once with the
+packets it asked for and that the chains of a list take turns, and catches
+it. The new checks were seen to fail on hand-made faults (a tail bit inverted,
+the bulk chain pointer held, host credits ignored, a grant that keeps its
+head). Survivors 1, 16, 18 (the former 17) and 28 remain, with coverage at
+100% of lines and 99.27% of branches.

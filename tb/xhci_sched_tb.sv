@@ -2090,9 +2090,102 @@ module xhci_sched_tb;
 
   // ---------------------------------------------------------------- parking and revival
 
+  // Chains of three on every list of every port, built while no port has a
+  // host credit, so that each third append links through a tail that is
+  // neither the resident head nor a refill. The slots run from 40 to 47, so
+  // the tails differ in each low slot bit and so in their banks. Each member
+  // then has credits for exactly one burst and leaves its chain when granted.
+  task automatic long_chains();
+    int members [8][18];
+    int size [8];
+    int chains [8];
+    int place [NCTX];
+    int round_last [8][3];
+    int round_first [8][3];
+    int base [NCTX];
+    int packets;
+    int m;
+
+    watchdog = cyc + 4000;
+    packets = 2;
+    m = 0;
+    for (int l = 0; l < 8; l++) begin
+      size[l] = l % 2 == 0 ? 6 : 18;
+      chains[l] = l % 2 == 0 ? 2 : 6;
+      for (int i = 0; i < size[l]; i++) begin
+        members[l][i] = ctx_of(40 + m % 8, 1 + m / 8);
+        base[members[l][i]] = burst_len[members[l][i]];
+        ctx_write(members[l][i], mkw(S_READY, l / 2, l % 2 == 0, 15, 0, 16'h6000 + m, 1, 0));
+        m++;
+      end
+    end
+    wait_mq_empty();
+
+    // appends in list order, port by port
+    order_ctx.delete();
+    order_cyc.delete();
+    order_on = 1'b1;
+    for (int i = 0; i < 18; i++)
+      for (int l = 0; l < 8; l++)
+        if (i < size[l])
+          send_hdr(l / 2, mkh(0, members[l][i], 0, packets, 0));
+    wait_quiet(20);
+    if (order_ctx.size() != 0)
+      fail($sformatf("long chains: %0d bursts with no host credit", order_ctx.size()));
+
+    // one burst each
+    for (int p = 0; p < 4; p++)
+      host_return(p, 100);
+    check_rest("long chains", 1'b1);
+    order_on = 1'b0;
+    for (int c = 0; c < NCTX; c++)
+      place[c] = -1;
+    foreach (order_ctx[i]) begin
+      if (place[order_ctx[i]] >= 0)
+        fail($sformatf("long chains: context %0d granted again in cycle %0d", order_ctx[i], order_cyc[i]));
+      place[order_ctx[i]] = i;
+    end
+    for (int l = 0; l < 8; l++) begin
+      for (int r = 0; r < 3; r++) begin
+        round_first[l][r] = NEVER;
+        round_last[l][r] = -1;
+      end
+      for (int i = 0; i < size[l]; i++) begin
+        int r;
+        int at;
+        r = i / chains[l];
+        at = place[members[l][i]];
+        if (at < 0) begin
+          fail($sformatf("long chains: context %0d of list %0d (append %0d) got no burst", members[l][i], l, i));
+          continue;
+        end
+        if (burst_len[members[l][i]] - base[members[l][i]] != packets)
+          fail($sformatf("long chains: context %0d got %0d packets, expected %0d", members[l][i],
+                         burst_len[members[l][i]] - base[members[l][i]], packets));
+        if (at < round_first[l][r])
+          round_first[l][r] = at;
+        if (at > round_last[l][r])
+          round_last[l][r] = at;
+
+        // a chain serves its members in append order
+        if (i >= chains[l] && place[members[l][i - chains[l]]] > at)
+          fail($sformatf("long chains: context %0d (append %0d) granted before context %0d (append %0d) of its chain",
+                         members[l][i], i, members[l][i - chains[l]], i - chains[l]));
+      end
+
+      // the chains of a list take turns
+      for (int r = 1; r < 3; r++)
+        if (round_first[l][r] < round_last[l][r - 1])
+          fail($sformatf("long chains: list %0d starts round %0d (grant %0d) before round %0d ends (grant %0d)", l,
+                         r, round_first[l][r], r - 1, round_last[l][r - 1]));
+    end
+    $display("long chains: %0d bursts on %0d contexts in chains of three", order_ctx.size(), m);
+  endtask
+
   task automatic t_park_revive();
     int lat_ctxs [$];
     logic [47:0] w;
+    long_chains();
     watchdog = 14000;
     for (int p = 0; p < 4; p++) begin
       for (int k = 0; k < 4; k++) begin

@@ -10,26 +10,26 @@ flat in IHP SG13G2 with 12 SRAMs, at 7.8 ns on `core_clk` and 8.0 ns on
 ![Placed layout](runs/layout.png)
 
 The design is not signed off. Its RTL, bench and constraints are complete and the
-flow reaches detailed placement, but placed timing misses by 2.24 ns and the
+flow reaches detailed placement, but placed timing misses by 1.22 ns and the
 clock tree, routing and full sign-off run are still to come. The timing and size
-figures below come from commit `dd4e308` and the bench, coverage and mutant
-figures from `472b00a`, which changes only the bench. Each row names the record
-under `runs/`.
+figures below come from commit `611925a` and the bench, coverage and mutant
+figures from the commit after it, which changes only the bench and documents.
+Each row names the record under `runs/`.
 
 ## Targets and measured results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at the slow corner | 7.8 ns | WNS -2.24 ns, TNS -1,481 ns after placement | place_round3 |
-| placed WNS, before the clock tree | about -0.39 ns | -2.24 ns | place_round3 |
+| core clock, setup at the slow corner | 7.8 ns | WNS -1.22 ns, TNS -165 ns after placement | place_round4 |
+| placed WNS, before the clock tree | about -0.39 ns | -1.22 ns | place_round4 |
 | event rate on the workload run | at least 99% | 99.29% | mutants |
 | burst rate on the workload run | at least 99% | 99.57% | mutants |
 | ERDY latency without contention | at most 10 cycles | 8 cycles | mutants |
 | bench runs | all pass | 12 of 12 | mutants |
-| coverage | 90% of lines and branches | 100% and 99.25% | mutants |
+| coverage | 90% of lines and branches | 100% and 99.27% | mutants |
 | mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | mutants |
-| logic cells | about 31,000 planned (bar 93,000) | 60,437 | place_round3 |
-| outline | 4:3 at 52% starting utilization | 2,185.92 x 1,640.52 um, 52.0% | place_round3 |
+| logic cells | about 31,000 planned (bar 93,000) | 64,229 | place_round4 |
+| outline | 4:3 at 52% starting utilization | 2,207.04 x 1,655.64 um, 52.0% | place_round4 |
 | macro area | at least 768,700 um2 | 768,756 um2 from the macro views, not yet read by sign-off | -- |
 | static IR drop | 3% (36 mV) per rail | 9.7 mV on VSS, an estimate with assumed activity | not yet a sign-off run |
 | insertion delay | at most 3.0 ns | not measured on the flow's tree yet | -- |
@@ -57,17 +57,18 @@ Closed:
   four-state reset check of the RTL in Icarus (on a Yosys-elaborated copy,
   since Icarus cannot compile a variable index followed by a part select).
 - Sign-off's mutant check (26 of 30, 20 of 20 in control) and coverage check
-  (100% of lines, 99.25% of branches), both in CI.
+  (100% of lines, 99.27% of branches), both in CI.
 
 Open (each is in `signoff/pending` where sign-off or the project's own check
 measures it):
 
-- Placed timing misses by 2.24 ns. The worst paths run from the S2 burst
-  length through the remove decision into the heads, and the next RTL step is
-  named in the pending list.
-- Four mutants survive (1, 16, 17 and 28). The plan gives the reasons we know
+- Placed timing misses by 1.22 ns (TNS -165 ns). The misses are spread over
+  short families (FIFO pop into the arbiter, the S1 choice, the bank address
+  behind the freeze, the tracker's next tag), and the next RTL steps are in
+  the run record place_round4.
+- Four mutants survive (1, 16, 18 and 28). The plan gives the reasons we know
   of, none of them proved by the tool.
-- The logic-cell count is twice the plan's estimate (60,437 against about
+- The logic-cell count is twice the plan's estimate (64,229 against about
   31,000) and no depth from 8 to 24 comes near it.
 - The clock tree (a trial tree reached 3.02 ns on one SRAM clock pin), hold
   repair, routing, GDS, the full sign-off run in both modes and the
