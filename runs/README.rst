@@ -29,7 +29,7 @@ does not apply. Each name links to its record in this folder.
      - --
      - event rate 96.67% with two-entry queues, 99.24% with three
    * - `mutants <mutants.rst>`_
-     - 78a3eca to the commit after 611925a
+     - 78a3eca to 0f6c9d6
      - RTL bench
      - --
      - --

@@ -84,7 +84,7 @@ now caught by collisions, and control mutant 93 by credits::
    * - 611925a (timing round 4)
      - 25 of 30
      - 20 of 20
-   * - the commit after 611925a
+   * - 0f6c9d6
      - 26 of 30
      - 20 of 20
 

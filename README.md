@@ -13,7 +13,7 @@ The design is not signed off. Its RTL, bench and constraints are complete and th
 flow reaches detailed placement, but placed timing misses by 1.22 ns and the
 clock tree, routing and full sign-off run are still to come. The timing and size
 figures below come from commit `611925a` and the bench, coverage and mutant
-figures from the commit after it, which changes only the bench and documents.
+figures from `0f6c9d6`, which changes only the bench and documents.
 Each row names the record under `runs/`.
 
 ## Targets and measured results
