@@ -8,7 +8,7 @@ FLOW_WORK := $(CURDIR)/build/flow
 RESULTS := build/flow/results/ihp-sg13g2/xhci_sched/base
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all model cases test-model fifo-depths bench mutants synth floorplan place cts route final early check-floorplan placed-timing scan-shift four-state power-sources signoff ci
+.PHONY: all model cases test-model fifo-depths bench mutants synth floorplan place cts route final early check-floorplan placed-timing scan-shift four-state insertion-delay power-sources signoff ci
 
 all: final
 
@@ -65,13 +65,21 @@ power-sources: final
 	ODB=$(RESULTS)/6_final.odb OUT=build/power_sources.toml openroad -no_splash -exit -threads $(NUM_CORES) scripts/power_sources.tcl > build/power_sources.log
 	sed -n '/^# feed points begin/,/^# feed points end/p' $(SIGNOFF_CONFIG) | sed '1d;$$d' | diff - build/power_sources.toml
 
+# Insertion delay and port-register skew of the routed design, at both corners
+insertion-delay: final
+	status=0; for corner in slow fast; do \
+		ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef CORNER=$$corner \
+		openroad -no_splash -exit -threads $(NUM_CORES) scripts/insertion_delay.tcl > build/insertion_delay_$$corner.log 2>&1 || status=1; \
+		grep -E '^(ok|FAIL|insertion_delay)' build/insertion_delay_$$corner.log; \
+	done; exit $$status
+
 # Four-state reset check of the RTL
 four-state:
 	sh scripts/four_state_sim.sh
 
 # Full sign-off from a clean checkout
-signoff: final fifo-depths four-state check-floorplan scan-shift power-sources
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
+signoff: final fifo-depths four-state check-floorplan scan-shift insertion-delay power-sources
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff/full
 
 # Continuous integration
 ci: test-model fifo-depths four-state mutants early check-floorplan scan-shift

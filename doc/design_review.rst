@@ -108,8 +108,8 @@ run of the testbench then found B1 in the RTL.
      - minor
      - The budget covers 1,404 pins with 1,650 to 3,300 delay cells, placed in
        the channels.
-     - hold repair count of the first clock-tree run, sign-off hold slack
-       (planned)
+     - the run record First clock tree (15 delay cells on 12 SRAM inputs,
+       with the SRAM clocks hung early), sign-off hold slack
    * - R11
      - At ``FIFO_DEPTH`` 24 the link domain holds 3,840 storage flops. With
        chains of at most 450 that takes nine chains, and the seven left cannot

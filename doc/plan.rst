@@ -704,7 +704,10 @@ shared channel. The channel holds both banks' capture registers, input selects,
 write queues, patches and hold buffers. Back-to-back banks of
 neighbouring pairs need only their keep-out. The trackers form facing pairs in
 the east corners, 0 over 1 in the north-east and 3 over 2 in the south-east,
-each with its logic in its channel. Macros are R0 or MX, on the manufacturing
+each with its logic in its channel. No vertical routing layer crosses an SRAM,
+so a channel can be reached only through its open ends. The tracker pairs
+therefore stand 100 um off the east edge of the core, which opens both ends of
+their channels. Macros are R0 or MX, on the manufacturing
 grid, with a 20 um keep-out, and are placed by a script that finds them by
 master name.
 
@@ -847,6 +850,15 @@ Clock tree
 Insertion delay is at most 3.0 ns on both clocks, to balance with the link
 layers, the transfer engine and the ring manager on the same clocks. Our own
 insertion-delay script measures it on the routed database.
+
+The tree builder would put the SRAMs on its macro tree, balanced against the
+clock gates, and a trial tree clocked one bank 3.02 ns late, after its own
+capture flops. The flow therefore takes the twelve ``A_CLK`` pins off before
+the tree is built and hangs each one afterwards on a tree buffer through a
+short buffer chain of its own, at about 2.2 ns at the slow corner. That is at
+the early end of the registers, so the read path keeps its margin and the data
+and mask inputs need few hold cells. Clocking the SRAMs earlier still would
+cost the write enable its setup, since its path from the C5 stage is long.
 
 Cells and FIFO depth
 ~~~~~~~~~~~~~~~~~~~~
@@ -1270,11 +1282,15 @@ intake FIFO at every depth      make fifo-depths    one-bit Gray steps, data and
                                                     8, 12, 16, 20 and 24
 floorplan check                 make                utilization, keep-outs, pin sides, macro
                                 check-floorplan     orientation, chains, routing layers, grid
-insertion delay                 not written yet     at most 3.0 ns on both clocks
+insertion delay                 make                at most 3.0 ns on both clocks at the slow and fast
+                                insertion-delay     corners, every flop and SRAM clocked, and the
+                                                    port registers within 500 ps of their mean
+                                                    clock arrival
 ==============================  ==================  =================================================
 
-All but the last run in CI. Icarus cannot compile a variable index into a
-packed array followed by a part select, which four RTL files use, so the
-four-state check simulates the design as Yosys elaborates it.
+All but the last run in CI, which needs the routed database. Icarus cannot
+compile a variable index into a packed array followed by a part select, which
+four RTL files use, so the four-state check simulates the design as Yosys
+elaborates it.
 
 The block is flat, so no flat timing across a hierarchy is needed.

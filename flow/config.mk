@@ -58,6 +58,8 @@ export MACRO_HALO_PINS = 10
 export MACRO_CHANNEL = 80
 export CENTRE_WIDTH = 100
 export EAST_PORT_SPAN = 340
+# Global routing overflowed across the south-east trackers while their channel opened only to the west.
+export TRACKER_EAST_GAP = 100
 export TAPCELL_TCL = $(PROJECT_ROOT)/flow/tapcell.tcl
 export MAKE_TRACKS = $(PROJECT_ROOT)/flow/tracks.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macro_place.tcl
@@ -75,10 +77,49 @@ export SCAN_CHAINS = 16
 export SCAN_LINK_CHAINS = 2
 
 # Clock tree
+# The fanout limit of 8 holds on the clock nets too, so leaves take at most 8 sinks. Buffers every 200 um on the
+# trunk gave 2.56 ns of slow-corner latency on an earlier placement where 100 um gave 3.04 ns.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 200
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/sram_clock_detach.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.03
+export SRAM_CLOCK_TCL = $(PROJECT_ROOT)/flow/sram_clock_attach.tcl
+# SRAM clock pins are hung on the tree at about 2.2 ns, at the early end of the registers' 2.2 to 3.0 ns. The read
+# path keeps about 1.8 ns of slack there, the data and mask inputs sit near their hold at the slow corner, and the
+# write enable, whose RTL path is long, loses as little setup as that allows.
+export SRAM_CLOCK_LATENCY = 2.2
+export SRAM_CLOCK_WEIGHT = 1000
+export SRAM_CLOCK_SPACING = 500
+export SRAM_CLOCK_STAGE_DELAY = 0.12
+export SRAM_CLOCK_BUFFER = sg13g2_buf_8
+export CTS_SETUP_TNS_PERCENT = 20
+export CTS_SETUP_MAX_PASSES = 5
+export HOLD_SLACK_MARGIN = 0.05
+
+# Global route
+# The stock repair at global route is slow at this size, so it is skipped. Slew and capacitance are then not
+# repaired after the tree (the record First route).
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route_pre.tcl
+export SRAM_ANTENNA_TCL = $(PROJECT_ROOT)/flow/sram_antenna.tcl
+export GRT_ADJUSTMENT_METAL2 = 0.30
+export GRT_ADJUSTMENT_METAL3 = 0.20
+export GRT_ADJUSTMENT_UPPER = 0.0
+# Overflow fell to 509 after 15 rounds, at the mouths of the bank and tracker channels, and rose again after 20 in
+# another run, so the router stops at 15 and the rest is left to detailed routing (the record First route).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route_post.tcl
+# Antenna repair at global route reroutes its nets through the congested grid, which had not ended its first round
+# after 17 minutes, so it runs once after detailed routing instead.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+
+# Detailed route
+# Signals stay on Metal1 to Metal5, as the layer plan gives TopMetal1 to the grid and TopMetal2 to the chip. The
+# router takes its layers from the set_routing_layers of flow/fastroute.tcl (Metal2 to Metal5, with pin access on
+# Metal1), and stops after 30 rounds.
+export DETAILED_ROUTE_ARGS = -droute_end_iter 30 -drc_report_iter_step 5 -verbose 1
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 export SKIP_REPORT_METRICS ?= 1

@@ -73,7 +73,8 @@ set ::env(DIE_AREA) [format "0 0 %.2f %.2f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
 
 # Floorplan fit
-# From west to east the core holds the FIFO band, the bank column with its halos, the pipeline centre and a tracker.
+# From west to east the core holds the FIFO band, the bank column with its halos, the pipeline centre, a tracker and
+# the routing gap east of it.
 set bank [$db findMaster RM_IHPSG13_1P_256x48_c2_bm_bist]
 set tracker [$db findMaster RM_IHPSG13_1P_64x64_c2_bm_bist]
 set bank_width [expr {[$bank getWidth] / double($dbu)}]
@@ -84,7 +85,7 @@ set halo $::env(MACRO_HALO)
 set channel $::env(MACRO_CHANNEL)
 set centre_width $::env(CENTRE_WIDTH)
 set band_width [expr {$fifo_area / ($core_height * $::env(FIFO_BAND_DENSITY))}]
-set row_needed [expr {$band_width + $bank_width + 2 * $halo + $centre_width + $tracker_width + $halo}]
+set row_needed [expr {$band_width + $bank_width + 2 * $halo + $centre_width + $tracker_width + $halo + $::env(TRACKER_EAST_GAP)}]
 set column_height [expr {4 * (2 * $bank_height + $channel) + 3 * $halo}]
 set east_height [expr {2 * (2 * $tracker_height + $channel + 2 * $halo) + $::env(EAST_PORT_SPAN)}]
 

@@ -74,10 +74,12 @@ for {set pair 0} {$pair < 4} {incr pair} {
 }
 
 # Tracker pairs
-# Trackers 0 over 1 in the north-east corner and 3 over 2 in the south-east, each pair facing its own channel.
+# Trackers 0 over 1 in the north-east corner and 3 over 2 in the south-east, each pair facing its own channel. No
+# vertical layer crosses an SRAM, so each channel is left open at both ends: TRACKER_EAST_GAP um stay free between
+# the trackers and the east edge of the core.
 set tracker_height [height_of [lindex $trackers 0]]
 set tracker_width [width_of [lindex $trackers 0]]
-set tracker_x [expr {int(floor(($core_ux - $halo - $tracker_width) / 0.48))}]
+set tracker_x [expr {int(floor(($core_ux - $halo - $::env(TRACKER_EAST_GAP) - $tracker_width) / 0.48))}]
 set channel_rows [rows_for [expr {$tracker_height + $channel}]]
 set north_lower [expr {int(floor(($core_uy - $halo_pins) / 3.78)) - $channel_rows - [rows_for $tracker_height]}]
 place_on_grid [lindex $trackers 0] $tracker_x [expr {$north_lower + $channel_rows}] R0

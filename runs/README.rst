@@ -88,3 +88,23 @@ does not apply. Each name links to its record in this folder.
      - --
      - 52.0% starting utilization
      - logic_cells 64,229; head paths meet, short families miss by up to 1.2 ns
+   * - `cts_first <cts_first.rst>`_
+     - dd4e308 RTL, flow of the commit that adds this record
+     - clock tree and repair
+     - -1.80
+     - -837
+     - -0.031 (fast)
+     - --
+     - --
+     - 60% utilization
+     - insertion delay 2.77 ns, SRAM clocks at 2.2 ns, 15 hold cells at SRAM inputs
+   * - `route_first <route_first.rst>`_
+     - dd4e308 RTL, flow of the commit that adds this record
+     - global route (detailed routing not finished when recorded)
+     - -3.80
+     - -2,521
+     - -0.33
+     - 509 after 15 rounds
+     - 60,490 after the first round
+     - 61% utilization
+     - overflow at the channel mouths, 396 slew misses, insertion delay 3.40 ns at global route

@@ -1,6 +1,8 @@
 """Small PNG of a placed or routed xhci_sched for the README.
 
-Usage: $PYTHON_EXE scripts/layout_picture.py DATABASE.odb OUTPUT.png
+Usage: $PYTHON_EXE scripts/layout_picture.py DATABASE.odb OUTPUT.png [CONGESTION.rpt]
+
+With a global router's congestion report, its overflowing cells are drawn in red.
 """
 
 import os
@@ -39,10 +41,19 @@ def role_of(master, instance):
     return f"{role} {index.group()}"
 
 
+def read_congestion(report):
+    boxes = []
+    with open(report) as handle:
+        for match in re.finditer(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", handle.read()):
+            boxes.append(db.DBox(*[float(value) for value in match.groups()]))
+    return boxes
+
+
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) not in (3, 4):
         raise SystemExit(__doc__)
-    database, picture = sys.argv[1:]
+    database, picture = sys.argv[1:3]
+    congestion = read_congestion(sys.argv[3]) if len(sys.argv) == 4 else []
     records = read_dump(database)
 
     layout = db.Layout()
@@ -54,6 +65,9 @@ def main():
     label_layer = layout.layer(4, 0)
     pin_layer = layout.layer(5, 0)
     density_layers = [layout.layer(10 + level, 0) for level in range(len(DENSITY_COLOURS))]
+    overflow_layer = layout.layer(6, 0)
+    for shape in congestion:
+        top.shapes(overflow_layer).insert(shape)
 
     def box(values):
         return db.DBox(*[float(value) for value in values])
@@ -114,13 +128,14 @@ def main():
     add_layer(macro_layer, "#f3e2c4", "#8a5a00", 0, 2)
     add_layer(label_layer, "#000000", "#000000", 0)
     add_layer(pin_layer, "#c0392b", "#c0392b", 0)
+    add_layer(overflow_layer, "#e8000b", "#e8000b", 0)
     add_layer(outline, "#ffffff", "#000000", 1, 2)
 
     margin = 0.02 * die.width()
     target = die.enlarged(margin, margin)
     height = int(round(WIDTH * target.height() / target.width()))
     view.save_image_with_options(picture, WIDTH, height, 1, 2, 0, target, False)
-    print(f"layout_picture: {picture} ({WIDTH} x {height})")
+    print(f"layout_picture: {picture} ({WIDTH} x {height}), {len(congestion)} overflowing cells drawn")
 
 
 if __name__ == "__main__":

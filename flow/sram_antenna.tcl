@@ -1,0 +1,62 @@
+# Antenna diodes at the SRAM boundary, before global routing
+# The SRAM abstracts carry no antenna values, so a long net into an SRAM input, or out of A_DOUT into a gate, can
+# break the rule in the GDS while check_antennas passes. Each SRAM input gets a diode in the row in front of its
+# pin, and each gate that an SRAM drives gets one beside it. Inputs tied off by a tie cell are left out, because the
+# tie cell's own diffusion is on the net.
+
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+if {$diode_master eq "NULL"} {
+    error "sram_antenna: no master sg13g2_antennanp"
+}
+set row_height [expr {round(3.78 * [$block getDbUnitsPerMicron])}]
+set halo_pins [expr {round($::env(MACRO_HALO_PINS) * [$block getDbUnitsPerMicron])}]
+
+proc tied {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} { return 1 }
+    }
+    return 0
+}
+
+proc add_diode {net x y} {
+    set diode [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_antennanp] \
+        "sram_antenna_[$net getId]_[incr ::sram_antenna_count]"]
+    [$diode findITerm A] connect $net
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+}
+
+set ::sram_antenna_count 0
+set inputs 0
+set loads 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set box [$macro getBBox]
+    set row_y [expr {[$macro getOrient] eq "R0" ? [$box yMin] - $halo_pins - $row_height : [$box yMax] + $halo_pins}]
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        if {[$iterm isInputSignal]} {
+            if {[tied $net]} continue
+            add_diode $net $pin_x $row_y
+            incr inputs
+        } elseif {[$iterm isOutputSignal]} {
+            foreach load [$net getITerms] {
+                if {$load eq $iterm || ![$load isInputSignal]} continue
+                lassign [[$load getInst] getLocation] x y
+                add_diode $net $x $y
+                incr loads
+            }
+        }
+    }
+}
+if {$inputs == 0} {
+    error "sram_antenna: no SRAM input found"
+}
+puts "SRAM antennas: $inputs diodes at SRAM inputs, $loads at gates that the SRAMs drive"
+
+global_connect
+detailed_placement
+check_placement -verbose
