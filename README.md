@@ -9,12 +9,15 @@ flat in IHP SG13G2 with 12 SRAMs, at 7.8 ns on `core_clk` and 8.0 ns on
 
 ![Placed layout](runs/layout.png)
 
-The design is not signed off. Its RTL, bench and constraints are complete and the
-flow reaches detailed placement, but placed timing misses by 1.22 ns and the
-clock tree, routing and full sign-off run are still to come. The timing and size
-figures below come from commit `611925a` and the bench, coverage and mutant
-figures from `0f6c9d6`, which changes only the bench and documents.
-Each row names the record under `runs/`.
+The design is not signed off. Its RTL, bench and constraints are complete. The
+flow builds the clock tree and reaches global routing, but placed timing misses
+by 1.22 ns, global routing leaves overflow at the SRAM channel mouths, and no
+clean routed database, GDS or full sign-off run exists yet. The placement and
+size figures below come from commit `611925a`, the bench, coverage and mutant
+figures from `0f6c9d6`, which changes only the bench and documents, and the
+clock-tree and routing figures from the first full pass, which ran the flow of
+commit `b09701c` on the RTL of `dd4e308` (timing round 3). Each row names the
+record under `runs/`.
 
 ## Targets and measured results
 
@@ -32,8 +35,12 @@ Each row names the record under `runs/`.
 | outline | 4:3 at 52% starting utilization | 2,207.04 x 1,655.64 um, 52.0% | place_round4 |
 | macro area | at least 768,700 um2 | 768,756 um2 from the macro views, not yet read by sign-off | -- |
 | static IR drop | 3% (36 mV) per rail | 9.7 mV on VSS, an estimate with assumed activity | not yet a sign-off run |
-| insertion delay | at most 3.0 ns | not measured on the flow's tree yet | -- |
-| hold, DRC, LVS, antennas, crossings | clean | not run (no routed database yet) | -- |
+| insertion delay | at most 3.0 ns | 2.77 ns (2.91 ns derated) after the tree, 3.40 ns derated at global route | cts_first, route_first |
+| port-register clock skew | within 0.5 ns of the mean arrival | 0.24 ns on `core_clk`, 0.16 ns on `link_clk` after the tree | cts_first |
+| setup after the tree and repair | 7.8 ns | WNS -1.80 ns, TNS -837 ns (round-3 RTL) | cts_first |
+| hold after the tree | met at both corners | met at the slow corner, -0.031 ns on `reg_rdata` at the fast corner | cts_first |
+| global-route overflow | none | 509 after 15 rounds | route_first |
+| DRC, LVS, antennas, crossings | clean | not run (no clean routed database yet) | -- |
 
 ## Status
 
@@ -70,9 +77,12 @@ measures it):
   of, none of them proved by the tool.
 - The logic-cell count is twice the plan's estimate (64,229 against about
   31,000) and no depth from 8 to 24 comes near it.
-- The clock tree (a trial tree reached 3.02 ns on one SRAM clock pin), hold
-  repair, routing, GDS, the full sign-off run in both modes and the
-  insertion-delay script are not done.
+- The clock tree and hold repair run, with the SRAM clock pins hung on the
+  tree at about 2.2 ns, but insertion delay reached 3.40 ns (derated) at
+  global route. Global routing leaves 509 of overflow at the mouths of the
+  80 um bank channels, and detailed routing of that database was not clean
+  after its first round. Taller channels and slew repair at global route come
+  next; GDS and the full sign-off run in both modes are not done.
 - The workload's event rate is at least 99% on the bench's seed but fell to
   98.57% on one of nine other seeds.
 
@@ -90,6 +100,8 @@ pytest, and rumur for the models.
 | `make bench` | sign-off's bench check alone |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages, each saving its database under `build/flow` |
 | `make placed-timing` | slow-corner setup of the placed database with the functional constraints |
+| `make insertion-delay` | insertion delay and port-register clock skew of the routed database at both corners |
+| `make power-sources` | the supply feed points of the routed database against the sign-off configuration |
 | `make signoff` | every stage to GDS, the full sign-off run and the project's own checks |
 
 `.ci/run` installs what the checks need and runs `make ci`.
