@@ -55,7 +55,9 @@ export FIFO_INSTANCE_PATTERN = *u_intake_fifo*
 export FIFO_BAND_DENSITY = 0.60
 export MACRO_HALO = 20
 export MACRO_HALO_PINS = 10
-export MACRO_CHANNEL = 80
+# Every net into a bank or tracker channel enters at its open ends, and at 80 um the mouths ran out of tracks (the
+# records First route and Second global route).
+export MACRO_CHANNEL = 120
 export CENTRE_WIDTH = 100
 export EAST_PORT_SPAN = 340
 # Global routing overflowed across the south-east trackers while their channel opened only to the west.
@@ -103,11 +105,11 @@ export HOLD_SLACK_MARGIN = 0.05
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route_pre.tcl
 export SRAM_ANTENNA_TCL = $(PROJECT_ROOT)/flow/sram_antenna.tcl
-export GRT_ADJUSTMENT_METAL2 = 0.30
-export GRT_ADJUSTMENT_METAL3 = 0.20
-export GRT_ADJUSTMENT_UPPER = 0.0
-# Overflow fell to 509 after 15 rounds, at the mouths of the bank and tracker channels, and rose again after 20 in
-# another run, so the router stops at 15 and the rest is left to detailed routing (the record First route).
+export GRT_ADJUSTMENT_METAL2 = 0.45
+export GRT_ADJUSTMENT_METAL3 = 0.35
+export GRT_ADJUSTMENT_UPPER = 0.10
+# With 80 um channels the overflow rose again after 20 rounds, so the router stops at 15 and leaves what remains to
+# detailed routing. With 120 um channels 13 were left after 15 rounds (the record Second global route).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route_post.tcl
 # Antenna repair at global route reroutes its nets through the congested grid, which had not ended its first round

@@ -108,3 +108,13 @@ does not apply. Each name links to its record in this folder.
      - 60,490 after the first round
      - 61% utilization
      - overflow at the channel mouths, 396 slew misses, insertion delay 3.40 ns at global route
+   * - `route_second <route_second.rst>`_
+     - 611925a RTL, flow of e9d8984 with 120 um channels
+     - global route
+     - -4.87
+     - -837
+     - -0.46
+     - 13 after 15 rounds
+     - --
+     - 60% utilization
+     - channel mouths clear; clock latency 4.10 ns at global route
