@@ -91,7 +91,8 @@ run of the testbench then found B1 in the RTL.
      - S1 grants any eligible head, with host credits and tags counted net of
        the grant in S2, so one port is granted in consecutive cycles from
        different chains.
-     - stream_one, stream_two
+     - stream_one, stream_two, credits (consecutive grants on a port with
+       few host credits)
    * - R9
      - Trackers 0 and 1 side by side need 1,569 um against 985 um of east
        half. Spread over the bank column they leave about 1,160 um for a

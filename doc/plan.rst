@@ -745,6 +745,12 @@ density of 70 to 65%, or 77% in the 111 um that the planning outline leaves.
 The patches take about 8,500 um2 of it. If the first synthesis shows less room
 than that, the patches move to the pipeline centre together with the C3 merge.
 
+The synthesized outline is larger than the planning one, and its core of
+1,625 um height leaves channels of up to 143 um. The channels are 120 um. Every
+net into a channel enters at its ends, and at 80 um the global router left 509
+of overflow at their east mouths, against 13 at 120 um (the run records First
+route and Second global route).
+
 Pins
 ~~~~
 
@@ -1215,8 +1221,11 @@ credits        device, host-buffer and tag exhaustion, the burst length rule, ho
                saturation, a ring-empty completion for a freed tag on every port, a
                doorbell swept across the cycle of a ring-empty update (the last doorbell
                that keeps ``work`` and the first that does not are two or more cycles
-               apart, because ``db_ready`` is low in the update's cycle), and ports with
-               different host credits, each cutting a grant in one round
+               apart, because ``db_ready`` is low in the update's cycle), ports with
+               different host credits, each cutting a grant in one round, and three
+               endpoints of one port granted in consecutive cycles on 5 to 20 host
+               credits, each length the smaller of its device limit and the credits
+               left, with none granted once they are spent
 backpressure   ``burst_ready`` low, a FIFO filled by a burst, full doorbell and completion
                queues
 registers      all registers, the counts, ``CTX_CMD``, a read and a doorbell on the

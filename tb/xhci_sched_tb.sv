@@ -511,6 +511,7 @@ module xhci_sched_tb;
   bit order_on = 1'b0;
   int order_ctx [$];
   int order_cyc [$];
+  int order_len [$];
   int burst_cnt [NCTX];
   int burst_len [NCTX];
   int last_burst_cyc [NCTX];
@@ -711,6 +712,7 @@ module xhci_sched_tb;
     if (order_on) begin
       order_ctx.push_back(ctx);
       order_cyc.push_back(cyc);
+      order_len.push_back(len);
     end
     if (busy[ctx]) begin
       rem[ctx] -= len;
@@ -3320,6 +3322,78 @@ module xhci_sched_tb;
         if (burst_len[e[p]] - length0[p] != 6)
           fail($sformatf("host credits per port, round %0d: context %0d of port %0d got %0d packets, expected 6",
                          round, e[p], p, burst_len[e[p]] - length0[p]));
+    end
+
+    // Back-to-back grants on few host credits. Three bulk endpoints of port 0
+    // become eligible together while the port has no host credit, and one
+    // return then lets them be granted in consecutive cycles. Each grant's
+    // compare in S1 sees the credits left after the grant in S2, so every
+    // length is the smaller of the device limit and the credits left, and no
+    // grant is made once they are spent. The remainders cover counts with
+    // bit 3 set and clear.
+    for (int round = 0; round < 6; round++) begin
+      int host;
+      int limit [3];
+      int e [3];
+      int sink;
+      int left;
+      int expect_len;
+      string lengths;
+      case (round)
+        0: begin host = 10; limit = '{4, 12, 12}; end
+        1: begin host = 12; limit = '{2, 16, 16}; end
+        2: begin host = 6; limit = '{2, 4, 12}; end
+        3: begin host = 5; limit = '{1, 1, 8}; end
+        4: begin host = 20; limit = '{4, 8, 16}; end
+        default: begin host = 9; limit = '{12, 3, 2}; end
+      endcase
+      sink = ctx_of(24, 9);
+      ctx_write(sink, mkw(S_READY, 0, 0, 15, 0, 16'h3F30, 1, 0));
+      drain_host(0, sink);
+      for (int i = 0; i < 3; i++) begin
+        e[i] = ctx_of(40 + round, 2 + i);
+        ctx_write(e[i], mkw(S_READY, 0, 0, 15, 0, 16'h0E00 + 16'(3 * round + i), 1, 0));
+        send_hdr(0, mkh(0, e[i], 0, limit[i], 0));
+      end
+      wait_quiet(30);
+      order_ctx.delete();
+      order_cyc.delete();
+      order_len.delete();
+      order_on = 1'b1;
+      host_return(0, host);
+      wait_mq_empty();
+      wait_quiet(30);
+      order_on = 1'b0;
+
+      left = host;
+      lengths = "";
+      foreach (order_ctx[i]) begin
+        int k;
+        int device;
+        k = -1;
+        for (int j = 0; j < 3; j++)
+          if (order_ctx[i] == e[j])
+            k = j;
+        device = k < 0 ? 0 : limit[k];
+        if (left <= 0)
+          fail($sformatf("back-to-back host credits, round %0d: context %0d granted %0d packets in cycle %0d with no host credit left",
+                         round, order_ctx[i], order_len[i], order_cyc[i]));
+        expect_len = device < left ? device : left;
+        if (order_len[i] != expect_len)
+          fail($sformatf("back-to-back host credits, round %0d: context %0d (limit %0d) got %0d packets in cycle %0d with %0d host credits left, expected %0d",
+                         round, order_ctx[i], device, order_len[i], order_cyc[i], left, expect_len));
+        if (i > 0 && order_cyc[i] != order_cyc[i - 1] + 1)
+          fail($sformatf("back-to-back host credits, round %0d: grants in cycles %0d and %0d are not consecutive",
+                         round, order_cyc[i - 1], order_cyc[i]));
+        if (k >= 0)
+          limit[k] -= order_len[i];
+        left -= order_len[i];
+        lengths = {lengths, $sformatf(" %0d", order_len[i])};
+      end
+      $display("back-to-back host credits, round %0d: %0d host credits, grants of%s packets", round, host, lengths);
+      host_return(0, 31);
+      host_return(0, 31);
+      check_rest("back-to-back host credits", 1'b1);
     end
   endtask
 
