@@ -118,3 +118,13 @@ does not apply. Each name links to its record in this folder.
      - --
      - 60% utilization
      - channel mouths clear; clock latency 4.10 ns at global route
+   * - `place_round5 <place_round5.rst>`_
+     - 0f6c9d6 plus trial RTL (not landed)
+     - detailed placement
+     - -1.00 to -2.45
+     - -118 to -449
+     - --
+     - --
+     - --
+     - 52.0% starting utilization
+     - no gain beyond run-to-run spread; not landed
