@@ -65,8 +65,25 @@ which sit behind one of the clock gates added in timing round 4, and the clock
 skew of 2.2 ns then shows in the worst setup paths (``s2_exceeded`` at
 -4.87 ns, the C3 merge at -4.5 ns) and in the hold misses on scan inputs of
 the write queues. After the tree the same design read -1.18 ns with placement
-estimates. One likely cause is the clock nets' wiring: the flow takes the
-tree's double-spacing rule off every clock net before global routing, which
-the first route's overflow called for and this route no longer needs. That
-has not been checked. Detailed routing was not started, because timing is
-far from met at global route.
+estimates.
+
+The flow takes the tree's double-spacing rule off every clock net before global
+routing, which the first route's overflow called for. A second global route
+of the same tree with the rules kept (a switch in a scratch copy of the hook,
+not committed) ended with 1 of overflow, but the latest arrival rose to
+4.86 ns and setup read -3.98 ns, so the rules are not the cause. Tracing that
+arrival at global route shows where the time goes::
+
+    core_clk root to the patch gate's clock input (11 stages)     2.45 ns
+    g_patch[3].u_patch_gate (sg13g2_slgcp_1) GCLK                 2.68 ns
+    clkbuf_0 of the gated clock (sg13g2_buf_16)                   3.63 ns
+    clkbuf_2_3_0 of the gated clock                               4.49 ns
+    clkbuf_3_7 of the gated clock, 7 loads                        4.86 ns
+
+The weak gate drives the root buffer of its own subtree over a long net, and
+the subtree's stages take about 0.9 ns each, which points at long wires below
+the gate. The bank's drain-patch registers are spread between the bank channel
+and the pipeline centre, since they take the C5 write and feed the C3 merge.
+The next run should keep each patch gate's registers together or give its
+subtree shorter wires, and route clock nets on the upper layers. Detailed
+routing was not started, because timing is far from met at global route.
