@@ -7,24 +7,26 @@ issues one burst command per core cycle to the transfer engine. It is built
 flat in IHP SG13G2 with 12 SRAMs, at 7.8 ns on `core_clk` and 8.0 ns on
 `link_clk`; a timing ECO on the signed-off database is to close 7.5 ns.
 
-![Placed layout](runs/layout.png)
+![Placed layout of timing round 4 with 120 um SRAM channels (run route_second)](runs/layout.png)
 
 The design is not signed off. Its RTL, bench and constraints are complete. The
-flow builds the clock tree and reaches global routing, but placed timing misses
-by 1.22 ns, global routing leaves overflow at the SRAM channel mouths, and no
-clean routed database, GDS or full sign-off run exists yet. The placement and
-size figures below come from commit `611925a`, the bench, coverage and mutant
-figures from `0f6c9d6`, which changes only the bench and documents, and the
-clock-tree and routing figures from the first full pass, which ran the flow of
-commit `b09701c` on the RTL of `dd4e308` (timing round 3). Each row names the
-record under `runs/`.
+flow builds the clock tree and global routing is nearly clean, but placed
+timing misses by 1.22 to 1.44 ns, the clock tree runs over its insertion limit
+at global route, and no clean routed database, GDS or full sign-off run exists
+yet. The RTL is that of timing round 4 (`611925a`). Its placement and size
+figures come from `611925a`, the bench, coverage and mutant figures from
+`021b7ad`, which changes only the bench and documents, and the clock-tree and
+global-route figures from the run of `5cbcf3c`'s flow (the record
+route_second). The first full pass (`cts_first`, `route_first`) ran on the
+timing-round-3 RTL with 80 um SRAM channels. Each row names the record under
+`runs/`.
 
 ## Targets and measured results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at the slow corner | 7.8 ns | WNS -1.22 ns, TNS -165 ns after placement | place_round4 |
-| placed WNS, before the clock tree | about -0.39 ns | -1.22 ns | place_round4 |
+| core clock, setup at the slow corner | 7.8 ns | WNS -1.18 ns, TNS -23 ns after the tree and repair (functional view, placement estimate); -4.87 ns at global route | route_second |
+| placed WNS, before the clock tree | about -0.39 ns | -1.22 ns (80 um channels, 4 threads), -1.44 ns (120 um channels, 8 threads) | place_round4, route_second |
 | event rate on the workload run | at least 99% | 99.29% | mutants |
 | burst rate on the workload run | at least 99% | 99.57% | mutants |
 | ERDY latency without contention | at most 10 cycles | 8 cycles | mutants |
@@ -35,11 +37,10 @@ record under `runs/`.
 | outline | 4:3 at 52% starting utilization | 2,207.04 x 1,655.64 um, 52.0% | place_round4 |
 | macro area | at least 768,700 um2 | 768,756 um2 from the macro views, not yet read by sign-off | -- |
 | static IR drop | 3% (36 mV) per rail | 9.7 mV on VSS, an estimate with assumed activity | not yet a sign-off run |
-| insertion delay | at most 3.0 ns | 2.77 ns (2.91 ns derated) after the tree, 3.40 ns derated at global route | cts_first, route_first |
-| port-register clock skew | within 0.5 ns of the mean arrival | 0.24 ns on `core_clk`, 0.16 ns on `link_clk` after the tree | cts_first |
-| setup after the tree and repair | 7.8 ns | WNS -1.80 ns, TNS -837 ns (round-3 RTL) | cts_first |
-| hold after the tree | met at both corners | met at the slow corner, -0.031 ns on `reg_rdata` at the fast corner | cts_first |
-| global-route overflow | none | 509 after 15 rounds | route_first |
+| insertion delay | at most 3.0 ns | 3.06 ns (3.21 ns derated) after the tree, 4.10 ns at global route | route_second |
+| port-register clock skew | within 0.5 ns of the mean arrival | 0.42 ns on `core_clk`, 0.09 ns on `link_clk` after the tree | route_second |
+| hold | met at both corners | -0.46 ns on write-queue scan inputs at global route | route_second |
+| global-route overflow | none | 13 after 15 rounds (509 with 80 um channels) | route_second, route_first |
 | DRC, LVS, antennas, crossings | clean | not run (no clean routed database yet) | -- |
 
 ## Status
@@ -78,11 +79,13 @@ measures it):
 - The logic-cell count is twice the plan's estimate (64,229 against about
   31,000) and no depth from 8 to 24 comes near it.
 - The clock tree and hold repair run, with the SRAM clock pins hung on the
-  tree at about 2.2 ns, but insertion delay reached 3.40 ns (derated) at
-  global route. Global routing leaves 509 of overflow at the mouths of the
-  80 um bank channels, and detailed routing of that database was not clean
-  after its first round. Taller channels and slew repair at global route come
-  next; GDS and the full sign-off run in both modes are not done.
+  tree at about 2.2 ns, but the registers below the drain-patch clock gates
+  arrive at 4.10 ns at global route, and setup misses by 4.87 ns there. With
+  120 um SRAM channels global routing ends with 13 of overflow (509 with
+  80 um), so detailed routing waits for timing. The first pass's detailed
+  routing of the 80 um database was not clean after its first round. Slew
+  repair at global route, the GDS and the full sign-off run in both modes are
+  not done, and RTL freeze is not declared.
 - The workload's event rate is at least 99% on the bench's seed but fell to
   98.57% on one of nine other seeds.
 
