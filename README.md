@@ -70,10 +70,16 @@ Closed:
 Open (each is in `signoff/pending` where sign-off or the project's own check
 measures it):
 
-- Placed timing misses by 1.22 ns (TNS -165 ns). The misses are spread over
-  short families (FIFO pop into the arbiter, the S1 choice, the bank address
-  behind the freeze, the tracker's next tag), and the next RTL steps are in
-  the run record place_round4.
+- Placed timing misses the target of about -0.39 ns after three RTL timing
+  rounds (place_round3, place_round4, place_round5). The best is -1.22 ns
+  (TNS -165 ns) from round 4, and -1.44 ns on the current floorplan. The
+  misses are spread over short families (FIFO pop into the arbiter, the S1
+  choice, the bank address behind the freeze, the tracker's next tag), most
+  of them behind the freeze, which one OR over the eight banks feeds to the
+  arbiter, the bank reads, the advance gates and the trackers in one cycle.
+  Placement moves single families by up to 1.4 ns between near-equal
+  netlists, which hid any gain of the fifth round. Predicting the freeze a
+  cycle ahead is the next RTL step.
 - Four mutants survive (1, 16, 18 and 28). The plan gives the reasons we know
   of, none of them proved by the tool.
 - The logic-cell count is twice the plan's estimate (64,229 against about
