@@ -384,5 +384,11 @@ sources.VSS = [
     ["TopMetal1", 2107.96, 807.40], ["TopMetal1", 2107.96, 883.00], ["TopMetal1", 2107.96, 958.60], ["TopMetal1", 2107.96, 1034.20],
     ["TopMetal1", 2107.96, 1109.80], ["TopMetal1", 2107.96, 1185.40], ["TopMetal1", 2107.96, 1261.00], ["TopMetal1", 2107.96, 1336.60],
     ["TopMetal1", 2107.96, 1412.20], ["TopMetal1", 2107.96, 1487.80], ["TopMetal1", 2107.96, 1563.40], ["TopMetal1", 2107.96, 1639.00],
+    ["TopMetal1", 2183.56, 51.40], ["TopMetal1", 2183.56, 127.00], ["TopMetal1", 2183.56, 202.60], ["TopMetal1", 2183.56, 278.20],
+    ["TopMetal1", 2183.56, 353.80], ["TopMetal1", 2183.56, 429.40], ["TopMetal1", 2183.56, 505.00], ["TopMetal1", 2183.56, 580.60],
+    ["TopMetal1", 2183.56, 656.20], ["TopMetal1", 2183.56, 731.80], ["TopMetal1", 2183.56, 807.40], ["TopMetal1", 2183.56, 883.00],
+    ["TopMetal1", 2183.56, 958.60], ["TopMetal1", 2183.56, 1034.20], ["TopMetal1", 2183.56, 1109.80], ["TopMetal1", 2183.56, 1185.40],
+    ["TopMetal1", 2183.56, 1261.00], ["TopMetal1", 2183.56, 1336.60], ["TopMetal1", 2183.56, 1412.20], ["TopMetal1", 2183.56, 1487.80],
+    ["TopMetal1", 2183.56, 1563.40], ["TopMetal1", 2183.56, 1639.00],
 ]
 # feed points end
