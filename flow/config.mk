@@ -36,6 +36,9 @@ export CORNERS = slow fast
 # Synthesis maps against the slow corner, where the design is signed off.
 export LIB_FILES = $(SLOW_LIB_FILES)
 
+# Wire parasitics of sign-off's slow corner (maximum RC) for every estimate in the flow
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/layer_rc.tcl
+
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
@@ -43,9 +46,11 @@ export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
-# The floorplan hook sets a 4:3 outline from the synthesized area at CORE_UTILIZATION_TARGET and checks that the
-# FIFO band, the bank column, the centre and a tracker fit across it.
+# The floorplan hook sets the outline of the RTL freeze and checks that the FIFO band, the bank column, the centre and
+# a tracker fit across it. CORE_UTILIZATION_TARGET is the starting utilization that the outline was sized for.
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
+export DIE_WIDTH = 2207.04
+export DIE_HEIGHT = 1655.64
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
 export LOAD_ADDITIONAL_FILES = 0
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_replace.tcl
@@ -97,6 +102,8 @@ export SRAM_CLOCK_STAGE_DELAY = 0.12
 export SRAM_CLOCK_BUFFER = sg13g2_buf_8
 export CTS_SETUP_TNS_PERCENT = 20
 export CTS_SETUP_MAX_PASSES = 5
+# Repairs after the tree and at global route keep 0.3 ns of setup in hand for the 7.5 ns timing ECO.
+export SETUP_REPAIR_MARGIN = 0.3
 export HOLD_SLACK_MARGIN = 0.05
 
 # Global route

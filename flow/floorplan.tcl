@@ -1,4 +1,4 @@
-# Outline from the synthesized area, sourced before the floorplan is initialized
+# Outline of the RTL freeze, sourced before the floorplan is initialized
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -53,20 +53,14 @@ if {$fifo_area == 0.0} {
 }
 
 # Core and die
-# The die is 4:3, and the core keeps a margin of whole sites and rows for the pins on every side.
-set utilization [expr {$::env(CORE_UTILIZATION_TARGET) / 100.0}]
-set aspect $::env(CORE_ASPECT)
+# The outline is fixed at RTL freeze, 4:3 at 52% starting utilization, and the core keeps a margin of whole sites and
+# rows for the pins on every side.
 set site_width 0.48
 set row_height 3.78
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
 set margin_x [expr {32 * $site_width}]
 set margin_y [expr {4 * $row_height}]
-set core_needed [expr {($macro_area + $cell_area) / $utilization}]
-set a $aspect
-set b [expr {-2.0 * ($margin_y + $aspect * $margin_x)}]
-set c [expr {4.0 * $margin_x * $margin_y - $core_needed}]
-set die_width [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set die_width [expr {ceil($die_width / $site_width) * $site_width}]
-set die_height [expr {ceil($die_width * $aspect / $row_height) * $row_height}]
 set core_width [expr {$die_width - 2 * $margin_x}]
 set core_height [expr {$die_height - 2 * $margin_y}]
 set ::env(DIE_AREA) [format "0 0 %.2f %.2f" $die_width $die_height]

@@ -29,7 +29,7 @@ grt_repair_report "after slew and capacitance repair"
 set_case_analysis 0 $test_ports
 global_route -start_incremental
 repair_timing -setup -repair_tns $::env(GRT_SETUP_TNS_PERCENT) -max_passes $::env(GRT_SETUP_MAX_PASSES) \
-    -setup_margin 0 -skip_last_gasp -verbose
+    -setup_margin $::env(SETUP_REPAIR_MARGIN) -skip_last_gasp -verbose
 unset_case_analysis $test_ports
 
 # Hold at both corners, with the test ports free so that shift paths are repaired too

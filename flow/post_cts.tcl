@@ -24,7 +24,7 @@ set test_ports [get_ports {scan_en test_mode}]
 set_case_analysis 0 $test_ports
 report_tns
 repair_timing -setup -repair_tns $::env(CTS_SETUP_TNS_PERCENT) -max_passes $::env(CTS_SETUP_MAX_PASSES) \
-    -setup_margin 0 -skip_last_gasp -verbose
+    -setup_margin $::env(SETUP_REPAIR_MARGIN) -skip_last_gasp -verbose
 report_worst_slack -max
 report_tns
 

@@ -63,6 +63,7 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set ratio [expr {[$die dx] / double([$die dy])}]
 expect {abs($ratio - 4.0 / 3.0) < 0.01} [format "die %.2f x %.2f um is 4:3 (%.3f)" [expr {[$die dx] / $um}] [expr {[$die dy] / $um}] $ratio]
+expect {[$die dx] == round(2207.04 * $um) && [$die dy] == round(1655.64 * $um)} "die is the outline of the RTL freeze, 2207.04 x 1655.64 um"
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {

@@ -93,3 +93,9 @@ min = 99
 [[goal]]
 figure = "bench_max_erdy_latency_cycles"
 max = 10
+
+# Outline fixed at RTL freeze: die 2,207.04 x 1,655.64 um, 4:3 at 52% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 3654000
+max = 3654130
