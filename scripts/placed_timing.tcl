@@ -9,7 +9,8 @@ foreach view [glob build/flow/platform/*_slow_1p08V_125C.lib] {
 }
 read_db $results/3_place.odb
 read_sdc constraints/func.sdc
-source $platform/setRC.tcl
+set ::env(PLATFORM_DIR) $platform
+source flow/layer_rc.tcl
 estimate_parasitics -placement
 
 report_wns -digits 2
