@@ -1,9 +1,10 @@
 # Wire parasitics of the slow corner for the flow's estimates
 # Sign-off times the slow corner with the extraction's capacitance times 1.12 (maximum RC), so the flow takes the
 # platform's layer values with their capacitance scaled the same way, and repairs against the view that is judged.
+# A script that times the fast corner sets ::capacitance_scale to 0.88 first, as sign-off's minimum RC.
 
 set rc_file $::env(PLATFORM_DIR)/setRC.tcl
-set capacitance_scale 1.12
+set capacitance_scale [expr {[info exists ::capacitance_scale] ? $::capacitance_scale : 1.12}]
 set handle [open $rc_file]
 set commands [split [read $handle] "\n"]
 close $handle
