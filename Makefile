@@ -77,7 +77,7 @@ power-sources:
 # Insertion delay and port-register skew of the routed design, at both corners
 insertion-delay:
 	status=0; for corner in slow fast; do \
-		ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef CORNER=$$corner \
+		ODB=$(RESULTS)/6_final.odb SPEF=extract CORNER=$$corner \
 		openroad -no_splash -exit -threads $(NUM_CORES) scripts/insertion_delay.tcl > build/insertion_delay_$$corner.log 2>&1 || status=1; \
 		grep -E '^(ok|FAIL|insertion_delay)' build/insertion_delay_$$corner.log; \
 	done; exit $$status

@@ -1,5 +1,6 @@
 # One corner's views, a database with a built tree, the functional constraints and parasitics
-# Sourced with root and platform set; reads ODB, CORNER (slow or fast) and SPEF (else parasitics from placement).
+# Sourced with root and platform set; reads ODB, CORNER (slow or fast) and SPEF, a file or 'extract' (else
+# parasitics from placement).
 
 set corner $::env(CORNER)
 switch $corner {
@@ -18,8 +19,20 @@ foreach view $sram_views {
 read_db $::env(ODB)
 set ::clock_tree_built 1
 read_sdc $root/constraints/func.sdc
-source $platform/setRC.tcl
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+set ::env(PLATFORM_DIR) $platform
+set ::capacitance_scale [dict get {slow 1.12 fast 0.88} $corner]
+source $root/flow/layer_rc.tcl
+if {[info exists ::env(SPEF)] && $::env(SPEF) eq "extract"} {
+    # Sign-off's view of the corner: the nominal extraction with its capacitance scaled, maximum RC at the slow
+    # corner and minimum at the fast one
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    adjust_rc -cc_factor $::capacitance_scale -gndc_factor $::capacitance_scale
+    set spef_file [file join $root build [file rootname [file tail $::env(ODB)]]_$corner.spef]
+    write_spef $spef_file
+    read_spef $spef_file
+    set parasitics "extracted, capacitance times $::capacitance_scale"
+} elseif {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     read_spef $::env(SPEF)
     set parasitics "extracted ($::env(SPEF))"
 } else {
