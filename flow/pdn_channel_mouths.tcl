@@ -1,8 +1,8 @@
 # Rail via stacks taken out of the bank channels' east mouths
-# Every net into a bank channel turns in at its mouth, and the TopMetal1 strap nearest the bank column's east edge
-# dropped a Metal1-to-TopMetal1 stack on each rail there, whose Metal2 to Metal5 landings took the tracks that global
-# routing needed (37 of overflow in that gcell column, the record Third route). The rails in the mouths stay fed by
-# the stacks of the neighbouring straps, 37.8 um away on either side.
+# Every net into a bank channel passes its east end, and the last TopMetal1 strap before the column's edge (26 um
+# inside) dropped a Metal1-to-TopMetal1 stack on each rail there, whose Metal2 to Metal5 landings took the tracks that
+# global routing needed (37 of overflow in that gcell column, the record Third route). Stacks between MOUTH_WEST um
+# inside the edge and MOUTH_EAST um outside it are taken out, and the rails there stay fed by the straps beyond.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
