@@ -52,14 +52,14 @@ set families [list \
     "C5 room counts" [get_cells {u_context_pipe.c5_at_least* u_context_pipe.c5_hits_*}] \
     "ready-list heads" [get_cells {u_ready_lists.g_head*}] \
     "patch registers" [get_cells {u_context_pipe.g_patch*}] \
-    "trackers" [get_cells {g_tracker* u_burst_tracker*}] \
+    "trackers" [get_cells {g_tracker*}] \
     "all" {} \
 ]
 
 # Delays along a path, from its full report
 # An output pin's line carries the cell delay, an input pin's line the wire delay into it.
 proc path_split {to} {
-    set options [list -path_delay max -format full -fields {input_pins} -digits 3 -group_path_count 1]
+    set options [list -path_delay max -format full -fields {input_pins} -digits 3 -group_path_count 1 -sort_by_slack]
     if {[llength $to]} { lappend options -to $to }
     sta::redirect_string_begin
     report_checks {*}$options
@@ -69,13 +69,22 @@ proc path_split {to} {
     set depth 0
     set slack ""
     foreach line [split $text "\n"] {
-        if {[regexp {^\s*(-?[\d.]+)\s+slack} $line -> value]} { set slack $value }
+        if {[regexp {^\s*(-?[\d.]+)\s+slack} $line -> value]} {
+            set slack $value
+            break
+        }
         if {![regexp {^\s+(-?[\d.]+)\s+(-?[\d.]+)\s+[\^v]\s+(\S+)\s+\((\S+)\)} $line -> delay time pin cell_name]} continue
-        if {[string match RM_IHPSG13* $cell_name]} {
-            if {[get_property [get_pins $pin] direction] eq "output"} { set cell [expr {$cell + $delay}] } else { set wire [expr {$wire + $delay}] }
+        set object [get_pins -quiet $pin]
+        if {![llength $object]} {
+            # A port: an input's delay is the budget outside, an output's the wire to it
+            if {[get_property [get_ports $pin] direction] eq "output"} { set wire [expr {$wire + $delay}] }
             continue
         }
-        if {[get_property [get_pins $pin] direction] eq "output"} {
+        if {[string match RM_IHPSG13* $cell_name]} {
+            if {[get_property $object direction] eq "output"} { set cell [expr {$cell + $delay}] } else { set wire [expr {$wire + $delay}] }
+            continue
+        }
+        if {[get_property $object direction] eq "output"} {
             set cell [expr {$cell + $delay}]
             incr depth
         } else {
