@@ -156,6 +156,28 @@ proc serpentine {flops} {
     return $order
 }
 
+# Orders a chain so that the flops of each clock subtree follow one another
+# A hop from a flop of one subtree to one of another can meet a late capture clock and miss hold, so a chain crosses
+# from one clock gate's flops to the next only once. Subtrees come in the order of their first flop along the chain's
+# serpentine, and each keeps that order inside.
+proc subtree_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [[$iterm getInst] getName] }
+    }
+    return root
+}
+
+proc grouped_serpentine {flops} {
+    set groups [dict create]
+    foreach inst [serpentine $flops] {
+        dict lappend groups [subtree_of $inst] $inst
+    }
+    set order {}
+    dict for {key members} $groups { lappend order {*}$members }
+    return [list $order [dict size $groups]]
+}
+
 # The net on a pin or port, made if it has none
 proc net_of {term name} {
     set net [$term getNet]
@@ -186,7 +208,7 @@ set chains [concat [split_area $link_flops $link_chains] [split_area $core_flops
 set listing [open $::env(RESULTS_DIR)/scan_chains.txt w]
 set index 0
 foreach flops $chains {
-    set order [serpentine $flops]
+    lassign [grouped_serpentine $flops] order subtrees
     set last [expr {[llength $order] - 1}]
     if {[dict exists $first_stage [lindex $order $last]]} {
         set other $last
@@ -216,7 +238,7 @@ foreach flops $chains {
     set clock [dict get $domain [lindex $order 0]]
     puts $listing "chain $index $clock [llength $order]"
     foreach inst $order { puts $listing "  [$inst getName]" }
-    puts "Scan chain $index: $clock, [llength $order] flops"
+    puts "Scan chain $index: $clock, [llength $order] flops in $subtrees clock subtrees"
     incr index
 }
 close $listing
