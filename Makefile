@@ -8,7 +8,7 @@ FLOW_WORK := $(CURDIR)/build/flow
 RESULTS := build/flow/results/ihp-sg13g2/xhci_sched/base
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all model cases test-model fifo-depths bench mutants synth floorplan place cts route final early check-floorplan placed-timing scan-shift scan-shift-final four-state insertion-delay power-sources signoff ci
+.PHONY: all model cases test-model fifo-depths bench seeds mutants synth floorplan place cts route final early check-floorplan placed-timing scan-shift scan-shift-final four-state insertion-delay power-sources signoff ci
 
 all: final
 
@@ -29,6 +29,11 @@ fifo-depths:
 # Testbench through sign-off
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# Workload run on seeds 2 to 21, the bench's own being 1
+# SEEDS_ARGS passes options, such as --threshold 99.9 or --trace for a stall summary of each run.
+seeds:
+	$(PYTHON) tests/workload_seeds.py --jobs $(NUM_CORES) $(SEEDS_ARGS)
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/mutants
@@ -89,7 +94,7 @@ four-state:
 # Full sign-off from a clean checkout
 # The project's own checks and the sign-off run all run, and a miss in any of them fails the target at the end.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
-OWN_CHECKS := fifo-depths four-state check-floorplan scan-shift-final insertion-delay power-sources
+OWN_CHECKS := fifo-depths four-state seeds check-floorplan scan-shift-final insertion-delay power-sources
 signoff: final
 	status=0; \
 	for check in $(OWN_CHECKS); do \

@@ -862,6 +862,7 @@ module xhci_sched_tb;
   int win_max_flight = 0;
   int win_min_host = 1000;
   int win_fifo_low = 0;
+  int win_first = 0;
 
   always @(posedge core_clk) begin
     cyc = cyc + 1;
@@ -1855,6 +1856,7 @@ module xhci_sched_tb;
       win_port[p] = port_bursts[p];
     @(posedge core_clk);
     win_on = 1'b1;
+    win_first = cyc;
   endtask
 
   task automatic stop_window();
@@ -1862,6 +1864,7 @@ module xhci_sched_tb;
     win_on = 1'b0;
     for (int p = 0; p < 4; p++)
       win_port[p] = port_bursts[p] - win_port[p];
+    $display("window: cycles %0d to %0d", win_first, cyc - 1);
     $display("window: %0d cycles, link credits held %0.2f per port on average, %0d port-cycles with an empty FIFO, at most %0d bursts in flight on a port, host credits down to %0d",
              win_cycles, real'(win_held) / real'(4 * win_cycles), win_fifo_low, win_max_flight, win_min_host);
   endtask

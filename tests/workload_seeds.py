@@ -1,0 +1,166 @@
+#!/usr/bin/env python3
+"""Workload run of the testbench on other seeds, with the event and burst rates of each."""
+
+import argparse
+import json
+import os
+import re
+import statistics
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+
+
+def fail(message):
+    print(f"FAIL: {message}")
+    sys.exit(1)
+
+
+def seed_list(text):
+    seeds = []
+    for part in text.split(","):
+        if "-" in part:
+            first, last = part.split("-")
+            seeds.extend(range(int(first), int(last) + 1))
+        else:
+            seeds.append(int(part))
+    return seeds
+
+
+parser = argparse.ArgumentParser(description=__doc__)
+parser.add_argument("--seeds", type=seed_list, default=seed_list("2-21"),
+                    help="seeds as a list of numbers and ranges, default 2-21")
+parser.add_argument("--threshold", type=float, default=99.0,
+                    help="least event and burst rate in percent, default 99 (the specification's)")
+parser.add_argument("--trace", action="store_true",
+                    help="bind tests/stall_monitor.sv into the design and summarize the stalls of each run")
+parser.add_argument("--rtl", type=Path, default=ROOT / "rtl",
+                    help="folder of the RTL files that design.json names under rtl/, to measure a copy")
+parser.add_argument("--jobs", type=int, default=int(os.environ.get("NUM_CORES", "2")))
+parser.add_argument("--out", type=Path, default=ROOT / "build" / "seeds")
+args = parser.parse_args()
+
+design = json.loads((ROOT / "design.json").read_text())
+bench = design["bench"]
+period = design["clocks"][0]["period_ns"]
+if 1 in args.seeds:
+    fail("seed 1 is the bench's own seed, whose figures sign-off reports")
+if len(args.seeds) < 10:
+    fail(f"{len(args.seeds)} seeds given, at least 10 are needed")
+
+# Build
+# The bench and RTL come from design.json, with the kit's SRAM models and our clock-gate model. A run takes under a
+# second, so the C++ is compiled with little optimization.
+sram = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "verilog"
+models = [ROOT / "tests" / "slgcp_model.v", sram / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
+models += [sram / f"{macro}.v" for macro in design["macros"]]
+rtl = [args.rtl.resolve() / Path(f).relative_to("rtl") for f in design["files"]]
+sources = models + rtl + [ROOT / f for f in bench["files"]]
+out = args.out / ("trace" if args.trace else "plain")
+if args.trace:
+    sources.append(ROOT / "tests" / "stall_monitor.sv")
+for source in sources:
+    if not source.is_file():
+        fail(f"{source} not found")
+out.mkdir(parents=True, exist_ok=True)
+command = ["verilator", "--binary", "--timing", "-j", str(args.jobs), "--timescale", bench.get("timescale", "1ns/1ps"),
+           "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-SPECIFYIGN", "-DFUNCTIONAL",
+           "--top-module", bench["top"], "-Mdir", str(out / "obj"), "-o", "bench",
+           "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O0"] + [str(s) for s in sources]
+with open(out / "build.log", "w") as log:
+    status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=ROOT, timeout=1800).returncode
+if status != 0:
+    fail(f"build failed, see {out / 'build.log'}")
+
+# Runs
+workload = next(p for p in bench["plusargs"] if "+test=workload" in p.split()).split()
+figure_line = re.compile(r"^FIGURE (event_rate_pct|burst_rate_pct) ([0-9.]+)$")
+window_line = re.compile(r"^window: cycles ([0-9]+) to ([0-9]+)$")
+
+
+def trace_summary(lines):
+    first, last = None, None
+    for line in lines:
+        match = window_line.match(line)
+        if match:
+            first, last = int(match.group(1)), int(match.group(2))
+    if first is None:
+        return ["  no window line in the trace"]
+    stalls = {}
+    reads_a = [0] * 8
+    reads_b = [0] * 8
+    writes = [0] * 8
+    for line in lines:
+        words = line.split()
+        if len(words) < 3 or words[0] not in ("OPS", "STALL") or not first <= int(words[1]) <= last:
+            continue
+        if words[0] == "OPS":
+            if int(words[3]) >= 0:
+                reads_a[int(words[3])] += 1
+            if int(words[5]) >= 0:
+                reads_b[int(words[5])] += 1
+            for bank in words[7:]:
+                writes[int(bank)] += 1
+        else:
+            key = f"{words[2]} {words[3]}"
+            stalls[key] = stalls.get(key, 0) + 1
+    summary = [f"  window cycles {first} to {last}"]
+    summary += [f"  {key}: {count} cycles" for key, count in sorted(stalls.items())]
+    for name, counts in (("slot-A reads", reads_a), ("slot-B reads", reads_b), ("C5 writes", writes)):
+        total = sum(counts)
+        shares = " ".join(f"{100.0 * c / total:5.1f}" if total else "  -  " for c in counts)
+        summary.append(f"  {name} per bank 0 to 7 (% of {total}): {shares}")
+    return summary
+
+
+results = []
+for seed in args.seeds:
+    run = [str(out / "obj" / "bench")] + workload + [f"+seed={seed}", f"+period_ns={period}"]
+    try:
+        done = subprocess.run(run, capture_output=True, text=True, cwd=ROOT, timeout=120)
+        output = done.stdout
+    except subprocess.TimeoutExpired:
+        output = ""
+    (out / f"seed_{seed}.log").write_text(output)
+    lines = output.splitlines()
+    figures = {}
+    for line in lines:
+        match = figure_line.match(line)
+        if match:
+            figures[match.group(1)] = float(match.group(2))
+    verdicts = [line for line in lines if line in ("BENCH PASS", "BENCH FAIL") or line.endswith(" errors")]
+    verdict = "BENCH PASS" if verdicts[-1:] == ["BENCH PASS"] else ("BENCH FAIL" if verdicts else "no verdict")
+    errors = [line for line in lines if line.startswith("BENCH FAIL") and not line.endswith(" errors")]
+    other_errors = [line for line in errors if not re.search(r"(event|burst) rate [0-9.]+% is below 99%", line)]
+    results.append((seed, figures.get("event_rate_pct"), figures.get("burst_rate_pct"), verdict, other_errors))
+    event = f"{figures['event_rate_pct']:6.2f}" if "event_rate_pct" in figures else "     -"
+    burst = f"{figures['burst_rate_pct']:6.2f}" if "burst_rate_pct" in figures else "     -"
+    print(f"seed {seed:3d}  event_rate_pct {event}  burst_rate_pct {burst}  {verdict}")
+    if args.trace:
+        print("\n".join(trace_summary(lines)))
+
+# Verdict
+problems = []
+for seed, event, burst, verdict, other_errors in results:
+    if event is None or burst is None:
+        problems.append(f"seed {seed} printed no rate figures")
+        continue
+    if event < args.threshold:
+        problems.append(f"seed {seed} event rate {event:.2f}% is below {args.threshold:g}%")
+    if burst < args.threshold:
+        problems.append(f"seed {seed} burst rate {burst:.2f}% is below {args.threshold:g}%")
+    if verdict == "no verdict":
+        problems.append(f"seed {seed} ended without a verdict, see {out / f'seed_{seed}.log'}")
+    problems += [f"seed {seed}: {line}" for line in other_errors]
+events = [r[1] for r in results if r[1] is not None]
+bursts = [r[2] for r in results if r[2] is not None]
+if events and bursts:
+    print(f"{len(results)} seeds: event_rate_pct minimum {min(events):.2f} median {statistics.median(events):.2f}, "
+          f"burst_rate_pct minimum {min(bursts):.2f} median {statistics.median(bursts):.2f}")
+for problem in problems:
+    print(f"FAIL: {problem}")
+if problems:
+    sys.exit(1)
+print(f"PASS: workload rates at least {args.threshold:g}% on {len(results)} seeds")
