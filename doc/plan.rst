@@ -943,7 +943,9 @@ figure              target                                           run       m
 ==================  ===============================================  ========  ========
 
 The measured figures come from the workload run in sign-off's bench check of the
-current RTL, at ``FIFO_DEPTH`` 8.
+current RTL, at ``FIFO_DEPTH`` 8. On seeds 2 to 21 (``make seeds``) the event
+rate ranges from 98.67% to 99.81% with a median of 99.38%, and seeds 7 and 21
+miss (the run record Workload on other seeds).
 
 ERDY latency
 ~~~~~~~~~~~~
@@ -1304,6 +1306,8 @@ intake FIFO at every depth      make fifo-depths    one-bit Gray steps, data and
                                                     8, 12, 16, 20 and 24
 floorplan check                 make                utilization, keep-outs, pin sides, macro
                                 check-floorplan     orientation, chains, routing layers, grid
+workload on other seeds         make seeds          event and burst rates of at least 99% in the
+                                                    workload run on seeds 2 to 21
 insertion delay                 make                at most 3.0 ns on both clocks at the slow and fast
                                 insertion-delay     corners, every flop and SRAM clocked, and the
                                                     port registers within 500 ps of their mean
@@ -1315,10 +1319,11 @@ supply feed points              make                the sign-off configuration's
                                                     the routed database's TopMetal1 pins
 ==============================  ==================  =================================================
 
-All but the last three run in CI, which need the routed database; ``make
-signoff`` runs all of them before the sign-off run. Icarus cannot
-compile a variable index into a packed array followed by a part select, which
-four RTL files use, so the four-state check simulates the design as Yosys
-elaborates it.
+The last three need the routed database, and the workload on other seeds
+misses on two seeds (the run record Workload on other seeds), so these four
+stay out of CI. The others run in CI, and ``make signoff`` runs all of them
+before the sign-off run. Icarus cannot compile a variable index into a
+packed array followed by a part select, which four RTL files use, so the
+four-state check simulates the design as Yosys elaborates it.
 
 The block is flat, so no flat timing across a hierarchy is needed.

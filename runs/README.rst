@@ -28,6 +28,16 @@ does not apply. Each name links to its record in this folder.
      - --
      - --
      - event rate 96.67% with two-entry queues, 99.24% with three
+   * - `seeds <seeds.rst>`_
+     - 0dc2c64
+     - RTL bench
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - event rate 98.67% to 99.81% on seeds 2 to 21, two seeds under 99%
    * - `mutants <mutants.rst>`_
      - 78a3eca to 0f6c9d6
      - RTL bench
