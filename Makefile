@@ -8,7 +8,7 @@ FLOW_WORK := $(CURDIR)/build/flow
 RESULTS := build/flow/results/ihp-sg13g2/xhci_sched/base
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all model cases test-model fifo-depths bench seeds mutants synth floorplan place cts route final early check-floorplan placed-timing scan-shift scan-shift-final four-state insertion-delay power-sources signoff ci
+.PHONY: all model cases test-model fifo-depths bench seeds mutants mutant-proofs synth floorplan place cts route final early check-floorplan placed-timing scan-shift scan-shift-final four-state insertion-delay power-sources signoff ci
 
 all: final
 
@@ -37,6 +37,10 @@ seeds:
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/mutants
+
+# Formal checks of the surviving mutants against their original modules, about 20 minutes on one thread
+mutant-proofs:
+	$(PYTHON) tests/mutant_proofs.py
 
 # Flow stages
 synth floorplan place cts route:
@@ -94,7 +98,7 @@ four-state:
 # Full sign-off from a clean checkout
 # The project's own checks and the sign-off run all run, and a miss in any of them fails the target at the end.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
-OWN_CHECKS := fifo-depths four-state seeds check-floorplan scan-shift-final insertion-delay power-sources
+OWN_CHECKS := fifo-depths four-state seeds mutant-proofs check-floorplan scan-shift-final insertion-delay power-sources
 signoff: final
 	status=0; \
 	for check in $(OWN_CHECKS); do \

@@ -1259,8 +1259,10 @@ testbench passes, and a surviving mutant gets a better test. Line and branch
 coverage is judged from RTL freeze on. Excluded code is listed in the sign-off
 configuration with its reason.
 
-Four mutants of the current draw survive, and we know of no input at the
-ports that shows them. None of the reasons below is proved by the tool.
+Four mutants of the current draw survive sign-off's mutant check, and we know
+of no input at the ports that shows them. Our own formal check (``make
+mutant-proofs``) proves three of them equal to their original modules. Sign-off
+still counts all four as survivors, because its own proofs did not decide them.
 
 * Two drop the reset of a tracker flop (``read_pending`` of tracker 1 and
   ``stale_completion`` of tracker 3). Their next value is zero in reset,
@@ -1268,17 +1270,23 @@ ports that shows them. None of the reasons below is proved by the tool.
   first cycle of a reset. The flops they feed (``result_valid`` and the
   ``STALE_CPL`` count) are held in reset in that cycle, and the index capture
   that ``read_pending`` also enables is loaded again before any result uses
-  it. Only a reset shorter than a core cycle, which the interface
-  specification rules out, would show them.
+  it. Only a reset shorter than a core cycle would show them, and the reset
+  synchronizers rule that out in the functional mode (section Reset
+  synchronizers). The check proves both with resets that change only right
+  after a clock edge and last whole cycles.
+* One hides chain 0 in the wrap-around part of the search that picks the next
+  waiting refill to retry (``pick_same``). The search starts at the pointer,
+  which is a waiting chain whenever ``pick_valid`` is set and chain 0 when it
+  is not, so it always finds a waiting chain before it would wrap around. The
+  check proves that the mutated search gives the same chain in every
+  reachable state.
 * One clears a bit of the OR that merges the hit head words into
-  ``head_hit_word``. It matters only when two chains hit one slot-A operation,
-  which needs one context resident in two chains.
-* One hides chain 0 in the search for the next refill to try. The search
-  starts at the chain tried now, and the pointer is at chain 0 whenever no
-  refill waits, so the wrap-around part of that search is never needed. If
-  it sits in the search from the pointer on, a blocked chain 0 is
-  passed over for another waiting chain and tried again after it, which still
-  keeps the retry rule under Refills.
+  ``head_hit_word``, in the term of chain 12. It matters only when chain 12
+  and a lower chain hit one slot-A operation, which needs one context
+  resident in two chains. The check finds that case when the heads are free,
+  and keeping every context in one chain at most rests on the links in the
+  SRAM words, the ``listed`` bit and the refill addresses together, which no
+  check of one module covers. This mutant stays a survivor.
 
 The RTL of the fourth timing round moved the draw, which then also left a
 mutant that inverts bit 7 of the tail index from which an append links. Only
@@ -1308,6 +1316,9 @@ floorplan check                 make                utilization, keep-outs, pin 
                                 check-floorplan     orientation, chains, routing layers, grid
 workload on other seeds         make seeds          event and burst rates of at least 99% in the
                                                     workload run on seeds 2 to 21
+mutant proofs                   make mutant-proofs  mutants 1, 18 and 28 equal their original
+                                                    modules, and two reachable mutants give
+                                                    counterexamples (SymbiYosys)
 insertion delay                 make                at most 3.0 ns on both clocks at the slow and fast
                                 insertion-delay     corners, every flop and SRAM clocked, and the
                                                     port registers within 500 ps of their mean
@@ -1319,9 +1330,9 @@ supply feed points              make                the sign-off configuration's
                                                     the routed database's TopMetal1 pins
 ==============================  ==================  =================================================
 
-The last three need the routed database, and the workload on other seeds
-misses on two seeds (the run record Workload on other seeds), so these four
-stay out of CI. The others run in CI, and ``make signoff`` runs all of them
+The last three need the routed database, the workload on other seeds misses
+on two seeds (the run record Workload on other seeds), and the mutant proofs
+take about 20 minutes, so these five stay out of CI. The others run in CI, and ``make signoff`` runs all of them
 before the sign-off run. Icarus cannot compile a variable index into a
 packed array followed by a part select, which four RTL files use, so the
 four-state check simulates the design as Yosys elaborates it.

@@ -39,7 +39,7 @@ does not apply. Each name links to its record in this folder.
      - --
      - event rate 98.67% to 99.81% on seeds 2 to 21, two seeds under 99%
    * - `mutants <mutants.rst>`_
-     - 78a3eca to 0f6c9d6
+     - 78a3eca to 71e59fc
      - RTL bench
      - --
      - --
@@ -47,7 +47,7 @@ does not apply. Each name links to its record in this folder.
      - --
      - --
      - --
-     - 21 to 26 of 30 mutants caught (26 needed)
+     - 21 to 26 of 30 mutants caught (26 needed), survivors 1, 18 and 28 proved equal to the original
    * - `synth_first <synth_first.rst>`_
      - 8b10f6c
      - synthesis

@@ -102,3 +102,116 @@ it. The new checks were seen to fail on hand-made faults (a tail bit inverted,
 the bulk chain pointer held, host credits ignored, a grant that keeps its
 head). Survivors 1, 16, 18 (the former 17) and 28 remain, with coverage at
 100% of lines and 99.27% of branches.
+
+Formal checks of the survivors
+------------------------------
+
+No test can show the four survivors at the ports, so we checked them with
+formal tools instead. ``make mutant-proofs`` (``tests/mutant_proofs.py``)
+writes each mutant as a change to a copy of its module, the way sign-off's
+list describes it, and runs SymbiYosys. It also runs two mutants that are
+reachable, where the check must find a counterexample, so every run shows
+that it can fail.
+
+The tracker mutants are checked as a miter. One copy of the completion
+intake, a tracker at the mutant's port and the register block holds the
+original tracker, and a second copy holds the mutant. Both get the same
+inputs, and the other trackers' outputs are inputs too. The tracker SRAM sees
+the same inputs in both copies for as long as their outputs agree, so one
+free read word serves both. Clock gates and asynchronous resets are modelled
+as they are, on a global clock. The core clock toggles in every step, and
+every input, the reset included, changes only in the step in which the clock
+rises. That is the reset assumption, since ``reset_sync`` asserts and
+releases ``core_reset_n`` right after a core clock edge and holds it for
+whole cycles. Both copies start with every flop at zero and in reset over the
+first rising edge, and from then on every output of the region is compared
+in every step, reset cycles included. The PDR engine of ``yosys-abc`` gives
+the verdict.
+
+The ready-list mutants change one expression and add no register. The check
+keeps ``ready_lists`` as it is, computes the mutated expression beside the
+original one from the same registers and asserts that the two agree, which
+makes the modules equal cycle for cycle if it holds in every reachable state.
+For the refill search every other register is cut to a free value in every
+cycle, so the proof covers whatever the rest of the design gives it. For the
+head-hit OR every register is cut, the heads and the hit vector included.
+k-induction with yices, four steps deep, gives the verdict.
+
+``make mutant-proofs`` on commit 71e59fc::
+
+    mutant 1         tracker  read_pending      proved          expected proved          479 s
+    mutant 28        tracker  stale_completion  proved          expected proved          473 s
+    reachable mutant tracker  free_count        counterexample  expected counterexample  10 s
+    mutant 18        lists    pick_same         proved          expected proved          4 s
+    reachable mutant lists    pick_other        counterexample  expected counterexample  6 s
+    mutant 16        lists    head_hit_word     counterexample  expected counterexample  5 s
+    PASS: every check ended as expected
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - result
+   * - 1
+     - ``read_pending`` of tracker 1 never reset
+     - equal to the original under the reset assumption
+   * - 28
+     - ``stale_completion`` of tracker 3 never reset
+     - equal to the original under the reset assumption
+   * - 18
+     - chain 0 left out of the wrap-around part of ``pick_same``
+     - equal to the original
+   * - 16
+     - bit 12 of the OR into ``head_hit_word`` stuck at 0 in chain 12's term
+     - stays a survivor
+   * - reachable
+     - ``free_count`` of a tracker never reset
+     - counterexample, the mutant's count stays 0 after the first reset while
+       the original's is 64
+   * - reachable
+     - chain 0 left out of the wrap-around part of ``pick_other``
+     - counterexample, chain 15 is retried and leaves chain 0 waiting, which
+       the mutated search then does not find
+
+The search of mutant 18 starts at the pointer, which is a waiting chain while
+``pick_valid`` is set and chain 0 otherwise, so it never needs to wrap
+around. Mutant 16 differs only when chain 12 and a lower chain hit one slot-A
+operation, and the check finds exactly that once the heads are free. Two
+hits need one context resident in two chains. What rules that out is the
+chain links in the SRAM words, the ``listed`` bit and the refill addresses
+together, across ``context_pipe``, the banks and ``ready_lists``, which no
+check of one module can hold, so mutant 16 stays a survivor.
+
+Sign-off's own proofs do not decide any of the four, so its figures stay as
+they were. Its mutant check on the same commit (the command of ``make
+mutants`` with ``-j 2``), whose testbench differs from 0f6c9d6 by one printed
+line, gave::
+
+    PASS  bench        16 of 16 items passed, 166 s
+    PASS  coverage     3 of 3 items passed, 171 s
+    PASS  mutants      2 of 2 items passed, 694 s
+            note: survivor 1 (all): rtl/burst_tracker.sv:159: g_tracker[1].u_burst_tracker.read_pending is never reset
+            note: survivor 16 (all): rtl/ready_lists.sv:163: bit 12 of the value after 'head_hit_word = head_hit_word | head_word[c];' stuck at 0 [...]
+            note: survivor 18 (all): rtl/ready_lists.sv:503: u_ready_lists.waiting[0] stuck at 0 as the condition of 'if (mask[c]) begin' [...]
+            note: survivor 28 (all): rtl/burst_tracker.sv:159: g_tracker[3].u_burst_tracker.stale_completion is never reset
+
+That is 26 of 30 and 20 of 20, with 100% of lines and 99.27% of branches
+covered, as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - all modules
+     - control logic
+     - proved equal by make mutant-proofs
+   * - 71e59fc
+     - 26 of 30
+     - 20 of 20
+     - 1, 18 and 28
+
+The proofs were not run on the netlists, and they stop at the region around
+each module. The tracker region's other inputs, such as ``alloc`` and the
+other trackers' results, are free in every step, reset cycles included, which
+the design never does, so the proofs cover more than the design can do.

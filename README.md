@@ -113,8 +113,12 @@ Open (each is in `signoff/pending`):
 - Global routing leaves 37 of overflow in the gcell column of the last
   TopMetal1 strap before the banks' east edge, whose via stacks to the rows
   take horizontal tracks at the channel mouths; detailed routing clears it.
-- Four mutants survive (1, 16, 18 and 28). The plan gives the reasons we know
-  of, none of them proved by the tool.
+- Four mutants survive sign-off's mutant check (1, 16, 18 and 28), which
+  still meets its bars. Our formal check (`make mutant-proofs`, record
+  Mutants) proves 1, 18 and 28 equal to their original modules, the first two
+  with resets that last whole cycles as the reset synchronizers give them.
+  Mutant 16 needs one context to sit in two chains, and the invariant that
+  rules this out spans several units, so it stays a survivor.
 - The logic-cell count is twice the plan's estimate (64,229 against about
   31,000) and no depth from 8 to 24 comes near it.
 - The workload's event rate is at least 99% on the bench's seed but misses on
@@ -128,13 +132,15 @@ Open (each is in `signoff/pending`):
 The project needs these tools on the path: `signoff` (the project's sign-off
 command), OpenROAD-flow-scripts in `$FLOW_HOME` with the `ihp-sg13g2` platform
 and `$PDK_ROOT`, Yosys with `read_slang`, OpenROAD, Verilator, Python 3 with
-pytest, and rumur for the models.
+pytest, rumur for the models, and SymbiYosys with yices and yosys-abc for
+the mutant proofs.
 
 | command | what it does |
 |---|---|
 | `make ci` | the test command: reference-model tests, the FIFO test at every depth, the four-state reset check, sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, `signoff run --early` on the placed database, the floorplan check and the scan flush |
 | `make model` | both Murphi models with rumur (outside CI, about three minutes) |
 | `make bench` | sign-off's bench check alone |
+| `make mutant-proofs` | formal checks of the surviving mutants against their original modules (SymbiYosys, about 20 minutes) |
 | `make seeds` | the workload run on seeds 2 to 21, with the minimum and median of both rates; fails under 99% (`SEEDS_ARGS=--trace` names each lost cycle) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages, each saving its database under `build/flow` |
 | `make placed-timing` | slow-corner setup of the placed database with the functional constraints |
