@@ -38,7 +38,7 @@ seeds:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/mutants
 
-# Formal checks of the surviving mutants against their original modules, about 20 minutes on one thread
+# Formal checks of the surviving mutants against their original modules, about 19 minutes on one thread
 mutant-proofs:
 	$(PYTHON) tests/mutant_proofs.py
 

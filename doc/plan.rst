@@ -1332,9 +1332,10 @@ supply feed points              make                the sign-off configuration's
 
 The last three need the routed database, the workload on other seeds misses
 on two seeds (the run record Workload on other seeds), and the mutant proofs
-take about 20 minutes, so these five stay out of CI. The others run in CI, and ``make signoff`` runs all of them
-before the sign-off run. Icarus cannot compile a variable index into a
-packed array followed by a part select, which four RTL files use, so the
-four-state check simulates the design as Yosys elaborates it.
+take about 19 minutes, so these five stay out of CI. The others run in CI,
+and ``make signoff`` runs all of them before the sign-off run. Icarus cannot
+compile a variable index into a packed array followed by a part select, which
+four RTL files use, so the four-state check simulates the design as Yosys
+elaborates it.
 
 The block is flat, so no flat timing across a hierarchy is needed.

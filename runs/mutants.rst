@@ -137,12 +137,13 @@ cycle, so the proof covers whatever the rest of the design gives it. For the
 head-hit OR every register is cut, the heads and the hit vector included.
 k-induction with yices, four steps deep, gives the verdict.
 
-``make mutant-proofs`` on commit 71e59fc::
+``make mutant-proofs`` on commit d70e6a7, whose RTL and testbench are those
+of 71e59fc::
 
-    mutant 1         tracker  read_pending      proved          expected proved          479 s
-    mutant 28        tracker  stale_completion  proved          expected proved          473 s
-    reachable mutant tracker  free_count        counterexample  expected counterexample  10 s
-    mutant 18        lists    pick_same         proved          expected proved          4 s
+    mutant 1         tracker  read_pending      proved          expected proved          589 s
+    mutant 28        tracker  stale_completion  proved          expected proved          524 s
+    reachable mutant tracker  free_count        counterexample  expected counterexample  12 s
+    mutant 18        lists    pick_same         proved          expected proved          5 s
     reachable mutant lists    pick_other        counterexample  expected counterexample  6 s
     mutant 16        lists    head_hit_word     counterexample  expected counterexample  5 s
     PASS: every check ended as expected

@@ -72,7 +72,9 @@ bank that slot A reads is ``drain_needed``, so the queue still drains whenever
 a write needs its room. ``refill_blocked`` keeps the term, so slot B stays off
 a full queue. The specification's section Write queues and patches says that
 a read to a full queue waits, and the context pipeline model follows it, so
-both would change with the RTL.
+both would change with the RTL. In a copy of the model with slot A's C1 rule
+changed the same way (``take_a`` without its queue test), rumur finds no
+error in 2,447,843 states (2 threads, 72 s).
 
 We measured the change on a copy of the RTL outside the repository, since the
 RTL is not ours to edit. Sign-off's bench and coverage checks pass on the
@@ -120,8 +122,8 @@ it is not proposed.
 What was not checked
 --------------------
 
-The change was not run through the context pipeline model, synthesized or
-timed. It removes a term from ``opa_ready`` and adds no path. A fourth queue
+The change was not synthesized or timed. It removes a term from
+``opa_ready`` and adds no path. A fourth queue
 entry, which would also absorb the write bursts behind the remaining freezes,
 was not measured. The seed runs build the bench with little C++ optimization
 and without sign-off's random initial values. On seed 1 they give the same

@@ -123,9 +123,10 @@ Open (each is in `signoff/pending`):
   31,000) and no depth from 8 to 24 comes near it.
 - The workload's event rate is at least 99% on the bench's seed but misses on
   seeds 7 (98.67%) and 21 (98.95%) of `make seeds`, which repeats the run on
-  seeds 2 to 21 (record seeds). Slot A loses cycles to freezes and to reads
-  held at C1 by a full write queue. The record proposes an RTL change, measured
-  on a copy, that gives at least 99.24% on all 20 seeds.
+  seeds 2 to 21 (record Workload on other seeds). Slot A loses cycles to
+  freezes and to reads held at C1 by a full write queue. The record proposes
+  an RTL change, measured on a copy, that gives at least 99.24% on all 20
+  seeds.
 
 ## Building and testing
 
@@ -140,7 +141,7 @@ the mutant proofs.
 | `make ci` | the test command: reference-model tests, the FIFO test at every depth, the four-state reset check, sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, `signoff run --early` on the placed database, the floorplan check and the scan flush |
 | `make model` | both Murphi models with rumur (outside CI, about three minutes) |
 | `make bench` | sign-off's bench check alone |
-| `make mutant-proofs` | formal checks of the surviving mutants against their original modules (SymbiYosys, about 20 minutes) |
+| `make mutant-proofs` | formal checks of the surviving mutants against their original modules (SymbiYosys, about 19 minutes on one thread) |
 | `make seeds` | the workload run on seeds 2 to 21, with the minimum and median of both rates; fails under 99% (`SEEDS_ARGS=--trace` names each lost cycle) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages, each saving its database under `build/flow` |
 | `make placed-timing` | slow-corner setup of the placed database with the functional constraints |
