@@ -5,8 +5,9 @@ The workload run of the testbench measures the event and burst rates on the
 bench's own seed, 1, which gives the figures that sign-off reports. ``make
 seeds`` (``tests/workload_seeds.py``) repeats the same run on seeds 2 to 21,
 prints both rates of every seed with their minimum and median, and fails when
-either rate is under the specification's 99% on any seed. On the RTL of
-``0dc2c64`` two seeds miss on the event rate::
+either rate is under the specification's 99% on any seed. On commit
+``ec0487c``, whose RTL is that of ``0dc2c64``, two seeds miss on the event
+rate::
 
     seed   7  event_rate_pct  98.67  burst_rate_pct  99.29  BENCH FAIL
     seed  21  event_rate_pct  98.95  burst_rate_pct  99.24  BENCH FAIL
@@ -31,8 +32,8 @@ pops none, with the queue counts and the C5 writes of each bank. In the
   In cycle 4109 of seed 7, for example, bank 7 holds three entries while
   slot A's write and an append link both go to bank 7.
 * A C1 hold. Slot A's operation targets a bank whose queue holds three
-  entries, and ``opa_ready`` is low through its term
-  ``(opa_banks & queue_at_depth) == '0``. The operation waits in the arbiter's
+  entries, and ``opa_ready`` is low because its term
+  ``(opa_banks & queue_at_depth) == '0`` is false. The operation waits in the arbiter's
   register and nothing else stops. No C5 write goes to that bank in such a
   cycle, because one would freeze the pipeline instead, so the read would
   leave the queue at three entries and overflow nothing.
