@@ -28,8 +28,8 @@ does not apply. Each name links to its record in this folder.
      - --
      - --
      - event rate 96.67% with two-entry queues, 99.24% with three
-   * - `mutants <mutants.rst>`_
-     - 78a3eca to 0f6c9d6
+   * - `seeds <seeds.rst>`_
+     - 0dc2c64
      - RTL bench
      - --
      - --
@@ -37,7 +37,17 @@ does not apply. Each name links to its record in this folder.
      - --
      - --
      - --
-     - 21 to 26 of 30 mutants caught (26 needed)
+     - event rate 98.67% to 99.81% on seeds 2 to 21, two seeds under 99%
+   * - `mutants <mutants.rst>`_
+     - 78a3eca to 71e59fc
+     - RTL bench
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 21 to 26 of 30 mutants caught (26 needed), survivors 1, 18 and 28 proved equal to the original
    * - `synth_first <synth_first.rst>`_
      - 8b10f6c
      - synthesis
