@@ -80,6 +80,9 @@ export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/fastroute.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
+# Repairs hold slews to 40% of the Liberty limit of 2.51 ns (1.0 ns), and SRAM inputs to 40% of theirs, so that a
+# long net gets buffers before the detours of global routing stretch it.
+export SLEW_MARGIN = 60
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/global_place_post.tcl
 export CAPTURE_PLACE_TCL = $(PROJECT_ROOT)/flow/capture_place.tcl
 export SCAN_STITCH_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
@@ -123,7 +126,7 @@ export GRT_ADJUSTMENT_UPPER = 0.10
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route_post.tcl
 export GRT_REPAIR_TCL = $(PROJECT_ROOT)/flow/global_route_repair.tcl
-export GRT_SLEW_MARGIN = 20
+export GRT_SLEW_MARGIN = 60
 export GRT_CAP_MARGIN = 20
 export GRT_SETUP_TNS_PERCENT = 20
 export GRT_SETUP_MAX_PASSES = 5
