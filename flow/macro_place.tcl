@@ -87,3 +87,18 @@ place_on_grid [lindex $trackers 1] $tracker_x $north_lower MX
 set south_lower [expr {int(ceil(($core_ly + $halo_pins) / 3.78))}]
 place_on_grid [lindex $trackers 3] $tracker_x [expr {$south_lower + $channel_rows}] R0
 place_on_grid [lindex $trackers 2] $tracker_x $south_lower MX
+
+# Tracker channels
+# The placer filled the south tracker channel with ready-list logic, and global routing overflowed at both of its
+# mouths (the record Fourth route). A soft blockage keeps global placement out of each tracker channel between its
+# pin halos. Detailed placement and the resizer may still use it, so the read-capture rows in front of the pins fill
+# as before.
+foreach {upper lower} [list [lindex $trackers 0] [lindex $trackers 1] [lindex $trackers 3] [lindex $trackers 2]] {
+    set upper_box [$upper getBBox]
+    set lower_box [$lower getBBox]
+    set blockage [odb::dbBlockage_create $block [$upper_box xMin] [expr {[$lower_box yMax] + round($halo_pins * $dbu)}] \
+        [$upper_box xMax] [expr {[$upper_box yMin] - round($halo_pins * $dbu)}]]
+    $blockage setSoft
+    puts [format "Tracker channel: soft blockage %.2f to %.2f um high" \
+        [expr {([$lower_box yMax] / double($dbu)) + $halo_pins}] [expr {([$upper_box yMin] / double($dbu)) - $halo_pins}]]
+}

@@ -1,23 +1,36 @@
-# Rail via stacks taken out of the bank channels' east mouths
-# Every net into a bank channel passes its east end, and the last TopMetal1 strap before the column's edge (26 um
-# inside) dropped a Metal1-to-TopMetal1 stack on each rail there, whose Metal2 to Metal5 landings took the tracks that
-# global routing needed (37 of overflow in that gcell column, the record Third route). Stacks between MOUTH_WEST um
-# inside the edge and MOUTH_EAST um outside it are taken out, and the rails there stay fed by the straps beyond.
+# Rail via stacks taken out of the macro channels' mouths
+# Every net into a bank or tracker channel passes one of its open ends, and a TopMetal1 strap near a macro group's
+# edge drops a Metal1-to-TopMetal1 stack on each rail there, whose Metal2 to Metal5 landings take the tracks that
+# global routing needs. The last strap before the bank column's east edge (26 um inside) left 37 of overflow in its
+# gcell column (the record Third route), and with those stacks gone the strap at the trackers' east edge overflowed.
+# Stacks between MOUTH_INSIDE um inside each group's west and east edges and MOUTH_OUTSIDE um outside them are taken
+# out, over the group's height, and the rails there stay fed by the straps beyond.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set banks [lmap inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_256x48_c2_bm_bist"} continue
-    set inst
-}]
-if {[llength $banks] != 8} {
-    error "pdn_channel_mouths: found [llength $banks] banks, expected 8"
+set inside [expr {round($::env(MOUTH_INSIDE) * $dbu)}]
+set outside [expr {round($::env(MOUTH_OUTSIDE) * $dbu)}]
+
+# Macro groups: the bank column and the two tracker pairs
+set macros [lmap inst [$block getInsts] { if {![[$inst getMaster] isBlock]} continue; set inst }]
+set banks [lmap inst $macros { if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_256x48_c2_bm_bist"} continue; set inst }]
+set trackers [lmap inst $macros { if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_64x64_c2_bm_bist"} continue; set inst }]
+if {[llength $banks] != 8 || [llength $trackers] != 4} {
+    error "pdn_channel_mouths: found [llength $banks] banks and [llength $trackers] trackers, expected 8 and 4"
 }
-set column_east [tcl::mathfunc::max {*}[lmap inst $banks { [$inst getBBox] xMax }]]
-set column_south [tcl::mathfunc::min {*}[lmap inst $banks { [$inst getBBox] yMin }]]
-set column_north [tcl::mathfunc::max {*}[lmap inst $banks { [$inst getBBox] yMax }]]
-set mouth_west [expr {$column_east - round($::env(MOUTH_WEST) * $dbu)}]
-set mouth_east [expr {$column_east + round($::env(MOUTH_EAST) * $dbu)}]
+set middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
+set north [lmap inst $trackers { if {[[$inst getBBox] yMin] < $middle} continue; set inst }]
+set south [lmap inst $trackers { if {[[$inst getBBox] yMin] >= $middle} continue; set inst }]
+
+set mouths {}
+foreach group [list $banks $north $south] {
+    set west [tcl::mathfunc::min {*}[lmap inst $group { [$inst getBBox] xMin }]]
+    set east [tcl::mathfunc::max {*}[lmap inst $group { [$inst getBBox] xMax }]]
+    set south_edge [tcl::mathfunc::min {*}[lmap inst $group { [$inst getBBox] yMin }]]
+    set north_edge [tcl::mathfunc::max {*}[lmap inst $group { [$inst getBBox] yMax }]]
+    lappend mouths [list [expr {$west - $outside}] [expr {$west + $inside}] $south_edge $north_edge]
+    lappend mouths [list [expr {$east - $inside}] [expr {$east + $outside}] $south_edge $north_edge]
+}
 
 # Metal5 stripes, whose own TopVia1 cuts stay
 set metal5_stripes {}
@@ -38,15 +51,20 @@ foreach net_name {VDD VSS} {
             if {![$box isVia]} continue
             set x [expr {([$box xMin] + [$box xMax]) / 2}]
             set y [expr {([$box yMin] + [$box yMax]) / 2}]
-            if {$x < $mouth_west || $x > $mouth_east || $y < $column_south || $y > $column_north} continue
-            set over_bank 0
-            foreach inst $banks {
-                set bank_box [$inst getBBox]
-                if {$x >= [$bank_box xMin] && $x <= [$bank_box xMax] && $y >= [$bank_box yMin] && $y <= [$bank_box yMax]} {
-                    set over_bank 1
+            set in_mouth 0
+            foreach mouth $mouths {
+                lassign $mouth x_low x_high y_low y_high
+                if {$x >= $x_low && $x <= $x_high && $y >= $y_low && $y <= $y_high} { set in_mouth 1 }
+            }
+            if {!$in_mouth} continue
+            set over_macro 0
+            foreach inst $macros {
+                set macro_box [$inst getBBox]
+                if {$x >= [$macro_box xMin] && $x <= [$macro_box xMax] && $y >= [$macro_box yMin] && $y <= [$macro_box yMax]} {
+                    set over_macro 1
                 }
             }
-            if {$over_bank} continue
+            if {$over_macro} continue
             if {[$box getTechVia] ne "NULL"} { set via_name [[$box getTechVia] getName] } else { set via_name [[$box getBlockVia] getName] }
             set on_stripe 0
             foreach stripe $metal5_stripes {
@@ -58,9 +76,10 @@ foreach net_name {VDD VSS} {
         }
     }
 }
-puts [format "pdn_channel_mouths: %d rail vias removed between x %.2f and %.2f um, y %.2f to %.2f um" $removed \
-    [expr {$mouth_west / double($dbu)}] [expr {$mouth_east / double($dbu)}] \
-    [expr {$column_south / double($dbu)}] [expr {$column_north / double($dbu)}]]
+puts "pdn_channel_mouths: $removed rail vias removed in [llength $mouths] mouths"
+foreach mouth $mouths {
+    puts [format "  x %.2f to %.2f um, y %.2f to %.2f um" {*}[lmap value $mouth { expr {$value / double($dbu)} }]]
+}
 if {$removed == 0} {
     error "pdn_channel_mouths: no rail via in the mouths"
 }
