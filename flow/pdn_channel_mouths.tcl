@@ -4,7 +4,8 @@
 # global routing needs. The last strap before the bank column's east edge (26 um inside) left 37 of overflow in its
 # gcell column (the record Third route), and with those stacks gone the strap at the trackers' east edge overflowed.
 # Stacks between MOUTH_INSIDE um inside each group's west and east edges and MOUTH_OUTSIDE um outside them are taken
-# out, over the group's height, and the rails there stay fed by the straps beyond.
+# out, over the group's height, and the rails there stay fed by the straps beyond. The Metal5 stripes are cut open
+# across the same boxes.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -32,31 +33,26 @@ foreach group [list $banks $north $south] {
     lappend mouths [list [expr {$east - $inside}] [expr {$east + $outside}] $south_edge $north_edge]
 }
 
-# Metal5 stripes, whose own TopVia1 cuts stay
-set metal5_stripes {}
-foreach net_name {VDD VSS} {
-    foreach swire [[$block findNet $net_name] getSWires] {
-        foreach box [$swire getWires] {
-            if {![$box isVia] && [[$box getTechLayer] getName] eq "Metal5" && [$box getDir] == 1} {
-                lappend metal5_stripes [list [$box yMin] [$box yMax]]
-            }
-        }
+proc in_mouth {x y} {
+    foreach mouth $::mouths {
+        lassign $mouth x_low x_high y_low y_high
+        if {$x >= $x_low && $x <= $x_high && $y >= $y_low && $y <= $y_high} { return 1 }
     }
+    return 0
 }
+set ::mouths $mouths
 
+# Vias and their patches in the mouths, except over a macro
 set removed 0
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
-            if {![$box isVia]} continue
+            # Landing patches of the stacks go with them, stripes and rails stay
+            if {![$box isVia] && ([[$box getTechLayer] getName] ni {Metal2 Metal3 Metal4 Metal5}
+                || [$box getDX] > 10 * $dbu || [$box getDY] > 10 * $dbu)} continue
             set x [expr {([$box xMin] + [$box xMax]) / 2}]
             set y [expr {([$box yMin] + [$box yMax]) / 2}]
-            set in_mouth 0
-            foreach mouth $mouths {
-                lassign $mouth x_low x_high y_low y_high
-                if {$x >= $x_low && $x <= $x_high && $y >= $y_low && $y <= $y_high} { set in_mouth 1 }
-            }
-            if {!$in_mouth} continue
+            if {![in_mouth $x $y]} continue
             set over_macro 0
             foreach inst $macros {
                 set macro_box [$inst getBBox]
@@ -65,18 +61,51 @@ foreach net_name {VDD VSS} {
                 }
             }
             if {$over_macro} continue
-            if {[$box getTechVia] ne "NULL"} { set via_name [[$box getTechVia] getName] } else { set via_name [[$box getBlockVia] getName] }
-            set on_stripe 0
-            foreach stripe $metal5_stripes {
-                if {$y >= [lindex $stripe 0] && $y <= [lindex $stripe 1]} { set on_stripe 1 }
-            }
-            if {$on_stripe && [string match -nocase *TopVia1* $via_name]} continue
             odb::dbSBox_destroy $box
             incr removed
         }
     }
 }
-puts "pdn_channel_mouths: $removed rail vias removed in [llength $mouths] mouths"
+
+# Metal5 stripes cut open across the mouths
+# Outside the macros they only tie the rails' stacks together, and in a mouth they take horizontal tracks.
+set cut 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        set stripes {}
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "Metal5" && [$box getDir] == 1} { lappend stripes $box }
+        }
+        foreach box $stripes {
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set pieces [list [list [$box xMin] [$box xMax]]]
+            foreach mouth $mouths {
+                lassign $mouth x_low x_high y_low y_high
+                if {$y < $y_low || $y > $y_high} continue
+                set next {}
+                foreach piece $pieces {
+                    lassign $piece start end
+                    if {$end <= $x_low || $start >= $x_high} { lappend next $piece; continue }
+                    if {$start < $x_low} { lappend next [list $start $x_low] }
+                    if {$end > $x_high} { lappend next [list $x_high $end] }
+                }
+                set pieces $next
+            }
+            if {[llength $pieces] == 1 && [lindex $pieces 0] eq [list [$box xMin] [$box xMax]]} continue
+            set layer [$box getTechLayer]
+            set shape [$box getWireShapeType]
+            set y_low [$box yMin]
+            set y_high [$box yMax]
+            odb::dbSBox_destroy $box
+            foreach piece $pieces {
+                odb::dbSBox_create $swire $layer [lindex $piece 0] $y_low [lindex $piece 1] $y_high $shape
+            }
+            incr cut
+        }
+    }
+}
+
+puts "pdn_channel_mouths: $removed vias removed and $cut Metal5 stripes cut in [llength $mouths] mouths"
 foreach mouth $mouths {
     puts [format "  x %.2f to %.2f um, y %.2f to %.2f um" {*}[lmap value $mouth { expr {$value / double($dbu)} }]]
 }
