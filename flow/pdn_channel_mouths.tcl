@@ -74,14 +74,27 @@ foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
         set stripes {}
         foreach box [$swire getWires] {
-            if {![$box isVia] && [[$box getTechLayer] getName] eq "Metal5" && [$box getDir] == 1} { lappend stripes $box }
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "Metal5" && [$box getDX] > [$box getDY]} { lappend stripes $box }
         }
         foreach box $stripes {
             set y [expr {([$box yMin] + [$box yMax]) / 2}]
             set pieces [list [list [$box xMin] [$box xMax]]]
+            set cuts {}
             foreach mouth $mouths {
                 lassign $mouth x_low x_high y_low y_high
                 if {$y < $y_low || $y > $y_high} continue
+                # Over a macro the stripe feeds its supply pins, so the cut stops at the macro's edge
+                foreach inst $macros {
+                    set macro_box [$inst getBBox]
+                    if {$y < [$macro_box yMin] || $y > [$macro_box yMax]} continue
+                    if {[$macro_box xMax] <= $x_low || [$macro_box xMin] >= $x_high} continue
+                    if {[$macro_box xMin] <= $x_low} { set x_low [expr {max($x_low, [$macro_box xMax])}] }
+                    if {[$macro_box xMax] >= $x_high} { set x_high [expr {min($x_high, [$macro_box xMin])}] }
+                }
+                if {$x_low < $x_high} { lappend cuts [list $x_low $x_high] }
+            }
+            foreach cut_range $cuts {
+                lassign $cut_range x_low x_high
                 set next {}
                 foreach piece $pieces {
                     lassign $piece start end
