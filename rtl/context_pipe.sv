@@ -39,6 +39,8 @@ module context_pipe (
   // head snoop and slot-A resolution
   output logic                   snoop_valid,
   output logic [10:0]            snoop_index,
+  output logic                   snoop_c2_valid,
+  output logic [10:0]            snoop_c2_index,
   output logic                   slot_a_valid,
   output logic [10:0]            slot_a_index,
   output logic [47:0]            slot_a_word,
@@ -681,9 +683,11 @@ module context_pipe (
     b4_index <= b3_index;
   end
 
-  // Head snoop request
+  // Head snoop request, and the operation that makes it in the next cycle
   assign snoop_valid = a3_valid;
   assign snoop_index = a3_index;
+  assign snoop_c2_valid = a2_valid;
+  assign snoop_c2_index = a2_index;
 
   // C4 event semantics
   logic [4:0]  event_nump;

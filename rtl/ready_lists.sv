@@ -11,9 +11,11 @@ module ready_lists (
   input  logic                   scan_en,
   input  logic                   freeze,
 
-  // head snoop of the slot-A operation in C3
+  // head snoop of the slot-A operation in C3, and of the one in C2
   input  logic                   snoop_valid,
   input  logic [10:0]            snoop_index,
+  input  logic                   snoop_c2_valid,
+  input  logic [10:0]            snoop_c2_index,
 
   // slot-A operation at C4
   input  logic                   slot_a_valid,
@@ -458,19 +460,39 @@ module ready_lists (
     end
   end
 
-  // C4 hit registers
+  // C3 snoop matches
+  // The C2 operation is matched with each head as the head will be in the
+  // next cycle, when the operation snoops at C3, and the result is
+  // registered. Both hold through a freeze. The head's index is compared
+  // before the late append decision, which only selects the install compare.
   logic [CHAINS-1:0] snoop_match;
-  logic              same_append;
-  logic              same_install;
+  logic [CHAINS-1:0] snoop_match_next;
+  logic              c2_is_slot_a;
 
-  assign same_append = snoop_valid && slot_a_valid && slot_a_index == snoop_index;
-  assign same_install = snoop_valid && install_valid && install_index == snoop_index;
+  assign c2_is_slot_a = slot_a_index == snoop_c2_index;
 
   always_comb begin
     for (int c = 0; c < CHAINS; c++) begin
-      snoop_match[c] = snoop_valid && resident[c] && head_index[c] == snoop_index;
+      logic stays;
+      stays = (resident_after[c] || install_b[c]) && head_after[c] == snoop_c2_index;
+      snoop_match_next[c] = snoop_c2_valid && (install_a[c] ? c2_is_slot_a : stays);
     end
   end
+
+  always_ff @(posedge advance_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      snoop_match <= '0;
+    end else begin
+      snoop_match <= snoop_match_next;
+    end
+  end
+
+  // C4 hit registers
+  logic same_append;
+  logic same_install;
+
+  assign same_append = snoop_valid && slot_a_valid && slot_a_index == snoop_index;
+  assign same_install = snoop_valid && install_valid && install_index == snoop_index;
 
   always_ff @(posedge advance_clk or negedge reset_n) begin
     if (!reset_n) begin

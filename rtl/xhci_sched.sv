@@ -334,6 +334,8 @@ module xhci_sched #(
   // Context pipeline
   logic                  snoop_valid;
   logic [10:0]           snoop_index;
+  logic                  snoop_c2_valid;
+  logic [10:0]           snoop_c2_index;
   logic                  slot_a_valid;
   logic [10:0]           slot_a_index;
   logic [47:0]           slot_a_word;
@@ -390,6 +392,8 @@ module xhci_sched #(
     .freeze(freeze),
     .snoop_valid(snoop_valid),
     .snoop_index(snoop_index),
+    .snoop_c2_valid(snoop_c2_valid),
+    .snoop_c2_index(snoop_c2_index),
     .slot_a_valid(slot_a_valid),
     .slot_a_index(slot_a_index),
     .slot_a_word(slot_a_word),
@@ -440,6 +444,8 @@ module xhci_sched #(
     .freeze(freeze),
     .snoop_valid(snoop_valid),
     .snoop_index(snoop_index),
+    .snoop_c2_valid(snoop_c2_valid),
+    .snoop_c2_index(snoop_c2_index),
     .slot_a_valid(slot_a_valid),
     .slot_a_index(slot_a_index),
     .slot_a_word(slot_a_word),
