@@ -35,8 +35,7 @@ module burst_scheduler (
 
   // host credits
   input  logic [3:0][7:0]        host_credits_p,
-  input  logic [3:0][33:1]       host_at_least_p,
-  input  logic [3:0][4:0]        return_credits_p,
+  input  logic [3:0][7:0]        host_credits_next_p,
   output logic                   grant_valid,
   output logic [1:0]             grant_port,
   output logic [4:0]             grant_length,
@@ -87,6 +86,12 @@ module burst_scheduler (
   logic [CHAINS-1:0][4:0] device_limit;
   logic [CHAINS-1:0]      credit_limited;
 
+  // Each limit is also compared with the host credits that its port will
+  // have in the next cycle, when a grant chosen now is in S2. That takes the
+  // compare, and so the length and the remove decision, off the S2 cycle.
+  logic [CHAINS-1:0]      covered_next;
+  logic [CHAINS-1:0]      exceeded_next;
+
   always_comb begin
     for (int c = 0; c < CHAINS; c++) begin
       logic [4:0] burst_limit;
@@ -95,6 +100,8 @@ module burst_scheduler (
       burst_limit = {1'b0, head_word[c][9:6]} + 5'd1;
       credit_limited[c] = credits <= burst_limit;
       device_limit[c] = credits < burst_limit ? credits : burst_limit;
+      covered_next[c] = {3'd0, device_limit[c]} <= host_credits_next_p[c / PORT_CHAINS];
+      exceeded_next[c] = {3'd0, device_limit[c]} < host_credits_next_p[c / PORT_CHAINS];
     end
   end
 
@@ -143,39 +150,6 @@ module burst_scheduler (
 
   assign s2_length = s2_covered ? s2_device_length : s2_host;
 
-  // Host credits after this cycle, as thresholds
-  // Each limit is compared with the host credits that its port will have in
-  // the next cycle, when a grant chosen now is in S2, which takes the length
-  // and the remove decision off the S2 cycle. The completion intake gives the
-  // credits as thresholds (bit k set for at least k), registered a cycle
-  // ahead. This cycle's return shifts them up and the grant in S2 shifts them
-  // down by its length, so the compare is made of selects from registers.
-  // A grant that is not covered takes all of its port's credits and leaves
-  // S1 no grant on that port, so its case is left out.
-  logic [PORTS-1:0][33:0] kept_at_least;
-  logic [PORTS-1:0][17:0] next_at_least;
-  logic [PORTS-1:0][16:0] next_above;
-
-  always_comb begin
-    for (int p = 0; p < PORTS; p++) begin
-      logic [33:0] granted_at_least;
-      kept_at_least[p] = ~(~{host_at_least_p[p], 1'b1} << return_credits_p[p]);
-      granted_at_least = kept_at_least[p] >> s2_device_length;
-      next_at_least[p] = (s2_granting && s2_port == 2'(p)) ? granted_at_least[17:0] : kept_at_least[p][17:0];
-      next_above[p] = next_at_least[p][17:1];
-    end
-  end
-
-  logic [CHAINS-1:0] covered_next;
-  logic [CHAINS-1:0] exceeded_next;
-
-  always_comb begin
-    for (int c = 0; c < CHAINS; c++) begin
-      covered_next[c] = next_at_least[c / PORT_CHAINS][device_limit[c]];
-      exceeded_next[c] = next_above[c / PORT_CHAINS][device_limit[c]];
-    end
-  end
-
   // S1 port room, net of the grant in S2
   // A grant leaves its port a host credit exactly when the head's own limit is
   // below the port's credits, since the length is the smaller of the two.
@@ -187,7 +161,7 @@ module burst_scheduler (
       logic host_room;
       logic tag_room;
       here = s2_granting && s2_port == 2'(p);
-      host_room = here ? s2_exceeded : host_at_least_p[p][1];
+      host_room = here ? s2_exceeded : host_credits_p[p] != 8'd0;
       tag_room = here ? free_count_p[p] > 7'd1 : free_count_p[p] != 7'd0;
       port_room[p] = host_room && tag_room;
     end
@@ -383,8 +357,8 @@ module burst_scheduler (
   // leaves, so its compares follow the credits until it applies.
   always_ff @(posedge clk) begin
     if (freeze) begin
-      s2_covered <= kept_at_least[s2_port][6'(s2_device_length)];
-      s2_exceeded <= kept_at_least[s2_port][6'(s2_device_length) + 6'd1];
+      s2_covered <= {3'd0, s2_device_length} <= host_credits_next_p[s2_port];
+      s2_exceeded <= {3'd0, s2_device_length} < host_credits_next_p[s2_port];
     end else begin
       s2_covered <= chosen_covered;
       s2_exceeded <= chosen_exceeded;

@@ -18,8 +18,7 @@ module completion_intake (
 
   // host credits
   output logic [3:0][7:0]  host_credits,
-  output logic [3:0][33:1] host_at_least,
-  output logic [3:0][4:0]  return_credits,
+  output logic [3:0][7:0]  host_credits_next,
   input  logic             grant_valid,
   input  logic [1:0]       grant_port,
   input  logic [4:0]       grant_length,
@@ -112,47 +111,32 @@ module completion_intake (
 
   // Host credits
   // A return and a grant on one port in one cycle both apply, and the sum
-  // saturates at 255. The sums with and without the grant are both formed, so
-  // that the grant, which waits on the freeze, only selects one.
-  logic [3:0][7:0] host_credits_next;
-  logic [3:0][7:0] kept_next;
-  logic [3:0][7:0] granted_next;
-  logic [3:0]      granted_here;
+  // saturates at 255.
+  logic [3:0][8:0] credit_sum;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      logic [8:0] kept_sum;
-      logic [8:0] granted_sum;
-      return_credits[p] = (word_advance && word_credit_return && word_port == 2'(p)) ? word_credits : 5'd0;
-      kept_sum = {1'b0, host_credits[p]} + 9'(return_credits[p]);
-      granted_sum = kept_sum - 9'(grant_length);
-      kept_next[p] = kept_sum > 9'd255 ? 8'd255 : 8'(kept_sum);
-      granted_next[p] = granted_sum > 9'd255 ? 8'd255 : 8'(granted_sum);
-      granted_here[p] = grant_valid && grant_port == 2'(p);
-      host_credits_next[p] = granted_here[p] ? granted_next[p] : kept_next[p];
+      credit_sum[p] = {1'b0, host_credits[p]};
+      if (word_advance && word_credit_return && word_port == 2'(p)) begin
+        credit_sum[p] = credit_sum[p] + 9'(word_credits);
+      end
+      if (grant_valid && grant_port == 2'(p)) begin
+        credit_sum[p] = credit_sum[p] - 9'(grant_length);
+      end
     end
   end
 
-  // The scheduler compares burst limits of up to 16 with the credits that a
-  // grant of up to 16 leaves, so each count is also kept as 33 thresholds,
-  // registered a cycle ahead of the compare.
-  logic [3:0][33:1] at_least_next;
-
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      for (int k = 1; k <= 33; k++) begin
-        at_least_next[p][k] = granted_here[p] ? granted_next[p] >= 8'(k) : kept_next[p] >= 8'(k);
-      end
+      host_credits_next[p] = credit_sum[p] > 9'd255 ? 8'd255 : 8'(credit_sum[p]);
     end
   end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       host_credits <= '0;
-      host_at_least <= '0;
     end else begin
       host_credits <= host_credits_next;
-      host_at_least <= at_least_next;
     end
   end
 

@@ -156,8 +156,7 @@ module xhci_sched #(
 
   // Completions and host credits
   logic [3:0][7:0]  host_credits_p;
-  logic [3:0][33:1] host_at_least_p;
-  logic [3:0][4:0]  return_credits_p;
+  logic [3:0][7:0]  host_credits_next_p;
   logic             grant_valid;
   logic [1:0]       grant_port;
   logic [4:0]       grant_length;
@@ -183,8 +182,7 @@ module xhci_sched #(
     .cpl_data(cpl_data),
     .cpl_ready(cpl_ready),
     .host_credits(host_credits_p),
-    .host_at_least(host_at_least_p),
-    .return_credits(return_credits_p),
+    .host_credits_next(host_credits_next_p),
     .grant_valid(grant_valid),
     .grant_port(grant_port),
     .grant_length(grant_length),
@@ -511,8 +509,7 @@ module xhci_sched #(
     .store_tag_p(store_tag_p),
     .store_data_p(store_data_p),
     .host_credits_p(host_credits_p),
-    .host_at_least_p(host_at_least_p),
-    .return_credits_p(return_credits_p),
+    .host_credits_next_p(host_credits_next_p),
     .grant_valid(grant_valid),
     .grant_port(grant_port),
     .grant_length(grant_length),
