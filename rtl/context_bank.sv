@@ -1,29 +1,62 @@
-// One bank of the endpoint context store: a 256x48 SRAM with its input select
-// and the read-capture register at its pins. In a cycle the bank either takes
-// the sweep write, a read, or a drained write from its queue, in that order of
-// priority. Read data is captured in the cycle after the read and held until
-// the next read, because the SRAM's clock-to-output leaves no room for logic.
+// One bank of the endpoint context store: a 256x48 SRAM with its input select,
+// the registers of its queue's head entry and the read-capture register at its
+// pins. In a cycle the bank either takes the sweep write, a read, or a drained
+// write from its queue, in that order of priority. Read data is captured in the
+// cycle after the read and held until the next read, because the SRAM's
+// clock-to-output leaves no room for logic.
 module context_bank (
-  input  logic        clk,
-  input  logic        reset_n,
-  input  logic        scan_en,
+  input  logic             clk,
+  input  logic             reset_n,
+  input  logic             scan_en,
 
-  input  logic        read_request,
-  input  logic [7:0]  read_row,
+  input  logic             read_request,
+  input  logic [7:0]       read_row,
 
-  input  logic        drain_request,
-  input  logic [7:0]  drain_row,
-  input  logic [47:0] drain_data,
-  input  logic        drain_full,
+  input  logic             drain_request,
+  input  logic [1:0][7:0]  entry_row_next,
+  input  logic [1:0][47:0] entry_data_next,
+  input  logic [1:0]       entry_full_next,
 
-  input  logic        sweep_active,
-  input  logic [7:0]  sweep_row,
+  input  logic             sweep_active,
+  input  logic [7:0]       sweep_row,
 
-  output logic        drain_taken,
-  output logic [47:0] capture_data
+  output logic             drain_taken,
+  output logic [47:0]      capture_data
 );
 
   localparam logic [47:0] LINK_MASK = {6'd0, 11'h7ff, 31'd0};
+
+  // Queue head entry
+  // The pipeline gives the entry at the queue head and the one behind it as
+  // they stand after this cycle's writes, and the bank registers both. The
+  // drain of the last cycle, registered here too, picks between them, so the
+  // late drain decision loads one flop and the data and mask pins are driven
+  // from registers at the bank.
+  logic             drained;
+  logic [1:0][7:0]  entry_row;
+  logic [1:0][47:0] entry_data;
+  logic [1:0]       entry_full;
+  logic [7:0]       drain_row;
+  logic [47:0]      drain_data;
+  logic             drain_full;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      drained <= 1'b0;
+    end else begin
+      drained <= drain_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_row <= entry_row_next;
+    entry_data <= entry_data_next;
+    entry_full <= entry_full_next;
+  end
+
+  assign drain_row = entry_row[drained];
+  assign drain_data = entry_data[drained];
+  assign drain_full = entry_full[drained];
 
   // Input select
   logic        read_taken;

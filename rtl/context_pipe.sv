@@ -353,6 +353,32 @@ module context_pipe (
     end
   end
 
+  // Queue entries toward the banks
+  // The entries at each queue's head and behind it, as this cycle's writes
+  // leave them. Each bank registers both at its pins.
+  logic [BANKS-1:0][1:0][7:0]  entry_row_next;
+  logic [BANKS-1:0][1:0][47:0] entry_data_next;
+  logic [BANKS-1:0][1:0]       entry_full_next;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int step = 0; step < 2; step++) begin
+        logic [QUEUE_INDEX-1:0] e;
+        e = ring_slot(queue_head[b], 3'(step));
+        entry_row_next[b][step] = queue_row[b][e];
+        entry_data_next[b][step] = queue_data[b][e];
+        entry_full_next[b][step] = queue_full[b][e];
+        for (int k = 0; k < WRITE_PORTS; k++) begin
+          if (c5_enqueue[b][k] && ring_slot(queue_head[b], 3'(queue_count[b]) + c5_rank[k]) == e) begin
+            entry_row_next[b][step] = c5_index[k][10:3];
+            entry_data_next[b][step] = c5_word[k];
+            entry_full_next[b][step] = k < FULL_PORTS;
+          end
+        end
+      end
+    end
+  end
+
   // Slot-A and slot-B stage registers
   logic        a2_valid;
   logic [2:0]  a2_kind;
@@ -434,9 +460,9 @@ module context_pipe (
       .read_request(read_request[b]),
       .read_row(read_row[b]),
       .drain_request(queue_count[b] != 2'd0),
-      .drain_row(drain_row[b]),
-      .drain_data(drain_data[b]),
-      .drain_full(drain_full[b]),
+      .entry_row_next(entry_row_next[b]),
+      .entry_data_next(entry_data_next[b]),
+      .entry_full_next(entry_full_next[b]),
       .sweep_active(!init_done),
       .sweep_row(sweep_row),
       .drain_taken(drain_taken[b]),
