@@ -29,9 +29,7 @@ module burst_scheduler (
   input  logic [3:0][6:0]        free_count_p,
   input  logic [3:0][5:0]        next_tag_p,
   output logic [3:0]             alloc_p,
-  output logic [3:0]             store_valid_p,
-  output logic [5:0]             store_tag_p,
-  output logic [63:0]            store_data_p,
+  output logic [63:0]            store_command,
 
   // host credits
   input  logic [3:0][7:0]        host_credits_p,
@@ -409,21 +407,8 @@ module burst_scheduler (
   assign grant_port = s2_port;
   assign grant_length = s2_length;
 
-  // Tracker store, one cycle after the grant
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      store_valid_p <= '0;
-    end else begin
-      store_valid_p <= alloc_p;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (skid_push) begin
-      store_tag_p <= command[5:0];
-      store_data_p <= command;
-    end
-  end
+  // The trackers register the command for their store.
+  assign store_command = command;
 
   // Skid buffer
   logic [63:0] skid_second;

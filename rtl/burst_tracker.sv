@@ -1,8 +1,9 @@
 // Burst tracker of one port: 64 tags, the burst commands in flight and their
 // doorbell flags. Tags are taken lowest first from a free mask, and the
-// scheduler's command is written into the SRAM at its tag one cycle after the
-// grant. A completion frees an allocated tag at once, and a ring-empty one
-// also reads the command back for its context index, two cycles later.
+// scheduler's command is registered here and written into the SRAM at its tag
+// one cycle after the grant. A completion frees an allocated tag at once, and a
+// ring-empty one also reads the command back for its context index, two cycles
+// later.
 module burst_tracker (
   input  logic        clk,
   input  logic        reset_n,
@@ -13,9 +14,7 @@ module burst_tracker (
   input  logic        alloc,
   output logic [5:0]  next_tag,
   output logic [6:0]  free_count,
-  input  logic        store_valid,
-  input  logic [5:0]  store_tag,
-  input  logic [63:0] store_data,
+  input  logic [63:0] store_command,
 
   // completion lookup
   input  logic        lookup_valid,
@@ -114,6 +113,27 @@ module burst_tracker (
         end
       end
     end
+  end
+
+  // Command store, one cycle after the grant
+  // Each tracker registers the scheduler's command and its own tag at its
+  // pins. They load in every cycle, and the cycle after an allocation writes
+  // what they took in it.
+  logic        store_valid;
+  logic [5:0]  store_tag;
+  logic [63:0] store_data;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      store_valid <= 1'b0;
+    end else begin
+      store_valid <= alloc;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    store_tag <= next_tag;
+    store_data <= store_command;
   end
 
   // Command SRAM

@@ -203,9 +203,7 @@ module xhci_sched #(
   logic [3:0]       alloc_p;
   logic [3:0][5:0]  next_tag_p;
   logic [3:0][6:0]  free_count_p;
-  logic [3:0]       store_valid_p;
-  logic [5:0]       store_tag_p;
-  logic [63:0]      store_data_p;
+  logic [63:0]      store_command;
 
   for (genvar p = 0; p < 4; p++) begin : g_tracker
     burst_tracker u_burst_tracker (
@@ -216,9 +214,7 @@ module xhci_sched #(
       .alloc(alloc_p[p]),
       .next_tag(next_tag_p[p]),
       .free_count(free_count_p[p]),
-      .store_valid(store_valid_p[p]),
-      .store_tag(store_tag_p),
-      .store_data(store_data_p),
+      .store_command(store_command),
       .lookup_valid(lookup_valid[p]),
       .lookup_tag(lookup_tag),
       .lookup_ring_empty(lookup_ring_empty),
@@ -499,9 +495,7 @@ module xhci_sched #(
     .free_count_p(free_count_p),
     .next_tag_p(next_tag_p),
     .alloc_p(alloc_p),
-    .store_valid_p(store_valid_p),
-    .store_tag_p(store_tag_p),
-    .store_data_p(store_data_p),
+    .store_command(store_command),
     .host_credits_p(host_credits_p),
     .host_credits_next_p(host_credits_next_p),
     .grant_valid(grant_valid),
