@@ -68,7 +68,8 @@ forwarding, the freeze, the event updates at C4, the PARKED and ACTIVE count
 updates and the initialization sweep after a core reset.
 
 ``context_bank`` (eight instances) wraps one ``RM_IHPSG13_1P_256x48_c2_bm_bist``
-with its input select and its read-capture register. ``A_DLY`` is tied to 1 and
+with its input select, the registers of its queue's head entry (see Write
+queues and patches) and its read-capture register. ``A_DLY`` is tied to 1 and
 the BIST inputs are tied low, ``A_BIST_EN`` included.
 
 ``ready_lists`` holds, for each port, a control list of two chains and a bulk
@@ -83,7 +84,7 @@ or drop per cycle (S1), updates the head and builds the burst command (S2), and
 drives ``burst_valid`` and ``burst_data`` through a two-entry skid buffer.
 
 ``burst_tracker`` (four instances) keeps the free mask of its port's 64 tags with
-a priority encoder, a doorbell flag per tag and a
+a priority encoder, a doorbell flag per tag, its own store register and a
 ``RM_IHPSG13_1P_64x64_c2_bm_bist`` holding the commands of the bursts in flight.
 
 ``completion_intake`` takes completion words, looks tags up in the trackers,
@@ -190,6 +191,16 @@ rest of the word, and it starts afresh with the next read of the bank.
 For example, a doorbell for X reads bank 6 in cycle 1 while an ACK's write to X
 waits in bank 6's queue. The write drains in cycle 2, after the read. At C3 in
 cycle 3 the doorbell finds the ACK's fields in bank 6's patch.
+
+The queue entries stay in the pipeline centre, where the forwarding merge reads
+them, but the bank's data, mask and drain row must not travel from there in the
+cycle of the drain. Each bank therefore registers, at its pins, the entry at
+its queue head and the one behind it, as this cycle's writes leave them, and
+registers whether it drains in this cycle. In the next cycle that flag picks
+the head entry from the two, so the SRAM's data and mask inputs come from
+registers through one select and the sweep's gate. The late drain decision
+loads only the flag. The queue itself, its drains and the patch are unchanged,
+so no operation moves by a cycle.
 
 Freeze
 ~~~~~~
@@ -397,7 +408,9 @@ Burst trackers
 Each port has 64 tags. The free mask gives the lowest free tag
 (``next_tag_p``) and a registered free count (``free_count_p``). S2 allocates
 the tag, and the command word is written into the tracker SRAM at that tag one
-cycle later.
+cycle later. Each tracker registers the scheduler's command and its own lowest
+free tag in every cycle, so the store's data and address come from registers
+at the tracker's pins, and only the one after an allocation is written.
 
 A burst completion looks its tag up. If the tag is allocated, it is freed and
 can be allocated from the next cycle. A done completion needs nothing more. A
@@ -625,7 +638,9 @@ The counts below come from a generic Yosys synthesis of the RTL at
 unit. A flat synthesis of the same RTL leaves 8,728, because constants then
 propagate across the units. The counts predate the FIFO output registers, the
 registered doorbell accept and the registered S2 action, which add flops in
-the core domain.
+the core domain, and the SRAM input registers, which add 115 flops a bank
+(both head entries of 57 bits and the drain flag) and 71 a tracker, and take
+the scheduler's 74 store flops away, 1,130 in all.
 
 =====================  ==========================================================  ======
 unit                   main contents                                               flops
