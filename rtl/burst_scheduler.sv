@@ -29,6 +29,7 @@ module burst_scheduler (
   input  logic [3:0][6:0]        free_count_p,
   input  logic [3:0][5:0]        next_tag_p,
   output logic [3:0]             alloc_p,
+  output logic [3:0]             store_select_p,
   output logic [63:0]            store_command,
 
   // host credits
@@ -407,7 +408,14 @@ module burst_scheduler (
   assign grant_port = s2_port;
   assign grant_length = s2_length;
 
-  // The trackers register the command for their store.
+  // Each tracker registers the command for its store while S2 grants on its
+  // port, frozen or not, so that the freeze does not reach its data flops.
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      store_select_p[p] = s2_granting && s2_port == 2'(p);
+    end
+  end
+
   assign store_command = command;
 
   // Skid buffer

@@ -14,6 +14,7 @@ module burst_tracker (
   input  logic        alloc,
   output logic [5:0]  next_tag,
   output logic [6:0]  free_count,
+  input  logic        store_select,
   input  logic [63:0] store_command,
 
   // completion lookup
@@ -117,8 +118,9 @@ module burst_tracker (
 
   // Command store, one cycle after the grant
   // Each tracker registers the scheduler's command and its own tag at its
-  // pins. They load in every cycle, and the cycle after an allocation writes
-  // what they took in it.
+  // pins. The command loads while S2 grants on this port, the tag in every
+  // cycle, and the cycle after an allocation writes what they took in it. The
+  // enable also keeps synthesis from merging the four trackers' copies.
   logic        store_valid;
   logic [5:0]  store_tag;
   logic [63:0] store_data;
@@ -133,7 +135,9 @@ module burst_tracker (
 
   always_ff @(posedge clk) begin
     store_tag <= next_tag;
-    store_data <= store_command;
+    if (store_select) begin
+      store_data <= store_command;
+    end
   end
 
   // Command SRAM

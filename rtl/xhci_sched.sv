@@ -203,6 +203,7 @@ module xhci_sched #(
   logic [3:0]       alloc_p;
   logic [3:0][5:0]  next_tag_p;
   logic [3:0][6:0]  free_count_p;
+  logic [3:0]       store_select_p;
   logic [63:0]      store_command;
 
   for (genvar p = 0; p < 4; p++) begin : g_tracker
@@ -214,6 +215,7 @@ module xhci_sched #(
       .alloc(alloc_p[p]),
       .next_tag(next_tag_p[p]),
       .free_count(free_count_p[p]),
+      .store_select(store_select_p[p]),
       .store_command(store_command),
       .lookup_valid(lookup_valid[p]),
       .lookup_tag(lookup_tag),
@@ -495,6 +497,7 @@ module xhci_sched #(
     .free_count_p(free_count_p),
     .next_tag_p(next_tag_p),
     .alloc_p(alloc_p),
+    .store_select_p(store_select_p),
     .store_command(store_command),
     .host_credits_p(host_credits_p),
     .host_credits_next_p(host_credits_next_p),
