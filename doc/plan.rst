@@ -408,9 +408,10 @@ Burst trackers
 Each port has 64 tags. The free mask gives the lowest free tag
 (``next_tag_p``) and a registered free count (``free_count_p``). S2 allocates
 the tag, and the command word is written into the tracker SRAM at that tag one
-cycle later. Each tracker registers the scheduler's command and its own lowest
-free tag in every cycle, so the store's data and address come from registers
-at the tracker's pins, and only the one after an allocation is written.
+cycle later. Each tracker registers the scheduler's command in every cycle in
+which S2 grants on its port, frozen or not, and its own lowest free tag in
+every cycle. The store's data and address then come from registers at the
+tracker's pins, and only the cycle after an allocation writes them.
 
 A burst completion looks its tag up. If the tag is allocated, it is freed and
 can be allocated from the next cycle. A done completion needs nothing more. A
@@ -728,8 +729,8 @@ macro                                count  size (w x h)        pins
 
 The eight banks form a column just east of the FIFO band, in four facing pairs.
 The lower bank of a pair is mirrored (MX) so that both banks' pins face one
-shared channel. The channel holds both banks' capture registers, input selects,
-write queues, patches and hold buffers. Back-to-back banks of
+shared channel. The channel holds both banks' capture registers, head-entry
+registers, input selects, write queues, patches and hold buffers. Back-to-back banks of
 neighbouring pairs need only their keep-out. The trackers form facing pairs in
 the east corners, 0 over 1 in the north-east and 3 over 2 in the south-east,
 each with its logic in its channel. No vertical routing layer crosses an SRAM,
