@@ -196,11 +196,12 @@ The queue entries stay in the pipeline centre, where the forwarding merge reads
 them, but the bank's data, mask and drain row must not travel from there in the
 cycle of the drain. Each bank therefore registers, at its pins, the entry at
 its queue head and the one behind it, as this cycle's writes leave them, and
-registers whether it drains in this cycle. In the next cycle that flag picks
-the head entry from the two, so the SRAM's data and mask inputs come from
-registers through one select and the sweep's gate. The late drain decision
-loads only the flag. The queue itself, its drains and the patch are unchanged,
-so no operation moves by a cycle.
+which of the two heads the queue in the next cycle: the entry behind the head
+if the bank drains in this cycle, else the head. Neither is chosen during the
+sweep, which gives the sweep's zero data and full mask. The SRAM's data and
+mask inputs then come from registers through one gate, and the late drain
+decision loads two flops a bank. The queue itself, its drains and the patch
+are unchanged, so no operation moves by a cycle.
 
 Freeze
 ~~~~~~
@@ -639,9 +640,9 @@ The counts below come from a generic Yosys synthesis of the RTL at
 unit. A flat synthesis of the same RTL leaves 8,728, because constants then
 propagate across the units. The counts predate the FIFO output registers, the
 registered doorbell accept and the registered S2 action, which add flops in
-the core domain, and the SRAM input registers, which add 115 flops a bank
-(both head entries of 57 bits and the drain flag) and 71 a tracker, and take
-the scheduler's 74 store flops away, 1,130 in all.
+the core domain, and the SRAM input registers, which add 116 flops a bank
+(both head entries of 57 bits and the two choices) and 71 a tracker, and take
+the scheduler's 74 store flops away, 1,138 in all.
 
 =====================  ==========================================================  ======
 unit                   main contents                                               flops

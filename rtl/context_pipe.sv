@@ -119,6 +119,9 @@ module context_pipe (
 
   // Initialization sweep
   logic [7:0] sweep_row;
+  logic       init_done_next;
+
+  assign init_done_next = init_done || sweep_row == 8'hff;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -481,6 +484,7 @@ module context_pipe (
       .entry_full_next(entry_full_next[b]),
       .sweep_active(!init_done),
       .sweep_row(sweep_row),
+      .init_done_next(init_done_next),
       .drain_taken(drain_taken[b]),
       .capture_data(capture_data[b])
     );
