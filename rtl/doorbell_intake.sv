@@ -2,7 +2,9 @@
 // Every doorbell taken on the port raises doorbell_accepted in the next cycle,
 // valid or not, and an out-of-range doorbell is counted as dropped and never
 // queued. The port is not ready while a ring-empty update is at C4, because
-// the registered flag could not reach that update in time.
+// the registered flag could not reach that update in time. The queue's head
+// and its fill flags are registers, because the arbiter that reads them sits
+// far from the east edge.
 module doorbell_intake (
   input  logic        clk,
   input  logic        reset_n,
@@ -32,12 +34,11 @@ module doorbell_intake (
   logic doorbell_in_range;
   logic doorbell_taken;
   logic push;
+  logic not_full;
 
   assign doorbell_in_range = db_data[7:5] == 3'd0 && db_data[4:0] != 5'd0 && db_data[15:14] == 2'd0;
 
-  logic [COUNT_WIDTH-1:0] count;
-
-  assign db_ready = init_done && count != COUNT_WIDTH'(QUEUE_DEPTH) && !ring_empty_at_c4;
+  assign db_ready = init_done && not_full && !ring_empty_at_c4;
   assign doorbell_taken = db_valid && db_ready;
   assign push = doorbell_taken && doorbell_in_range;
 
@@ -54,18 +55,32 @@ module doorbell_intake (
 
   // Queue
   logic [ENTRY_WIDTH-1:0] entries [QUEUE_DEPTH];
+  logic [ENTRY_WIDTH-1:0] doorbell_word;
   logic [INDEX_WIDTH-1:0] write_index;
   logic [INDEX_WIDTH-1:0] read_index;
+  logic [COUNT_WIDTH-1:0] count;
   logic                   pop;
 
-  assign head_valid = count != '0;
+  assign doorbell_word = {db_data[31:16], db_data[13:8], db_data[4:0]};
   assign pop = head_pop && head_valid;
+
+  // The fill flags are worked out for both outcomes of the pop, which comes
+  // late from the arbiter, and the pop picks one last.
+  logic head_valid_kept;
+  logic head_valid_popped;
+  logic not_full_kept;
+
+  assign head_valid_kept = head_valid || push;
+  assign head_valid_popped = count > COUNT_WIDTH'(1) || push;
+  assign not_full_kept = count < COUNT_WIDTH'(QUEUE_DEPTH - 1) || (count == COUNT_WIDTH'(QUEUE_DEPTH - 1) && !push);
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       count <= '0;
       write_index <= '0;
       read_index <= '0;
+      head_valid <= 1'b0;
+      not_full <= 1'b1;
     end else begin
       if (push) begin
         write_index <= write_index + 1'b1;
@@ -78,6 +93,8 @@ module doorbell_intake (
       end else if (pop && !push) begin
         count <= count - 1'b1;
       end
+      head_valid <= pop ? head_valid_popped : head_valid_kept;
+      not_full <= pop || not_full_kept;
     end
   end
 
@@ -86,10 +103,24 @@ module doorbell_intake (
   // the write index moves. This keeps the decode of db_data off the enables.
   always_ff @(posedge clk) begin
     if (doorbell_taken) begin
-      entries[write_index] <= {db_data[31:16], db_data[13:8], db_data[4:0]};
+      entries[write_index] <= doorbell_word;
     end
   end
 
-  assign {head_stream, head_slot, head_target} = entries[read_index];
+  // Head register
+  // It holds the entry at read_index while the queue is not empty. A pop
+  // loads the next entry, or the doorbell taken in the same cycle when no
+  // other entry is left, and an empty queue loads the doorbell taken.
+  logic [ENTRY_WIDTH-1:0] head;
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      head <= count > COUNT_WIDTH'(1) ? entries[read_index + 1'b1] : doorbell_word;
+    end else if (!head_valid && doorbell_taken) begin
+      head <= doorbell_word;
+    end
+  end
+
+  assign {head_stream, head_slot, head_target} = head;
 
 endmodule

@@ -71,21 +71,36 @@ module event_arbiter (
   assign request = {register_valid, update_valid, doorbell_valid, fifo_valid};
 
   // Round-robin choice
-  // The mask keeps the sources above the last winner, and the lowest request
-  // inside it wins before the lowest request overall.
-  logic [SOURCES-1:0] priority_mask;
-  logic [SOURCES-1:0] masked_request;
-  logic [SOURCES-1:0] winner;
-  logic               take;
-
-  assign masked_request = request & priority_mask;
+  // The sources above the last winner come first, lowest first, and then the
+  // rest. Each source's set of sources ahead of it depends on the registered
+  // mask alone, so a request passes one AND-OR term on its way to the winner.
+  logic [SOURCES-1:0]              priority_mask;
+  logic [SOURCES-1:0][SOURCES-1:0] ahead;
+  logic [SOURCES-1:0]              winner;
+  logic [SOURCES-1:0]              mask_next;
+  logic                            take;
 
   always_comb begin
-    winner = '0;
-    if (|masked_request) begin
-      winner = masked_request & (~masked_request + 1'b1);
-    end else begin
-      winner = request & (~request + 1'b1);
+    for (int i = 0; i < SOURCES; i++) begin
+      for (int j = 0; j < SOURCES; j++) begin
+        if (j < i) begin
+          ahead[i][j] = priority_mask[j] || !priority_mask[i];
+        end else if (j > i) begin
+          ahead[i][j] = priority_mask[j] && !priority_mask[i];
+        end else begin
+          ahead[i][j] = 1'b0;
+        end
+      end
+      winner[i] = request[i] && (request & ahead[i]) == '0;
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < SOURCES; j++) begin
+      mask_next[j] = 1'b0;
+      for (int i = 0; i < j; i++) begin
+        mask_next[j] = mask_next[j] || winner[i];
+      end
     end
   end
 
@@ -95,7 +110,7 @@ module event_arbiter (
     if (!reset_n) begin
       priority_mask <= '0;
     end else if (take) begin
-      priority_mask <= ~((winner << 1) - 1'b1);
+      priority_mask <= mask_next;
     end
   end
 
@@ -105,73 +120,65 @@ module event_arbiter (
   assign update_pop = take && winner[SOURCE_UPDATE];
   assign register_taken = take && winner[SOURCE_REGISTER];
 
-  // Header decode
-  // Each FIFO's head is checked before the choice, so the operation register
-  // loads on take alone and only opa_valid waits for the check.
-  logic [22:0] header;
-  logic [3:0]  header_invalid;
-  logic        drop;
+  // Source decode
+  // Every source is decoded before the choice, and the winner only selects
+  // among one-hot terms, so that no decode waits for it.
+  localparam int WORD_WIDTH = 3 + 11 + 8 + 1;
 
-  always_comb begin
-    header = '0;
-    for (int p = 0; p < 4; p++) begin
-      header_invalid[p] = fifo_data[p][1:0] == 2'd3 || fifo_data[p][12:8] == 5'd0;
-      if (winner[p]) begin
-        header = header | fifo_data[p];
-      end
-    end
-  end
-
-  assign drop = |(winner[3:0] & header_invalid);
-
-  // Operation decode
-  logic [2:0]  kind_next;
-  logic [10:0] index_next;
-
-  always_comb begin
-    kind_next = '0;
-    index_next = '0;
-    if (|winner[3:0]) begin
-      kind_next = {1'b0, header[1:0]};
-      index_next = {header[7:2], header[12:8]};
-    end
-    if (winner[SOURCE_DOORBELL]) begin
-      kind_next = KIND_DOORBELL;
-      index_next = {doorbell_slot, doorbell_target};
-    end
-    if (winner[SOURCE_UPDATE]) begin
-      kind_next = KIND_RING_EMPTY;
-      index_next = update_index;
-    end
-    if (winner[SOURCE_REGISTER]) begin
-      kind_next = register_write ? KIND_REG_WRITE : KIND_REG_READ;
-      index_next = register_index;
-    end
-  end
-
-  // Bank of each source's index, decoded before the choice, so that the
-  // winner only selects a one-hot value.
   function automatic logic [7:0] bank_onehot(input logic [2:0] dci_low, input logic [2:0] slot_low);
     return 8'(1) << (dci_low ^ slot_low);
   endfunction
 
-  logic [SOURCES-1:0][7:0] source_banks;
-  logic [7:0]              banks_next;
+  logic [SOURCES-1:0][WORD_WIDTH-1:0] source_word;
+  logic [WORD_WIDTH-1:0]              chosen_word;
+  logic [2:0]                         kind_next;
+  logic [10:0]                        index_next;
+  logic [7:0]                         banks_next;
+  logic                               drop;
+  logic [9:0]                         header_counts;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      source_banks[p] = bank_onehot(fifo_data[p][10:8], fifo_data[p][4:2]);
+      source_word[p] = {
+        {1'b0, fifo_data[p][1:0]},
+        {fifo_data[p][7:2], fifo_data[p][12:8]},
+        bank_onehot(fifo_data[p][10:8], fifo_data[p][4:2]),
+        fifo_data[p][1:0] == 2'd3 || fifo_data[p][12:8] == 5'd0
+      };
     end
-    source_banks[SOURCE_DOORBELL] = bank_onehot(doorbell_target[2:0], doorbell_slot[2:0]);
-    source_banks[SOURCE_UPDATE] = bank_onehot(update_index[2:0], update_index[7:5]);
-    source_banks[SOURCE_REGISTER] = bank_onehot(register_index[2:0], register_index[7:5]);
-    banks_next = '0;
+    source_word[SOURCE_DOORBELL] = {
+      KIND_DOORBELL,
+      {doorbell_slot, doorbell_target},
+      bank_onehot(doorbell_target[2:0], doorbell_slot[2:0]),
+      1'b0
+    };
+    source_word[SOURCE_UPDATE] = {
+      KIND_RING_EMPTY,
+      update_index,
+      bank_onehot(update_index[2:0], update_index[7:5]),
+      1'b0
+    };
+    source_word[SOURCE_REGISTER] = {
+      register_write ? KIND_REG_WRITE : KIND_REG_READ,
+      register_index,
+      bank_onehot(register_index[2:0], register_index[7:5]),
+      1'b0
+    };
+    chosen_word = '0;
+    header_counts = '0;
     for (int s = 0; s < SOURCES; s++) begin
       if (winner[s]) begin
-        banks_next = banks_next | source_banks[s];
+        chosen_word = chosen_word | source_word[s];
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (winner[p]) begin
+        header_counts = header_counts | fifo_data[p][22:13];
       end
     end
   end
+
+  assign {kind_next, index_next, banks_next, drop} = chosen_word;
 
   // Operation register
   always_ff @(posedge clk or negedge reset_n) begin
@@ -214,8 +221,8 @@ module event_arbiter (
   always_ff @(posedge take_clk) begin
     opa_index <= index_next;
     opa_banks <= banks_next;
-    opa_nump <= header[22:18];
-    opa_seq <= header[17:13];
+    opa_nump <= header_counts[9:5];
+    opa_seq <= header_counts[4:0];
     opa_stream <= winner[SOURCE_DOORBELL] ? doorbell_stream : 16'd0;
     opa_wdata <= winner[SOURCE_REGISTER] ? register_wdata : 48'd0;
   end
