@@ -162,8 +162,15 @@ module completion_intake (
   end
 
   assign push = |result_valid;
-  assign update_valid = queue_count != '0;
   assign pop = update_pop && update_valid;
+
+  // The queue's non-empty flag is a register, worked out for both outcomes of
+  // the arbiter's pop, which comes late, so that the arbiter's request leaves
+  // a flop.
+  logic update_valid_popped;
+
+  assign update_valid_popped = queue_count > COUNT_WIDTH'(1) || push;
+
   assign update_index = queue_index[read_index];
   assign update_flagged = queue_flagged[read_index];
 
@@ -173,7 +180,9 @@ module completion_intake (
       write_index <= '0;
       read_index <= '0;
       queue_flagged <= '0;
+      update_valid <= 1'b0;
     end else begin
+      update_valid <= pop ? update_valid_popped : update_valid || push;
       if (push) begin
         write_index <= write_index + 1'b1;
       end

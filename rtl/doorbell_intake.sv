@@ -3,8 +3,8 @@
 // valid or not, and an out-of-range doorbell is counted as dropped and never
 // queued. The port is not ready while a ring-empty update is at C4, because
 // the registered flag could not reach that update in time. The queue's head
-// and its fill flags are registers, because the arbiter that reads them sits
-// far from the east edge.
+// and its fill flags are registers, so that the arbiter's request and the
+// doorbell fields leave flops on their way from the east edge.
 module doorbell_intake (
   input  logic        clk,
   input  logic        reset_n,

@@ -1,9 +1,10 @@
 // Slot-A source arbiter and decoder (stage C0).
 // Seven sources compete round-robin: the four header FIFOs, the doorbell
 // queue, the ring-empty update queue and the register block's context access.
-// The winner is decoded into an operation and registered toward context_pipe,
-// and a header of the reserved type or with dci 0 is popped and counted
-// instead. Nothing is taken before the initialization sweep has finished.
+// Every source is decoded into an operation before the choice, the winner's
+// is registered toward context_pipe, and a header of the reserved type or
+// with dci 0 is popped and counted instead. Nothing is taken before the
+// initialization sweep has finished.
 // The arbiter also follows its ring-empty updates down to C4, so that the
 // doorbell port can hold off while one of them takes effect.
 module event_arbiter (
