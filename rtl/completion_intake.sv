@@ -33,7 +33,8 @@ module completion_intake (
   input  logic [3:0]       result_flagged,
 
   // ring-empty updates toward slot A
-  output logic             update_valid,
+  output logic             update_push,
+  output logic             update_more,
   output logic [10:0]      update_index,
   output logic             update_flagged,
   input  logic             update_pop
@@ -161,16 +162,12 @@ module completion_intake (
     end
   end
 
+  // The arbiter keeps the queue's non-empty flag beside its choice, from the
+  // push and the fill given here, and pops only a queue that holds an entry.
   assign push = |result_valid;
-  assign pop = update_pop && update_valid;
-
-  // The queue's non-empty flag is a register, worked out for both outcomes of
-  // the arbiter's pop, which comes late, so that the arbiter's request leaves
-  // a flop.
-  logic update_valid_popped;
-
-  assign update_valid_popped = queue_count > COUNT_WIDTH'(1) || push;
-
+  assign pop = update_pop;
+  assign update_push = push;
+  assign update_more = queue_count > COUNT_WIDTH'(1);
   assign update_index = queue_index[read_index];
   assign update_flagged = queue_flagged[read_index];
 
@@ -180,9 +177,7 @@ module completion_intake (
       write_index <= '0;
       read_index <= '0;
       queue_flagged <= '0;
-      update_valid <= 1'b0;
     end else begin
-      update_valid <= pop ? update_valid_popped : update_valid || push;
       if (push) begin
         write_index <= write_index + 1'b1;
       end

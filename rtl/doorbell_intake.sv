@@ -2,9 +2,9 @@
 // Every doorbell taken on the port raises doorbell_accepted in the next cycle,
 // valid or not, and an out-of-range doorbell is counted as dropped and never
 // queued. The port is not ready while a ring-empty update is at C4, because
-// the registered flag could not reach that update in time. The queue's head
-// and its fill flags are registers, so that the arbiter's request and the
-// doorbell fields leave flops on their way from the east edge.
+// the registered flag could not reach that update in time. The arbiter keeps
+// the queue's non-empty flag beside its choice, from the push and the fill
+// given here, and pops only a queue that holds an entry.
 module doorbell_intake (
   input  logic        clk,
   input  logic        reset_n,
@@ -18,9 +18,11 @@ module doorbell_intake (
   output logic        doorbell_accepted,
   output logic        doorbell_dropped,
 
-  output logic        head_valid,
+  output logic        head_push,
+  output logic        head_more,
   output logic [5:0]  head_slot,
   output logic [4:0]  head_target,
+  output logic [7:0]  head_banks,
   output logic [15:0] head_stream,
   input  logic        head_pop
 );
@@ -28,7 +30,7 @@ module doorbell_intake (
   localparam int QUEUE_DEPTH = 4;
   localparam int INDEX_WIDTH = $clog2(QUEUE_DEPTH);
   localparam int COUNT_WIDTH = $clog2(QUEUE_DEPTH + 1);
-  localparam int ENTRY_WIDTH = 27;
+  localparam int ENTRY_WIDTH = 35;
 
   // Range check
   logic doorbell_in_range;
@@ -55,23 +57,18 @@ module doorbell_intake (
 
   // Queue
   logic [ENTRY_WIDTH-1:0] entries [QUEUE_DEPTH];
-  logic [ENTRY_WIDTH-1:0] doorbell_word;
+  logic [7:0]             doorbell_banks;
   logic [INDEX_WIDTH-1:0] write_index;
   logic [INDEX_WIDTH-1:0] read_index;
   logic [COUNT_WIDTH-1:0] count;
-  logic                   pop;
 
-  assign doorbell_word = {db_data[31:16], db_data[13:8], db_data[4:0]};
-  assign pop = head_pop && head_valid;
+  assign head_push = push;
+  assign head_more = count > COUNT_WIDTH'(1);
 
-  // The fill flags are worked out for both outcomes of the pop, which comes
+  // The not-full flag is worked out for both outcomes of the pop, which comes
   // late from the arbiter, and the pop picks one last.
-  logic head_valid_kept;
-  logic head_valid_popped;
   logic not_full_kept;
 
-  assign head_valid_kept = head_valid || push;
-  assign head_valid_popped = count > COUNT_WIDTH'(1) || push;
   assign not_full_kept = count < COUNT_WIDTH'(QUEUE_DEPTH - 1) || (count == COUNT_WIDTH'(QUEUE_DEPTH - 1) && !push);
 
   always_ff @(posedge clk or negedge reset_n) begin
@@ -79,48 +76,36 @@ module doorbell_intake (
       count <= '0;
       write_index <= '0;
       read_index <= '0;
-      head_valid <= 1'b0;
       not_full <= 1'b1;
     end else begin
       if (push) begin
         write_index <= write_index + 1'b1;
       end
-      if (pop) begin
+      if (head_pop) begin
         read_index <= read_index + 1'b1;
       end
-      if (push && !pop) begin
+      if (push && !head_pop) begin
         count <= count + 1'b1;
-      end else if (pop && !push) begin
+      end else if (head_pop && !push) begin
         count <= count - 1'b1;
       end
-      head_valid <= pop ? head_valid_popped : head_valid_kept;
-      not_full <= pop || not_full_kept;
+      not_full <= head_pop || not_full_kept;
     end
   end
+
+  // Each entry keeps its context's bank one-hot, so that the arbiter does not
+  // decode it after the long way from the east edge.
+  assign doorbell_banks = 8'(1) << (db_data[2:0] ^ db_data[10:8]);
 
   // The entry at write_index is free whenever db_ready is high, so every
   // doorbell taken is written there and only the range check decides whether
   // the write index moves. This keeps the decode of db_data off the enables.
   always_ff @(posedge clk) begin
     if (doorbell_taken) begin
-      entries[write_index] <= doorbell_word;
+      entries[write_index] <= {doorbell_banks, db_data[31:16], db_data[13:8], db_data[4:0]};
     end
   end
 
-  // Head register
-  // It holds the entry at read_index while the queue is not empty. A pop
-  // loads the next entry, or the doorbell taken in the same cycle when no
-  // other entry is left, and an empty queue loads the doorbell taken.
-  logic [ENTRY_WIDTH-1:0] head;
-
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      head <= count > COUNT_WIDTH'(1) ? entries[read_index + 1'b1] : doorbell_word;
-    end else if (!head_valid && doorbell_taken) begin
-      head <= doorbell_word;
-    end
-  end
-
-  assign {head_stream, head_slot, head_target} = head;
+  assign {head_banks, head_stream, head_slot, head_target} = entries[read_index];
 
 endmodule

@@ -10,25 +10,30 @@
 module event_arbiter (
   input  logic             clk,
   input  logic             reset_n,
+  input  logic             link_reset_n,
   input  logic             scan_en,
   input  logic             init_done,
   input  logic             doorbell_accepted,
   input  logic             freeze,
 
   // header FIFOs
-  input  logic [3:0]       fifo_valid,
+  input  logic [3:0]       fifo_head_shown,
+  input  logic [3:0]       fifo_next_shown,
   input  logic [3:0][22:0] fifo_data,
   output logic [3:0]       fifo_pop,
 
   // doorbell queue
-  input  logic             doorbell_valid,
+  input  logic             doorbell_push,
+  input  logic             doorbell_more,
   input  logic [5:0]       doorbell_slot,
   input  logic [4:0]       doorbell_target,
+  input  logic [7:0]       doorbell_banks,
   input  logic [15:0]      doorbell_stream,
   output logic             doorbell_pop,
 
   // ring-empty updates
-  input  logic             update_valid,
+  input  logic             update_push,
+  input  logic             update_more,
   input  logic [10:0]      update_index,
   input  logic             update_flagged,
   output logic             update_pop,
@@ -67,9 +72,38 @@ module event_arbiter (
   localparam int SOURCE_REGISTER = 6;
 
   // Requests
+  // The FIFOs, the doorbell queue and the update queue are placed far apart,
+  // so each one's request is a register here, loaded a cycle ahead from its
+  // fill and the pop in flight. A FIFO's copy follows the FIFO's own output
+  // valid and is reset with the link, like that flag.
+  logic [3:0]         fifo_request;
+  logic               doorbell_request;
+  logic               update_request;
   logic [SOURCES-1:0] request;
+  logic               take;
+  logic [SOURCES-1:0] winner;
 
-  assign request = {register_valid, update_valid, doorbell_valid, fifo_valid};
+  always_ff @(posedge clk or negedge link_reset_n) begin
+    if (!link_reset_n) begin
+      fifo_request <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        fifo_request[p] <= fifo_request[p] ? !fifo_pop[p] || fifo_next_shown[p] : fifo_head_shown[p];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      doorbell_request <= 1'b0;
+      update_request <= 1'b0;
+    end else begin
+      doorbell_request <= doorbell_pop ? doorbell_more || doorbell_push : doorbell_request || doorbell_push;
+      update_request <= update_pop ? update_more || update_push : update_request || update_push;
+    end
+  end
+
+  assign request = {register_valid, update_request, doorbell_request, fifo_request};
 
   // Round-robin choice
   // The sources above the last winner come first, lowest first, and then the
@@ -77,9 +111,7 @@ module event_arbiter (
   // mask alone, so a request passes one AND-OR term on its way to the winner.
   logic [SOURCES-1:0]              priority_mask;
   logic [SOURCES-1:0][SOURCES-1:0] ahead;
-  logic [SOURCES-1:0]              winner;
   logic [SOURCES-1:0]              mask_next;
-  logic                            take;
 
   always_comb begin
     for (int i = 0; i < SOURCES; i++) begin
@@ -150,7 +182,7 @@ module event_arbiter (
     source_word[SOURCE_DOORBELL] = {
       KIND_DOORBELL,
       {doorbell_slot, doorbell_target},
-      bank_onehot(doorbell_target[2:0], doorbell_slot[2:0]),
+      doorbell_banks,
       1'b0
     };
     source_word[SOURCE_UPDATE] = {

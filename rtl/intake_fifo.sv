@@ -5,7 +5,8 @@
 // next entry in the cycle of a pop when the next one is shown too. Both pointers count over the middle 2*FIFO_DEPTH codes of a
 // reflected Gray sequence, so the wrap also changes one bit at any depth. The
 // link side returns a credit for each entry that the synchronized read pointer
-// has passed.
+// has passed. The slot-A arbiter keeps its own copy of read_valid from the two
+// shown flags.
 module intake_fifo #(
   parameter int FIFO_DEPTH = 16,
   parameter int WIDTH = 23
@@ -22,7 +23,9 @@ module intake_fifo #(
 
   output logic             read_valid,
   output logic [WIDTH-1:0] read_data,
-  input  logic             read_pop
+  input  logic             read_pop,
+  output logic             read_head_shown,
+  output logic             read_next_shown
 );
 
   localparam int POINTER_WIDTH = $clog2(2 * FIFO_DEPTH);
@@ -159,6 +162,8 @@ module intake_fifo #(
   assign pop = read_pop && read_valid;
   assign head_shown = read_gray != write_gray_core;
   assign next_shown = head_shown && read_gray_next != write_gray_core;
+  assign read_head_shown = head_shown;
+  assign read_next_shown = next_shown;
   assign select_index = read_valid ? read_index_next : read_index;
   assign head_load = read_valid ? pop && next_shown : head_shown;
 

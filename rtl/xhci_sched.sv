@@ -96,9 +96,10 @@ module xhci_sched #(
   logic [3:0]       header_valid;
   logic [3:0][39:0] header_data;
   logic [3:0]       header_credit;
-  logic [3:0]       fifo_valid;
   logic [3:0][22:0] fifo_data;
   logic [3:0]       fifo_pop;
+  logic [3:0]       fifo_head_shown;
+  logic [3:0]       fifo_next_shown;
 
   assign header_valid = {hdr3_valid, hdr2_valid, hdr1_valid, hdr0_valid};
   assign header_data = {hdr3_data, hdr2_data, hdr1_data, hdr0_data};
@@ -117,9 +118,11 @@ module xhci_sched #(
       .write_valid(header_valid[p]),
       .write_data(header_data[p][22:0]),
       .credit(header_credit[p]),
-      .read_valid(fifo_valid[p]),
+      .read_valid(),
       .read_data(fifo_data[p]),
-      .read_pop(fifo_pop[p])
+      .read_pop(fifo_pop[p]),
+      .read_head_shown(fifo_head_shown[p]),
+      .read_next_shown(fifo_next_shown[p])
     );
   end
 
@@ -130,9 +133,11 @@ module xhci_sched #(
   logic        ring_empty_at_c4;
   logic        doorbell_accepted;
   logic        doorbell_dropped;
-  logic        doorbell_head_valid;
+  logic        doorbell_head_push;
+  logic        doorbell_head_more;
   logic [5:0]  doorbell_head_slot;
   logic [4:0]  doorbell_head_target;
+  logic [7:0]  doorbell_head_banks;
   logic [15:0] doorbell_head_stream;
   logic        doorbell_head_pop;
   logic        init_done;
@@ -147,9 +152,11 @@ module xhci_sched #(
     .db_ready(db_ready),
     .doorbell_accepted(doorbell_accepted),
     .doorbell_dropped(doorbell_dropped),
-    .head_valid(doorbell_head_valid),
+    .head_push(doorbell_head_push),
+    .head_more(doorbell_head_more),
     .head_slot(doorbell_head_slot),
     .head_target(doorbell_head_target),
+    .head_banks(doorbell_head_banks),
     .head_stream(doorbell_head_stream),
     .head_pop(doorbell_head_pop)
   );
@@ -168,7 +175,8 @@ module xhci_sched #(
   logic [3:0][10:0] result_index;
   logic [3:0]       result_flagged;
   logic [3:0]       stale_completion;
-  logic             update_valid;
+  logic             update_push;
+  logic             update_more;
   logic [10:0]      update_index;
   logic             update_flagged;
   logic             update_pop;
@@ -193,7 +201,8 @@ module xhci_sched #(
     .result_valid(result_valid),
     .result_index(result_index),
     .result_flagged(result_flagged),
-    .update_valid(update_valid),
+    .update_push(update_push),
+    .update_more(update_more),
     .update_index(update_index),
     .update_flagged(update_flagged),
     .update_pop(update_pop)
@@ -294,19 +303,24 @@ module xhci_sched #(
   event_arbiter u_event_arbiter (
     .clk(core_clk),
     .reset_n(core_reset_n),
+    .link_reset_n(core_link_reset_n),
     .scan_en(scan_en),
     .init_done(init_done),
     .doorbell_accepted(doorbell_accepted),
     .freeze(freeze),
-    .fifo_valid(fifo_valid),
+    .fifo_head_shown(fifo_head_shown),
+    .fifo_next_shown(fifo_next_shown),
     .fifo_data(fifo_data),
     .fifo_pop(fifo_pop),
-    .doorbell_valid(doorbell_head_valid),
+    .doorbell_push(doorbell_head_push),
+    .doorbell_more(doorbell_head_more),
     .doorbell_slot(doorbell_head_slot),
     .doorbell_target(doorbell_head_target),
+    .doorbell_banks(doorbell_head_banks),
     .doorbell_stream(doorbell_head_stream),
     .doorbell_pop(doorbell_head_pop),
-    .update_valid(update_valid),
+    .update_push(update_push),
+    .update_more(update_more),
     .update_index(update_index),
     .update_flagged(update_flagged),
     .update_pop(update_pop),
