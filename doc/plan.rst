@@ -56,11 +56,20 @@ one per link cycle, by moving a returned pointer up to the synchronized read
 pointer.
 
 ``event_arbiter`` serves the four FIFOs, the doorbell queue, the completion
-update queue and register context accesses round-robin. It decodes the chosen
-request to a context index, a bank, a row and a field mask, and registers the
-slot-A operation at the end of C0. It also keeps a 3-bit copy of the
-pipeline's C2 to C4 stages that marks ring-empty updates, so that the doorbell
-intake can hold ``db_ready`` low while one is at C4 (see Burst trackers).
+update queue and register context accesses round-robin. It decodes every
+request to a context index, a bank, a row and a field mask before the choice,
+and registers the chosen slot-A operation at the end of C0. A request wins when
+no request ahead of it is present, and which sources are ahead of each source
+follows from the registered priority mask alone, so the choice is one AND-OR
+term per source. The four FIFOs, the doorbell queue and the update queue are
+placed far apart, so the arbiter keeps each one's request in a register of its
+own, loaded a cycle ahead from the source's fill and corrected for the pop in
+flight. A FIFO's copy follows the FIFO's output valid from the FIFO's two shown
+flags, and a queue's follows its push and whether it holds more than one entry.
+The register block's request is its own access flag. The arbiter also keeps a
+3-bit copy of the pipeline's C2 to C4 stages that marks ring-empty updates, so
+that the doorbell intake can hold ``db_ready`` low while one is at C4 (see
+Burst trackers).
 
 ``context_pipe`` runs the read-modify-write pipeline C1 to C5 for slot A and
 slot B. It owns bank arbitration, the write queues and their patches,
@@ -89,8 +98,10 @@ a priority encoder, a doorbell flag per tag and a
 ``completion_intake`` takes completion words, looks tags up in the trackers,
 keeps the four host-credit counts and queues ring-empty context updates for
 slot A. ``doorbell_intake`` takes doorbells into a small queue and registers
-their acceptance as ``doorbell_accepted``. Both hold their ready low while in
-core reset.
+their acceptance as ``doorbell_accepted``. Each queued doorbell keeps the
+bank one-hot of its context, and the doorbell queue's not-full flag is a
+register, computed for both outcomes of the arbiter's pop, which arrives late
+in the cycle. Both units hold their ready low while in core reset.
 
 ``reg_block`` decodes the register port, keeps the counters and the context
 staging word, and turns ``CTX_CMD`` into slot-A register operations.
@@ -700,6 +711,14 @@ named in its commit. The placed-slack target is still missed at the freeze
 (the run records Placement after timing rounds 3 and 4, and Timing round 5, not landed): the next RTL step, predicting
 the freeze a cycle ahead, is such a change and waits for a report that calls
 for it after routing.
+
+The first such change answers the placed setup report with sign-off's
+maximum-RC view, whose worst family was the arbiter's pick (``opa_banks`` at
+-2.06 ns, from the doorbell queue's count through about 30 cells). The arbiter's
+choice and its requests were restructured as described under Units (the run
+record Event arbiter round). Each request register equals the flag that it
+copies in every cycle, so no stall or bypass changed, and the bench gives the
+same figures as before.
 
 Macros
 ~~~~~~

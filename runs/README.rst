@@ -148,3 +148,13 @@ does not apply. Each name links to its record in this folder.
      - routing check passes
      - 56.0% placed utilization
      - SIGNOFF FAIL on slack, electrical, clocks and antenna (listed as pending after the run); logic, DRC, LVS, crossings, power and IR pass
+   * - `event_arbiter_round <event_arbiter_round.rst>`_
+     - 6a3c5c7, 3dd677c
+     - detailed placement
+     - -1.26, -1.66
+     - -538, -710
+     - --
+     - --
+     - --
+     - 52.0% starting utilization
+     - arbiter pick from -2.06 to -0.67 ns, 29 to 17 cells on its worst path; target of -0.39 ns missed

@@ -53,6 +53,7 @@ set families [list \
     "ready-list heads" [get_cells {u_ready_lists.g_head*}] \
     "patch registers" [get_cells {u_context_pipe.g_patch*}] \
     "trackers" [get_cells {g_tracker*}] \
+    "arbiter pick" [get_cells {u_event_arbiter.opa_* u_event_arbiter.header_dropped*}] \
     "all" {} \
 ]
 
