@@ -107,23 +107,16 @@ module event_arbiter (
 
   // Round-robin choice
   // The sources above the last winner come first, lowest first, and then the
-  // rest. Each source's set of sources ahead of it depends on the registered
-  // mask alone, so a request passes one AND-OR term on its way to the winner.
-  logic [SOURCES-1:0]              priority_mask;
+  // rest. For each pair of sources a register says whether the second is
+  // ahead of the first, loaded from the winner at each take, so a request
+  // passes one AND-OR term on its way to the winner and each of those
+  // registers drives a single gate.
   logic [SOURCES-1:0][SOURCES-1:0] ahead;
+  logic [SOURCES-1:0][SOURCES-1:0] ahead_next;
   logic [SOURCES-1:0]              mask_next;
 
   always_comb begin
     for (int i = 0; i < SOURCES; i++) begin
-      for (int j = 0; j < SOURCES; j++) begin
-        if (j < i) begin
-          ahead[i][j] = priority_mask[j] || !priority_mask[i];
-        end else if (j > i) begin
-          ahead[i][j] = priority_mask[j] && !priority_mask[i];
-        end else begin
-          ahead[i][j] = 1'b0;
-        end
-      end
       winner[i] = request[i] && (request & ahead[i]) == '0;
     end
   end
@@ -135,15 +128,31 @@ module event_arbiter (
         mask_next[j] = mask_next[j] || winner[i];
       end
     end
+    for (int i = 0; i < SOURCES; i++) begin
+      for (int j = 0; j < SOURCES; j++) begin
+        if (j < i) begin
+          ahead_next[i][j] = mask_next[j] || !mask_next[i];
+        end else if (j > i) begin
+          ahead_next[i][j] = mask_next[j] && !mask_next[i];
+        end else begin
+          ahead_next[i][j] = 1'b0;
+        end
+      end
+    end
   end
 
   assign take = init_done && |request && (!opa_valid || opa_ready);
 
+  // After a reset the lower sources are ahead, as after a win of the highest.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      priority_mask <= '0;
+      for (int i = 0; i < SOURCES; i++) begin
+        for (int j = 0; j < SOURCES; j++) begin
+          ahead[i][j] <= j < i;
+        end
+      end
     end else if (take) begin
-      priority_mask <= mask_next;
+      ahead <= ahead_next;
     end
   end
 
