@@ -56,20 +56,20 @@ one per link cycle, by moving a returned pointer up to the synchronized read
 pointer.
 
 ``event_arbiter`` serves the four FIFOs, the doorbell queue, the completion
-update queue and register context accesses round-robin. It decodes every
-request to a context index, a bank, a row and a field mask before the choice,
-and registers the chosen slot-A operation at the end of C0. A request wins when
-no request ahead of it is present, and which sources are ahead of each source
-follows from the registered priority mask alone, so the choice is one AND-OR
-term per source. The four FIFOs, the doorbell queue and the update queue are
-placed far apart, so the arbiter keeps each one's request in a register of its
-own, loaded a cycle ahead from the source's fill and corrected for the pop in
-flight. A FIFO's copy follows the FIFO's output valid from the FIFO's two shown
-flags, and a queue's follows its push and whether it holds more than one entry.
-The register block's request is its own access flag. The arbiter also keeps a
-3-bit copy of the pipeline's C2 to C4 stages that marks ring-empty updates, so
-that the doorbell intake can hold ``db_ready`` low while one is at C4 (see
-Burst trackers).
+update queue and register context accesses round-robin. It decodes every request
+to a context index, a bank, a row and a field mask before the choice, and
+registers the chosen slot-A operation at the end of C0. A request wins when no
+request ahead of it is present. The order starts at the source above the last
+winner and wraps round, and for each pair of sources a register says which of
+the two comes first, so the choice is one AND-OR term per source. The four
+FIFOs, the doorbell queue and the update queue are placed far apart, so the
+arbiter keeps each one's request in a register of its own, loaded a cycle ahead
+from the source's fill and corrected for the pop in flight. A FIFO's copy
+follows the FIFO's output valid from the FIFO's two shown flags, and a queue's
+follows its push and whether it holds more than one entry. The register block's
+request is its own access flag. The arbiter also keeps a 3-bit copy of the
+pipeline's C2 to C4 stages that marks ring-empty updates, so that the doorbell
+intake can hold ``db_ready`` low while one is at C4 (see Burst trackers).
 
 ``context_pipe`` runs the read-modify-write pipeline C1 to C5 for slot A and
 slot B. It owns bank arbitration, the write queues and their patches,

@@ -149,12 +149,12 @@ does not apply. Each name links to its record in this folder.
      - 56.0% placed utilization
      - SIGNOFF FAIL on slack, electrical, clocks and antenna (listed as pending after the run); logic, DRC, LVS, crossings, power and IR pass
    * - `event_arbiter_round <event_arbiter_round.rst>`_
-     - 6a3c5c7, 3dd677c
+     - 6a3c5c7, 3dd677c, 1533e53
      - detailed placement
-     - -1.26, -1.66
-     - -538, -710
+     - -1.26, -1.66, -1.93
+     - -538, -710, -826
      - --
      - --
      - --
      - 52.0% starting utilization
-     - arbiter pick from -2.06 to -0.67 ns, 29 to 17 cells on its worst path; target of -0.39 ns missed
+     - arbiter pick from -2.06 to +0.36 ns, 29 to 13 cells on its worst path; the take into the new priority registers misses by 0.64 ns
