@@ -33,7 +33,8 @@ module completion_intake (
   input  logic [3:0]       result_flagged,
 
   // ring-empty updates toward slot A
-  output logic             update_valid,
+  output logic             update_push,
+  output logic             update_more,
   output logic [10:0]      update_index,
   output logic             update_flagged,
   input  logic             update_pop
@@ -161,9 +162,12 @@ module completion_intake (
     end
   end
 
+  // The arbiter keeps the queue's non-empty flag beside its choice, from the
+  // push and the fill given here, and pops only a queue that holds an entry.
   assign push = |result_valid;
-  assign update_valid = queue_count != '0;
-  assign pop = update_pop && update_valid;
+  assign pop = update_pop;
+  assign update_push = push;
+  assign update_more = queue_count > COUNT_WIDTH'(1);
   assign update_index = queue_index[read_index];
   assign update_flagged = queue_flagged[read_index];
 

@@ -1,33 +1,39 @@
 // Slot-A source arbiter and decoder (stage C0).
 // Seven sources compete round-robin: the four header FIFOs, the doorbell
 // queue, the ring-empty update queue and the register block's context access.
-// The winner is decoded into an operation and registered toward context_pipe,
-// and a header of the reserved type or with dci 0 is popped and counted
-// instead. Nothing is taken before the initialization sweep has finished.
+// Every source is decoded into an operation before the choice, the winner's
+// is registered toward context_pipe, and a header of the reserved type or
+// with dci 0 is popped and counted instead. Nothing is taken before the
+// initialization sweep has finished.
 // The arbiter also follows its ring-empty updates down to C4, so that the
 // doorbell port can hold off while one of them takes effect.
 module event_arbiter (
   input  logic             clk,
   input  logic             reset_n,
+  input  logic             link_reset_n,
   input  logic             scan_en,
   input  logic             init_done,
   input  logic             doorbell_accepted,
   input  logic             freeze,
 
   // header FIFOs
-  input  logic [3:0]       fifo_valid,
+  input  logic [3:0]       fifo_head_shown,
+  input  logic [3:0]       fifo_next_shown,
   input  logic [3:0][22:0] fifo_data,
   output logic [3:0]       fifo_pop,
 
   // doorbell queue
-  input  logic             doorbell_valid,
+  input  logic             doorbell_push,
+  input  logic             doorbell_more,
   input  logic [5:0]       doorbell_slot,
   input  logic [4:0]       doorbell_target,
+  input  logic [7:0]       doorbell_banks,
   input  logic [15:0]      doorbell_stream,
   output logic             doorbell_pop,
 
   // ring-empty updates
-  input  logic             update_valid,
+  input  logic             update_push,
+  input  logic             update_more,
   input  logic [10:0]      update_index,
   input  logic             update_flagged,
   output logic             update_pop,
@@ -66,36 +72,87 @@ module event_arbiter (
   localparam int SOURCE_REGISTER = 6;
 
   // Requests
+  // The FIFOs, the doorbell queue and the update queue are placed far apart,
+  // so each one's request is a register here, loaded a cycle ahead from its
+  // fill and the pop in flight. A FIFO's copy follows the FIFO's own output
+  // valid and is reset with the link, like that flag.
+  logic [3:0]         fifo_request;
+  logic               doorbell_request;
+  logic               update_request;
   logic [SOURCES-1:0] request;
+  logic               take;
+  logic [SOURCES-1:0] winner;
 
-  assign request = {register_valid, update_valid, doorbell_valid, fifo_valid};
+  always_ff @(posedge clk or negedge link_reset_n) begin
+    if (!link_reset_n) begin
+      fifo_request <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        fifo_request[p] <= fifo_request[p] ? !fifo_pop[p] || fifo_next_shown[p] : fifo_head_shown[p];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      doorbell_request <= 1'b0;
+      update_request <= 1'b0;
+    end else begin
+      doorbell_request <= doorbell_pop ? doorbell_more || doorbell_push : doorbell_request || doorbell_push;
+      update_request <= update_pop ? update_more || update_push : update_request || update_push;
+    end
+  end
+
+  assign request = {register_valid, update_request, doorbell_request, fifo_request};
 
   // Round-robin choice
-  // The mask keeps the sources above the last winner, and the lowest request
-  // inside it wins before the lowest request overall.
-  logic [SOURCES-1:0] priority_mask;
-  logic [SOURCES-1:0] masked_request;
-  logic [SOURCES-1:0] winner;
-  logic               take;
-
-  assign masked_request = request & priority_mask;
+  // The sources above the last winner come first, lowest first, and then the
+  // rest. For each pair of sources a register says whether the second is
+  // ahead of the first, loaded from the winner at each take, so a request
+  // passes one AND-OR term on its way to the winner and each of those
+  // registers drives a single gate.
+  logic [SOURCES-1:0][SOURCES-1:0] ahead;
+  logic [SOURCES-1:0][SOURCES-1:0] ahead_next;
+  logic [SOURCES-1:0]              mask_next;
 
   always_comb begin
-    winner = '0;
-    if (|masked_request) begin
-      winner = masked_request & (~masked_request + 1'b1);
-    end else begin
-      winner = request & (~request + 1'b1);
+    for (int i = 0; i < SOURCES; i++) begin
+      winner[i] = request[i] && (request & ahead[i]) == '0;
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < SOURCES; j++) begin
+      mask_next[j] = 1'b0;
+      for (int i = 0; i < j; i++) begin
+        mask_next[j] = mask_next[j] || winner[i];
+      end
+    end
+    for (int i = 0; i < SOURCES; i++) begin
+      for (int j = 0; j < SOURCES; j++) begin
+        if (j < i) begin
+          ahead_next[i][j] = mask_next[j] || !mask_next[i];
+        end else if (j > i) begin
+          ahead_next[i][j] = mask_next[j] && !mask_next[i];
+        end else begin
+          ahead_next[i][j] = 1'b0;
+        end
+      end
     end
   end
 
   assign take = init_done && |request && (!opa_valid || opa_ready);
 
+  // After a reset the lower sources are ahead, as after a win of the highest.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      priority_mask <= '0;
+      for (int i = 0; i < SOURCES; i++) begin
+        for (int j = 0; j < SOURCES; j++) begin
+          ahead[i][j] <= j < i;
+        end
+      end
     end else if (take) begin
-      priority_mask <= ~((winner << 1) - 1'b1);
+      ahead <= ahead_next;
     end
   end
 
@@ -105,73 +162,65 @@ module event_arbiter (
   assign update_pop = take && winner[SOURCE_UPDATE];
   assign register_taken = take && winner[SOURCE_REGISTER];
 
-  // Header decode
-  // Each FIFO's head is checked before the choice, so the operation register
-  // loads on take alone and only opa_valid waits for the check.
-  logic [22:0] header;
-  logic [3:0]  header_invalid;
-  logic        drop;
+  // Source decode
+  // Every source is decoded before the choice, and the winner only selects
+  // among one-hot terms, so that no decode waits for it.
+  localparam int WORD_WIDTH = 3 + 11 + 8 + 1;
 
-  always_comb begin
-    header = '0;
-    for (int p = 0; p < 4; p++) begin
-      header_invalid[p] = fifo_data[p][1:0] == 2'd3 || fifo_data[p][12:8] == 5'd0;
-      if (winner[p]) begin
-        header = header | fifo_data[p];
-      end
-    end
-  end
-
-  assign drop = |(winner[3:0] & header_invalid);
-
-  // Operation decode
-  logic [2:0]  kind_next;
-  logic [10:0] index_next;
-
-  always_comb begin
-    kind_next = '0;
-    index_next = '0;
-    if (|winner[3:0]) begin
-      kind_next = {1'b0, header[1:0]};
-      index_next = {header[7:2], header[12:8]};
-    end
-    if (winner[SOURCE_DOORBELL]) begin
-      kind_next = KIND_DOORBELL;
-      index_next = {doorbell_slot, doorbell_target};
-    end
-    if (winner[SOURCE_UPDATE]) begin
-      kind_next = KIND_RING_EMPTY;
-      index_next = update_index;
-    end
-    if (winner[SOURCE_REGISTER]) begin
-      kind_next = register_write ? KIND_REG_WRITE : KIND_REG_READ;
-      index_next = register_index;
-    end
-  end
-
-  // Bank of each source's index, decoded before the choice, so that the
-  // winner only selects a one-hot value.
   function automatic logic [7:0] bank_onehot(input logic [2:0] dci_low, input logic [2:0] slot_low);
     return 8'(1) << (dci_low ^ slot_low);
   endfunction
 
-  logic [SOURCES-1:0][7:0] source_banks;
-  logic [7:0]              banks_next;
+  logic [SOURCES-1:0][WORD_WIDTH-1:0] source_word;
+  logic [WORD_WIDTH-1:0]              chosen_word;
+  logic [2:0]                         kind_next;
+  logic [10:0]                        index_next;
+  logic [7:0]                         banks_next;
+  logic                               drop;
+  logic [9:0]                         header_counts;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      source_banks[p] = bank_onehot(fifo_data[p][10:8], fifo_data[p][4:2]);
+      source_word[p] = {
+        {1'b0, fifo_data[p][1:0]},
+        {fifo_data[p][7:2], fifo_data[p][12:8]},
+        bank_onehot(fifo_data[p][10:8], fifo_data[p][4:2]),
+        fifo_data[p][1:0] == 2'd3 || fifo_data[p][12:8] == 5'd0
+      };
     end
-    source_banks[SOURCE_DOORBELL] = bank_onehot(doorbell_target[2:0], doorbell_slot[2:0]);
-    source_banks[SOURCE_UPDATE] = bank_onehot(update_index[2:0], update_index[7:5]);
-    source_banks[SOURCE_REGISTER] = bank_onehot(register_index[2:0], register_index[7:5]);
-    banks_next = '0;
+    source_word[SOURCE_DOORBELL] = {
+      KIND_DOORBELL,
+      {doorbell_slot, doorbell_target},
+      doorbell_banks,
+      1'b0
+    };
+    source_word[SOURCE_UPDATE] = {
+      KIND_RING_EMPTY,
+      update_index,
+      bank_onehot(update_index[2:0], update_index[7:5]),
+      1'b0
+    };
+    source_word[SOURCE_REGISTER] = {
+      register_write ? KIND_REG_WRITE : KIND_REG_READ,
+      register_index,
+      bank_onehot(register_index[2:0], register_index[7:5]),
+      1'b0
+    };
+    chosen_word = '0;
+    header_counts = '0;
     for (int s = 0; s < SOURCES; s++) begin
       if (winner[s]) begin
-        banks_next = banks_next | source_banks[s];
+        chosen_word = chosen_word | source_word[s];
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (winner[p]) begin
+        header_counts = header_counts | fifo_data[p][22:13];
       end
     end
   end
+
+  assign {kind_next, index_next, banks_next, drop} = chosen_word;
 
   // Operation register
   always_ff @(posedge clk or negedge reset_n) begin
@@ -214,8 +263,8 @@ module event_arbiter (
   always_ff @(posedge take_clk) begin
     opa_index <= index_next;
     opa_banks <= banks_next;
-    opa_nump <= header[22:18];
-    opa_seq <= header[17:13];
+    opa_nump <= header_counts[9:5];
+    opa_seq <= header_counts[4:0];
     opa_stream <= winner[SOURCE_DOORBELL] ? doorbell_stream : 16'd0;
     opa_wdata <= winner[SOURCE_REGISTER] ? register_wdata : 48'd0;
   end
