@@ -8,7 +8,7 @@ FLOW_WORK := $(CURDIR)/build/flow
 RESULTS := build/flow/results/ihp-sg13g2/xhci_sched/base
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all model cases test-model fifo-depths bench mutants synth floorplan place cts route final early check-floorplan placed-timing scan-shift scan-shift-final four-state insertion-delay power-sources signoff ci
+.PHONY: all model cases test-model fifo-depths bench mutants synth floorplan place cts route final early check-floorplan placed-timing scan-shift scan-shift-final four-state insertion-delay clock-tree-report power-sources signoff ci
 
 all: final
 
@@ -81,6 +81,14 @@ insertion-delay:
 		openroad -no_splash -exit -threads $(NUM_CORES) scripts/insertion_delay.tcl > build/insertion_delay_$$corner.log 2>&1 || status=1; \
 		grep -E '^(ok|FAIL|insertion_delay)' build/insertion_delay_$$corner.log; \
 	done; exit $$status
+
+# Arrivals per clock and gated subtree, clock slew and port skew of the tree database, one corner a session
+clock-tree-report:
+	for corner in slow typ fast; do \
+		ODB=$(RESULTS)/4_cts.odb CORNER=$$corner openroad -no_splash -exit -threads 1 scripts/clock_tree_report.tcl \
+			> build/clock_tree_$$corner.log 2>&1 || exit 1; \
+	done
+	grep -hE '^(Corner|clock|free|sram|Clock pins|Port)' build/clock_tree_slow.log build/clock_tree_typ.log build/clock_tree_fast.log
 
 # Four-state reset check of the RTL
 four-state:
