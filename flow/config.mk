@@ -87,18 +87,37 @@ export SCAN_CHAINS = 16
 export SCAN_LINK_CHAINS = 2
 
 # Clock tree
-# The fanout limit of 8 holds on the clock nets too, so leaves take at most 8 sinks. Buffers every 200 um on the
-# trunk gave 2.56 ns of slow-corner latency on an earlier placement where 100 um gave 3.04 ns.
+# The fanout limit of 8 holds on the clock nets too, so leaves take at most 8 sinks. The tree is estimated with the
+# clock layers' wires (flow/cts_pre.tcl), on which a buffer every 400 um brought the free registers' mean arrival
+# from 1.85 to 1.49 ns at the slow corner against 200 um, on one placement. The tree builder pads every branch with
+# delay buffers up to its latest gated subtree, whatever -delay_buffer_derate says (0.8 ns at the register tree's
+# root in the record First sign-off run), so flow/cts_post.tcl takes them out and hangs each gate at its target.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 200
-export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/sram_clock_detach.tcl
+export CTS_BUF_DISTANCE = 400
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+    -distance_between_buffers $(CTS_BUF_DISTANCE) -delay_buffer_derate 0
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_pre.tcl
+export SRAM_CLOCK_DETACH_TCL = $(PROJECT_ROOT)/flow/sram_clock_detach.tcl
+export CTS_PORT_BUFFER = sg13g2_buf_16
+# The clock gates are the sinks of the tree builder's macro tree, at most 4 to a leaf buffer and within 100 um.
+export CTS_GATE_CLUSTER_SIZE = 4
+export CTS_GATE_CLUSTER_DIAMETER = 100
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_post.tcl
+# A gate whose registers miss the free registers' mean arrival by more than 0.1 ns moves to a better tap. It hangs
+# on the tap's net within 100 um, and further away through a buffer every SRAM_CLOCK_SPACING um.
+export CTS_GATE_TOLERANCE = 0.1
+export CTS_GATE_WEIGHT = 1000
+export CTS_GATE_DIRECT_REACH = 100
+export CTS_LOCAL_BUFFER = sg13g2_buf_8
+export CTS_LEAF_REACH = 200
+export CTS_REPAIR_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 export SRAM_CLOCK_TCL = $(PROJECT_ROOT)/flow/sram_clock_attach.tcl
-# SRAM clock pins are hung on the tree at about 2.2 ns, at the early end of the registers' 2.2 to 3.0 ns. The read
-# path keeps about 1.8 ns of slack there, the data and mask inputs sit near their hold at the slow corner, and the
-# write enable, whose RTL path is long, loses as little setup as that allows.
-export SRAM_CLOCK_LATENCY = 2.2
+# SRAM clock pins are hung on the tree at about 1.35 ns, at the early end of the registers' 1.25 to 1.8 ns at the
+# slow corner, as 2.2 ns was on the earlier tree whose registers came at 2.2 to 3.0 ns. The read path gains what the
+# bank's capture registers lag, the data and mask inputs keep their hold, and the write enable, whose RTL path is
+# long, loses as little setup as that allows.
+export SRAM_CLOCK_LATENCY = 1.35
 export SRAM_CLOCK_WEIGHT = 1000
 export SRAM_CLOCK_SPACING = 500
 export SRAM_CLOCK_STAGE_DELAY = 0.12

@@ -1,0 +1,249 @@
+# After the tree: clock gates hung at their target latency, far sinks of the leaves buffered, then the repair
+# The tree builder puts the clock gates on a tree of their own and, without its delay buffers, each gated subtree
+# comes later than the free registers by the gate and the subtree below it. Each gate whose registers miss the free
+# registers' mean arrival by more than CTS_GATE_TOLERANCE is taken off that tree and fed from the tree buffer whose
+# latency, plus a buffer chain at most SRAM_CLOCK_SPACING um a stage, brings its registers nearest that mean. A tap
+# is scored by its distance plus CTS_GATE_WEIGHT um for each ns that the estimate misses.
+
+set block [ord::get_db_block]
+set ::dbu [$block getDbUnitsPerMicron]
+set tolerance $::env(CTS_GATE_TOLERANCE)
+set weight $::env(CTS_GATE_WEIGHT)
+set spacing $::env(SRAM_CLOCK_SPACING)
+set direct_reach $::env(CTS_GATE_DIRECT_REACH)
+set stage_delay $::env(SRAM_CLOCK_STAGE_DELAY)
+set buffer_master [[ord::get_db] findMaster $::env(CTS_LOCAL_BUFFER)]
+estimate_parasitics -placement
+report_clock_latency -scenes slow
+
+proc is_buffer {inst} {
+    return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+proc is_gate {inst} {
+    return [string match sg13g2_*lgcp_* [[$inst getMaster] getName]]
+}
+
+proc is_register {inst} {
+    return [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]
+}
+
+proc output_net {inst} {
+    set output [$inst getFirstOutput]
+    return [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+}
+
+# Register clock pins and gates below a net, through buffers only
+proc below {net} {
+    set registers {}
+    set gates {}
+    set buffers {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_register $inst]} {
+                lappend registers $iterm
+            } elseif {[is_gate $inst]} {
+                lappend gates $inst
+            } elseif {[is_buffer $inst] && [output_net $inst] ne "NULL"} {
+                lappend buffers $inst
+                lappend nets [output_net $inst]
+            }
+        }
+    }
+    return [list $registers $gates $buffers]
+}
+
+proc arrival {iterm} {
+    return [get_property [get_pins [$iterm getName /]] arrival_max_rise]
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc load_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr count } }
+    return $count
+}
+
+proc distance {a_x a_y b_x b_y} {
+    return [expr {(abs($a_x - $b_x) + abs($a_y - $b_y)) / double($::dbu)}]
+}
+
+# A tree buffer left without loads, and then its driver if that is left without loads too, is removed. The tree
+# builder's dummy loads do not count as loads.
+proc prune {net} {
+    while {$net ne "NULL"} {
+        set live 0
+        set dummies {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[output_net [$iterm getInst]] eq "NULL" && [is_buffer [$iterm getInst]]} {
+                lappend dummies [$iterm getInst]
+            } else {
+                incr live
+            }
+        }
+        if {$live} return
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} return
+        foreach dummy $dummies { odb::dbInst_destroy $dummy }
+        set driver [$driver getInst]
+        set input [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}
+
+# Delay buffers
+# The tree builder pads every other branch to the latest gated subtree with chains of delay buffers, whatever
+# -delay_buffer_derate says, and one late subtree then delays every register. The chains are taken out here.
+set removed 0
+foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    set output [output_net $inst]
+    if {$output ne "NULL"} {
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $input
+            }
+        }
+    }
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} { odb::dbNet_destroy $output }
+    incr removed
+}
+puts "Delay buffers: $removed removed"
+estimate_parasitics -placement
+report_clock_latency -scenes slow
+
+# Trees of both clocks, from the port buffers
+set index 0
+foreach clock_name {core_clk link_clk} {
+    set root [[$block findBTerm $clock_name] getNet]
+    lassign [below $root] free_registers gates buffers
+    set target [mean [lmap iterm $free_registers { arrival $iterm }]]
+    puts [format "Clock gates: %s free registers %d, mean arrival %.3f ns, %d gates" $clock_name \
+        [llength $free_registers] $target [llength $gates]]
+    set taps [lmap buffer $buffers { list [$buffer getName] [get_property [get_pins [$buffer getName]/X] arrival_max_rise] }]
+
+    foreach gate $gates {
+        set clock_pin [$gate findITerm CLK]
+        set registers [lindex [below [output_net $gate]] 0]
+        if {![llength $registers]} continue
+        set gate_arrival [arrival $clock_pin]
+        set registers_arrival [mean [lmap iterm $registers { arrival $iterm }]]
+        set miss [expr {$registers_arrival - $target}]
+        if {abs($miss) <= $tolerance} continue
+        set want [expr {$gate_arrival - $miss}]
+        lassign [$clock_pin getAvgXY] found pin_x pin_y
+
+        # Best tap, with room for one more load
+        set best ""
+        set best_score Inf
+        foreach entry $taps {
+            lassign $entry name latency
+            set buffer [$block findInst $name]
+            if {$buffer eq "NULL"} continue
+            set output [output_net $buffer]
+            if {$output eq "NULL" || [load_count $output] >= 8} continue
+            lassign [$buffer getLocation] x y
+            set reach [distance $x $y $pin_x $pin_y]
+            set stages [expr {$reach <= $direct_reach ? 0 : int(ceil($reach / $spacing))}]
+            set estimate [expr {$latency + $stages * $stage_delay}]
+            set score [expr {$reach + $weight * abs($want - $estimate)}]
+            if {$score < $best_score} {
+                set best [list $buffer $estimate $reach $stages $x $y]
+                set best_score $score
+            }
+        }
+        if {$best eq ""} continue
+        lassign $best tap estimate reach stages tap_x tap_y
+        if {abs($want - $estimate) >= abs($miss) - $tolerance} {
+            puts [format "Clock gates: %s kept, registers %+.3f ns from the target, best tap %s %+.3f ns" \
+                [$gate getName] $miss [$tap getName] [expr {$estimate - $want}]]
+            continue
+        }
+
+        # Buffer chain from the tap to the gate, the first at the tap and the last at the gate
+        set old_net [$clock_pin getNet]
+        $clock_pin disconnect
+        set driver_net [output_net $tap]
+        for {set stage 0} {$stage < $stages} {incr stage} {
+            set fraction [expr {$stages == 1 ? 0.0 : $stage / double($stages - 1)}]
+            set buffer [odb::dbInst_create $block $buffer_master "clock_gate_buffer_${index}_$stage"]
+            set net [odb::dbNet_create $block "clock_gate_net_${index}_$stage"]
+            $net setSigType CLOCK
+            [$buffer findITerm A] connect $driver_net
+            [$buffer findITerm X] connect $net
+            $buffer setLocation [expr {round($tap_x + $fraction * ($pin_x - $tap_x))}] \
+                [expr {round($tap_y + $fraction * ($pin_y - $tap_y))}]
+            $buffer setPlacementStatus PLACED
+            set driver_net $net
+        }
+        $clock_pin connect $driver_net
+        prune $old_net
+        incr index
+        puts [format "Clock gates: %s registers %+.3f ns from the target, moved to %s (%.0f um, %d buffers, %+.3f ns)" \
+            [$gate getName] $miss [$tap getName] $reach $stages [expr {$estimate - $want}]]
+    }
+}
+
+# Far sinks of the leaves
+# A leaf buffer can be left driving a register far from its cluster, whose clock slew then passes the limit. Sinks
+# more than CTS_LEAF_REACH um from their leaf buffer get a buffer of their own at their centre.
+set reach_limit $::env(CTS_LEAF_REACH)
+set split 0
+foreach clock_name {core_clk link_clk} {
+    set nets [list [[$block findBTerm $clock_name] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        set far {}
+        set driver [$net getFirstOutput]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {([is_buffer $inst] || [is_gate $inst]) && [output_net $inst] ne "NULL"} {
+                lappend nets [output_net $inst]
+            } elseif {[is_register $inst] && $driver ne "NULL" && [is_buffer [$driver getInst]]} {
+                lassign [$iterm getAvgXY] found x y
+                lassign [$driver getAvgXY] found driver_x driver_y
+                if {[distance $x $y $driver_x $driver_y] > $reach_limit} { lappend far [list $iterm $x $y] }
+            }
+        }
+        if {![llength $far]} continue
+        set x [expr {round([mean [lmap entry $far { lindex $entry 1 }]])}]
+        set y [expr {round([mean [lmap entry $far { lindex $entry 2 }]])}]
+        set buffer [odb::dbInst_create $block $buffer_master "clock_leaf_buffer_$split"]
+        set leaf_net [odb::dbNet_create $block "clock_leaf_net_$split"]
+        $leaf_net setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $leaf_net
+        foreach entry $far {
+            set iterm [lindex $entry 0]
+            $iterm disconnect
+            $iterm connect $leaf_net
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        puts [format "Clock leaves: %d sinks of %s more than %.0f um from its driver, buffered at (%.1f, %.1f)" \
+            [llength $far] [$net getName] $reach_limit [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+        incr split
+    }
+}
+
+detailed_placement
+estimate_parasitics -placement
+report_clock_latency -scenes slow
+
+source $::env(CTS_REPAIR_TCL)
