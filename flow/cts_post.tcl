@@ -1,9 +1,9 @@
-# After the tree: clock gates hung at their target latency, far sinks of the leaves buffered, then the repair
-# The tree builder puts the clock gates on a tree of their own and, without its delay buffers, each gated subtree
-# comes later than the free registers by the gate and the subtree below it. Each gate whose registers miss the free
-# registers' mean arrival by more than CTS_GATE_TOLERANCE is taken off that tree and fed from the tree buffer whose
-# latency, plus a buffer chain at most SRAM_CLOCK_SPACING um a stage, brings its registers nearest that mean. A tap
-# is scored by its distance plus CTS_GATE_WEIGHT um for each ns that the estimate misses.
+# After the tree: delay buffers out, gates hung by target latency, far sinks and wide nets buffered, then the repair
+# Without its delay buffers, each gated subtree comes later than the free registers by the gate and the subtree below
+# it. Each gate whose registers miss the free registers' mean arrival by more than CTS_GATE_TOLERANCE ns is taken off
+# the gates' tree and fed from the tree buffer whose latency brings its registers nearest that mean: on the buffer's
+# net within CTS_GATE_DIRECT_REACH um, else through a buffer every SRAM_CLOCK_SPACING um. A tap is scored by its
+# distance plus CTS_GATE_WEIGHT um for each ns that the estimate misses.
 
 set block [ord::get_db_block]
 set ::dbu [$block getDbUnitsPerMicron]
@@ -239,6 +239,53 @@ foreach clock_name {core_clk link_clk} {
         puts [format "Clock leaves: %d sinks of %s more than %.0f um from its driver, buffered at (%.1f, %.1f)" \
             [llength $far] [$net getName] $reach_limit [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
         incr split
+    }
+}
+
+# Fanout of the tree's buffers
+# With a buffer every 400 um, the tree builder gave the first buffer of the two largest gated subtrees all 32 of
+# their cluster buffers, against the fanout limit of 8 that holds on clock nets too. The loads of such a net are
+# taken in order along x, eight at a time, each group behind a buffer at its centre.
+set fanout_limit 8
+foreach clock_name {core_clk link_clk} {
+    set nets [list [[$block findBTerm $clock_name] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {([is_buffer $inst] || [is_gate $inst]) && [output_net $inst] ne "NULL"} {
+                lappend nets [output_net $inst]
+            }
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $iterm $x $y]
+        }
+        set driver [$net getFirstOutput]
+        if {[llength $loads] <= $fanout_limit || $driver eq "NULL" || ![is_buffer [$driver getInst]]} continue
+        set loads [lsort -integer -index 1 $loads]
+        set groups [expr {int(ceil([llength $loads] / double($fanout_limit)))}]
+        set size [expr {int(ceil([llength $loads] / double($groups)))}]
+        for {set group 0} {$group < $groups} {incr group} {
+            set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+            if {![llength $members]} continue
+            set buffer [odb::dbInst_create $block $buffer_master "clock_fanout_buffer_${split}"]
+            set group_net [odb::dbNet_create $block "clock_fanout_net_${split}"]
+            $group_net setSigType CLOCK
+            foreach entry $members {
+                set iterm [lindex $entry 0]
+                $iterm disconnect
+                $iterm connect $group_net
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $group_net
+            $buffer setLocation [expr {round([mean [lmap entry $members { lindex $entry 1 }]])}] \
+                [expr {round([mean [lmap entry $members { lindex $entry 2 }]])}]
+            $buffer setPlacementStatus PLACED
+            incr split
+        }
+        puts [format "Clock fanout: %s drove %d loads, now %d buffers" [$net getName] [llength $loads] $groups]
     }
 }
 

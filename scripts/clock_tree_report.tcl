@@ -1,7 +1,8 @@
 # Clock arrivals per clock and per gated subtree, clock-pin slew and port-register skew, at one corner
 # Usage: openroad -exit scripts/clock_tree_report.tcl, with ODB naming a database with a built tree, CORNER slow, typ
-# or fast, and SPEF its extracted parasitics (else they are estimated from placement as below). It reports and judges
-# nothing: the limits are held by scripts/insertion_delay.tcl and by sign-off.
+# or fast, and SPEF its extracted parasitics or GUIDES the global route's guides (else they are estimated from
+# placement as below). It reports and judges nothing: the limits are held by scripts/insertion_delay.tcl and by
+# sign-off.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
@@ -49,6 +50,13 @@ read_sdc $root/constraints/func.sdc
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     read_spef $::env(SPEF)
     set parasitics "extracted ($::env(SPEF))"
+} elseif {[info exists ::env(GUIDES)] && $::env(GUIDES) ne ""} {
+    set ::env(PLATFORM_DIR) $platform
+    set ::capacitance_scale $capacitance_scale
+    source $root/flow/layer_rc.tcl
+    read_guides $::env(GUIDES)
+    estimate_parasitics -global_routing
+    set parasitics "estimated from the global route, capacitance times $capacitance_scale"
 } else {
     set ::env(PLATFORM_DIR) $platform
     set ::capacitance_scale $capacitance_scale
