@@ -43,9 +43,9 @@ foreach clock_name {core_clk link_clk} {
 }
 
 # Clock gates at their registers
-# The placer leaves a gate near its enable logic, and the tree builder then starts the gated subtree at the centre of
-# its registers, so the gate's weak output drove up to 900 um of wire (0.69 ns, 790 ps of slew at the slow corner).
-# Each gate is moved to the centre of its registers, where the subtree's first buffer will stand.
+# The tree builder moves a gate to the centre of its registers only when the gate hangs on a clock's root net, which
+# behind the port buffer it no longer does. A trial tree then left a gate's weak output driving 909 um of wire to its
+# subtree's first buffer (0.69 ns, 790 ps of slew at the slow corner), so each gate is moved here instead.
 set moved 0
 foreach inst [$block getInsts] {
     if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
