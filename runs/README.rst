@@ -148,3 +148,13 @@ does not apply. Each name links to its record in this folder.
      - routing check passes
      - 56.0% placed utilization
      - SIGNOFF FAIL on slack, electrical, clocks and antenna (listed as pending after the run); logic, DRC, LVS, crossings, power and IR pass
+   * - `sram_inputs <sram_inputs.rst>`_
+     - fb3a2c4 against 67ef088, 3 threads each
+     - detailed placement
+     - -2.54 (-3.08 before)
+     - -2,091 (-814 before)
+     - --
+     - --
+     - --
+     - 55.2% starting utilization (52.0% before)
+     - bank data and mask and tracker data from registers at the macros, +1.6 to +2.2 ns on bank data and mask; bank address and enables still miss by 1.8 ns; no placement script for the new registers
