@@ -178,3 +178,13 @@ does not apply. Each name links to its record in this folder.
      - --
      - 60% utilization
      - ``core_clk`` 1.25 to 1.82 ns at the slow corner after the tree (1.91 ns derated), against 1.58 to 2.55 ns before; 1.22 to 3.35 ns at global route, against 1.60 to 4.43 ns; typical clock slew 124 ps; no delay chains
+   * - `sram_inputs <sram_inputs.rst>`_
+     - fb3a2c4 against 67ef088, 3 threads each
+     - detailed placement
+     - -2.54 (-3.08 before)
+     - -2,091 (-814 before)
+     - --
+     - --
+     - --
+     - 55.2% starting utilization (52.0% before)
+     - bank data and mask and tracker data from registers at the macros, +1.6 to +2.2 ns on bank data and mask; bank address and enables still miss by 1.8 ns; no placement script for the new registers
