@@ -91,6 +91,18 @@ In 1533e53 they are::
     update request     +1.754 ns   8 logic, 4 buffers
     register block     +1.859 ns   8 logic, 4 buffers
 
+Sign-off's function checks on 1533e53 (``signoff run signoff/xhci_sched.toml
+--only lock,design,bench,coverage,mutants -j 2``, the checks of ``make
+mutants``) passed::
+
+    PASS  bench        16 of 16 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    figures: lines_percent=100.0 branches_percent=99.28 mutants_percent=86.67
+             control_mutants_percent=100.0
+
+The survivors are 1, 16, 18 and 28, as in the record Mutants.
+
 Open
 ----
 
