@@ -3,9 +3,9 @@ Event arbiter round
 
 The placed setup report of commit ``67ef088`` at the slow corner, with
 sign-off's maximum-RC view (capacitance times 1.12), had the arbiter's pick as
-its worst family. Its worst path ran from the doorbell queue's count at the
-east edge through the count compare, a long wire, the round-robin choice and
-the select of the bank one-hot, 17 logic cells and 12 buffers in all::
+its worst family. Its worst path ran from the doorbell queue's count through
+the count compare, a long wire, the round-robin choice and the select of the
+bank one-hot, 17 logic cells and 12 buffers in all::
 
     u_event_arbiter.opa_banks[5]$_DFF_P_/D (sg13g2_sdfrbpq_1)      7.16  9.22  -2.06 (VIOLATED)
     u_event_arbiter.opa_valid$_DFFE_PN0P_/D (sg13g2_sdfrbpq_1)     7.22  8.39  -1.17 (VIOLATED)
