@@ -3,9 +3,9 @@ Event arbiter round
 
 The placed setup report of commit ``67ef088`` at the slow corner, with
 sign-off's maximum-RC view (capacitance times 1.12), had the arbiter's pick as
-its worst family. Its worst path ran from the doorbell queue's count at the
-east edge through the count compare, a long wire, the round-robin choice and
-the select of the bank one-hot, 17 logic cells and 12 buffers in all::
+its worst family. Its worst path ran from the doorbell queue's count through
+the count compare, a long wire, the round-robin choice and the select of the
+bank one-hot, 17 logic cells and 12 buffers in all::
 
     u_event_arbiter.opa_banks[5]$_DFF_P_/D (sg13g2_sdfrbpq_1)      7.16  9.22  -2.06 (VIOLATED)
     u_event_arbiter.opa_valid$_DFFE_PN0P_/D (sg13g2_sdfrbpq_1)     7.22  8.39  -1.17 (VIOLATED)
@@ -90,6 +90,18 @@ In 1533e53 they are::
     priority registers +1.749 ns   9 logic, 4 buffers
     update request     +1.754 ns   8 logic, 4 buffers
     register block     +1.859 ns   8 logic, 4 buffers
+
+Sign-off's function checks on 1533e53 (``signoff run signoff/xhci_sched.toml
+--only lock,design,bench,coverage,mutants -j 2``, the checks of ``make
+mutants``) passed::
+
+    PASS  bench        16 of 16 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    figures: lines_percent=100.0 branches_percent=99.28 mutants_percent=86.67
+             control_mutants_percent=100.0
+
+The survivors are 1, 16, 18 and 28, as in the record Mutants.
 
 Open
 ----
