@@ -77,8 +77,7 @@ forwarding, the freeze, the event updates at C4, the PARKED and ACTIVE count
 updates and the initialization sweep after a core reset.
 
 ``context_bank`` (eight instances) wraps one ``RM_IHPSG13_1P_256x48_c2_bm_bist``
-with its input select, the registers of its queue's head entry (see Write
-queues and patches) and its read-capture register. ``A_DLY`` is tied to 1 and
+with its input select and its read-capture register. ``A_DLY`` is tied to 1 and
 the BIST inputs are tied low, ``A_BIST_EN`` included.
 
 ``ready_lists`` holds, for each port, a control list of two chains and a bulk
@@ -203,16 +202,11 @@ For example, a doorbell for X reads bank 6 in cycle 1 while an ACK's write to X
 waits in bank 6's queue. The write drains in cycle 2, after the read. At C3 in
 cycle 3 the doorbell finds the ACK's fields in bank 6's patch.
 
-The queue entries stay in the pipeline centre, where the forwarding merge reads
-them, but the bank's data, mask and drain row must not travel from there in the
-cycle of the drain. Each bank therefore registers, at its pins, the entry at
-its queue head and the one behind it, as this cycle's writes leave them, and
-which of the two heads the queue in the next cycle: the entry behind the head
-if the bank drains in this cycle, else the head. Neither is chosen during the
-sweep, which gives the sweep's zero data and full mask. The SRAM's data and
-mask inputs then come from registers through one gate, and the late drain
-decision loads two flops a bank. The queue itself, its drains and the patch
-are unchanged, so no operation moves by a cycle.
+A register of each bank's head entry at its pins was tried (the record SRAM
+inputs from registers at the pins): it took 115 flops a bank, and with the
+trackers' store registers the starting utilization went from 52.0% to 55.2% in
+the fixed outline, so it was withdrawn. The bank's data and mask come from the
+queue through the head select, as at the freeze.
 
 Freeze
 ~~~~~~
@@ -651,9 +645,8 @@ The counts below come from a generic Yosys synthesis of the RTL at
 unit. A flat synthesis of the same RTL leaves 8,728, because constants then
 propagate across the units. The counts predate the FIFO output registers, the
 registered doorbell accept and the registered S2 action, which add flops in
-the core domain, and the SRAM input registers, which add 116 flops a bank
-(both head entries of 57 bits and the two choices) and 71 a tracker, and take
-the scheduler's 74 store flops away, 1,138 in all.
+the core domain, and the trackers' store registers, which add 71 flops a tracker and take the
+scheduler's 74 store flops away.
 
 =====================  ==========================================================  ======
 unit                   main contents                                               flops
@@ -749,8 +742,8 @@ macro                                count  size (w x h)        pins
 
 The eight banks form a column just east of the FIFO band, in four facing pairs.
 The lower bank of a pair is mirrored (MX) so that both banks' pins face one
-shared channel. The channel holds both banks' capture registers, head-entry
-registers, input selects, write queues, patches and hold buffers. Back-to-back banks of
+shared channel. The channel holds both banks' capture registers, input selects,
+write queues, patches and hold buffers. Back-to-back banks of
 neighbouring pairs need only their keep-out. The trackers form facing pairs in
 the east corners, 0 over 1 in the north-east and 3 over 2 in the south-east,
 each with its logic in its channel. No vertical routing layer crosses an SRAM,

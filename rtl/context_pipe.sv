@@ -121,9 +121,6 @@ module context_pipe (
 
   // Initialization sweep
   logic [7:0] sweep_row;
-  logic       init_done_next;
-
-  assign init_done_next = init_done || sweep_row == 8'hff;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -358,48 +355,6 @@ module context_pipe (
     end
   end
 
-  // Queue entries toward the banks
-  // The entries at each queue's head and behind it, as this cycle's writes
-  // leave them, which each bank registers at its pins. The head entry changes
-  // only in an empty queue and the one behind it only in a queue of one, and
-  // each then takes the first C5 write to the bank, which always fits. Any
-  // other write lands further back, or in the slot of a head that drains in
-  // this cycle, whose bank then uses the entry behind it. A link write's data
-  // outside next is masked, so those bits come from the full-word ports alone.
-  logic [BANKS-1:0][7:0]       arriving_row;
-  logic [BANKS-1:0][47:0]      arriving_data;
-  logic [BANKS-1:0]            arriving_full;
-  logic [BANKS-1:0][1:0][7:0]  entry_row_next;
-  logic [BANKS-1:0][1:0][47:0] entry_data_next;
-  logic [BANKS-1:0][1:0]       entry_full_next;
-
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      logic [QUEUE_INDEX-1:0] second;
-      arriving_row[b] = c5_index[WRITE_PORTS-1][10:3];
-      arriving_data[b] = c5_word[FULL_PORTS-1];
-      arriving_full[b] = 1'b0;
-      for (int k = WRITE_PORTS - 1; k >= 0; k--) begin
-        if (c5_valid[k] && c5_banks[k][b]) begin
-          arriving_row[b] = c5_index[k][10:3];
-          arriving_data[b][NEXT_HIGH:NEXT_LOW] = c5_word[k][NEXT_HIGH:NEXT_LOW];
-          arriving_full[b] = k < FULL_PORTS;
-          if (k < FULL_PORTS) begin
-            arriving_data[b] = c5_word[k];
-          end
-        end
-      end
-
-      second = ring_slot(queue_head[b], 3'd1);
-      entry_row_next[b][0] = queue_count[b] == 2'd0 ? arriving_row[b] : drain_row[b];
-      entry_data_next[b][0] = queue_count[b] == 2'd0 ? arriving_data[b] : drain_data[b];
-      entry_full_next[b][0] = queue_count[b] == 2'd0 ? arriving_full[b] : drain_full[b];
-      entry_row_next[b][1] = queue_count[b] == 2'd1 ? arriving_row[b] : queue_row[b][second];
-      entry_data_next[b][1] = queue_count[b] == 2'd1 ? arriving_data[b] : queue_data[b][second];
-      entry_full_next[b][1] = queue_count[b] == 2'd1 ? arriving_full[b] : queue_full[b][second];
-    end
-  end
-
   // Slot-A and slot-B stage registers
   logic        a2_valid;
   logic [2:0]  a2_kind;
@@ -481,12 +436,11 @@ module context_pipe (
       .read_request(read_request[b]),
       .read_row(read_row[b]),
       .drain_request(queue_count[b] != 2'd0),
-      .entry_row_next(entry_row_next[b]),
-      .entry_data_next(entry_data_next[b]),
-      .entry_full_next(entry_full_next[b]),
+      .drain_row(drain_row[b]),
+      .drain_data(drain_data[b]),
+      .drain_full(drain_full[b]),
       .sweep_active(!init_done),
       .sweep_row(sweep_row),
-      .init_done_next(init_done_next),
       .drain_taken(drain_taken[b]),
       .capture_data(capture_data[b])
     );

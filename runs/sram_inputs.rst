@@ -168,3 +168,14 @@ pins, those pins need the hold delay of the plan's section SRAM input hold,
 which placement does not show. The pipeline model and the reference model were not
 rerun, since no cycle moved, and sign-off's equivalence, gate-level and size
 checks did not run.
+
+Withdrawn
+---------
+
+With the outline of the RTL freeze fixed, the head-entry registers of the
+banks took the starting utilization from 52.0% to 55.2% (55.4% with the rest
+of the round), against the specification's 52%. Their bank data and mask pins
+already had 2 ns of slack before them, and the bank address and enables, the
+family's worst paths, are unchanged by them. The bank commits (``7561d85``,
+``6c196ce``, ``fb3a2c4``) were reverted in the merge of the round, and the
+trackers' store registers stay.
