@@ -185,9 +185,12 @@ Write queues and patches
 
 Each bank has a posted write queue of three entries (row, data, mask kind). A
 read takes the bank first, and the oldest queued write drains in a cycle with
-no read to its bank. A C1 read to a bank whose queue is full waits, together
-with the operations behind it, so that the queue can drain. A refill waits the
-same way. Two entries would be enough on average, but writes come in bursts,
+no read to its bank. A C1 read to a bank whose queue is full goes ahead: a
+cycle whose C5 writes need that queue's room freezes the pipeline anyway, and
+the queue drains then. A refill to a bank whose queue is full waits. An
+earlier rule held the read at C1 until the queue had room, and on two of
+twenty workload seeds those holds took the event rate under 99% (the record
+Workload on other seeds). Two entries would be enough on average, but writes come in bursts,
 and with two entries the workload run measured an event rate of 96.67%. The
 third entry brings it to 99.24% (the design review, finding B1).
 
@@ -940,8 +943,7 @@ Throughput
 Slot A takes one operation per cycle, so the block absorbs one event per cycle
 when its sources offer at least that. One port at the link rate offers
 7.8 / 8.0 = 0.975 headers per core cycle, so two streaming ports saturate slot
-A. Slot A never loses a bank to slot B. It stalls only on a C1 read to a bank
-whose queue is full, or in a freeze.
+A. Slot A never loses a bank to slot B. It stalls only in a freeze.
 
 At full rate the pipeline makes two reads per cycle (slot A and a refill) and
 about three writes (slot A, a write-back, and on average under one link write).

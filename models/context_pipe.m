@@ -396,7 +396,7 @@ begin
   end;
 
   -- C1 bank arbitration: slot A first, slot B on the banks that are left
-  take_a := a1.valid & !frozen & queue_count[bank(a1.index)] < QUEUE_DEPTH;
+  take_a := a1.valid & !frozen;
   for b: bank_t do
     blocked[b] := queue_count[b] = QUEUE_DEPTH | (a1.valid & bank(a1.index) = b);
     if DRAIN_GUARD & drain_needed[b] then

@@ -405,7 +405,7 @@ module context_pipe (
     end
   end
 
-  assign opa_ready = init_done && !freeze && (opa_banks & queue_at_depth) == '0;
+  assign opa_ready = init_done && !freeze;
   assign take_a = opa_valid && opa_ready;
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
