@@ -564,14 +564,34 @@ module context_pipe (
 
   logic [47:0] bank_word [BANKS];
 
-  // Every queue entry is matched with the captured row before the entries
-  // are put in age order, so that the order only selects match bits.
+  // Queue rows against the captured row
+  // Every queue entry is matched with the captured row a cycle ahead, from
+  // the row it will hold and the row that will be captured, and the match is
+  // registered. The compares with the C5 rows are made before the enqueue
+  // decision, which only selects one.
+  logic [BANKS-1:0][QUEUE_DEPTH-1:0] entry_match;
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      logic [7:0]             row_next;
+      logic [WRITE_PORTS-1:0] c5_row_match;
+      row_next = read_last[b] ? last_read_row[b] : capture_row[b];
+      for (int k = 0; k < WRITE_PORTS; k++) begin
+        c5_row_match[k] = c5_index[k][10:3] == row_next;
+      end
+      for (int e = 0; e < QUEUE_DEPTH; e++) begin
+        entry_match[b][e] <= queue_row[b][e] == row_next;
+        for (int k = 0; k < WRITE_PORTS; k++) begin
+          if (c5_enqueue[b][k] && ring_slot(queue_head[b], 3'(queue_count[b]) + c5_rank[k]) == QUEUE_INDEX'(e)) begin
+            entry_match[b][e] <= c5_row_match[k];
+          end
+        end
+      end
+    end
+  end
+
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      logic [QUEUE_DEPTH-1:0] entry_match;
-      for (int e = 0; e < QUEUE_DEPTH; e++) begin
-        entry_match[e] = queue_row[b][e] == capture_row[b];
-      end
       bank_word[b] = capture_data[b];
       if (patch_rest_valid[b]) begin
         bank_word[b] = patch_data[b];
@@ -582,7 +602,7 @@ module context_pipe (
       for (int age = 0; age < QUEUE_DEPTH; age++) begin
         logic [QUEUE_INDEX-1:0] e;
         e = ring_slot(queue_head[b], 3'(age));
-        if (2'(age) < queue_count[b] && entry_match[e]) begin
+        if (2'(age) < queue_count[b] && entry_match[b][e]) begin
           bank_word[b] = apply_write(bank_word[b], queue_data[b][e], queue_full[b][e]);
         end
       end
