@@ -235,9 +235,11 @@ An operation at C4 sees every write issued before it, field by field. The
 merge is done in two steps.
 
 At C3 each bank starts from its captured word, applies its patch and then the
-queue entries for the captured row, oldest first. The operation takes its
-bank's result, or its hold register after a freeze, lays the C5 writes to its
-index over it, and registers the result as its C4 base.
+queue entries for the captured row, oldest first. Which entries hold the
+captured row is registered a cycle ahead, from the rows that the entries and
+the capture register will hold. The operation takes its bank's result, or its
+hold register after a freeze, lays the C5 writes to its index over it, and
+registers the result as its C4 base.
 
 At C4 the operation takes the head registers if it hits a resident head.
 Otherwise it takes its base with this cycle's C5 writes laid over it, which are
@@ -248,9 +250,14 @@ Every step merges per field, because link writes are masked. For example, if C5
 holds a link write to X (``next`` only) and the queue holds a full-word write
 to X, the base takes ``next`` from C5 and the other fields from the queue.
 
-The head hit is registered from a snoop at C3, which compares the index with
-the 32 resident heads. A head that S2 rotates, removes or drops in the snoop's
-cycle is no hit, because its write-back is at C5 when the operation reaches C4.
+The head hit is registered from a snoop at C3 against the 32 resident heads.
+The compare itself is made a cycle earlier, between the C2 index and each head
+as it will stand after that cycle (its chain's head after the S2 action, or the
+context that slot A installs into an empty chain), and registered, so S1 reads
+the matches of the operation in C3 from registers. The matches hold through a
+freeze like the C3 stage. A head that S2 rotates, removes or drops in the
+snoop's cycle is no hit, because its write-back is at C5 when the operation
+reaches C4.
 A head that C4 installs in the snoop's cycle, by an append to an empty chain or
 by a refill, is a hit. A refill never meets slot A's operation on one context
 at C4, because both would have read one bank in one cycle. An append whose tail
@@ -700,6 +707,17 @@ named in its commit. The placed-slack target is still missed at the freeze
 (the run records Placement after timing rounds 3 and 4, and Timing round 5, not landed): the next RTL step, predicting
 the freeze a cycle ahead, is such a change and waits for a report that calls
 for it after routing.
+
+The setup report of the record First sign-off run is the reason for the first
+round under the freeze (the record RTL round 5 after the freeze). It registers
+the head snoop of the operation in C3 a cycle ahead from the C2 index, and the
+match of each queue entry with the captured row a cycle ahead of the C3 merge.
+Both keep every port's cycle behaviour. A compare of the S2 burst limits with
+host credits kept as registered thresholds was placed in three forms and made
+the S2 family no shorter, so the compare stays as described under Host
+credits, tags and burst length. The placed-slack target is still missed, and
+the record shows that the flow's area-oriented mapping deepens paths again
+that the RTL shortens.
 
 Macros
 ~~~~~~
@@ -1257,8 +1275,8 @@ testbench passes, and a surviving mutant gets a better test. Line and branch
 coverage is judged from RTL freeze on. Excluded code is listed in the sign-off
 configuration with its reason.
 
-Four mutants of the current draw survive, and we know of no input at the
-ports that shows them. None of the reasons below is proved by the tool.
+Four mutants of the current draw survive. None of the reasons below is proved
+by the tool.
 
 * Two drop the reset of a tracker flop (``read_pending`` of tracker 1 and
   ``stale_completion`` of tracker 3). Their next value is zero in reset,
@@ -1271,19 +1289,19 @@ ports that shows them. None of the reasons below is proved by the tool.
 * One clears a bit of the OR that merges the hit head words into
   ``head_hit_word``. It matters only when two chains hit one slot-A operation,
   which needs one context resident in two chains.
-* One hides chain 0 in the search for the next refill to try. The search
-  starts at the chain tried now, and the pointer is at chain 0 whenever no
-  refill waits, so the wrap-around part of that search is never needed. If
-  it sits in the search from the pointer on, a blocked chain 0 is
-  passed over for another waiting chain and tried again after it, which still
-  keeps the retry rule under Refills.
+* One inverts the doorbell flag that tag 54 of tracker 0 takes when a
+  doorbell is accepted while the tag is in flight. It shows only when that
+  tag then completes with its ring empty, which no run does, so it needs a
+  better test.
 
 The RTL of the fourth timing round moved the draw, which then also left a
 mutant that inverts bit 7 of the tail index from which an append links. Only
 the third entry of a chain links through the SRAM word of a tail that is
 neither the resident head nor a refill, and no run built a chain of three.
 The park_revive run now builds chains of three on all eight lists and catches
-it.
+it. The round after the freeze moved the draw again. A mutant that hides
+chain 0 in the search for the next refill to try is no longer drawn, and the
+doorbell flag of tag 54 is.
 
 Own scripts
 ~~~~~~~~~~~

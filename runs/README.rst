@@ -148,3 +148,13 @@ does not apply. Each name links to its record in this folder.
      - routing check passes
      - 56.0% placed utilization
      - SIGNOFF FAIL on slack, electrical, clocks and antenna (listed as pending after the run); logic, DRC, LVS, crossings, power and IR pass
+   * - `rtl_round5 <rtl_round5.rst>`_
+     - 0dc2c64 to the commit that adds this record
+     - detailed placement
+     - -2.57 (-4.10 before)
+     - -1,028 (-488 before)
+     - --
+     - --
+     - --
+     - 136,954 cells
+     - snoop and C3 row matches registered; S2 compare withdrawn after three forms; no gain beyond run-to-run spread
