@@ -255,9 +255,11 @@ An operation at C4 sees every write issued before it, field by field. The
 merge is done in two steps.
 
 At C3 each bank starts from its captured word, applies its patch and then the
-queue entries for the captured row, oldest first. The operation takes its
-bank's result, or its hold register after a freeze, lays the C5 writes to its
-index over it, and registers the result as its C4 base.
+queue entries for the captured row, oldest first. Which entries hold the
+captured row is registered a cycle ahead, from the rows that the entries and
+the capture register will hold. The operation takes its bank's result, or its
+hold register after a freeze, lays the C5 writes to its index over it, and
+registers the result as its C4 base.
 
 At C4 the operation takes the head registers if it hits a resident head.
 Otherwise it takes its base with this cycle's C5 writes laid over it, which are
@@ -268,9 +270,14 @@ Every step merges per field, because link writes are masked. For example, if C5
 holds a link write to X (``next`` only) and the queue holds a full-word write
 to X, the base takes ``next`` from C5 and the other fields from the queue.
 
-The head hit is registered from a snoop at C3, which compares the index with
-the 32 resident heads. A head that S2 rotates, removes or drops in the snoop's
-cycle is no hit, because its write-back is at C5 when the operation reaches C4.
+The head hit is registered from a snoop at C3 against the 32 resident heads.
+The compare itself is made a cycle earlier, between the C2 index and each head
+as it will stand after that cycle (its chain's head after the S2 action, or the
+context that slot A installs into an empty chain), and registered, so S1 reads
+the matches of the operation in C3 from registers. The matches hold through a
+freeze like the C3 stage. A head that S2 rotates, removes or drops in the
+snoop's cycle is no hit, because its write-back is at C5 when the operation
+reaches C4.
 A head that C4 installs in the snoop's cycle, by an append to an empty chain or
 by a refill, is a hit. A refill never meets slot A's operation on one context
 at C4, because both would have read one bank in one cycle. An append whose tail
@@ -725,7 +732,18 @@ named in its commit. The placed-slack target is still missed at the freeze
 the freeze a cycle ahead, is such a change and waits for a report that calls
 for it after routing.
 
-The first such change answers the placed setup report with sign-off's
+The setup report of the record First sign-off run is the reason for the first
+round under the freeze (the record RTL round 5 after the freeze). It registers
+the head snoop of the operation in C3 a cycle ahead from the C2 index, and the
+match of each queue entry with the captured row a cycle ahead of the C3 merge.
+Both keep every port's cycle behaviour. A compare of the S2 burst limits with
+host credits kept as registered thresholds was placed in three forms and made
+the S2 family no shorter, so the compare stays as described under Host
+credits, tags and burst length. The placed-slack target is still missed, and
+the record shows that the flow's area-oriented mapping deepens paths again
+that the RTL shortens.
+
+A further change answers the placed setup report with sign-off's
 maximum-RC view, whose worst family was the arbiter's pick (``opa_banks`` at
 -2.06 ns, from the doorbell queue's count through about 30 cells). The arbiter's
 choice and its requests were restructured as described under Units (the run
@@ -1324,7 +1342,9 @@ mutant that inverts bit 7 of the tail index from which an append links. Only
 the third entry of a chain links through the SRAM word of a tail that is
 neither the resident head nor a refill, and no run built a chain of three.
 The park_revive run now builds chains of three on all eight lists and catches
-it.
+it. The round after the freeze moved the draw again. A mutant that hides
+chain 0 in the search for the next refill to try is no longer drawn, and the
+doorbell flag of tag 54 is.
 
 Own scripts
 ~~~~~~~~~~~

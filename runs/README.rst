@@ -188,3 +188,13 @@ does not apply. Each name links to its record in this folder.
      - --
      - 55.2% starting utilization (52.0% before)
      - bank data and mask and tracker data from registers at the macros, +1.6 to +2.2 ns on bank data and mask; bank address and enables still miss by 1.8 ns; no placement script for the new registers
+   * - `rtl_round5 <rtl_round5.rst>`_
+     - 0dc2c64 to the commit that adds this record
+     - detailed placement
+     - -2.57 (-4.10 before)
+     - -1,028 (-488 before)
+     - --
+     - --
+     - --
+     - 136,954 cells
+     - snoop and C3 row matches registered; S2 compare withdrawn after three forms; no gain beyond run-to-run spread
