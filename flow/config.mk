@@ -42,7 +42,10 @@ export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/layer_rc.tcl
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
-export ABC_AREA = 1
+# ABC's delay script (ABC_AREA 0): with the area script, mapping deepened every path that the RTL shortened, and one
+# placement of round 5's RTL went from -3.14 to -2.82 ns, the S2 compare from 30 to 19 cells and the tracker from 38
+# to 19, with 12% fewer cells (the record RTL round 5 after the freeze).
+export ABC_AREA = 0
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
