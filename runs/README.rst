@@ -149,12 +149,12 @@ does not apply. Each name links to its record in this folder.
      - 56.0% placed utilization
      - SIGNOFF FAIL on slack, electrical, clocks and antenna (listed as pending after the run); logic, DRC, LVS, crossings, power and IR pass
    * - `cts_second <cts_second.rst>`_
-     - 611925a RTL, placement of af6c2f3, flow of 042e630 (global route) and b2425e9 (tree)
-     - clock tree and repair; global route of the 042e630 tree
-     - -1.82 after the tree, -4.35 at global route
-     - -88 after the tree, -1,486 at global route
-     - met after the tree, -0.45 at global route
-     - 423 after 15 rounds
+     - 611925a RTL, placement of af6c2f3, flow of 042e630 and b2425e9
+     - global route of both trees
+     - -1.82 after the tree, -4.64 at global route (b2425e9)
+     - -88 after the tree, -428 at global route (b2425e9)
+     - met after the tree, -0.85 at global route (b2425e9)
+     - 434 after 15 rounds (b2425e9)
      - --
      - 60% utilization
-     - ``core_clk`` 1.25 to 1.82 ns at the slow corner after the tree (1.91 ns derated), against 1.58 to 2.55 ns before; 1.22 to 3.35 ns at global route, against 1.60 to 4.43 ns; typical clock slew 124 ps; no delay chains
+     - ``core_clk`` 1.25 to 1.82 ns at the slow corner after the tree (1.91 ns derated), against 1.58 to 2.55 ns before; 1.22 to 2.37 ns at global route, against 1.60 to 4.43 ns; typical clock slew 124 ps; no delay chains

@@ -8,10 +8,10 @@ against 150 ps, and two port registers 15 ps outside the 0.5 ns skew window.
 This pass rebuilds the tree from its sinks. The RTL is that of commit 611925a
 (frozen) and the placement is the one of commit af6c2f3, copied with its
 timestamps. The tree step ran twice with the ORFS target ``do-cts`` at 4
-threads: the first tree run with the flow of commit 042e630 (15 minutes),
-followed by global routing (``do-5_1_grt``, 4 threads, 57 minutes), and the
-second tree run with the flow of commit b2425e9 (23 minutes), which adds the
-fanout split described under Global route.
+threads, each followed by global routing (``do-5_1_grt``, 4 threads): the
+first tree run with the flow of commit 042e630 (15 minutes), and the second
+with the flow of commit b2425e9 (23 minutes), which adds the fanout split
+described under Global route.
 
 Figures come from ``scripts/clock_tree_report.tcl``, one corner a session,
 with parasitics estimated from placement on sign-off's RC view (capacitance
@@ -214,7 +214,8 @@ delay buffers to match. It stays within the window of 0.5 ns at every corner.
 Global route
 ------------
 
-The first tree run went through the flow's global routing and its repair. The same placement was routed with the
+Both tree runs went through the flow's global routing and its repair
+(``do-5_1_grt``, 4 threads, 57 and 56 minutes). The same placement was routed with the
 flow of af6c2f3 in the build of that commit, which gives the figures before.
 The router ended with 423 of overflow after 15 rounds (433 before), with
 Metal4 and Metal5 at 33.6% and 34.7% of their tracks (33.9% and 34.9%
@@ -237,21 +238,34 @@ corners in one session::
    * - at global route, slow corner
      - flow of af6c2f3
      - first tree run
+     - second tree run
    * - ``core_clk`` latency (ns)
      - 1.60 to 4.43
      - 1.22 to 3.35
+     - 1.22 to 2.37
+   * - ``core_clk`` latency, fast corner (ns)
+     - --
+     - 0.58 to 2.36
+     - 0.58 to 1.33
    * - ``link_clk`` latency (ns)
      - 1.24 to 1.54
+     - 0.82 to 1.43
      - 0.82 to 1.43
    * - setup WNS / TNS, functional view (ns)
      - -4.54 / -1,025
      - -4.35 / -1,486
+     - -4.64 / -428
    * - hold WNS, functional / flow view (ns)
      - -0.91 / -1.13
      - -0.45 / -0.94
+     - -0.85 / -0.85
+   * - overflow after 15 rounds
+     - 433
+     - 423
+     - 434
 
-The latest registers are five of ready-list head 16, behind one leaf net whose
-slew reads 2.81 ns in that session. The build of af6c2f3 shows the same at
+In the first tree run the latest registers are five of ready-list head 16,
+behind one leaf net whose slew reads 2.81 ns in that session. The build of af6c2f3 shows the same at
 head 17 (2.74 ns) and at a leaf of the register tree (2.90 ns, the 4.43 ns
 above). Both are leaf nets after the repair's incremental routes, and were not
 traced further. Setup TNS at global route is worse than before while WNS is
@@ -263,7 +277,16 @@ limit of 8: the first buffers of the pipeline's and the scheduler's advance
 subtrees, whose H-trees collapsed to one level with a buffer every 400 um. The
 post-tree hook now splits any tree net with more than 8 loads behind buffers of
 8. The second tree run has no clock net with more than 8 loads (counted on
-its database from both clock ports), and was not routed.
+its database from both clock ports). At its global route the latest register
+is ``g_patch[7].word[23]`` at 2.37 ns, and the flow's list of slew misses
+holds no clock pin::
+
+    Clock core_clk
+       1.22         network latency u_context_pipe.a3_hold_word[41]$_DFFE_PP_/CLK
+               2.37 network latency u_context_pipe.g_patch[7].word[23]$_DFFE_PP_/CLK
+    worst slack max -4.64
+    worst slack min -0.85
+    tns max -427.88
 
 What failed or went unchecked
 -----------------------------
@@ -272,9 +295,10 @@ What failed or went unchecked
   routed insertion delay, typical-corner clock slew and port skew that
   sign-off judges are not known. The figures above are estimates from
   placement and the flow's own report at global route.
-* The latest register at global route (3.35 ns, head 16) sits behind a leaf
-  net whose slew reads 2.81 ns after the repair's incremental routes. That
-  net, and the same kind of net in the build before, were not traced.
+* In the first tree run the latest register at global route (3.35 ns, head
+  16) sits behind a leaf net whose slew reads 2.81 ns after the repair's
+  incremental routes. That net, and the same kind of net in the build before,
+  were not traced, and the second tree run did not show it.
 * A separate session that read the global route's guides gave much lower
   latencies (``core_clk`` at most 1.39 ns at the slow corner), but the guides
   are written before the repair at global route and the session warned of
@@ -284,9 +308,14 @@ What failed or went unchecked
   the gate, and no buffer early enough stands near them. Cloning the widest
   gates towards their registers was not tried, since the netlist would then
   hold clock-gate latches that the RTL does not.
-* Setup TNS at global route is worse than before (-1,486 against -1,025 ns)
-  with a better WNS. Whether the remaining skew between gated and free
-  registers causes it was not checked.
+* Setup TNS at global route moved from -1,025 ns before to -1,486 ns in the
+  first tree run and -428 ns in the second, and WNS from -4.54 to -4.35 and
+  -4.64 ns, on the same RTL paths (the S2 credit compares). The spread was not
+  traced, and the worst paths are the RTL's own.
+* Hold at global route misses by 0.85 ns in the second tree run (0.91 ns
+  before) at the data inputs of the trackers' SRAMs (``A_DIN[12]`` of
+  tracker 3, then tracker 2), which the repair there left. Whether the new
+  hang point of the SRAM clocks at 1.35 ns plays a part was not traced.
 * ``-delay_buffer_derate 0`` on ``clock_tree_synthesis`` left the tree
   builder's delay buffers in place (100 of them in a trial). The hook removes
   them by their ``delaybuf_`` names, which depends on the tool's naming.
