@@ -920,14 +920,25 @@ Insertion delay is at most 3.0 ns on both clocks, to balance with the link
 layers, the transfer engine and the ring manager on the same clocks. Our own
 insertion-delay script measures it on the routed database.
 
-The tree builder would put the SRAMs on its macro tree, balanced against the
-clock gates, and a trial tree clocked one bank 3.02 ns late, after its own
+The tree is built from its sinks. Before the tree each clock port gets an
+``sg13g2_buf_16`` at its pin, every clock gate stands at the centre of its
+registers, and clock wires are estimated on Metal4 and Metal5, where global
+routing puts them. The trunk has a buffer every 400 um. The tree builder
+balances gated subtrees with chains of delay buffers at the root of the
+register tree, which made every register as late as the latest gated subtree
+(0.78 ns of them in the record Second clock tree), so the flow takes them out
+after the tree and hangs each late gate on the tree buffer whose latency brings
+its registers nearest the free registers' mean. A leaf sink more than 200 um
+from its buffer gets a buffer of its own, and no clock net drives more than
+eight loads.
+
+The tree builder would also put the SRAMs on its macro tree, balanced against
+the clock gates, and a trial tree clocked one bank 3.02 ns late, after its own
 capture flops. The flow therefore takes the twelve ``A_CLK`` pins off before
 the tree is built and hangs each one afterwards on a tree buffer through a
-short buffer chain of its own, at about 2.2 ns at the slow corner. That is at
-the early end of the registers, so the read path keeps its margin and the data
-and mask inputs need few hold cells. Clocking the SRAMs earlier still would
-cost the write enable its setup, since its path from the C5 stage is long.
+short buffer chain of its own, at about 1.35 ns at the slow corner. That is at
+the early end of the registers (1.25 to 1.71 ns), so the read path keeps its
+margin and the data and mask inputs need few hold cells.
 
 Cells and FIFO depth
 ~~~~~~~~~~~~~~~~~~~~
