@@ -42,10 +42,11 @@ export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/layer_rc.tcl
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
-# ABC's delay script (ABC_AREA 0): with the area script, mapping deepened every path that the RTL shortened, and one
-# placement of round 5's RTL went from -3.14 to -2.82 ns, the S2 compare from 30 to 19 cells and the tracker from 38
-# to 19, with 12% fewer cells (the record RTL round 5 after the freeze).
-export ABC_AREA = 0
+# ABC's area script. Its delay script shortened the deep families of one placement of round 5's RTL (the S2
+# compare from 30 to 19 cells, the tracker from 38 to 19; the record RTL round 5 after the freeze), but with the
+# round's RTL it took the starting utilization to 53.6% in the fixed outline (52.8% with the area script), beyond
+# the floorplan check's 52% +- 1.
+export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
