@@ -111,7 +111,9 @@ module intake_fifo_depths_tb;
       .credit(credit),
       .read_valid(read_valid),
       .read_data(read_data),
-      .read_pop(read_pop)
+      .read_pop(read_pop),
+      .read_head_shown(),
+      .read_next_shown()
     );
 
     // The link layer is reset by the same pin, so it drops valid at once.
