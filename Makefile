@@ -100,3 +100,11 @@ signoff: final
 
 # Continuous integration
 ci: test-model fifo-depths four-state mutants early check-floorplan scan-shift
+
+# Timing ECO
+ECO_CONFIG := signoff/xhci_sched_eco.toml
+
+# ECO configuration against the limits file and the base configuration
+.PHONY: eco-limits
+eco-limits:
+	$(PYTHON) eco/check_limits.py $(ECO_CONFIG) signoff/xhci_sched.limits.toml $(SIGNOFF_CONFIG)

@@ -1,10 +1,12 @@
 # xhci_sched implementation constraints: functional clocks with scan_en and test_mode left free
 
 # Clocks
-create_clock -name core_clk -period 7.8 [get_ports core_clk]
-create_clock -name link_clk -period 8.0 [get_ports link_clk]
-set core_period 7.8
+# The timing ECO sets CORE_PERIOD to its 7.5 ns, in sign-off's modes and in the ECO stage. Unset, the period is the
+# base revision's 7.8 ns.
+set core_period [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 7.8}]
 set link_period 8.0
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name link_clk -period $link_period [get_ports link_clk]
 set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks core_clk]
 set_clock_uncertainty -setup [expr {0.03 * $link_period}] [get_clocks link_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks {core_clk link_clk}]
@@ -80,9 +82,9 @@ set_input_delay {*}$link_outside -min 0 -add_delay $test_inputs
 # Clock crossings
 # The clocks are asynchronous. Every path between them is a Gray pointer into a two-flop synchronizer, or FIFO
 # data read only once the synchronized write pointer shows the entry, so we bound it to one core period.
-set_max_delay 7.8 -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks core_clk]
 # Read pointer and core reset state into the link domain's synchronizers, bounded the same way.
-set_max_delay 7.8 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks link_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks link_clk]
 # No hold relation exists between asynchronous clocks.
 set_false_path -hold -from [get_clocks link_clk] -to [get_clocks core_clk]
 # No hold relation exists between asynchronous clocks.
@@ -90,6 +92,6 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks link_clk]
 
 # Resets
 # Both reset pins are asynchronous and reach each domain through its own synchronizer, so they get the crossing bound.
-set_max_delay 7.8 -ignore_clock_latency -from [get_ports {core_rst_n link_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n link_rst_n}]
 # An asynchronous pin has no hold relation to either clock.
 set_false_path -hold -from [get_ports {core_rst_n link_rst_n}]

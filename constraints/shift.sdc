@@ -76,11 +76,13 @@ set_output_delay {*}$core_outside -max [expr {0.50 * $core_period}] $core_scan_o
 set_output_delay {*}$core_outside -min 0 $core_scan_out
 
 # Clock crossings
+# The bound is one functional core period: the base revision's 7.8 ns, or CORE_PERIOD of the timing ECO.
+set crossing_bound [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 7.8}]
 # The clocks are asynchronous. Every path between them is a Gray pointer into a two-flop synchronizer, or FIFO
 # data read only once the synchronized write pointer shows the entry, so we bound it to one core period.
-set_max_delay 7.8 -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks core_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks core_clk]
 # Read pointer and core reset state into the link domain's synchronizers, bounded the same way.
-set_max_delay 7.8 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks link_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks link_clk]
 # No hold relation exists between asynchronous clocks.
 set_false_path -hold -from [get_clocks link_clk] -to [get_clocks core_clk]
 # No hold relation exists between asynchronous clocks.
@@ -88,6 +90,6 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks link_clk]
 
 # Resets
 # Both reset pins are asynchronous and reach each domain through its own synchronizer, so they get the crossing bound.
-set_max_delay 7.8 -ignore_clock_latency -from [get_ports {core_rst_n link_rst_n}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {core_rst_n link_rst_n}]
 # An asynchronous pin has no hold relation to either clock.
 set_false_path -hold -from [get_ports {core_rst_n link_rst_n}]
