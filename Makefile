@@ -108,3 +108,63 @@ ECO_CONFIG := signoff/xhci_sched_eco.toml
 .PHONY: eco-limits
 eco-limits:
 	$(PYTHON) eco/check_limits.py $(ECO_CONFIG) signoff/xhci_sched.limits.toml $(SIGNOFF_CONFIG)
+
+# Closure ECO on the routed base database
+# It starts from make final's 6_final.odb, reads parasitics as sign-off extracts them, repairs slew, capacitance,
+# hold and antennas, routes again and writes the flow variant ECO_VARIANT, whose final report and GDS merge are the
+# flow's. ECO_PERIOD is the core period that its repairs keep.
+ECO_VARIANT ?= eco
+ECO_PERIOD ?= 7.8
+ECO_RESULTS := build/flow/results/ihp-sg13g2/xhci_sched/$(ECO_VARIANT)
+RCX_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+export ECO_SLEW_MARGIN ?= 20
+export ECO_CAP_MARGIN ?= 20
+export ECO_HOLD_ROUNDS ?= 4
+export ECO_FORCED_HOLD_MARGIN ?= 0.02
+export ECO_ANTENNA_ROUNDS ?= 3
+
+.PHONY: eco eco-report eco-grid antenna-strict signoff-eco
+eco:
+	test -f $(RESULTS)/6_final.odb
+	mkdir -p $(ECO_RESULTS)
+	ODB=$(RESULTS)/6_final.odb SPEF_DIR=$(ECO_RESULTS)/start_spef RCX_RULES=$(RCX_RULES) \
+		openroad -no_splash -exit -threads $(NUM_CORES) eco/extract.tcl > $(ECO_RESULTS)/start_extract.log 2>&1
+	rm -f $(ECO_RESULTS)/6_1_fill.odb
+	CORE_PERIOD=$(ECO_PERIOD) ECO_START=$(CURDIR)/$(RESULTS)/6_final.odb ECO_SPEF=$(CURDIR)/$(ECO_RESULTS)/start_spef \
+		ECO_SDC=$(CURDIR)/constraints/flow.sdc \
+		$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/eco/close.tcl RUN_LOG_NAME_STEM=6_eco run
+	test -f $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+
+# Timing of the ECO's database and of its start, in both modes at the three corners
+eco-report:
+	test -f $(ECO_RESULTS)/6_final.odb
+	ODB=$(ECO_RESULTS)/6_final.odb SPEF_DIR=$(ECO_RESULTS)/final_spef RCX_RULES=$(RCX_RULES) \
+		openroad -no_splash -exit -threads $(NUM_CORES) eco/extract.tcl > $(ECO_RESULTS)/final_extract.log 2>&1
+	for mode in func shift; do \
+		CORE_PERIOD=$(ECO_PERIOD) ODB=$(RESULTS)/6_final.odb SPEF_DIR=$(ECO_RESULTS)/start_spef MODE=$$mode \
+			openroad -no_splash -exit -threads $(NUM_CORES) eco/report.tcl > build/eco_report_start_$$mode.log 2>&1 || exit 1; \
+		CORE_PERIOD=$(ECO_PERIOD) ODB=$(ECO_RESULTS)/6_final.odb SPEF_DIR=$(ECO_RESULTS)/final_spef MODE=$$mode \
+			openroad -no_splash -exit -threads $(NUM_CORES) eco/report.tcl > build/eco_report_final_$$mode.log 2>&1 || exit 1; \
+		grep -E '^(mode|(slow|typ|fast) +(setup|hold))' build/eco_report_start_$$mode.log build/eco_report_final_$$mode.log; \
+	done
+
+# Supply wiring of the ECO's database against the base's
+eco-grid:
+	BASE=$(RESULTS)/6_final.odb ECO=$(ECO_RESULTS)/6_final.odb openroad -no_splash -exit eco/supply_wires.tcl > build/eco_grid.log 2>&1; \
+		status=$$?; grep -E '^(ok|FAIL|supply-wires)' build/eco_grid.log; exit $$status
+
+# The kit's antenna deck, made stricter, on a GDS (the ECO's unless ANTENNA_GDS is given)
+ANTENNA_GDS ?= $(ECO_RESULTS)/6_final.gds
+antenna-strict:
+	$(PYTHON) eco/antenna_strict.py $(ANTENNA_GDS) xhci_sched build/antenna_strict $(NUM_CORES)
+
+# The ECO level's own checks and its sign-off run; any miss fails the target at the end
+ECO_CHECKS := eco-limits eco-grid antenna-strict
+signoff-eco: eco
+	status=0; \
+	for check in $(ECO_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || { echo "FAIL: make $$check"; status=1; }; \
+	done; \
+	signoff run $(ECO_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/eco || status=1; \
+	exit $$status

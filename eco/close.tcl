@@ -1,0 +1,310 @@
+# Closure ECO on the routed base database: slew, capacitance, hold and antennas, then an incremental route
+# Run through the flow's run target, with ECO_START the routed database and FLOW_VARIANT the ECO's, so that the
+# flow's final report and GDS merge can follow on its 6_1_fill.odb.
+
+set project [file normalize [file join [file dirname [info script]] ..]]
+set platform $::env(PLATFORM_DIR)
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+file mkdir $results $reports
+
+source $project/eco/corners.tcl
+read_db $::env(ECO_START)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Flow constraints (ECO_SDC): functional clocks with the test ports free, so that scan paths are repaired too
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+source $project/flow/layer_rc.tcl
+
+# Start
+# The base is counted here by its LEF class: plain CORE cells only, without fill (CORE SPACER), antenna diodes
+# (CORE ANTENNACELL) or SRAMs (BLOCK).
+set start_cells {}
+set logic_cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    dict set start_cells [$inst getName] [list [$master getName] [$inst getPlacementStatus] [$inst getLocation]]
+    if {[$master getType] eq "CORE"} { incr logic_cells }
+}
+puts "ECO start: [dict size $start_cells] instances, $logic_cells standard cells without fill, diodes and SRAMs"
+
+# Parasitics extracted from the start by eco/extract.tcl
+foreach corner {slow typ fast} {
+    read_spef -corner $corner $::env(ECO_SPEF)/$corner.spef
+}
+
+proc timing_summary {label} {
+    puts "ECO $label:"
+    foreach corner {slow typ fast} {
+        set scene [sta::find_scene $corner]
+        set setup [expr {1e9 * [sta::worst_slack_scene $scene max]}]
+        set hold [expr {1e9 * [sta::worst_slack_scene $scene min]}]
+        puts [format "  %s: setup %.3f ns, hold %.3f ns" $corner $setup $hold]
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout
+}
+timing_summary "start, extracted"
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end -digits 3 > $reports/eco_hold_start.rpt
+
+# SRAM diodes at the start
+# The flow put a diode in front of each SRAM input and beside each gate that an SRAM drives. Edits may move a pin
+# onto a new net, and its diode must follow it.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+proc sram_boundary {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            lappend pins $iterm
+        }
+    }
+    return $pins
+}
+proc net_diodes {net} {
+    set diodes {}
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} { lappend diodes [$iterm getInst] }
+    }
+    return $diodes
+}
+set sram_input_diodes {}
+foreach iterm [sram_boundary] {
+    if {[$iterm isInputSignal]} {
+        dict set sram_input_diodes [$iterm getId] [net_diodes [$iterm getNet]]
+    }
+}
+
+# Fill comes out, and is matched again after routing
+set fillers {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
+    lappend fillers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation]]
+    odb::dbInst_destroy $inst
+}
+puts "ECO: [llength $fillers] fill cells taken out"
+
+# Incremental global route
+set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUSTMENT_METAL2)
+set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUSTMENT_METAL3)
+set_global_routing_layer_adjustment Metal4-Metal5 $::env(GRT_ADJUSTMENT_UPPER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(CLOCK_MIN_ROUTING_LAYER)-$::env(CLOCK_MAX_ROUTING_LAYER)
+global_route -start_incremental -congestion_iterations 15 -allow_congestion
+
+# Slew and capacitance
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+timing_summary "after slew and capacitance repair"
+
+# Hold at every corner
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+timing_summary "after hold repair"
+
+# Hold the repair left
+# repair_timing stops on endpoints whose setup side has no room (RSZ-0064). Hold is needed at any clock, so each
+# such endpoint gets a delay cell in front of it, and a longer one in the next round if that was not enough.
+set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set forced 0
+set hold_floor $::env(ECO_FORCED_HOLD_MARGIN)
+for {set round 1} {$round <= $::env(ECO_HOLD_ROUNDS)} {incr round} {
+    set endpoints {}
+    foreach corner {slow typ fast} {
+        foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $hold_floor \
+                          -group_path_count 1000 -endpoint_path_count 1] {
+            set pin [get_full_name [get_property $path endpoint]]
+            if {![dict exists $endpoints $pin]} {
+                dict set endpoints $pin [get_property $path slack]
+            }
+        }
+    }
+    puts "ECO hold round $round: [dict size $endpoints] endpoints below [expr {$hold_floor * 1000}] ps"
+    if {![dict size $endpoints]} break
+    dict for {pin slack} $endpoints {
+        set load [get_pins -quiet $pin]
+        if {![llength $load]} {
+            puts "  $pin [format %.3f $slack]: an output port, left"
+            continue
+        }
+        set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $load] -filter "direction == output"] 0]
+        set driver_inst ""
+        set step -1
+        if {[llength $driver]} {
+            set driver_inst [get_cells -of_objects $driver]
+            set step [lsearch -exact $delay_cells [get_property [get_lib_cells -of_objects $driver_inst] name]]
+        }
+        if {$step >= 0 && $step < [llength $delay_cells] - 1 && [string match eco_hold_* [get_full_name $driver_inst]]} {
+            replace_cell $driver_inst [lindex $delay_cells [expr {$step + 1}]]
+            puts "  $pin [format %.3f $slack]: [get_full_name $driver_inst] to [lindex $delay_cells [expr {$step + 1}]]"
+        } else {
+            set name eco_hold_[incr forced]
+            lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+            insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $load -buffer_name $name \
+                -net_name ${name}_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+            puts "  $pin [format %.3f $slack]: $name ([lindex $delay_cells 0])"
+        }
+    }
+    timing_summary "after hold round $round"
+}
+
+# SRAM diodes after the edits
+# An SRAM input whose pin left its net takes its diode along. A gate that an SRAM now drives for the first time gets
+# a diode of its own beside it.
+set diodes_moved 0
+set diodes_added 0
+foreach iterm [sram_boundary] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal]} {
+        if {[llength [net_diodes $net]]} continue
+        foreach diode [dict get $sram_input_diodes [$iterm getId]] {
+            [$diode findITerm A] disconnect
+            [$diode findITerm A] connect $net
+            incr diodes_moved
+        }
+    } elseif {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+            if {$load eq $iterm || ![$load isInputSignal]} continue
+            set inst [$load getInst]
+            if {[dict exists $start_cells [$inst getName]] || [[$inst getMaster] getType] eq "CORE_ANTENNACELL"} continue
+            set diode [odb::dbInst_create $block $diode_master "eco_sram_antenna_[incr diodes_added]"]
+            [$diode findITerm A] connect $net
+            $diode setLocation {*}[$inst getLocation]
+            $diode setPlacementStatus PLACED
+        }
+    }
+}
+puts "ECO SRAM diodes: $diodes_moved moved to the new net of their SRAM input, $diodes_added added"
+global_connect
+
+# Changes against the start: cells added (fill aside), and cells of the start with another master
+proc eco_changes {} {
+    global start_cells
+    set added {}
+    set resized {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $start_cells $name]} {
+            if {[[$inst getMaster] getType] ne "CORE_SPACER"} { lappend added $inst }
+        } elseif {[lindex [dict get $start_cells $name] 0] ne [[$inst getMaster] getName]} {
+            lappend resized $inst
+        }
+    }
+    return [list $added $resized]
+}
+
+# Placement
+# Cells of the base that were not resized are locked, so that only new and resized cells move.
+lassign [eco_changes] added resized
+set free {}
+foreach inst [concat $added $resized] {
+    dict set free [$inst getName] 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $free [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets to route again
+# Every net on a new, resized or moved cell loses its wires, so the detailed router builds them again.
+set touched {}
+foreach inst [concat $added $resized] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set touched [$net getName] $net
+    }
+}
+set clock_nets 0
+dict for {name net} $touched {
+    if {[$net getSigType] eq "CLOCK"} { incr clock_nets }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "ECO: [dict size $touched] nets to route again, $clock_nets of them clock nets"
+global_route -end_incremental -congestion_iterations 15 -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
+
+# Detailed route, then antennas
+set route_args [list -output_drc $reports/eco_route_drc.rpt -output_maze $results/eco_maze.log {*}$::env(DETAILED_ROUTE_ARGS)]
+detailed_route {*}$route_args
+for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
+    set violations [check_antennas -report_file $reports/eco_antennas_$round.log]
+    puts "ECO antenna round $round: $violations nets over the ratio"
+    if {!$violations} break
+    repair_antennas
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $reports/eco_antennas.log
+
+# Fill
+# New fill goes into every gap, and each new fill cell that stands exactly where one of the base's stood, with its
+# master, takes that cell's name again, so that untouched rows keep the base's fill.
+set base_fill {}
+foreach filler $fillers {
+    lassign $filler name master x y
+    dict set base_fill "$master $x $y" $name
+}
+filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
+set restored 0
+set new_fill 0
+foreach inst [$block getInsts] {
+    if {![string match ECO_FILLER_* [$inst getName]]} continue
+    set key "[[$inst getMaster] getName] [$inst getLocation]"
+    if {[dict exists $base_fill $key]} {
+        $inst rename [dict get $base_fill $key]
+        incr restored
+    } else {
+        incr new_fill
+    }
+}
+puts "ECO fill: $restored of [llength $fillers] base fill cells in their place, $new_fill new"
+global_connect
+check_placement -verbose
+
+# Changes in all
+lassign [eco_changes] added resized
+set moved {}
+foreach inst [concat $added $resized] {
+    set name [$inst getName]
+    if {[dict exists $start_cells $name] && [lindex [dict get $start_cells $name] 2] ne [$inst getLocation]} {
+        lappend moved $inst
+    }
+}
+set handle [open $reports/eco_changes.txt w]
+foreach inst $added {
+    puts $handle "added [$inst getName] [[$inst getMaster] getName]"
+}
+foreach inst $resized {
+    puts $handle "resized [$inst getName] [lindex [dict get $start_cells [$inst getName]] 0] [[$inst getMaster] getName]"
+}
+foreach inst $moved {
+    puts $handle "moved [$inst getName]"
+}
+close $handle
+set added_by_master {}
+foreach inst $added {
+    dict incr added_by_master [[$inst getMaster] getName]
+}
+puts "ECO changes: [llength $added] cells added, [llength $resized] resized, [llength $moved] of them moved"
+dict for {master count} $added_by_master {
+    puts "  added $master: $count"
+}
+set changed [expr {[llength $added] + [llength $resized] + [llength $moved]}]
+puts "ECO changed share: [format %.2f [expr {100.0 * $changed / $logic_cells}]]% of $logic_cells standard cells"
+
+if {![design_is_routed]} {
+    error "ECO: the design has unrouted nets"
+}
+report_design_area
+write_db $results/6_1_fill.odb
+write_sdc $results/6_1_fill.sdc
+file copy -force $results/6_1_fill.sdc $results/6_final.sdc
