@@ -62,6 +62,11 @@ def compare(eco, limits, base):
     problems = []
     expected = expected_limits(limits, problems)
 
+    # The workload runs at the ECO's period for power, which the bench takes from its first period_ns.
+    if "power" in base:
+        workload = f"{base['power'].get('workload', '')} +period_ns={ECO_PERIOD:g}"
+        base = dict(base, power=dict(base["power"], workload=workload))
+
     # The specification's part, as the limits file gives it with the ECO's period
     base_timing_extra = {key: value for key, value in base.get("timing", {}).items() if key not in expected["timing"]}
     for key, value in expected.items():

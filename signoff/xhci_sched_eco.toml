@@ -178,7 +178,8 @@ reason = "the SRAM views give A_DOUT a max_capacitance of 6.4e-14 pF, a unit err
 
 [power]
 mode = "func"
-workload = "test=workload"
+# The bench takes the first period_ns it is given, so the workload runs at the ECO's period for power.
+workload = "test=workload +period_ns=7.5"
 # Each TopMetal1 pin is fed only where a TopMetal2 strap of the chip would cross it, one pair every 75.6 um.
 # feed points begin: the base configuration's, since the grid is frozen; make eco-limits compares them
 sources.VDD = [
