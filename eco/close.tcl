@@ -51,7 +51,6 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -forma
 # SRAM diodes at the start
 # The flow put a diode in front of each SRAM input and beside each gate that an SRAM drives. Edits may move a pin
 # onto a new net, and its diode must follow it.
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 proc sram_boundary {} {
     set pins {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -150,32 +149,50 @@ for {set round 1} {$round <= $::env(ECO_HOLD_ROUNDS)} {incr round} {
 }
 
 # SRAM diodes after the edits
-# An SRAM input whose pin left its net takes its diode along. A gate that an SRAM now drives for the first time gets
-# a diode of its own beside it.
+# An SRAM input whose pin left its net takes along the nearest of the diodes that its net had, or a new one where
+# none is left. A gate that an SRAM now drives for the first time gets a diode of its own beside it.
+proc add_diode {net x y} {
+    set diode [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_antennanp] \
+        "eco_sram_antenna_[incr ::diodes_added]"]
+    [$diode findITerm A] connect $net
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+}
 set diodes_moved 0
-set diodes_added 0
+set ::diodes_added 0
+set claimed {}
 foreach iterm [sram_boundary] {
     set net [$iterm getNet]
     if {[$iterm isInputSignal]} {
         if {[llength [net_diodes $net]]} continue
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set nearest ""
         foreach diode [dict get $sram_input_diodes [$iterm getId]] {
-            [$diode findITerm A] disconnect
-            [$diode findITerm A] connect $net
-            incr diodes_moved
+            if {[dict exists $claimed [$diode getName]]} continue
+            set distance [expr {abs([lindex [$diode getLocation] 0] - $pin_x)}]
+            if {$nearest eq "" || $distance < $nearest_distance} {
+                set nearest $diode
+                set nearest_distance $distance
+            }
         }
+        if {$nearest eq ""} {
+            add_diode $net $pin_x $pin_y
+            continue
+        }
+        dict set claimed [$nearest getName] 1
+        [$nearest findITerm A] disconnect
+        [$nearest findITerm A] connect $net
+        incr diodes_moved
     } elseif {[$iterm isOutputSignal]} {
         foreach load [$net getITerms] {
             if {$load eq $iterm || ![$load isInputSignal]} continue
             set inst [$load getInst]
             if {[dict exists $start_cells [$inst getName]] || [[$inst getMaster] getType] eq "CORE_ANTENNACELL"} continue
-            set diode [odb::dbInst_create $block $diode_master "eco_sram_antenna_[incr diodes_added]"]
-            [$diode findITerm A] connect $net
-            $diode setLocation {*}[$inst getLocation]
-            $diode setPlacementStatus PLACED
+            add_diode $net {*}[$inst getLocation]
         }
     }
 }
-puts "ECO SRAM diodes: $diodes_moved moved to the new net of their SRAM input, $diodes_added added"
+puts "ECO SRAM diodes: $diodes_moved moved to the new net of their SRAM input, $::diodes_added added"
 global_connect
 
 # Changes against the start: cells added (fill aside), and cells of the start with another master
