@@ -73,7 +73,7 @@ proc net_diodes {net} {
 set sram_input_diodes {}
 foreach iterm [sram_boundary] {
     if {[$iterm isInputSignal]} {
-        dict set sram_input_diodes [$iterm getId] [net_diodes [$iterm getNet]]
+        dict set sram_input_diodes [$iterm getId] [list [$iterm getNet] [net_diodes [$iterm getNet]]]
     }
 }
 
@@ -149,8 +149,8 @@ for {set round 1} {$round <= $::env(ECO_HOLD_ROUNDS)} {incr round} {
 }
 
 # SRAM diodes after the edits
-# An SRAM input whose pin left its net takes along the nearest of the diodes that its net had, or a new one where
-# none is left. A gate that an SRAM now drives for the first time gets a diode of its own beside it.
+# An SRAM input that left its net for one without a diode takes along the nearest of the diodes that its old net
+# had, or a new one where none is left. A gate that an SRAM now drives for the first time gets a diode of its own beside it.
 proc add_diode {net x y} {
     set diode [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_antennanp] \
         "eco_sram_antenna_[incr ::diodes_added]"]
@@ -164,10 +164,11 @@ set claimed {}
 foreach iterm [sram_boundary] {
     set net [$iterm getNet]
     if {[$iterm isInputSignal]} {
-        if {[llength [net_diodes $net]]} continue
+        lassign [dict get $sram_input_diodes [$iterm getId]] start_net start_diodes
+        if {$net eq $start_net || [llength [net_diodes $net]]} continue
         lassign [$iterm getAvgXY] found pin_x pin_y
         set nearest ""
-        foreach diode [dict get $sram_input_diodes [$iterm getId]] {
+        foreach diode $start_diodes {
             if {[dict exists $claimed [$diode getName]]} continue
             set distance [expr {abs([lindex [$diode getLocation] 0] - $pin_x)}]
             if {$nearest eq "" || $distance < $nearest_distance} {
