@@ -148,6 +148,29 @@ for {set round 1} {$round <= $::env(ECO_HOLD_ROUNDS)} {incr round} {
     timing_summary "after hold round $round"
 }
 
+# Slew the repairs left
+# repair_design leaves some SRAM inputs over their 0.6 ns limit, on long channel nets and behind delay cells, whose
+# output edges are slow. Each input that is still over its limit gets a buffer right in front of it.
+report_check_types -max_slew -violators > $reports/eco_slew_left.rpt
+set handle [open $reports/eco_slew_left.rpt]
+set slew_report [split [read $handle] "\n"]
+close $handle
+set slew_buffers 0
+foreach line $slew_report {
+    if {![regexp {^(\S+/\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin] || [get_property $pin direction] ne "input"} {
+        puts "  $name: not an input, left"
+        continue
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -buffer_name eco_slew_[incr slew_buffers] \
+        -net_name eco_slew_[set slew_buffers]_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    puts "  $name: eco_slew_$slew_buffers"
+}
+puts "ECO slew: $slew_buffers buffers in front of inputs over their limit"
+timing_summary "after the slew buffers"
+
 # SRAM diodes after the edits
 # An SRAM input that left its net for one without a diode takes along the nearest of the diodes that its old net
 # had, or a new one where none is left. A gate that an SRAM now drives for the first time gets a diode of its own beside it.
