@@ -148,3 +148,13 @@ does not apply. Each name links to its record in this folder.
      - routing check passes
      - 56.0% placed utilization
      - SIGNOFF FAIL on slack, electrical, clocks and antenna (listed as pending after the run); logic, DRC, LVS, crossings, power and IR pass
+   * - `eco_dry_run <eco_dry_run.rst>`_
+     - 8e11d6d to 6b9edb3
+     - ECO scripts on ORFS's gcd and, up to detailed placement, on a copy of the main's global route
+     - --
+     - --
+     - +0.050 (fast, placement estimates)
+     - --
+     - 0 on gcd
+     - --
+     - no figure of the design's routed database; eco-limits, eco-grid and antenna-strict each failed on a bad input
