@@ -156,8 +156,9 @@ eco-grid:
 
 # The kit's antenna deck, made stricter, on a GDS (the ECO's unless ANTENNA_GDS is given)
 ANTENNA_GDS ?= $(ECO_RESULTS)/6_final.gds
+ANTENNA_OUT ?= build/antenna_strict
 antenna-strict:
-	$(PYTHON) eco/antenna_strict.py $(ANTENNA_GDS) xhci_sched build/antenna_strict $(NUM_CORES)
+	$(PYTHON) eco/antenna_strict.py $(ANTENNA_GDS) xhci_sched $(ANTENNA_OUT) $(NUM_CORES)
 
 # The ECO level's own checks and its sign-off run; any miss fails the target at the end
 ECO_CHECKS := eco-limits eco-grid antenna-strict

@@ -973,6 +973,48 @@ That is 8 cycles against a limit of 10 (62.4 ns at 7.8 ns), reported as
 the largest value over the runs. The latency run in sign-off's bench check of
 the current RTL measures 8.
 
+Timing ECO
+----------
+
+The 7.5 ns revision is made from the routed base database by ECO rounds, and
+the same script closes the base where the flow leaves hold, slew,
+capacitance or antenna misses. The RTL, the synthesized netlist, the
+floorplan, macros, pins, power grid and clock tree stay as the base has them,
+so ``make`` still rebuilds the base database, and ``make eco`` repairs a copy
+of it as the flow variant ``eco``. Each round is proved against the base's
+synthesized netlist and signed off as the level ``xhci_sched_eco``
+(``signoff/xhci_sched_eco.toml``). That configuration restates the base's
+limits with ``core_clk`` at 7.5 ns, 0.225 ns of setup uncertainty and
+7.5 ns crossing bounds, and sets ``CORE_PERIOD`` to 7.5 in both modes. The
+SDCs read the core period and the crossing bound from ``CORE_PERIOD``, which
+is 7.8 ns when it is unset, so both revisions share one set of constraints.
+``make eco-limits`` holds the ECO configuration to the limits file.
+
+At most 4% of the standard-cell instances may be resized, added or moved.
+We count the base's standard cells by LEF class: every instance of a master
+of class CORE. Fill and decap cells (CORE SPACER), antenna diodes (CORE
+ANTENNACELL) and the twelve SRAMs (BLOCK) are left out, and the kit has no
+tap cells. The count below was taken on the global-route database
+(``5_1_grt.odb``) of a build of the flow of ``0dc2c64`` with the RTL of
+``611925a``, whose detailed route had not ended when it was written (the run
+record ECO dry runs). Detailed routing, its antenna repair and fill add only
+diodes and fill cells, which the count leaves out, so the routed base of that
+build has the same count. ``make eco`` prints the count of the routed base at
+its start, and the goal below is renewed from it when the base is rebuilt
+with another flow.
+
+====================================  ==========
+figure                                value
+====================================  ==========
+standard cells of the base            95,334
+4% of them                            3,813
+====================================  ==========
+
+The ECO level's goal ``eco_changed_pct`` is 100 x (``cells_added`` +
+``cells_resized`` + ``cells_moved``) / 95,334, at most 4. New delay cells,
+buffers and diodes count as added, and a resized cell that moves counts
+twice.
+
 Verification plan
 -----------------
 
@@ -1313,10 +1355,20 @@ routed scan shift               make                the scan shift simulation on
 supply feed points              make                the sign-off configuration's feed points equal
                                 power-sources       the crossings of the chip's TopMetal2 straps with
                                                     the routed database's TopMetal1 pins
+ECO configuration               make eco-limits     the ECO level restates the limits file and the
+                                                    base configuration, with only the 7.5 ns period,
+                                                    its uncertainty, the crossing bound and the
+                                                    workload's period changed
+ECO power grid                  make eco-grid       every supply shape of the ECO's database equals
+                                                    the base's
+strict antenna deck             make                the kit's antenna deck, with a diode counted only
+                                antenna-strict      at the layers that join it, finds nothing in the
+                                                    ECO's GDS
 ==============================  ==================  =================================================
 
-All but the last three run in CI, which need the routed database; ``make
-signoff`` runs all of them before the sign-off run. Icarus cannot
+All but the last three of the base's checks run in CI, which need the routed
+database; ``make signoff`` runs them before the sign-off run, and ``make
+signoff-eco`` runs the three ECO checks before the ECO level's. Icarus cannot
 compile a variable index into a packed array followed by a part select, which
 four RTL files use, so the four-state check simulates the design as Yosys
 elaborates it.

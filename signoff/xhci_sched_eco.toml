@@ -119,6 +119,13 @@ figure = "die_area_um2"
 min = 3654000
 max = 3654130
 
+# Cells resized, added or moved by the ECO, as a share of the base's 95,334 standard cells (doc/plan.rst, Timing
+# ECO): at most 4%.
+[[goal]]
+figure = "eco_changed_pct"
+value = "100 * (cells_added + cells_resized + cells_moved) / 95334"
+max = 4
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
