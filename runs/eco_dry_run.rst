@@ -35,6 +35,19 @@ change in the copy                          what the check printed
 power workload at ``+period_ns=7.8``        ``power.workload: ... expected 'test=workload +period_ns=7.5'``
 ==========================================  ==================================================
 
+``signoff run --only lock,design,bench`` on the ECO level passed (16 of 16
+bench items, the same figures as the base). Sign-off's power check wants the
+workload's core clock within 1% of the mode's period, so the ECO level's
+workload passes ``+period_ns=7.5`` ahead of the 7.8 ns that sign-off appends.
+The bench binary of that run, started by hand with ``+test=workload
++period_ns=7.5 +period_ns=7.8``, ran at 7.5 ns (its reset ended at 55.2 us
+against 57.7 us at 7.8 ns) and passed::
+
+    FIGURE event_rate_pct 99.19
+    FIGURE burst_rate_pct 99.76
+    FIGURE cycles 7384
+    BENCH PASS
+
 ECO stage on gcd
 ----------------
 
