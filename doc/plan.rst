@@ -995,9 +995,9 @@ We count the base's standard cells by LEF class: every instance of a master
 of class CORE. Fill and decap cells (CORE SPACER), antenna diodes (CORE
 ANTENNACELL) and the twelve SRAMs (BLOCK) are left out, and the kit has no
 tap cells. The count below was taken on the global-route database
-(``5_1_grt.odb``) of a build of the flow of ``0dc2c64`` with the RTL of
-``611925a``, whose detailed route had not ended when it was written (the run
-record ECO dry runs). Detailed routing, its antenna repair and fill add only
+(``5_1_grt.odb``) of a build of the flow of ``af6c2f3`` with the RTL of
+``611925a``, whose detailed route was stopped before it ended (the run record
+ECO dry runs). Detailed routing, its antenna repair and fill add only
 diodes and fill cells, which the count leaves out, so the routed base of that
 build has the same count. ``make eco`` prints the count of the routed base at
 its start, and the goal below is renewed from it when the base is rebuilt

@@ -4,8 +4,10 @@ ECO dry runs
 The ECO scripts (``eco/``) were written while the routed base database was
 being rebuilt, so they were first run on smaller inputs: ORFS's ``gcd``
 example for ihp-sg13g2, routed in a scratch folder on 4 threads, and a copy of
-the current main's ``5_1_grt.odb`` (globally routed, no detailed wires). None
-of these figures is a figure of the design.
+the ``5_1_grt.odb`` (globally routed, no detailed wires) of a test build of
+the flow of ``af6c2f3`` with the RTL of ``611925a``. That build's detailed
+route was stopped at 641 violations after 13 rounds, so no routed base
+database was made. None of these figures is a sign-off figure of the design.
 
 ECO configuration and constraints
 ---------------------------------
@@ -19,7 +21,7 @@ With ``CORE_PERIOD`` unset, each of the three SDCs, read in OpenROAD on the
 floorplan database, writes the same constraints (``write_sdc``) as before the
 change, apart from the date line. With ``CORE_PERIOD=7.5`` they write a 7.5 ns
 ``core_clk``, 0.225 ns of setup uncertainty and 7.5 ns bounds on the
-crossings and resets. ``signoff run --early`` on the main's ``3_place.odb``
+crossings and resets. ``signoff run --early`` on the test build's ``3_place.odb``
 passed lock, sdc, constrained and exceptions at both levels, with
 ``max_delays_ns=7.5`` for ``xhci_sched_eco`` and 7.8 for ``xhci_sched``.
 
@@ -104,10 +106,10 @@ shape removed::
     antenna-strict: gate at (0.72, 0.96) um, first Ant.b_Metal1, metal ratio 10341
     FAIL: 14 antenna markers on 2 gates in build/trial/antenna_plate.gds
 
-Repairs on the main's global route
-----------------------------------
+Repairs on the test build's global route
+----------------------------------------
 
-The repairs of ``eco/close.tcl`` ran on a copy of the main's ``5_1_grt.odb``
+The repairs of ``eco/close.tcl`` ran on the copy of ``5_1_grt.odb``
 with parasitics estimated from placement, up to detailed placement and
 without routing (4 threads, 6.7 minutes). The first trial of the SRAM diode
 step added 1,859 diodes, one at each SRAM input that had none, which are the
