@@ -149,7 +149,7 @@ does not apply. Each name links to its record in this folder.
      - 56.0% placed utilization
      - SIGNOFF FAIL on slack, electrical, clocks and antenna (listed as pending after the run); logic, DRC, LVS, crossings, power and IR pass
    * - `eco_dry_run <eco_dry_run.rst>`_
-     - 8e11d6d to 6b9edb3
+     - 8e11d6d to d2a1f46
      - ECO scripts on ORFS's gcd and, up to detailed placement, on the global route of a test build of af6c2f3's flow
      - --
      - --
