@@ -99,6 +99,9 @@ shape removed::
     supply-wires: missing VDD TopMetal2 1260 144800 184980 147000
     FAIL: 1 supply shapes of the base missing, 0 added, of 1048
 
+On the test build's ``5_1_grt.odb`` compared with itself, which shows only
+that it runs at full size, it read 69,598 supply shapes in 1.7 minutes.
+
 ``make antenna-strict`` (``eco/antenna_strict.py``) passed on gcd's ECO GDS in
 16 s and failed on ``tests/cases/antenna_plate.py``'s inverter with a
 50 x 50 um Metal1 plate on its input::
