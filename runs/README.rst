@@ -198,3 +198,13 @@ does not apply. Each name links to its record in this folder.
      - --
      - 136,954 cells
      - snoop and C3 row matches registered; S2 compare withdrawn after three forms; no gain beyond run-to-run spread
+   * - `eco_dry_run <eco_dry_run.rst>`_
+     - 8e11d6d to d2a1f46
+     - ECO scripts on ORFS's gcd and, up to detailed placement, on the global route of a test build of af6c2f3's flow
+     - --
+     - --
+     - +0.050 (fast, placement estimates)
+     - --
+     - 0 on gcd
+     - --
+     - no figure of the design's routed database; eco-limits, eco-grid and antenna-strict each failed on a bad input
