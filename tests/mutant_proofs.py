@@ -37,6 +37,23 @@ TRACKER_MUTANTS = {
     ],
 }
 
+# FIFO mutants remove the reset of one flop in the same way. Each entry names the file, the edits and, for a flop of
+# a synchronizer, the instance of intake_fifo that takes the mutated copy.
+FIFO_MUTANTS = {
+    "read_pointer_sync": ("sync_2ff.sv", [
+        ("      data_out <= RESET_VALUE;\n", ""),
+        ("      data_out <= first_stage;\n", ""),
+        ("\nendmodule", "\n  always_ff @(posedge clk) begin\n    data_out <= first_stage;\n  end\n\nendmodule"),
+    ], "  sync_2ff #(\n    .WIDTH(POINTER_WIDTH),\n    .RESET_VALUE(START_GRAY)\n  ) u_read_pointer_sync ("),
+    "read_lap": ("intake_fifo.sv", [
+        ("      read_lap <= 1'b0;\n", ""),
+        ("      read_lap <= read_lap_next;\n", ""),
+        ("  // Output register\n",
+         "  always_ff @(posedge core_clk) begin\n    if (pop) begin\n      read_lap <= read_lap_next;\n    end\n  end\n\n"
+         "  // Output register\n"),
+    ], None),
+}
+
 # Ready-list mutants change one expression and add no register. The copy of ready_lists evaluates the mutated
 # expression beside the original one and asserts that they agree.
 FIRST_FROM_WITHOUT_LOW_ZERO = """
@@ -83,9 +100,11 @@ EXPRESSIONS = {
 # changed item, the tracker's port, and the verdict expected
 CHECKS = [
     ("1", "tracker", "read_pending", 1, "proved"),
-    ("28", "tracker", "stale_completion", 3, "proved"),
+    ("27", "tracker", "stale_completion", 3, "proved"),
     ("reachable", "tracker", "free_count", 0, "counterexample"),
-    ("18", "lists", "pick_same", None, "proved"),
+    ("4", "fifo", "read_pointer_sync", None, "proved"),
+    ("reachable", "fifo", "read_lap", None, "counterexample"),
+    ("17", "lists", "pick_same", None, "proved"),
     ("reachable", "lists", "pick_other", None, "counterexample"),
     ("16", "lists", "head_hit_word", None, "counterexample"),
 ]
@@ -149,6 +168,54 @@ burst_tracker_mutant.sv
 tracker_region_original.sv
 tracker_region_mutant.sv
 tracker_miter.sv
+"""
+
+
+def fifo_check(folder, item):
+    file, edits, instance = FIFO_MUTANTS[item]
+    source = (ROOT / "rtl" / file).read_text()
+    module = file.removesuffix(".sv")
+    mutant = edit(source, f"module {module} #(", f"module {module}_mutant #(", item)
+    for old, new in edits:
+        mutant = edit(mutant, old, new, item)
+    (folder / f"{module}_mutant.sv").write_text(mutant)
+    mutated = [f"{module}_mutant.sv"]
+    if instance:
+        fifo = (ROOT / "rtl" / "intake_fifo.sv").read_text()
+        fifo = edit(fifo, "module intake_fifo #(", "module intake_fifo_mutant #(", item)
+        fifo = edit(fifo, instance, instance.replace("sync_2ff #(", "sync_2ff_mutant #("), item)
+        (folder / "intake_fifo_mutant.sv").write_text(fifo)
+        mutated.append("intake_fifo_mutant.sv")
+    region = (FORMAL / "fifo_region.sv").read_text()
+    (folder / "fifo_region_original.sv").write_text(
+        edit(region, "module fifo_region (", "module fifo_region_original (", "region"))
+    region = edit(region, "module fifo_region (", "module fifo_region_mutant (", "region")
+    (folder / "fifo_region_mutant.sv").write_text(
+        edit(region, "  intake_fifo #(", "  intake_fifo_mutant #(", "region"))
+    shutil.copy(FORMAL / "fifo_miter.sv", folder)
+    rtl = " ".join(str(ROOT / "rtl" / name) for name in
+                   ("clock_gate.sv", "sync_2ff.sv", "reset_sync.sv", "intake_fifo.sv"))
+    files = " ".join(mutated + ["fifo_region_original.sv", "fifo_region_mutant.sv"])
+    return f"""[options]
+mode prove
+multiclock on
+
+[engines]
+abc pdr
+
+[script]
+read_verilog -sv {ROOT}/tests/slgcp_model.v
+read_slang {rtl} {files} --top fifo_region_original --top fifo_region_mutant
+read_verilog -formal -sv fifo_miter.sv
+hierarchy -top fifo_miter
+proc
+flatten
+setundef -undriven -anyseq
+setundef -zero -init
+opt_clean
+
+[files]
+{chr(10).join(mutated + ["fifo_region_original.sv", "fifo_region_mutant.sv", "fifo_miter.sv"])}
 """
 
 
@@ -217,7 +284,12 @@ for mutant, kind, item, port, expected in CHECKS:
     folder = args.out / name
     shutil.rmtree(folder, ignore_errors=True)
     folder.mkdir(parents=True)
-    config = tracker_check(folder, item, port, sram) if kind == "tracker" else lists_check(folder, item)
+    if kind == "tracker":
+        config = tracker_check(folder, item, port, sram)
+    elif kind == "fifo":
+        config = fifo_check(folder, item)
+    else:
+        config = lists_check(folder, item)
     (folder / f"{name}.sby").write_text(config)
     try:
         done = subprocess.run(["sby", "-f", f"{name}.sby"], cwd=folder, capture_output=True, text=True,

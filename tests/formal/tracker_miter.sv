@@ -17,9 +17,8 @@ module tracker_miter (
   input  [3:0]  other_stale_completion,
   input  [27:0] other_free_count,
   input         alloc,
-  input         store_valid,
-  input  [5:0]  store_tag,
-  input  [63:0] store_data,
+  input         store_select,
+  input  [63:0] store_command,
   input         reg_req,
   input         reg_write,
   input  [11:0] reg_addr,
@@ -38,7 +37,7 @@ module tracker_miter (
 );
 
   // Outputs of each copy, in one vector
-  localparam integer WIDTH = 1 + 32 + 32 + 4 + 6 + 1 + 1 + 11 + 1 + 6 + 7 + 1 + 32 + 1 + 1 + 11 + 48;
+  localparam integer WIDTH = 1 + 32 + 32 + 4 + 6 + 1 + 1 + 1 + 11 + 1 + 6 + 7 + 1 + 32 + 1 + 1 + 11 + 48;
 
   wire [WIDTH-1:0] original;
   wire [WIDTH-1:0] mutant;
@@ -55,7 +54,8 @@ module tracker_miter (
   wire [47:0] original_context_wdata;
   wire        original_cpl_ready;
   wire        original_lookup_ring_empty;
-  wire        original_update_valid;
+  wire        original_update_push;
+  wire        original_update_more;
   wire        original_update_flagged;
   wire        original_reg_ack;
   wire        original_context_valid;
@@ -73,7 +73,8 @@ module tracker_miter (
   wire [47:0] mutant_context_wdata;
   wire        mutant_cpl_ready;
   wire        mutant_lookup_ring_empty;
-  wire        mutant_update_valid;
+  wire        mutant_update_push;
+  wire        mutant_update_more;
   wire        mutant_update_flagged;
   wire        mutant_reg_ack;
   wire        mutant_context_valid;
@@ -85,13 +86,14 @@ module tracker_miter (
     .host_credits(original_host_credits), .host_credits_next(original_host_credits_next),
     .grant_valid(grant_valid), .grant_port(grant_port), .grant_length(grant_length),
     .lookup_valid(original_lookup_valid), .lookup_tag(original_lookup_tag),
-    .lookup_ring_empty(original_lookup_ring_empty), .update_valid(original_update_valid),
-    .update_index(original_update_index), .update_flagged(original_update_flagged), .update_pop(update_pop),
+    .lookup_ring_empty(original_lookup_ring_empty), .update_push(original_update_push),
+    .update_more(original_update_more), .update_index(original_update_index),
+    .update_flagged(original_update_flagged), .update_pop(update_pop),
     .other_read_ready(other_read_ready), .other_result_valid(other_result_valid),
     .other_result_index(other_result_index), .other_result_flagged(other_result_flagged),
     .other_stale_completion(other_stale_completion), .other_free_count(other_free_count),
     .alloc(alloc), .next_tag(original_next_tag), .free_count(original_free_count),
-    .store_valid(store_valid), .store_tag(store_tag), .store_data(store_data),
+    .store_select(store_select), .store_command(store_command),
     .reg_req(reg_req), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
     .reg_ack(original_reg_ack), .reg_rdata(original_reg_rdata),
     .context_valid(original_context_valid), .context_write(original_context_write),
@@ -108,13 +110,14 @@ module tracker_miter (
     .host_credits(mutant_host_credits), .host_credits_next(mutant_host_credits_next),
     .grant_valid(grant_valid), .grant_port(grant_port), .grant_length(grant_length),
     .lookup_valid(mutant_lookup_valid), .lookup_tag(mutant_lookup_tag),
-    .lookup_ring_empty(mutant_lookup_ring_empty), .update_valid(mutant_update_valid),
-    .update_index(mutant_update_index), .update_flagged(mutant_update_flagged), .update_pop(update_pop),
+    .lookup_ring_empty(mutant_lookup_ring_empty), .update_push(mutant_update_push),
+    .update_more(mutant_update_more), .update_index(mutant_update_index),
+    .update_flagged(mutant_update_flagged), .update_pop(update_pop),
     .other_read_ready(other_read_ready), .other_result_valid(other_result_valid),
     .other_result_index(other_result_index), .other_result_flagged(other_result_flagged),
     .other_stale_completion(other_stale_completion), .other_free_count(other_free_count),
     .alloc(alloc), .next_tag(mutant_next_tag), .free_count(mutant_free_count),
-    .store_valid(store_valid), .store_tag(store_tag), .store_data(store_data),
+    .store_select(store_select), .store_command(store_command),
     .reg_req(reg_req), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
     .reg_ack(mutant_reg_ack), .reg_rdata(mutant_reg_rdata),
     .context_valid(mutant_context_valid), .context_write(mutant_context_write),
@@ -126,30 +129,30 @@ module tracker_miter (
   );
 
   assign original = {original_cpl_ready, original_host_credits, original_host_credits_next, original_lookup_valid,
-                     original_lookup_tag, original_lookup_ring_empty, original_update_valid, original_update_index,
-                     original_update_flagged, original_next_tag, original_free_count, original_reg_ack,
-                     original_reg_rdata, original_context_valid, original_context_write, original_context_index,
-                     original_context_wdata};
+                     original_lookup_tag, original_lookup_ring_empty, original_update_push, original_update_more,
+                     original_update_index, original_update_flagged, original_next_tag, original_free_count,
+                     original_reg_ack, original_reg_rdata, original_context_valid, original_context_write,
+                     original_context_index, original_context_wdata};
   assign mutant = {mutant_cpl_ready, mutant_host_credits, mutant_host_credits_next, mutant_lookup_valid,
-                   mutant_lookup_tag, mutant_lookup_ring_empty, mutant_update_valid, mutant_update_index,
-                   mutant_update_flagged, mutant_next_tag, mutant_free_count, mutant_reg_ack,
-                   mutant_reg_rdata, mutant_context_valid, mutant_context_write, mutant_context_index,
-                   mutant_context_wdata};
+                   mutant_lookup_tag, mutant_lookup_ring_empty, mutant_update_push, mutant_update_more,
+                   mutant_update_index, mutant_update_flagged, mutant_next_tag, mutant_free_count,
+                   mutant_reg_ack, mutant_reg_rdata, mutant_context_valid, mutant_context_write,
+                   mutant_context_index, mutant_context_wdata};
 
   // Inputs in one vector
-  wire [312:0] inputs = {reset_n, init_done, doorbell_accepted, cpl_valid, cpl_data, grant_valid, grant_port,
+  wire [306:0] inputs = {reset_n, init_done, doorbell_accepted, cpl_valid, cpl_data, grant_valid, grant_port,
                          grant_length, update_pop, other_read_ready, other_result_valid, other_result_index,
-                         other_result_flagged, other_stale_completion, other_free_count, alloc, store_valid,
-                         store_tag, store_data, reg_req, reg_write, reg_addr, reg_wdata, context_taken,
-                         context_done, context_rdata, count_valid, count_old_state, count_old_port,
-                         count_new_state, count_new_port, header_dropped, doorbell_dropped, drop_event};
+                         other_result_flagged, other_stale_completion, other_free_count, alloc, store_select,
+                         store_command, reg_req, reg_write, reg_addr, reg_wdata, context_taken, context_done,
+                         context_rdata, count_valid, count_old_state, count_old_port, count_new_state,
+                         count_new_port, header_dropped, doorbell_dropped, drop_event};
 
   // Functional mode
   // The core clock toggles in every step. Every input, the reset included, changes only in the step in which the
   // clock rises, which is how reset_sync releases and asserts core_reset_n, so a reset lasts whole cycles. Both
   // copies start in reset and stay in it over the first rising edge.
   reg         clk_before = 1'b1;
-  reg [312:0] inputs_before;
+  reg [306:0] inputs_before;
   reg [2:0]   steps = 3'd0;
 
   always @($global_clock) begin
