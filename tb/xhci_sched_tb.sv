@@ -3398,6 +3398,60 @@ module xhci_sched_tb;
       host_return(0, 31);
       check_rest("back-to-back host credits", 1'b1);
     end
+
+    // Doorbell flags of every tag. Each port gets 64 contexts of one packet
+    // each, whose bursts take all 64 tags, and every tag then completes with
+    // ring empty. With no doorbell since the grants, work must be cleared on
+    // every context. In the second round one doorbell after the grants marks
+    // every allocated tag, and work must stay set on every context.
+    te_on = 1'b0;
+    watchdog = cyc + 30000;
+    for (int p = 0; p < 4; p++)
+      for (int t = 0; t < 64; t++)
+        if (inflight[p][t])
+          complete(p, t, 0);
+    wait_quiet(30);
+    for (int round = 0; round < 2; round++) begin
+      int doorbells;
+      for (int p = 0; p < 4; p++) begin
+        if (inflight_n[p] != 0)
+          fail($sformatf("bench: %0d bursts in flight on port %0d before the doorbell flag round", inflight_n[p], p));
+        for (int k = 0; k < 64; k++)
+          ctx_write(ctx_of(48 + 4 * p + k / 16, 1 + k % 16), mkw(S_READY, p, 0, 0, 0, 16'h5A00 + 16'(p), 1, 0));
+        host_return(p, 64);
+      end
+      wait_mq_empty();
+      for (int k = 0; k < 64; k++)
+        for (int p = 0; p < 4; p++)
+          send_hdr(p, mkh(0, ctx_of(48 + 4 * p + k / 16, 1 + k % 16), 0, 1, 0));
+      wait_quiet(30);
+      for (int p = 0; p < 4; p++)
+        for (int t = 0; t < 64; t++)
+          if (!inflight[p][t] || tag_ctx[p][t] / 32 < 48 + 4 * p || tag_ctx[p][t] / 32 > 51 + 4 * p)
+            fail($sformatf("doorbell flags, round %0d: tag %0d of port %0d holds no burst of the round", round, t,
+                           p));
+      doorbells = db_log_n;
+      if (round == 1) begin
+        dq.push_back(32'h0);
+        wait_quiet(20);
+        if (db_log_n != doorbells + 1)
+          fail("doorbell flags: the doorbell was not taken");
+      end
+      for (int t = 0; t < 64; t++)
+        for (int p = 0; p < 4; p++)
+          complete(p, t, 1);
+      wait_quiet(30);
+      for (int p = 0; p < 4; p++)
+        for (int k = 0; k < 64; k++) begin
+          int ctx;
+          ctx = ctx_of(48 + 4 * p + k / 16, 1 + k % 16);
+          check_ctx(ctx, CMP_MASK, $sformatf("doorbell flags, round %0d", round), w);
+          if (w[42] != 1'(round))
+            fail($sformatf("doorbell flags, round %0d: port %0d context %0d has work %0d after a ring-empty completion with %0d doorbells since its grant",
+                           round, p, ctx, w[42], db_log_n - doorbells));
+        end
+      check_rest("doorbell flags", 1'b1);
+    end
   endtask
 
   // ---------------------------------------------------------------- back-pressure and a filled FIFO
