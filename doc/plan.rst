@@ -987,14 +987,14 @@ less than that.
 ==================  ===============================================  ========  ========
 figure              target                                           run       measured
 ==================  ===============================================  ========  ========
-``event_rate_pct``  at least 99 over at least 2,000 steady cycles    workload  99.29
+``event_rate_pct``  at least 99 over at least 2,000 steady cycles    workload  99.52
 ``burst_rate_pct``  at least 99 over at least 2,000 steady cycles    workload  99.57
 ==================  ===============================================  ========  ========
 
 The measured figures come from the workload run in sign-off's bench check of the
-current RTL, at ``FIFO_DEPTH`` 8. On seeds 2 to 21 (``make seeds``) the event
-rate ranges from 98.67% to 99.81% with a median of 99.38%, and seeds 7 and 21
-miss (the run record Workload on other seeds).
+current RTL, at ``FIFO_DEPTH`` 8. On seeds 2 to 21 (``make seeds``) both rates
+range from 99.24% to 99.90% with a median of 99.71%, so every seed meets the
+target (the run record Workload on other seeds).
 
 ERDY latency
 ~~~~~~~~~~~~
@@ -1289,7 +1289,9 @@ credits        device, host-buffer and tag exhaustion, the burst length rule, ho
                different host credits, each cutting a grant in one round, and three
                endpoints of one port granted in consecutive cycles on 5 to 20 host
                credits, each length the smaller of its device limit and the credits
-               left, with none granted once they are spent
+               left, with none granted once they are spent, and on all 64 tags of every
+               port a ring-empty completion that clears ``work`` with no doorbell since
+               the grant and keeps it after one
 backpressure   ``burst_ready`` low, a FIFO filled by a burst, full doorbell and completion
                queues
 registers      all registers, the counts, ``CTX_CMD``, a read and a doorbell on the
@@ -1308,10 +1310,13 @@ testbench passes, and a surviving mutant gets a better test. Line and branch
 coverage is judged from RTL freeze on. Excluded code is listed in the sign-off
 configuration with its reason.
 
-Four mutants of the current draw survive sign-off's mutant check, and we know
-of no input at the ports that shows them. Our own formal check (``make
-mutant-proofs``) proves three of them equal to their original modules. Sign-off
-still counts all four as survivors, because its own proofs did not decide them.
+Five mutants of the current draw survive sign-off's mutant check, one more
+than its bar allows, so the check misses (25 of 30 against 26, with 20 of 20 in
+control logic) and stands on the pending list. We know of no input at the ports
+that shows any of them. Our own formal check (``make mutant-proofs``) proves
+four of them equal to their original modules. Sign-off still counts all five as
+survivors, because its own proof of none of them ends within its time limit
+on the full design.
 
 * Two drop the reset of a tracker flop (``read_pending`` of tracker 1 and
   ``stale_completion`` of tracker 3). Their next value is zero in reset,
@@ -1323,6 +1328,14 @@ still counts all four as survivors, because its own proofs did not decide them.
   synchronizers rule that out in the functional mode (section Reset
   synchronizers). The check proves both with resets that change only right
   after a clock edge and last whole cycles.
+* One drops the reset of the second stage of the synchronizer that takes port
+  2's read pointer into the link domain. In a link reset that stage loads the
+  first stage, which the reset holds at its reset value, at the next link
+  edge. Until then its only reader, the credit return, is held off by the
+  running flag that the same reset clears, and the link half's reset lasts
+  whole link cycles. The check proves it on one intake FIFO with
+  both synchronizers of ``link_rst_n``, with both clocks and the reset pin free
+  in every step.
 * One hides chain 0 in the wrap-around part of the search that picks the next
   waiting refill to retry (``pick_same``). The search starts at the pointer,
   which is a waiting chain whenever ``pick_valid`` is set and chain 0 when it
@@ -1337,14 +1350,16 @@ still counts all four as survivors, because its own proofs did not decide them.
   SRAM words, the ``listed`` bit and the refill addresses together, which no
   check of one module covers. This mutant stays a survivor.
 
-The RTL of the fourth timing round moved the draw, which then also left a
-mutant that inverts bit 7 of the tail index from which an append links. Only
-the third entry of a chain links through the SRAM word of a tail that is
-neither the resident head nor a refill, and no run built a chain of three.
-The park_revive run now builds chains of three on all eight lists and catches
-it. The round after the freeze moved the draw again. A mutant that hides
-chain 0 in the search for the next refill to try is no longer drawn, and the
-doorbell flag of tag 54 is.
+The draw moves with the RTL. The RTL of the fourth timing round drew a mutant
+that inverts bit 7 of the tail index from which an append links. Only the
+third entry of a chain links through the SRAM word of a tail that is neither
+the resident head nor a refill, and no run built a chain of three. The
+park_revive run now builds chains of three on all eight lists and catches it.
+The fifth round drew a mutant that inverts the doorbell flag of tag 54 of
+tracker 0, and it survived, since no run checked the flag of that tag. The
+integrated RTL no longer draws it. The credits run now checks the flag of every
+tag of every port in both states, and it fails on that fault in a copy of the
+RTL.
 
 Own scripts
 ~~~~~~~~~~~
@@ -1367,8 +1382,8 @@ floorplan check                 make                utilization, keep-outs, pin 
                                 check-floorplan     orientation, chains, routing layers, grid
 workload on other seeds         make seeds          event and burst rates of at least 99% in the
                                                     workload run on seeds 2 to 21
-mutant proofs                   make mutant-proofs  mutants 1, 18 and 28 equal their original
-                                                    modules, and two reachable mutants give
+mutant proofs                   make mutant-proofs  mutants 1, 4, 17 and 27 equal their original
+                                                    modules, and three reachable mutants give
                                                     counterexamples (SymbiYosys)
 insertion delay                 make                at most 3.0 ns on both clocks at the slow and fast
                                 insertion-delay     corners, every flop and SRAM clocked, and the
@@ -1381,12 +1396,12 @@ supply feed points              make                the sign-off configuration's
                                                     the routed database's TopMetal1 pins
 ==============================  ==================  =================================================
 
-The last three need the routed database, the workload on other seeds misses
-on two seeds (the run record Workload on other seeds), and the mutant proofs
-take about 19 minutes, so these five stay out of CI. The others run in CI,
-and ``make signoff`` runs all of them before the sign-off run. Icarus cannot
-compile a variable index into a packed array followed by a part select, which
-four RTL files use, so the four-state check simulates the design as Yosys
-elaborates it.
+The last three need the routed database and the mutant proofs take about 19
+minutes, so these four stay out of CI. The workload on other seeds is also run
+outside CI, and it has passed since the C1 rule changed (the run record
+Workload on other seeds). The others run in CI, and ``make signoff`` runs all
+of them before the sign-off run. Icarus cannot compile a variable index into
+a packed array followed by a part select, which four RTL files use, so the
+four-state check simulates the design as Yosys elaborates it.
 
 The block is flat, so no flat timing across a hierarchy is needed.

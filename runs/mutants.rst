@@ -216,3 +216,150 @@ The proofs were not run on the netlists, and they stop at the region around
 each module. The tracker region's other inputs, such as ``alloc`` and the
 other trackers' results, are free in every step, reset cycles included, which
 the design never does, so the proofs cover more than the design can do.
+
+Integrated RTL after the freeze
+-------------------------------
+
+Commit ``2edcc4e`` joins the fifth RTL round (the S1 head snoop and the C3 row
+matches registered a cycle ahead), the event arbiter round, the trackers'
+store registers and the C1 rule that lets a read go to a bank whose queue is
+full. The changes moved the draw. Sign-off's mutant check on it, ``signoff run
+signoff/xhci_sched.toml --only lock,design,bench,coverage,mutants -j 3 --out
+build/signoff/mutants``, gave::
+
+    PASS  bench        16 of 16 items passed, 197 s
+    PASS  coverage     3 of 3 items passed, 202 s
+    FAIL  mutants      1 of 2 items passed, 555 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+            note: survivor 1 (all): rtl/burst_tracker.sv:183: g_tracker[1].u_burst_tracker.read_pending is never reset
+            note: survivor 4 (all): rtl/sync_2ff.sv:14: g_port[2].u_intake_fifo.u_read_pointer_sync.data_out is never reset
+            note: survivor 16 (all): rtl/ready_lists.sv:165: bit 12 of the value after 'head_hit_word = head_hit_word | head_word[c];' stuck at 0 [...]
+            note: survivor 17 (all): rtl/ready_lists.sv:525: u_ready_lists.waiting[0] stuck at 0 as the condition of 'if (mask[c]) begin' [...]
+            note: survivor 27 (all): rtl/burst_tracker.sv:183: g_tracker[3].u_burst_tracker.stale_completion is never reset
+    figures: bench_event_rate_pct=99.52 bench_burst_rate_pct=99.57 bench_cycles=7409 bench_erdy_latency_cycles=8
+
+The control draw gave 20 of 20, with mutant 107 proved equivalent by
+sign-off, and coverage was 100% of lines (1,148 of 1,148) and 99.29% of
+branches (417 of 420). Four survivors are those of the earlier draws under new
+numbers: 1, 16, 17 (formerly 18) and 27 (formerly 28). The mutant that
+inverted the doorbell flag of tag 54 of tracker 0, which survived on
+``353a0b1``, is not drawn on this RTL.
+
+The new survivor, mutant 4, removes the reset of the second stage of the
+synchronizer that takes port 2's read pointer into the link domain. In a link
+reset the stage loads the first stage, which the reset holds at its reset
+value, at the next link edge. Until then its only reader, ``credit_due``, is
+held low by ``read_side_running_link``, which the same reset clears, and the
+credit register and returned pointer are held in reset. The link half's reset
+lasts whole link cycles, because ``reset_sync`` asserts and releases it at its
+own clock edges, so the stage is back at its reset value before the reset
+ends. No port shows the mutant, and no run was added for it. Sign-off's own proof of each of the five survivors ran under a
+CPU limit of 20 s and left an empty log, so none was decided.
+
+Doorbell flags of every tag
+---------------------------
+
+The survivor on ``353a0b1`` showed that no run checked the doorbell flag of
+tag 54, so we added a check of every flag to the credits run, although this
+draw no longer holds that mutant. Each port gets 64 contexts of one packet each, whose
+bursts take all 64 tags, and every tag then completes with ring empty. In the
+first round no doorbell comes after the grants, and ``work`` must be cleared
+on all 256 contexts. In the second round one doorbell to an invalid target
+follows the grants, which marks every allocated tag, and ``work`` must stay set
+on all of them. The credits run grew to 34,152 cycles. In a scratch copy of the
+RTL, the flag of tag 54 inverted at the lookup failed the first round on every
+port::
+
+    BENCH FAIL [credits] t=147900000 cycle 18961: doorbell flags, round 0: port 0 context 1639 has work 1 after a ring-empty completion with 0 doorbells since its grant
+
+and the flag of tag 54 held at zero failed the second round on every port::
+
+    BENCH FAIL [credits] t=229761000 cycle 29456: doorbell flags, round 1: port 0 context 1639 has work 0 after a ring-empty completion with 1 doorbells since its grant
+
+Sign-off's mutant check on ``c34dd7b``, by the same command with ``-j 2`` and
+the miss on the pending list, gave the same draw, survivors and coverage::
+
+    PASS  bench        16 of 16 items passed, 214 s
+    PASS  coverage     3 of 3 items passed, 219 s
+    OPEN  mutants      1 of 2 items passed, 741 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent) [open: tool: ...]
+    figures: bench_event_rate_pct=99.52 bench_burst_rate_pct=99.57 bench_cycles=7409 bench_erdy_latency_cycles=8
+    SIGNOFF PARTIAL xhci_sched (not signed off): 4 passed; open: mutants; [...]
+
+Lines stay at 100% and branches at 99.29%, with the same three branches
+uncovered, and the twelve runs took 4.4 s of simulation (``rtl_simulation_s``)
+against 4.0 s before.
+
+Formal checks on the new draw
+-----------------------------
+
+``make mutant-proofs`` now follows this draw. The tracker region takes the
+trackers' store registers (``store_select`` and ``store_command``) and the
+completion intake's ``update_push`` and ``update_more``. A new check holds
+mutant 4. One intake FIFO at ``FIFO_DEPTH`` 8 sits with both synchronizers of
+``link_rst_n`` as in ``xhci_sched`` in the functional mode, an original and a
+mutated copy get the same inputs, and every output is compared in every step
+from a start of zeros. Both clocks, the reset pin and every other input are
+free in every step, so the two clocks take any phase and ratio, and the only
+reset rule is the one the synchronizers make. The four FIFOs are copies of
+one module with the same parameters, so one region serves port 2. Its control
+removes the reset of ``read_lap``, and the check finds a link reset after the
+read pointer has wrapped, after which the mutant's ``read_next_shown`` stays
+high where the original's falls. ``make mutant-proofs`` on ``87e621c``, whose RTL is
+that of ``2edcc4e``, took 1,127 s on one thread::
+
+    mutant 1         tracker  read_pending      proved          expected proved          434 s
+    mutant 27        tracker  stale_completion  proved          expected proved          532 s
+    reachable mutant tracker  free_count        counterexample  expected counterexample  9 s
+    mutant 4         fifo     read_pointer_sync proved          expected proved          83 s
+    reachable mutant fifo     read_lap          counterexample  expected counterexample  52 s
+    mutant 17        lists    pick_same         proved          expected proved          4 s
+    reachable mutant lists    pick_other        counterexample  expected counterexample  4 s
+    mutant 16        lists    head_hit_word     counterexample  expected counterexample  4 s
+    PASS: every check ended as expected
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - result
+   * - 1
+     - ``read_pending`` of tracker 1 never reset
+     - equal to the original under the reset assumption
+   * - 27
+     - ``stale_completion`` of tracker 3 never reset
+     - equal to the original under the reset assumption
+   * - 4
+     - ``data_out`` of port 2's read-pointer synchronizer never reset
+     - equal to the original, with both clocks and the reset pin free
+   * - 17
+     - chain 0 left out of the wrap-around part of ``pick_same``
+     - equal to the original
+   * - 16
+     - bit 12 of the OR into ``head_hit_word`` stuck at 0 in chain 12's term
+     - stays a survivor
+   * - reachable
+     - ``read_lap`` of an intake FIFO never reset
+     - counterexample, a link reset after the read pointer has wrapped leaves
+       the mutant's ``read_next_shown`` high while the original's falls
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - all modules
+     - control logic
+     - proved equal by make mutant-proofs
+   * - 2edcc4e
+     - 25 of 30
+     - 20 of 20
+     - 1, 4, 17 and 27
+
+The bar of 26 of 30 is missed by one mutant, and no test can catch any of the
+five survivors as far as we know, so the miss stands in ``signoff/pending``
+with the figure and the proofs above, marked as one that sign-off's own proof
+cannot decide on this design. The proofs were not run on the netlists. The
+FIFO region's inputs are free in every step, which covers more than the link
+layer and the arbiter can do, and the tracker region keeps the limits given
+above.

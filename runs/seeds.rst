@@ -129,3 +129,36 @@ entry, which would also absorb the write bursts behind the remaining freezes,
 was not measured. The seed runs build the bench with little C++ optimization
 and without sign-off's random initial values. On seed 1 they give the same
 99.29% and 99.57% as sign-off's bench check.
+
+Integrated RTL
+--------------
+
+The change proposed above landed in ``55c18a7``, so ``opa_ready`` is now
+``init_done && !freeze``, and commit ``2edcc4e`` joins it with the fifth RTL
+round, the event arbiter round and the trackers' store registers. ``make seeds
+NUM_CORES=3`` on ``2edcc4e`` passes on every seed, in 128 s::
+
+    seed   7  event_rate_pct  99.24  burst_rate_pct  99.24  BENCH PASS
+    seed  19  event_rate_pct  99.24  burst_rate_pct  99.29  BENCH PASS
+    20 seeds: event_rate_pct minimum 99.24 median 99.71, burst_rate_pct minimum 99.24 median 99.71
+    PASS: workload rates at least 99% on 20 seeds
+
+The same target on ``c34dd7b``, whose bench differs only in the credits run,
+printed the same lines for every seed. Each of the 20 seeds gives the same two
+rates as the copy of the RTL measured above with the change, so the other
+changes of the integrated RTL moved no cycle of the workload. On the bench's own seed, sign-off's bench check of
+``2edcc4e`` reports 99.52% and 99.57%. With every seed at 99% or more, the row
+of this target is gone from ``signoff/pending``.
+
+==================================  ===============  ===============
+figure (seeds 2 to 21)              ``0dc2c64``      ``2edcc4e``
+==================================  ===============  ===============
+event rate, minimum                 98.67%           99.24%
+event rate, median                  99.38%           99.71%
+burst rate, minimum                 99.24%           99.24%
+burst rate, median                  99.67%           99.71%
+seeds under 99%                     2                0
+==================================  ===============  ===============
+
+The remaining lost cycles were not traced on this RTL, and seeds 22 to 101
+were not run on it.

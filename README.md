@@ -80,6 +80,9 @@ Closed:
   feed points. All but the last three run in CI.
 - Sign-off's mutant check (26 of 30, 20 of 20 in control) and coverage check
   (100% of lines, 99.27% of branches), both in CI.
+- `make seeds` on the integrated RTL of `2edcc4e`, with the C1 rule that lets
+  a read go to a bank whose queue is full: both rates are at least 99.24% on
+  seeds 2 to 21, median 99.71% (record Workload on other seeds).
 
 Open (each is in `signoff/pending`):
 
@@ -113,20 +116,16 @@ Open (each is in `signoff/pending`):
 - Global routing leaves 37 of overflow in the gcell column of the last
   TopMetal1 strap before the banks' east edge, whose via stacks to the rows
   take horizontal tracks at the channel mouths; detailed routing clears it.
-- Four mutants survive sign-off's mutant check (1, 16, 18 and 28), which
-  still meets its bars. Our formal check (`make mutant-proofs`, record
-  Mutants) proves 1, 18 and 28 equal to their original modules, the first two
-  with resets that last whole cycles as the reset synchronizers give them.
-  Mutant 16 needs one context to sit in two chains, and the invariant that
-  rules this out spans several units, so it stays a survivor.
+- Sign-off's mutant check misses its bar on the integrated RTL of `2edcc4e`:
+  25 of 30 caught against 26 (20 of 20 in control), with survivors 1, 4, 16,
+  17 and 27. Our formal check (`make mutant-proofs`, record Mutants) proves
+  1, 4, 17 and 27 equal to their original modules, 1 and 27 with resets that
+  last whole cycles as the reset synchronizers give them, and 4 with both
+  clocks and the reset pin free. Mutant 16 needs one context to sit in two
+  chains, and the invariant that rules this out spans several units, so it
+  stays a survivor.
 - The logic-cell count is twice the plan's estimate (64,229 against about
   31,000) and no depth from 8 to 24 comes near it.
-- The workload's event rate is at least 99% on the bench's seed but misses on
-  seeds 7 (98.67%) and 21 (98.95%) of `make seeds`, which repeats the run on
-  seeds 2 to 21 (record Workload on other seeds). Slot A loses cycles to
-  freezes and to reads held at C1 by a full write queue. The record proposes
-  an RTL change, measured on a copy, that gives at least 99.24% on all 20
-  seeds.
 
 ## Building and testing
 
