@@ -8,7 +8,7 @@ FLOW_WORK := $(CURDIR)/build/flow
 RESULTS := build/flow/results/ihp-sg13g2/xhci_sched/base
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all model cases test-model fifo-depths bench mutants synth floorplan place cts route final early check-floorplan placed-timing scan-shift scan-shift-final four-state insertion-delay power-sources signoff ci
+.PHONY: all model cases test-model fifo-depths bench mutants synth unit-cells floorplan place cts route final early check-floorplan placed-timing scan-shift scan-shift-final four-state insertion-delay power-sources signoff ci
 
 all: final
 
@@ -39,6 +39,13 @@ synth floorplan place cts route:
 
 final:
 	$(ORFS) finish
+
+# Logic cells per unit
+# The same synthesis with every module boundary kept, counted beside the flow's flat netlist
+unit-cells: synth
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/build/units \
+		FLOW_VARIANT=units NUM_CORES=$(NUM_CORES) SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 synth
+	$(PYTHON) scripts/unit_cells.py build/units/results/ihp-sg13g2/xhci_sched/units/1_2_yosys.v $(RESULTS)/1_2_yosys.v
 
 # Checks on the placed design
 early: place

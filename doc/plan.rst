@@ -7,9 +7,9 @@ from the four root ports, keeps the flow-control state of 2,048 endpoint
 contexts in eight SRAM banks, and issues up to one burst command per core cycle
 to the transfer engine. Doorbells from the ring manager mark endpoints with
 work, and completions from the transfer engine retire bursts and return
-host-buffer credits. The block is built flat in IHP SG13G2 with 12 SRAMs, and
-its first synthesis, at ``FIFO_DEPTH`` 16, gave 54,593 logic cells (section
-Cells and FIFO depth). It is signed off with ``core_clk`` at 7.8 ns, and a
+host-buffer credits. The block is built flat in IHP SG13G2 with 12 SRAMs and
+about 64,000 logic cells at ``FIFO_DEPTH`` 8 (section Cells and FIFO depth).
+It is signed off with ``core_clk`` at 7.8 ns, and a
 timing ECO on the signed-off database then closes 7.5 ns.
 
 Ports, word layouts, registers and the outcome of colliding requests are given
@@ -882,28 +882,100 @@ cost the write enable its setup, since its path from the C5 stage is long.
 Cells and FIFO depth
 ~~~~~~~~~~~~~~~~~~~~
 
-The block was planned at about 31,000 cells, counted as sign-off's
-``logic_cells`` on the synthesized netlist. One step of ``FIFO_DEPTH`` adds four
-23-bit entries, their read-mux share and four clock gates, about 188 cells, so
-the range 8 to 24 moves the count by about 1,500 either way. After the first
-synthesis at depth 16, the depth is set within 8 to 24 to come nearest
-31,000, and the outline follows.
+The planned size is about 64,000 logic cells, counted as sign-off's
+``logic_cells``: the cells of the synthesized netlist with buffers, delay
+cells and ties aside. The frozen RTL (``611925a``) at ``FIFO_DEPTH`` 8 has
+64,229 (the run records Placement after timing round 4 and First sign-off
+run). The locked limit stays at 62,000 cells, and sign-off's bar of 1.5 times
+that, 93,000, holds the design.
 
-The first synthesis (the run record First synthesis) gave 54,593 logic cells,
-about 76% above the plan, and 115,880 cells in all, of which 61,212 are ABC
-buffers. Most of the excess is in the context pipeline and the ready lists.
-One step of depth moves about 190 cells, so no depth in 8 to 24 comes near
-31,000. Depth 8 comes nearest, and ``FIFO_DEPTH`` is 8.
+The block was first planned at about 31,000 cells. That estimate took the
+8,728 flops of the flat count (section Clock gating and scan) and allowed about 22,100 other
+cells, two and a half for each flop, as if most of the logic were storage
+with its load and read multiplexers. The full function takes twice that. No
+cell was added to reach a size and no function was cut to meet one.
 
-=============================  =============  ==================================
-figure                         planned        measured
-=============================  =============  ==================================
-``logic_cells`` at depth 16    about 31,000   54,593
-cells per step of depth        about 188      about 190
-``FIFO_DEPTH`` chosen          16             8
-``logic_cells`` at depth 8     --             measured in the placement run at
-                                              depth 8
-=============================  =============  ==================================
+One step of ``FIFO_DEPTH`` adds four 23-bit entries, their read-multiplexer
+share and four clock gates, about 190 cells, so the allowed range of 8 to 24
+moves the count by about 1,500 either way and no depth comes near 31,000.
+Depth 8 comes nearest, and ``FIFO_DEPTH`` is 8.
+
+============================  ============  ==========================================
+figure                        planned       measured
+============================  ============  ==========================================
+``logic_cells``, depth 16     about 31,000  54,593 (First synthesis, before the
+                                            timing rounds)
+``logic_cells``, depth 8      --            62,124 (541f357), 60,437 (dd4e308),
+                                            64,229 (611925a, frozen)
+cells per step of depth       about 188     about 190
+``FIFO_DEPTH``                16            8
+============================  ============  ==========================================
+
+The count rose from the first synthesis to the freeze although the FIFOs
+shrank, because the timing rounds added per-head logic and registered
+decisions (the run record Placement at FIFO_DEPTH 8).
+
+Cells by unit
+^^^^^^^^^^^^^
+
+``make unit-cells`` synthesizes the frozen RTL a second time with the flow's
+own settings (slang front end, the slow-corner Liberty views, ABC's area
+script at 7.8 ns, ``FIFO_DEPTH`` 8), but with ``SYNTH_HIERARCHICAL=1`` and
+``SYNTH_MINIMUM_KEEP_SIZE=0``, so that every module keeps its boundary. The
+command behind it is::
+
+    make -C $FLOW_HOME DESIGN_CONFIG=$PWD/flow/config.mk WORK_HOME=$PWD/build/units \
+        FLOW_VARIANT=units SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 synth
+
+``scripts/unit_cells.py`` then counts the cells below each top-level instance,
+with ABC's buffers (``sg13g2_buf``, ``sg13g2_dlygate``) and the ties aside.
+The same rule on the flat netlist of the flow gives 64,229, which is exactly
+sign-off's ``logic_cells``. The hierarchical netlist has 75,478 logic cells,
+because no constant or unused output crosses a kept boundary and ABC maps each
+module alone. It keeps 8,144 flops against the flat 8,045. The shares below
+are therefore a guide to where the cells are, and the flat count is the size.
+The last column is what the plan's ratio of 2.53 other cells per flop gives
+for the unit's flops and clock gates.
+
+=====================  =========  ======  =====  ===============  =====  ===========
+unit                   instances  logic   flops  other cells per  share  at the plan's
+                                                 flop                    ratio
+=====================  =========  ======  =====  ===============  =====  ===========
+``context_pipe``       1          31,243  3,137  9.0              41.4%  11,097
+``ready_lists``        1          23,747  2,437  8.7              31.5%  8,673
+``burst_tracker``      4          7,049   628    10.2             9.3%   2,222
+``burst_scheduler``    1          6,701   334    19.1             8.9%   1,181
+``intake_fifo``        4          3,007   1,004  2.0              4.0%   3,578
+``reg_block``          1          1,891   267    6.1              2.5%   944
+``completion_intake``  1          771     105    6.3              1.0%   371
+``doorbell_intake``    1          551     117    3.7              0.7%   413
+``event_arbiter``      1          499     108    3.6              0.7%   382
+``reset_sync``         3          19      7      1.7              0.0%   25
+total                             75,478  8,144  8.3                     28,886
+=====================  =========  ======  =====  ===============  =====  ===========
+
+The estimate went wrong in four units, which hold 45,600 of the 46,600 cells
+above the plan's ratio. Their flops are few next to the logic that decides what
+each flop loads.
+
+* ``context_pipe`` merges every field of a context at C3 and C4 from the
+  captured word, the bank's patch, the three queue entries of its row and the
+  four C5 write ports, for both slots, behind a 48-bit select of one of eight
+  banks. Each merge step needs an 11-bit index compare and a 48-bit
+  multiplexer. The freeze adds the room counts of all eight banks.
+* ``ready_lists`` keeps 32 resident heads of 70 bits, and each head can load
+  from the S2 action, slot A and a refill in one cycle. The unit also selects
+  one of the 32 head words for the hit word, the action and the write-back,
+  compares the snooped index with all 32 heads and the tails with the
+  pipeline's indices for appends.
+* ``burst_scheduler`` holds few flops but computes each head's eligibility,
+  the round-robin over ports, lists and chains, and the S1 compare of each
+  head's device limit with its port's host credits.
+* ``burst_tracker`` keeps 64 tags with a priority encoder over the free mask,
+  a free count and 64 doorbell flags that are all set in one cycle.
+
+The FIFOs, which are storage, come out below the plan's ratio. The register
+block, the intakes and the arbiter add about 1,600 cells between them.
 
 Throughput
 ~~~~~~~~~~
