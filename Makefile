@@ -59,6 +59,12 @@ check-floorplan: place
 picture: place
 	$(PYTHON_EXE) scripts/layout_picture.py $(RESULTS)/3_place.odb build/layout.png
 
+# README picture of the routed design
+README_ODB ?= $(RESULTS)/6_final.odb
+.PHONY: readme-picture
+readme-picture:
+	$(PYTHON_EXE) scripts/readme_picture.py $(README_ODB) runs/layout_final.png
+
 placed-timing: place
 	RESULTS=$(RESULTS) FLOW_HOME=$(FLOW_HOME) openroad -no_splash -exit -threads $(NUM_CORES) scripts/placed_timing.tcl > build/placed_timing.log
 	grep -E '^(wns|tns)' build/placed_timing.log
