@@ -95,6 +95,76 @@ insertion-delay:
 		grep -E '^(ok|FAIL|insertion_delay)' build/insertion_delay_$$corner.log; \
 	done; exit $$status
 
+# Hand-off views of a routed revision
+# GDS, LEF abstract, Liberty models and SPEF at the slow, typical and fast corners, netlists with and without
+# supplies, and the SDC of each mode, each read back by the tool that consumes it. VIEWS_ODB and VIEWS_GDS name the
+# revision's database and GDS; the views land in VIEWS, and the logs and read-back files beside it.
+VIEWS_ODB ?= $(RESULTS)/6_final.odb
+VIEWS_GDS ?= $(RESULTS)/6_final.gds
+VIEWS ?= build/views/base
+VIEWS_WORK = $(VIEWS)_work
+KIT := $(FLOW_HOME)/platforms/ihp-sg13g2
+VIEW_LIBS := build/views/platform
+SRAM_NAMES := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+SRAM_VIEWS := $(foreach name,$(SRAM_NAMES),$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(VIEW_LIBS)/$(name)_$(corner).lib))
+VIEW_LEFS := $(KIT)/lef/sg13g2_stdcell.lef $(foreach name,$(SRAM_NAMES),$(KIT)/lef/$(name).lef)
+VIEW_ENV = ODB=$(VIEWS_ODB) VIEWS=$(VIEWS) SRAM_LIBS=$(VIEW_LIBS) FLOW_HOME=$(FLOW_HOME)
+VIEW_OPENROAD = openroad -no_splash -exit -threads $(NUM_CORES)
+
+# The SRAM views give A_DOUT a max_capacitance of 6.4e-14 in pF; the copies read 0.064 pF, as the flow's do.
+$(VIEW_LIBS)/%.lib: $(KIT)/lib/%.lib
+	mkdir -p $(VIEW_LIBS)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance : 0.064/' $< > $@
+
+.PHONY: views views-check
+views: $(SRAM_VIEWS)
+	test -f $(VIEWS_ODB) && test -f $(VIEWS_GDS)
+	rm -rf $(VIEWS) $(VIEWS_WORK)
+	mkdir -p $(VIEWS) $(VIEWS_WORK)
+	for corner in slow typical fast; do \
+		$(VIEW_ENV) CORNER=$$corner $(VIEW_OPENROAD) scripts/views_corner.tcl > $(VIEWS_WORK)/spef_$$corner.log 2>&1 || exit 1; \
+	done
+	for mode in func shift; do \
+		$(VIEW_ENV) MODE=$$mode $(VIEW_OPENROAD) scripts/views_write.tcl > $(VIEWS_WORK)/write_$$mode.log 2>&1 || exit 1; \
+	done
+	ODB=$(VIEWS_ODB) DUMP=$(VIEWS_WORK)/pins.txt $(VIEW_OPENROAD) scripts/pin_dump.tcl > $(VIEWS_WORK)/pins.log
+	$(PYTHON) scripts/pins.py antenna $(VIEWS_WORK)/pins.txt $(VIEWS)/xhci_sched.lef $(VIEW_LEFS)
+	grep -v '^set_driving_cell' $(VIEWS)/xhci_sched_func.sdc > $(VIEWS_WORK)/model.sdc
+	for corner in slow typical fast; do \
+		$(VIEW_ENV) CORNER=$$corner MODEL_SDC=$(VIEWS_WORK)/model.sdc $(VIEW_OPENROAD) scripts/views_corner.tcl \
+			> $(VIEWS_WORK)/model_$$corner.log 2>&1 || exit 1; \
+		$(PYTHON) scripts/views_liberty.py $(VIEWS)/xhci_sched_$$corner.lib || exit 1; \
+	done
+	cp $(VIEWS_GDS) $(VIEWS)/xhci_sched.gds
+	$(MAKE) --no-print-directory views-check VIEWS=$(VIEWS) VIEWS_ODB=$(VIEWS_ODB)
+
+# Each view read back once; any miss fails the target at the end.
+views-check: $(SRAM_VIEWS)
+	status=0; \
+	$(VIEW_ENV) CHECK=lef $(VIEW_OPENROAD) scripts/views_check.tcl > $(VIEWS_WORK)/check_lef.log 2>&1 || status=1; \
+	$(VIEW_ENV) CHECK=liberty $(VIEW_OPENROAD) scripts/views_check.tcl > $(VIEWS_WORK)/check_liberty.log 2>&1 || status=1; \
+	for corner in slow typical fast; do \
+		$(VIEW_ENV) CORNER=$$corner sta -no_splash -exit -threads $(NUM_CORES) scripts/views_sta.tcl \
+			> $(VIEWS_WORK)/check_sta_$$corner.log 2>&1 || status=1; \
+	done; \
+	$(VIEW_ENV) CORNER=slow MODE=shift sta -no_splash -exit -threads $(NUM_CORES) scripts/views_sta.tcl \
+		> $(VIEWS_WORK)/check_sta_shift.log 2>&1 || status=1; \
+	$(VIEW_ENV) CORNER=slow NETLIST=power sta -no_splash -exit -threads $(NUM_CORES) scripts/views_sta.tcl \
+		> $(VIEWS_WORK)/check_power_netlist.log 2>&1 || status=1; \
+	$(PYTHON_EXE) scripts/views_gds.py $(VIEWS)/xhci_sched.gds $(VIEWS)/xhci_sched.lef $(KIT)/sg13g2.map \
+		> $(VIEWS_WORK)/check_gds.log 2>&1 || status=1; \
+	grep -h -E '^(FAIL|views_)' $(VIEWS_WORK)/check_*.log; \
+	exit $$status
+
+# Generated tables of the integration notes: pins, antenna areas, supply stripes and scan chains of a routed database
+TABLES_ODB ?= $(RESULTS)/6_final.odb
+.PHONY: integration-tables
+integration-tables:
+	mkdir -p build/views
+	ODB=$(TABLES_ODB) DUMP=build/views/tables_pins.txt openroad -no_splash -exit scripts/pin_dump.tcl > build/views/tables_pins.log
+	$(PYTHON) scripts/pins.py tables build/views/tables_pins.txt $(SIGNOFF_CONFIG) $(dir $(TABLES_ODB))scan_chains.txt \
+		doc/integration_tables.rst $(VIEW_LEFS)
+
 # Four-state reset check of the RTL
 four-state:
 	sh scripts/four_state_sim.sh

@@ -1,0 +1,32 @@
+# Block pins of a database with the cell pins on their nets, as plain lines for scripts/pins.py
+# Usage: openroad -exit scripts/pin_dump.tcl, with ODB naming the database and DUMP the output file
+
+read_db $::env(ODB)
+set block [ord::get_db_block]
+set um [expr {double([$block getDbUnitsPerMicron])}]
+set out [open $::env(DUMP) w]
+
+proc microns {box} {
+    set um [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    return [format "%.3f %.3f %.3f %.3f" [expr {[$box xMin] / $um}] [expr {[$box yMin] / $um}] \
+        [expr {[$box xMax] / $um}] [expr {[$box yMax] / $um}]]
+}
+
+puts $out "database [file tail $::env(ODB)]"
+puts $out "die [microns [$block getDieArea]]"
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    puts $out "port $name [$bterm getIoType] [$bterm getSigType]"
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            puts $out "shape $name [[$box getTechLayer] getName] [microns $box]"
+        }
+    }
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        puts $out "cell $name [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName] [$iterm getIoType]"
+    }
+}
+close $out

@@ -1,0 +1,46 @@
+# Hand-off SDC of one mode, and in the functional mode the LEF abstract and the netlists
+# Usage: openroad -exit scripts/views_write.tcl, with ODB, MODE (func or shift), VIEWS the hand-off folder holding
+# xhci_sched_slow.spef, and SRAM_LIBS the folder of the SRAM Liberty copies
+
+set root [file normalize [file join [file dirname [info script]] ..]]
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set platform $flow_home/platforms/ihp-sg13g2
+set mode $::env(MODE)
+set views $::env(VIEWS)
+
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach view [glob $::env(SRAM_LIBS)/*_slow_1p08V_125C.lib] {
+    read_liberty $view
+}
+read_db $::env(ODB)
+
+# Constraints
+# The port budgets are set against the registers' mean clock arrival, which needs the tree and the parasitics.
+# write_sdc then gives the reference register of each budget by name, so the file reads without the sign-off
+# helpers that chose it.
+read_spef $views/xhci_sched_slow.spef
+set ::clock_tree_built 1
+read_sdc $root/constraints/$mode.sdc
+write_sdc -no_timestamp -digits 4 $views/xhci_sched_$mode.sdc
+puts "views_write: $views/xhci_sched_$mode.sdc written"
+if {$mode ne "func"} {
+    exit
+}
+
+# Netlists, without and with supply connections
+# The first leaves out fill, decap and antenna diode cells, as the flow's own netlist does. The second keeps every
+# instance, since decaps and diodes are devices that a layout-versus-schematic run will find.
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}} { lappend physical_only [$master getName] }
+    }
+}
+write_verilog -remove_cells $physical_only $views/xhci_sched.v
+write_verilog -include_pwr_gnd $views/xhci_sched_power.v
+
+# Abstract
+# Every layer that holds the block's wires, Metal1 to TopMetal1, is blocked over the whole block, which leaves
+# TopMetal2 free for the chip.
+write_abstract_lef -bloat_occupied_layers $views/xhci_sched.lef
+puts "views_write: netlists and LEF abstract written"
