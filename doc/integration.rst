@@ -1,0 +1,345 @@
+xhci_sched integration notes
+============================
+
+The ``xhci_sched`` block is delivered to the chip as a hard macro of 2,207.04 x
+1,655.64 um, with its origin at the lower-left corner of the die. It holds the
+scheduler's standard cells and its twelve SRAMs, runs on ``core_clk`` and
+``link_clk``, and takes its supplies on TopMetal1. The chip routes over it only
+on TopMetal2. Two revisions are handed off: the base, signed off with
+``core_clk`` at 7.8 ns, and the ECO revision at 7.5 ns, which keeps the outline,
+pins, macros, power grid and clock tree of the base.
+
+These notes are a draft. Neither revision is signed off yet, so the figures
+that belong to the signed-off database are marked "not yet measured". Where a
+figure comes from an earlier database, the run record that made it is named.
+The tables under Pins, Supply pins, Scan and Antenna areas are generated from a
+database by ``make integration-tables`` (``scripts/pin_dump.tcl`` and
+``scripts/pins.py``), and the generated file names the database it read.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of one routed revision into ``build/views/base``
+and reads each one back with the tool that consumes it. ``VIEWS_ODB`` and
+``VIEWS_GDS`` name another revision's database and GDS, and ``VIEWS`` its
+folder. The logs and the files of the read-back go beside it, in
+``build/views/base_work``. Any miss fails the target at the end.
+
+==========================  ====================================  ============================================
+view                        written by                            read back by
+==========================  ====================================  ============================================
+``xhci_sched.gds``          the flow's final GDS, copied          KLayout: one top cell ``xhci_sched`` that
+                                                                  spans exactly the LEF's outline, every LEF
+                                                                  pin drawn over its rectangle and labelled
+                                                                  (``scripts/views_gds.py``)
+``xhci_sched.lef``          ``write_abstract_lef                  OpenROAD against the database: outline,
+                            -bloat_occupied_layers``, then the    every port with its direction, use, layer
+                            pins' antenna areas                   and shapes, pins on the edges, antenna areas,
+                                                                  blockages (``scripts/views_check.tcl``)
+``xhci_sched_slow.lib``,    ``write_timing_model``, one corner    OpenROAD with the LEF: the same pins and
+``_typical.lib``,           per session, from the functional      directions, supplies as pg_pins, a
+``_fast.lib``               SDC without ``set_driving_cell``,     clock-to-output arc on every output, and
+                            VDD and VSS made pg_pins              the block timed in a small top at each
+                                                                  corner, slow later than typical later than
+                                                                  fast
+``xhci_sched.v``,           ``write_verilog``, without and with   OpenSTA links both, and every instance of
+``xhci_sched_power.v``      supply connections                    the second has VDD and VSS on their nets
+``xhci_sched_slow.spef``    OpenRCX, the capacitance scaled by    OpenSTA with the netlist: every driver
+and the others              1.12 (slow), 1.0 (typical) and 0.88   annotated
+                            (fast), as sign-off does
+``xhci_sched_func.sdc``,    ``write_sdc`` after the committed     OpenSTA: the file reads alone and creates
+``xhci_sched_shift.sdc``    constraints were read with the        both clocks, and ``check_setup`` is clean
+                            built tree and slow parasitics
+==========================  ====================================  ============================================
+
+The netlist without supplies leaves out fill, decap and antenna diode cells,
+as the flow's own netlist does, and suits timing and simulation. The netlist
+with supplies keeps every instance, because decaps and diodes are devices that
+a layout-versus-schematic run finds in the GDS.
+
+The Liberty models are written one corner per session, since with several
+corners loaded every model would take the slow corner's clock-to-output. Their
+SDC has no driving cell, because ``write_timing_model`` would count the
+clock port's driver into every arc. ``write_timing_model`` gives VDD and VSS as
+plain inputs, so ``scripts/views_liberty.py`` turns them into the primary power
+and ground pg_pins, with a voltage map at the corner's nominal voltage (1.08,
+1.20 and 1.32 V).
+
+The SDC's port budgets are set against the registers' mean clock arrival
+(section Port budgets). ``write_sdc`` gives the reference of each budget as the
+clock pin of a named register, so the written file needs none of the sign-off
+helpers that chose it. Each SDC holds the constraints of one mode as the block
+was timed, drivers and loads included.
+
+Outline and layers
+------------------
+
+=======================  ==========================================================
+item                     value
+=======================  ==========================================================
+die                      2,207.04 x 1,655.64 um, origin at the lower-left corner
+core                     2,176.32 x 1,625.40 um, inset 15.36 x 15.12 um
+signal routing inside    Metal1 to Metal5
+power grid inside        Metal1 rails, Metal5 stripes, TopMetal1 stripes
+blocked in the LEF       Metal1, Metal2, Metal3, Metal4, Metal5 and TopMetal1, each
+                         over the whole block
+free for the chip        TopMetal2 over the whole block
+=======================  ==========================================================
+
+The chip must not route on Metal1 to TopMetal1 over the block. TopMetal2 may
+carry the chip's supply straps and signals. The supply straps must land on the
+block's TopMetal1 stripes at the rows given under Supply pins.
+
+Pins
+----
+
+Signal pins sit on the die edge, 1.0 um deep and 0.2 um wide, on Metal3 along
+the west and east edges and on Metal2 along the north and south edges. The
+link headers are on the west edge with port 0 at the north, the transfer
+engine, completions and doorbells on the east edge at mid-height, the register
+port, clocks and resets on the north edge and the scan ports on the south
+edge. Positions are the pin centres, along the edge from the die's origin.
+
+.. include:: integration_tables.rst
+   :start-after: .. pins begin
+   :end-before: .. pins end
+
+Clocks
+------
+
+==============  ==========  ==========  ======================================
+clock           base        ECO         source
+==============  ==========  ==========  ======================================
+``core_clk``    7.8 ns      7.5 ns      north edge, from the chip's core clock
+``link_clk``    8.0 ns      8.0 ns      north edge, from the link layers
+==============  ==========  ==========  ======================================
+
+The two clocks are asynchronous, and every path between them inside the block
+is a Gray pointer into a two-flop synchronizer or FIFO data read once the
+synchronized pointer shows it. The block's constraints bound those paths to one
+core period with ``set_max_delay -ignore_clock_latency`` and no hold check. In
+scan shift both clocks run at 40 ns.
+
+The insertion delay, from the clock pin to the registers, is at most 3.0 ns on
+both clocks, so that the block balances with the link layers, the transfer
+engine and the ring manager on the same clocks. The SRAM clock pins are hung on
+the tree at about 2.2 ns at the slow corner, at the early end of the registers
+(the specification, section Clock tree). The table below is for the
+signed-off database, measured with ``make insertion-delay`` at each corner.
+
+==============  ================  ================  ================  ================
+clock           figure            slow              typical           fast
+==============  ================  ================  ================  ================
+``core_clk``    earliest to       not yet measured  not yet measured  not yet measured
+                latest register
+``core_clk``    port registers,   not yet measured  not yet measured  not yet measured
+                mean arrival
+``link_clk``    earliest to       not yet measured  not yet measured  not yet measured
+                latest register
+``link_clk``    port registers,   not yet measured  not yet measured  not yet measured
+                mean arrival
+==============  ================  ================  ================  ================
+
+On the database of the first complete pass (the run record First sign-off
+run), ``core_clk`` reached its registers at 1.909 to 3.567 ns at the slow
+corner, over the 3.0 ns limit, and ``link_clk`` at 1.255 to 1.390 ns. That
+miss stands in the pending list of the sign-off configuration, and the
+signed-off database will have a different tree.
+
+Port budgets
+------------
+
+Every budget below is a share of the period of the port's clock, set with
+``set_input_delay`` and ``set_output_delay`` in the block's SDC. The outside
+delay counts from the mean clock arrival at the block's registers: each delay
+names the register whose clock arrives nearest that mean as its reference pin.
+The chip must therefore launch and capture at the ports with its clock at the
+block's mean insertion delay. Every minimum delay is zero, every input is
+driven by ``sg13g2_buf_4`` and every output drives 20 fF.
+
+======================================  ============  =======  ========  ========  ========  ========
+ports                                   clock         share    outside,  inside,   outside,  inside,
+                                                      outside  base      base      ECO       ECO
+======================================  ============  =======  ========  ========  ========  ========
+``hdr<p>_valid``, ``hdr<p>_data``,      ``link_clk``  45%      3.60 ns   4.40 ns   3.60 ns   4.40 ns
+``hdr<p>_credit``
+``burst_*``, ``cpl_*``, ``db_*``        ``core_clk``  40%      3.12 ns   4.68 ns   3.00 ns   4.50 ns
+``reg_*``                               ``core_clk``  50%      3.90 ns   3.90 ns   3.75 ns   3.75 ns
+``scan_in``, ``scan_out`` of chains     ``link_clk``  50%      4.00 ns   4.00 ns   4.00 ns   4.00 ns
+0 and 1, functional mode
+``scan_in``, ``scan_out`` of chains     ``core_clk``  50%      3.90 ns   3.90 ns   3.75 ns   3.75 ns
+2 to 15, functional mode
+``scan_in``, ``scan_out``, shift mode   both, 40 ns   50%      20 ns     20 ns     20 ns     20 ns
+======================================  ============  =======  ========  ========  ========  ========
+
+The resets have no port budget. Each is bounded from its pin to the first
+stage of every synchronizer by one core period (7.8 ns, 7.5 ns after the ECO)
+with ``set_max_delay -ignore_clock_latency``, and has no hold check, because
+it is asynchronous. ``scan_en`` and ``test_mode`` are held constant in each
+mode, 0 in the functional mode and 1 in shift.
+
+The inside figures leave out the setup uncertainty of 3% of the period, which
+comes off the block's share as well. Chains 0 and 1 are timed on ``link_clk``
+and chains 2 to 15 on ``core_clk`` in the functional mode.
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously at the pin. Inside, each
+domain samples its reset through a chain of plain flops (``reset_sync``), so a
+reset takes effect and is released at a clock edge of that domain. With
+``test_mode`` = 1 the chains are bypassed and the pins drive the internal
+resets directly.
+
+================  ============  ======  ================================================
+pin               domain        stages  what it resets
+================  ============  ======  ================================================
+``core_rst_n``    ``core_clk``  2       contexts (by the initialization sweep), ready
+                                        lists, scheduler, trackers, intakes, registers
+``link_rst_n``    ``core_clk``  2       the core half of the four intake FIFOs: read
+                                        pointers and write-pointer synchronizers
+``link_rst_n``    ``link_clk``  3       the link half: write pointers, read-pointer
+                                        synchronizers, returned pointers, credit flops
+================  ============  ======  ================================================
+
+Both clocks must run while a reset is asserted, and a reset must stay low for
+at least four cycles of the slower clock so that both domains see it. The
+link domain asserts one stage after the core domain, so the core side stops
+reading the FIFOs before the write pointers move.
+
+A reset of one domain alone leaves the other domain running. The ports behave
+as follows while it is in effect (the interface specification, section Reset
+of one domain).
+
+===========  ===========================================  ===========================================
+port         ``core_rst_n`` alone, to the end of the       ``link_rst_n`` alone
+             sweep
+===========  ===========================================  ===========================================
+``hdr<p>``   headers are written and held, credits stay   ``hdr<p>_credit`` low apart from the restart,
+             exact, nothing is read                        the FIFOs are empty after release
+``burst``    ``burst_valid`` low                          commands go on
+``cpl``      ``cpl_ready`` low                            completions go on
+``db``       ``db_ready`` low                             doorbells go on
+``reg``      no ``reg_ack``; a request is served after    accesses go on
+             the sweep
+===========  ===========================================  ===========================================
+
+A core reset starts the initialization sweep, which writes every one of the
+2,048 contexts as disabled, all eight banks in parallel, in 256 core cycles
+(about 2.0 us at 7.8 ns). No core port accepts a transfer until it ends. A
+header held in a FIFO across a core reset is processed after the sweep against
+a disabled context. The transfer engine must be reset with ``core_rst_n``, since
+the block drops a completion whose tag is free and expects none for a burst
+issued before the reset.
+
+A link reset empties both halves of the four FIFOs and keeps every context,
+list, tag, credit and counter. The link layer must reset its credit count to
+zero with the same pin and ignore credits that appear between the fall of
+``link_rst_n`` and its link-domain assertion. Once both halves are released,
+the block returns ``FIFO_DEPTH`` credits (8) on each port, one per link cycle.
+
+Scan
+----
+
+The block has 16 scan chains of scan flops (``sg13g2_sdfrbpq_1``), stitched by
+the flow after global placement, with no compression. Each chain lies in one
+clock domain: chains 0 and 1 hold the ``link_clk`` flops and chains 2 to 15 the
+``core_clk`` flops. No chain ends on the first stage of a synchronizer.
+
+==============  ========================================================================
+port            use
+==============  ========================================================================
+``scan_en``     1 shifts every chain; it is also the test enable of every clock gate
+                (``sg13g2_slgcp_1``), so gated flops shift
+``test_mode``   1 in every test mode; the resets then come straight from their pins
+``scan_in``     chain inputs, bit n into chain n
+``scan_out``    chain outputs, bit n from the last flop of chain n
+==============  ========================================================================
+
+The shift mode has both clocks at 40 ns (25 MHz) with ``scan_en`` =
+``test_mode`` = 1. The constraints time the functional and the shift modes, and
+no capture mode is timed. A shift of every chain is simulated on the routed
+netlist by ``make scan-shift-final``. The chains of the database that the
+tables were generated from are these.
+
+.. include:: integration_tables.rst
+   :start-after: .. scan begin
+   :end-before: .. scan end
+
+Supply pins
+-----------
+
+VDD and VSS are vertical TopMetal1 stripes across the whole height of the
+block, and they are the block's only supply pins. The SRAMs' array supply
+(``VDDARRAY!``) is joined to VDD inside the block. The chip feeds the stripes
+with horizontal TopMetal2 straps, one VDD and one VSS strap each 75.6 um. A
+strap must cross every stripe of its net at the rows below, where the block's
+static drop was computed.
+
+.. include:: integration_tables.rst
+   :start-after: .. supply begin
+   :end-before: .. supply end
+
+The static drop is held to 3% of the 1.2 V supply per rail, 36 mV, for the
+block and the chip's grid together, because their drops add. On the database
+of the first complete pass, fed only at those crossings, sign-off measured the
+block's own share below (the run record First sign-off run, on the workload
+run's activity at the typical corner). The rest of the 36 mV is the chip's,
+from its supply pads to the strap crossings.
+
+========  ==============================  ================  ==========================
+rail      block, first complete pass      block, signed     left for the chip's grid
+                                          off               (first pass)
+========  ==============================  ================  ==========================
+VDD       2.41 mV (0.20%) at 75.2 mW      not yet measured  33.6 mV
+VSS       1.60 mV (0.13%) at 75.2 mW      not yet measured  34.4 mV
+========  ==============================  ================  ==========================
+
+Antenna areas
+-------------
+
+Each signal pin of the LEF gives the antenna areas that the chip's antenna
+check needs: ``ANTENNAGATEAREA`` is the total gate area of the cell inputs on
+the pin's net inside the block, and ``ANTENNADIFFAREA`` the diffusion area of
+its driver and of any antenna diode on it, both on the pin's layer. They are
+taken from the cell and SRAM LEFs by ``scripts/pins.py``. The LEF gives no
+partial metal area, so the chip's check counts only its own wire on each pin
+and not the block's short wire from the pin to its first cell.
+
+.. include:: integration_tables.rst
+   :start-after: .. antenna begin
+   :end-before: .. antenna end
+
+Base and ECO revisions
+----------------------
+
+The ECO revision is made from the signed-off base database by scripted rounds
+of resizing, buffering and local placement, and is proved equivalent to the
+base netlist and signed off at its own level (``xhci_sched_eco``). The table
+gives what changes for the chip.
+
+================================  ==================  ==========================================
+item                              base                ECO
+================================  ==================  ==========================================
+``core_clk`` period               7.8 ns              7.5 ns
+``core_clk`` setup uncertainty    0.234 ns            0.225 ns
+``link_clk``                      8.0 ns              8.0 ns
+crossing and reset bounds         7.8 ns              7.5 ns
+``burst``, ``cpl``, ``db``        3.12 ns outside     3.00 ns outside
+``reg``                           3.90 ns outside     3.75 ns outside
+SRAM read margin (the             1.59 ns             1.30 ns
+specification, section SRAM
+read path)
+outline, pins, macros, power      the base's          unchanged, so the LEF abstract is the same
+grid, clock tree
+standard cells                    the base's          at most 4% of the instances resized, added
+                                                      or moved
+function                          the base's          the same netlist function, proved
+                                                      equivalent to the base
+views that change                 --                  GDS, netlists, Liberty, SPEF and SDC
+sign-off                          not yet signed off  not yet signed off
+================================  ==================  ==========================================
+
+The ECO revision's views come from the same target, pointed at the ECO's
+database and GDS and read with its constraints. Its figures are not yet
+measured.
