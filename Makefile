@@ -144,16 +144,20 @@ views-check: $(SRAM_VIEWS)
 	$(VIEW_ENV) CHECK=lef $(VIEW_OPENROAD) scripts/views_check.tcl > $(VIEWS_WORK)/check_lef.log 2>&1 || status=1; \
 	$(VIEW_ENV) CHECK=liberty $(VIEW_OPENROAD) scripts/views_check.tcl > $(VIEWS_WORK)/check_liberty.log 2>&1 || status=1; \
 	for corner in slow typical fast; do \
-		$(VIEW_ENV) CORNER=$$corner sta -no_splash -exit -threads $(NUM_CORES) scripts/views_sta.tcl \
-			> $(VIEWS_WORK)/check_sta_$$corner.log 2>&1 || status=1; \
+		$(VIEW_ENV) CORNER=$$corner CONSTRAINTS=committed sta -no_splash -exit -threads $(NUM_CORES) scripts/views_sta.tcl \
+			> $(VIEWS_WORK)/committed_sta_$$corner.log 2>&1 || status=1; \
+		$(VIEW_ENV) CORNER=$$corner COMPARE=$(VIEWS_WORK)/committed_sta_$$corner.log sta -no_splash -exit \
+			-threads $(NUM_CORES) scripts/views_sta.tcl > $(VIEWS_WORK)/check_sta_$$corner.log 2>&1 || status=1; \
 	done; \
-	$(VIEW_ENV) CORNER=slow MODE=shift sta -no_splash -exit -threads $(NUM_CORES) scripts/views_sta.tcl \
-		> $(VIEWS_WORK)/check_sta_shift.log 2>&1 || status=1; \
+	$(VIEW_ENV) CORNER=slow MODE=shift CONSTRAINTS=committed sta -no_splash -exit -threads $(NUM_CORES) scripts/views_sta.tcl \
+		> $(VIEWS_WORK)/committed_sta_shift.log 2>&1 || status=1; \
+	$(VIEW_ENV) CORNER=slow MODE=shift COMPARE=$(VIEWS_WORK)/committed_sta_shift.log sta -no_splash -exit \
+		-threads $(NUM_CORES) scripts/views_sta.tcl > $(VIEWS_WORK)/check_sta_shift.log 2>&1 || status=1; \
 	$(VIEW_ENV) CORNER=slow NETLIST=power sta -no_splash -exit -threads $(NUM_CORES) scripts/views_sta.tcl \
 		> $(VIEWS_WORK)/check_power_netlist.log 2>&1 || status=1; \
 	$(PYTHON_EXE) scripts/views_gds.py $(VIEWS)/xhci_sched.gds $(VIEWS)/xhci_sched.lef $(KIT)/sg13g2.map \
 		> $(VIEWS_WORK)/check_gds.log 2>&1 || status=1; \
-	grep -h -E '^(FAIL|views_)' $(VIEWS_WORK)/check_*.log; \
+	grep -h -E '^(FAIL|views_|timing)' $(VIEWS_WORK)/committed_*.log $(VIEWS_WORK)/check_*.log; \
 	exit $$status
 
 # Generated tables of the integration notes: pins, antenna areas, supply stripes and scan chains of a routed database
