@@ -299,12 +299,13 @@ Antenna areas
 -------------
 
 Each signal pin of the LEF gives the antenna areas that the chip's antenna
-check needs: ``ANTENNAGATEAREA`` is the total gate area of the cell inputs on
+check needs. ``ANTENNAGATEAREA`` is the total gate area of the cell inputs on
 the pin's net inside the block, and ``ANTENNADIFFAREA`` the diffusion area of
-its driver and of any antenna diode on it, both on the pin's layer. They are
-taken from the cell and SRAM LEFs by ``scripts/pins.py``. The LEF gives no
-partial metal area, so the chip's check counts only its own wire on each pin
-and not the block's short wire from the pin to its first cell.
+its driver and of any antenna diode on it, both given on the pin's layer.
+``ANTENNAPARTIALMETALAREA`` is the area of the block's own routed wire on that
+net, layer by layer, with the vias left out. ``scripts/pins.py`` takes the gate
+and diffusion areas from the cell and SRAM LEFs and the wire from the
+database. The table sums the wire over the layers.
 
 .. include:: integration_tables.rst
    :start-after: .. antenna begin

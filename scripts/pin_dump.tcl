@@ -28,5 +28,26 @@ foreach bterm [$block getBTerms] {
     foreach iterm [$net getITerms] {
         puts $out "cell $name [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName] [$iterm getIoType]"
     }
+
+    # Routed metal on the port's net, by layer
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set areas [dict create]
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} continue
+            set layer [[$shape getTechLayer] getName]
+            if {![dict exists $areas $layer]} { dict set areas $layer 0.0 }
+            dict set areas $layer [expr {[dict get $areas $layer] + [$shape getDX] / $um * [$shape getDY] / $um}]
+        }
+    }
+    dict for {layer area} $areas {
+        puts $out [format "metal %s %s %.4f" $name $layer $area]
+    }
 }
 close $out

@@ -26,11 +26,13 @@ def read_dump(path):
             if words[0] == "die":
                 die = [float(value) for value in words[1:5]]
             elif words[0] == "port":
-                ports[words[1]] = {"direction": words[2], "use": words[3], "shapes": [], "cells": []}
+                ports[words[1]] = {"direction": words[2], "use": words[3], "shapes": [], "cells": [], "metal": {}}
             elif words[0] == "shape":
                 ports[words[1]]["shapes"].append((words[2], [float(value) for value in words[3:7]]))
             elif words[0] == "cell":
                 ports[words[1]]["cells"].append((words[2], words[3], words[4]))
+            elif words[0] == "metal":
+                ports[words[1]]["metal"][words[2]] = float(words[3])
     if die is None or not ports:
         raise SystemExit(f"pins: {path} holds no outline or no ports")
     return die, ports
@@ -173,14 +175,15 @@ def write_tables(dump, config, chains, output, lefs):
     # Antenna areas by port group
     rows = []
     for bus, group in ordered:
-        gates, diffs = [], []
+        gates, diffs, metals = [], [], []
         for _, _, name in group["pins"]:
             gate, diff = port_antenna(ports[name], cells)
             gates.append(gate)
             diffs.append(diff)
-        rows.append([bits_text(bus, group["pins"]), group["direction"].lower(), span(gates), span(diffs)])
+            metals.append(sum(ports[name]["metal"].values()))
+        rows.append([bits_text(bus, group["pins"]), group["direction"].lower(), span(gates), span(diffs), span(metals)])
     lines += [".. antenna begin", ""]
-    lines += table(["port", "dir", "gate area (um2)", "diffusion area (um2)"], rows)
+    lines += table(["port", "dir", "gate area (um2)", "diffusion area (um2)", "metal inside (um2)"], rows)
     lines += ["", ".. antenna end", ""]
 
     # Supply pins and the feed points that the sign-off configuration gives them
@@ -252,6 +255,8 @@ def add_antennas(dump, abstract, lefs):
             gate, diff = port_antenna(port, cells)
             layer = port["shapes"][0][0]
             indent = line[:len(line) - len(line.lstrip())]
+            for metal, area in sorted(port["metal"].items()):
+                lines.append(f"{indent}ANTENNAPARTIALMETALAREA {area:.4f} LAYER {metal} ;")
             if diff > 0:
                 lines.append(f"{indent}ANTENNADIFFAREA {diff:.4f} LAYER {layer} ;")
             if gate > 0:
