@@ -9,12 +9,12 @@ on TopMetal2. Two revisions are handed off: the base, signed off with
 ``core_clk`` at 7.8 ns, and the ECO revision at 7.5 ns, which keeps the outline,
 pins, macros, power grid and clock tree of the base.
 
-These notes are a draft. Neither revision is signed off yet, so the figures
-that belong to the signed-off database are marked "not yet measured". Where a
-figure comes from an earlier database, the run record that made it is named.
-The tables under Pins, Supply pins, Scan and Antenna areas are generated from a
-database by ``make integration-tables`` (``scripts/pin_dump.tcl`` and
-``scripts/pins.py``), and the generated file names the database it read.
+Neither revision is signed off yet, so the figures that belong to the
+signed-off database are marked "not yet measured". Where a figure comes from an
+earlier database, the run record that made it is named. The tables under Pins,
+Supply pins, Scan and Antenna areas are generated from a database by ``make
+integration-tables`` (``scripts/pin_dump.tcl`` and ``scripts/pins.py``), and
+the generated file names the database it read.
 
 Hand-off views
 --------------

@@ -961,7 +961,7 @@ each flop loads.
 * ``context_pipe`` merges every field of a context at C3 and C4 from the
   captured word, the bank's patch, the three queue entries of its row and the
   four C5 write ports, for both slots, behind a 48-bit select of one of eight
-  banks. Each merge step needs an 11-bit index compare and a 48-bit
+  banks. Each merge step needs a compare of a row or an index and a 48-bit
   multiplexer. The freeze adds the room counts of all eight banks.
 * ``ready_lists`` keeps 32 resident heads of 70 bits, and each head can load
   from the S2 action, slot A and a refill in one cycle. The unit also selects
