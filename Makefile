@@ -110,6 +110,7 @@ SRAM_VIEWS := $(foreach name,$(SRAM_NAMES),$(foreach corner,slow_1p08V_125C typ_
 VIEW_LEFS := $(KIT)/lef/sg13g2_stdcell.lef $(foreach name,$(SRAM_NAMES),$(KIT)/lef/$(name).lef)
 VIEW_ENV = ODB=$(VIEWS_ODB) VIEWS=$(VIEWS) SRAM_LIBS=$(VIEW_LIBS) FLOW_HOME=$(FLOW_HOME)
 VIEW_OPENROAD = openroad -no_splash -exit -threads $(NUM_CORES)
+VIEW_STA = sta -no_splash -exit -threads $(NUM_CORES)
 
 # The SRAM views give A_DOUT a max_capacitance of 6.4e-14 in pF; the copies read 0.064 pF, as the flow's do.
 $(VIEW_LIBS)/%.lib: $(KIT)/lib/%.lib
@@ -144,17 +145,15 @@ views-check: $(SRAM_VIEWS)
 	$(VIEW_ENV) CHECK=lef $(VIEW_OPENROAD) scripts/views_check.tcl > $(VIEWS_WORK)/check_lef.log 2>&1 || status=1; \
 	$(VIEW_ENV) CHECK=liberty $(VIEW_OPENROAD) scripts/views_check.tcl > $(VIEWS_WORK)/check_liberty.log 2>&1 || status=1; \
 	for corner in slow typical fast; do \
-		$(VIEW_ENV) CORNER=$$corner CONSTRAINTS=committed sta -no_splash -exit -threads $(NUM_CORES) scripts/views_sta.tcl \
-			> $(VIEWS_WORK)/committed_sta_$$corner.log 2>&1 || status=1; \
-		$(VIEW_ENV) CORNER=$$corner COMPARE=$(VIEWS_WORK)/committed_sta_$$corner.log sta -no_splash -exit \
-			-threads $(NUM_CORES) scripts/views_sta.tcl > $(VIEWS_WORK)/check_sta_$$corner.log 2>&1 || status=1; \
+		$(VIEW_ENV) CHECK=spef CORNER=$$corner $(VIEW_STA) scripts/views_sta.tcl > $(VIEWS_WORK)/check_spef_$$corner.log 2>&1 || status=1; \
 	done; \
-	$(VIEW_ENV) CORNER=slow MODE=shift CONSTRAINTS=committed sta -no_splash -exit -threads $(NUM_CORES) scripts/views_sta.tcl \
-		> $(VIEWS_WORK)/committed_sta_shift.log 2>&1 || status=1; \
-	$(VIEW_ENV) CORNER=slow MODE=shift COMPARE=$(VIEWS_WORK)/committed_sta_shift.log sta -no_splash -exit \
-		-threads $(NUM_CORES) scripts/views_sta.tcl > $(VIEWS_WORK)/check_sta_shift.log 2>&1 || status=1; \
-	$(VIEW_ENV) CORNER=slow NETLIST=power sta -no_splash -exit -threads $(NUM_CORES) scripts/views_sta.tcl \
-		> $(VIEWS_WORK)/check_power_netlist.log 2>&1 || status=1; \
+	for mode in func shift; do \
+		$(VIEW_ENV) CHECK=sdc MODE=$$mode CONSTRAINTS=committed $(VIEW_STA) scripts/views_sta.tcl \
+			> $(VIEWS_WORK)/committed_sdc_$$mode.log 2>&1 || status=1; \
+		$(VIEW_ENV) CHECK=sdc MODE=$$mode COMPARE=$(VIEWS_WORK)/committed_sdc_$$mode.log $(VIEW_STA) scripts/views_sta.tcl \
+			> $(VIEWS_WORK)/check_sdc_$$mode.log 2>&1 || status=1; \
+	done; \
+	$(VIEW_ENV) CHECK=power $(VIEW_STA) scripts/views_sta.tcl > $(VIEWS_WORK)/check_power_netlist.log 2>&1 || status=1; \
 	$(PYTHON_EXE) scripts/views_gds.py $(VIEWS)/xhci_sched.gds $(VIEWS)/xhci_sched.lef $(KIT)/sg13g2.map \
 		> $(VIEWS_WORK)/check_gds.log 2>&1 || status=1; \
 	grep -h -E '^(FAIL|views_|timing)' $(VIEWS_WORK)/committed_*.log $(VIEWS_WORK)/check_*.log; \

@@ -47,9 +47,10 @@ view                        written by                            read back by
 ``xhci_sched_slow.spef``    OpenRCX, the capacitance scaled by    OpenSTA with the netlist: every driver
 and the others              1.12 (slow), 1.0 (typical) and 0.88   annotated
                             (fast), as sign-off does
-``xhci_sched_func.sdc``,    ``write_sdc`` after the committed     OpenSTA: the file reads alone and creates
-``xhci_sched_shift.sdc``    constraints were read with the        both clocks, and ``check_setup`` is clean
-                            built tree and slow parasitics
+``xhci_sched_func.sdc``,    ``write_sdc`` after the committed     OpenSTA: the file sources nothing, creates
+``xhci_sched_shift.sdc``    constraints were read with the        both clocks, leaves nothing unconstrained
+                            built tree and the parasitics of      and times the netlist as the committed
+                            all three corners                     constraints do
 ==========================  ====================================  ============================================
 
 The netlist without supplies leaves out fill, decap and antenna diode cells,
@@ -66,10 +67,15 @@ and ground pg_pins, with a voltage map at the corner's nominal voltage (1.08,
 1.20 and 1.32 V).
 
 The SDC's port budgets are set against the registers' mean clock arrival
-(section Port budgets). ``write_sdc`` gives the reference of each budget as the
-clock pin of a named register, so the written file needs none of the sign-off
-helpers that chose it. Each SDC holds the constraints of one mode as the block
-was timed, drivers and loads included.
+(section Port budgets). The SDC is written in a session with all three corners
+loaded, so that each budget's reference is the register whose clock arrives
+nearest the mean at every corner, and ``write_sdc`` names that register's clock
+pin. The written file therefore needs none of the sign-off helpers that chose
+it. Each SDC holds the constraints of one mode as the block was timed, drivers
+and loads included. The read-back times the netlist at the three corners with
+the written SDC and with the committed constraints, and the worst and total
+slacks must agree within 5 ps and 0.5%, since a register a few picoseconds
+from the first choice may be chosen afresh.
 
 Outline and layers
 ------------------

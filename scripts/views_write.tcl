@@ -1,6 +1,6 @@
 # Hand-off SDC of one mode, and in the functional mode the LEF abstract and the netlists
-# Usage: openroad -exit scripts/views_write.tcl, with ODB, MODE (func or shift), VIEWS the hand-off folder holding
-# xhci_sched_slow.spef, and SRAM_LIBS the folder of the SRAM Liberty copies
+# Usage: openroad -exit scripts/views_write.tcl, with ODB, MODE (func or shift), VIEWS the hand-off folder holding the
+# three corners' SPEF, and SRAM_LIBS the folder of the SRAM Liberty copies
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
@@ -8,17 +8,23 @@ set platform $flow_home/platforms/ihp-sg13g2
 set mode $::env(MODE)
 set views $::env(VIEWS)
 
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach view [glob $::env(SRAM_LIBS)/*_slow_1p08V_125C.lib] {
-    read_liberty $view
+# Constraints
+# The port budgets are set against the register whose clock arrives nearest the mean at every corner, which needs the
+# tree and the parasitics of all three corners. write_sdc then gives that register by name, so the file reads without
+# the sign-off helpers that chose it.
+set corners {slow typical fast}
+define_corners {*}$corners
+foreach corner $corners stdcell {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C} \
+    sram {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C} {
+    read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$stdcell.lib
+    foreach view [glob $::env(SRAM_LIBS)/*_$sram.lib] {
+        read_liberty -corner $corner $view
+    }
 }
 read_db $::env(ODB)
-
-# Constraints
-# The port budgets are set against the registers' mean clock arrival, which needs the tree and the parasitics.
-# write_sdc then gives the reference register of each budget by name, so the file reads without the sign-off
-# helpers that chose it.
-read_spef $views/xhci_sched_slow.spef
+foreach corner $corners {
+    read_spef -corner $corner $views/xhci_sched_$corner.spef
+}
 set ::clock_tree_built 1
 read_sdc $root/constraints/$mode.sdc
 write_sdc -no_timestamp -digits 4 $views/xhci_sched_$mode.sdc
