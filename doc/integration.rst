@@ -77,6 +77,31 @@ the written SDC and with the committed constraints, and the worst and total
 slacks must agree within 5 ps and 0.5%, since a register a few picoseconds
 from the first choice may be chosen afresh.
 
+Each read-back was seen to fail once on a broken copy of its view. The copies
+were made from views of the placement and clock-tree databases of the current
+flow, with placement parasitics written as SPEF, since no routed database
+existed yet.
+
+====================  ==============================================  ==============================================
+view                  broken copy                                     what the read-back printed
+====================  ==============================================  ==============================================
+LEF                   ``burst_data[0]`` moved 6 um in from the east   ``burst_data[0]`` has other shapes than in
+                      edge                                            the database, and lies off the edges
+Liberty               pin ``cpl_ready`` removed from the slow model   LEF pin ``cpl_ready`` is missing from the
+                                                                      model, and has no clock-to-output arc
+GDS                   the label ``reg_ack`` removed                   no label ``reg_ack`` on its pin rectangles
+SDC                   a ``source`` of the sign-off helpers added      the SDC sources a file outside the hand-off
+SDC                   ``create_clock`` of ``core_clk`` removed        no clock ``core_clk``, and check_setup
+                                                                      reports the endpoints it leaves
+SDC                   output budget of ``reg_ack`` raised by 2 ns     setup WNS differs from the committed
+                                                                      constraints' at the typical and fast corners
+SPEF                  one loaded net removed                          one loaded driver has no parasitics
+netlist with          one VDD connection removed                      one instance fewer has VDD on net VDD; the
+supplies                                                              unbroken netlist of these databases fails as
+                                                                      well, since their placement buffers are not
+                                                                      yet connected to the supplies
+====================  ==============================================  ==============================================
+
 Outline and layers
 ------------------
 
