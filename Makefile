@@ -98,66 +98,102 @@ insertion-delay:
 # Hand-off views of a routed revision
 # GDS, LEF abstract, Liberty models and SPEF at the slow, typical and fast corners, netlists with and without
 # supplies, and the SDC of each mode, each read back by the tool that consumes it. VIEWS_ODB and VIEWS_GDS name the
-# revision's database and GDS; the views land in VIEWS, and the logs and read-back files beside it.
+# revision's database and GDS; the views land in VIEWS, and the logs and read-back files beside it. The sessions are
+# independent where they can be, so make -j2 with NUM_CORES=1 runs two of them at once.
 VIEWS_ODB ?= $(RESULTS)/6_final.odb
 VIEWS_GDS ?= $(RESULTS)/6_final.gds
 VIEWS ?= build/views/base
 VIEWS_WORK = $(VIEWS)_work
 KIT := $(FLOW_HOME)/platforms/ihp-sg13g2
 VIEW_LIBS := build/views/platform
+VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
 SRAM_NAMES := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 SRAM_VIEWS := $(foreach name,$(SRAM_NAMES),$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(VIEW_LIBS)/$(name)_$(corner).lib))
 VIEW_LEFS := $(KIT)/lef/sg13g2_stdcell.lef $(foreach name,$(SRAM_NAMES),$(KIT)/lef/$(name).lef)
 VIEW_ENV = ODB=$(VIEWS_ODB) VIEWS=$(VIEWS) SRAM_LIBS=$(VIEW_LIBS) FLOW_HOME=$(FLOW_HOME)
 VIEW_OPENROAD = openroad -no_splash -exit -threads $(NUM_CORES)
 VIEW_STA = sta -no_splash -exit -threads $(NUM_CORES)
+VIEW_FILES := $(VIEWS)/xhci_sched.gds $(VIEWS)/xhci_sched.lef $(VIEWS)/xhci_sched.v $(VIEWS)/xhci_sched_power.v \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/xhci_sched_$(corner).spef $(VIEWS)/xhci_sched_$(corner).lib) \
+	$(foreach mode,$(VIEW_MODES),$(VIEWS)/xhci_sched_$(mode).sdc)
 
 # The SRAM views give A_DOUT a max_capacitance of 6.4e-14 in pF; the copies read 0.064 pF, as the flow's do.
 $(VIEW_LIBS)/%.lib: $(KIT)/lib/%.lib
 	mkdir -p $(VIEW_LIBS)
 	sed 's/max_capacitance  : "6.4e-14"/max_capacitance : 0.064/' $< > $@
 
-.PHONY: views views-check
-views: $(SRAM_VIEWS)
+.PHONY: views views-files views-check
+views:
 	test -f $(VIEWS_ODB) && test -f $(VIEWS_GDS)
 	rm -rf $(VIEWS) $(VIEWS_WORK)
 	mkdir -p $(VIEWS) $(VIEWS_WORK)
-	for corner in slow typical fast; do \
-		$(VIEW_ENV) CORNER=$$corner $(VIEW_OPENROAD) scripts/views_corner.tcl > $(VIEWS_WORK)/spef_$$corner.log 2>&1 || exit 1; \
-	done
-	for mode in func shift; do \
-		$(VIEW_ENV) MODE=$$mode $(VIEW_OPENROAD) scripts/views_write.tcl > $(VIEWS_WORK)/write_$$mode.log 2>&1 || exit 1; \
-	done
-	ODB=$(VIEWS_ODB) DUMP=$(VIEWS_WORK)/pins.txt $(VIEW_OPENROAD) scripts/pin_dump.tcl > $(VIEWS_WORK)/pins.log
-	$(PYTHON) scripts/pins.py antenna $(VIEWS_WORK)/pins.txt $(VIEWS)/xhci_sched.lef $(VIEW_LEFS)
-	grep -v '^set_driving_cell' $(VIEWS)/xhci_sched_func.sdc > $(VIEWS_WORK)/model.sdc
-	for corner in slow typical fast; do \
-		$(VIEW_ENV) CORNER=$$corner MODEL_SDC=$(VIEWS_WORK)/model.sdc $(VIEW_OPENROAD) scripts/views_corner.tcl \
-			> $(VIEWS_WORK)/model_$$corner.log 2>&1 || exit 1; \
-		$(PYTHON) scripts/views_liberty.py $(VIEWS)/xhci_sched_$$corner.lib || exit 1; \
-	done
-	cp $(VIEWS_GDS) $(VIEWS)/xhci_sched.gds
-	$(MAKE) --no-print-directory views-check VIEWS=$(VIEWS) VIEWS_ODB=$(VIEWS_ODB)
+	$(MAKE) --no-print-directory views-files
+	$(MAKE) --no-print-directory views-check
 
-# Each view read back once; any miss fails the target at the end.
-views-check: $(SRAM_VIEWS)
-	status=0; \
-	$(VIEW_ENV) CHECK=lef $(VIEW_OPENROAD) scripts/views_check.tcl > $(VIEWS_WORK)/check_lef.log 2>&1 || status=1; \
-	$(VIEW_ENV) CHECK=liberty $(VIEW_OPENROAD) scripts/views_check.tcl > $(VIEWS_WORK)/check_liberty.log 2>&1 || status=1; \
-	for corner in slow typical fast; do \
-		$(VIEW_ENV) CHECK=spef CORNER=$$corner $(VIEW_STA) scripts/views_sta.tcl > $(VIEWS_WORK)/check_spef_$$corner.log 2>&1 || status=1; \
-	done; \
-	for mode in func shift; do \
-		$(VIEW_ENV) CHECK=sdc MODE=$$mode CONSTRAINTS=committed $(VIEW_STA) scripts/views_sta.tcl \
-			> $(VIEWS_WORK)/committed_sdc_$$mode.log 2>&1 || status=1; \
-		$(VIEW_ENV) CHECK=sdc MODE=$$mode COMPARE=$(VIEWS_WORK)/committed_sdc_$$mode.log $(VIEW_STA) scripts/views_sta.tcl \
-			> $(VIEWS_WORK)/check_sdc_$$mode.log 2>&1 || status=1; \
-	done; \
-	$(VIEW_ENV) CHECK=power $(VIEW_STA) scripts/views_sta.tcl > $(VIEWS_WORK)/check_power_netlist.log 2>&1 || status=1; \
-	$(PYTHON_EXE) scripts/views_gds.py $(VIEWS)/xhci_sched.gds $(VIEWS)/xhci_sched.lef $(KIT)/sg13g2.map \
-		> $(VIEWS_WORK)/check_gds.log 2>&1 || status=1; \
-	grep -h -E '^(FAIL|views_|timing)' $(VIEWS_WORK)/committed_*.log $(VIEWS_WORK)/check_*.log; \
-	exit $$status
+views-files: $(VIEW_FILES)
+
+$(VIEWS)/xhci_sched_%.spef: $(SRAM_VIEWS)
+	$(VIEW_ENV) CORNER=$* $(VIEW_OPENROAD) scripts/views_corner.tcl > $(VIEWS_WORK)/spef_$*.log 2>&1
+
+$(VIEWS)/xhci_sched_%.sdc: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/xhci_sched_$(corner).spef)
+	$(VIEW_ENV) MODE=$* $(VIEW_OPENROAD) scripts/views_write.tcl > $(VIEWS_WORK)/write_$*.log 2>&1
+
+$(VIEWS)/xhci_sched.v $(VIEWS)/xhci_sched_power.v $(VIEWS_WORK)/abstract.lef &:
+	$(VIEW_ENV) MODE=design ABSTRACT=$(VIEWS_WORK)/abstract.lef $(VIEW_OPENROAD) scripts/views_write.tcl \
+		> $(VIEWS_WORK)/write_design.log 2>&1
+
+$(VIEWS)/xhci_sched.lef: $(VIEWS_WORK)/abstract.lef
+	ODB=$(VIEWS_ODB) DUMP=$(VIEWS_WORK)/pins.txt $(VIEW_OPENROAD) scripts/pin_dump.tcl > $(VIEWS_WORK)/pins.log 2>&1
+	cp $(VIEWS_WORK)/abstract.lef $@.new
+	$(PYTHON) scripts/pins.py antenna $(VIEWS_WORK)/pins.txt $@.new $(VIEW_LEFS)
+	mv $@.new $@
+
+$(VIEWS_WORK)/model.sdc: $(VIEWS)/xhci_sched_func.sdc
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS)/xhci_sched_%.lib: $(VIEWS)/xhci_sched_%.spef $(VIEWS_WORK)/model.sdc
+	$(VIEW_ENV) CORNER=$* MODEL_SDC=$(VIEWS_WORK)/model.sdc $(VIEW_OPENROAD) scripts/views_corner.tcl \
+		> $(VIEWS_WORK)/model_$*.log 2>&1
+	$(PYTHON) scripts/views_liberty.py $@
+
+$(VIEWS)/xhci_sched.gds: $(VIEWS_GDS)
+	cp $< $@
+
+# Each view read back once. A read-back records its status and never stops the others; any miss fails views-check
+# at the end.
+CHECK_LOGS := $(VIEWS_WORK)/check_lef.log $(VIEWS_WORK)/check_liberty.log $(VIEWS_WORK)/check_power.log \
+	$(VIEWS_WORK)/check_gds.log $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/check_spef_$(corner).log) \
+	$(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/check_sdc_$(mode).log)
+RECORD = > $@ 2>&1; echo $$? > $@.status
+.PRECIOUS: $(VIEWS_WORK)/committed_sdc_%.log $(VIEWS_WORK)/model.sdc $(VIEWS_WORK)/abstract.lef
+
+views-check: $(CHECK_LOGS)
+	@grep -h -E '^(FAIL|views_|timing)' $(VIEWS_WORK)/committed_*.log $(CHECK_LOGS)
+	@status=0; for log in $(CHECK_LOGS) $(VIEWS_WORK)/committed_sdc_func.log $(VIEWS_WORK)/committed_sdc_shift.log; do \
+		test "$$(cat $$log.status 2>/dev/null)" = 0 || { echo "FAIL $$log"; status=1; }; \
+	done; exit $$status
+
+$(VIEWS_WORK)/check_lef.log: $(VIEWS)/xhci_sched.lef
+	$(VIEW_ENV) CHECK=lef $(VIEW_OPENROAD) scripts/views_check.tcl $(RECORD)
+
+$(VIEWS_WORK)/check_liberty.log: $(VIEWS)/xhci_sched.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/xhci_sched_$(corner).lib)
+	$(VIEW_ENV) CHECK=liberty $(VIEW_OPENROAD) scripts/views_check.tcl $(RECORD)
+
+$(VIEWS_WORK)/check_spef_%.log: $(VIEWS)/xhci_sched_%.spef $(VIEWS)/xhci_sched.v $(SRAM_VIEWS)
+	$(VIEW_ENV) CHECK=spef CORNER=$* $(VIEW_STA) scripts/views_sta.tcl $(RECORD)
+
+$(VIEWS_WORK)/committed_sdc_%.log: $(VIEWS)/xhci_sched.v $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/xhci_sched_$(corner).spef)
+	$(VIEW_ENV) CHECK=sdc MODE=$* CONSTRAINTS=committed $(VIEW_STA) scripts/views_sta.tcl $(RECORD)
+
+$(VIEWS_WORK)/check_sdc_%.log: $(VIEWS)/xhci_sched_%.sdc $(VIEWS_WORK)/committed_sdc_%.log
+	$(VIEW_ENV) CHECK=sdc MODE=$* COMPARE=$(VIEWS_WORK)/committed_sdc_$*.log $(VIEW_STA) scripts/views_sta.tcl $(RECORD)
+
+$(VIEWS_WORK)/check_power.log: $(VIEWS)/xhci_sched_power.v $(SRAM_VIEWS)
+	$(VIEW_ENV) CHECK=power $(VIEW_STA) scripts/views_sta.tcl $(RECORD)
+
+$(VIEWS_WORK)/check_gds.log: $(VIEWS)/xhci_sched.gds $(VIEWS)/xhci_sched.lef
+	$(PYTHON_EXE) scripts/views_gds.py $(VIEWS)/xhci_sched.gds $(VIEWS)/xhci_sched.lef $(KIT)/sg13g2.map $(RECORD)
 
 # Generated tables of the integration notes: pins, antenna areas, supply stripes and scan chains of a routed database
 TABLES_ODB ?= $(RESULTS)/6_final.odb

@@ -20,7 +20,9 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of one routed revision into ``build/views/base``
-and reads each one back with the tool that consumes it. ``VIEWS_ODB`` and
+and reads each one back with the tool that consumes it. Its sessions are
+independent where they can be, so ``make -j2 views NUM_CORES=1`` runs two at
+once. ``VIEWS_ODB`` and
 ``VIEWS_GDS`` name another revision's database and GDS, and ``VIEWS`` its
 folder. The logs and the files of the read-back go beside it, in
 ``build/views/base_work``. Any miss fails the target at the end.

@@ -1,12 +1,36 @@
-# Hand-off SDC of one mode, and in the functional mode the LEF abstract and the netlists
-# Usage: openroad -exit scripts/views_write.tcl, with ODB, MODE (func or shift), VIEWS the hand-off folder holding the
-# three corners' SPEF, and SRAM_LIBS the folder of the SRAM Liberty copies
+# Hand-off SDC of one mode, or the netlists and the LEF abstract
+# Usage: openroad -exit scripts/views_write.tcl, with ODB and VIEWS the hand-off folder, and either MODE (func or
+# shift) with the three corners' SPEF in VIEWS and SRAM_LIBS the folder of the SRAM Liberty copies, or MODE=design
+# with ABSTRACT naming the LEF to write
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 set platform $flow_home/platforms/ihp-sg13g2
 set mode $::env(MODE)
 set views $::env(VIEWS)
+
+if {$mode eq "design"} {
+    read_db $::env(ODB)
+
+    # Netlists, without and with supply connections
+    # The first leaves out fill, decap and antenna diode cells, as the flow's own netlist does. The second keeps
+    # every instance, since decaps and diodes are devices that a layout-versus-schematic run will find.
+    set physical_only {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}} { lappend physical_only [$master getName] }
+        }
+    }
+    write_verilog -remove_cells $physical_only $views/xhci_sched.v
+    write_verilog -include_pwr_gnd $views/xhci_sched_power.v
+
+    # Abstract
+    # Every layer that holds the block's wires, Metal1 to TopMetal1, is blocked over the whole block, which leaves
+    # TopMetal2 free for the chip.
+    write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT)
+    puts "views_write: netlists and LEF abstract written"
+    exit
+}
 
 # Constraints
 # The port budgets are set against the register whose clock arrives nearest the mean at every corner, which needs the
@@ -29,24 +53,3 @@ set ::clock_tree_built 1
 read_sdc $root/constraints/$mode.sdc
 write_sdc -no_timestamp -digits 4 $views/xhci_sched_$mode.sdc
 puts "views_write: $views/xhci_sched_$mode.sdc written"
-if {$mode ne "func"} {
-    exit
-}
-
-# Netlists, without and with supply connections
-# The first leaves out fill, decap and antenna diode cells, as the flow's own netlist does. The second keeps every
-# instance, since decaps and diodes are devices that a layout-versus-schematic run will find.
-set physical_only {}
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}} { lappend physical_only [$master getName] }
-    }
-}
-write_verilog -remove_cells $physical_only $views/xhci_sched.v
-write_verilog -include_pwr_gnd $views/xhci_sched_power.v
-
-# Abstract
-# Every layer that holds the block's wires, Metal1 to TopMetal1, is blocked over the whole block, which leaves
-# TopMetal2 free for the chip.
-write_abstract_lef -bloat_occupied_layers $views/xhci_sched.lef
-puts "views_write: netlists and LEF abstract written"
