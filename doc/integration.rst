@@ -75,9 +75,9 @@ nearest the mean at every corner, and ``write_sdc`` names that register's clock
 pin. The written file therefore needs none of the sign-off helpers that chose
 it. Each SDC holds the constraints of one mode as the block was timed, drivers
 and loads included. The read-back times the netlist at the three corners with
-the written SDC and with the committed constraints, and the worst and total
-slacks must agree within 5 ps and 0.5%, since a register a few picoseconds
-from the first choice may be chosen afresh.
+the written SDC and with the committed constraints, and each worst and total
+slack must agree within 5 ps plus 0.5% of its value, since a register a few
+picoseconds from the first choice may be chosen afresh.
 
 Each read-back was seen to fail once on a broken copy of its view. The copies
 were made from views of the placement and clock-tree databases of the current
@@ -95,8 +95,8 @@ GDS                   the label ``reg_ack`` removed                   no label `
 SDC                   a ``source`` of the sign-off helpers added      the SDC sources a file outside the hand-off
 SDC                   ``create_clock`` of ``core_clk`` removed        no clock ``core_clk``, and check_setup
                                                                       reports the endpoints it leaves
-SDC                   output budget of ``reg_ack`` raised by 2 ns     setup WNS differs from the committed
-                                                                      constraints' at the typical and fast corners
+SDC                   the register port's output delays raised from   setup WNS differs from the committed
+                      3.9 to 5.9 ns                                   constraints' at the typical and fast corners
 SPEF                  one loaded net removed                          one loaded driver has no parasitics
 netlist with          one VDD connection removed                      one instance fewer has VDD on net VDD; the
 supplies                                                              unbroken netlist of these databases fails as
