@@ -158,7 +158,8 @@ both clocks, so that the block balances with the link layers, the transfer
 engine and the ring manager on the same clocks. The SRAM clock pins are hung on
 the tree at about 2.2 ns at the slow corner, at the early end of the registers
 (the specification, section Clock tree). The table below is for the
-signed-off database, measured with ``make insertion-delay`` at each corner.
+signed-off database. ``make insertion-delay`` measures the slow and fast
+corners, and no script of ours measures the typical corner yet.
 
 ==============  ================  ================  ================  ================
 clock           figure            slow              typical           fast
