@@ -98,7 +98,7 @@ SDC                   ``create_clock`` of ``core_clk`` removed        no clock `
 SDC                   the register port's output delays raised from   setup WNS differs from the committed
                       3.9 to 5.9 ns                                   constraints' at the typical and fast corners
 SPEF                  one loaded net removed                          one loaded driver has no parasitics
-netlist with          one VDD connection removed                      one instance fewer has VDD on net VDD; the
+netlist with          one VDD connection removed                      one instance fewer has VDD on net VDD, and the
 supplies                                                              unbroken netlist of these databases fails as
                                                                       well, since their placement buffers are not
                                                                       yet connected to the supplies
@@ -254,8 +254,8 @@ port         ``core_rst_n`` alone, to the end of the       ``link_rst_n`` alone
 ``burst``    ``burst_valid`` low                          commands go on
 ``cpl``      ``cpl_ready`` low                            completions go on
 ``db``       ``db_ready`` low                             doorbells go on
-``reg``      no ``reg_ack``; a request is served after    accesses go on
-             the sweep
+``reg``      no ``reg_ack``, and a request is served      accesses go on
+             after the sweep
 ===========  ===========================================  ===========================================
 
 A core reset starts the initialization sweep, which writes every one of the
@@ -283,9 +283,9 @@ clock domain: chains 0 and 1 hold the ``link_clk`` flops and chains 2 to 15 the
 ==============  ========================================================================
 port            use
 ==============  ========================================================================
-``scan_en``     1 shifts every chain; it is also the test enable of every clock gate
+``scan_en``     1 shifts every chain, and it is also the test enable of every clock gate
                 (``sg13g2_slgcp_1``), so gated flops shift
-``test_mode``   1 in every test mode; the resets then come straight from their pins
+``test_mode``   1 in every test mode, so that the resets come straight from their pins
 ``scan_in``     chain inputs, bit n into chain n
 ``scan_out``    chain outputs, bit n from the last flop of chain n
 ==============  ========================================================================
