@@ -290,6 +290,12 @@ port            use
 ``scan_out``    chain outputs, bit n from the last flop of chain n
 ==============  ========================================================================
 
+On the clock-tree database of the current flow, each ``scan_out`` pin is
+driven straight by the Q output of its chain's last flop, whose net also feeds
+functional logic, while every other output has a buffer of its own at the
+port. The chip's load on ``scan_out`` therefore adds to a functional net, so it
+must stay within the 20 fF that the constraints assume.
+
 The shift mode has both clocks at 40 ns (25 MHz) with ``scan_en`` =
 ``test_mode`` = 1. The constraints time the functional and the shift modes, and
 no capture mode is timed. A shift of every chain is simulated on the routed
