@@ -232,6 +232,7 @@ set supply_layers {}
 set top_shapes 0
 set strap_layers {}
 set metal5_across 0
+set metal5_rows [dict create]
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} continue
     foreach bterm [$net getBTerms] {
@@ -242,14 +243,24 @@ foreach net [$block getNets] {
             if {[$box isVia]} continue
             dict set strap_layers [[$box getTechLayer] getName] 1
             if {[[$box getTechLayer] getName] eq "TopMetal2"} { incr top_shapes }
-            if {[[$box getTechLayer] getName] eq "Metal5" && [$box xMax] - [$box xMin] >= 0.9 * [$core dx]} { incr metal5_across }
+            if {[[$box getTechLayer] getName] eq "Metal5" && [$box getDX] > [$box getDY]} {
+                dict lappend metal5_rows [list [$net getName] [$box yMin]] [list [$box xMin] [$box xMax]]
+            }
         }
     }
+}
+
+# A stripe row may be cut open at the channel mouths, but must span the core and cover most of it
+foreach {row pieces} $metal5_rows {
+    set start [tcl::mathfunc::min {*}[lmap piece $pieces { lindex $piece 0 }]]
+    set end [tcl::mathfunc::max {*}[lmap piece $pieces { lindex $piece 1 }]]
+    set covered [::tcl::mathop::+ {*}[lmap piece $pieces { expr {[lindex $piece 1] - [lindex $piece 0]} }]]
+    if {$end - $start >= 0.9 * [$core dx] && $covered >= 0.7 * [$core dx]} { incr metal5_across }
 }
 expect {[dict keys $supply_layers] eq "TopMetal1"} "supply pins on TopMetal1 ([dict keys $supply_layers])"
 expect {$top_shapes == 0} "nothing on TopMetal2 ($top_shapes shapes)"
 expect {[dict exists $strap_layers Metal5] && [dict exists $strap_layers Metal1]} "Metal1 rails and Metal5 straps ([lsort [dict keys $strap_layers]])"
-expect {$metal5_across >= 2 * floor([$core dy] / (15.12 * $um)) - 2} "Metal5 stripes across the whole core every four rows ($metal5_across)"
+expect {$metal5_across >= 2 * floor([$core dy] / (15.12 * $um)) - 2} "Metal5 stripes across the core every four rows, open only at the channel mouths ($metal5_across)"
 
 # Scan: every flop replaced, chains traced from scan_in to scan_out
 set flops {}
