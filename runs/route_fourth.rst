@@ -96,9 +96,24 @@ The repair at global route ended at -4.54 ns (TNS -1,025 ns) in the functional
 view, with hold at -0.91 ns. The clock reached ``u_burst_scheduler.store_data_p``
 at 4.43 ns against 3.12 ns after the tree.
 
+Detailed routing
+----------------
+
 Detailed routing started with this overflow and with setup far from met,
 against the rule of starting only with timing nearly met, so that the design
-has a routed database on which sign-off, the closure ECO and the hand-off
-views can be tried with the flow on sign-off's view. The global-route trials
-of the record Global route trials, run beside it, fix both the overflow and
-most of the setup gap.
+would have a routed database on which sign-off, the closure ECO and the
+hand-off views could be tried with the flow on sign-off's view. It did not
+converge. The violations after each round, at 8 threads::
+
+    45002  17896  17032  1117  748  721  717  662  644  644  644  641  641
+
+From the ninth round on they stayed at about 640, Metal4 shorts (540) and
+spacing (72) against VDD and VSS over the south tracker pair (x = 1,300 to
+1,900 um, y = 200 to 300 um), where global routing had overflowed, with a
+ready-list head net (``head_index[21]``) among the signals. The run was stopped
+in its thirteenth round after 2 h 34 min, and no routed database, sign-off run
+or ECO trial came of it.
+
+The global-route trials of the record Global route trials, run beside it, took
+the overflow from 444 to 8 and most of the setup gap with it; the next route
+starts from them.
