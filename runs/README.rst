@@ -208,3 +208,43 @@ does not apply. Each name links to its record in this folder.
      - 0 on gcd
      - --
      - no figure of the design's routed database; eco-limits, eco-grid and antenna-strict each failed on a bad input
+   * - `place_sram_registers <place_sram_registers.rst>`_
+     - 611925a RTL, flow of af6c2f3, 4 threads
+     - detailed placement
+     - -5.90 (-3.11 without)
+     - -3,184.5 (-557.5 without)
+     - --
+     - --
+     - --
+     - 1,357 write-queue registers fixed at the bank pins
+     - dropped: the head-entry mux stayed in the pipeline centre, 847 um from the pin
+   * - `route_fourth <route_fourth.rst>`_
+     - 611925a RTL, flow of af6c2f3, 8 threads
+     - detailed routing, stopped in round 13
+     - -3.11 placed, -4.54 at global route
+     - -557.5 placed, -1,025 at global route
+     - -0.91 at global route
+     - 433
+     - 641 after round 9 and on
+     - 61% utilization at global route
+     - first run with the flow on sign-off's maximum RC; Metal4 shorts to the supplies over the south tracker pair, not converging
+   * - `grt_trials <grt_trials.rst>`_
+     - 611925a RTL, flow of a56210f to ac9da33, 4 threads
+     - global route
+     - -1.34
+     - -124.4
+     - -0.09
+     - 444 (8 with the Metal5 stripes cut open 100 um inside the mouths)
+     - --
+     - 2,155,623 um2
+     - slew margin 60, scan order by clock subtree, tracker blockages, mouths of every macro group cleared
+   * - `grt_round5 <grt_round5.rst>`_
+     - 2edcc4e (delay script), 7378fea (area script), 4 threads
+     - global route
+     - -0.72 (delay), -1.37 (area)
+     - -3.0 (delay), -167.3 (area)
+     - +0.04 (delay), +0.01 (area)
+     - 0 (delay), 1,449 (area)
+     - --
+     - 53.6% (delay) and 52.8% (area) starting utilization
+     - the round's RTL and flow; the delay script routes clean at global route but misses the utilization

@@ -77,8 +77,8 @@ both would change with the RTL. In a copy of the model with slot A's C1 rule
 changed the same way (``take_a`` without its queue test), rumur finds no
 error in 2,447,843 states (2 threads, 72 s).
 
-We measured the change on a copy of the RTL outside the repository, since the
-RTL is not ours to edit. Sign-off's bench and coverage checks pass on the
+We measured the change first on a copy of the RTL outside the repository,
+before it landed in ``55c18a7``. Sign-off's bench and coverage checks pass on the
 copy, 16 of 16 and 3 of 3 items, with ``bench_event_rate_pct=99.52``,
 ``bench_burst_rate_pct=99.57`` and ``bench_erdy_latency_cycles=8``. The
 seeds give:

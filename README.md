@@ -7,125 +7,111 @@ issues one burst command per core cycle to the transfer engine. It is built
 flat in IHP SG13G2 with 12 SRAMs, at 7.8 ns on `core_clk` and 8.0 ns on
 `link_clk`; a timing ECO on the signed-off database is to close 7.5 ns.
 
-![Routed layout of the first full pass: Metal2 blue, Metal3 green, Metal4 yellow, Metal5 red, TopMetal1 supply pins grey (record Third route)](runs/layout_routed.png)
+![Global-route database of the timing round (run A of the record Global route of the timing round): the twelve SRAMs, standard-cell density in 40 um squares and the pins on each edge, drawn by scripts/readme_picture.py](runs/layout_grt.png)
 
-The design is not signed off. The first full pass has run: RTL frozen at
-`611925a` (timing round 4), the flow of `d5a5c21` (unchanged to `aeea0f9`)
-from an empty build folder through the clock tree, global and detailed routing (clean), fill and GDS,
-and a complete sign-off run in both modes on that database (records Third
-route and First sign-off run). It printed SIGNOFF FAIL, failing antenna,
-slack, clocks and electrical; those four were put on `signoff/pending` after
-the run, with their figures and causes, and no full run has been made with
-the list in place. Logic, equivalence, crossings, LVS, the kit's DRC deck,
-routing, grid, power and IR pass; setup misses by 3.91 ns at the slow corner,
-hold by up to 0.27 ns at the fast corner, and slew, capacitance, clock skew,
-clock slew and 14 antenna nets miss too. The routed figures below come from
-that pass; the bench, coverage and mutant figures from the same sign-off
-run; the placed-slack figures from the earlier placement records. Each row
-names the record under `runs/`.
+The design is not signed off. The last complete sign-off run is the first
+full pass (RTL `611925a`, flow `d5a5c21`, records Third route and First
+sign-off run), which printed SIGNOFF FAIL on slack, clocks, electrical and
+antenna, with logic, equivalence, crossings, LVS, the kit's DRC deck, routing,
+grid, power and IR passing. Those figures stand in the table where no later
+run has measured the same thing.
+
+Since then the flow times every stage with sign-off's slow corner (the
+extraction's capacitance times 1.12), and a timing round after the freeze has
+changed the RTL and the flow. The fourth route, with the flow on that view
+and the freeze RTL, did not converge in detailed routing (641 violations over
+the south tracker pair, where global routing had overflowed) and was stopped.
+The fixes found beside it (slew margins, the channel mouths' grid, tracker
+channel blockages, scan order by clock subtree, a clock tree built from its
+sinks) and the round's RTL were then taken to global route twice: with ABC's
+delay script global routing is free of overflow and setup misses by only
+0.72 ns (TNS 3.0 ns), but the starting utilization is 53.6% against 52% +- 1;
+with the area script, which the flow keeps, the utilization is 52.8% and
+global routing overflows in the bank channels. Neither was routed in detail,
+so no sign-off run has been made on this RTL. The round's figures below come
+from the RTL of `2edcc4e`, unchanged since, built with the flow of `2edcc4e`
+(delay script) and of `7378fea` (area script), each row naming its record.
 
 ## Targets and measured results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at the slow corner | 7.8 ns | WNS -3.91 ns, TNS -662.5 ns, 1,553 of 17,200 endpoints (functional mode, extracted, maximum RC) | signoff_first |
-| hold, every corner and mode | met | -0.18 ns slow, -0.21 ns typical, -0.27 ns fast (50 endpoints at the fast corner): scan inputs, the bank-3 drain-patch registers' data inputs (-0.20 ns) and three bank-0 SRAM inputs (-0.02 ns) | signoff_first |
-| placed WNS, before the clock tree | about -0.39 ns | -1.22 ns (80 um channels, 4 threads), -1.44 ns (120 um channels, 8 threads) | place_round4, route_second |
-| event rate on the workload run | at least 99% | 99.29% | signoff_first |
-| burst rate on the workload run | at least 99% | 99.57% | signoff_first |
-| ERDY latency without contention | at most 10 cycles | 8 cycles | signoff_first |
-| bench runs | all pass | 12 of 12, and on the synthesized and routed netlists | signoff_first |
-| coverage | 90% of lines and branches | 100% and 99.27% | signoff_first |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | signoff_first |
-| logic cells | about 31,000 planned (bar 93,000) | 64,229 | signoff_first |
-| outline | 4:3 at 52% starting utilization | die 2,207.04 x 1,655.64 um, core 2,176.32 x 1,625.40 um, 52.0% | signoff_first (make check-floorplan) |
-| static IR drop | 3% (36 mV) per rail | 0.20% (2.41 mV) on VDD, 1.60 mV on VSS, at 75.2 mW | signoff_first |
-| insertion delay | at most 3.0 ns | 3.57 ns (3.75 ns derated) on `core_clk` at the slow corner, 2.06 ns fast; `link_clk` 1.39 ns | signoff_first (make insertion-delay) |
-| port-register clock skew | within 0.5 ns of the mean arrival | 0.515 ns on `core_clk` at the slow corner (2 of 411 registers), 0.08 ns on `link_clk` | signoff_first |
-| clock slew | at most 150 ps at the typical corner | 656 ps at 25 drain-patch registers of bank 3 | signoff_first |
-| slew and capacitance | Liberty and SDC limits | 110 pins over in slew (4.32 ns at an SRAM data input against 0.60 ns), 44 over in capacitance (514 fF against 300 fF) | signoff_first |
-| global-route overflow | none | 37 after 15 rounds, all in one column of gcells | route_third |
-| routing, DRC after detailed routing | clean | 0 violations after 8 rounds, sign-off's routing check passes | route_third, signoff_first |
-| antennas | none | 14 nets over the ratio (up to 429 against 200) | signoff_first |
-| LVS, equivalence, crossings, structure | pass | pass | signoff_first |
-| kit DRC deck on the GDS | clean | clean (3 of 3 items, 93 minutes) | signoff_first |
+| core clock, setup at the slow corner | 7.8 ns | last sign-off: WNS -3.91 ns, TNS -662.5 ns, 1,553 of 17,200 endpoints (freeze RTL); at global route with sign-off's RC: -0.72 ns, TNS -3.0 ns with the delay script, -1.37 ns, TNS -167.3 ns with the area script | signoff_first, grt_round5 |
+| hold, every corner and mode | met | last sign-off: -0.18 ns slow, -0.21 ns typical, -0.27 ns fast (50 endpoints); met at global route (+0.04 ns, both corners in one session) | signoff_first, grt_round5 |
+| placed WNS, before the clock tree | about -0.39 ns | -1.36 ns with the delay script, -2.63 ns with the area script | grt_round5 |
+| event rate on the workload run | at least 99% | 99.52% | mutants (sign-off's bench check on `2edcc4e`) |
+| burst rate on the workload run | at least 99% | 99.57% | mutants |
+| workload on seeds 2 to 21 | at least 99% | minimum 99.24% and median 99.71% for both rates | seeds |
+| ERDY latency without contention | at most 10 cycles | 8 cycles | mutants |
+| bench runs | all pass | 12 of 12 on the RTL; on the synthesized and routed netlists of the freeze RTL | mutants, signoff_first |
+| coverage | 90% of lines and branches | 100% and 99.29% | mutants |
+| mutants caught | 26 of 30, 14 of 20 in control | 25 of 30 (1, 4, 17 and 27 proved equal by `make mutant-proofs`, 16 not), 20 of 20 | mutants |
+| logic cells | about 64,000 planned (bar 93,000) | 64,229 at the freeze | signoff_first |
+| outline | 4:3 at 52% starting utilization | die 2,207.04 x 1,655.64 um, core 2,176.32 x 1,625.40 um, 52.8% with the area script (53.6% with the delay script) | grt_round5 (make check-floorplan) |
+| static IR drop | 3% (36 mV) per rail | 0.20% (2.41 mV) on VDD, 1.60 mV on VSS, at 75.2 mW, before the mouths' grid change | signoff_first |
+| insertion delay | at most 3.0 ns | last sign-off: 3.57 ns on `core_clk` at the slow corner; new tree: 1.82 ns after the tree (1.91 ns derated), 2.44 ns at global route (estimates) | signoff_first, cts_second, grt_round5 |
+| port-register clock skew | within 0.5 ns of the mean arrival | new tree: 0.27 ns slow, 0.16 ns typical, 0.09 ns fast on `core_clk`, 0.27 ns on `link_clk` (after the tree, estimates) | cts_second |
+| clock slew | at most 150 ps at the typical corner | new tree: 124 ps (after the tree, estimate); last sign-off: 656 ps | cts_second, signoff_first |
+| slew and capacitance | Liberty and SDC limits | last sign-off: 110 pins over in slew, 44 in capacitance | signoff_first |
+| global-route overflow | none | 0 with the delay script, 1,449 with the area script | grt_round5 |
+| routing, DRC after detailed routing | clean | last clean route: the third; the fourth stopped at 641 violations | route_third, route_fourth |
+| antennas | none | last sign-off: 14 nets over the ratio | signoff_first |
+| LVS, equivalence, crossings, structure | pass | pass on the freeze RTL | signoff_first |
+| kit DRC deck on the GDS | clean | clean on the freeze RTL | signoff_first |
 
 ## Status
 
 Closed:
 
-- The specification (`doc/plan.rst`), the interface specification with every
-  word layout, register and collision outcome, and the review table with
-  findings R1 to R11, the later cases C1 to C5 and B1.
-- Both Murphi models, run by `make model` (no error; each variant that drops
-  one rule fails as it must), and the Python reference model with its
-  generated directed cases.
-- The full RTL at the plan's size, with `FIFO_DEPTH` set to 8 from the first
-  synthesis, and the twelve-run testbench, which passes with the throughput
-  and latency above. RTL freeze is declared at `611925a`, with the outline
-  in um (`doc/plan.rst`, section RTL freeze).
-- Constraints for the `func` and `shift` modes and the flow's own SDC; the
-  floorplan, macro and pin placement, power grid and scan insertion; the
-  clock trees with the SRAM clock pins hung on them at about 2.2 ns; repair
-  after the tree and at global route; a clean detailed route and a GDS; the
-  first complete sign-off run. `make` rebuilds the database from committed
-  files: the tree database of the third route equals, byte for byte, the one
-  built from the same files in another folder at the same 8 threads.
-- The project's own checks, each seen to fail once on a bad input: the
-  floorplan check, the test of the intake FIFO at every allowed depth, the
-  scan flush of all 16 chains (placed netlist in CI, routed netlist in `make
-  signoff`), the four-state reset check of the RTL in Icarus (on a
-  Yosys-elaborated copy, since Icarus cannot compile a variable index
-  followed by a part select), insertion delay and port skew, and the supply
-  feed points. All but the last three run in CI.
-- Sign-off's mutant check (26 of 30, 20 of 20 in control) and coverage check
-  (100% of lines, 99.27% of branches), both in CI.
-- `make seeds` on the integrated RTL of `2edcc4e`, with the C1 rule that lets
-  a read go to a bank whose queue is full: both rates are at least 99.24% on
-  seeds 2 to 21, median 99.71% (record Workload on other seeds).
+- The specification (`doc/plan.rst`), the interface specification and the
+  review table with findings R1 to R11, cases C1 to C5 and B1. The plan now
+  gives the planned size by unit from a hierarchical synthesis (`make
+  unit-cells`), about 64,000 logic cells, and says where the first estimate
+  of 31,000 went wrong.
+- Both Murphi models (`make model`: no error, 8,385,624 and 2,447,843
+  states), and the Python reference model with its directed cases.
+- The RTL with the timing round after the freeze (records RTL round 5 after
+  the freeze, Event arbiter round, SRAM inputs from registers at the pins),
+  and the C1 rule that took the workload over 99% on every seed (record
+  Workload on other seeds). The twelve-run testbench passes.
+- The flow on sign-off's view: every estimate with the capacitance times
+  1.12, 0.3 ns of setup margin in the repairs, slew margins, the channel
+  mouths' grid, tracker channel blockages, scan chains by clock subtree, the
+  clock tree built from its sinks, and the outline of the freeze as numbers in
+  the floorplan (records Fourth route, Global route trials, Second clock tree,
+  Global route of the timing round).
+- The ECO level at 7.5 ns (`signoff/xhci_sched_eco.toml`, `make eco-limits`,
+  seen to fail on five bad copies), the functional SDC's period from one
+  place (`CORE_PERIOD`), and the closure ECO stage (`make eco`) with its
+  report, grid and strict antenna checks, tried on a small design and on the
+  fourth route's global-route database (record ECO dry runs).
+- The hand-off views (`make views`) with their read-back, each seen to fail
+  on a broken view, and the integration notes (`doc/integration.rst`), both
+  so far on pre-route databases.
+- The project's own checks, each seen to fail once on a bad input, and CI.
 
 Open (each is in `signoff/pending`):
 
-- Setup misses by 3.91 ns after routing (1,553 endpoints). The worst are the
-  RTL's own: the S2 credit compare (`s2_exceeded`, `s2_covered`, -3.9 and
-  -3.4 ns), then an SRAM data input whose net is overloaded (-2.6 ns), the C3
-  and C4 words of slot A and B (-1.7 ns), the C5 room counts (-1.6 ns) and
-  774 endpoints of the ready-list heads (-1.4 ns). Placed timing already
-  missed its target of about -0.39 ns after three RTL timing rounds (best
-  -1.22 ns); predicting the freeze a cycle ahead is the next RTL step, and
-  needs a report to name it after the freeze.
-- Hold misses by up to 0.27 ns at the fast corner (50 endpoints): 30 scan
-  inputs of the bank-3 drain patch and of write-queue registers, 15 data
-  inputs of drain-patch registers fed by the write queues (-0.20 ns), two
-  write-queue data inputs and three bank-0 SRAM inputs (-0.02 ns, finding
-  R10). All sit below or
-  beside the late bank-3 patch clock; the repair at global route stopped on
-  them (RSZ-0064), and they are for a scripted ECO on the routed database.
-- The clock tree: `core_clk` arrives at 3.57 ns at the slow corner against
-  3.0 ns, its slew at the bank-3 patch registers is 656 ps at the typical
-  corner, and two port registers lie 15 ps outside the 0.5 ns skew window.
-  The tree builder balances its branches with chains of delay buffers (seven,
-  0.8 ns, at the root of the register tree), so every register comes about
-  as late as the gated subtrees.
-- Slew and capacitance: 110 and 44 pins at the slow corner. 52 of the slew
-  misses are bank and tracker SRAM inputs, whose limit is 0.60 ns, on nets
-  that run along the bank channels; the worst capacitance is a buffer that
-  drives such a net (514 fF against 300 fF). The repair at global route left
-  them, and the detailed route lengthened them.
-- 14 antenna nets after one round of repair.
-- Global routing leaves 37 of overflow in the gcell column of the last
-  TopMetal1 strap before the banks' east edge, whose via stacks to the rows
-  take horizontal tracks at the channel mouths; detailed routing clears it.
-- Sign-off's mutant check misses its bar on the integrated RTL of `2edcc4e`:
-  25 of 30 caught against 26 (20 of 20 in control), with survivors 1, 4, 16,
-  17 and 27. Our formal check (`make mutant-proofs`, record Mutants) proves
-  1, 4, 17 and 27 equal to their original modules, 1 and 27 with resets that
-  last whole cycles as the reset synchronizers give them, and 4 with both
-  clocks and the reset pin free. Mutant 16 needs one context to sit in two
-  chains, and the invariant that rules this out spans several units, so it
-  stays a survivor.
-- The logic-cell count is twice the plan's estimate (64,229 against about
-  31,000) and no depth from 8 to 24 comes near it.
+- No sign-off run on the round's RTL: neither build has been routed in
+  detail. The delay script's build is the one that global-routes clean and
+  nearly meets setup, but its starting utilization is 53.6%, so the flow keeps
+  the area script, whose build overflows global routing by 1,449 in the bank
+  channels. The next step is to bring the delay script's cell area down by
+  about 21,000 um2 (record Global route of the timing round).
+- Setup at the last sign-off (-3.91 ns), hold (-0.27 ns), clock, slew,
+  capacitance and antenna misses of the freeze RTL's routed database, and
+  the insertion-delay and port-skew own check on it, until a new routed
+  database is signed off.
+- Placed WNS misses its target of about -0.39 ns (best -1.36 ns).
+- Sign-off's mutant check misses its bar on the round's RTL by one (25 of
+  30). Mutants 1, 4, 17 and 27 are proved equal by our own check (record
+  Mutants), which stands in for sign-off's proofs, whose 20 s limit decides
+  none of them. Mutant 16 stays a survivor.
+- The S2 credit compare could not be shortened in the RTL (three forms
+  placed, record RTL round 5 after the freeze); with the delay script it is
+  the worst path at global route (-0.72 ns, 21 cells).
+- The closure ECO and the hand-off views have not run on a routed database
+  of this design, and the 7.5 ns rounds wait for a signed-off base.
 
 ## Building and testing
 
@@ -147,6 +133,14 @@ the mutant proofs.
 | `make insertion-delay` | insertion delay and port-register clock skew of the routed database at both corners (after `make final`) |
 | `make power-sources` | the supply feed points of the routed database against the sign-off configuration (after `make final`) |
 | `make scan-shift-final` | the scan flush of the routed netlist (after `make final`) |
+| `make unit-cells` | logic cells per top-level unit from a hierarchical synthesis, as the plan's planned size counts them |
+| `make clock-tree-report` | arrivals per clock and gated subtree, clock slew and port skew of the tree database at the slow, typical and fast corners |
+| `make readme-picture` | the layout picture of a database (`README_ODB`): macros, cell density and the pins on each edge |
+| `make views` | the hand-off views of a routed revision (GDS, LEF, Liberty and SPEF at three corners, netlists, SDCs), each read back by the tool that consumes it |
+| `make integration-tables` | the pin, supply and scan tables of the integration notes, from a database |
+| `make eco-limits` | the ECO level's configuration against the locked limits: only the 7.5 ns period, its uncertainty, the crossing bound and the workload's period may differ |
+| `make eco`, `eco-report`, `eco-grid`, `antenna-strict` | the closure ECO stage on the routed database, its report, its supply-shape check against the base, and the kit's antenna deck with diodes counted only where they join |
+| `make signoff-eco` | the ECO stage, its checks and the ECO level's sign-off run |
 | `make signoff` | every stage to GDS, the project's own checks and the full sign-off run (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`); any miss fails it at the end |
 
 `.ci/run` installs what the checks need and runs `make ci`.
@@ -161,7 +155,8 @@ the mutant proofs.
 | `models/` | Murphi models of the flow-control messages and the context pipeline |
 | `constraints/` | functional and shift-mode SDCs for sign-off, and the flow's own SDC |
 | `flow/` | ORFS configuration and hook scripts |
+| `eco/` | the closure ECO stage on the routed database and the ECO level's own checks |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
-| `doc/` | the specification, the interface specification and the design review |
+| `doc/` | the specification, the interface specification, the design review and the integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
