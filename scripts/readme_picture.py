@@ -4,22 +4,16 @@ Usage: $PYTHON_EXE scripts/readme_picture.py DATABASE.odb OUTPUT.png
 """
 
 import collections
-import os
 import re
-import subprocess
 import sys
-import tempfile
 
 import klayout.db as db
 import klayout.lay as lay
 
-ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+from layout_picture import read_dump, role_of
+
 WIDTH = 800
 BIN = 40.0
-ROLES = {
-    "RM_IHPSG13_1P_256x48_c2_bm_bist": "bank",
-    "RM_IHPSG13_1P_64x64_c2_bm_bist": "tracker",
-}
 # Density of standard-cell area over the free area of a bin, in fifths from light to dark
 DENSITY_COLOURS = ["#fff3c4", "#fdd17a", "#f59d4c", "#dd5a36", "#a61c2a"]
 DENSITY_LABELS = ["under 20%", "20 to 40%", "40 to 60%", "60 to 80%", "over 80%"]
@@ -31,24 +25,6 @@ PIN_GROUPS = [
     ("clock and reset", r"_(clk|rst_n)$", "#000000"),
     ("scan", r"^(scan_|test_mode)", "#8a6d00"),
 ]
-
-
-def read_dump(database):
-    with tempfile.TemporaryDirectory() as folder:
-        dump = os.path.join(folder, "layout.txt")
-        environment = dict(os.environ, ODB=database, DUMP=dump)
-        subprocess.run(["openroad", "-no_splash", "-exit", os.path.join(ROOT, "scripts", "layout_dump.tcl")],
-                       env=environment, check=True, stdout=subprocess.DEVNULL)
-        with open(dump) as handle:
-            return [line.split() for line in handle]
-
-
-def role_of(master, instance):
-    role = ROLES.get(master)
-    index = re.search(r"\d+", instance)
-    if role is None or index is None:
-        raise SystemExit(f"readme_picture: no role for macro {instance} ({master})")
-    return f"{role} {index.group()}"
 
 
 def group_of(name):
