@@ -84,10 +84,24 @@ cell area, which is for the next round: among the round's own registers the
 trackers' store copies and the arbiter's pair registers are the candidates, or
 a mapping that keeps the delay script's depth on the deep families only.
 
+Detailed routing of run A
+-------------------------
+
+Run A's global-route database was then routed in detail at 8 threads, with the
+flow's 20 rounds. The violations after each round::
+
+    38917  15047  13804  306  27  9  7  7  2  2  2  2  2  2  2  2  2  2  2  2
+
+It took about 80 minutes and ended with two violations, both one Metal4 short
+between ``net50950`` and VSS at x = 1,697.7 um, y = 274.5 to 276.0 um, on the
+top edge of tracker 3, the same kind as the fourth route's 640 over the south
+tracker pair. The antenna repair and its reroute followed; their result is not
+in this record.
+
 What went unchecked
 -------------------
 
-Neither run was routed in detail, extracted or signed off. The hold and
+Neither run was extracted or signed off, and run B was not routed in detail. The hold and
 clock figures come from global-route estimates. The mutant draw of this RTL
 and the workload on other seeds were checked on the RTL alone (records
 Mutants and Workload on other seeds).

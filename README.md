@@ -54,7 +54,7 @@ from the RTL of `2edcc4e`, unchanged since, built with the flow of `2edcc4e`
 | clock slew | at most 150 ps at the typical corner | new tree: 124 ps (after the tree, estimate); last sign-off: 656 ps | cts_second, signoff_first |
 | slew and capacitance | Liberty and SDC limits | last sign-off: 110 pins over in slew, 44 in capacitance | signoff_first |
 | global-route overflow | none | 0 with the delay script, 1,449 with the area script | grt_round5 |
-| routing, DRC after detailed routing | clean | last clean route: the third; the fourth stopped at 641 violations | route_third, route_fourth |
+| routing, DRC after detailed routing | clean | last clean route: the third; the fourth stopped at 641 violations; run A of the round (delay script) ended its 20 rounds with 2, one Metal4 short to VSS at tracker 3's edge | route_third, route_fourth, grt_round5 |
 | antennas | none | last sign-off: 14 nets over the ratio | signoff_first |
 | LVS, equivalence, crossings, structure | pass | pass on the freeze RTL | signoff_first |
 | kit DRC deck on the GDS | clean | clean on the freeze RTL | signoff_first |
