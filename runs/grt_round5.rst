@@ -95,8 +95,10 @@ flow's 20 rounds. The violations after each round::
 It took about 80 minutes and ended with two violations, both one Metal4 short
 between ``net50950`` and VSS at x = 1,697.7 um, y = 274.5 to 276.0 um, on the
 top edge of tracker 3, the same kind as the fourth route's 640 over the south
-tracker pair. The antenna repair and its reroute followed; their result is not
-in this record.
+tracker pair. The antenna repair then found 396 nets over the ratio, and its reroute stood
+at 11,814, 975, 792, 82 and 57 violations after its first five rounds when
+this record was closed; its end, the fill, extraction and GDS are not in this
+record.
 
 What went unchecked
 -------------------
