@@ -42,11 +42,11 @@ export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/layer_rc.tcl
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
-# ABC's area script. Its delay script shortened the deep families of one placement of round 5's RTL (the S2
-# compare from 30 to 19 cells, the tracker from 38 to 19; the record RTL round 5 after the freeze), but with the
-# round's RTL it took the starting utilization to 53.6% in the fixed outline (52.8% with the area script), beyond
-# the floorplan check's 52% +- 1.
-export ABC_AREA = 1
+# ABC's delay script. It shortened the deep families of round 5's RTL (the S2 compare from 30 to 19 cells, the tracker
+# from 38 to 19; the record RTL round 5 after the freeze) and routed globally with no overflow at -0.72 ns, where the
+# area script left 1,449 overflow in the bank channels and -1.37 ns (the record Global route of the timing round). Its
+# netlist fits the outline at 52.4% starting utilization once tie cells are shared (flow/tie_share.tcl).
+export ABC_AREA = 0
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
@@ -57,7 +57,10 @@ export DIE_WIDTH = 2207.04
 export DIE_HEIGHT = 1655.64
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
 export LOAD_ADDITIONAL_FILES = 0
-export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_replace.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/floorplan_post.tcl
+# Tie cells are shared by up to 8 loads (flow/tie_share.tcl) in place of the stock copy for every load.
+export SKIP_REPAIR_TIE_FANOUT = 1
+export TIE_FANOUT = 8
 export CORE_UTILIZATION_TARGET = 52
 export CORE_ASPECT = 0.75
 export FIFO_INSTANCE_PATTERN = *u_intake_fifo*

@@ -36,12 +36,18 @@ foreach inst [$block getInsts] {
     }
     set area [master_area $master]
 
-    # The floorplan gives every load of a tie cell its own copy, such as each flop's unused RESET_B.
+    # After the floorplan a tie cell drives up to TIE_FANOUT standard-cell pins, and each SRAM pin and output port
+    # has its own (flow/tie_share.tcl).
     if {$name in {sg13g2_tiehi sg13g2_tielo}} {
         set net [[lindex [$inst getITerms] 0] getNet]
         foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set net [$iterm getNet] } }
-        set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
-        set area [expr {$area * max(1, $loads)}]
+        set cells 0
+        set own [llength [$net getBTerms]]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] eq $inst} { continue }
+            if {[[[$iterm getInst] getMaster] isBlock]} { incr own } else { incr cells }
+        }
+        set area [expr {$area * max(1, $own + ($cells + $::env(TIE_FANOUT) - 1) / $::env(TIE_FANOUT))}]
     }
     set cell_area [expr {$cell_area + $area}]
     if {[string match $fifo_pattern [$inst getName]]} {

@@ -1,0 +1,70 @@
+# Shared tie cells, after scan replacement and before the power grid
+# Synthesis leaves one tie cell of each kind. The stock floorplan step (repair_tie_fanout, skipped with
+# SKIP_REPAIR_TIE_FANOUT) gave every load its own copy: 7,117 tiehi and 1,516 tielo on the round's netlist, 1.8% of
+# the core, nearly all on the reset pins of registers that have no reset. Here a tie cell drives up to TIE_FANOUT
+# standard-cell pins (Liberty's default fanout limit is 8), taken in the order of their instance names, so that the
+# bits of one register share one and the placer puts it among them. A pin of an SRAM and an output port keep a tie
+# cell of their own, as before, so that no tie net runs along a bank's edge.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set fanout $::env(TIE_FANOUT)
+if {$fanout < 1 || $fanout > 8} {
+    error "tie_share: TIE_FANOUT $fanout is outside 1 to 8"
+}
+
+foreach {master_name port kind} {sg13g2_tiehi L_HI hi sg13g2_tielo L_LO lo} {
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} { error "tie_share: no master $master_name" }
+    set shared {}
+    set own {}
+    set before 0
+    foreach inst [$block getInsts] {
+        if {[$inst getMaster] ne $master} { continue }
+        incr before
+        set net [[$inst findITerm $port] getNet]
+        if {$net eq "NULL"} {
+            odb::dbInst_destroy $inst
+            continue
+        }
+        set keep [expr {[llength [$net getBTerms]] > 0}]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] eq $inst} { continue }
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                lappend own $iterm
+            } else {
+                lappend shared [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $iterm]
+            }
+        }
+        # A tie on an output port keeps its net and the port; its other loads move to the shared ties
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] ne $inst} { $iterm disconnect }
+        }
+        if {!$keep} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+        }
+    }
+    set count 0
+    set groups {}
+    set group {}
+    foreach entry [lsort -dictionary -index 0 $shared] {
+        lappend group [lindex $entry 1]
+        if {[llength $group] == $fanout} {
+            lappend groups $group
+            set group {}
+        }
+    }
+    if {[llength $group]} { lappend groups $group }
+    foreach iterm $own { lappend groups [list $iterm] }
+    foreach group $groups {
+        set name "tie_share_${kind}_$count"
+        set tie [odb::dbInst_create $block $master $name]
+        set net [odb::dbNet_create $block "${name}_net"]
+        [$tie findITerm $port] connect $net
+        foreach iterm $group { $iterm connect $net }
+        incr count
+    }
+    puts [format "Tie sharing: %d %s loads in %d cells of up to %d, %d SRAM pins with their own; %d %s cells before" \
+        [llength $shared] $master_name [expr {$count - [llength $own]}] $fanout [llength $own] $before $master_name]
+}
