@@ -98,6 +98,13 @@ global_route -start_incremental -congestion_iterations 15 -allow_congestion
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 timing_summary "after slew and capacitance repair"
 
+# Setup, with ECO_SETUP_MARGIN in hand: sizing and buffering of the data paths only. repair_timing leaves the clock
+# nets and their cells alone; no buffer is taken out and no gate copied, so that every change is a cell added or
+# resized, or moved by legalization.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_SETUP_TNS_PERCENT) \
+    -max_passes $::env(ECO_SETUP_MAX_PASSES) -skip_buffer_removal -skip_gate_cloning -skip_vt_swap -verbose
+timing_summary "after setup repair"
+
 # Hold at every corner
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 timing_summary "after hold repair"
