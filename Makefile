@@ -6,6 +6,8 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/xhci_sched.toml
 FLOW_WORK := $(CURDIR)/build/flow
 RESULTS := build/flow/results/ihp-sg13g2/xhci_sched/base
+# The signed-off base: make final's routed database after the closure stage (make close)
+CLOSED := build/flow/results/ihp-sg13g2/xhci_sched/closed
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
 .PHONY: all model cases test-model fifo-depths bench seeds mutants mutant-proofs synth floorplan place cts route final early check-floorplan placed-timing scan-shift scan-shift-final four-state insertion-delay power-sources signoff ci clock-tree-report unit-cells
@@ -69,7 +71,7 @@ picture: place
 	$(PYTHON_EXE) scripts/layout_picture.py $(RESULTS)/3_place.odb build/layout.png
 
 # README picture of the routed design
-README_ODB ?= $(RESULTS)/6_final.odb
+README_ODB ?= $(CLOSED)/6_final.odb
 .PHONY: readme-picture
 readme-picture:
 	$(PYTHON_EXE) scripts/readme_picture.py $(README_ODB) runs/layout_final.png
@@ -83,23 +85,23 @@ scan-shift: place
 	NUM_CORES=$(NUM_CORES) sh scripts/scan_shift_sim.sh $(RESULTS)/3_place.odb
 
 # Checks on the routed database
-# These read the results of make final and fail if they are missing. They do not depend on the final target,
+# These read the signed-off base (make close after make final) and fail if it is missing. They do not depend on the final target,
 # whose GDS merge the flow reruns on every call (its rule depends on a phony check), which would rewrite the GDS
 # under a sign-off run reading it.
 
 # Scan flush of the routed netlist, with its clock tree and hold cells
 scan-shift-final:
-	NUM_CORES=$(NUM_CORES) BUILD_DIR=build/scan_shift_final sh scripts/scan_shift_sim.sh $(RESULTS)/6_final.odb $(RESULTS)/scan_chains.txt
+	NUM_CORES=$(NUM_CORES) BUILD_DIR=build/scan_shift_final sh scripts/scan_shift_sim.sh $(CLOSED)/6_final.odb $(RESULTS)/scan_chains.txt
 
 # Supply feed points of the routed design against sign-off's configuration
 power-sources:
-	ODB=$(RESULTS)/6_final.odb OUT=build/power_sources.toml openroad -no_splash -exit -threads $(NUM_CORES) scripts/power_sources.tcl > build/power_sources.log
+	ODB=$(CLOSED)/6_final.odb OUT=build/power_sources.toml openroad -no_splash -exit -threads $(NUM_CORES) scripts/power_sources.tcl > build/power_sources.log
 	sed -n '/^# feed points begin/,/^# feed points end/p' $(SIGNOFF_CONFIG) | sed '1d;$$d' | diff - build/power_sources.toml
 
 # Insertion delay and port-register skew of the routed design, at both corners
 insertion-delay:
 	status=0; for corner in slow fast; do \
-		ODB=$(RESULTS)/6_final.odb SPEF=extract CORNER=$$corner \
+		ODB=$(CLOSED)/6_final.odb SPEF=extract CORNER=$$corner \
 		openroad -no_splash -exit -threads $(NUM_CORES) scripts/insertion_delay.tcl > build/insertion_delay_$$corner.log 2>&1 || status=1; \
 		grep -E '^(ok|FAIL|insertion_delay)' build/insertion_delay_$$corner.log; \
 	done; exit $$status
@@ -117,8 +119,8 @@ clock-tree-report:
 # supplies, and the SDC of each mode, each read back by the tool that consumes it. VIEWS_ODB and VIEWS_GDS name the
 # revision's database and GDS; the views land in VIEWS, and the logs and read-back files beside it. The sessions are
 # independent where they can be, so make -j2 with NUM_CORES=1 runs two of them at once.
-VIEWS_ODB ?= $(RESULTS)/6_final.odb
-VIEWS_GDS ?= $(RESULTS)/6_final.gds
+VIEWS_ODB ?= $(CLOSED)/6_final.odb
+VIEWS_GDS ?= $(CLOSED)/6_final.gds
 VIEWS ?= build/views/base
 VIEWS_WORK = $(VIEWS)_work
 KIT := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -213,7 +215,7 @@ $(VIEWS_WORK)/check_gds.log: $(VIEWS)/xhci_sched.gds $(VIEWS)/xhci_sched.lef
 	$(PYTHON_EXE) scripts/views_gds.py $(VIEWS)/xhci_sched.gds $(VIEWS)/xhci_sched.lef $(KIT)/sg13g2.map $(RECORD)
 
 # Generated tables of the integration notes: pins, antenna areas, supply stripes and scan chains of a routed database
-TABLES_ODB ?= $(RESULTS)/6_final.odb
+TABLES_ODB ?= $(CLOSED)/6_final.odb
 .PHONY: integration-tables
 integration-tables:
 	mkdir -p build/views
@@ -230,6 +232,7 @@ four-state:
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 OWN_CHECKS := fifo-depths four-state seeds mutant-proofs check-floorplan scan-shift-final insertion-delay power-sources
 signoff: final
+	$(MAKE) --no-print-directory close
 	status=0; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "FAIL: make $$check"; status=1; }; \
@@ -248,16 +251,21 @@ ECO_CONFIG := signoff/xhci_sched_eco.toml
 eco-limits:
 	$(PYTHON) eco/check_limits.py $(ECO_CONFIG) signoff/xhci_sched.limits.toml $(SIGNOFF_CONFIG)
 
-# Closure ECO on the routed base database
-# It starts from make final's 6_final.odb, reads parasitics as sign-off extracts them, repairs slew, capacitance,
-# hold and antennas, routes again and writes the flow variant ECO_VARIANT, whose final report and GDS merge are the
-# flow's. ECO_PERIOD is the core period that its repairs keep.
+# ECO stage on a routed database (eco/close.tcl)
+# It starts from ECO_FROM's 6_final.odb, reads parasitics as sign-off extracts them, repairs slew, capacitance,
+# setup with ECO_SETUP_MARGIN in hand, hold and antennas, routes again and writes the flow variant ECO_VARIANT,
+# whose final report and GDS merge are the flow's. ECO_PERIOD is the core period that its repairs keep.
+# make close is the base's closure stage: 7.8 ns from make final's database, 0.3 ns of setup in hand for the 7.5 ns
+# revision, into the variant closed that the base sign-off reads. make eco is the 7.5 ns revision from that base.
+ECO_FROM ?= $(CLOSED)
+# The start's last detailed-route report, whose nets are routed again
+ECO_DRC_REPORT ?= $(CURDIR)/build/flow/reports/ihp-sg13g2/xhci_sched/closed/eco_route_drc.rpt
 ECO_VARIANT ?= eco
-ECO_PERIOD ?= 7.8
+ECO_PERIOD ?= 7.5
 ECO_RESULTS := build/flow/results/ihp-sg13g2/xhci_sched/$(ECO_VARIANT)
 RCX_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 export ECO_SLEW_MARGIN ?= 20
-export ECO_SETUP_MARGIN ?= 0.3
+export ECO_SETUP_MARGIN ?= 0.05
 export ECO_SETUP_TNS_PERCENT ?= 100
 export ECO_SETUP_MAX_PASSES ?= 10
 export ECO_CAP_MARGIN ?= 20
@@ -265,15 +273,19 @@ export ECO_HOLD_ROUNDS ?= 4
 export ECO_FORCED_HOLD_MARGIN ?= 0.02
 export ECO_ANTENNA_ROUNDS ?= 3
 
-.PHONY: eco eco-report eco-grid antenna-strict signoff-eco
+.PHONY: close eco eco-report eco-grid antenna-strict signoff-eco
+close:
+	$(MAKE) --no-print-directory eco ECO_FROM=$(RESULTS) ECO_VARIANT=closed ECO_PERIOD=7.8 ECO_SETUP_MARGIN=0.3 \
+		ECO_DRC_REPORT=$(CURDIR)/build/flow/reports/ihp-sg13g2/xhci_sched/base/5_route_drc.rpt
+
 eco:
-	test -f $(RESULTS)/6_final.odb
+	test -f $(ECO_FROM)/6_final.odb
 	mkdir -p $(ECO_RESULTS)
-	ODB=$(RESULTS)/6_final.odb SPEF_DIR=$(ECO_RESULTS)/start_spef RCX_RULES=$(RCX_RULES) \
+	ODB=$(ECO_FROM)/6_final.odb SPEF_DIR=$(ECO_RESULTS)/start_spef RCX_RULES=$(RCX_RULES) \
 		openroad -no_splash -exit -threads $(NUM_CORES) eco/extract.tcl > $(ECO_RESULTS)/start_extract.log 2>&1
 	rm -f $(ECO_RESULTS)/6_1_fill.odb
-	CORE_PERIOD=$(ECO_PERIOD) ECO_START=$(CURDIR)/$(RESULTS)/6_final.odb ECO_SPEF=$(CURDIR)/$(ECO_RESULTS)/start_spef \
-		ECO_SDC=$(CURDIR)/constraints/flow.sdc \
+	CORE_PERIOD=$(ECO_PERIOD) ECO_START=$(CURDIR)/$(ECO_FROM)/6_final.odb ECO_SPEF=$(CURDIR)/$(ECO_RESULTS)/start_spef \
+		ECO_SDC=$(CURDIR)/constraints/flow.sdc ECO_DRC_REPORT=$(ECO_DRC_REPORT) \
 		$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/eco/close.tcl RUN_LOG_NAME_STEM=6_eco run
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
@@ -284,7 +296,7 @@ eco-report:
 	ODB=$(ECO_RESULTS)/6_final.odb SPEF_DIR=$(ECO_RESULTS)/final_spef RCX_RULES=$(RCX_RULES) \
 		openroad -no_splash -exit -threads $(NUM_CORES) eco/extract.tcl > $(ECO_RESULTS)/final_extract.log 2>&1
 	for mode in func shift; do \
-		CORE_PERIOD=$(ECO_PERIOD) ODB=$(RESULTS)/6_final.odb SPEF_DIR=$(ECO_RESULTS)/start_spef MODE=$$mode \
+		CORE_PERIOD=$(ECO_PERIOD) ODB=$(ECO_FROM)/6_final.odb SPEF_DIR=$(ECO_RESULTS)/start_spef MODE=$$mode \
 			openroad -no_splash -exit -threads $(NUM_CORES) eco/report.tcl > build/eco_report_start_$$mode.log 2>&1 || exit 1; \
 		CORE_PERIOD=$(ECO_PERIOD) ODB=$(ECO_RESULTS)/6_final.odb SPEF_DIR=$(ECO_RESULTS)/final_spef MODE=$$mode \
 			openroad -no_splash -exit -threads $(NUM_CORES) eco/report.tcl > build/eco_report_final_$$mode.log 2>&1 || exit 1; \
@@ -293,7 +305,7 @@ eco-report:
 
 # Supply wiring of the ECO's database against the base's
 eco-grid:
-	BASE=$(RESULTS)/6_final.odb ECO=$(ECO_RESULTS)/6_final.odb openroad -no_splash -exit eco/supply_wires.tcl > build/eco_grid.log 2>&1; \
+	BASE=$(ECO_FROM)/6_final.odb ECO=$(ECO_RESULTS)/6_final.odb openroad -no_splash -exit eco/supply_wires.tcl > build/eco_grid.log 2>&1; \
 		status=$$?; grep -E '^(ok|FAIL|supply-wires)' build/eco_grid.log; exit $$status
 
 # The kit's antenna deck, made stricter, on a GDS (the ECO's unless ANTENNA_GDS is given)

@@ -100,10 +100,17 @@ timing_summary "after slew and capacitance repair"
 
 # Setup, with ECO_SETUP_MARGIN in hand: sizing and buffering of the data paths only. repair_timing leaves the clock
 # nets and their cells alone; no buffer is taken out and no gate copied, so that every change is a cell added or
-# resized, or moved by legalization.
+# resized, or moved by legalization. It runs in the functional mode as sign-off times it, with scan_en and test_mode
+# held at 0 as in constraints/func.sdc: with them free, as the flow's constraints leave them for hold, the scan-enable
+# net read as 10,464 setup misses down to -1.71 ns on a dry run of this stage on a global-route database.
+set test_ports [get_ports {scan_en test_mode}]
+set_case_analysis 0 $test_ports
+timing_summary "in the functional mode"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_SETUP_TNS_PERCENT) \
     -max_passes $::env(ECO_SETUP_MAX_PASSES) -skip_buffer_removal -skip_gate_cloning -skip_vt_swap -verbose
-timing_summary "after setup repair"
+timing_summary "after setup repair, functional mode"
+unset_case_analysis $test_ports
+timing_summary "after setup repair, test ports free"
 
 # Hold at every corner
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
@@ -271,6 +278,23 @@ foreach inst [concat $added $resized] {
         dict set touched [$net getName] $net
     }
 }
+# So does every signal net that the start's last detailed route left in a violation (ECO_DRC_REPORT), so that the
+# router builds it again among the rest.
+set drc_nets 0
+if {$::env(ECO_DRC_REPORT) ne ""} {
+    set handle [open $::env(ECO_DRC_REPORT)]
+    foreach line [split [read $handle] "\n"] {
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+        foreach source [regexp -all -inline {net:\S+} $sources] {
+            set net [$block findNet [string range $source 4 end]]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} continue
+            dict set touched [$net getName] $net
+            incr drc_nets
+        }
+    }
+    close $handle
+}
+puts "ECO: $drc_nets nets from the start's routing violations"
 set clock_nets 0
 dict for {name net} $touched {
     if {[$net getSigType] eq "CLOCK"} { incr clock_nets }

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/xhci_sched/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/xhci_sched/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/xhci_sched/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/xhci_sched/closed/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/xhci_sched/closed/6_final.gds"
 
 [[mode]]
 name = "func"

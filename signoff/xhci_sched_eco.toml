@@ -19,7 +19,7 @@ odb = "build/flow/results/ihp-sg13g2/xhci_sched/$variant/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/xhci_sched/$variant/6_final.gds"
 
 [frozen]
-start = "build/flow/results/ihp-sg13g2/xhci_sched/base/6_final.odb"
+start = "build/flow/results/ihp-sg13g2/xhci_sched/closed/6_final.odb"
 keep = ["logic", "pins", "pin_order", "outline", "clock_tree"]
 # TopMetal1 and its vias carry the grid alone. The Metal1 rails and Metal5 stripes, which share their layers with
 # signals, are compared by make eco-grid.
