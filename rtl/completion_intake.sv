@@ -18,7 +18,8 @@ module completion_intake (
 
   // host credits
   output logic [3:0][7:0]  host_credits,
-  output logic [3:0][7:0]  host_credits_next,
+  output logic [3:0][7:0]  host_returned,
+  output logic [3:0][7:0]  host_granted,
   input  logic             grant_valid,
   input  logic [1:0]       grant_port,
   input  logic [4:0]       grant_length,
@@ -112,32 +113,39 @@ module completion_intake (
 
   // Host credits
   // A return and a grant on one port in one cycle both apply, and the sum
-  // saturates at 255.
-  logic [3:0][8:0] credit_sum;
+  // saturates at 255. The next count is given with and without the grant on
+  // grant_port, so that grant_valid, which waits on the pipeline's freeze,
+  // selects last, here and at the scheduler's credit compares.
+  logic [3:0][8:0] returned_sum;
+  logic [3:0][8:0] granted_sum;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      credit_sum[p] = {1'b0, host_credits[p]};
+      returned_sum[p] = {1'b0, host_credits[p]};
       if (word_advance && word_credit_return && word_port == 2'(p)) begin
-        credit_sum[p] = credit_sum[p] + 9'(word_credits);
+        returned_sum[p] = returned_sum[p] + 9'(word_credits);
       end
-      if (grant_valid && grant_port == 2'(p)) begin
-        credit_sum[p] = credit_sum[p] - 9'(grant_length);
+      granted_sum[p] = returned_sum[p];
+      if (grant_port == 2'(p)) begin
+        granted_sum[p] = granted_sum[p] - 9'(grant_length);
       end
     end
   end
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      host_credits_next[p] = credit_sum[p] > 9'd255 ? 8'd255 : 8'(credit_sum[p]);
+      host_returned[p] = returned_sum[p] > 9'd255 ? 8'd255 : 8'(returned_sum[p]);
+      host_granted[p] = granted_sum[p] > 9'd255 ? 8'd255 : 8'(granted_sum[p]);
     end
   end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       host_credits <= '0;
+    end else if (grant_valid) begin
+      host_credits <= host_granted;
     end else begin
-      host_credits <= host_credits_next;
+      host_credits <= host_returned;
     end
   end
 

@@ -163,7 +163,8 @@ module xhci_sched #(
 
   // Completions and host credits
   logic [3:0][7:0]  host_credits_p;
-  logic [3:0][7:0]  host_credits_next_p;
+  logic [3:0][7:0]  host_returned_p;
+  logic [3:0][7:0]  host_granted_p;
   logic             grant_valid;
   logic [1:0]       grant_port;
   logic [4:0]       grant_length;
@@ -190,7 +191,8 @@ module xhci_sched #(
     .cpl_data(cpl_data),
     .cpl_ready(cpl_ready),
     .host_credits(host_credits_p),
-    .host_credits_next(host_credits_next_p),
+    .host_returned(host_returned_p),
+    .host_granted(host_granted_p),
     .grant_valid(grant_valid),
     .grant_port(grant_port),
     .grant_length(grant_length),
@@ -520,7 +522,8 @@ module xhci_sched #(
     .store_select_p(store_select_p),
     .store_command(store_command),
     .host_credits_p(host_credits_p),
-    .host_credits_next_p(host_credits_next_p),
+    .host_returned_p(host_returned_p),
+    .host_granted_p(host_granted_p),
     .grant_valid(grant_valid),
     .grant_port(grant_port),
     .grant_length(grant_length),
