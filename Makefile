@@ -8,7 +8,7 @@ FLOW_WORK := $(CURDIR)/build/flow
 RESULTS := build/flow/results/ihp-sg13g2/xhci_sched/base
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all model cases test-model fifo-depths bench seeds mutants mutant-proofs synth floorplan place cts route final early check-floorplan placed-timing scan-shift scan-shift-final four-state insertion-delay power-sources signoff ci clock-tree-report unit-cells
+.PHONY: all model cases test-model fifo-depths bench seeds mutants mutant-proofs rtl-equiv synth floorplan place cts route final early check-floorplan placed-timing scan-shift scan-shift-final four-state insertion-delay power-sources signoff ci clock-tree-report unit-cells
 
 all: final
 
@@ -41,6 +41,12 @@ mutants:
 # Formal checks of the surviving mutants against their original modules, about 19 minutes on one thread
 mutant-proofs:
 	$(PYTHON) tests/mutant_proofs.py
+
+# Equivalence of the checkout's RTL with a revision's, for changes that keep every register, about 10 minutes
+EQUIV_REVISION ?= HEAD
+
+rtl-equiv:
+	sh scripts/rtl_equiv.sh $(EQUIV_REVISION)
 
 # Flow stages
 synth floorplan place cts route:

@@ -1510,6 +1510,10 @@ workload on other seeds         make seeds          event and burst rates of at 
 mutant proofs                   make mutant-proofs  mutants 1, 4, 17 and 27 equal their original
                                                     modules, and three reachable mutants give
                                                     counterexamples (SymbiYosys)
+RTL equivalence                 make rtl-equiv      the checkout's RTL keeps the registers of a git
+                                                    revision (EQUIV_REVISION) with the same
+                                                    next-state functions and SRAM inputs (Yosys,
+                                                    SRAMs cut out)
 insertion delay                 make                at most 3.0 ns on both clocks at the slow and fast
                                 insertion-delay     corners, every flop and SRAM clocked, and the
                                                     port registers within 500 ps of their mean

@@ -127,6 +127,7 @@ the mutant proofs.
 | `make model` | both Murphi models with rumur (outside CI, about three minutes) |
 | `make bench` | sign-off's bench check alone |
 | `make mutant-proofs` | formal checks of the surviving mutants against their original modules (SymbiYosys, about 19 minutes on one thread) |
+| `make rtl-equiv` | equivalence of the checkout's RTL with a git revision's (`EQUIV_REVISION`) for a change that keeps every register: the same registers, next-state functions and SRAM inputs (Yosys, about 10 minutes on one thread) |
 | `make seeds` | the workload run on seeds 2 to 21, with the minimum and median of both rates; fails under 99% (`SEEDS_ARGS=--trace` names each lost cycle) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages, each saving its database under `build/flow` |
 | `make placed-timing` | slow-corner setup of the placed database with the functional constraints |
