@@ -89,13 +89,11 @@ module burst_scheduler (
   // Each limit is also compared with the host credits that its port will
   // have in the next cycle, when a grant chosen now is in S2. That takes the
   // compare, and so the length and the remove decision, off the S2 cycle.
-  // The compares are made both with and without the S2 grant, and the grant
-  // picks between the results at the S2 registers, because it waits on the
-  // pipeline's freeze.
-  logic [CHAINS-1:0]      covered_returned;
-  logic [CHAINS-1:0]      exceeded_returned;
-  logic [CHAINS-1:0]      covered_granted;
-  logic [CHAINS-1:0]      exceeded_granted;
+  // These credits assume no freeze, which comes late and only selects at the
+  // S2 compare registers.
+  logic [PORTS-1:0][7:0]  host_next;
+  logic [CHAINS-1:0]      covered_next;
+  logic [CHAINS-1:0]      exceeded_next;
 
   always_comb begin
     for (int c = 0; c < CHAINS; c++) begin
@@ -105,10 +103,8 @@ module burst_scheduler (
       burst_limit = {1'b0, head_word[c][9:6]} + 5'd1;
       credit_limited[c] = credits <= burst_limit;
       device_limit[c] = credits < burst_limit ? credits : burst_limit;
-      covered_returned[c] = {3'd0, device_limit[c]} <= host_returned_p[c / PORT_CHAINS];
-      exceeded_returned[c] = {3'd0, device_limit[c]} < host_returned_p[c / PORT_CHAINS];
-      covered_granted[c] = {3'd0, device_limit[c]} <= host_granted_p[c / PORT_CHAINS];
-      exceeded_granted[c] = {3'd0, device_limit[c]} < host_granted_p[c / PORT_CHAINS];
+      covered_next[c] = {3'd0, device_limit[c]} <= host_next[c / PORT_CHAINS];
+      exceeded_next[c] = {3'd0, device_limit[c]} < host_next[c / PORT_CHAINS];
     end
   end
 
@@ -154,6 +150,12 @@ module burst_scheduler (
   // bits are the whole count.
   assign s2_host = host_credits_p[s2_port][4:0];
   assign s2_granting = s2_valid && s2_grant;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      host_next[p] = s2_granting ? host_granted_p[p] : host_returned_p[p];
+    end
+  end
 
   assign s2_length = s2_covered ? s2_device_length : s2_host;
 
@@ -240,10 +242,8 @@ module burst_scheduler (
 
   // Head fields of each port's choice, ahead of the port round-robin
   logic [PORTS-1:0][4:0] port_device_length;
-  logic [PORTS-1:0]      port_covered_returned;
-  logic [PORTS-1:0]      port_exceeded_returned;
-  logic [PORTS-1:0]      port_covered_granted;
-  logic [PORTS-1:0]      port_exceeded_granted;
+  logic [PORTS-1:0]      port_covered;
+  logic [PORTS-1:0]      port_exceeded;
   logic [PORTS-1:0]      port_credit_limited;
   logic [PORTS-1:0][4:0] port_credits;
   logic [PORTS-1:0][4:0] port_seq;
@@ -253,10 +253,8 @@ module burst_scheduler (
       logic [4:0] c;
       c = {2'(p), port_choice[p]};
       port_device_length[p] = device_limit[c];
-      port_covered_returned[p] = covered_returned[c];
-      port_exceeded_returned[p] = exceeded_returned[c];
-      port_covered_granted[p] = covered_granted[c];
-      port_exceeded_granted[p] = exceeded_granted[c];
+      port_covered[p] = covered_next[c];
+      port_exceeded[p] = exceeded_next[c];
       port_credit_limited[p] = credit_limited[c];
       port_credits[p] = head_word[c][14:10];
       port_seq[p] = head_word[c][47:43];
@@ -294,30 +292,24 @@ module burst_scheduler (
   // They load in every cycle that is not frozen, because S2 uses them only
   // with s2_valid, and so only the valid flags wait for the skid room.
   logic [4:0] chosen_device_length;
-  logic       chosen_covered_returned;
-  logic       chosen_exceeded_returned;
-  logic       chosen_covered_granted;
-  logic       chosen_exceeded_granted;
+  logic       chosen_covered;
+  logic       chosen_exceeded;
   logic       chosen_credit_limited;
   logic [4:0] chosen_credits;
   logic [4:0] chosen_seq;
 
   always_comb begin
     chosen_device_length = '0;
-    chosen_covered_returned = 1'b0;
-    chosen_exceeded_returned = 1'b0;
-    chosen_covered_granted = 1'b0;
-    chosen_exceeded_granted = 1'b0;
+    chosen_covered = 1'b0;
+    chosen_exceeded = 1'b0;
     chosen_credit_limited = 1'b0;
     chosen_credits = '0;
     chosen_seq = '0;
     for (int p = 0; p < PORTS; p++) begin
       if (port_chosen[p]) begin
         chosen_device_length = chosen_device_length | port_device_length[p];
-        chosen_covered_returned = chosen_covered_returned | port_covered_returned[p];
-        chosen_exceeded_returned = chosen_exceeded_returned | port_exceeded_returned[p];
-        chosen_covered_granted = chosen_covered_granted | port_covered_granted[p];
-        chosen_exceeded_granted = chosen_exceeded_granted | port_exceeded_granted[p];
+        chosen_covered = chosen_covered | port_covered[p];
+        chosen_exceeded = chosen_exceeded | port_exceeded[p];
         chosen_credit_limited = chosen_credit_limited | port_credit_limited[p];
         chosen_credits = chosen_credits | port_credits[p];
         chosen_seq = chosen_seq | port_seq[p];
@@ -376,12 +368,9 @@ module burst_scheduler (
     if (freeze) begin
       s2_covered <= {3'd0, s2_device_length} <= host_returned_p[s2_port];
       s2_exceeded <= {3'd0, s2_device_length} < host_returned_p[s2_port];
-    end else if (s2_granting) begin
-      s2_covered <= chosen_covered_granted;
-      s2_exceeded <= chosen_exceeded_granted;
     end else begin
-      s2_covered <= chosen_covered_returned;
-      s2_exceeded <= chosen_exceeded_returned;
+      s2_covered <= chosen_covered;
+      s2_exceeded <= chosen_exceeded;
     end
   end
 

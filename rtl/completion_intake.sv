@@ -115,7 +115,7 @@ module completion_intake (
   // A return and a grant on one port in one cycle both apply, and the sum
   // saturates at 255. The next count is given with and without the grant on
   // grant_port, so that grant_valid, which waits on the pipeline's freeze,
-  // selects last, here and at the scheduler's credit compares.
+  // selects last.
   logic [3:0][8:0] returned_sum;
   logic [3:0][8:0] granted_sum;
 
