@@ -43,10 +43,12 @@ mutant-proofs:
 	$(PYTHON) tests/mutant_proofs.py
 
 # Equivalence of the checkout's RTL with a revision's, for changes that keep every register, about 10 minutes
+# EQUIV_UNMATCHED names a file of combinational signals left out of the matching.
 EQUIV_REVISION ?= HEAD
+EQUIV_UNMATCHED ?=
 
 rtl-equiv:
-	sh scripts/rtl_equiv.sh $(EQUIV_REVISION)
+	sh scripts/rtl_equiv.sh $(EQUIV_REVISION) $(EQUIV_UNMATCHED)
 
 # Flow stages
 synth floorplan place cts route:

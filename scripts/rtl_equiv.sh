@@ -1,10 +1,12 @@
 #!/bin/sh
 # Equivalence of the checkout's RTL with the RTL of a git revision, for changes that keep every register
-# Usage: scripts/rtl_equiv.sh REVISION
+# Usage: scripts/rtl_equiv.sh REVISION [UNMATCHED], where the file UNMATCHED names combinational signals (as
+# u_unit.signal) that keep their names but may change where nothing uses them, such as during a freeze
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 revision=${1:-HEAD}
+unmatched=${2:-}
 out=${BUILD_DIR:-$root/build/rtl_equiv}
 sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
@@ -19,9 +21,15 @@ done
 for file in "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v"; do
     [ -f "$file" ] || fail "$file not found"
 done
+[ -z "$unmatched" ] || [ -f "$unmatched" ] || fail "$unmatched not found"
 git -C "$root" rev-parse --verify --quiet "$revision^{commit}" > /dev/null || fail "no revision $revision"
 rm -rf "$out"
 mkdir -p "$out/gold"
+if [ -n "$unmatched" ]; then
+    cp "$unmatched" "$out/unmatched.txt"
+else
+    : > "$out/unmatched.txt"
+fi
 
 # Sources of both versions
 file_list='import json, sys; print(" ".join(json.load(sys.stdin)["files"]))'
@@ -68,7 +76,7 @@ EOF
     cat << EOF
 design -copy-from gold -as gold xhci_sched
 design -copy-from gate -as gate xhci_sched
-equiv_make gold gate equiv
+equiv_make -blacklist $out/unmatched.txt gold gate equiv
 hierarchy -top equiv
 equiv_simple
 equiv_induct
