@@ -34,7 +34,8 @@ module burst_scheduler (
 
   // host credits
   input  logic [3:0][7:0]        host_credits_p,
-  input  logic [3:0][7:0]        host_credits_next_p,
+  input  logic [3:0][7:0]        host_returned_p,
+  input  logic [3:0][7:0]        host_granted_p,
   output logic                   grant_valid,
   output logic [1:0]             grant_port,
   output logic [4:0]             grant_length,
@@ -88,6 +89,9 @@ module burst_scheduler (
   // Each limit is also compared with the host credits that its port will
   // have in the next cycle, when a grant chosen now is in S2. That takes the
   // compare, and so the length and the remove decision, off the S2 cycle.
+  // These credits assume no freeze, which comes late and only selects at the
+  // S2 compare registers.
+  logic [PORTS-1:0][7:0]  host_next;
   logic [CHAINS-1:0]      covered_next;
   logic [CHAINS-1:0]      exceeded_next;
 
@@ -99,8 +103,8 @@ module burst_scheduler (
       burst_limit = {1'b0, head_word[c][9:6]} + 5'd1;
       credit_limited[c] = credits <= burst_limit;
       device_limit[c] = credits < burst_limit ? credits : burst_limit;
-      covered_next[c] = {3'd0, device_limit[c]} <= host_credits_next_p[c / PORT_CHAINS];
-      exceeded_next[c] = {3'd0, device_limit[c]} < host_credits_next_p[c / PORT_CHAINS];
+      covered_next[c] = {3'd0, device_limit[c]} <= host_next[c / PORT_CHAINS];
+      exceeded_next[c] = {3'd0, device_limit[c]} < host_next[c / PORT_CHAINS];
     end
   end
 
@@ -146,6 +150,12 @@ module burst_scheduler (
   // bits are the whole count.
   assign s2_host = host_credits_p[s2_port][4:0];
   assign s2_granting = s2_valid && s2_grant;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      host_next[p] = s2_granting ? host_granted_p[p] : host_returned_p[p];
+    end
+  end
 
   assign s2_length = s2_covered ? s2_device_length : s2_host;
 
@@ -356,8 +366,8 @@ module burst_scheduler (
   // leaves, so its compares follow the credits until it applies.
   always_ff @(posedge clk) begin
     if (freeze) begin
-      s2_covered <= {3'd0, s2_device_length} <= host_credits_next_p[s2_port];
-      s2_exceeded <= {3'd0, s2_device_length} < host_credits_next_p[s2_port];
+      s2_covered <= {3'd0, s2_device_length} <= host_returned_p[s2_port];
+      s2_exceeded <= {3'd0, s2_device_length} < host_returned_p[s2_port];
     end else begin
       s2_covered <= chosen_covered;
       s2_exceeded <= chosen_exceeded;
