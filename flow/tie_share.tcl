@@ -2,9 +2,10 @@
 # Synthesis leaves one tie cell of each kind. The stock floorplan step (repair_tie_fanout, skipped with
 # SKIP_REPAIR_TIE_FANOUT) gave every load its own copy: 7,117 tiehi and 1,516 tielo on the round's netlist, 1.8% of
 # the core, nearly all on the reset pins of registers that have no reset. Here a tie cell drives up to TIE_FANOUT
-# standard-cell pins (Liberty's default fanout limit is 8), taken in the order of their instance names, so that the
-# bits of one register share one and the placer puts it among them. A pin of an SRAM and an output port keep a tie
-# cell of their own, as before, so that no tie net runs along a bank's edge.
+# standard-cell pins (Liberty's default fanout limit is 8) of one register, so that the placer puts it among them. A
+# tie shared in name order across registers ran from one port's FIFO to the next and broke the antenna rule on
+# Metal2 (the record Base route with shared tie cells). A pin of an SRAM and an output port keep a tie cell of their
+# own, as before, so that no tie net runs along a bank's edge.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -33,7 +34,10 @@ foreach {master_name port kind} {sg13g2_tiehi L_HI hi sg13g2_tielo L_LO lo} {
             if {[[[$iterm getInst] getMaster] isBlock]} {
                 lappend own $iterm
             } else {
-                lappend shared [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $iterm]
+                set register [[$iterm getInst] getName]
+                regsub {\$.*$} $register {} register
+                regsub {\\?\[[0-9]+\\?\]$} $register {} register
+                lappend shared [list $register "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $iterm]
             }
         }
         # A tie on an output port keeps its net and the port; its other loads move to the shared ties
@@ -48,12 +52,15 @@ foreach {master_name port kind} {sg13g2_tiehi L_HI hi sg13g2_tielo L_LO lo} {
     set count 0
     set groups {}
     set group {}
-    foreach entry [lsort -dictionary -index 0 $shared] {
-        lappend group [lindex $entry 1]
-        if {[llength $group] == $fanout} {
+    set last ""
+    foreach entry [lsort -dictionary -index 1 $shared] {
+        lassign $entry register name iterm
+        if {[llength $group] == $fanout || ($register ne $last && [llength $group])} {
             lappend groups $group
             set group {}
         }
+        lappend group $iterm
+        set last $register
     }
     if {[llength $group]} { lappend groups $group }
     foreach iterm $own { lappend groups [list $iterm] }
@@ -65,6 +72,6 @@ foreach {master_name port kind} {sg13g2_tiehi L_HI hi sg13g2_tielo L_LO lo} {
         foreach iterm $group { $iterm connect $net }
         incr count
     }
-    puts [format "Tie sharing: %d %s loads in %d cells of up to %d, %d SRAM pins with their own; %d %s cells before" \
+    puts [format "Tie sharing: %d %s loads in %d cells of up to %d by register, %d SRAM pins with their own; %d %s cells before" \
         [llength $shared] $master_name [expr {$count - [llength $own]}] $fanout [llength $own] $before $master_name]
 }
