@@ -248,3 +248,23 @@ does not apply. Each name links to its record in this folder.
      - --
      - 53.6% (delay) and 52.8% (area) starting utilization
      - the round's RTL and flow; the delay script routes clean at global route but misses the utilization
+   * - `base_route <base_route.rst>`_
+     - 2edcc4e RTL, flow of fc078ea, 8 threads
+     - GDS, then sign-off without the DRC deck and the function group
+     - -0.92 at global route, -0.67 at sign-off
+     - -7.1 at global route, -32.7 at sign-off (245 endpoints)
+     - -0.06 slow, -0.03 fast at sign-off
+     - 0
+     - 20 after detailed routing, all at tracker 3's top edge
+     - 52.4% starting utilization, 60% at global route
+     - shared tie cells; flow and sign-off agree to 1 ps on setup; clocks pass; slack, electrical, antenna, routing and LVS fail
+   * - `s2_late_select <s2_late_select.rst>`_
+     - cd5c3f6, 3 threads
+     - detailed placement
+     - -1.23
+     - -119.3
+     - --
+     - --
+     - --
+     - 52.3% starting utilization
+     - the freeze selects last in the scheduler; S2 compare -0.73 to -0.49 ns placed, proved equal to the round's RTL

@@ -7,64 +7,62 @@ issues one burst command per core cycle to the transfer engine. It is built
 flat in IHP SG13G2 with 12 SRAMs, at 7.8 ns on `core_clk` and 8.0 ns on
 `link_clk`; a timing ECO on the signed-off database is to close 7.5 ns.
 
-![Global-route database of the timing round (run A of the record Global route of the timing round): the twelve SRAMs, standard-cell density in 40 um squares and the pins on each edge, drawn by scripts/readme_picture.py](runs/layout_grt.png)
+![Routed database of the record Base route with shared tie cells (make final, before the closure stage): the twelve SRAMs, standard-cell density in 40 um squares and the pins on each edge, drawn by scripts/readme_picture.py](runs/layout_final.png)
 
-The design is not signed off. The last complete sign-off run is the first
-full pass (RTL `611925a`, flow `d5a5c21`, records Third route and First
-sign-off run), which printed SIGNOFF FAIL on slack, clocks, electrical and
-antenna, with logic, equivalence, crossings, LVS, the kit's DRC deck, routing,
-grid, power and IR passing. Those figures stand in the table where no later
-run has measured the same thing.
+The design is not signed off. The latest sign-off run is on the routed
+database of the record Base route with shared tie cells (RTL `2edcc4e`, flow
+`fc078ea`, before the closure stage): every check but the DRC deck and the
+function group's, with SIGNOFF FAIL on setup (-0.674 ns, 245 endpoints), a
+few hold endpoints (-0.059 ns), two SRAM input slews, unbuffered scan ports,
+8 antenna nets and 20 routing shorts at one tracker's edge. The clocks now
+pass, and the flow's timing of that database equals sign-off's to the
+picosecond. Equivalence, the RTL match, crossings, grid, power, IR drop and
+the gate-level bench pass.
 
-Since then the flow times every stage with sign-off's slow corner (the
-extraction's capacitance times 1.12), and a timing round after the freeze has
-changed the RTL and the flow. The fourth route, with the flow on that view
-and the freeze RTL, did not converge in detailed routing (641 violations over
-the south tracker pair, where global routing had overflowed) and was stopped.
-The fixes found beside it (slew margins, the channel mouths' grid, tracker
-channel blockages, scan order by clock subtree, a clock tree built from its
-sinks) and the round's RTL were then taken to global route twice: with ABC's
-delay script global routing is free of overflow and setup misses by only
-0.72 ns (TNS 3.0 ns), but the starting utilization is 53.6% against 52% +- 1;
-with the area script, which the flow keeps, the utilization is 52.8% and
-global routing overflows in the bank channels. Neither was routed in detail,
-so no sign-off run has been made on this RTL. The round's figures below come
-from the RTL of `2edcc4e`, unchanged since, built with the flow of `2edcc4e`
-(delay script) and of `7378fea` (area script), each row naming its record.
+Since that build the RTL has a late freeze select in the scheduler, proved
+equal to the round's RTL, which takes the worst family at placement from
+-0.73 to -0.49 ns (record Late freeze select in the scheduler), and tie
+cells serve one register each. Neither is routed yet. The closure stage
+(`make close`: setup, hold, slew and antenna repair on the routed database
+with sign-off's parasitics) has not finished on this build. Rows below name
+their record; figures of the first full pass (freeze RTL, record First
+sign-off run) stand only where no later run measured the same thing.
 
 ## Targets and measured results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at the slow corner | 7.8 ns | last sign-off: WNS -3.91 ns, TNS -662.5 ns, 1,553 of 17,200 endpoints (freeze RTL); at global route with sign-off's RC: -0.72 ns, TNS -3.0 ns with the delay script, -1.37 ns, TNS -167.3 ns with the area script | signoff_first, grt_round5 |
-| hold, every corner and mode | met | last sign-off: -0.18 ns slow, -0.21 ns typical, -0.27 ns fast (50 endpoints); met at global route (+0.04 ns, both corners in one session) | signoff_first, grt_round5 |
-| placed WNS, before the clock tree | about -0.39 ns | -1.36 ns with the delay script, -2.63 ns with the area script | grt_round5 |
+| core clock, setup at the slow corner | 7.8 ns | -0.674 ns, TNS -32.74 ns, 245 of 17,787 endpoints (sign-off, before the closure stage); -0.92 ns at global route | base_route |
+| hold, every corner and mode | met | -0.059 ns slow, -0.032 ns typical, -0.027 ns fast (5, 3 and 6 endpoints) | base_route |
+| flow against sign-off on one database | within 0.1 ns | setup -0.674 against -0.6741 ns, TNS -32.740 against -32.74 ns; fast hold -0.044 against -0.027 ns | base_route |
+| placed WNS, before the clock tree | about -0.39 ns | -1.23 ns with the late freeze select, -1.68 ns on the round's RTL | s2_late_select, base_route |
 | event rate on the workload run | at least 99% | 99.52% | mutants (sign-off's bench check on `2edcc4e`) |
 | burst rate on the workload run | at least 99% | 99.57% | mutants |
 | workload on seeds 2 to 21 | at least 99% | minimum 99.24% and median 99.71% for both rates | seeds |
 | ERDY latency without contention | at most 10 cycles | 8 cycles | mutants |
-| bench runs | all pass | 12 of 12 on the RTL; on the synthesized and routed netlists of the freeze RTL | mutants, signoff_first |
-| coverage | 90% of lines and branches | 100% and 99.29% | mutants |
-| mutants caught | 26 of 30, 14 of 20 in control | 25 of 30 (1, 4, 17 and 27 proved equal by `make mutant-proofs`, 16 not), 20 of 20 | mutants |
+| bench runs | all pass | 16 of 16 on the late-select RTL; on the synthesized and routed netlists of the round's RTL | s2_late_select, base_route |
+| coverage | 90% of lines and branches | 100% and 99.29% | s2_late_select |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 on the late-select RTL (25 of 30 on the round's) | s2_late_select, mutants |
 | logic cells | about 64,000 planned (bar 93,000) | 64,229 at the freeze | signoff_first |
-| outline | 4:3 at 52% starting utilization | die 2,207.04 x 1,655.64 um, core 2,176.32 x 1,625.40 um, 52.8% with the area script (53.6% with the delay script) | grt_round5 (make check-floorplan) |
-| static IR drop | 3% (36 mV) per rail | 0.20% (2.41 mV) on VDD, 1.60 mV on VSS, at 75.2 mW, before the mouths' grid change | signoff_first |
-| insertion delay | at most 3.0 ns | last sign-off: 3.57 ns on `core_clk` at the slow corner; new tree: 1.82 ns after the tree (1.91 ns derated), 2.44 ns at global route (estimates) | signoff_first, cts_second, grt_round5 |
-| port-register clock skew | within 0.5 ns of the mean arrival | new tree: 0.27 ns slow, 0.16 ns typical, 0.09 ns fast on `core_clk`, 0.27 ns on `link_clk` (after the tree, estimates) | cts_second |
-| clock slew | at most 150 ps at the typical corner | new tree: 124 ps (after the tree, estimate); last sign-off: 656 ps | cts_second, signoff_first |
-| slew and capacitance | Liberty and SDC limits | last sign-off: 110 pins over in slew, 44 in capacitance | signoff_first |
-| global-route overflow | none | 0 with the delay script, 1,449 with the area script | grt_round5 |
-| routing, DRC after detailed routing | clean | last clean route: the third; the fourth stopped at 641 violations; run A of the round (delay script) ended its 20 rounds with 2, one Metal4 short to VSS at tracker 3's edge | route_third, route_fourth, grt_round5 |
-| antennas | none | last sign-off: 14 nets over the ratio | signoff_first |
-| LVS, equivalence, crossings, structure | pass | pass on the freeze RTL | signoff_first |
-| kit DRC deck on the GDS | clean | clean on the freeze RTL | signoff_first |
+| outline | 4:3 at 52% starting utilization | die 2,207.04 x 1,655.64 um, core 2,176.32 x 1,625.40 um, 52.4% (52.3% on the late-select RTL) | base_route, s2_late_select |
+| static IR drop | 3% (36 mV) per rail | passes at 75.0 mW | base_route |
+| insertion delay | at most 3.0 ns | `core_clk` 2.084 ns at the slow corner (2.188 ns derated), `link_clk` 1.564 ns | base_route |
+| port-register clock skew | within 0.5 ns of the mean arrival | 0.236 ns on `core_clk`, 0.400 ns on `link_clk` at the slow corner | base_route |
+| clock slew | at most 150 ps at the typical corner | sign-off's clocks check passes | base_route |
+| slew and capacitance | Liberty and SDC limits | 2 SRAM input pins over in slew (0.684 against 0.595 ns), 21 scan ports without a buffer | base_route |
+| global-route overflow | none | 0 | base_route |
+| routing, DRC after detailed routing | clean | 20 violations on five nets at tracker 3's top edge (Metal4 and Via4 shorts to the supplies) | base_route |
+| antennas | none | 8 nets over the ratio | base_route |
+| LVS | pass | 3 shorts, the same nets | base_route |
+| equivalence, RTL match, crossings, structure | pass | pass | base_route |
+| kit DRC deck on the GDS | clean | not run on this build; clean on the freeze RTL | signoff_first |
 
 ## Status
 
 Closed:
 
 - The specification (`doc/plan.rst`), the interface specification and the
-  review table with findings R1 to R11, cases C1 to C5 and B1. The plan now
+  review table with findings R1 to R11, cases C1 to C5 and B1. The plan
   gives the planned size by unit from a hierarchical synthesis (`make
   unit-cells`), about 64,000 logic cells, and says where the first estimate
   of 31,000 went wrong.
@@ -72,46 +70,53 @@ Closed:
   states), and the Python reference model with its directed cases.
 - The RTL with the timing round after the freeze (records RTL round 5 after
   the freeze, Event arbiter round, SRAM inputs from registers at the pins),
-  and the C1 rule that took the workload over 99% on every seed (record
-  Workload on other seeds). The twelve-run testbench passes.
+  the C1 rule that took the workload over 99% on every seed (record Workload
+  on other seeds), and the scheduler's late freeze select, proved equal to
+  the round's RTL by `make rtl-equiv` (record Late freeze select in the
+  scheduler). The testbench passes, and sign-off's mutant check catches 27 of
+  30.
 - The flow on sign-off's view: every estimate with the capacitance times
   1.12, 0.3 ns of setup margin in the repairs, slew margins, the channel
   mouths' grid, tracker channel blockages, scan chains by clock subtree, the
-  clock tree built from its sinks, and the outline of the freeze as numbers in
-  the floorplan (records Fourth route, Global route trials, Second clock tree,
-  Global route of the timing round).
+  clock tree built from its sinks, the outline of the freeze as numbers in
+  the floorplan, ABC's delay script and tie cells shared within a register
+  (records Fourth route, Global route trials, Second clock tree, Global route
+  of the timing round, Base route with shared tie cells).
+- Flow-to-sign-off correlation: on the routed database of the record Base
+  route with shared tie cells the flow's extracted timing and sign-off's
+  agree on setup WNS, TNS and endpoint count and on slow and typical hold,
+  and within 17 ps on fast hold.
+- The clock tree: sign-off's clocks check passes on that database, and
+  `core_clk` arrives by 2.084 ns at the slow corner (2.188 ns derated).
 - The ECO level at 7.5 ns (`signoff/xhci_sched_eco.toml`, `make eco-limits`,
   seen to fail on five bad copies), the functional SDC's period from one
-  place (`CORE_PERIOD`), and the closure ECO stage (`make eco`) with its
-  report, grid and strict antenna checks, tried on a small design and on the
-  fourth route's global-route database (record ECO dry runs).
+  place (`CORE_PERIOD`), and the ECO stage (`make close` for the base at
+  7.8 ns, `make eco` for the 7.5 ns revision) with setup repair in the
+  functional mode, its report, grid and strict antenna checks.
 - The hand-off views (`make views`) with their read-back, each seen to fail
   on a broken view, and the integration notes (`doc/integration.rst`), both
   so far on pre-route databases.
 - The project's own checks, each seen to fail once on a bad input, and CI.
 
-Open (each is in `signoff/pending`):
+Open (each sign-off item is in `signoff/pending`):
 
-- No sign-off run on the round's RTL: neither build has been routed in
-  detail. The delay script's build is the one that global-routes clean and
-  nearly meets setup, but its starting utilization is 53.6%, so the flow keeps
-  the area script, whose build overflows global routing by 1,449 in the bank
-  channels. The next step is to bring the delay script's cell area down by
-  about 21,000 um2 (record Global route of the timing round).
-- Setup at the last sign-off (-3.91 ns), hold (-0.27 ns), clock, slew,
-  capacitance and antenna misses of the freeze RTL's routed database, and
-  the insertion-delay and port-skew own check on it, until a new routed
-  database is signed off.
-- Placed WNS misses its target of about -0.39 ns (best -1.36 ns).
-- Sign-off's mutant check misses its bar on the round's RTL by one (25 of
-  30). Mutants 1, 4, 17 and 27 are proved equal by our own check (record
-  Mutants), which stands in for sign-off's proofs, whose 20 s limit decides
-  none of them. Mutant 16 stays a survivor.
-- The S2 credit compare could not be shortened in the RTL (three forms
-  placed, record RTL round 5 after the freeze); with the delay script it is
-  the worst path at global route (-0.72 ns, 21 cells).
-- The closure ECO and the hand-off views have not run on a routed database
-  of this design, and the 7.5 ns rounds wait for a signed-off base.
+- Setup at the slow corner (-0.674 ns) and a few hold endpoints on the
+  routed base before its closure stage. The failing paths launch late on
+  average (0.35 ns of skew at global route): the tree step keeps the take
+  gate and both advance gates on late taps, since a better tap gains them
+  less than its 0.1 ns tolerance. The closure stage's setup repair reached
+  -0.261 ns in its own timing of that database before routing; its routed
+  result and a sign-off run on it are still to come.
+- Routing and LVS: 20 violations on five nets at tracker 3's top edge, the
+  same place as in every earlier route of that tracker pair; the closure
+  stage routes these nets again, and the cause is not yet found.
+- Antennas (8 nets), two SRAM input slews and 21 unbuffered scan ports on
+  that database.
+- Placed WNS misses its target of about -0.39 ns (best -1.23 ns).
+- The late-select RTL and the per-register tie cells are not yet routed.
+- The kit's DRC deck has not run on a database of the current RTL.
+- The hand-off views have not run on a routed database, and the 7.5 ns
+  rounds wait for a signed-off base.
 
 ## Building and testing
 
@@ -140,9 +145,10 @@ the mutant proofs.
 | `make views` | the hand-off views of a routed revision (GDS, LEF, Liberty and SPEF at three corners, netlists, SDCs), each read back by the tool that consumes it |
 | `make integration-tables` | the pin, supply and scan tables of the integration notes, from a database |
 | `make eco-limits` | the ECO level's configuration against the locked limits: only the 7.5 ns period, its uncertainty, the crossing bound and the workload's period may differ |
-| `make eco`, `eco-report`, `eco-grid`, `antenna-strict` | the closure ECO stage on the routed database, its report, its supply-shape check against the base, and the kit's antenna deck with diodes counted only where they join |
+| `make close` | the base's closure stage at 7.8 ns on make final's database (setup in the functional mode with 0.3 ns in hand, slew, capacitance, hold and antennas, then an incremental route), into the database that the base sign-off reads |
+| `make eco`, `eco-report`, `eco-grid`, `antenna-strict` | the 7.5 ns ECO revision from the closed base, its report, its supply-shape check against the base, and the kit's antenna deck with diodes counted only where they join |
 | `make signoff-eco` | the ECO stage, its checks and the ECO level's sign-off run |
-| `make signoff` | every stage to GDS, the project's own checks and the full sign-off run (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`); any miss fails it at the end |
+| `make signoff` | every stage to GDS, the closure stage, the project's own checks and the full sign-off run (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`); any miss fails it at the end |
 
 `.ci/run` installs what the checks need and runs `make ci`.
 
