@@ -3,7 +3,10 @@
 # it. Each gate whose registers miss the free registers' mean arrival by more than CTS_GATE_TOLERANCE ns is taken off
 # the gates' tree and fed from the tree buffer whose latency brings its registers nearest that mean: on the buffer's
 # net within CTS_GATE_DIRECT_REACH um, else through a buffer every SRAM_CLOCK_SPACING um. A tap is scored by its
-# distance plus CTS_GATE_WEIGHT um for each ns that the estimate misses.
+# distance plus CTS_GATE_WEIGHT um for each ns that the estimate misses, and taken when it gains half the tolerance:
+# with the whole tolerance as the bar, the take gate (0.201 ns late, best tap 0.104 ns early) and both advance gates
+# stayed late, and the paths that they launch failed setup by up to 0.92 ns (the record Base route with shared tie
+# cells).
 
 set block [ord::get_db_block]
 set ::dbu [$block getDbUnitsPerMicron]
@@ -168,7 +171,7 @@ foreach clock_name {core_clk link_clk} {
         }
         if {$best eq ""} continue
         lassign $best tap estimate reach stages tap_x tap_y
-        if {abs($want - $estimate) >= abs($miss) - $tolerance} {
+        if {abs($want - $estimate) >= abs($miss) - $tolerance / 2} {
             puts [format "Clock gates: %s kept, registers %+.3f ns from the target, best tap %s %+.3f ns" \
                 [$gate getName] $miss [$tap getName] [expr {$estimate - $want}]]
             continue
