@@ -203,6 +203,22 @@ proc output_driver {port} {
     }
 }
 
+# Port buffers
+# The flow buffers the ports before the chains exist, when scan_in has no load and scan_out a constant, so a scan
+# port that has no buffer gets one here, placed at the port and legalized with the rest.
+proc port_buffer {bterm name} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+    set box [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 10000)}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 10000)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+set port_buffers 0
+
 # Stitching
 set chains [concat [split_area $link_flops $link_chains] [split_area $core_flops [expr {$chain_count - $link_chains}]]]
 set listing [open $::env(RESULTS_DIR)/scan_chains.txt w]
@@ -218,7 +234,15 @@ foreach flops $chains {
     }
 
     set scan_in [$block findBTerm "scan_in\[$index\]"]
-    set previous [buffered_net [net_of $scan_in "scan_in_$index"]]
+    set port_net [net_of $scan_in "scan_in_$index"]
+    set previous [buffered_net $port_net]
+    if {$previous eq $port_net} {
+        set buffer [port_buffer $scan_in "scan_in_buffer_$index"]
+        set previous [odb::dbNet_create $block "scan_in_buffered_$index"]
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm X] connect $previous
+        incr port_buffers
+    }
     set position 0
     foreach inst $order {
         [$inst findITerm SCD] connect $previous
@@ -229,7 +253,16 @@ foreach flops $chains {
     # The scan output takes the last flop's Q in place of the RTL's constant, whose tie cell goes if nothing else uses it
     lassign [output_driver "scan_out\[$index\]"] sink tied driver
     $sink disconnect
-    $sink connect $previous
+    if {$sink eq [$block findBTerm "scan_out\[$index\]"]} {
+        set buffer [port_buffer $sink "scan_out_buffer_$index"]
+        set port_net [odb::dbNet_create $block "scan_out_buffered_$index"]
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm X] connect $port_net
+        $sink connect $port_net
+        incr port_buffers
+    } else {
+        $sink connect $previous
+    }
     if {$driver ne "" && [llength [$tied getITerms]] == 1 && ![llength [$tied getBTerms]]} {
         odb::dbInst_destroy [$driver getInst]
         odb::dbNet_destroy $tied
@@ -242,3 +275,4 @@ foreach flops $chains {
     incr index
 }
 close $listing
+puts "Scan ports: $port_buffers buffers added"
