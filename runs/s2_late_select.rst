@@ -82,3 +82,9 @@ shared tie cells is of the round's RTL.
 
 Not run: ``make mutant-proofs`` on this RTL (stopped after it proved mutant 1
 with the edited tracker miter, its other seven checks not run).
+
+With the flow of ``cf7d5b8`` (tie cells by register, scan port buffers), the
+same RTL placed at 4 threads gives a starting utilization of 52.3%, WNS
+-1.08 ns (TNS -176.2 ns) with the C5 room counts worst, and the S2 compare at
+-0.32 ns (23 cells); ``make check-floorplan``, the scan flush and the early
+sign-off run pass on that placement.
