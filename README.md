@@ -35,7 +35,7 @@ sign-off run) stand only where no later run measured the same thing.
 | core clock, setup at the slow corner | 7.8 ns | -0.674 ns, TNS -32.74 ns, 245 of 17,787 endpoints (sign-off, before the closure stage); -0.92 ns at global route | base_route |
 | hold, every corner and mode | met | -0.059 ns slow, -0.032 ns typical, -0.027 ns fast (5, 3 and 6 endpoints) | base_route |
 | flow against sign-off on one database | within 0.1 ns | setup -0.674 against -0.6741 ns, TNS -32.740 against -32.74 ns; fast hold -0.044 against -0.027 ns | base_route |
-| placed WNS, before the clock tree | about -0.39 ns | -1.23 ns with the late freeze select, -1.68 ns on the round's RTL | s2_late_select, base_route |
+| placed WNS, before the clock tree | about -0.39 ns | -1.08 ns with the late freeze select and the flow of `cf7d5b8`, -1.68 ns on the round's RTL | s2_late_select, base_route |
 | event rate on the workload run | at least 99% | 99.52% | mutants (sign-off's bench check on `2edcc4e`) |
 | burst rate on the workload run | at least 99% | 99.57% | mutants |
 | workload on seeds 2 to 21 | at least 99% | minimum 99.24% and median 99.71% for both rates | seeds |
@@ -112,7 +112,7 @@ Open (each sign-off item is in `signoff/pending`):
   stage routes these nets again, and the cause is not yet found.
 - Antennas (8 nets), two SRAM input slews and 21 unbuffered scan ports on
   that database.
-- Placed WNS misses its target of about -0.39 ns (best -1.23 ns).
+- Placed WNS misses its target of about -0.39 ns (best -1.08 ns).
 - The late-select RTL and the per-register tie cells are not yet routed.
 - The kit's DRC deck has not run on a database of the current RTL.
 - The hand-off views have not run on a routed database, and the 7.5 ns
