@@ -268,3 +268,13 @@ does not apply. Each name links to its record in this folder.
      - --
      - 52.3% starting utilization
      - the freeze selects last in the scheduler; S2 compare -0.73 to -0.49 ns placed, proved equal to the round's RTL
+   * - `close_first <close_first.rst>`_
+     - 2edcc4e RTL, flow of 9b32d2b, 8 threads
+     - closure stage on the routed base, then sign-off without the DRC deck and the function group
+     - -0.26 in the stage before routing, -1.17 at sign-off
+     - -276.1 at sign-off (597 endpoints)
+     - met at every corner
+     - --
+     - 0 after the stage's route; routing and LVS pass
+     - 0.95% of standard cells changed
+     - hold, antennas, routing and LVS fixed; setup worse, since new nets were timed without parasitics (EST-0027)

@@ -7,34 +7,35 @@ issues one burst command per core cycle to the transfer engine. It is built
 flat in IHP SG13G2 with 12 SRAMs, at 7.8 ns on `core_clk` and 8.0 ns on
 `link_clk`; a timing ECO on the signed-off database is to close 7.5 ns.
 
-![Routed database of the record Base route with shared tie cells (make final, before the closure stage): the twelve SRAMs, standard-cell density in 40 um squares and the pins on each edge, drawn by scripts/readme_picture.py](runs/layout_final.png)
+![Closed database of the record First closure stage (make final and make close): the twelve SRAMs, standard-cell density in 40 um squares and the pins on each edge, drawn by scripts/readme_picture.py](runs/layout_final.png)
 
-The design is not signed off. The latest sign-off run is on the routed
-database of the record Base route with shared tie cells (RTL `2edcc4e`, flow
-`fc078ea`, before the closure stage): every check but the DRC deck and the
-function group's, with SIGNOFF FAIL on setup (-0.674 ns, 245 endpoints), a
-few hold endpoints (-0.059 ns), two SRAM input slews, unbuffered scan ports,
-8 antenna nets and 20 routing shorts at one tracker's edge. The clocks now
-pass, and the flow's timing of that database equals sign-off's to the
-picosecond. Equivalence, the RTL match, crossings, grid, power, IR drop and
-the gate-level bench pass.
+The design is not signed off. The latest sign-off run is on the closed
+database of the record First closure stage (RTL `2edcc4e`, flow `9b32d2b`:
+make final, then the closure stage `make close`), every check but the DRC
+deck and the function group's. Routing, LVS, antennas, hold at every corner,
+clocks, equivalence, the RTL match, crossings, grid, power, IR drop and the
+gate-level bench pass. Setup misses by 1.168 ns (597 endpoints), one
+buffer is over its capacitance limit and 16 scan inputs have no port buffer.
+Before the closure stage the same build missed setup by only 0.674 ns (record
+Base route with shared tie cells): the stage timed its new nets without
+parasitics and left weak fanout buffers, which is the next fix. On that
+database the flow's extracted timing and sign-off's agree to the picosecond.
 
 Since that build the RTL has a late freeze select in the scheduler, proved
-equal to the round's RTL, which takes the worst family at placement from
--0.73 to -0.49 ns (record Late freeze select in the scheduler), and tie
-cells serve one register each. Neither is routed yet. The closure stage
-(`make close`: setup, hold, slew and antenna repair on the routed database
-with sign-off's parasitics) has not finished on this build. Rows below name
-their record; figures of the first full pass (freeze RTL, record First
-sign-off run) stand only where no later run measured the same thing.
+equal to the round's RTL (record Late freeze select in the scheduler), tie
+cells serve one register each, scan stitching buffers the scan ports and the
+clock tree moves late gates more readily. None of these is routed yet. Rows
+below name their record; figures of the first full pass (freeze RTL, record
+First sign-off run) stand only where no later run measured the same thing.
 
 ## Targets and measured results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at the slow corner | 7.8 ns | -0.674 ns, TNS -32.74 ns, 245 of 17,787 endpoints (sign-off, before the closure stage); -0.92 ns at global route | base_route |
-| hold, every corner and mode | met | -0.059 ns slow, -0.032 ns typical, -0.027 ns fast (5, 3 and 6 endpoints) | base_route |
+| core clock, setup at the slow corner | 7.8 ns | -1.168 ns, TNS -276.1 ns, 597 of 17,787 endpoints after the closure stage; -0.674 ns, 245 endpoints before it; -0.92 ns at global route | close_first, base_route |
+| hold, every corner and mode | met | met (worst +0.048 ns); before the closure stage -0.059 ns slow, -0.027 ns fast | close_first, base_route |
 | flow against sign-off on one database | within 0.1 ns | setup -0.674 against -0.6741 ns, TNS -32.740 against -32.74 ns; fast hold -0.044 against -0.027 ns | base_route |
+| endpoints under 0.3 ns at 7.8 ns (size of the 7.5 ns ECO) | -- | 837 on the closed database (597 of them failing) | close_first |
 | placed WNS, before the clock tree | about -0.39 ns | -1.08 ns with the late freeze select and the flow of `cf7d5b8`, -1.68 ns on the round's RTL | s2_late_select, base_route |
 | event rate on the workload run | at least 99% | 99.52% | mutants (sign-off's bench check on `2edcc4e`) |
 | burst rate on the workload run | at least 99% | 99.57% | mutants |
@@ -45,16 +46,16 @@ sign-off run) stand only where no later run measured the same thing.
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 on the late-select RTL (25 of 30 on the round's) | s2_late_select, mutants |
 | logic cells | about 64,000 planned (bar 93,000) | 64,229 at the freeze | signoff_first |
 | outline | 4:3 at 52% starting utilization | die 2,207.04 x 1,655.64 um, core 2,176.32 x 1,625.40 um, 52.4% (52.3% on the late-select RTL) | base_route, s2_late_select |
-| static IR drop | 3% (36 mV) per rail | passes at 75.0 mW | base_route |
-| insertion delay | at most 3.0 ns | `core_clk` 2.084 ns at the slow corner (2.188 ns derated), `link_clk` 1.564 ns | base_route |
-| port-register clock skew | within 0.5 ns of the mean arrival | 0.236 ns on `core_clk`, 0.400 ns on `link_clk` at the slow corner | base_route |
-| clock slew | at most 150 ps at the typical corner | sign-off's clocks check passes | base_route |
-| slew and capacitance | Liberty and SDC limits | 2 SRAM input pins over in slew (0.684 against 0.595 ns), 21 scan ports without a buffer | base_route |
+| static IR drop | 3% (36 mV) per rail | passes at 75.1 mW | close_first |
+| insertion delay | at most 3.0 ns | `core_clk` 2.086 ns at the slow corner (2.190 ns derated), `link_clk` 1.569 ns | close_first |
+| port-register clock skew | within 0.5 ns of the mean arrival | 0.239 ns on `core_clk`, 0.403 ns on `link_clk` at the slow corner | close_first |
+| clock slew | at most 150 ps at the typical corner | sign-off's clocks check passes | close_first |
+| slew and capacitance | Liberty and SDC limits | 1 pin over capacitance (355 against 300 fF), 16 scan inputs without a buffer | close_first |
 | global-route overflow | none | 0 | base_route |
-| routing, DRC after detailed routing | clean | 20 violations on five nets at tracker 3's top edge (Metal4 and Via4 shorts to the supplies) | base_route |
-| antennas | none | 8 nets over the ratio | base_route |
-| LVS | pass | 3 shorts, the same nets | base_route |
-| equivalence, RTL match, crossings, structure | pass | pass | base_route |
+| routing, DRC after detailed routing | clean | clean after the closure stage's route; 20 violations at tracker 3's top edge before it | close_first, base_route |
+| antennas | none | none (8 nets before the closure stage) | close_first |
+| LVS | pass | pass | close_first |
+| equivalence, RTL match, crossings, structure | pass | pass | close_first |
 | kit DRC deck on the GDS | clean | not run on this build; clean on the freeze RTL | signoff_first |
 
 ## Status
@@ -86,8 +87,11 @@ Closed:
   route with shared tie cells the flow's extracted timing and sign-off's
   agree on setup WNS, TNS and endpoint count and on slow and typical hold,
   and within 17 ps on fast hold.
-- The clock tree: sign-off's clocks check passes on that database, and
-  `core_clk` arrives by 2.084 ns at the slow corner (2.188 ns derated).
+- The clock tree: sign-off's clocks check passes on the routed and closed
+  databases, and `core_clk` arrives by 2.086 ns at the slow corner (2.190 ns
+  derated).
+- Hold, antennas, routing and LVS on the closed database (record First
+  closure stage).
 - The ECO level at 7.5 ns (`signoff/xhci_sched_eco.toml`, `make eco-limits`,
   seen to fail on five bad copies), the functional SDC's period from one
   place (`CORE_PERIOD`), and the ECO stage (`make close` for the base at
@@ -100,21 +104,20 @@ Closed:
 
 Open (each sign-off item is in `signoff/pending`):
 
-- Setup at the slow corner (-0.674 ns) and a few hold endpoints on the
-  routed base before its closure stage. The failing paths launch late on
-  average (0.35 ns of skew at global route): the tree step keeps the take
-  gate and both advance gates on late taps, since a better tap gains them
-  less than its 0.1 ns tolerance. The closure stage's setup repair reached
-  -0.261 ns in its own timing of that database before routing; its routed
-  result and a sign-off run on it are still to come.
-- Routing and LVS: 20 violations on five nets at tracker 3's top edge, the
-  same place as in every earlier route of that tracker pair; the closure
-  stage routes these nets again, and the cause is not yet found.
-- Antennas (8 nets), two SRAM input slews and 21 unbuffered scan ports on
-  that database.
+- Setup at the slow corner: -1.168 ns on the closed database, -0.674 ns on
+  the routed base before it. The closure stage's repairs timed their new
+  nets without parasitics (EST-0027) and chose weak fanout buffers; it must
+  give changed nets global-route parasitics and re-time after its route
+  (record First closure stage). The base's failing paths launch late on
+  average (0.35 ns of skew at global route), as the tree step kept the take
+  gate and both advance gates on late taps; its rule is changed but not yet
+  run.
+- One capacitance pin and 16 unbuffered scan inputs on the closed database.
 - Placed WNS misses its target of about -0.39 ns (best -1.08 ns).
-- The late-select RTL and the per-register tie cells are not yet routed.
-- The kit's DRC deck has not run on a database of the current RTL.
+- The late-select RTL, per-register tie cells, scan port buffers and the
+  new gate rule are not yet routed.
+- The kit's DRC deck has not run on a database of the current RTL, nor the
+  strict antenna deck.
 - The hand-off views have not run on a routed database, and the 7.5 ns
   rounds wait for a signed-off base.
 
