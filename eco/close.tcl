@@ -94,6 +94,18 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(CLOCK_MIN_ROUTING_LAYER)-$::env(CLOCK_MAX_ROUTING_LAYER)
 global_route -start_incremental -congestion_iterations 15 -allow_congestion
 
+# Parasitics of the nets that the repairs change
+# With only the extracted parasitics read, the resizer had none for the nets it made or changed (EST-0027): in the
+# record First closure stage it timed them as wires of no length, put in sg13g2_buf_1 fanout buffers, and setup read
+# -0.261 ns in the stage against -1.168 ns at sign-off. The global route's estimate is made the resizer's source, so
+# that each changed net is routed again globally and estimated, and the extracted values are then read back over the
+# estimate for every net that the repairs leave alone.
+estimate_parasitics -global_routing
+foreach corner {slow typ fast} {
+    read_spef -corner $corner $::env(ECO_SPEF)/$corner.spef
+}
+timing_summary "global-route estimate for changed nets, extracted for the rest"
+
 # Slew and capacitance
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 timing_summary "after slew and capacitance repair"

@@ -172,7 +172,10 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # Metal1), and stops after 20 rounds. In the third route it was clean after 8 rounds (78 minutes at 8 threads) and
 # again after the antenna repair's rerun (33 minutes), the record Third route.
 export DETAILED_ROUTE_ARGS = -droute_end_iter 20 -drc_report_iter_step 5 -verbose 1
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+# Antennas are repaired by the closure stage (make close), not here. The stock repair after detailed routing reran
+# the router for 85 minutes in the base route of the record Base route with shared tie cells (412 nets), and the
+# closure stage, which routes again anyway, took its 19 nets to none in three rounds (the record First closure stage).
+export MAX_REPAIR_ANTENNAS_ITER_DRT =
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 export SKIP_REPORT_METRICS ?= 1
