@@ -24,14 +24,22 @@ SRAM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
 export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lef/$(name).lef)
 export ADDITIONAL_GDS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(name).gds)
 
-# The SRAM views give A_DOUT a max_capacitance of 6.4e-14 in pF, which stops the resizer (RSZ-0169). The flow reads
-# run-time copies with 0.064 pF in its place.
-SRAM_LIB_COPIES = $(PROJECT_ROOT)/build/flow/platform
-SRAM_LIB_FIX := $(shell mkdir -p $(SRAM_LIB_COPIES) && for view in $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(name)_fast_1p32V_m55C.lib); do copy=$(SRAM_LIB_COPIES)/$$(basename $$view); sed 's/max_capacitance  : "6.4e-14"/max_capacitance : 0.064/' $$view > $$copy.new; cmp -s $$copy.new $$copy && rm $$copy.new || mv $$copy.new $$copy; done)
-export ADDITIONAL_LIBS = $(foreach name,$(SRAM_NAMES),$(SRAM_LIB_COPIES)/$(name)_slow_1p08V_125C.lib)
-export SLOW_LIB_FILES = $(SRAM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(SRAM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                        $(foreach name,$(SRAM_NAMES),$(SRAM_LIB_COPIES)/$(name)_fast_1p32V_m55C.lib)
+# The flow reads run-time copies of some Liberty views (flow/library_copy.py). The SRAM views give A_DOUT a
+# max_capacitance of 6.4e-14 in pF, which stops the resizer (RSZ-0169), and the copies read 0.064 pF. The standard-cell
+# views count each antenna diode as a load of fanout 1, where sign-off's fanout check leaves diodes out: with the
+# diodes that flow/sram_antenna.tcl puts beside the SRAM pins, OpenROAD counted 55 nets over the limit of 8 on the
+# base route's routed database where sign-off counted none, and its repairs split such nets with buffers. The copies
+# give the diode's pin a fanout load of 0.
+LIB_COPIES = $(PROJECT_ROOT)/build/flow/platform
+LIB_COPY = python3 $(PROJECT_ROOT)/flow/library_copy.py
+LIB_COPY_STATUS := $(shell for view in $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(name)_fast_1p32V_m55C.lib); do $(LIB_COPY) sram $$view $(LIB_COPIES)/$$(basename $$view) >&2 || echo FAILED; done; for corner in slow_1p08V_125C fast_1p32V_m40C; do $(LIB_COPY) diode $(SRAM_DIR)/lib/sg13g2_stdcell_$$corner.lib $(LIB_COPIES)/sg13g2_stdcell_$${corner}_diode.lib >&2 || echo FAILED; done)
+ifneq ($(filter FAILED,$(LIB_COPY_STATUS)),)
+$(error config.mk: flow/library_copy.py could not write the run-time Liberty copies)
+endif
+export ADDITIONAL_LIBS = $(foreach name,$(SRAM_NAMES),$(LIB_COPIES)/$(name)_slow_1p08V_125C.lib)
+export SLOW_LIB_FILES = $(LIB_COPIES)/sg13g2_stdcell_slow_1p08V_125C_diode.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(LIB_COPIES)/sg13g2_stdcell_fast_1p32V_m40C_diode.lib \
+                        $(foreach name,$(SRAM_NAMES),$(LIB_COPIES)/$(name)_fast_1p32V_m55C.lib)
 export CORNERS = slow fast
 # Synthesis maps against the slow corner, where the design is signed off.
 export LIB_FILES = $(SLOW_LIB_FILES)
