@@ -35,7 +35,8 @@ module burst_scheduler (
   // host credits
   input  logic [3:0][7:0]        host_credits_p,
   input  logic [3:0][7:0]        host_returned_p,
-  input  logic [3:0][7:0]        host_granted_p,
+  input  logic [3:0][8:0]        host_sum_p,
+  input  logic [3:0][4:0]        return_credits_p,
   output logic                   grant_valid,
   output logic [1:0]             grant_port,
   output logic [4:0]             grant_length,
@@ -86,15 +87,6 @@ module burst_scheduler (
   logic [CHAINS-1:0][4:0] device_limit;
   logic [CHAINS-1:0]      credit_limited;
 
-  // Each limit is also compared with the host credits that its port will
-  // have in the next cycle, when a grant chosen now is in S2. That takes the
-  // compare, and so the length and the remove decision, off the S2 cycle.
-  // These credits assume no freeze, which comes late and only selects at the
-  // S2 compare registers.
-  logic [PORTS-1:0][7:0]  host_next;
-  logic [CHAINS-1:0]      covered_next;
-  logic [CHAINS-1:0]      exceeded_next;
-
   always_comb begin
     for (int c = 0; c < CHAINS; c++) begin
       logic [4:0] burst_limit;
@@ -103,8 +95,6 @@ module burst_scheduler (
       burst_limit = {1'b0, head_word[c][9:6]} + 5'd1;
       credit_limited[c] = credits <= burst_limit;
       device_limit[c] = credits < burst_limit ? credits : burst_limit;
-      covered_next[c] = {3'd0, device_limit[c]} <= host_next[c / PORT_CHAINS];
-      exceeded_next[c] = {3'd0, device_limit[c]} < host_next[c / PORT_CHAINS];
     end
   end
 
@@ -151,9 +141,32 @@ module burst_scheduler (
   assign s2_host = host_credits_p[s2_port][4:0];
   assign s2_granting = s2_valid && s2_grant;
 
+  // Next host credits of each port
+  // The limit of each port's choice is compared with the credits that the
+  // port will have when the choice's grant is in S2, which takes the compare
+  // off the S2 cycle. These credits assume no freeze, which comes late and
+  // only selects at the S2 compare registers.
+  // A limit is at most 16, so the compare needs only the low five bits of
+  // the sum before its saturation at 255 and whether a higher bit is set. A
+  // grant of the port's own credits leaves their high bits and the return,
+  // and a sum that wraps below zero sets high bits, as saturation gives 255.
+  logic [PORTS-1:0][4:0] next_low;
+  logic [PORTS-1:0]      next_high;
+
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      host_next[p] = s2_granting ? host_granted_p[p] : host_returned_p[p];
+      logic [5:0] difference;
+      difference = {1'b0, host_sum_p[p][4:0]} - {1'b0, s2_device_length};
+      if (!(s2_granting && s2_port == 2'(p))) begin
+        next_low[p] = host_sum_p[p][4:0];
+        next_high[p] = host_sum_p[p][8:5] != 4'd0;
+      end else if (s2_covered) begin
+        next_low[p] = difference[4:0];
+        next_high[p] = host_sum_p[p][8:5] != {3'd0, difference[5]};
+      end else begin
+        next_low[p] = return_credits_p[p];
+        next_high[p] = host_credits_p[p][7:5] != 3'd0;
+      end
     end
   end
 
@@ -253,8 +266,8 @@ module burst_scheduler (
       logic [4:0] c;
       c = {2'(p), port_choice[p]};
       port_device_length[p] = device_limit[c];
-      port_covered[p] = covered_next[c];
-      port_exceeded[p] = exceeded_next[c];
+      port_covered[p] = next_high[p] || device_limit[c] <= next_low[p];
+      port_exceeded[p] = next_high[p] || device_limit[c] < next_low[p];
       port_credit_limited[p] = credit_limited[c];
       port_credits[p] = head_word[c][14:10];
       port_seq[p] = head_word[c][47:43];

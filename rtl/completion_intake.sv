@@ -19,7 +19,8 @@ module completion_intake (
   // host credits
   output logic [3:0][7:0]  host_credits,
   output logic [3:0][7:0]  host_returned,
-  output logic [3:0][7:0]  host_granted,
+  output logic [3:0][8:0]  host_sum,
+  output logic [3:0][4:0]  return_credits,
   input  logic             grant_valid,
   input  logic [1:0]       grant_port,
   input  logic [4:0]       grant_length,
@@ -113,16 +114,20 @@ module completion_intake (
 
   // Host credits
   // A return and a grant on one port in one cycle both apply, and the sum
-  // saturates at 255. The next count is given with and without the grant on
-  // grant_port, so that grant_valid, which waits on the pipeline's freeze,
-  // selects last.
+  // saturates at 255. The next count is worked out with and without the
+  // grant on grant_port, so that grant_valid, which waits on the pipeline's
+  // freeze, selects last. The scheduler's credit compares take the sum
+  // before the saturation and the credits of the return.
   logic [3:0][8:0] returned_sum;
   logic [3:0][8:0] granted_sum;
+  logic [3:0][7:0] host_granted;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
+      return_credits[p] = '0;
       returned_sum[p] = {1'b0, host_credits[p]};
       if (word_advance && word_credit_return && word_port == 2'(p)) begin
+        return_credits[p] = word_credits;
         returned_sum[p] = returned_sum[p] + 9'(word_credits);
       end
       granted_sum[p] = returned_sum[p];
@@ -138,6 +143,8 @@ module completion_intake (
       host_granted[p] = granted_sum[p] > 9'd255 ? 8'd255 : 8'(granted_sum[p]);
     end
   end
+
+  assign host_sum = returned_sum;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin

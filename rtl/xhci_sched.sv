@@ -164,7 +164,8 @@ module xhci_sched #(
   // Completions and host credits
   logic [3:0][7:0]  host_credits_p;
   logic [3:0][7:0]  host_returned_p;
-  logic [3:0][7:0]  host_granted_p;
+  logic [3:0][8:0]  host_sum_p;
+  logic [3:0][4:0]  return_credits_p;
   logic             grant_valid;
   logic [1:0]       grant_port;
   logic [4:0]       grant_length;
@@ -192,7 +193,8 @@ module xhci_sched #(
     .cpl_ready(cpl_ready),
     .host_credits(host_credits_p),
     .host_returned(host_returned_p),
-    .host_granted(host_granted_p),
+    .host_sum(host_sum_p),
+    .return_credits(return_credits_p),
     .grant_valid(grant_valid),
     .grant_port(grant_port),
     .grant_length(grant_length),
@@ -523,7 +525,8 @@ module xhci_sched #(
     .store_command(store_command),
     .host_credits_p(host_credits_p),
     .host_returned_p(host_returned_p),
-    .host_granted_p(host_granted_p),
+    .host_sum_p(host_sum_p),
+    .return_credits_p(return_credits_p),
     .grant_valid(grant_valid),
     .grant_port(grant_port),
     .grant_length(grant_length),

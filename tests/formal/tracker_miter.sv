@@ -37,14 +37,15 @@ module tracker_miter (
 );
 
   // Outputs of each copy, in one vector
-  localparam integer WIDTH = 1 + 32 + 32 + 32 + 4 + 6 + 1 + 1 + 1 + 11 + 1 + 6 + 7 + 1 + 32 + 1 + 1 + 11 + 48;
+  localparam integer WIDTH = 1 + 32 + 32 + 36 + 20 + 4 + 6 + 1 + 1 + 1 + 11 + 1 + 6 + 7 + 1 + 32 + 1 + 1 + 11 + 48;
 
   wire [WIDTH-1:0] original;
   wire [WIDTH-1:0] mutant;
 
   wire [31:0] original_host_credits;
   wire [31:0] original_host_returned;
-  wire [31:0] original_host_granted;
+  wire [35:0] original_host_sum;
+  wire [19:0] original_return_credits;
   wire [3:0]  original_lookup_valid;
   wire [5:0]  original_lookup_tag;
   wire [10:0] original_update_index;
@@ -64,7 +65,8 @@ module tracker_miter (
 
   wire [31:0] mutant_host_credits;
   wire [31:0] mutant_host_returned;
-  wire [31:0] mutant_host_granted;
+  wire [35:0] mutant_host_sum;
+  wire [19:0] mutant_return_credits;
   wire [3:0]  mutant_lookup_valid;
   wire [5:0]  mutant_lookup_tag;
   wire [10:0] mutant_update_index;
@@ -86,7 +88,7 @@ module tracker_miter (
     .clk(clk), .reset_n(reset_n), .init_done(init_done), .doorbell_accepted(doorbell_accepted),
     .cpl_valid(cpl_valid), .cpl_data(cpl_data), .cpl_ready(original_cpl_ready),
     .host_credits(original_host_credits), .host_returned(original_host_returned),
-    .host_granted(original_host_granted),
+    .host_sum(original_host_sum), .return_credits(original_return_credits),
     .grant_valid(grant_valid), .grant_port(grant_port), .grant_length(grant_length),
     .lookup_valid(original_lookup_valid), .lookup_tag(original_lookup_tag),
     .lookup_ring_empty(original_lookup_ring_empty), .update_push(original_update_push),
@@ -111,7 +113,7 @@ module tracker_miter (
     .clk(clk), .reset_n(reset_n), .init_done(init_done), .doorbell_accepted(doorbell_accepted),
     .cpl_valid(cpl_valid), .cpl_data(cpl_data), .cpl_ready(mutant_cpl_ready),
     .host_credits(mutant_host_credits), .host_returned(mutant_host_returned),
-    .host_granted(mutant_host_granted),
+    .host_sum(mutant_host_sum), .return_credits(mutant_return_credits),
     .grant_valid(grant_valid), .grant_port(grant_port), .grant_length(grant_length),
     .lookup_valid(mutant_lookup_valid), .lookup_tag(mutant_lookup_tag),
     .lookup_ring_empty(mutant_lookup_ring_empty), .update_push(mutant_update_push),
@@ -132,16 +134,16 @@ module tracker_miter (
     .header_dropped(header_dropped), .doorbell_dropped(doorbell_dropped), .drop_event(drop_event)
   );
 
-  assign original = {original_cpl_ready, original_host_credits, original_host_returned, original_host_granted,
-                     original_lookup_valid, original_lookup_tag, original_lookup_ring_empty, original_update_push,
-                     original_update_more, original_update_index, original_update_flagged, original_next_tag, original_free_count,
-                     original_reg_ack, original_reg_rdata, original_context_valid, original_context_write,
-                     original_context_index, original_context_wdata};
-  assign mutant = {mutant_cpl_ready, mutant_host_credits, mutant_host_returned, mutant_host_granted,
-                   mutant_lookup_valid, mutant_lookup_tag, mutant_lookup_ring_empty, mutant_update_push,
-                   mutant_update_more, mutant_update_index, mutant_update_flagged, mutant_next_tag, mutant_free_count,
-                   mutant_reg_ack, mutant_reg_rdata, mutant_context_valid, mutant_context_write,
-                   mutant_context_index, mutant_context_wdata};
+  assign original = {original_cpl_ready, original_host_credits, original_host_returned, original_host_sum,
+                     original_return_credits, original_lookup_valid, original_lookup_tag, original_lookup_ring_empty,
+                     original_update_push, original_update_more, original_update_index, original_update_flagged,
+                     original_next_tag, original_free_count, original_reg_ack, original_reg_rdata,
+                     original_context_valid, original_context_write, original_context_index, original_context_wdata};
+  assign mutant = {mutant_cpl_ready, mutant_host_credits, mutant_host_returned, mutant_host_sum,
+                   mutant_return_credits, mutant_lookup_valid, mutant_lookup_tag, mutant_lookup_ring_empty,
+                   mutant_update_push, mutant_update_more, mutant_update_index, mutant_update_flagged,
+                   mutant_next_tag, mutant_free_count, mutant_reg_ack, mutant_reg_rdata, mutant_context_valid,
+                   mutant_context_write, mutant_context_index, mutant_context_wdata};
 
   // Inputs in one vector
   wire [306:0] inputs = {reset_n, init_done, doorbell_accepted, cpl_valid, cpl_data, grant_valid, grant_port,
