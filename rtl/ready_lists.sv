@@ -189,19 +189,6 @@ module ready_lists (
   logic [LISTS-1:0]       list_tail_install;
   logic [2:0]             append_list;
 
-  // Each chain's tail is matched with the install and decoded to its bank
-  // before the list pointers select a chain, so that the pointers, which load
-  // many selects, come after the compare.
-  logic [CHAINS-1:0]      tail_install;
-  logic [CHAINS-1:0][2:0] tail_bank;
-
-  always_comb begin
-    for (int c = 0; c < CHAINS; c++) begin
-      tail_install[c] = tail_index[c] == install_index;
-      tail_bank[c] = tail_after[c][2:0] ^ tail_after[c][7:5];
-    end
-  end
-
   // The remove decision comes last in the occupancy. The tail tests leave it
   // out, because they only count while the chain stays occupied. A single
   // head that stays is still the tail, and a chain that S2 acts on is resident,
@@ -218,7 +205,7 @@ module ready_lists (
       list_head[l] = head_after[chain];
       list_tail[l] = tail_after[chain];
       list_tail_head[l] = resident[chain] && single[chain];
-      list_tail_install[l] = install_valid && tail_install[chain];
+      list_tail_install[l] = install_valid && tail_index[chain] == install_index;
     end
   end
 
@@ -257,7 +244,7 @@ module ready_lists (
       for (int s = 0; s < 4; s++) begin
         list_tail_hits[l][s] = list_tail[l] == match_index[s];
       end
-      list_tail_banks[l] = 8'(1) << tail_bank[list_chain[l]];
+      list_tail_banks[l] = 8'(1) << (list_tail[l][2:0] ^ list_tail[l][7:5]);
     end
   end
 
