@@ -278,3 +278,13 @@ does not apply. Each name links to its record in this folder.
      - 0 after the stage's route; routing and LVS pass
      - 0.95% of standard cells changed
      - hold, antennas, routing and LVS fixed; setup worse, since new nets were timed without parasitics (EST-0027)
+   * - `compare_and_tails <compare_and_tails.rst>`_
+     - 0c56278 and d21c36c against 29a46ca, 4 threads each
+     - detailed placement
+     - -0.98 with 0c56278, -0.75 with d21c36c (-1.08 before)
+     - -136.6, -30.8 (-176.2 before)
+     - --
+     - --
+     - --
+     - 52.4% and 52.8% starting utilization (52.3% before)
+     - S2 credit compare once per port on the unsaturated sum, proved equal to 29a46ca, S2 compare -0.32 to -0.13 and +0.42 ns with 18 to 15 logic cells; per-chain list tails gained nothing placed for 0.4 points of utilization and were withdrawn
