@@ -460,6 +460,27 @@ def credits():
     case.ctx_write(ring, endpoint(READY, 3, BULK, 7))
     case.ctx_write(other, endpoint(IDLE, 3, BULK, 0))
 
+    # Host credits of 4 and 5 cut a limit of 6 and 7 on every port. Their bit
+    # 1 is clear, so a compare that read it as set would take the whole limit.
+    short = [context_index(24 + port, 4) for port in range(PORTS)]
+    for port, index in enumerate(short):
+        case.ctx_write(index, endpoint(READY, port, BULK, 7))
+        db(index, 0x2400 + port)
+        hdr(index, ACK, 0, 6 + port % 2)
+    case.quiet()
+    for port in range(PORTS):
+        case.host_credit(port, 4 + port % 2)
+    case.quiet()
+    for index in short:
+        case.expect_bursts(index)
+    for port in range(PORTS):
+        case.host_credit(port, 2)
+    case.quiet()
+    for index in short:
+        case.expect_bursts(index)
+        case.expect_ctx(index)
+    expect_counts(case, HOST_CREDITS_BASE)
+
     # Device credits: ACK with nump 0 takes a waiting context out, a later ACK restarts it
     db(device, 0x0D0D)
     hdr(device, ACK, 1, 8)
