@@ -39,7 +39,7 @@ does not apply. Each name links to its record in this folder.
      - --
      - event rate 98.67% to 99.81% on seeds 2 to 21, two seeds under 99%; 99.24% to 99.90% on 2edcc4e, none under
    * - `mutants <mutants.rst>`_
-     - 78a3eca to 2edcc4e
+     - 78a3eca to c8f7562
      - RTL bench
      - --
      - --
@@ -47,7 +47,7 @@ does not apply. Each name links to its record in this folder.
      - --
      - --
      - --
-     - 21 to 26 of 30 mutants caught (26 needed), 25 on 2edcc4e, whose survivors 1, 4, 17 and 27 are proved equal to the original
+     - 21 to 26 of 30 mutants caught (26 needed), 25 on 2edcc4e, whose survivors 1, 4, 17 and 27 are proved equal to the original, 25 on ae87198 and 26 on c8f7562 after a credits case with host counts whose bit 1 is clear
    * - `synth_first <synth_first.rst>`_
      - 8b10f6c
      - synthesis

@@ -363,3 +363,82 @@ cannot decide on this design. The proofs were not run on the netlists. The
 FIFO region's inputs are free in every step, which covers more than the link
 layer and the arbiter can do, and the tracker region keeps the limits given
 above.
+
+Credit compare per port
+-----------------------
+
+The S2 credit compare of ``0c56278`` (record Credit compare per port and list
+tails per chain) moved the draw. Sign-off's mutant check on an exported copy
+of ``ae87198``, ``signoff run signoff/xhci_sched.toml --only
+design,bench,coverage,mutants``, gave::
+
+    PASS  bench        16 of 16 items passed, 67 s
+    PASS  coverage     3 of 3 items passed, 80 s
+    FAIL  mutants      1 of 2 items passed, 214 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent) [...]
+            note: survivor 1 (all): rtl/burst_tracker.sv:183: g_tracker[1].u_burst_tracker.read_pending is never reset
+            note: survivor 4 (all): rtl/burst_scheduler.sv:160: u_burst_scheduler.host_sum_p[1] stuck at 1 in 'if (!(s2_granting && s2_port == 2'(p))) begin', in the logic of u_burst_scheduler.next_low [...]
+            note: survivor 16 (all): rtl/ready_lists.sv:165: bit 12 of the value after 'head_hit_word = head_hit_word | head_word[c];' stuck at 0 [...]
+            note: survivor 18 (all): rtl/ready_lists.sv:525: u_ready_lists.waiting[0] stuck at 0 as the condition of 'if (mask[c]) begin' [...]
+            note: survivor 28 (all): rtl/burst_tracker.sv:183: g_tracker[3].u_burst_tracker.stale_completion is never reset
+
+Mutant 4 sets bit 1 of port 0's next host credits whenever S2 does not grant
+on the port. S1 then reads 4 credits as 6, judges a head with a limit of 5 or
+6 as covered, and S2 grants the whole limit over the port's credits. That
+shows only on a grant whose host credits have bit 1 clear and lie one or two
+below the head's limit, and as the survival shows no run had one. The credits
+case had 3 and then 5 credits against a limit of 8, and the credits run 1 and
+2 against 6. The other survivors, 1, 16, 18 and 28, make the same changes as
+1, 16, 17 and 27 of the draw above, and mutant 5, which removes the reset of
+port 2's read-pointer synchronizer (mutant 4 of the draw above), is now
+proved equivalent by sign-off itself.
+
+The credits case (``model/gen_cases.py``) now begins with a head on every
+port whose limit is 6 or 7 (device credits 6 or 7, maximum burst 8) and a
+host-credit return of 4 or 5. The reference model expects one burst of 4 or 5
+packets and, after 2 more credits, a second of 2, with the head removed and
+no host credit left. The bench also holds every burst command's length to the
+host credits returned and used on its port. With sign-off's mutated netlist
+of the run above and ``+signoff_mutant=4``, the credits run fails at the new
+section's first grant::
+
+    BENCH FAIL [credits] t=4676000 cycle 600: burst 0000090000611800 overspends host credits of port 0 (at most 4)
+    BENCH FAIL [credits] t=4676000 cycle 600: burst 0000090000611800 (ctx 772 len 6 seq 0) fits no state of the context (host 0..4)
+
+A scratch copy of the RTL with the same bit forced by hand fails the same way,
+and passes the credits case as it was before. The same netlist without a
+mutant passes the new case. ``make mutants`` on ``c8f7562`` then gave::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  bench        16 of 16 items passed, 58 s
+    PASS  coverage     3 of 3 items passed, 71 s
+    PASS  mutants      2 of 2 items passed, 196 s
+            note: survivor 1 (all): rtl/burst_tracker.sv:183: g_tracker[1].u_burst_tracker.read_pending is never reset
+            note: survivor 16 (all): rtl/ready_lists.sv:165: bit 12 of the value after 'head_hit_word = head_hit_word | head_word[c];' stuck at 0 [...]
+            note: survivor 18 (all): rtl/ready_lists.sv:525: u_ready_lists.waiting[0] stuck at 0 as the condition of 'if (mask[c]) begin' [...]
+            note: survivor 28 (all): rtl/burst_tracker.sv:183: g_tracker[3].u_burst_tracker.stale_completion is never reset
+    figures: bench_event_rate_pct=99.52 bench_burst_rate_pct=99.57 bench_cycles=7409 bench_erdy_latency_cycles=8
+
+Mutant 4 is caught by ``test=credits,case=credits.hex``, which makes 26 of 30
+(86.67%) and 20 of 20 in control logic. Lines stay at 100% and branches at
+99.30%. The credits run grew from 34,152 to 34,576 cycles, and the workload's
+figures did not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - all modules
+     - control logic
+   * - ae87198
+     - 25 of 30
+     - 20 of 20
+   * - c8f7562
+     - 26 of 30
+     - 20 of 20
+
+``make mutant-proofs`` names the survivors by the numbers of the draw above.
+It was last run on ``d21c36c``, which holds the same scheduler and completion
+intake, and proved mutants 1, 27 and 17 there (1, 28 and 18 here). It was not
+run again on this RTL.

@@ -43,7 +43,7 @@ First sign-off run) stand only where no later run measured the same thing.
 | ERDY latency without contention | at most 10 cycles | 8 cycles | mutants |
 | bench runs | all pass | 16 of 16 on the late-select RTL; on the synthesized and routed netlists of the round's RTL | s2_late_select, base_route |
 | coverage | 90% of lines and branches | 100% and 99.29% | s2_late_select |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 on the late-select RTL (25 of 30 on the round's) | s2_late_select, mutants |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 on the credit-compare RTL (`c8f7562`); 27 of 30 on the late-select RTL | mutants, s2_late_select |
 | logic cells | about 64,000 planned (bar 93,000) | 64,229 at the freeze | signoff_first |
 | outline | 4:3 at 52% starting utilization | die 2,207.04 x 1,655.64 um, core 2,176.32 x 1,625.40 um, 52.4% (52.3% on the late-select RTL) | base_route, s2_late_select |
 | static IR drop | 3% (36 mV) per rail | passes at 75.1 mW | close_first |
