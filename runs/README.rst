@@ -39,7 +39,7 @@ does not apply. Each name links to its record in this folder.
      - --
      - event rate 98.67% to 99.81% on seeds 2 to 21, two seeds under 99%; 99.24% to 99.90% on 2edcc4e, none under
    * - `mutants <mutants.rst>`_
-     - 78a3eca to 2edcc4e
+     - 78a3eca to c8f7562
      - RTL bench
      - --
      - --
@@ -47,7 +47,7 @@ does not apply. Each name links to its record in this folder.
      - --
      - --
      - --
-     - 21 to 26 of 30 mutants caught (26 needed), 25 on 2edcc4e, whose survivors 1, 4, 17 and 27 are proved equal to the original
+     - 21 to 26 of 30 mutants caught (26 needed), 25 on 2edcc4e, whose survivors 1, 4, 17 and 27 are proved equal to the original, 25 on ae87198 and 26 on c8f7562 after a credits case with host counts whose bit 1 is clear
    * - `synth_first <synth_first.rst>`_
      - 8b10f6c
      - synthesis
@@ -278,3 +278,13 @@ does not apply. Each name links to its record in this folder.
      - 0 after the stage's route; routing and LVS pass
      - 0.95% of standard cells changed
      - hold, antennas, routing and LVS fixed; setup worse, since new nets were timed without parasitics (EST-0027)
+   * - `compare_and_tails <compare_and_tails.rst>`_
+     - 0c56278 and d21c36c against 29a46ca, 4 threads each
+     - detailed placement
+     - -0.98 with 0c56278, -0.75 with d21c36c (-1.08 before)
+     - -136.6, -30.8 (-176.2 before)
+     - --
+     - --
+     - --
+     - 52.4% and 52.8% starting utilization (52.3% before)
+     - S2 credit compare once per port on the unsaturated sum, proved equal to 29a46ca, S2 compare -0.32 to -0.13 and +0.42 ns with 18 to 15 logic cells; per-chain list tails gained nothing placed for 0.4 points of utilization and were withdrawn
