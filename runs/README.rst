@@ -288,3 +288,13 @@ does not apply. Each name links to its record in this folder.
      - --
      - 52.4% and 52.8% starting utilization (52.3% before)
      - S2 credit compare once per port on the unsaturated sum, proved equal to 29a46ca, S2 compare -0.32 to -0.13 and +0.42 ns with 18 to 15 logic cells; per-chain list tails gained nothing placed for 0.4 points of utilization and were withdrawn
+   * - `close_second <close_second.rst>`_
+     - 08f5355 RTL, flow of 04e4552, 8 threads
+     - route, closure stage, then sign-off without the DRC deck and the function group
+     - -0.61 at global route, -0.29 in the stage before routing, -0.454 at sign-off
+     - -3.08 at sign-off (20 endpoints)
+     - met at every corner
+     - 0
+     - 0 after the base route; 16 at tracker 3's top edge after the stage's last reroute, routing and LVS fail there
+     - 1.58% of standard cells changed (809 of 943 added cells are antenna diodes)
+     - the stage's global-route parasitics for changed nets and diode-free fanout counts took setup from -1.168 to -0.454 ns; the kit's DRC deck passes on the route's GDS

@@ -7,56 +7,57 @@ issues one burst command per core cycle to the transfer engine. It is built
 flat in IHP SG13G2 with 12 SRAMs, at 7.8 ns on `core_clk` and 8.0 ns on
 `link_clk`; a timing ECO on the signed-off database is to close 7.5 ns.
 
-![Closed database of the record First closure stage (make final and make close): the twelve SRAMs, standard-cell density in 40 um squares and the pins on each edge, drawn by scripts/readme_picture.py](runs/layout_final.png)
+![Closed database of the record Route of the late freeze select and second closure stage (make final and make close): the twelve SRAMs, standard-cell density in 40 um squares and the pins on each edge, drawn by scripts/readme_picture.py](runs/layout_final.png)
 
 The design is not signed off. The latest sign-off run is on the closed
-database of the record First closure stage (RTL `2edcc4e`, flow `9b32d2b`:
-make final, then the closure stage `make close`), every check but the DRC
-deck and the function group's. Routing, LVS, antennas, hold at every corner,
-clocks, equivalence, the RTL match, crossings, grid, power, IR drop and the
-gate-level bench pass. Setup misses by 1.168 ns (597 endpoints), one
-buffer is over its capacitance limit and 16 scan inputs have no port buffer.
-Before the closure stage the same build missed setup by only 0.674 ns (record
-Base route with shared tie cells): the stage timed its new nets without
-parasitics and left weak fanout buffers, which is the next fix. On that
-database the flow's extracted timing and sign-off's agree to the picosecond.
+database of the record Route of the late freeze select and second closure
+stage: the late-select RTL of `08f5355` built with the flow of `04e4552`
+(`make route`, `make final`, then the closure stage `make close`, 8
+threads), every check but the DRC deck and the function group's bench,
+coverage and mutants. Setup misses by 0.454 ns on 20 endpoints (TNS
+-3.08 ns), one SRAM input is 1.3 ps over its slew limit, and the closure
+stage's last reroute left 16 Metal4 violations along the top edge of tracker
+3's SRAM. Hold at every corner, antennas, clocks, equivalence, the RTL match,
+crossings, grid, power, IR drop and the gate-level bench pass, and the kit's
+DRC deck passes on the route's GDS before the closure stage.
 
-Since that build the RTL has a late freeze select in the scheduler, proved
-equal to the round's RTL (record Late freeze select in the scheduler), tie
-cells serve one register each, scan stitching buffers the scan ports and the
-clock tree moves late gates more readily. None of these is routed yet. Rows
-below name their record; figures of the first full pass (freeze RTL, record
-First sign-off run) stand only where no later run measured the same thing.
+Since that build the scheduler's credit compare is made once per port,
+proved equal to the late-select RTL (record Credit compare per port and list
+tails per chain; placed WNS -0.98 ns), with a bench case that catches its
+new mutant, and the flow reads standard-cell views in which an antenna diode
+is no fanout load, as sign-off counts it. Neither is routed. Rows below name
+their record; figures of the first full pass (freeze RTL, record First
+sign-off run) stand only where no later run measured the same thing.
 
 ## Targets and measured results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at the slow corner | 7.8 ns | -1.168 ns, TNS -276.1 ns, 597 of 17,787 endpoints after the closure stage; -0.674 ns, 245 endpoints before it; -0.92 ns at global route | close_first, base_route |
-| hold, every corner and mode | met | met (worst +0.048 ns); before the closure stage -0.059 ns slow, -0.027 ns fast | close_first, base_route |
-| flow against sign-off on one database | within 0.1 ns | setup -0.674 against -0.6741 ns, TNS -32.740 against -32.74 ns; fast hold -0.044 against -0.027 ns | base_route |
-| endpoints under 0.3 ns at 7.8 ns (size of the 7.5 ns ECO) | -- | 837 on the closed database (597 of them failing) | close_first |
-| placed WNS, before the clock tree | about -0.39 ns | -1.08 ns with the late freeze select and the flow of `cf7d5b8`, -1.68 ns on the round's RTL | s2_late_select, base_route |
+| core clock, setup at the slow corner | 7.8 ns | -0.454 ns, TNS -3.08 ns, 20 of 17,788 endpoints after the closure stage; -0.61 ns at global route; -1.168 ns after the first closure stage | close_second, close_first |
+| hold, every corner and mode | met | met | close_second |
+| flow against sign-off on one database | within 0.1 ns | setup -0.674 against -0.6741 ns, TNS -32.740 against -32.74 ns; fast hold -0.044 against -0.027 ns on an extracted database; the closure stage's view of its changed nets before routing -0.290 ns against -0.454 ns after | base_route, close_second |
+| endpoints under 0.3 ns at 7.8 ns (size of the 7.5 ns ECO) | -- | not counted on the latest closed database; 837 on that of the first closure stage | close_first |
+| placed WNS, before the clock tree | about -0.39 ns | -0.98 ns with the credit compare per port (4 threads), -1.08 ns with the late freeze select (4 and 8 threads) | compare_and_tails, close_second |
 | event rate on the workload run | at least 99% | 99.52% | mutants (sign-off's bench check on `2edcc4e`) |
 | burst rate on the workload run | at least 99% | 99.57% | mutants |
 | workload on seeds 2 to 21 | at least 99% | minimum 99.24% and median 99.71% for both rates | seeds |
 | ERDY latency without contention | at most 10 cycles | 8 cycles | mutants |
-| bench runs | all pass | 16 of 16 on the late-select RTL; on the synthesized and routed netlists of the round's RTL | s2_late_select, base_route |
-| coverage | 90% of lines and branches | 100% and 99.29% | s2_late_select |
+| bench runs | all pass | 16 of 16 on the credit-compare RTL; on the synthesized and closed netlists of the late-select RTL | mutants, close_second |
+| coverage | 90% of lines and branches | 100% and 99.30% on the credit-compare RTL | mutants |
 | mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 on the credit-compare RTL (`c8f7562`); 27 of 30 on the late-select RTL | mutants, s2_late_select |
 | logic cells | about 64,000 planned (bar 93,000) | 64,229 at the freeze | signoff_first |
 | outline | 4:3 at 52% starting utilization | die 2,207.04 x 1,655.64 um, core 2,176.32 x 1,625.40 um, 52.4% (52.3% on the late-select RTL) | base_route, s2_late_select |
-| static IR drop | 3% (36 mV) per rail | passes at 75.1 mW | close_first |
-| insertion delay | at most 3.0 ns | `core_clk` 2.086 ns at the slow corner (2.190 ns derated), `link_clk` 1.569 ns | close_first |
-| port-register clock skew | within 0.5 ns of the mean arrival | 0.239 ns on `core_clk`, 0.403 ns on `link_clk` at the slow corner | close_first |
-| clock slew | at most 150 ps at the typical corner | sign-off's clocks check passes | close_first |
-| slew and capacitance | Liberty and SDC limits | 1 pin over capacitance (355 against 300 fF), 16 scan inputs without a buffer | close_first |
-| global-route overflow | none | 0 | base_route |
-| routing, DRC after detailed routing | clean | clean after the closure stage's route; 20 violations at tracker 3's top edge before it | close_first, base_route |
-| antennas | none | none (8 nets before the closure stage) | close_first |
-| LVS | pass | pass | close_first |
-| equivalence, RTL match, crossings, structure | pass | pass | close_first |
-| kit DRC deck on the GDS | clean | not run on this build; clean on the freeze RTL | signoff_first |
+| static IR drop | 3% (36 mV) per rail | passes at 74.5 mW | close_second |
+| insertion delay | at most 3.0 ns | `core_clk` 1.960 ns at the slow corner (2.059 ns derated), `link_clk` 1.444 ns (1.516 ns derated) | close_second |
+| port-register clock skew | within 0.5 ns of the mean arrival | 0.227 ns on `core_clk`, 0.231 ns on `link_clk` at the slow corner | close_second |
+| clock slew | at most 150 ps at the typical corner | sign-off's clocks check passes | close_second |
+| slew and capacitance | Liberty and SDC limits | 1 SRAM input over its slew limit (0.5965 against 0.5952 ns); capacitance, fanout and port buffers pass | close_second |
+| global-route overflow | none | 0 | close_second |
+| routing, DRC after detailed routing | clean | 16 router violations and 8 of sign-off's (Metal4 and Via4 shorts and spacing to the supplies) at tracker 3's top edge after the closure stage's last reroute; the base route was clean | close_second |
+| antennas | none | none (414 nets before the closure stage) | close_second |
+| LVS | pass | two shorts to the supplies at tracker 3's top edge (the routing row) | close_second |
+| equivalence, RTL match, crossings, structure | pass | pass | close_second |
+| kit DRC deck on the GDS | clean | clean on the route's GDS before the closure stage; not run on the closed GDS | close_second |
 
 ## Status
 
@@ -74,52 +75,60 @@ Closed:
   the C1 rule that took the workload over 99% on every seed (record Workload
   on other seeds), and the scheduler's late freeze select, proved equal to
   the round's RTL by `make rtl-equiv` (record Late freeze select in the
-  scheduler). The testbench passes, and sign-off's mutant check catches 27 of
-  30.
+  scheduler), and the scheduler's credit compare per port, proved equal
+  likewise (record Credit compare per port and list tails per chain). The
+  testbench passes, and sign-off's mutant check catches 26 of 30 with the
+  credits case that catches the compare's new mutant (record Mutants).
 - The flow on sign-off's view: every estimate with the capacitance times
   1.12, 0.3 ns of setup margin in the repairs, slew margins, the channel
   mouths' grid, tracker channel blockages, scan chains by clock subtree, the
   clock tree built from its sinks, the outline of the freeze as numbers in
-  the floorplan, ABC's delay script and tie cells shared within a register
-  (records Fourth route, Global route trials, Second clock tree, Global route
-  of the timing round, Base route with shared tie cells).
+  the floorplan, ABC's delay script, tie cells shared within a register,
+  buffers on every scan port and antenna diodes counted as sign-off counts
+  them (records Fourth route, Global route trials, Second clock tree, Global
+  route of the timing round, Base route with shared tie cells, Route of the
+  late freeze select and second closure stage).
 - Flow-to-sign-off correlation: on the routed database of the record Base
   route with shared tie cells the flow's extracted timing and sign-off's
   agree on setup WNS, TNS and endpoint count and on slow and typical hold,
   and within 17 ps on fast hold.
-- The clock tree: sign-off's clocks check passes on the routed and closed
-  databases, and `core_clk` arrives by 2.086 ns at the slow corner (2.190 ns
-  derated).
-- Hold, antennas, routing and LVS on the closed database (record First
-  closure stage).
+- The clock tree: sign-off's clocks check passes on the closed database,
+  and `core_clk` arrives by 1.960 ns at the slow corner (2.059 ns derated),
+  with port skew within 0.23 ns on both clocks.
+- Hold at every corner in both modes, antennas, capacitance, fanout and the
+  scan ports' buffers on the closed database, and the kit's DRC deck on the
+  route's GDS (record Route of the late freeze select and second closure
+  stage).
 - The ECO level at 7.5 ns (`signoff/xhci_sched_eco.toml`, `make eco-limits`,
   seen to fail on five bad copies), the functional SDC's period from one
   place (`CORE_PERIOD`), and the ECO stage (`make close` for the base at
   7.8 ns, `make eco` for the 7.5 ns revision) with setup repair in the
-  functional mode, its report, grid and strict antenna checks.
+  functional mode, the global route's parasitics for the nets it changes,
+  its report, grid and strict antenna checks.
 - The hand-off views (`make views`) with their read-back, each seen to fail
-  on a broken view, and the integration notes (`doc/integration.rst`), both
-  so far on pre-route databases.
+  on a broken view, and the integration notes (`doc/integration.rst`).
 - The project's own checks, each seen to fail once on a bad input, and CI.
 
 Open (each sign-off item is in `signoff/pending`):
 
-- Setup at the slow corner: -1.168 ns on the closed database, -0.674 ns on
-  the routed base before it. The closure stage's repairs timed their new
-  nets without parasitics (EST-0027) and chose weak fanout buffers; it must
-  give changed nets global-route parasitics and re-time after its route
-  (record First closure stage). The base's failing paths launch late on
-  average (0.35 ns of skew at global route), as the tree step kept the take
-  gate and both advance gates on late taps; its rule is changed but not yet
-  run.
-- One capacitance pin and 16 unbuffered scan inputs on the closed database.
-- Placed WNS misses its target of about -0.39 ns (best -1.08 ns).
-- The late-select RTL, per-register tie cells, scan port buffers and the
-  new gate rule are not yet routed.
-- The kit's DRC deck has not run on a database of the current RTL, nor the
-  strict antenna deck.
-- The hand-off views have not run on a routed database, and the 7.5 ns
-  rounds wait for a signed-off base.
+- Setup at the slow corner: -0.454 ns on 20 endpoints of the closed
+  database, from the ready-list heads into the pipeline's queue counts
+  (record Route of the late freeze select and second closure stage). The
+  closure stage's own view read 0.16 ns better than sign-off after routing.
+  The credit compare per port is not yet routed.
+- The closure stage's last antenna reroute left Metal4 and Via4 shorts and
+  spacing violations to the supplies at the top edge of tracker 3's SRAM,
+  which fail sign-off's routing check; the base route was clean there.
+- One SRAM input 1.3 ps over its slew limit on the closed database.
+- Placed WNS misses its target of about -0.39 ns (best -0.98 ns).
+- The kit's DRC deck has not run on the closed GDS, nor the strict antenna
+  deck on any GDS of this RTL.
+- The hand-off views on the closed database of the record First closure
+  stage read back, but for their SPEF: at each corner 160 drivers are only
+  partly annotated (a load pin missing from the net's RC network, such as
+  the port buffer `input3/A`), where sign-off's parasitics check finds none.
+  The views were not rebuilt on the latest closed database.
+- The 7.5 ns rounds wait for a signed-off base.
 
 ## Building and testing
 
