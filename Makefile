@@ -285,6 +285,22 @@ export ECO_ANTENNA_ROUNDS ?= 3
 close:
 	$(MAKE) --no-print-directory eco ECO_FROM=$(RESULTS) ECO_VARIANT=closed ECO_PERIOD=7.8 ECO_SETUP_MARGIN=0.3 \
 		ECO_DRC_REPORT=$(CURDIR)/build/flow/reports/ihp-sg13g2/xhci_sched/base/5_route_drc.rpt
+	$(MAKE) --no-print-directory reroute ECO_VARIANT=closed
+
+# Reroute of the nets that the ECO stage's last detailed route left in violation at a macro's edge (eco/reroute.tcl),
+# on ECO_VARIANT's database; nothing to do when that route ended clean
+ECO_REPORTS := build/flow/reports/ihp-sg13g2/xhci_sched/$(ECO_VARIANT)
+.PHONY: reroute
+reroute:
+	test -f $(ECO_RESULTS)/6_final.odb && test -f $(ECO_REPORTS)/eco_route_drc.rpt
+	if grep -q 'violation type' $(ECO_REPORTS)/eco_route_drc.rpt; then \
+		cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco.odb && \
+		ECO_START=$(CURDIR)/$(ECO_RESULTS)/6_eco.odb ECO_DRC_REPORT=$(CURDIR)/$(ECO_REPORTS)/eco_route_drc.rpt \
+			$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/eco/reroute.tcl RUN_LOG_NAME_STEM=6_reroute run && \
+		$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds; \
+	else \
+		echo "reroute: the ECO stage's route ended clean"; \
+	fi
 
 eco:
 	test -f $(ECO_FROM)/6_final.odb
