@@ -45,7 +45,7 @@ foreach line $lines {
         set box [$macro getBBox]
         if {$x2 * $dbu < [$box xMin] || $x1 * $dbu > [$box xMax] || $y2 * $dbu < [$box yMin] - $dbu
             || $y1 * $dbu > [$box yMax] + $dbu} continue
-        set key "[$macro getName] $layer"
+        set key [list [$macro getName] $layer]
         set low [expr {int(($y1 - 0.5) * $dbu)}]
         set high [expr {int(($y2 + 0.5) * $dbu)}]
         if {[dict exists $bands $key]} {
