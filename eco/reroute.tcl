@@ -2,10 +2,12 @@
 # Run through the flow's run target with ECO_START the routed database and ECO_DRC_REPORT its router report. It
 # writes 6_1_fill.odb of the same variant, for the flow's final report and GDS merge.
 #
-# The closure stage's antenna reroute ended on Metal4 and Via4 shorts between signal wires and the supply shapes
-# along the top edge of tracker 3's SRAM, which faces the core, after 20 rounds. Here the band of each macro that
-# holds such violations is blocked on their layers across the macro's width, the nets lose their wires, and the
-# router takes them round the band. The blockages come out again before the database is written.
+# The closure stage's antenna reroute ended on Metal4 and Via4 shorts between signal wires and the SRAM's Metal4
+# supply pins along the top edge of tracker 3, which faces the core, after 20 rounds. Those nets run over the SRAM on
+# Metal5 to pass round its east end, and the router dropped their vias to Metal4 inside the SRAM's outline. With only
+# the band of the violations blocked, it dropped them just below the band. Here each macro that holds such violations
+# is blocked on their layer and the cut above over its whole outline (its signal pins are on Metal2), the nets lose
+# their wires, and the router takes their vias outside. The blockages come out before the database is written.
 
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
@@ -45,30 +47,21 @@ foreach line $lines {
         set box [$macro getBBox]
         if {$x2 * $dbu < [$box xMin] || $x1 * $dbu > [$box xMax] || $y2 * $dbu < [$box yMin] - $dbu
             || $y1 * $dbu > [$box yMax] + $dbu} continue
-        set key [list [$macro getName] $layer]
-        set low [expr {int(($y1 - 0.5) * $dbu)}]
-        set high [expr {int(($y2 + 0.5) * $dbu)}]
-        if {[dict exists $bands $key]} {
-            lassign [dict get $bands $key] old_low old_high
-            set low [expr {min($low, $old_low)}]
-            set high [expr {max($high, $old_high)}]
-        }
-        dict set bands $key [list $low $high]
+        dict set bands [list [$macro getName] $layer] 1
     }
 }
-puts "Reroute: [dict size $nets] signal nets in violation, [dict size $bands] macro bands"
+puts "Reroute: [dict size $nets] signal nets in violation, on [dict size $bands] macro layers"
 if {![dict size $nets]} {
     error "reroute: the report $::env(ECO_DRC_REPORT) names no signal net"
 }
 
-# Blockages over the bands, across each macro's width, on the violation's layer and the cut below
+# Blockages over each macro's outline, on the violation's layer and the cut above
 set obstructions {}
-dict for {key range} $bands {
+dict for {key found} $bands {
     lassign $key name layer_name
-    lassign $range low high
     set box [[$block findInst $name] getBBox]
-    set low [expr {max($low, [$box yMin])}]
-    set high [expr {min($high, [$box yMax])}]
+    set low [$box yMin]
+    set high [$box yMax]
     set layer [$tech findLayer $layer_name]
     set layers [list $layer]
     if {[$layer getType] eq "ROUTING"} {
