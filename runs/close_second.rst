@@ -123,6 +123,31 @@ derated) and ``link_clk`` by 1.086 to 1.444 ns, port registers lie within
 0.227 and 0.231 ns of their clocks' mean arrival, the 16 scan chains of the
 routed netlist shift, and the supply feed points equal the configuration's.
 
+Reroute of the edge nets
+------------------------
+
+The four signal nets of those violations run from the logic above tracker 3
+to the channel below it. ``net46970``, for one, leaves its ``sg13g2_buf_8``
+on Metal3 just above the SRAM's edge, drops on Metal4 into the SRAM's outline
+and runs on Metal5 over the SRAM's top band to pass its east end, so that its
+Metal4 jog and Via4 meet the SRAM's Metal4 supply pins. ``make reroute``
+(``eco/reroute.tcl``) took the four nets' wires off and routed them again on
+the closed database, 8 threads, with a blockage in two forms:
+
+=========================================  ===========================================
+blockage                                   detailed route
+=========================================  ===========================================
+Metal4 and Via4 over y 274.0 to 276.0 um   22 violations after 4 rounds, 15 after 11, stopped
+Metal4 and Via4 over the SRAM's outline    28 after 4 rounds, 22 after 7, stopped
+=========================================  ===========================================
+
+In both the router kept crossing the blockage, and the second form added
+spacing violations with two other nets at the SRAM's west corner. Neither
+was clean, so both were stopped and the closed database of the sign-off run
+above was kept. The base route of this build had routed the same
+connections clean, so the cause lies in what the closure stage added near
+that edge, which was not yet examined.
+
 What went unchecked
 -------------------
 

@@ -120,7 +120,9 @@ Open (each sign-off item is in `signoff/pending`):
   spacing violations to the supplies at the top edge of tracker 3's SRAM,
   which fail sign-off's routing and LVS checks; the base route was clean
   there. `make close` now ends with a reroute of such nets under a blockage
-  of that band (`eco/reroute.tcl`), not yet part of a sign-off run.
+  (`make reroute`); with the band and then the whole SRAM blocked on Metal4
+  and Via4 the router still crossed it (15 and 22 violations when stopped),
+  so the sign-off run's database stands.
 - One SRAM input 1.3 ps over its slew limit on the closed database.
 - Placed WNS misses its target of about -0.39 ns (best -0.98 ns).
 - The kit's DRC deck has not run on the closed GDS, nor the strict antenna
