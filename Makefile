@@ -285,10 +285,11 @@ export ECO_ANTENNA_ROUNDS ?= 3
 close:
 	$(MAKE) --no-print-directory eco ECO_FROM=$(RESULTS) ECO_VARIANT=closed ECO_PERIOD=7.8 ECO_SETUP_MARGIN=0.3 \
 		ECO_DRC_REPORT=$(CURDIR)/build/flow/reports/ihp-sg13g2/xhci_sched/base/5_route_drc.rpt
-	$(MAKE) --no-print-directory reroute ECO_VARIANT=closed
 
 # Reroute of the nets that the ECO stage's last detailed route left in violation at a macro's edge (eco/reroute.tcl),
-# on ECO_VARIANT's database; nothing to do when that route ended clean
+# on ECO_VARIANT's database; nothing to do when that route ended clean. It is not part of make close: on the
+# late-select build the router still crossed its blockages (the record Route of the late freeze select and second
+# closure stage).
 ECO_REPORTS := build/flow/reports/ihp-sg13g2/xhci_sched/$(ECO_VARIANT)
 .PHONY: reroute
 reroute:

@@ -119,8 +119,8 @@ Open (each sign-off item is in `signoff/pending`):
 - The closure stage's last antenna reroute left Metal4 and Via4 shorts and
   spacing violations to the supplies at the top edge of tracker 3's SRAM,
   which fail sign-off's routing and LVS checks; the base route was clean
-  there. `make close` now ends with a reroute of such nets under a blockage
-  (`make reroute`); with the band and then the whole SRAM blocked on Metal4
+  there. A reroute of such nets under a blockage (`make reroute`, outside
+  `make close`), with the band and then the whole SRAM blocked on Metal4
   and Via4 the router still crossed it (15 and 22 violations when stopped),
   so the sign-off run's database stands.
 - One SRAM input 1.3 ps over its slew limit on the closed database.
@@ -161,7 +161,7 @@ the mutant proofs.
 | `make views` | the hand-off views of a routed revision (GDS, LEF, Liberty and SPEF at three corners, netlists, SDCs), each read back by the tool that consumes it |
 | `make integration-tables` | the pin, supply and scan tables of the integration notes, from a database |
 | `make eco-limits` | the ECO level's configuration against the locked limits: only the 7.5 ns period, its uncertainty, the crossing bound and the workload's period may differ |
-| `make close` | the base's closure stage at 7.8 ns on make final's database (setup in the functional mode with 0.3 ns in hand, slew, capacitance, hold and antennas, then an incremental route, and `make reroute` for nets that route left in violation at a macro's edge), into the database that the base sign-off reads |
+| `make close` | the base's closure stage at 7.8 ns on make final's database (setup in the functional mode with 0.3 ns in hand, slew, capacitance, hold and antennas, then an incremental route), into the database that the base sign-off reads; `make reroute` routes again the nets that its route left in violation at a macro's edge |
 | `make eco`, `eco-report`, `eco-grid`, `antenna-strict` | the 7.5 ns ECO revision from the closed base, its report, its supply-shape check against the base, and the kit's antenna deck with diodes counted only where they join |
 | `make signoff-eco` | the ECO stage, its checks and the ECO level's sign-off run |
 | `make signoff` | every stage to GDS, the closure stage, the project's own checks and the full sign-off run (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`); any miss fails it at the end |
