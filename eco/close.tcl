@@ -87,11 +87,7 @@ foreach inst [$block getInsts] {
 puts "ECO: [llength $fillers] fill cells taken out"
 
 # Incremental global route
-set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUSTMENT_METAL2)
-set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUSTMENT_METAL3)
-set_global_routing_layer_adjustment Metal4-Metal5 $::env(GRT_ADJUSTMENT_UPPER)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(CLOCK_MIN_ROUTING_LAYER)-$::env(CLOCK_MAX_ROUTING_LAYER)
+source $project/eco/routing_layers.tcl
 global_route -start_incremental -congestion_iterations 15 -allow_congestion
 
 # Parasitics of the nets that the repairs change

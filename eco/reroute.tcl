@@ -9,6 +9,7 @@
 # is blocked on their layer and the cut above over its whole outline (its signal pins are on Metal2), the nets lose
 # their wires, and the router takes their vias outside. The blockages come out before the database is written.
 
+set project [file normalize [file join [file dirname [info script]] ..]]
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 read_db $::env(ECO_START)
@@ -76,11 +77,7 @@ dict for {key found} $bands {
 }
 
 # Incremental route of the nets
-set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUSTMENT_METAL2)
-set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUSTMENT_METAL3)
-set_global_routing_layer_adjustment Metal4-Metal5 $::env(GRT_ADJUSTMENT_UPPER)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(CLOCK_MIN_ROUTING_LAYER)-$::env(CLOCK_MAX_ROUTING_LAYER)
+source $project/eco/routing_layers.tcl
 global_route -start_incremental -congestion_iterations 15 -allow_congestion
 dict for {name net} $nets {
     puts "Reroute: $name"
