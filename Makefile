@@ -325,7 +325,7 @@ eco-report:
 			openroad -no_splash -exit -threads $(NUM_CORES) eco/report.tcl > build/eco_report_start_$$mode.log 2>&1 || exit 1; \
 		CORE_PERIOD=$(ECO_PERIOD) ODB=$(ECO_RESULTS)/6_final.odb SPEF_DIR=$(ECO_RESULTS)/final_spef MODE=$$mode \
 			openroad -no_splash -exit -threads $(NUM_CORES) eco/report.tcl > build/eco_report_final_$$mode.log 2>&1 || exit 1; \
-		grep -E '^(mode|(slow|typ|fast) +(setup|hold))' build/eco_report_start_$$mode.log build/eco_report_final_$$mode.log; \
+		grep -E '^(mode|(slow|typ|fast) +(setup|hold)|slow setup endpoints)' build/eco_report_start_$$mode.log build/eco_report_final_$$mode.log; \
 	done
 
 # Supply wiring of the ECO's database against the base's

@@ -24,6 +24,11 @@ foreach corner {slow typ fast} {
         puts [format "%-5s %-6s worst %8.3f ns  total %10.3f ns  %5d endpoints" $corner $check $worst $total [llength $failing]]
     }
 }
+
+# Endpoints within 0.3 ns of the period
+set paths [find_timing_paths -path_delay max -scenes slow -slack_max 0.3 -group_path_count 100000 -endpoint_path_count 1]
+puts "slow setup endpoints below 0.3 ns: [llength $paths]"
+
 foreach corner {slow typ fast} {
     puts "$corner hold, worst endpoints:"
     report_checks -path_delay min -scenes $corner -group_path_count 15 -endpoint_path_count 1 -format end -digits 3

@@ -148,13 +148,24 @@ above was kept. The base route of this build had routed the same
 connections clean, so the cause lies in what the closure stage added near
 that edge, which was not yet examined.
 
+On the flow's extraction of the closed database (``eco/extract.tcl``), a
+count of the slow corner's setup endpoints by slack, with the query that
+``make eco-report`` now prints, gives the size of the 7.5 ns revision::
+
+   slow setup endpoints below 0.0 ns: 20
+   slow setup endpoints below 0.1 ns: 34
+   slow setup endpoints below 0.2 ns: 69
+   slow setup endpoints below 0.3 ns: 194
+   slow setup worst -0.454 ns
+
+against 837 below 0.3 ns after the first closure stage.
+
 What went unchecked
 -------------------
 
 The kit's DRC deck ran on the route's GDS and not on the closed GDS, and the
 strict antenna deck on neither. Sign-off's bench, coverage and mutant checks
 were not part of this run; they pass on the late-select RTL (record Late
-freeze select in the scheduler). The number of endpoints within 0.3 ns of
-the period was not counted on this database. A trial of the fixed stage on
+freeze select in the scheduler). A trial of the fixed stage on
 the record Base route with shared tie cells (without the diode views) was
 stopped during its antenna rounds, so its route was never timed.

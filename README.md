@@ -36,7 +36,7 @@ sign-off run) stand only where no later run measured the same thing.
 | core clock, setup at the slow corner | 7.8 ns | -0.454 ns, TNS -3.08 ns, 20 of 17,788 endpoints after the closure stage; -0.61 ns at global route; -1.168 ns after the first closure stage | close_second, close_first |
 | hold, every corner and mode | met | met | close_second |
 | flow against sign-off on one database | within 0.1 ns | setup -0.674 against -0.6741 ns, TNS -32.740 against -32.74 ns; fast hold -0.044 against -0.027 ns on an extracted database; the closure stage's view of its changed nets before routing -0.290 ns against -0.454 ns after | base_route, close_second |
-| endpoints under 0.3 ns at 7.8 ns (size of the 7.5 ns ECO) | -- | not counted on the latest closed database; 837 on that of the first closure stage | close_first |
+| endpoints under 0.3 ns at 7.8 ns (size of the 7.5 ns ECO) | -- | 194 on the closed database (20 of them failing); 837 after the first closure stage | close_second, close_first |
 | placed WNS, before the clock tree | about -0.39 ns | -0.98 ns with the credit compare per port (4 threads), -1.08 ns with the late freeze select (4 and 8 threads) | compare_and_tails, close_second |
 | event rate on the workload run | at least 99% | 99.52% | mutants (sign-off's bench check on `2edcc4e`) |
 | burst rate on the workload run | at least 99% | 99.57% | mutants |
