@@ -40,8 +40,8 @@ The gate rule moved the take gate from +0.278 to +0.004 ns of the free
 registers' mean arrival and the pipeline's advance gate from +0.284 to
 +0.125 ns. The scheduler's advance gate stayed, +0.170 ns from the target,
 as its best tap was later still. The capture gates of trackers 2 and 3,
-whose registers came 0.17 ns early, moved to later taps. The tracker-3 top-edge shorts of the earlier routes did not
-appear.
+whose registers came 0.17 ns early, moved to later taps. The tracker-3
+top-edge shorts of the earlier routes did not appear.
 
 The kit's DRC deck on this route's GDS (``signoff run ... --only drc`` on a
 copy of the configuration that reads the base database) passes, 3 of 3
@@ -166,6 +166,6 @@ What went unchecked
 The kit's DRC deck ran on the route's GDS and not on the closed GDS, and the
 strict antenna deck on neither. Sign-off's bench, coverage and mutant checks
 were not part of this run; they pass on the late-select RTL (record Late
-freeze select in the scheduler). A trial of the fixed stage on
-the record Base route with shared tie cells (without the diode views) was
-stopped during its antenna rounds, so its route was never timed.
+freeze select in the scheduler). A trial of the fixed stage on the record
+Base route with shared tie cells (without the diode views) was stopped
+during its antenna rounds, so its route was never timed.
