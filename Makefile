@@ -280,6 +280,8 @@ export ECO_CAP_MARGIN ?= 20
 export ECO_HOLD_ROUNDS ?= 4
 export ECO_FORCED_HOLD_MARGIN ?= 0.02
 export ECO_ANTENNA_ROUNDS ?= 3
+# Diodes for a ratio 10% under the limit, so that the route after a repair does not leave nets over it again
+export ECO_ANTENNA_MARGIN ?= 10
 
 .PHONY: close eco eco-report eco-grid antenna-strict signoff-eco
 close:

@@ -320,7 +320,7 @@ for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
     set violations [check_antennas -report_file $reports/eco_antennas_$round.log]
     puts "ECO antenna round $round: $violations nets over the ratio"
     if {!$violations} break
-    repair_antennas
+    repair_antennas -ratio_margin $::env(ECO_ANTENNA_MARGIN)
     detailed_route {*}$route_args
 }
 check_antennas -report_file $reports/eco_antennas.log

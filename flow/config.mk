@@ -170,9 +170,12 @@ export GRT_SETUP_MAX_PASSES = 5
 # clocked 4.1 to 4.9 ns late against 3.1 ns after the tree (the record Second global route).
 export CLOCK_MIN_ROUTING_LAYER = Metal4
 export CLOCK_MAX_ROUTING_LAYER = Metal5
-# Antenna repair at global route reroutes its nets through the congested grid, which had not ended its first round
-# after 17 minutes, so it runs once after detailed routing instead.
+# The stock antenna repair at global route runs before the flow's own repair (flow/global_route_repair.tcl), whose
+# buffers change the routes again, so it is off and the own repair ends with an antenna repair of its own. With
+# overflow in the grid it had not ended its first round after 17 minutes (the record Second global route).
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export GRT_ANTENNA_ITER = 3
+export GRT_ANTENNA_MARGIN = 20
 
 # Detailed route
 # Signals stay on Metal1 to Metal5, as the layer plan gives TopMetal1 to the grid and TopMetal2 to the chip. The

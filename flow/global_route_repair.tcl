@@ -40,3 +40,21 @@ check_placement -verbose
 estimate_parasitics -global_routing
 grt_repair_report "after setup and hold repair"
 report_design_area
+
+# Antennas at global route
+# The base route of the record Route of the late freeze select and second closure stage left 414 nets over the
+# antenna ratio after detailed routing, and the closure stage's repair of all of them at once reran the router over
+# the whole die (12,194 violations in its first round, 16 left after the second repair, at tracker 3's top edge).
+# Diodes placed here, on the global route with a ratio margin, are routed by the first detailed route. The database
+# before the repair is kept beside the stage's result.
+if {$::env(GRT_ANTENNA_ITER) ne ""} {
+    write_db $::env(RESULTS_DIR)/5_1_grt_before_antennas.odb
+    set violations [check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_before.log]
+    puts "Global route antennas: $violations nets over the ratio before the repair"
+    repair_antennas -iterations $::env(GRT_ANTENNA_ITER) -ratio_margin $::env(GRT_ANTENNA_MARGIN)
+    check_placement -verbose
+    set violations [check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log]
+    puts "Global route antennas: $violations nets over the ratio after the repair"
+    estimate_parasitics -global_routing
+    grt_repair_report "after antenna repair"
+}
