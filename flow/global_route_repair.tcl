@@ -51,7 +51,13 @@ if {$::env(GRT_ANTENNA_ITER) ne ""} {
     write_db $::env(RESULTS_DIR)/5_1_grt_before_antennas.odb
     set violations [check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_before.log]
     puts "Global route antennas: $violations nets over the ratio before the repair"
+    # Within an incremental route: after repair_antennas alone the global routes were gone, and the parasitics
+    # estimate that follows stopped the stage (EST-0005), with jumpers and diodes as with diodes only. The
+    # incremental route reroutes the nets that the diodes and jumpers changed and keeps the others.
+    global_route -start_incremental
     repair_antennas -iterations $::env(GRT_ANTENNA_ITER) -ratio_margin $::env(GRT_ANTENNA_MARGIN)
+    detailed_placement
+    global_route -end_incremental
     check_placement -verbose
     set violations [check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log]
     puts "Global route antennas: $violations nets over the ratio after the repair"
