@@ -25,7 +25,11 @@ Since that build the scheduler's credit compare is made once per port,
 proved equal to the late-select RTL (record Credit compare per port and list
 tails per chain; placed WNS -0.98 ns), with a bench case that catches its
 new mutant, and the flow reads standard-cell views in which an antenna diode
-is no fanout load, as sign-off counts it. Neither is routed. Rows below name
+is no fanout load, as sign-off counts it. The build of `3a38196` with both
+repairs antenna nets at global route (282 to 0, record Antenna repair at
+global route) and has reached detailed routing; it is not yet routed or
+signed off, so the figures below are still those of the late-select
+build. Rows below name
 their record; figures of the first full pass (freeze RTL, record First
 sign-off run) stand only where no later run measured the same thing.
 
@@ -132,6 +136,11 @@ Open (each sign-off item is in `signoff/pending`):
   partly annotated (a load pin missing from the net's RC network, such as
   the port buffer `input3/A`), where sign-off's parasitics check finds none.
   The views were not rebuilt on the latest closed database.
+- The build of `3a38196` reads -1.17 ns with the functional SDC and the
+  placement estimate at global route, on the outputs `cpl_ready` and
+  `db_ready` and the clock-gate enables of the drain patches and ready-list
+  heads (record Antenna repair at global route); its route, closure stage
+  and sign-off have not run to the end.
 - The 7.5 ns rounds wait for a signed-off base.
 
 ## Building and testing
