@@ -300,11 +300,11 @@ does not apply. Each name links to its record in this folder.
      - the stage's global-route parasitics for changed nets and diode-free fanout counts took setup from -1.168 to -0.454 ns; the kit's DRC deck passes on the route's GDS
    * - `grt_antennas <grt_antennas.rst>`_
      - 3a38196, 8 threads
-     - global route
+     - global and detailed route
      - -1.70 in the flow's SDC; -1.17 functional with the placement estimate
      - -1,537 in the flow's SDC; -5.0 functional with the placement estimate
      - -0.16 in the flow's SDC after the antenna repair
      - 0
-     - --
+     - 2 Metal4 shorts to VDD at tracker 3's top edge
      - 60% utilization
-     - 282 antenna nets repaired to 0 at global route (253 diodes, 150 jumpers) inside an incremental route
+     - 282 antenna nets repaired to 0 at global route (253 diodes, 150 jumpers) inside an incremental route; 62 antenna nets after detailed routing against 414 before

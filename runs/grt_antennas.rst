@@ -2,8 +2,8 @@ Antenna repair at global route
 ==============================
 
 Build: RTL and flow of ``3a38196`` (credit compare per port), ``make final``
-at 8 threads, through global route; detailed routing and the closure stage
-had not ended when this record was written.
+at 8 threads, through detailed routing and GDS; the closure stage had not
+ended when this record was written.
 
 Cause
 -----
@@ -54,8 +54,22 @@ heads (-0.48 to -0.01 ns). That figure is not the global-route estimate
 and is not comparable with the -0.61 ns of the record Route of the late
 freeze select and second closure stage.
 
+Detailed route
+--------------
+
+The detailed route took 31.6 minutes and ended with 2 violations, both
+Metal4 shorts between ``VDD`` and the tie net ``tie_share_lo_608_net`` at
+x 1,690.94 um, y 274.54 to 276.04 um (``5_route_drc.rpt``): the top edge of
+tracker 3's SRAM, where the closure stage of the record Route of the late
+freeze select and second closure stage left its 16 violations. The shorts
+are therefore in the first detailed route at that spot, not only after a
+closure stage's antenna reroute. After detailed routing 62 nets are over
+the antenna ratio (65 pins), against 414 after the base route of that
+record.
+
 Not checked
 -----------
 
 The functional view with global-route parasitics, the hold miss after the
-antenna repair by path, and everything after global route.
+antenna repair by path, timing after routing, and the closure stage and
+sign-off of this build.

@@ -27,9 +27,10 @@ tails per chain; placed WNS -0.98 ns), with a bench case that catches its
 new mutant, and the flow reads standard-cell views in which an antenna diode
 is no fanout load, as sign-off counts it. The build of `3a38196` with both
 repairs antenna nets at global route (282 to 0, record Antenna repair at
-global route) and has reached detailed routing; it is not yet routed or
-signed off, so the figures below are still those of the late-select
-build. Rows below name
+global route) and leaves 62 after detailed routing, against 414 before;
+its detailed route ends with 2 Metal4 shorts to `VDD` at the same top edge
+of tracker 3's SRAM. It has not been through the closure stage or signed
+off, so the figures below are still those of the late-select build. Rows below name
 their record; figures of the first full pass (freeze RTL, record First
 sign-off run) stand only where no later run measured the same thing.
 
@@ -121,7 +122,9 @@ Open (each sign-off item is in `signoff/pending`):
   closure stage's own view read 0.16 ns better than sign-off after routing.
   The credit compare per port is not yet routed.
 - The closure stage's last antenna reroute left Metal4 and Via4 shorts and
-  spacing violations to the supplies at the top edge of tracker 3's SRAM,
+  spacing violations to the supplies at the top edge of tracker 3's SRAM
+  (and the first detailed route of `3a38196` has 2 Metal4 shorts there,
+  between `VDD` and a tie net, record Antenna repair at global route),
   which fail sign-off's routing and LVS checks; the base route was clean
   there. A reroute of such nets under a blockage (`make reroute`, outside
   `make close`), with the band and then the whole SRAM blocked on Metal4
