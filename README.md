@@ -120,13 +120,14 @@ Open (each sign-off item is in `signoff/pending`):
   database, from the ready-list heads into the pipeline's queue counts
   (record Route of the late freeze select and second closure stage). The
   closure stage's own view read 0.16 ns better than sign-off after routing.
-  The credit compare per port is not yet routed.
+  The credit compare per port is routed (`3a38196`) but not yet through
+  the closure stage or sign-off.
 - The closure stage's last antenna reroute left Metal4 and Via4 shorts and
   spacing violations to the supplies at the top edge of tracker 3's SRAM
   (and the first detailed route of `3a38196` has 2 Metal4 shorts there,
   between `VDD` and a tie net, record Antenna repair at global route),
-  which fail sign-off's routing and LVS checks; the base route was clean
-  there. A reroute of such nets under a blockage (`make reroute`, outside
+  which fail sign-off's routing and LVS checks; the late-select base route
+  was clean there. A reroute of such nets under a blockage (`make reroute`, outside
   `make close`), with the band and then the whole SRAM blocked on Metal4
   and Via4 the router still crossed it (15 and 22 violations when stopped),
   so the sign-off run's database stands.
