@@ -99,6 +99,7 @@ export PLACE_DENSITY = 0.60
 # long net gets buffers before the detours of global routing stretch it.
 export SLEW_MARGIN = 60
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/global_place_post.tcl
+export TIE_PLACE_TCL = $(PROJECT_ROOT)/flow/tie_place.tcl
 export CAPTURE_PLACE_TCL = $(PROJECT_ROOT)/flow/capture_place.tcl
 export SCAN_STITCH_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export SCAN_CHAINS = 16
