@@ -59,6 +59,21 @@ synth floorplan place cts route:
 final:
 	$(ORFS) finish
 
+# Wire capacitance per layer for the flow's estimates, fitted to the extraction of a routed database
+# (scripts/rc_calibrate.py), into the generated flow/layer_cap.tcl that flow/layer_rc.tcl reads
+CALIBRATE_ODB ?= $(CLOSED)/6_final.odb
+CALIBRATE_SOURCE ?= $(CALIBRATE_ODB)
+.PHONY: rc-calibrate
+rc-calibrate:
+	mkdir -p build/rc_calibrate
+	ODB=$(CALIBRATE_ODB) SPEF_DIR=build/rc_calibrate RCX_RULES=$(RCX_RULES) \
+		openroad -no_splash -exit -threads $(NUM_CORES) eco/extract.tcl > build/rc_calibrate/extract.log 2>&1
+	openroad -python -no_splash -exit scripts/wire_layers.py $(CALIBRATE_ODB) build/rc_calibrate/wire_layers.csv \
+		> build/rc_calibrate/wire_layers.log 2>&1
+	$(PYTHON) scripts/rc_calibrate.py build/rc_calibrate/typ.spef build/rc_calibrate/wire_layers.csv "$(CALIBRATE_SOURCE)" \
+		> build/rc_calibrate/layer_cap.tcl
+	mv build/rc_calibrate/layer_cap.tcl flow/layer_cap.tcl
+
 # Logic cells per unit
 # The same synthesis with every module boundary kept, counted beside the flow's flat netlist
 unit-cells: synth
