@@ -290,7 +290,9 @@ RCX_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 export ECO_SLEW_MARGIN ?= 20
 export ECO_SETUP_MARGIN ?= 0.05
 export ECO_SETUP_TNS_PERCENT ?= 100
-export ECO_SETUP_MAX_PASSES ?= 10
+# 40 passes: on the routed database of bff5d94 the stage's setup repair read -0.519 ns after 10 passes and -0.456 ns
+# after 40, both in the functional mode with 0.3 ns in hand, about two minutes longer at 2 threads
+export ECO_SETUP_MAX_PASSES ?= 40
 export ECO_CAP_MARGIN ?= 20
 export ECO_HOLD_ROUNDS ?= 4
 export ECO_FORCED_HOLD_MARGIN ?= 0.02
