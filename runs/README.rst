@@ -308,3 +308,13 @@ does not apply. Each name links to its record in this folder.
      - 2 Metal4 shorts to VDD at tracker 3's top edge
      - 60% utilization
      - 282 antenna nets repaired to 0 at global route (253 diodes, 150 jumpers) inside an incremental route; 62 antenna nets after detailed routing against 414 before
+   * - `tie_place_route <tie_place_route.rst>`_
+     - c8f7562 RTL, bff5d94 flow, 8 threads
+     - closure stage and full sign-off (full_tie)
+     - -0.608 at sign-off; -0.26 at global route, -0.741 extracted before the closure stage
+     - -57.49 at sign-off, 223 endpoints
+     - +0.040
+     - 0
+     - 0 after detailed routing and after the closure stage; the kit's DRC deck clean
+     - 60% utilization
+     - tie cells at their SRAM pins: routing, LVS and electrical pass; the estimate's Metal5 capacitance 0.086 against 0.202 fF/um extracted
