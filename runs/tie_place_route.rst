@@ -76,6 +76,7 @@ synthesis keeps one flop for both; on this build port 2's flop carries the
 name ``write_lap``, so the crossing list now names it beside ``write_gray``
 (``6029bee``).
 
+With sign-off's parasitics 414 endpoints have less than 0.3 ns of slack.
 The 223 failing endpoints form one family, the slot-B refill decision:
 ``last_read_row`` (64), the banks' address and enable pins (64), the ready
 lists' ``waiting`` (32), the pipeline's ``queue_count`` and ``queue_head``

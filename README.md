@@ -7,62 +7,63 @@ issues one burst command per core cycle to the transfer engine. It is built
 flat in IHP SG13G2 with 12 SRAMs, at 7.8 ns on `core_clk` and 8.0 ns on
 `link_clk`; a timing ECO on the signed-off database is to close 7.5 ns.
 
-![Closed database of the record Route of the late freeze select and second closure stage (make final and make close): the twelve SRAMs, standard-cell density in 40 um squares and the pins on each edge, drawn by scripts/readme_picture.py](runs/layout_final.png)
+![Closed database of the record SRAM tie cells at their pins, and the estimate's wire capacitance (make final and make close on bff5d94): the twelve SRAMs, standard-cell density in 40 um squares and the pins on each edge, drawn by scripts/readme_picture.py](runs/layout_final.png)
 
-The design is not signed off. The latest sign-off run is on the closed
-database of the record Route of the late freeze select and second closure
-stage: the late-select RTL of `08f5355` built with the flow of `04e4552`
-(`make route`, `make final`, then the closure stage `make close`, 8
-threads), every check but the DRC deck and the function group's bench,
-coverage and mutants. Setup misses by 0.454 ns on 20 endpoints (TNS
--3.08 ns), one SRAM input is 1.3 ps over its slew limit, and the closure
-stage's last reroute left 16 Metal4 violations along the top edge of tracker
-3's SRAM. Hold at every corner, antennas, clocks, equivalence, the RTL match,
-crossings, grid, power, IR drop and the gate-level bench pass, and the kit's
-DRC deck passes on the route's GDS before the closure stage.
+The design is not signed off. The latest sign-off run, `full_tie`, is a
+whole `signoff run` (every check, the kit's DRC deck included) on the
+closed database of the record SRAM tie cells at their pins, and the
+estimate's wire capacitance: the credit-compare RTL of `c8f7562` built with
+the flow of `bff5d94` (`make final`, then the closure stage `make close`,
+8 threads, from an empty build folder). 24 checks pass, among them routing,
+LVS, antennas, slew and capacitance, hold at every corner in both modes,
+clocks, equivalence, the RTL match, grid, power, IR drop, the gate-level
+bench and the kit's DRC deck. Setup misses by 0.608 ns on 223 endpoints of
+one logic family, the slot-B refill decision (TNS -57.49 ns). The crossings
+check found port 2's write-pointer flop under the name `write_lap`, which
+the crossing list now names (`6029bee`), and the record check compares with
+`runs/signoff.csv`, which is renewed only by a signed-off run.
 
-Since that build the scheduler's credit compare is made once per port,
-proved equal to the late-select RTL (record Credit compare per port and list
-tails per chain; placed WNS -0.98 ns), with a bench case that catches its
-new mutant, and the flow reads standard-cell views in which an antenna diode
-is no fanout load, as sign-off counts it. The build of `3a38196` with both
-repairs antenna nets at global route (282 to 0, record Antenna repair at
-global route) and leaves 62 after detailed routing, against 414 before;
-its detailed route ends with 2 Metal4 shorts to `VDD` at the same top edge
-of tracker 3's SRAM. It has not been through the closure stage or signed
-off, so the figures below are still those of the late-select build. Rows below name
-their record; figures of the first full pass (freeze RTL, record First
-sign-off run) stand only where no later run measured the same thing.
+Since that build the flow's estimates read wire capacitance fitted to the
+extraction (`79931b1`): the platform's Metal5 value is 0.086 fF/um where
+the extraction reads 0.20 fF/um. On the build of `1304acb` the functional
+view at global route reads -0.92 ns against -0.731 ns extracted after
+detailed routing, where the build of `bff5d94` read -0.26 ns against
+-0.741 ns; its detailed route ended with 2 Metal4 shorts to `VSS` at the top
+edge of tracker 3's SRAM (a net that crosses the SRAM through the gaps of
+its Metal4 obstruction), and its closure stage stopped in detailed routing
+(DRT-0352, congested guides for the rerouted net), so it was not signed
+off. Rows below name their record; figures of earlier builds stand only
+where no later run measured the same thing.
 
 ## Targets and measured results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at the slow corner | 7.8 ns | -0.454 ns, TNS -3.08 ns, 20 of 17,788 endpoints after the closure stage; -0.61 ns at global route; -1.168 ns after the first closure stage | close_second, close_first |
-| hold, every corner and mode | met | met | close_second |
-| flow against sign-off on one database | within 0.1 ns | setup -0.674 against -0.6741 ns, TNS -32.740 against -32.74 ns; fast hold -0.044 against -0.027 ns on an extracted database; the closure stage's view of its changed nets before routing -0.290 ns against -0.454 ns after | base_route, close_second |
-| endpoints under 0.3 ns at 7.8 ns (size of the 7.5 ns ECO) | -- | 194 on the closed database (20 of them failing); 837 after the first closure stage | close_second, close_first |
-| placed WNS, before the clock tree | about -0.39 ns | -0.98 ns with the credit compare per port (4 threads), -1.08 ns with the late freeze select (4 and 8 threads) | compare_and_tails, close_second |
+| core clock, setup at the slow corner | 7.8 ns | -0.608 ns, TNS -57.49 ns, 223 of 17,787 endpoints after the closure stage (all in the slot-B refill decision); -0.454 ns on 20 endpoints of the late-select build | tie_place_route (full_tie), close_second |
+| hold, every corner and mode | met | met, worst +0.040 ns | tie_place_route (full_tie) |
+| flow against sign-off on one database | within 0.1 ns | setup -0.674 against -0.6741 ns, TNS -32.740 against -32.74 ns; fast hold -0.044 against -0.027 ns on an extracted database. Global route against the extraction after routing: -0.26 against -0.741 ns with the platform's wire capacitance, -0.92 against -0.731 ns with the fitted one; the closure stage's own view -0.519 against -0.608 ns at sign-off | base_route, tie_place_route |
+| endpoints under 0.3 ns at 7.8 ns (size of the 7.5 ns ECO) | -- | 414 on the closed database of `full_tie` (223 of them failing, sign-off's parasitics); 194 on that of the late-select build | tie_place_route, close_second |
+| placed WNS, before the clock tree | about -0.39 ns | -1.02 ns on the credit-compare build of `bff5d94` (8 threads), -1.29 ns on that of `1304acb`, whose estimate has the fitted wire capacitance; -0.98 ns with the platform's at 4 threads | tie_place_route, compare_and_tails |
 | event rate on the workload run | at least 99% | 99.52% | mutants (sign-off's bench check on `2edcc4e`) |
 | burst rate on the workload run | at least 99% | 99.57% | mutants |
 | workload on seeds 2 to 21 | at least 99% | minimum 99.24% and median 99.71% for both rates | seeds |
 | ERDY latency without contention | at most 10 cycles | 8 cycles | mutants |
-| bench runs | all pass | 16 of 16 on the credit-compare RTL; on the synthesized and closed netlists of the late-select RTL | mutants, close_second |
+| bench runs | all pass | 16 of 16 on the credit-compare RTL, and on its synthesized and closed netlists | tie_place_route (full_tie) |
 | coverage | 90% of lines and branches | 100% and 99.30% on the credit-compare RTL | mutants |
 | mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 on the credit-compare RTL (`c8f7562`); 27 of 30 on the late-select RTL | mutants, s2_late_select |
 | logic cells | about 64,000 planned (bar 93,000) | 64,229 at the freeze | signoff_first |
 | outline | 4:3 at 52% starting utilization | die 2,207.04 x 1,655.64 um, core 2,176.32 x 1,625.40 um, 52.4% (52.3% on the late-select RTL) | base_route, s2_late_select |
-| static IR drop | 3% (36 mV) per rail | passes at 74.5 mW | close_second |
+| static IR drop | 3% (36 mV) per rail | passes at 73.9 mW | tie_place_route (full_tie) |
 | insertion delay | at most 3.0 ns | `core_clk` 1.960 ns at the slow corner (2.059 ns derated), `link_clk` 1.444 ns (1.516 ns derated) | close_second |
 | port-register clock skew | within 0.5 ns of the mean arrival | 0.227 ns on `core_clk`, 0.231 ns on `link_clk` at the slow corner | close_second |
-| clock slew | at most 150 ps at the typical corner | sign-off's clocks check passes | close_second |
-| slew and capacitance | Liberty and SDC limits | 1 SRAM input over its slew limit (0.5965 against 0.5952 ns); capacitance, fanout and port buffers pass | close_second |
-| global-route overflow | none | 0 | close_second |
-| routing, DRC after detailed routing | clean | 16 router violations and 8 of sign-off's (Metal4 and Via4 shorts and spacing to the supplies) at tracker 3's top edge after the closure stage's last reroute; the base route was clean | close_second |
-| antennas | none | none (414 nets before the closure stage) | close_second |
-| LVS | pass | two shorts to the supplies at tracker 3's top edge (the routing row) | close_second |
-| equivalence, RTL match, crossings, structure | pass | pass | close_second |
-| kit DRC deck on the GDS | clean | clean on the route's GDS before the closure stage; not run on the closed GDS | close_second |
+| clock slew | at most 150 ps at the typical corner | sign-off's clocks check passes | tie_place_route (full_tie) |
+| slew and capacitance | Liberty and SDC limits | pass, with fanout and port buffers | tie_place_route (full_tie) |
+| global-route overflow | none | 0 after the first route; 1 track in one gcell after the repairs' incremental routes | tie_place_route |
+| routing, DRC after detailed routing | clean | 0 after the base route and after the closure stage, sign-off's routing check passes; the next build (`1304acb`) had 2 Metal4 shorts at tracker 3's top edge | tie_place_route |
+| antennas | none | none (52 nets after the base route, repaired in the closure stage) | tie_place_route (full_tie) |
+| LVS | pass | pass | tie_place_route (full_tie) |
+| equivalence, RTL match, crossings, structure | pass | equivalence, RTL match and structure pass; crossings failed on one flop's name, since listed (`6029bee`), not run again | tie_place_route (full_tie) |
+| kit DRC deck on the GDS | clean | clean on the closed GDS | tie_place_route (full_tie) |
 
 ## Status
 
@@ -100,10 +101,15 @@ Closed:
 - The clock tree: sign-off's clocks check passes on the closed database,
   and `core_clk` arrives by 1.960 ns at the slow corner (2.059 ns derated),
   with port skew within 0.23 ns on both clocks.
-- Hold at every corner in both modes, antennas, capacitance, fanout and the
-  scan ports' buffers on the closed database, and the kit's DRC deck on the
-  route's GDS (record Route of the late freeze select and second closure
-  stage).
+- Hold at every corner in both modes, routing, LVS, antennas, slew,
+  capacitance, fanout and the scan ports' buffers on the closed database,
+  and the kit's DRC deck on its GDS (record SRAM tie cells at their pins,
+  and the estimate's wire capacitance, run `full_tie`): each SRAM input's
+  tie cell now stands in front of its pin (`flow/tie_place.tcl`), where the
+  tracker channels' blockage had put 141 of them on the far side of their
+  macro and a tie net onto tracker 3's `VDD`.
+- The estimate's wire capacitance fitted to the extraction (`make
+  rc-calibrate`, `flow/layer_cap.tcl`).
 - The ECO level at 7.5 ns (`signoff/xhci_sched_eco.toml`, `make eco-limits`,
   seen to fail on five bad copies), the functional SDC's period from one
   place (`CORE_PERIOD`), and the ECO stage (`make close` for the base at
@@ -116,35 +122,31 @@ Closed:
 
 Open (each sign-off item is in `signoff/pending`):
 
-- Setup at the slow corner: -0.454 ns on 20 endpoints of the closed
-  database, from the ready-list heads into the pipeline's queue counts
-  (record Route of the late freeze select and second closure stage). The
-  closure stage's own view read 0.16 ns better than sign-off after routing.
-  The credit compare per port is routed (`3a38196`) but not yet through
-  the closure stage or sign-off.
-- The closure stage's last antenna reroute left Metal4 and Via4 shorts and
-  spacing violations to the supplies at the top edge of tracker 3's SRAM
-  (and the first detailed route of `3a38196` has 2 Metal4 shorts there,
-  between `VDD` and a tie net, record Antenna repair at global route),
-  which fail sign-off's routing and LVS checks; the late-select base route
-  was clean there. A reroute of such nets under a blockage (`make reroute`, outside
-  `make close`), with the band and then the whole SRAM blocked on Metal4
-  and Via4 the router still crossed it (15 and 22 violations when stopped),
-  so the sign-off run's database stands.
-- One SRAM input 1.3 ps over its slew limit on the closed database.
+- Setup at the slow corner: -0.608 ns on 223 endpoints of the closed
+  database of `full_tie`, all in the slot-B refill decision (a head's next
+  field, the XOR of its next bank, the look-up in `refill_blocked`, the OR
+  over 32 chains and the refill select into the bank addresses,
+  `last_read_row`, `waiting` and the queue counts). The closure stage's own
+  view read -0.519 ns; the path is logic-bound, and the repairs do not
+  reach it.
+- Tracker 3's top edge: its SRAM abstract leaves Metal4 open between its
+  supply strips, and nets that cross it from the core to the channel below
+  land on those strips at the edge. The tie cell of `A_BIST_REN` was one
+  (fixed); on the build of `1304acb` a hold buffer's net shorted `VSS`
+  there in the base route, and the closure stage's incremental route for
+  that net stopped the detailed router (DRT-0352).
 - Placed WNS misses its target of about -0.39 ns (best -0.98 ns).
-- The kit's DRC deck has not run on the closed GDS, nor the strict antenna
-  deck on any GDS of this RTL.
+- `runs/signoff.csv` holds the figures of the record First sign-off run, so
+  sign-off's record check fails until a signed-off run renews it.
+- The project's own checks (insertion delay, port skew, scan flush of the
+  routed netlist, feed points, floorplan) and the strict antenna deck have
+  not run on the closed database of `full_tie`; their figures above are
+  those of the late-select build.
 - The hand-off views on the closed database of the record First closure
   stage read back, but for their SPEF: at each corner 160 drivers are only
   partly annotated (a load pin missing from the net's RC network, such as
   the port buffer `input3/A`), where sign-off's parasitics check finds none.
-  The views were not rebuilt on the latest closed database.
-- The build of `3a38196` reads -1.17 ns with the functional SDC and the
-  placement estimate at global route, on the outputs `cpl_ready` and
-  `db_ready` and the clock-gate enables of the drain patches and ready-list
-  heads (record Antenna repair at global route); its route, closure stage
-  and sign-off have not run to the end.
+  The views were not rebuilt on a later closed database.
 - The 7.5 ns rounds wait for a signed-off base.
 
 ## Building and testing
