@@ -95,6 +95,8 @@ module ready_lists (
   logic [CHAINS-1:0]       single;
   logic [CHAINS-1:0]       waiting;
   logic [CHAINS-1:0][10:0] tail_index;
+  // One-hot bank of each chain's next head, loaded with next_field
+  logic [CHAINS-1:0][7:0]  next_bank_hot;
 
   // After the S2 action
   // A granted head that is alone in its chain stays resident with its update,
@@ -380,6 +382,7 @@ module ready_lists (
     logic [NEXT_LOW-1:0]    low_field;
     logic [46-NEXT_HIGH:0]  high_field;
     logic [NEXT_HIGH-NEXT_LOW:0] next_field;
+    logic [7:0]             next_bank_field;
     logic [10:0]            index_field;
     logic [10:0]            tail_field;
 
@@ -404,12 +407,14 @@ module ready_lists (
 
     always_ff @(posedge next_clk) begin
       next_field <= next_load[c];
+      next_bank_field <= 8'd1 << (next_load[c][2:0] ^ next_load[c][7:5]);
       index_field <= install_a[c] ? slot_a_index : head_after[c];
       tail_field <= append_to[c] ? slot_a_index : tail_after[c];
     end
 
     assign head_word[c] = {high_field, next_field, low_field};
     assign head_index[c] = index_field;
+    assign next_bank_hot[c] = next_bank_field;
     assign tail_index[c] = tail_field;
   end
 
@@ -547,12 +552,12 @@ module ready_lists (
   assign fresh_request = action_pending && !action_single;
   assign fresh_refill = fresh_request && !freeze;
   // Each chain looks up the bank of its own next head, so that the refill
-  // decision does not wait for the selected index.
+  // decision does not wait for the selected index. The bank is decoded, one-hot,
+  // when the next field loads (next_bank_hot), so that the decision starts from
+  // registers.
   always_comb begin
     for (int c = 0; c < CHAINS; c++) begin
-      logic [2:0] next_bank;
-      next_bank = head_word[c][NEXT_LOW+2:NEXT_LOW] ^ head_word[c][NEXT_LOW+7:NEXT_LOW+5];
-      fresh_open[c] = !single[c] && !refill_blocked[next_bank];
+      fresh_open[c] = !single[c] && (next_bank_hot[c] & refill_blocked) == 8'd0;
     end
   end
 
@@ -564,10 +569,8 @@ module ready_lists (
   always_comb begin
     fresh_banks = '0;
     for (int c = 0; c < CHAINS; c++) begin
-      logic [2:0] next_bank;
-      next_bank = head_word[c][NEXT_LOW+2:NEXT_LOW] ^ head_word[c][NEXT_LOW+7:NEXT_LOW+5];
       if (action_select[c] && !single[c]) begin
-        fresh_banks[next_bank] = 1'b1;
+        fresh_banks = fresh_banks | next_bank_hot[c];
       end
     end
     for (int b = 0; b < 8; b++) begin
