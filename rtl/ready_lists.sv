@@ -95,8 +95,15 @@ module ready_lists (
   logic [CHAINS-1:0]       single;
   logic [CHAINS-1:0]       waiting;
   logic [CHAINS-1:0][10:0] tail_index;
-  // One-hot bank of each chain's next head, loaded with next_field
+  // One-hot bank of each chain's next head, loaded with next_field. Each
+  // source of a next field is decoded once, ahead of the per-chain select.
   logic [CHAINS-1:0][7:0]  next_bank_hot;
+  logic [CHAINS-1:0][7:0]  next_bank_load;
+  logic [7:0]              slot_a_bank_hot;
+  logic [7:0]              install_bank_hot;
+
+  assign slot_a_bank_hot = 8'd1 << (slot_a_index[2:0] ^ slot_a_index[7:5]);
+  assign install_bank_hot = 8'd1 << (install_word[NEXT_LOW+2:NEXT_LOW] ^ install_word[NEXT_LOW+7:NEXT_LOW+5]);
 
   // After the S2 action
   // A granted head that is alone in its chain stays resident with its update,
@@ -370,8 +377,10 @@ module ready_lists (
       // drives one select per head rather than the shared refill word.
       next_to_slot_a[c] = install_a[c] || link_head[c] || (install_b[c] && refill_link);
       next_load[c] = install_b[c] ? install_word[NEXT_HIGH:NEXT_LOW] : head_word[c][NEXT_HIGH:NEXT_LOW];
+      next_bank_load[c] = install_b[c] ? install_bank_hot : next_bank_hot[c];
       if (next_to_slot_a[c]) begin
         next_load[c] = slot_a_index;
+        next_bank_load[c] = slot_a_bank_hot;
       end
     end
   end
@@ -407,7 +416,7 @@ module ready_lists (
 
     always_ff @(posedge next_clk) begin
       next_field <= next_load[c];
-      next_bank_field <= 8'd1 << (next_load[c][2:0] ^ next_load[c][7:5]);
+      next_bank_field <= next_bank_load[c];
       index_field <= install_a[c] ? slot_a_index : head_after[c];
       tail_field <= append_to[c] ? slot_a_index : tail_after[c];
     end
