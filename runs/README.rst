@@ -318,3 +318,13 @@ does not apply. Each name links to its record in this folder.
      - 0 after detailed routing and after the closure stage; the kit's DRC deck clean
      - 60% utilization
      - tie cells at their SRAM pins: routing, LVS and electrical pass; the estimate's Metal5 capacitance 0.086 against 0.202 fF/um extracted
+   * - `refill_decision <refill_decision.rst>`_
+     - e509822, eface34 RTL, 8fc5fe7 flow, 8 threads
+     - global route
+     - -0.41 at global route (functional view), against -0.92 for the RTL before
+     - -12.50 at global route, against -88.24
+     - --
+     - 0
+     - --
+     - 123,589 synthesized cells
+     - registered one-hot next-bank codes take the slot-B refill decision off the worst paths at global route

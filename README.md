@@ -32,7 +32,10 @@ detailed routing, where the build of `bff5d94` read -0.26 ns against
 edge of tracker 3's SRAM (a net that crosses the SRAM through the gaps of
 its Metal4 obstruction), and its closure stage stopped in detailed routing
 (DRT-0352, congested guides for the rerouted net), so it was not signed
-off. Rows below name their record; figures of earlier builds stand only
+off. The refill decision now starts from registered bank codes (`eface34`):
+with the same flow the functional view at global route reads -0.41 ns
+against -0.92 ns; its detailed route, closure stage and sign-off have not
+run to the end. Rows below name their record; figures of earlier builds stand only
 where no later run measured the same thing.
 
 ## Targets and measured results
@@ -43,14 +46,14 @@ where no later run measured the same thing.
 | hold, every corner and mode | met | met, worst +0.040 ns | tie_place_route (full_tie) |
 | flow against sign-off on one database | within 0.1 ns | setup -0.674 against -0.6741 ns, TNS -32.740 against -32.74 ns; fast hold -0.044 against -0.027 ns on an extracted database. Global route against the extraction after routing: -0.26 against -0.741 ns with the platform's wire capacitance, -0.92 against -0.731 ns with the fitted one; the closure stage's own view -0.519 against -0.608 ns at sign-off | base_route, tie_place_route |
 | endpoints under 0.3 ns at 7.8 ns (size of the 7.5 ns ECO) | -- | 414 on the closed database of `full_tie` (223 of them failing, sign-off's parasitics); 194 on that of the late-select build | tie_place_route, close_second |
-| placed WNS, before the clock tree | about -0.39 ns | -1.02 ns on the credit-compare build of `bff5d94` (8 threads), -1.29 ns on that of `1304acb`, whose estimate has the fitted wire capacitance; -0.98 ns with the platform's at 4 threads | tie_place_route, compare_and_tails |
+| placed WNS, before the clock tree | about -0.39 ns | -1.36 ns (TNS -40.8 ns) on the RTL of `eface34` and -1.29 ns (TNS -116.3 ns) on that of `c8f7562`, both with the fitted wire capacitance; -1.02 ns and -0.98 ns with the platform's | refill_decision, tie_place_route, compare_and_tails |
 | event rate on the workload run | at least 99% | 99.52% | mutants (sign-off's bench check on `2edcc4e`) |
 | burst rate on the workload run | at least 99% | 99.57% | mutants |
 | workload on seeds 2 to 21 | at least 99% | minimum 99.24% and median 99.71% for both rates | seeds |
 | ERDY latency without contention | at most 10 cycles | 8 cycles | mutants |
 | bench runs | all pass | 16 of 16 on the credit-compare RTL, and on its synthesized and closed netlists | tie_place_route (full_tie) |
 | coverage | 90% of lines and branches | 100% and 99.30% on the credit-compare RTL | mutants |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 on the credit-compare RTL (`c8f7562`); 27 of 30 on the late-select RTL | mutants, s2_late_select |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 on the RTL of `eface34`; 26 of 30, 20 of 20 on the credit-compare RTL (`c8f7562`) | refill_decision, mutants |
 | logic cells | about 64,000 planned (bar 93,000) | 64,229 at the freeze | signoff_first |
 | outline | 4:3 at 52% starting utilization | die 2,207.04 x 1,655.64 um, core 2,176.32 x 1,625.40 um, 52.4% (52.3% on the late-select RTL) | base_route, s2_late_select |
 | static IR drop | 3% (36 mV) per rail | passes at 73.9 mW | tie_place_route (full_tie) |
@@ -85,6 +88,11 @@ Closed:
   likewise (record Credit compare per port and list tails per chain). The
   testbench passes, and sign-off's mutant check catches 26 of 30 with the
   credits case that catches the compare's new mutant (record Mutants).
+- The slot-B refill decision from registered one-hot bank codes
+  (`eface34`, record Slot-B refill decision from registered bank codes):
+  sign-off's bench, coverage and mutant checks pass (27 of 30), and the
+  functional view at global route reads -0.41 ns (TNS -12.50 ns) against
+  -0.92 ns (TNS -88.24 ns) for the RTL before with the same flow.
 - The flow on sign-off's view: every estimate with the capacitance times
   1.12, 0.3 ns of setup margin in the repairs, slew margins, the channel
   mouths' grid, tracker channel blockages, scan chains by clock subtree, the
@@ -122,8 +130,9 @@ Closed:
 
 Open (each sign-off item is in `signoff/pending`):
 
-- Setup at the slow corner: -0.608 ns on 223 endpoints of the closed
-  database of `full_tie`, all in the slot-B refill decision (a head's next
+- Setup at the slow corner: the RTL of `eface34` reads -0.41 ns at global
+  route and has not been routed to sign-off; before it, -0.608 ns on 223
+  endpoints of the closed database of `full_tie`, all in the slot-B refill decision (a head's next
   field, the XOR of its next bank, the look-up in `refill_blocked`, the OR
   over 32 chains and the refill select into the bank addresses,
   `last_read_row`, `waiting` and the queue counts). The closure stage's own
