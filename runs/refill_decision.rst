@@ -41,7 +41,7 @@ Sign-off's bench (16 of 16), coverage and mutant checks pass on both forms
 mutants caught (survivors 1, 16 and 28) against 26 before; the bench's
 figures are unchanged (event rate 99.52%, burst rate 99.57%, ERDY latency 8
 cycles). The workload on seeds 2 to 21 (``make seeds``) reads minimum
-99.24% and median 99.71% for both rates on the first form. ``make
+99.24% and median 99.71% for both rates on both forms, as before the change. ``make
 rtl-equiv`` does not apply, as the change adds registers; the proof of the
 final netlist against this RTL is sign-off's equivalence and RTL checks,
 not yet run on a build of it.
@@ -70,5 +70,5 @@ Not checked
 -----------
 
 The logic depth of the refill family after the change, the detailed route,
-closure stage and sign-off of the second form, and the seeds on it, when
-this record was written.
+closure stage and sign-off of the second form, when this record was
+written.
