@@ -4,14 +4,11 @@
 # detailed placement legalizes them there.
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set row_height [expr {round(3.78 * $dbu)}]
-set halo_pins [expr {round($::env(MACRO_HALO_PINS) * $dbu)}]
+source [file join [file dirname [info script]] sram_rows.tcl]
 set moved 0
 foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} continue
-    set box [$macro getBBox]
-    set row_y [expr {[$macro getOrient] eq "R0" ? [$box yMin] - $halo_pins - 2 * $row_height : [$box yMax] + $halo_pins + $row_height}]
+    set row_y [sram_row_y $macro 2]
     foreach iterm [$macro getITerms] {
         if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
         lassign [$iterm getAvgXY] found pin_x pin_y

@@ -9,8 +9,7 @@ set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 if {$diode_master eq "NULL"} {
     error "sram_antenna: no master sg13g2_antennanp"
 }
-set row_height [expr {round(3.78 * [$block getDbUnitsPerMicron])}]
-set halo_pins [expr {round($::env(MACRO_HALO_PINS) * [$block getDbUnitsPerMicron])}]
+source [file join [file dirname [info script]] sram_rows.tcl]
 
 proc tied {net} {
     foreach iterm [$net getITerms] {
@@ -32,8 +31,7 @@ set inputs 0
 set loads 0
 foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} continue
-    set box [$macro getBBox]
-    set row_y [expr {[$macro getOrient] eq "R0" ? [$box yMin] - $halo_pins - $row_height : [$box yMax] + $halo_pins}]
+    set row_y [sram_row_y $macro 1]
     foreach iterm [$macro getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue

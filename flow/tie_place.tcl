@@ -7,16 +7,14 @@
 # front of its pin, where a tied input has no antenna diode (flow/sram_antenna.tcl) and the read capture flops use the
 # second row (flow/capture_place.tcl); detailed placement legalizes them there.
 
+source [file join [file dirname [info script]] sram_rows.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set row_height [expr {round(3.78 * $dbu)}]
-set halo_pins [expr {round($::env(MACRO_HALO_PINS) * $dbu)}]
 set moved 0
 set farthest 0
 foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} continue
-    set box [$macro getBBox]
-    set row_y [expr {[$macro getOrient] eq "R0" ? [$box yMin] - $halo_pins - $row_height : [$box yMax] + $halo_pins}]
+    set row_y [sram_row_y $macro 1]
     foreach iterm [$macro getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || ![$iterm isInputSignal]} continue
