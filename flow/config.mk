@@ -153,6 +153,7 @@ export HOLD_SLACK_MARGIN = 0.05
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route_pre.tcl
 export SRAM_ANTENNA_TCL = $(PROJECT_ROOT)/flow/sram_antenna.tcl
+export SRAM_ROUTE_BLOCK_TCL = $(PROJECT_ROOT)/flow/sram_route_block.tcl
 export GRT_ADJUSTMENT_METAL2 = 0.45
 export GRT_ADJUSTMENT_METAL3 = 0.35
 export GRT_ADJUSTMENT_UPPER = 0.10

@@ -35,4 +35,5 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "Clock nets: non-default rule taken off $rules nets"
 
+source $::env(SRAM_ROUTE_BLOCK_TCL)
 source $::env(SRAM_ANTENNA_TCL)

@@ -328,3 +328,13 @@ does not apply. Each name links to its record in this folder.
      - --
      - 123,589 synthesized cells
      - registered one-hot next-bank codes take the slot-B refill decision off the worst paths at global route
+   * - `tracker_edge_block <tracker_edge_block.rst>`_
+     - 1304acb database, flow with flow/sram_route_block.tcl, 3 and 7 threads
+     - global and detailed route
+     - -0.92 at global route, unchanged
+     - -88.24 at global route, unchanged
+     - --
+     - 0
+     - 0 after detailed routing, against 2 Metal4 shorts at tracker 3's top edge without the obstruction
+     - --
+     - Metal4 obstructed over the four tracker SRAMs
