@@ -338,3 +338,13 @@ does not apply. Each name links to its record in this folder.
      - 0 after detailed routing, against 2 Metal4 shorts at tracker 3's top edge without the obstruction
      - --
      - Metal4 obstructed over the four tracker SRAMs
+   * - `refill_decision <refill_decision.rst>`_ (route)
+     - eface34 RTL, 8fc5fe7 flow, 8 threads
+     - closure stage and full sign-off (full_refill)
+     - -0.254 at sign-off (41 endpoints); -0.41 at global route; -0.524 extracted before the closure stage
+     - -4.81 at sign-off
+     - met
+     - 0
+     - 0 after detailed routing and after the closure stage
+     - 0.57% of standard cells changed by the closure stage
+     - the refill decision leaves the worst paths; 13 clock pins of the heads' next-gate subtrees over the 150 ps slew limit

@@ -66,9 +66,58 @@ At global route the refill decision no longer leads: the worst endpoints
 are the heads' clock-gate enables (-0.41 to -0.26 ns) and ``pick_bank[2]``
 (-0.32 ns).
 
+Route, closure stage and sign-off
+---------------------------------
+
+The same build went on with ``make final`` and ``make close`` (8 threads),
+without the tracker obstruction of the record Metal4 obstruction over the
+tracker SRAMs:
+
+==================  ==================================================================
+stage               result
+==================  ==================================================================
+global route        overflow 0 after the first route; 410 antenna nets to 0
+detailed route      0 violations after 29.2 minutes; 68 antenna nets after it
+closure stage       setup -0.524 to -0.118 ns in its own view (functional mode, 40
+                    passes), hold -0.008 to +0.025 ns; 73, 5 and 0 antenna nets in
+                    three rounds; its detailed route ends with 0 violations; 292 cells
+                    added (143 diodes, 76 delay cells), 109 resized, 0.57% of 81,301
+==================  ==================================================================
+
+``signoff run signoff/xhci_sched.toml -j 14`` on the closed database, run
+name ``full_refill``::
+
+   OPEN  slack        setup/func/slow_1p08V_125C: -0.25376 ns, u_ready_lists.g_head[27].low_field[1]$_DFFE_PP_/Q
+                      to u_ready_lists.g_head[4].u_next_gate.u_cell/GATE; 41 of 18299 endpoints miss, by 4.805 ns in all
+   FAIL  clocks       slew/func/typ_1p20V_25C: 197.7 ps (at most 150), u_ready_lists.g_head[29].next_field[2]$_DFFE_PP_/CLK;
+                      13 of 8594 pins over (the same in the shift mode)
+   FAIL  crossings    g_port*.u_intake_fifo.write_lap: matches no crossing that an earlier entry has not taken
+
+Every other check that ran passes: routing, LVS, antenna, electrical, hold
+at every corner in both modes, equivalence and the RTL match (so the final
+netlist is proved equal to this RTL), structure, gate-level bench, power,
+IR drop, grid, macros, corners, parasitics and the SDC checks. Setup went
+from -0.608 ns on 223 endpoints (``full_tie``) to -0.254 ns on 41; the
+worst paths now end at the heads' next-gate enables, through the OR over
+the chains of the selected head's word. The next gates' subtrees carry 8
+more flops each, and 13 of their clock pins have 197.7 ps of slew at the
+typical corner against 150 ps. In this build synthesis named the shared
+Gray-bit and lap flop ``write_gray`` on every port, so the crossing list's
+``write_lap`` matched nothing; the list now names ``write_gray`` alone, and
+``--only crossings`` passes on this database.
+
+With sign-off's parasitics 107 endpoints have less than 0.3 ns of slack
+(41 failing), against 414 on the closed database of ``full_tie``.
+
+The project's own checks on the closed database pass: ``core_clk`` arrives
+by 1.232 to 2.922 ns at the slow corner (3.068 ns derated, latest a drain
+patch's word flop) and ``link_clk`` by 0.891 to 1.462 ns; port registers lie
+within 0.234 ns (core) and 0.409 ns (link) of their mean arrival; the 16
+scan chains of the routed netlist shift; the feed points equal the
+configuration's; the floorplan check passes.
+
 Not checked
 -----------
 
-The logic depth of the refill family after the change, the detailed route,
-closure stage and sign-off of the second form, when this record was
-written.
+The logic depth of the refill family after the change; the strict
+antenna deck on this GDS.
