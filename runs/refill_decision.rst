@@ -96,7 +96,9 @@ name ``full_refill``::
 Every other check that ran passes: routing, LVS, antenna, electrical, hold
 at every corner in both modes, equivalence and the RTL match (so the final
 netlist is proved equal to this RTL), structure, gate-level bench, power,
-IR drop, grid, macros, corners, parasitics and the SDC checks. Setup went
+IR drop (74.5 mW), grid, macros, corners, parasitics, the SDC checks and
+the kit's DRC deck (2,219 s); the record check fails against the figures
+of the record First sign-off run in ``runs/signoff.csv``. Setup went
 from -0.608 ns on 223 endpoints (``full_tie``) to -0.254 ns on 41; the
 worst paths now end at the heads' next-gate enables, through the OR over
 the chains of the selected head's word. The next gates' subtrees carry 8

@@ -7,66 +7,61 @@ issues one burst command per core cycle to the transfer engine. It is built
 flat in IHP SG13G2 with 12 SRAMs, at 7.8 ns on `core_clk` and 8.0 ns on
 `link_clk`; a timing ECO on the signed-off database is to close 7.5 ns.
 
-![Closed database of the record SRAM tie cells at their pins, and the estimate's wire capacitance (make final and make close on bff5d94): the twelve SRAMs, standard-cell density in 40 um squares and the pins on each edge, drawn by scripts/readme_picture.py](runs/layout_final.png)
+![Closed database of the record Slot-B refill decision from registered bank codes (make final and make close on the RTL of eface34): the twelve SRAMs, standard-cell density in 40 um squares and the pins on each edge, drawn by scripts/readme_picture.py](runs/layout_final.png)
 
-The design is not signed off. The latest sign-off run, `full_tie`, is a
-whole `signoff run` (every check, the kit's DRC deck included) on the
-closed database of the record SRAM tie cells at their pins, and the
-estimate's wire capacitance: the credit-compare RTL of `c8f7562` built with
-the flow of `bff5d94` (`make final`, then the closure stage `make close`,
-8 threads, from an empty build folder). 24 checks pass, among them routing,
-LVS, antennas, slew and capacitance, hold at every corner in both modes,
-clocks, equivalence, the RTL match, grid, power, IR drop, the gate-level
-bench and the kit's DRC deck. Setup misses by 0.608 ns on 223 endpoints of
-one logic family, the slot-B refill decision (TNS -57.49 ns). The crossings
-check found port 2's write-pointer flop under the name `write_lap`, which
-the crossing list now names (`6029bee`), and the record check compares with
-`runs/signoff.csv`, which is renewed only by a signed-off run.
+The design is not signed off. The latest sign-off run, `full_refill`, is a
+whole `signoff run` on the closed database of the record Slot-B refill
+decision from registered bank codes: the RTL of `eface34` with the flow of
+`8fc5fe7` (wire capacitance fitted to the extraction), `make final` then
+the closure stage `make close`, 8 threads. Setup misses by 0.254 ns on 41 of
+18,299 endpoints (TNS -4.81 ns), at the ready-list heads' next-gate
+enables; 13 clock pins of those gates' subtrees have 197.7 ps of slew at the
+typical corner against 150 ps; and the crossing list named the shared
+Gray-bit flop of the intake FIFOs as `write_lap`, which synthesis named
+`write_gray` in this build (the list now names `write_gray`, and `--only
+crossings` passes on this database). Routing, LVS, antennas, slew and
+capacitance, hold at every corner in both modes, equivalence, the RTL
+match, structure, the gate-level bench, power, IR drop and the grid pass,
+and so does the kit's DRC deck on its GDS (26 checks pass in all; the
+record check compares with `runs/signoff.csv`, which only a signed-off run
+renews). The project's own checks pass on the same database.
 
-Since that build the flow's estimates read wire capacitance fitted to the
-extraction (`79931b1`): the platform's Metal5 value is 0.086 fF/um where
-the extraction reads 0.20 fF/um. On the build of `1304acb` the functional
-view at global route reads -0.92 ns against -0.731 ns extracted after
-detailed routing, where the build of `bff5d94` read -0.26 ns against
--0.741 ns; its detailed route ended with 2 Metal4 shorts to `VSS` at the top
-edge of tracker 3's SRAM (a net that crosses the SRAM through the gaps of
-its Metal4 obstruction), and its closure stage stopped in detailed routing
-(DRT-0352, congested guides for the rerouted net), so it was not signed
-off. The refill decision now starts from registered bank codes (`eface34`):
-with the same flow the functional view at global route reads -0.41 ns
-against -0.92 ns; its detailed route, closure stage and sign-off have not
-run to the end. Rows below name their record; figures of earlier builds stand only
-where no later run measured the same thing.
+Two flow changes came after that build: one procedure for the rows in front
+of the SRAM pins (`eb8b506`, the same rows), and a Metal4 obstruction over
+the tracker SRAMs (`aa6d573`), which took the base route of another build
+from 2 Metal4 shorts at tracker 3's top edge to none (record Metal4
+obstruction over the tracker SRAMs). Rows below name their record; figures
+of earlier builds stand only where no later run measured the same thing.
 
 ## Targets and measured results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at the slow corner | 7.8 ns | -0.608 ns, TNS -57.49 ns, 223 of 17,787 endpoints after the closure stage (all in the slot-B refill decision); -0.454 ns on 20 endpoints of the late-select build | tie_place_route (full_tie), close_second |
-| hold, every corner and mode | met | met, worst +0.040 ns | tie_place_route (full_tie) |
+| core clock, setup at the slow corner | 7.8 ns | -0.254 ns, TNS -4.81 ns, 41 of 18,299 endpoints after the closure stage (heads' next-gate enables); -0.608 ns on 223 endpoints before the refill change | refill_decision (full_refill), tie_place_route (full_tie) |
+| hold, every corner and mode | met | met, worst +0.031 ns | refill_decision (full_refill) |
 | flow against sign-off on one database | within 0.1 ns | setup -0.674 against -0.6741 ns, TNS -32.740 against -32.74 ns; fast hold -0.044 against -0.027 ns on an extracted database. Global route against the extraction after routing: -0.26 against -0.741 ns with the platform's wire capacitance, -0.92 against -0.731 ns with the fitted one; the closure stage's own view -0.519 against -0.608 ns at sign-off | base_route, tie_place_route |
-| endpoints under 0.3 ns at 7.8 ns (size of the 7.5 ns ECO) | -- | 414 on the closed database of `full_tie` (223 of them failing, sign-off's parasitics); 194 on that of the late-select build | tie_place_route, close_second |
+| endpoints under 0.3 ns at 7.8 ns (size of the 7.5 ns ECO) | -- | 107 on the closed database of `full_refill` (41 of them failing, sign-off's parasitics); 414 on that of `full_tie` | refill_decision, tie_place_route |
 | placed WNS, before the clock tree | about -0.39 ns | -1.36 ns (TNS -40.8 ns) on the RTL of `eface34` and -1.29 ns (TNS -116.3 ns) on that of `c8f7562`, both with the fitted wire capacitance; -1.02 ns and -0.98 ns with the platform's | refill_decision, tie_place_route, compare_and_tails |
 | event rate on the workload run | at least 99% | 99.52% | mutants (sign-off's bench check on `2edcc4e`) |
 | burst rate on the workload run | at least 99% | 99.57% | mutants |
 | workload on seeds 2 to 21 | at least 99% | minimum 99.24% and median 99.71% for both rates | seeds |
 | ERDY latency without contention | at most 10 cycles | 8 cycles | mutants |
-| bench runs | all pass | 16 of 16 on the credit-compare RTL, and on its synthesized and closed netlists | tie_place_route (full_tie) |
+| bench runs | all pass | 16 of 16 on the RTL of `eface34`, and on its synthesized and closed netlists | refill_decision (full_refill) |
 | coverage | 90% of lines and branches | 100% and 99.30% on the credit-compare RTL | mutants |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 on the RTL of `eface34`; 26 of 30, 20 of 20 on the credit-compare RTL (`c8f7562`) | refill_decision, mutants |
 | logic cells | about 64,000 planned (bar 93,000) | 64,229 at the freeze | signoff_first |
 | outline | 4:3 at 52% starting utilization | die 2,207.04 x 1,655.64 um, core 2,176.32 x 1,625.40 um, 52.4% (52.3% on the late-select RTL) | base_route, s2_late_select |
-| static IR drop | 3% (36 mV) per rail | passes at 73.9 mW | tie_place_route (full_tie) |
-| insertion delay | at most 3.0 ns | `core_clk` 1.960 ns at the slow corner (2.059 ns derated), `link_clk` 1.444 ns (1.516 ns derated) | close_second |
-| port-register clock skew | within 0.5 ns of the mean arrival | 0.227 ns on `core_clk`, 0.231 ns on `link_clk` at the slow corner | close_second |
-| clock slew | at most 150 ps at the typical corner | sign-off's clocks check passes | tie_place_route (full_tie) |
-| slew and capacitance | Liberty and SDC limits | pass, with fanout and port buffers | tie_place_route (full_tie) |
+| static IR drop | 3% (36 mV) per rail | passes at 74.5 mW | refill_decision (full_refill) |
+| insertion delay | at most 3.0 ns | `core_clk` 2.922 ns at the slow corner (3.068 ns derated, a drain patch's subtree), `link_clk` 1.462 ns (1.535 ns derated), `make insertion-delay` | refill_decision |
+| port-register clock skew | within 0.5 ns of the mean arrival | 0.234 ns on `core_clk`, 0.409 ns on `link_clk` at the slow corner | refill_decision |
+| clock slew | at most 150 ps at the typical corner | 197.7 ps on 13 of 8,594 clock pins, in the next-gate subtrees of the ready-list heads; passed on the build before the refill change | refill_decision (full_refill), tie_place_route (full_tie) |
+| slew and capacitance | Liberty and SDC limits | pass, with fanout and port buffers | refill_decision (full_refill) |
 | global-route overflow | none | 0 after the first route; 1 track in one gcell after the repairs' incremental routes | tie_place_route |
-| routing, DRC after detailed routing | clean | 0 after the base route and after the closure stage, sign-off's routing check passes; the next build (`1304acb`) had 2 Metal4 shorts at tracker 3's top edge | tie_place_route |
-| antennas | none | none (52 nets after the base route, repaired in the closure stage) | tie_place_route (full_tie) |
-| LVS | pass | pass | tie_place_route (full_tie) |
-| equivalence, RTL match, crossings, structure | pass | equivalence, RTL match and structure pass; crossings failed on one flop's name, since listed (`6029bee`), not run again | tie_place_route (full_tie) |
-| kit DRC deck on the GDS | clean | clean on the closed GDS | tie_place_route (full_tie) |
+| routing, DRC after detailed routing | clean | 0 after the base route and after the closure stage, sign-off's routing check passes; the build of `1304acb` had 2 Metal4 shorts at tracker 3's top edge, none with the tracker obstruction | refill_decision (full_refill), tracker_edge_block |
+| antennas | none | none (68 nets after the base route, repaired in the closure stage) | refill_decision (full_refill) |
+| LVS | pass | pass | refill_decision (full_refill) |
+| equivalence, RTL match, crossings, structure | pass | equivalence, RTL match and structure pass; crossings failed on the shared Gray-bit flop's name, and passes with the list of `HEAD` on the same database | refill_decision (full_refill) |
+| kit DRC deck on the GDS | clean | clean on the closed GDS | refill_decision (full_refill), tie_place_route (full_tie) |
 
 ## Status
 
@@ -130,27 +125,29 @@ Closed:
 
 Open (each sign-off item is in `signoff/pending`):
 
-- Setup at the slow corner: the RTL of `eface34` reads -0.41 ns at global
-  route and has not been routed to sign-off; before it, -0.608 ns on 223
-  endpoints of the closed database of `full_tie`, all in the slot-B refill decision (a head's next
-  field, the XOR of its next bank, the look-up in `refill_blocked`, the OR
-  over 32 chains and the refill select into the bank addresses,
-  `last_read_row`, `waiting` and the queue counts). The closure stage's own
-  view read -0.519 ns; the path is logic-bound, and the repairs do not
-  reach it.
-- Tracker 3's top edge: its SRAM abstract leaves Metal4 open between its
-  supply strips, and nets that cross it from the core to the channel below
-  land on those strips at the edge. The tie cell of `A_BIST_REN` was one
-  (fixed); on the build of `1304acb` a hold buffer's net shorted `VSS`
-  there in the base route, and the closure stage's incremental route for
-  that net stopped the detailed router (DRT-0352).
-- Placed WNS misses its target of about -0.39 ns (best -0.98 ns).
+- Setup at the slow corner: -0.254 ns on 41 endpoints of the closed
+  database of `full_refill`, at the ready-list heads' next-gate enables
+  (from a head's word through the OR over the chains); the closure stage's
+  own view read -0.118 ns.
+- Clock slew at the typical corner: 197.7 ps on 13 clock pins of the heads'
+  next-gate subtrees, which the refill change gave 8 more flops each.
+- `core_clk` arrives by 2.922 ns at the slow corner (3.068 ns derated)
+  against the aim of about 2.8 ns with derates; the limit of 3.0 ns is met
+  by the own check's measure.
+- The shared Gray-bit and lap flop of each intake FIFO takes either name in
+  synthesis, so the crossing list holds only while synthesis keeps
+  `write_gray`; the RTL does not yet fix the name.
+- The closure stage stopped in detailed routing with DRT-0352 (congested
+  guides after its incremental global route) on the build of `1304acb`,
+  also with the violation nets left out; its cause is not found. The build
+  of `full_refill` did not meet it.
+- The tracker obstruction (`aa6d573`) has been through one detailed route
+  only, not a closure stage or sign-off.
+- Placed WNS misses its target of about -0.39 ns (-1.36 ns with the fitted
+  capacitance on the RTL of `eface34`).
 - `runs/signoff.csv` holds the figures of the record First sign-off run, so
   sign-off's record check fails until a signed-off run renews it.
-- The project's own checks (insertion delay, port skew, scan flush of the
-  routed netlist, feed points, floorplan) and the strict antenna deck have
-  not run on the closed database of `full_tie`; their figures above are
-  those of the late-select build.
+- The strict antenna deck has not run on the GDS of `full_refill`.
 - The hand-off views on the closed database of the record First closure
   stage read back, but for their SPEF: at each corner 160 drivers are only
   partly annotated (a load pin missing from the net's RC network, such as
