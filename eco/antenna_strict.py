@@ -58,6 +58,8 @@ def place(shape):
 
 def main():
     gds, top, out, threads = sys.argv[1:5]
+    # KLayout resolves the report's path from the GDS's folder, so both are made absolute here
+    gds, out = os.path.abspath(gds), os.path.abspath(out)
     deck_dir = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks")
     os.makedirs(out, exist_ok=True)
     deck = os.path.join(out, "strict_antenna.drc")
