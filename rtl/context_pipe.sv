@@ -49,6 +49,7 @@ module context_pipe (
   output logic [2:0]             slot_a_list,
   output logic [3:0]             slot_a_rule,
   output logic                   slot_a_write,
+  output logic [1:0]             slot_a_write_state,
   input  logic                   head_hit,
   input  logic [47:0]            head_hit_word,
   input  logic                   link_valid,
@@ -717,7 +718,7 @@ module context_pipe (
   logic        ring_empty_flagged;
   logic [47:0] new_word;
   logic        event_kind;
-  logic        changes;
+  logic        forwarded_disabled;
 
   assign event_nump = a4_payload[4:0];
   assign event_seq = a4_payload[9:5];
@@ -772,13 +773,22 @@ module context_pipe (
     end
   end
 
-  assign changes = a4_kind == KIND_REG_WRITE
-                   || (!context_disabled && (event_kind || (a4_kind == KIND_RING_EMPTY && !ring_empty_flagged)));
+  // Whether slot A writes the context, by its state: bit 0 for an enabled
+  // context and bit 1 for a disabled one, which only a register write changes.
+  // For a hit, the lists test each head's own state, so that the decision does
+  // not wait for the head select: from the select through the disabled test,
+  // it reached every head's clock gates last (-0.254 ns at sign-off on the
+  // refill-code build). slot_a_write is the decision for a context that no
+  // head holds, from the forwarded word, which is then the C4 word.
+  assign forwarded_disabled = a4_forwarded[1:0] == STATE_DISABLED;
+  assign slot_a_write_state[0] = a4_kind == KIND_REG_WRITE || event_kind
+                                 || (a4_kind == KIND_RING_EMPTY && !ring_empty_flagged);
+  assign slot_a_write_state[1] = a4_kind == KIND_REG_WRITE;
 
   assign slot_a_valid = a4_valid;
   assign slot_a_index = a4_index;
   assign slot_a_word = new_word;
-  assign slot_a_write = changes;
+  assign slot_a_write = slot_a_write_state[forwarded_disabled];
   // Readiness and append test
   // Both are taken per kind from the few base fields that decide them, so
   // that they do not wait for the whole new word. The readiness is that of

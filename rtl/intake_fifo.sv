@@ -34,7 +34,12 @@ module intake_fifo #(
   localparam logic [INDEX_WIDTH-1:0] LAST_INDEX = INDEX_WIDTH'(FIFO_DEPTH - 1);
 
   // A pointer is held as a lap bit and an entry index. Its code is
-  // FIRST_CODE + lap * FIFO_DEPTH + index in reflected Gray.
+  // FIRST_CODE + lap * FIFO_DEPTH + index in reflected Gray. Since
+  // FIRST_CODE + FIFO_DEPTH is the code space's half, the code's top bit is
+  // the lap bit. The write side's Gray register holds only the bits below
+  // it and the lap flop sends the top bit, since synthesis merged the two
+  // equal flops under either name. The read side loads its Gray register from
+  // read_gray_next, so that register keeps all its bits.
   function automatic logic [POINTER_WIDTH-1:0] pointer_gray(
     input logic                   lap,
     input logic [INDEX_WIDTH-1:0] index
@@ -50,9 +55,10 @@ module intake_fifo #(
   // Link side: write pointer
   logic [INDEX_WIDTH-1:0]   write_index;
   logic                     write_lap;
-  logic [POINTER_WIDTH-1:0] write_gray;
+  logic [POINTER_WIDTH-2:0] write_gray;
   logic [INDEX_WIDTH-1:0]   write_index_next;
   logic                     write_lap_next;
+  logic [POINTER_WIDTH-1:0] write_code_next;
 
   always_comb begin
     write_index_next = write_index + 1'b1;
@@ -61,17 +67,18 @@ module intake_fifo #(
       write_index_next = '0;
       write_lap_next = !write_lap;
     end
+    write_code_next = pointer_gray(write_lap_next, write_index_next);
   end
 
   always_ff @(posedge link_clk or negedge link_reset_n) begin
     if (!link_reset_n) begin
       write_index <= '0;
       write_lap <= 1'b0;
-      write_gray <= START_GRAY;
+      write_gray <= START_GRAY[POINTER_WIDTH-2:0];
     end else if (write_valid) begin
       write_index <= write_index_next;
       write_lap <= write_lap_next;
-      write_gray <= pointer_gray(write_lap_next, write_index_next);
+      write_gray <= write_code_next[POINTER_WIDTH-2:0];
     end
   end
 
@@ -117,7 +124,7 @@ module intake_fifo #(
   ) u_write_pointer_sync (
     .clk(core_clk),
     .reset_n(core_link_reset_n),
-    .data_in(write_gray),
+    .data_in({write_lap, write_gray}),
     .data_out(write_gray_core)
   );
 

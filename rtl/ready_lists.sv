@@ -26,6 +26,7 @@ module ready_lists (
   input  logic [2:0]             slot_a_list,
   input  logic [3:0]             slot_a_rule,
   input  logic                   slot_a_write,
+  input  logic [1:0]             slot_a_write_state,
   output logic                   head_hit,
   output logic [47:0]            head_hit_word,
 
@@ -75,6 +76,7 @@ module ready_lists (
   localparam int LISTS = 8;
   localparam int BULK_CHAINS = 6;
 
+  localparam logic [1:0] STATE_DISABLED = 2'd0;
   localparam logic [1:0] STATE_READY = 2'd2;
   localparam logic [1:0] STATE_PARKED = 2'd3;
   localparam int LISTED = 2;
@@ -342,7 +344,7 @@ module ready_lists (
       install_a[c] = append_here[c] && !occupied_after[c];
       install_b[c] = install_valid && install_chain == 5'(c);
       append_to[c] = append_here[c];
-      hit_write[c] = slot_a_valid && slot_a_write && hit_vector[c];
+      hit_write[c] = slot_a_valid && hit_vector[c] && slot_a_write_state[head_word[c][1:0] == STATE_DISABLED];
       link_head[c] = append_here[c] && occupied_after[c] && resident_after[c] && single[c];
       word_enable[c] = install_a[c] || install_b[c] || stay_update[c] || hit_write[c];
       next_enable[c] = install_b[c] || hit_write[c] || action_select[c] || append_here[c];
@@ -519,6 +521,14 @@ module ready_lists (
       end
       hit_any <= |(snoop_match & ~(action_select & ~stay_update))
                  || (same_append && append_install) || same_install;
+    end
+  end
+
+  // A context is the head of one chain at most, so a hit names one head, and
+  // slot A's write for a hit is decided by that head's own state alone.
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert ($onehot0(hit_vector));
     end
   end
 

@@ -358,6 +358,7 @@ module xhci_sched #(
   logic [2:0]            slot_a_list;
   logic [3:0]            slot_a_rule;
   logic                  slot_a_write;
+  logic [1:0]            slot_a_write_state;
   logic                  head_hit;
   logic [47:0]           head_hit_word;
   logic                  link_valid;
@@ -416,6 +417,7 @@ module xhci_sched #(
     .slot_a_list(slot_a_list),
     .slot_a_rule(slot_a_rule),
     .slot_a_write(slot_a_write),
+    .slot_a_write_state(slot_a_write_state),
     .head_hit(head_hit),
     .head_hit_word(head_hit_word),
     .link_valid(link_valid),
@@ -468,6 +470,7 @@ module xhci_sched #(
     .slot_a_list(slot_a_list),
     .slot_a_rule(slot_a_rule),
     .slot_a_write(slot_a_write),
+    .slot_a_write_state(slot_a_write_state),
     .head_hit(head_hit),
     .head_hit_word(head_hit_word),
     .refill_valid(refill_valid),

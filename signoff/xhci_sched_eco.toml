@@ -144,8 +144,8 @@ reason = "scan chains are stitched after global placement"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_port*.u_intake_fifo.write_gray", "g_port*.u_intake_fifo.read_gray", "g_port*.u_intake_fifo.read_side_running"]
-reason = "Gray write and read pointers and the read side's running flag, each bit into its own two-flop synchronizer"
+from = ["g_port*.u_intake_fifo.write_gray", "g_port*.u_intake_fifo.write_lap", "g_port*.u_intake_fifo.read_gray", "g_port*.u_intake_fifo.read_side_running"]
+reason = "Gray write and read pointers and the read side's running flag, each bit into its own two-flop synchronizer; the write pointer's top Gray bit is its lap flag, held in write_lap alone, and the bits below it in write_gray"
 
 [[crossing]]
 scheme = "qualified"
