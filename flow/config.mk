@@ -129,7 +129,10 @@ export CTS_GATE_TOLERANCE = 0.1
 export CTS_GATE_WEIGHT = 1000
 export CTS_GATE_DIRECT_REACH = 100
 export CTS_LOCAL_BUFFER = sg13g2_buf_8
+# Registers farther than CTS_LEAF_REACH um from their clock buffer get buffers of their own, one for each group of them
+# within CTS_LEAF_GROUP um (flow/cts_post.tcl)
 export CTS_LEAF_REACH = 200
+export CTS_LEAF_GROUP = 100
 export CTS_REPAIR_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 export SRAM_CLOCK_TCL = $(PROJECT_ROOT)/flow/sram_clock_attach.tcl
 # SRAM clock pins are hung on the tree at about 1.35 ns, at the early end of the registers' 1.25 to 1.8 ns at the

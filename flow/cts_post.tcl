@@ -202,9 +202,25 @@ foreach clock_name {core_clk link_clk} {
 }
 
 # Far sinks of the leaves
-# A leaf buffer can be left driving a register far from its cluster, whose clock slew then passes the limit. Sinks
-# more than CTS_LEAF_REACH um from their leaf buffer get a buffer of their own at their centre.
+# A leaf buffer can be left driving registers far from its cluster, whose clock slew then passes the limit. Sinks
+# more than CTS_LEAF_REACH um from their buffer are grouped, each group within CTS_LEAF_GROUP um of its farthest
+# member, and each group gets a buffer of its own at its centre, or CTS_LEAF_REACH um from the driver on the way to
+# it when the centre is farther; the new net is checked in turn, so that a long way is buffered in hops. One buffer
+# at the centre of all the far sinks of a net sat between sinks on both sides of it: on the closed database of the
+# refill-code build (run full_refill), a leaf buffer at (1918, 327) um drove registers at x 1676 and 2040 um, and its
+# driver's net reached it over 414 um, which gave 13 register pins in the heads' next-gate subtrees 197.7 ps of
+# clock slew at the typical corner.
 set reach_limit $::env(CTS_LEAF_REACH)
+set group_reach $::env(CTS_LEAF_GROUP)
+
+# The point at most limit um from (from_x, from_y) on the straight way to (to_x, to_y), in database units
+proc toward {from_x from_y to_x to_y limit} {
+    set length [distance $from_x $from_y $to_x $to_y]
+    if {$length <= $limit} { return [list $to_x $to_y] }
+    set share [expr {$limit / $length}]
+    return [list [expr {round($from_x + $share * ($to_x - $from_x))}] [expr {round($from_y + $share * ($to_y - $from_y))}]]
+}
+
 set split 0
 foreach clock_name {core_clk link_clk} {
     set nets [list [[$block findBTerm $clock_name] getNet]]
@@ -213,6 +229,7 @@ foreach clock_name {core_clk link_clk} {
         set nets [lrange $nets 1 end]
         set far {}
         set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} { lassign [$driver getAvgXY] found driver_x driver_y }
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
@@ -220,28 +237,43 @@ foreach clock_name {core_clk link_clk} {
                 lappend nets [output_net $inst]
             } elseif {[is_register $inst] && $driver ne "NULL" && [is_buffer [$driver getInst]]} {
                 lassign [$iterm getAvgXY] found x y
-                lassign [$driver getAvgXY] found driver_x driver_y
-                if {[distance $x $y $driver_x $driver_y] > $reach_limit} { lappend far [list $iterm $x $y] }
+                set reach [distance $x $y $driver_x $driver_y]
+                if {$reach > $reach_limit} { lappend far [list $iterm $x $y $reach] }
             }
         }
-        if {![llength $far]} continue
-        set x [expr {round([mean [lmap entry $far { lindex $entry 1 }]])}]
-        set y [expr {round([mean [lmap entry $far { lindex $entry 2 }]])}]
-        set buffer [odb::dbInst_create $block $buffer_master "clock_leaf_buffer_$split"]
-        set leaf_net [odb::dbNet_create $block "clock_leaf_net_$split"]
-        $leaf_net setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $leaf_net
-        foreach entry $far {
-            set iterm [lindex $entry 0]
-            $iterm disconnect
-            $iterm connect $leaf_net
+        set far [lsort -real -decreasing -index 3 $far]
+        while {[llength $far]} {
+            lassign [lindex $far 0] seed seed_x seed_y
+            set members {}
+            set rest {}
+            foreach entry $far {
+                if {[distance [lindex $entry 1] [lindex $entry 2] $seed_x $seed_y] <= $group_reach} {
+                    lappend members $entry
+                } else {
+                    lappend rest $entry
+                }
+            }
+            set far $rest
+            set centre_x [expr {round([mean [lmap entry $members { lindex $entry 1 }]])}]
+            set centre_y [expr {round([mean [lmap entry $members { lindex $entry 2 }]])}]
+            lassign [toward $driver_x $driver_y $centre_x $centre_y $reach_limit] x y
+            set buffer [odb::dbInst_create $block $buffer_master "clock_leaf_buffer_$split"]
+            set leaf_net [odb::dbNet_create $block "clock_leaf_net_$split"]
+            $leaf_net setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $leaf_net
+            foreach entry $members {
+                set iterm [lindex $entry 0]
+                $iterm disconnect
+                $iterm connect $leaf_net
+            }
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            lappend nets $leaf_net
+            puts [format "Clock leaves: %d sinks of %s more than %.0f um from its driver, buffered at (%.1f, %.1f)" \
+                [llength $members] [$net getName] $reach_limit [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+            incr split
         }
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        puts [format "Clock leaves: %d sinks of %s more than %.0f um from its driver, buffered at (%.1f, %.1f)" \
-            [llength $far] [$net getName] $reach_limit [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
-        incr split
     }
 }
 
