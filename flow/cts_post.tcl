@@ -204,22 +204,15 @@ foreach clock_name {core_clk link_clk} {
 # Far sinks of the leaves
 # A leaf buffer can be left driving registers far from its cluster, whose clock slew then passes the limit. Sinks
 # more than CTS_LEAF_REACH um from their buffer are grouped, each group within CTS_LEAF_GROUP um of its farthest
-# member, and each group gets a buffer of its own at its centre, or CTS_LEAF_REACH um from the driver on the way to
-# it when the centre is farther; the new net is checked in turn, so that a long way is buffered in hops. One buffer
-# at the centre of all the far sinks of a net sat between sinks on both sides of it: on the closed database of the
-# refill-code build (run full_refill), a leaf buffer at (1918, 327) um drove registers at x 1676 and 2040 um, and its
-# driver's net reached it over 414 um, which gave 13 register pins in the heads' next-gate subtrees 197.7 ps of
-# clock slew at the typical corner.
+# member, and each group gets a buffer of its own at its centre. One buffer at the centre of all the far sinks of a
+# net sat between sinks on both sides of it: on the closed database of the refill-code build (run full_refill), a
+# leaf buffer at (1918, 327) um drove registers at x 1676 and 2040 um, and 13 register pins in the heads' next-gate
+# subtrees had 197.7 ps of clock slew at the typical corner. On the placement of d71c5b0, the global route's
+# estimate at the typical corner gave a worst register clock slew of 0.390 ns with one buffer a net (201 buffers)
+# and 0.122 ns with one a group (260), and the latest register clock 1.728 and 1.664 ns. Groups buffered again in
+# hops of CTS_LEAF_REACH um on the way from the driver (366 buffers) gave 0.155 and 1.870 ns, and were left out.
 set reach_limit $::env(CTS_LEAF_REACH)
 set group_reach $::env(CTS_LEAF_GROUP)
-
-# The point at most limit um from (from_x, from_y) on the straight way to (to_x, to_y), in database units
-proc toward {from_x from_y to_x to_y limit} {
-    set length [distance $from_x $from_y $to_x $to_y]
-    if {$length <= $limit} { return [list $to_x $to_y] }
-    set share [expr {$limit / $length}]
-    return [list [expr {round($from_x + $share * ($to_x - $from_x))}] [expr {round($from_y + $share * ($to_y - $from_y))}]]
-}
 
 set split 0
 foreach clock_name {core_clk link_clk} {
@@ -256,7 +249,8 @@ foreach clock_name {core_clk link_clk} {
             set far $rest
             set centre_x [expr {round([mean [lmap entry $members { lindex $entry 1 }]])}]
             set centre_y [expr {round([mean [lmap entry $members { lindex $entry 2 }]])}]
-            lassign [toward $driver_x $driver_y $centre_x $centre_y $reach_limit] x y
+            set x $centre_x
+            set y $centre_y
             set buffer [odb::dbInst_create $block $buffer_master "clock_leaf_buffer_$split"]
             set leaf_net [odb::dbNet_create $block "clock_leaf_net_$split"]
             $leaf_net setSigType CLOCK
@@ -269,7 +263,6 @@ foreach clock_name {core_clk link_clk} {
             }
             $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
-            lappend nets $leaf_net
             puts [format "Clock leaves: %d sinks of %s more than %.0f um from its driver, buffered at (%.1f, %.1f)" \
                 [llength $members] [$net getName] $reach_limit [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
             incr split
