@@ -528,7 +528,7 @@ module ready_lists (
   // slot A's write for a hit is decided by that head's own state alone.
   always_ff @(posedge clk) begin
     if (reset_n) begin
-      assert ($onehot0(hit_vector));
+      assert ((hit_vector & (hit_vector - 1'b1)) == '0);
     end
   end
 
