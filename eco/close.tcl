@@ -321,6 +321,28 @@ for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
     puts "ECO antenna round $round: $violations nets over the ratio"
     if {!$violations} break
     repair_antennas -ratio_margin $::env(ECO_ANTENNA_MARGIN)
+    # The repair routes its diodes' nets globally again and saves their guides marked congested where the stage's
+    # incremental route left overflow, which the detailed route then refuses: on the builds of 1304acb and 584ff8a
+    # the route after the diodes of 63 antenna nets stopped with DRT-0352 ("Input route guides are congested"),
+    # where the route before, on the incremental route's own guides, had ended with 0 violations. Setting
+    # grt::set_allow_congestion before the repair did not stop the mark (584ff8a). The stage's incremental routes
+    # allow congestion, so the marked guides are made again unmarked, and counted.
+    set marked {}
+    foreach net [$block getNets] {
+        foreach guide [$net getGuides] {
+            if {[$guide isCongested]} { lappend marked [list $net $guide] }
+        }
+    }
+    foreach entry $marked {
+        lassign $entry net guide
+        set box [$guide getBox]
+        set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] \
+            [odb::new_Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 0]
+        $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+        $copy setIsJumper [$guide isJumper]
+        odb::dbGuide_destroy $guide
+    }
+    puts "ECO antenna round $round: [llength $marked] guides marked congested by the repair's route, made again unmarked"
     detailed_route {*}$route_args
 }
 check_antennas -report_file $reports/eco_antennas.log
