@@ -289,6 +289,9 @@ ECO_RESULTS := build/flow/results/ihp-sg13g2/xhci_sched/$(ECO_VARIANT)
 RCX_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 export ECO_SLEW_MARGIN ?= 20
 export ECO_SETUP_MARGIN ?= 0.05
+# Port registers later than their mean clock arrival by more than this get their clock buffer one level up the tree
+# (eco/close.tcl), 0.15 ns inside sign-off's 0.5 ns
+export ECO_PORT_SKEW_AIM ?= 0.35
 export ECO_SETUP_TNS_PERCENT ?= 100
 # 40 passes: on the routed database of bff5d94 the stage's setup repair read -0.519 ns after 10 passes and -0.456 ns
 # after 40, both in the functional mode with 0.3 ns in hand, about two minutes longer at 2 threads

@@ -90,6 +90,67 @@ puts "ECO: [llength $fillers] fill cells taken out"
 source $project/eco/routing_layers.tcl
 global_route -start_incremental -congestion_iterations 15 -allow_congestion
 
+# Clock skew at the port registers
+# Sign-off asks every register at a port to see its clock within 0.5 ns of their mean arrival at the slow corner (3%
+# of the period, or 500 ps, whichever is larger). On the closed database of b9532db it read 0.521 ns at
+# u_ready_lists.g_head[29].next_field[3] (2.161 ns against a mean of 1.640 ns), behind head 29's next gate, whose
+# registers spread over about 1,000 um. A port register later than the mean by more than ECO_PORT_SKEW_AIM ns has
+# its clock buffer moved up one level of the tree, onto the input net of the buffer that drove it, where that net
+# has room for one more load and is driven by a buffer; the buffer's registers then skip that buffer's delay. Both
+# nets are routed again. The moves come before the parasitics below: made after them, the next timing update stopped
+# with EST-0104 (inconsistent parasitics state). The extraction read there still holds the two nets as they were, so
+# the stage times them so until the route; sign-off extracts them again.
+proc clock_buffer {inst} {
+    return [expr {$inst ne "NULL" && [string match sg13g2_buf_* [[$inst getMaster] getName]]}]
+}
+set port_inputs {}
+foreach port [all_inputs -no_clocks] {
+    if {[get_name $port] ni {scan_en test_mode core_rst_n link_rst_n}} { lappend port_inputs $port }
+}
+set port_registers [concat [get_fanout -from $port_inputs -flat -endpoints_only -only_cells -trace_arcs enabled] \
+    [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells -trace_arcs enabled]]
+set arrivals [dict create core_clk {} link_clk {}]
+foreach inst $port_registers {
+    set clock_pin [get_pins -quiet -of_objects $inst -filter "is_register_clock == 1"]
+    if {[llength $clock_pin] != 1} continue
+    set clocks [get_property $clock_pin clocks]
+    if {[llength $clocks] != 1} continue
+    set vertex [lindex [$clock_pin vertices] 0]
+    set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+    if {$path eq "NULL"} continue
+    dict lappend arrivals [get_name [lindex $clocks 0]] \
+        [list [expr {[$path arrival] * 1e9}] [get_full_name $clock_pin] [sta::sta_to_db_pin $clock_pin]]
+}
+set skew_nets {}
+dict for {clock entries} $arrivals {
+    if {![llength $entries]} continue
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $entries { lindex $entry 0 }]] / double([llength $entries])}]
+    set moved 0
+    foreach entry [lsort -real -decreasing -index 0 $entries] {
+        lassign $entry arrival pin_name iterm
+        if {$arrival - $mean <= $::env(ECO_PORT_SKEW_AIM)} break
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![clock_buffer [$driver getInst]]} continue
+        set leaf [$driver getInst]
+        set leaf_input [$leaf findITerm A]
+        set feed [[$leaf_input getNet] getFirstOutput]
+        if {$feed eq "NULL" || ![clock_buffer [$feed getInst]]} continue
+        set upper_net [[[$feed getInst] findITerm A] getNet]
+        set loads 0
+        foreach load [$upper_net getITerms] { if {[$load isInputSignal]} { incr loads } }
+        if {$loads >= 8} continue
+        set lower_net [$leaf_input getNet]
+        $leaf_input disconnect
+        $leaf_input connect $upper_net
+        dict set skew_nets [$lower_net getName] $lower_net
+        dict set skew_nets [$upper_net getName] $upper_net
+        incr moved
+        puts [format "ECO port skew: %s %.3f ns after the mean of %.3f ns; %s moved from %s to %s" $pin_name \
+            [expr {$arrival - $mean}] $mean [$leaf getName] [$lower_net getName] [$upper_net getName]]
+    }
+    puts "ECO port skew: $clock, [llength $entries] port registers, $moved clock buffers moved up"
+}
+
 # Parasitics of the nets that the repairs change
 # With only the extracted parasitics read, the resizer had none for the nets it made or changed (EST-0027): in the
 # record First closure stage it timed them as wires of no length, put in sg13g2_buf_1 fanout buffers, and setup read
@@ -286,6 +347,8 @@ foreach inst [concat $added $resized] {
         dict set touched [$net getName] $net
     }
 }
+# So do the clock nets of the port-register moves.
+dict for {name net} $skew_nets { dict set touched $name $net }
 # So does every signal net that the start's last detailed route left in a violation (ECO_DRC_REPORT), so that the
 # router builds it again among the rest.
 set drc_nets 0
