@@ -289,9 +289,10 @@ ECO_RESULTS := build/flow/results/ihp-sg13g2/xhci_sched/$(ECO_VARIANT)
 RCX_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 export ECO_SLEW_MARGIN ?= 20
 export ECO_SETUP_MARGIN ?= 0.05
-# Port registers later than their mean clock arrival by more than this get their clock buffer one level up the tree
-# (eco/close.tcl), 0.15 ns inside sign-off's 0.5 ns
-export ECO_PORT_SKEW_AIM ?= 0.35
+# Port registers later than their mean clock arrival by more than ECO_PORT_SKEW_AIM ns get their clock buffer one level
+# up the tree (eco/close.tcl): 0.35 ns, 0.15 ns inside sign-off's 0.5 ns, in the base's closure stage, and none in the
+# 7.5 ns revision, whose clock tree is frozen
+export ECO_PORT_SKEW_AIM ?= none
 export ECO_SETUP_TNS_PERCENT ?= 100
 # 40 passes: on the routed database of bff5d94 the stage's setup repair read -0.519 ns after 10 passes and -0.456 ns
 # after 40, both in the functional mode with 0.3 ns in hand, about two minutes longer at 2 threads
@@ -305,7 +306,7 @@ export ECO_ANTENNA_MARGIN ?= 10
 
 .PHONY: close eco eco-report eco-grid antenna-strict signoff-eco
 close:
-	$(MAKE) --no-print-directory eco ECO_FROM=$(RESULTS) ECO_VARIANT=closed ECO_PERIOD=7.8 ECO_SETUP_MARGIN=0.3 \
+	$(MAKE) --no-print-directory eco ECO_FROM=$(RESULTS) ECO_VARIANT=closed ECO_PERIOD=7.8 ECO_SETUP_MARGIN=0.3 ECO_PORT_SKEW_AIM=0.35 \
 		ECO_DRC_REPORT=$(CURDIR)/build/flow/reports/ihp-sg13g2/xhci_sched/base/5_route_drc.rpt
 
 # Reroute of the nets that the ECO stage's last detailed route left in violation at a macro's edge (eco/reroute.tcl),

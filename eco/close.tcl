@@ -97,9 +97,10 @@ global_route -start_incremental -congestion_iterations 15 -allow_congestion
 # registers spread over about 1,000 um. A port register later than the mean by more than ECO_PORT_SKEW_AIM ns has
 # its clock buffer moved up one level of the tree, onto the input net of the buffer that drove it, where that net
 # has room for one more load and is driven by a buffer; the buffer's registers then skip that buffer's delay. Both
-# nets are routed again. The moves come before the parasitics below: made after them, the next timing update stopped
-# with EST-0104 (inconsistent parasitics state). The extraction read there still holds the two nets as they were, so
-# the stage times them so until the route; sign-off extracts them again.
+# nets are routed again; ECO_PORT_SKEW_AIM none leaves the tree as it is. The moves come before the parasitics
+# below: made after them, the next timing update stopped with EST-0104 (inconsistent parasitics state). The
+# extraction read there still holds the two nets as they were, so the stage times them so until the route;
+# sign-off extracts them again.
 proc clock_buffer {inst} {
     return [expr {$inst ne "NULL" && [string match sg13g2_buf_* [[$inst getMaster] getName]]}]
 }
@@ -123,7 +124,7 @@ foreach inst $port_registers {
 }
 set skew_nets {}
 dict for {clock entries} $arrivals {
-    if {![llength $entries]} continue
+    if {$::env(ECO_PORT_SKEW_AIM) eq "none" || ![llength $entries]} continue
     set mean [expr {[tcl::mathop::+ {*}[lmap entry $entries { lindex $entry 0 }]] / double([llength $entries])}]
     set moved 0
     foreach entry [lsort -real -decreasing -index 0 $entries] {
