@@ -348,3 +348,13 @@ does not apply. Each name links to its record in this folder.
      - 0 after detailed routing and after the closure stage
      - 0.57% of standard cells changed by the closure stage
      - the refill decision leaves the worst paths; 13 clock pins of the heads' next-gate subtrees over the 150 ps slew limit
+   * - `hit_write_clock_groups <hit_write_clock_groups.rst>`_
+     - d71c5b0 RTL, 584ff8a flow, closure stage of b9532db (full_hitwrite) and of 56d1096 (full_skew), 8 threads
+     - closure stage and full sign-off
+     - +0.194 at sign-off (full_skew), +0.201 (full_hitwrite); -0.44 at global route; -0.137 extracted before the closure stage
+     - 0 at sign-off; -3.52 at global route
+     - met (+0.050 fast)
+     - 0
+     - 0 after detailed routing and after the closure stage
+     - 0.49% of standard cells changed by the closure stage
+     - SIGNOFF PASS on full_skew (setup +0.194 ns, port skew 0.382 ns); on full_hitwrite setup +0.201 ns and port skew 0.521 ns on one register before the closure stage's port-register move; clock slew 88.5 ps with far clock sinks in groups

@@ -7,66 +7,62 @@ issues one burst command per core cycle to the transfer engine. It is built
 flat in IHP SG13G2 with 12 SRAMs, at 7.8 ns on `core_clk` and 8.0 ns on
 `link_clk`; a timing ECO on the signed-off database is to close 7.5 ns.
 
-![Closed database of the record Slot-B refill decision from registered bank codes (make final and make close on the RTL of eface34): the twelve SRAMs, standard-cell density in 40 um squares and the pins on each edge, drawn by scripts/readme_picture.py](runs/layout_final.png)
+![Closed database of the record Slot-A hit write per head, and far clock sinks in groups (make final and make close on the RTL of d71c5b0 with the flow of 56d1096): the twelve SRAMs, standard-cell density in 40 um squares and the pins on each edge, drawn by scripts/readme_picture.py](runs/layout_final.png)
 
-The design is not signed off. The latest sign-off run, `full_refill`, is a
-whole `signoff run` on the closed database of the record Slot-B refill
-decision from registered bank codes: the RTL of `eface34` with the flow of
-`8fc5fe7` (wire capacitance fitted to the extraction), `make final` then
-the closure stage `make close`, 8 threads. Setup misses by 0.254 ns on 41 of
-18,299 endpoints (TNS -4.81 ns), at the ready-list heads' next-gate
-enables; 13 clock pins of those gates' subtrees have 197.7 ps of slew at the
-typical corner against 150 ps; and the crossing list named the shared
-Gray-bit flop of the intake FIFOs as `write_lap`, which synthesis named
-`write_gray` in this build (the list now names `write_gray`, and `--only
-crossings` passes on this database). Routing, LVS, antennas, slew and
-capacitance, hold at every corner in both modes, equivalence, the RTL
-match, structure, the gate-level bench, power, IR drop and the grid pass,
-and so does the kit's DRC deck on its GDS (26 checks pass in all; the
-record check compares with `runs/signoff.csv`, which only a signed-off run
-renews). The project's own checks pass on the same database.
+The base at 7.8 ns is signed off: `signoff run signoff/xhci_sched.toml` printed SIGNOFF PASS (29 checks passed; frozen, rebuilt, levels, faults and record not applicable) in the run `full_skew` on the closed database of commit `56d1096`, and `--record` renewed `runs/signoff.csv` from it. Setup at the slow corner is met by +0.194 ns, hold at every corner in both modes by +0.050 ns, clock slew is 88.5 ps at the typical corner and the port-register skew 0.382 ns. The 7.5 ns ECO revision, the hand-off views of the signed-off base and the release are still to come; no tag is set.
 
-Two flow changes came after that build: one procedure for the rows in front
-of the SRAM pins (`eb8b506`, the same rows), and a Metal4 obstruction over
-the tracker SRAMs (`aa6d573`), which took the base route of another build
-from 2 Metal4 shorts at tracker 3's top edge to none (record Metal4
-obstruction over the tracker SRAMs). Rows below name their record; figures
-of earlier builds stand only where no later run measured the same thing.
+Figures below come from the sign-off run `full_skew` on commit `56d1096`
+(RTL of `d71c5b0`, whose netlist `07c99a3` leaves unchanged; flow, closure
+stage and sign-off configuration of `56d1096`), `make final` then `make
+close` at 8 threads, unless a row names another run. Rows name their
+record in `runs/`.
 
 ## Targets and measured results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at the slow corner | 7.8 ns | -0.254 ns, TNS -4.81 ns, 41 of 18,299 endpoints after the closure stage (heads' next-gate enables); -0.608 ns on 223 endpoints before the refill change | refill_decision (full_refill), tie_place_route (full_tie) |
-| hold, every corner and mode | met | met, worst +0.031 ns | refill_decision (full_refill) |
-| flow against sign-off on one database | within 0.1 ns | setup -0.674 against -0.6741 ns, TNS -32.740 against -32.74 ns; fast hold -0.044 against -0.027 ns on an extracted database. Global route against the extraction after routing: -0.26 against -0.741 ns with the platform's wire capacitance, -0.92 against -0.731 ns with the fitted one; the closure stage's own view -0.519 against -0.608 ns at sign-off | base_route, tie_place_route |
-| endpoints under 0.3 ns at 7.8 ns (size of the 7.5 ns ECO) | -- | 107 on the closed database of `full_refill` (41 of them failing, sign-off's parasitics); 414 on that of `full_tie` | refill_decision, tie_place_route |
-| placed WNS, before the clock tree | about -0.39 ns | -1.36 ns (TNS -40.8 ns) on the RTL of `eface34` and -1.29 ns (TNS -116.3 ns) on that of `c8f7562`, both with the fitted wire capacitance; -1.02 ns and -0.98 ns with the platform's | refill_decision, tie_place_route, compare_and_tails |
-| event rate on the workload run | at least 99% | 99.52% | mutants (sign-off's bench check on `2edcc4e`) |
-| burst rate on the workload run | at least 99% | 99.57% | mutants |
-| workload on seeds 2 to 21 | at least 99% | minimum 99.24% and median 99.71% for both rates | seeds |
-| ERDY latency without contention | at most 10 cycles | 8 cycles | mutants |
-| bench runs | all pass | 16 of 16 on the RTL of `eface34`, and on its synthesized and closed netlists | refill_decision (full_refill) |
-| coverage | 90% of lines and branches | 100% and 99.30% on the credit-compare RTL | mutants |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 on the RTL of `eface34`; 26 of 30, 20 of 20 on the credit-compare RTL (`c8f7562`) | refill_decision, mutants |
-| logic cells | about 64,000 planned (bar 93,000) | 64,229 at the freeze | signoff_first |
-| outline | 4:3 at 52% starting utilization | die 2,207.04 x 1,655.64 um, core 2,176.32 x 1,625.40 um, 52.4% (52.3% on the late-select RTL) | base_route, s2_late_select |
-| static IR drop | 3% (36 mV) per rail | passes at 74.5 mW | refill_decision (full_refill) |
-| insertion delay | at most 3.0 ns | `core_clk` 2.922 ns at the slow corner (3.068 ns derated, a drain patch's subtree), `link_clk` 1.462 ns (1.535 ns derated), `make insertion-delay` | refill_decision |
-| port-register clock skew | within 0.5 ns of the mean arrival | 0.234 ns on `core_clk`, 0.409 ns on `link_clk` at the slow corner | refill_decision |
-| clock slew | at most 150 ps at the typical corner | 197.7 ps on 13 of 8,594 clock pins, in the next-gate subtrees of the ready-list heads; passed on the build before the refill change | refill_decision (full_refill), tie_place_route (full_tie) |
-| slew and capacitance | Liberty and SDC limits | pass, with fanout and port buffers | refill_decision (full_refill) |
-| global-route overflow | none | 0 after the first route; 1 track in one gcell after the repairs' incremental routes | tie_place_route |
-| routing, DRC after detailed routing | clean | 0 after the base route and after the closure stage, sign-off's routing check passes; the build of `1304acb` had 2 Metal4 shorts at tracker 3's top edge, none with the tracker obstruction | refill_decision (full_refill), tracker_edge_block |
-| antennas | none | none (68 nets after the base route, repaired in the closure stage) | refill_decision (full_refill) |
-| LVS | pass | pass | refill_decision (full_refill) |
-| equivalence, RTL match, crossings, structure | pass | equivalence, RTL match and structure pass; crossings failed on the shared Gray-bit flop's name, and passes with the list of `HEAD` on the same database | refill_decision (full_refill) |
-| kit DRC deck on the GDS | clean | clean on the closed GDS | refill_decision (full_refill), tie_place_route (full_tie) |
+| core clock, setup at the slow corner | 7.8 ns | +0.194 ns after the closure stage, worst path u_burst_scheduler.action_pending$_DFF_PN0_/Q to u_burst_scheduler.s2_grant$_DFF_PN0_/D; -0.254 ns on 41 endpoints before the hit-write change (`full_refill`) | hit_write_clock_groups (full_skew), refill_decision |
+| hold, every corner and mode | met | met, worst +0.050 ns (fast_1p32V_m40C, func mode) | hit_write_clock_groups (full_skew) |
+| flow against sign-off on one database | within 0.1 ns | setup -0.674 against -0.6741 ns, TNS -32.740 against -32.74 ns; fast hold -0.044 against -0.027 ns on an extracted database. Global route against the closure stage's extracted start: -0.44 against -0.137 ns on this build, -0.41 against -0.524 ns on `full_refill`; the closure stage's own view +0.154 against +0.194 ns at sign-off | base_route, hit_write_clock_groups |
+| endpoints under 0.3 ns at 7.8 ns (size of the 7.5 ns ECO) | -- | 12 on the closed database of `full_skew` with sign-off's parasitics, none failing (11 on that of `full_hitwrite`); 107 on `full_refill` | hit_write_clock_groups |
+| placed WNS, before the clock tree | about -0.39 ns | -1.33 ns (TNS -557.6 ns) on the RTL of `d71c5b0`, -1.36 ns on that of `eface34`, both with the fitted wire capacitance | hit_write_clock_groups, refill_decision |
+| event rate on the workload run | at least 99% | 99.52% | hit_write_clock_groups (full_skew) |
+| burst rate on the workload run | at least 99% | 99.57% | hit_write_clock_groups (full_skew) |
+| workload on seeds 2 to 21 | at least 99% | minimum 99.24% and median 99.71% for both rates (`make seeds` on `d71c5b0`) | hit_write_clock_groups |
+| ERDY latency without contention | at most 10 cycles | 8 cycles | hit_write_clock_groups (full_skew) |
+| bench runs | all pass | 16 of 16 on the RTL of `d71c5b0`, and on its synthesized and closed netlists | hit_write_clock_groups (full_skew) |
+| coverage | 90% of lines and branches | passes; 100% and 99.30% on the credit-compare RTL | hit_write_clock_groups, mutants |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 on the RTL of `d71c5b0` (survivors 1, 16, 29); 26 of 30, 20 of 20 on the credit-compare RTL | hit_write_clock_groups, mutants |
+| logic cells | about 64,000 planned (bar 93,000) | 64,229 at the freeze; 124,118 synthesized cells with buffers on `d71c5b0` | signoff_first, hit_write_clock_groups |
+| outline | 4:3 at 52% starting utilization | die 2,207.04 x 1,655.64 um, core 2,176.32 x 1,625.40 um, 52.4% | base_route |
+| static IR drop | 3% (36 mV) per rail | passes at 74.4 mW | hit_write_clock_groups (full_skew) |
+| insertion delay | at most 3.0 ns | `core_clk` 2.329 ns at the slow corner (2.445 ns derated), `link_clk` 1.536 ns (1.612 ns derated), `make insertion-delay`; 2.922 ns on `full_refill` | hit_write_clock_groups |
+| port-register clock skew | within 0.5 ns of the mean arrival | 0.382 ns on `core_clk` and 0.262 ns on `link_clk` at the slow corner (sign-off); 0.521 ns on one register before the closure stage's port-register move (`full_hitwrite`) | hit_write_clock_groups (full_skew) |
+| clock slew | at most 150 ps at the typical corner | 88.5 ps, passes; 197.7 ps on 13 pins on `full_refill` | hit_write_clock_groups (full_skew) |
+| slew and capacitance | Liberty and SDC limits | pass | hit_write_clock_groups (full_skew) |
+| global-route overflow | none | 0 after the first route | hit_write_clock_groups |
+| routing, DRC after detailed routing | clean | 0 after the base route and after the closure stage; sign-off's routing check passes | hit_write_clock_groups (full_skew) |
+| antennas | none | none at sign-off (63 nets after the base route, repaired in the closure stage); the strict deck finds 6 gates at ratios 201 and 202 on the GDS of `full_skew` | hit_write_clock_groups |
+| LVS | pass | pass | hit_write_clock_groups (full_skew) |
+| equivalence, RTL match, crossings, structure | pass | pass | hit_write_clock_groups (full_skew) |
+| kit DRC deck on the GDS | clean | clean on the closed GDS | hit_write_clock_groups (full_skew) |
 
 ## Status
 
 Closed:
 
+- The base at 7.8 ns: SIGNOFF PASS in the run `full_skew` (commit `56d1096`, record Slot-A hit write per head, and
+  far clock sinks in groups), with `signoff/pending` holding only the placed target, which sign-off does not judge.
+  The project's own checks pass on the same database: `make insertion-delay`, `make scan-shift-final` (16 chains),
+  `make power-sources`; the floorplan, four-state, FIFO and seeds checks pass on its RTL and placement.
+- Slot A's write for a head hit decided per head (`d71c5b0`): the heads' next-gate enables, -0.254 ns on
+  `full_refill`, pass with the rest; the write pointer's top Gray bit in `write_lap` alone, so the crossing list
+  names `write_gray` and `write_lap` on every build.
+- Far clock sinks in groups (`584ff8a`): clock slew 88.5 ps against 197.7 ps, and `core_clk` insertion 2.329 ns
+  at the slow corner against 2.922 ns.
+- The closure stage's DRT-0352 stops: the guides that the antenna repair's own global route marks congested are
+  made again unmarked (`b9532db`); the port register that the tree left 0.521 ns late gets its clock buffer one
+  level up (`56d1096`).
 - The specification (`doc/plan.rst`), the interface specification and the
   review table with findings R1 to R11, cases C1 to C5 and B1. The plan
   gives the planned size by unit from a hierarchical synthesis (`make
@@ -101,9 +97,9 @@ Closed:
   route with shared tie cells the flow's extracted timing and sign-off's
   agree on setup WNS, TNS and endpoint count and on slow and typical hold,
   and within 17 ps on fast hold.
-- The clock tree: sign-off's clocks check passes on the closed database,
-  and `core_clk` arrives by 1.960 ns at the slow corner (2.059 ns derated),
-  with port skew within 0.23 ns on both clocks.
+- The clock tree: sign-off's clocks check passes on the closed database of `full_skew`; `core_clk` arrives by
+  2.329 ns at the slow corner (2.445 ns derated, `make insertion-delay`), `link_clk` by 1.536 ns, clock slew is
+  88.5 ps at the typical corner and port skew 0.382 and 0.262 ns.
 - Hold at every corner in both modes, routing, LVS, antennas, slew,
   capacitance, fanout and the scan ports' buffers on the closed database,
   and the kit's DRC deck on its GDS (record SRAM tie cells at their pins,
@@ -123,37 +119,20 @@ Closed:
   on a broken view, and the integration notes (`doc/integration.rst`).
 - The project's own checks, each seen to fail once on a bad input, and CI.
 
-Open (each sign-off item is in `signoff/pending`):
+Open (`signoff/pending` holds the placed target):
 
-- Setup at the slow corner: -0.254 ns on 41 endpoints of the closed
-  database of `full_refill`, at the ready-list heads' next-gate enables
-  (from a head's word through the OR over the chains); the closure stage's
-  own view read -0.118 ns.
-- Clock slew at the typical corner: 197.7 ps on 13 clock pins of the heads'
-  next-gate subtrees, which the refill change gave 8 more flops each.
-- `core_clk` arrives by 2.922 ns at the slow corner (3.068 ns derated)
-  against the aim of about 2.8 ns with derates; the limit of 3.0 ns is met
-  by the own check's measure.
-- The shared Gray-bit and lap flop of each intake FIFO takes either name in
-  synthesis, so the crossing list holds only while synthesis keeps
-  `write_gray`; the RTL does not yet fix the name.
-- The closure stage stopped in detailed routing with DRT-0352 (congested
-  guides after its incremental global route) on the build of `1304acb`,
-  also with the violation nets left out; its cause is not found. The build
-  of `full_refill` did not meet it.
-- The tracker obstruction (`aa6d573`) has been through one detailed route
-  only, not a closure stage or sign-off.
-- Placed WNS misses its target of about -0.39 ns (-1.36 ns with the fitted
-  capacitance on the RTL of `eface34`).
-- `runs/signoff.csv` holds the figures of the record First sign-off run, so
-  sign-off's record check fails until a signed-off run renews it.
-- The strict antenna deck has not run on the GDS of `full_refill`.
-- The hand-off views on the closed database of the record First closure
-  stage read back, but for their SPEF: at each corner 160 drivers are only
-  partly annotated (a load pin missing from the net's RC network, such as
-  the port buffer `input3/A`), where sign-off's parasitics check finds none.
-  The views were not rebuilt on a later closed database.
-- The 7.5 ns rounds wait for a signed-off base.
+- Placed WNS misses its target of about -0.39 ns: -1.33 ns (TNS -557.6 ns) on the RTL of `d71c5b0` with the
+  fitted capacitance, after three RTL rounds; the routed database meets setup by +0.194 ns.
+- Correlation at global route: -0.44 ns against -0.137 ns extracted before the closure stage on this build
+  (pessimistic by 0.3 ns); after routing the closure stage's view (+0.154 ns) is within 0.1 ns of sign-off's.
+- The strict antenna deck finds gates over the ratio of 200 on the closed GDS (6 gates at metal ratios 201 and 202 at Metal4, on the GDS of `full_skew` as on that of `full_hitwrite`), which the kit's deck and
+  sign-off pass; listed in the record, not repaired.
+- Mutant survivors 1, 16 and 29 (27 of 30 caught); 1 and 29 are the unreset tracker flags that `make
+  mutant-proofs` proved on earlier RTL, unchanged since.
+- The hand-off views were not rebuilt on the signed-off base; on the earlier views 160 drivers per corner are only
+  partly annotated in the SPEF.
+- The 7.5 ns ECO rounds, their sign-off on `signoff/xhci_sched_eco.toml` and the release have not started;
+  the base that they start from is now signed off.
 
 ## Building and testing
 
