@@ -125,8 +125,11 @@ Open (`signoff/pending` holds the placed target):
   fitted capacitance, after three RTL rounds; the routed database meets setup by +0.194 ns.
 - Correlation at global route: -0.44 ns against -0.137 ns extracted before the closure stage on this build
   (pessimistic by 0.3 ns); after routing the closure stage's view (+0.154 ns) is within 0.1 ns of sign-off's.
-- The strict antenna deck finds gates over the ratio of 200 on the closed GDS (6 gates at metal ratios 201 and 202 at Metal4, on the GDS of `full_skew` as on that of `full_hitwrite`), which the kit's deck and
-  sign-off pass; listed in the record, not repaired.
+- The strict antenna deck finds 6 gates over the ratio of 200 on the closed GDS (metal ratios 201 and 202 at
+  Metal4, on the GDS of `full_skew` as on that of `full_hitwrite`), which the kit's deck and sign-off pass;
+  listed in the record, not repaired.
+- The closure stage's incremental route ends with congestion (GRT-0115, allowed); the guides that the antenna
+  repair's route then marks congested are made again unmarked, and where the congestion lies is not known.
 - Mutant survivors 1, 16 and 29 (27 of 30 caught); 1 and 29 are the unreset tracker flags that `make
   mutant-proofs` proved on earlier RTL, unchanged since.
 - The hand-off views were not rebuilt on the signed-off base; on the earlier views 160 drivers per corner are only
@@ -161,7 +164,7 @@ the mutant proofs.
 | `make views` | the hand-off views of a routed revision (GDS, LEF, Liberty and SPEF at three corners, netlists, SDCs), each read back by the tool that consumes it |
 | `make integration-tables` | the pin, supply and scan tables of the integration notes, from a database |
 | `make eco-limits` | the ECO level's configuration against the locked limits: only the 7.5 ns period, its uncertainty, the crossing bound and the workload's period may differ |
-| `make close` | the base's closure stage at 7.8 ns on make final's database (setup in the functional mode with 0.3 ns in hand, slew, capacitance, hold and antennas, then an incremental route), into the database that the base sign-off reads; `make reroute` routes again the nets that its route left in violation at a macro's edge |
+| `make close` | the base's closure stage at 7.8 ns on make final's database (a port register more than 0.35 ns late gets its clock buffer one level up the tree; setup in the functional mode with 0.3 ns in hand, slew, capacitance, hold and antennas, then an incremental route), into the database that the base sign-off reads; `make reroute` routes again the nets that its route left in violation at a macro's edge |
 | `make eco`, `eco-report`, `eco-grid`, `antenna-strict` | the 7.5 ns ECO revision from the closed base, its report, its supply-shape check against the base, and the kit's antenna deck with diodes counted only where they join |
 | `make signoff-eco` | the ECO stage, its checks and the ECO level's sign-off run |
 | `make signoff` | every stage to GDS, the closure stage, the project's own checks and the full sign-off run (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`); any miss fails it at the end |
