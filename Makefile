@@ -12,7 +12,10 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flo
 
 .PHONY: all model cases test-model fifo-depths bench seeds mutants mutant-proofs rtl-equiv synth floorplan place cts route final early check-floorplan placed-timing scan-shift scan-shift-final four-state insertion-delay power-sources signoff ci clock-tree-report unit-cells
 
+# Both revisions: the flow's routed database, the base's closure stage (the signed-off base) and the 7.5 ns ECO
 all: final
+	$(MAKE) --no-print-directory close
+	$(MAKE) --no-print-directory eco
 
 # Models and directed cases
 model:
@@ -121,12 +124,16 @@ power-sources:
 	ODB=$(CLOSED)/6_final.odb OUT=build/power_sources.toml openroad -no_splash -exit -threads $(NUM_CORES) scripts/power_sources.tcl > build/power_sources.log
 	sed -n '/^# feed points begin/,/^# feed points end/p' $(SIGNOFF_CONFIG) | sed '1d;$$d' | diff - build/power_sources.toml
 
-# Insertion delay and port-register skew of the routed design, at both corners
+# Insertion delay and port-register skew of a routed revision (INSERTION_ODB, the base's by default; INSERTION_PERIOD
+# its core period), at the slow, typical and fast corners, into INSERTION_OUT
+INSERTION_ODB ?= $(CLOSED)/6_final.odb
+INSERTION_PERIOD ?= 7.8
+INSERTION_OUT ?= build/insertion_delay
 insertion-delay:
-	status=0; for corner in slow fast; do \
-		ODB=$(CLOSED)/6_final.odb SPEF=extract CORNER=$$corner \
-		openroad -no_splash -exit -threads $(NUM_CORES) scripts/insertion_delay.tcl > build/insertion_delay_$$corner.log 2>&1 || status=1; \
-		grep -E '^(ok|FAIL|insertion_delay)' build/insertion_delay_$$corner.log; \
+	status=0; for corner in slow typ fast; do \
+		ODB=$(INSERTION_ODB) SPEF=extract CORNER=$$corner CORE_PERIOD=$(INSERTION_PERIOD) \
+		openroad -no_splash -exit -threads $(NUM_CORES) scripts/insertion_delay.tcl > $(INSERTION_OUT)_$$corner.log 2>&1 || status=1; \
+		grep -E '^(ok|FAIL|insertion_delay)' $(INSERTION_OUT)_$$corner.log; \
 	done; exit $$status
 
 # Arrivals per clock and gated subtree, clock slew and port skew of the tree database, one corner a session
@@ -238,12 +245,13 @@ $(VIEWS_WORK)/check_gds.log: $(VIEWS)/xhci_sched.gds $(VIEWS)/xhci_sched.lef
 	$(PYTHON_EXE) scripts/views_gds.py $(VIEWS)/xhci_sched.gds $(VIEWS)/xhci_sched.lef $(KIT)/sg13g2.map $(RECORD)
 
 # Generated tables of the integration notes: pins, antenna areas, supply stripes and scan chains of a routed database
+# (the chains as the flow stitched them, which no later stage changes)
 TABLES_ODB ?= $(CLOSED)/6_final.odb
 .PHONY: integration-tables
 integration-tables:
 	mkdir -p build/views
 	ODB=$(TABLES_ODB) DUMP=build/views/tables_pins.txt openroad -no_splash -exit scripts/pin_dump.tcl > build/views/tables_pins.log
-	$(PYTHON) scripts/pins.py tables build/views/tables_pins.txt $(SIGNOFF_CONFIG) $(dir $(TABLES_ODB))scan_chains.txt \
+	$(PYTHON) scripts/pins.py tables build/views/tables_pins.txt $(SIGNOFF_CONFIG) $(RESULTS)/scan_chains.txt \
 		doc/integration_tables.rst $(VIEW_LEFS)
 
 # Four-state reset check of the RTL
@@ -252,7 +260,8 @@ four-state:
 
 # Full sign-off from a clean checkout
 # The project's own checks and the sign-off run all run, and a miss in any of them fails the target at the end.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv. Both revisions: the base's own checks and sign-off, then make
+# signoff-eco, which makes the ECO revision from the closed base and signs it off. Any miss fails the target at the end.
 OWN_CHECKS := fifo-depths four-state seeds mutant-proofs check-floorplan scan-shift-final insertion-delay power-sources
 signoff: final
 	$(MAKE) --no-print-directory close
@@ -261,6 +270,7 @@ signoff: final
 		$(MAKE) --no-print-directory $$check || { echo "FAIL: make $$check"; status=1; }; \
 	done; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || { echo "FAIL: make signoff-eco"; status=1; }; \
 	exit $$status
 
 # Continuous integration
@@ -294,6 +304,10 @@ export ECO_SETUP_MARGIN ?= 0.05
 # 7.5 ns revision, whose clock tree is frozen
 export ECO_PORT_SKEW_AIM ?= none
 export ECO_SETUP_TNS_PERCENT ?= 100
+# Parasitics of the nets that the repairs change (eco/close.tcl): from the global route in the base's closure stage,
+# from placement in the 7.5 ns revision, whose start (the closed database) has stale guides on nets whose cells the
+# closure stage moved
+export ECO_ESTIMATE ?= placement
 # 40 passes: on the routed database of bff5d94 the stage's setup repair read -0.519 ns after 10 passes and -0.456 ns
 # after 40, both in the functional mode with 0.3 ns in hand, about two minutes longer at 2 threads
 export ECO_SETUP_MAX_PASSES ?= 40
@@ -304,9 +318,9 @@ export ECO_ANTENNA_ROUNDS ?= 3
 # Diodes for a ratio 10% under the limit, so that the route after a repair does not leave nets over it again
 export ECO_ANTENNA_MARGIN ?= 10
 
-.PHONY: close eco eco-report eco-grid antenna-strict signoff-eco
+.PHONY: close eco eco-report eco-grid antenna-strict insertion-delay-eco signoff-eco
 close:
-	$(MAKE) --no-print-directory eco ECO_FROM=$(RESULTS) ECO_VARIANT=closed ECO_PERIOD=7.8 ECO_SETUP_MARGIN=0.3 ECO_PORT_SKEW_AIM=0.35 \
+	$(MAKE) --no-print-directory eco ECO_FROM=$(RESULTS) ECO_VARIANT=closed ECO_PERIOD=7.8 ECO_SETUP_MARGIN=0.3 ECO_PORT_SKEW_AIM=0.35 ECO_ESTIMATE=global_routing \
 		ECO_DRC_REPORT=$(CURDIR)/build/flow/reports/ihp-sg13g2/xhci_sched/base/5_route_drc.rpt
 
 # Reroute of the nets that the ECO stage's last detailed route left in violation at a macro's edge (eco/reroute.tcl),
@@ -362,8 +376,13 @@ ANTENNA_OUT ?= build/antenna_strict
 antenna-strict:
 	$(PYTHON) eco/antenna_strict.py $(ANTENNA_GDS) xhci_sched $(ANTENNA_OUT) $(NUM_CORES)
 
+# Insertion delay and port-register skew of the ECO revision
+insertion-delay-eco:
+	$(MAKE) --no-print-directory insertion-delay INSERTION_ODB=$(ECO_RESULTS)/6_final.odb INSERTION_PERIOD=$(ECO_PERIOD) \
+		INSERTION_OUT=build/insertion_delay_$(ECO_VARIANT)
+
 # The ECO level's own checks and its sign-off run; any miss fails the target at the end
-ECO_CHECKS := eco-limits eco-grid antenna-strict
+ECO_CHECKS := eco-limits eco-grid antenna-strict insertion-delay-eco
 signoff-eco: eco
 	status=0; \
 	for check in $(ECO_CHECKS); do \

@@ -9,9 +9,9 @@ on TopMetal2. Two revisions are handed off: the base, signed off with
 ``core_clk`` at 7.8 ns, and the ECO revision at 7.5 ns, which keeps the outline,
 pins, macros, power grid and clock tree of the base.
 
-Neither revision is signed off yet, so the figures that belong to the
-signed-off database are marked "not yet measured". Where a figure comes from an
-earlier database, the run record that made it is named. The tables under Pins,
+The base is signed off (run ``full_skew``, commit ``56d1096``), and its
+figures here come from its closed database unless a run record is named. The
+ECO revision's figures are in the section Base and ECO revisions. The tables under Pins,
 Supply pins, Scan and Antenna areas are generated from a database by ``make
 integration-tables`` (``scripts/pin_dump.tcl`` and ``scripts/pins.py``), and
 the generated file names the database it read.
@@ -55,10 +55,13 @@ and the others              1.12 (slow), 1.0 (typical) and 0.88   annotated
                             all three corners                     constraints do
 ==========================  ====================================  ============================================
 
-The netlist without supplies leaves out fill, decap and antenna diode cells,
-as the flow's own netlist does, and suits timing and simulation. The netlist
-with supplies keeps every instance, because decaps and diodes are devices that
-a layout-versus-schematic run finds in the GDS.
+The netlist without supplies leaves out fill and decap cells, which have no
+signal pin, and suits timing and simulation. It keeps the antenna diodes
+(``sg13g2_antennanp``), because the SPEF names their pins on the nets they
+guard: with the diodes left out, as the flow's own netlist does, OpenSTA found
+151 drivers of the signed-off base only partly annotated from each corner's
+SPEF. The netlist with supplies keeps every instance, because decaps and
+diodes are devices that a layout-versus-schematic run finds in the GDS.
 
 The Liberty models are written one corner per session, since with several
 corners loaded every model would take the slow corner's clock-to-output. Their
@@ -156,29 +159,39 @@ scan shift both clocks run at 40 ns.
 The insertion delay, from the clock pin to the registers, is at most 3.0 ns on
 both clocks, so that the block balances with the link layers, the transfer
 engine and the ring manager on the same clocks. The SRAM clock pins are hung on
-the tree at about 2.2 ns at the slow corner, at the early end of the registers
-(the specification, section Clock tree). The table below is for the
-signed-off database. ``make insertion-delay`` measures the slow and fast
-corners, and no script of ours measures the typical corner yet.
+the tree at the early end of the registers (the specification, section Clock
+tree). ``make insertion-delay`` measures the signed-off base at the slow,
+typical and fast corners, on its extraction with sign-off's capacitance scale
+(1.12, 1.0, 0.88) and without the derates for on-chip variation; the derated
+latest arrival at the slow corner is 2.445 ns on ``core_clk`` and 1.612 ns on
+``link_clk``. The port-register mean is the arrival that the port budgets count
+from (section Port budgets). The ECO revision keeps the tree; its own figures
+are in the section Base and ECO revisions.
 
 ==============  ================  ================  ================  ================
 clock           figure            slow              typical           fast
 ==============  ================  ================  ================  ================
-``core_clk``    earliest to       not yet measured  not yet measured  not yet measured
-                latest register
-``core_clk``    port registers,   not yet measured  not yet measured  not yet measured
+``core_clk``    earliest to       1.201 to          0.784 to          0.541 to
+                latest register   2.329 ns          1.600 ns          1.162 ns
+``core_clk``    port registers,   1.576 ns          1.048 ns          0.746 ns
                 mean arrival
-``link_clk``    earliest to       not yet measured  not yet measured  not yet measured
-                latest register
-``link_clk``    port registers,   not yet measured  not yet measured  not yet measured
+``core_clk``    port registers,   0.446 ns          0.324 ns          0.238 ns
+                furthest from
+                the mean
+``link_clk``    earliest to       1.140 to          0.783 to          0.575 to
+                latest register   1.536 ns          1.032 ns          0.740 ns
+``link_clk``    port registers,   1.413 ns          0.944 ns          0.667 ns
                 mean arrival
+``link_clk``    port registers,   0.269 ns          0.159 ns          0.092 ns
+                furthest from
+                the mean
 ==============  ================  ================  ================  ================
 
 On the database of the first complete pass (the run record First sign-off
 run), ``core_clk`` reached its registers at 1.909 to 3.567 ns at the slow
-corner, over the 3.0 ns limit, and ``link_clk`` at 1.255 to 1.390 ns. That
-miss stands in the pending list of the sign-off configuration, and the
-signed-off database will have a different tree.
+corner, over the 3.0 ns limit; the tree was rebuilt from its sinks since (the
+run records First clock tree, Second clock tree, and Slot-A hit write per
+head, and far clock sinks in groups).
 
 Port budgets
 ------------
@@ -290,11 +303,10 @@ port            use
 ``scan_out``    chain outputs, bit n from the last flop of chain n
 ==============  ========================================================================
 
-On the clock-tree database of the current flow, each ``scan_out`` pin is
-driven straight by the Q output of its chain's last flop, whose net also feeds
-functional logic, while every other output has a buffer of its own at the
-port. The chip's load on ``scan_out`` therefore adds to a functional net, so it
-must stay within the 20 fF that the constraints assume.
+On the signed-off base (the closed database), each ``scan_out`` pin has a
+buffer of its own (``scan_out_buffer_<n>``, ``sg13g2_buf_4``), added by
+the stitching script, so the chip's load on ``scan_out`` is isolated from
+the functional nets of the chain's last flop; the constraints assume 20 fF.
 
 The shift mode has both clocks at 40 ns (25 MHz) with ``scan_en`` =
 ``test_mode`` = 1. The constraints time the functional and the shift modes, and
@@ -321,19 +333,20 @@ static drop was computed.
    :end-before: .. supply end
 
 The static drop is held to 3% of the 1.2 V supply per rail, 36 mV, for the
-block and the chip's grid together, because their drops add. On the database
-of the first complete pass, fed only at those crossings, sign-off measured the
-block's own share below (the run record First sign-off run, on the workload
-run's activity at the typical corner). The rest of the 36 mV is the chip's,
-from its supply pads to the strap crossings.
+block and the chip's grid together, because their drops add. Fed only at
+those crossings, sign-off measured the block's own share below, on the
+workload run's activity at the typical corner: on the database of the first
+complete pass (the run record First sign-off run) and on the signed-off base
+(run ``full_skew``). The rest of the 36 mV is the chip's, from its supply pads
+to the strap crossings.
 
-========  ==============================  ================  ==========================
-rail      block, first complete pass      block, signed     left for the chip's grid
-                                          off               (first pass)
-========  ==============================  ================  ==========================
-VDD       2.41 mV (0.20%) at 75.2 mW      not yet measured  33.6 mV
-VSS       1.60 mV (0.13%) at 75.2 mW      not yet measured  34.4 mV
-========  ==============================  ================  ==========================
+========  ==============================  ==============================  ==========================
+rail      block, first complete pass      block, signed-off base          left for the chip's grid
+                                          (``full_skew``)                 (signed-off base)
+========  ==============================  ==============================  ==========================
+VDD       2.41 mV (0.20%) at 75.2 mW      2.28 mV (0.19%) at 74.4 mW      33.7 mV
+VSS       1.60 mV (0.13%) at 75.2 mW      1.72 mV (0.14%) at 74.4 mW      34.3 mV
+========  ==============================  ==============================  ==========================
 
 Antenna areas
 -------------

@@ -1128,24 +1128,23 @@ At most 4% of the standard-cell instances may be resized, added or moved.
 We count the base's standard cells by LEF class: every instance of a master
 of class CORE. Fill and decap cells (CORE SPACER), antenna diodes (CORE
 ANTENNACELL) and the twelve SRAMs (BLOCK) are left out, and the kit has no
-tap cells. The count below was taken on the global-route database
-(``5_1_grt.odb``) of a build of the flow of ``af6c2f3`` with the RTL of
-``611925a``, whose detailed route was stopped before it ended (the run record
-ECO dry runs). Detailed routing, its antenna repair and fill add only
-diodes and fill cells, which the count leaves out, so the routed base of that
-build has the same count. ``make eco`` prints the count of the routed base at
-its start, and the goal below is renewed from it when the base is rebuilt
-with another flow.
+tap cells. The count below is the one that ``make eco`` prints at its start
+on the signed-off base, the closed database of ``56d1096`` (sign-off run
+``full_skew``): 81,052 of its 210,288 instances, the rest being fill,
+diodes and the SRAMs. The closure stage that made that database added delay
+cells and buffers to the 80,914 standard cells of the flow's routed database;
+the ECO rounds start from the closed database, so its count is the base. The goal below is renewed
+from that line whenever the base is rebuilt with another flow or RTL.
 
 ====================================  ==========
 figure                                value
 ====================================  ==========
-standard cells of the base            95,334
-4% of them                            3,813
+standard cells of the base            81,052
+4% of them                            3,242
 ====================================  ==========
 
 The ECO level's goal ``eco_changed_pct`` is 100 x (``cells_added`` +
-``cells_resized`` + ``cells_moved``) / 95,334, at most 4. New delay cells,
+``cells_resized`` + ``cells_moved``) / 81,052, at most 4. New delay cells,
 buffers and diodes count as added, and a resized cell that moves counts
 twice.
 

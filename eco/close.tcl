@@ -86,9 +86,13 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: [llength $fillers] fill cells taken out"
 
-# Incremental global route
+# Global route
+# make close routes the changed nets incrementally, on the guides stored with the flow's routed database. make eco
+# (ECO_ESTIMATE placement, below) loads no stored route before the repairs, and routes the changed nets after them.
 source $project/eco/routing_layers.tcl
-global_route -start_incremental -congestion_iterations 15 -allow_congestion
+if {$::env(ECO_ESTIMATE) eq "global_routing"} {
+    global_route -start_incremental -congestion_iterations 15 -allow_congestion
+}
 
 # Clock skew at the port registers
 # Sign-off asks every register at a port to see its clock within 0.5 ns of their mean arrival at the slow corner (3%
@@ -158,11 +162,28 @@ dict for {clock entries} $arrivals {
 # -0.261 ns in the stage against -1.168 ns at sign-off. The global route's estimate is made the resizer's source, so
 # that each changed net is routed again globally and estimated, and the extracted values are then read back over the
 # estimate for every net that the repairs leave alone.
-estimate_parasitics -global_routing
+# ECO_ESTIMATE chooses that source. The base's closure stage (make close) uses the global route, on the flow's routed
+# database, whose stored guides match its cells. The 7.5 ns revision starts from the closed database, where the
+# closure stage's own placements (its cells, then the antenna diodes) have moved cells after their nets' guides were
+# saved: the detailed route follows the cells, the guides do not. With those guides loaded by an incremental route,
+# the global-route estimate missed a pin on 13 nets (EST-0026) of the closed database of 56d1096, and repair_design
+# stopped with RSZ-0074 (no tree from the global route) first on one of them and, with those 13 held dont_touch, on
+# a fourteenth that the estimate had not flagged; with placement parasitics selected and the guides still loaded,
+# repair_timing stopped the same way on a fifteenth. Moving one of a net's cells to and fro, disconnecting and
+# connecting a pin, and ending and starting the incremental route again gave none of them a new global route. make
+# eco therefore loads no stored guide and estimates the changed nets from placement (Steiner trees over the pins,
+# with the flow's layer resistance and fitted capacitance); the changed nets are routed globally after the repairs.
+if {$::env(ECO_ESTIMATE) eq "placement"} {
+    estimate_parasitics -placement
+} elseif {$::env(ECO_ESTIMATE) eq "global_routing"} {
+    estimate_parasitics -global_routing
+} else {
+    error "ECO_ESTIMATE must be placement or global_routing, not $::env(ECO_ESTIMATE)"
+}
 foreach corner {slow typ fast} {
     read_spef -corner $corner $::env(ECO_SPEF)/$corner.spef
 }
-timing_summary "global-route estimate for changed nets, extracted for the rest"
+timing_summary "$::env(ECO_ESTIMATE) estimate for changed nets, extracted for the rest"
 
 # Slew and capacitance
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
@@ -375,7 +396,12 @@ dict for {name net} $touched {
     }
 }
 puts "ECO: [dict size $touched] nets to route again, $clock_nets of them clock nets"
-global_route -end_incremental -congestion_iterations 15 -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
+# make eco's route is a plain global route, which routes only the nets without wires: those just cleared.
+if {$::env(ECO_ESTIMATE) eq "global_routing"} {
+    global_route -end_incremental -congestion_iterations 15 -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
+} else {
+    global_route -congestion_iterations 15 -allow_congestion -congestion_report_file $reports/eco_congestion.rpt -verbose
+}
 
 # Detailed route, then antennas
 set route_args [list -output_drc $reports/eco_route_drc.rpt -output_maze $results/eco_maze.log {*}$::env(DETAILED_ROUTE_ARGS)]

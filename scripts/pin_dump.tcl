@@ -12,7 +12,8 @@ proc microns {box} {
         [expr {[$box xMax] / $um}] [expr {[$box yMax] / $um}]]
 }
 
-puts $out "database [file tail $::env(ODB)]"
+# The database is named with its flow variant's folder, such as closed/6_final.odb
+puts $out "database [file tail [file dirname [file normalize $::env(ODB)]]]/[file tail $::env(ODB)]"
 puts $out "die [microns [$block getDieArea]]"
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]

@@ -13,12 +13,14 @@ if {$mode eq "design"} {
     read_db $::env(ODB)
 
     # Netlists, without and with supply connections
-    # The first leaves out fill, decap and antenna diode cells, as the flow's own netlist does. The second keeps
-    # every instance, since decaps and diodes are devices that a layout-versus-schematic run will find.
+    # The first leaves out fill and decap cells, which have no signal pin, and keeps the antenna diodes: the SPEF of
+    # each corner names the diodes' pins on their nets, and with the diodes left out, as the flow's own netlist does,
+    # OpenSTA found 151 drivers only partly annotated on the closed database of 56d1096. The second keeps every
+    # instance, since decaps and diodes are devices that a layout-versus-schematic run will find.
     set physical_only {}
     foreach lib [[ord::get_db] getLibs] {
         foreach master [$lib getMasters] {
-            if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}} { lappend physical_only [$master getName] }
+            if {[$master getType] eq "CORE_SPACER"} { lappend physical_only [$master getName] }
         }
     }
     write_verilog -remove_cells $physical_only $views/xhci_sched.v
