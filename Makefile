@@ -304,10 +304,10 @@ export ECO_SETUP_MARGIN ?= 0.05
 # 7.5 ns revision, whose clock tree is frozen
 export ECO_PORT_SKEW_AIM ?= none
 export ECO_SETUP_TNS_PERCENT ?= 100
-# Parasitics of the nets that the repairs change (eco/close.tcl): from the global route in the base's closure stage,
-# from placement in the 7.5 ns revision, whose start (the closed database) has stale guides on nets whose cells the
-# closure stage moved
-export ECO_ESTIMATE ?= placement
+# 1: the stage's incremental route starts from the guides of a fresh global route of the start (eco/fresh_guides.tcl),
+# since the closed database's guides no longer match the cells that its closure stage moved; make close, on the
+# flow's routed database, keeps that database's guides (0)
+ECO_FRESH_GUIDES ?= 1
 # 40 passes: on the routed database of bff5d94 the stage's setup repair read -0.519 ns after 10 passes and -0.456 ns
 # after 40, both in the functional mode with 0.3 ns in hand, about two minutes longer at 2 threads
 export ECO_SETUP_MAX_PASSES ?= 40
@@ -320,7 +320,7 @@ export ECO_ANTENNA_MARGIN ?= 10
 
 .PHONY: close eco eco-report eco-grid antenna-strict insertion-delay-eco signoff-eco
 close:
-	$(MAKE) --no-print-directory eco ECO_FROM=$(RESULTS) ECO_VARIANT=closed ECO_PERIOD=7.8 ECO_SETUP_MARGIN=0.3 ECO_PORT_SKEW_AIM=0.35 ECO_ESTIMATE=global_routing \
+	$(MAKE) --no-print-directory eco ECO_FROM=$(RESULTS) ECO_VARIANT=closed ECO_PERIOD=7.8 ECO_SETUP_MARGIN=0.3 ECO_PORT_SKEW_AIM=0.35 ECO_FRESH_GUIDES=0 \
 		ECO_DRC_REPORT=$(CURDIR)/build/flow/reports/ihp-sg13g2/xhci_sched/base/5_route_drc.rpt
 
 # Reroute of the nets that the ECO stage's last detailed route left in violation at a macro's edge (eco/reroute.tcl),
@@ -345,9 +345,14 @@ eco:
 	mkdir -p $(ECO_RESULTS)
 	ODB=$(ECO_FROM)/6_final.odb SPEF_DIR=$(ECO_RESULTS)/start_spef RCX_RULES=$(RCX_RULES) \
 		openroad -no_splash -exit -threads $(NUM_CORES) eco/extract.tcl > $(ECO_RESULTS)/start_extract.log 2>&1
-	rm -f $(ECO_RESULTS)/6_1_fill.odb
+	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/start.guides
+	if [ "$(ECO_FRESH_GUIDES)" = 1 ]; then \
+		ECO_START=$(CURDIR)/$(ECO_FROM)/6_final.odb ECO_GUIDES=$(CURDIR)/$(ECO_RESULTS)/start.guides \
+			$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/eco/fresh_guides.tcl RUN_LOG_NAME_STEM=6_guides run; \
+	fi
 	CORE_PERIOD=$(ECO_PERIOD) ECO_START=$(CURDIR)/$(ECO_FROM)/6_final.odb ECO_SPEF=$(CURDIR)/$(ECO_RESULTS)/start_spef \
 		ECO_SDC=$(CURDIR)/constraints/flow.sdc ECO_DRC_REPORT=$(ECO_DRC_REPORT) \
+		ECO_GUIDES=$(if $(filter 1,$(ECO_FRESH_GUIDES)),$(CURDIR)/$(ECO_RESULTS)/start.guides) \
 		$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/eco/close.tcl RUN_LOG_NAME_STEM=6_eco run
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds

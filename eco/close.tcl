@@ -86,13 +86,44 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: [llength $fillers] fill cells taken out"
 
-# Global route
-# make close routes the changed nets incrementally, on the guides stored with the flow's routed database. make eco
-# (ECO_ESTIMATE placement, below) loads no stored route before the repairs, and routes the changed nets after them.
-source $project/eco/routing_layers.tcl
-if {$::env(ECO_ESTIMATE) eq "global_routing"} {
-    global_route -start_incremental -congestion_iterations 15 -allow_congestion
+# Guides of a fresh global route (ECO_GUIDES)
+# The incremental route below starts from the guides stored with the database. The flow's routed database (make
+# close) has guides that match its cells. The closed database does not: the closure stage's own placements (its
+# cells, then the antenna diodes) moved cells after their nets' guides were saved, and the detailed route followed
+# the cells while the guides stayed. Started from the closed database of 56d1096, the incremental route's estimate
+# missed a pin on 13 nets (EST-0026), and the resizer stopped with RSZ-0074 (no tree from the global route) in
+# repair_design, on one of them and, with those 13 held dont_touch, on a fourteenth that the estimate had not
+# flagged. Moving a net's cell to and fro, disconnecting and connecting a pin, and ending and starting the
+# incremental route again gave none of them a new route; with no stored route loaded and placement parasitics, the
+# global router's callbacks crashed in repair_timing (signal 11 in addDirtyNet). make eco therefore routes every net
+# of its start globally again in a session of its own (eco/fresh_guides.tcl, on a copy without wires) and names the
+# guides file here: each net's stored guides are replaced by those, which match the cells as they stand. The wires
+# are the start's; only the nets that the repairs change are routed again.
+if {$::env(ECO_GUIDES) ne ""} {
+    set tech [[ord::get_db] getTech]
+    set handle [open $::env(ECO_GUIDES)]
+    set replaced {}
+    set guides 0
+    while {[gets $handle line] >= 0} {
+        lassign $line name layer via_layer x0 y0 x1 y1 to_term
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "ECO guides: net $name not in the start" }
+        if {![dict exists $replaced $name]} {
+            foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+            dict set replaced $name 1
+        }
+        set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] \
+            [odb::new_Rect $x0 $y0 $x1 $y1] 0]
+        $guide setIsConnectedToTerm $to_term
+        incr guides
+    }
+    close $handle
+    puts "ECO guides: [dict size $replaced] nets given $guides guides from $::env(ECO_GUIDES)"
 }
+
+# Incremental global route
+source $project/eco/routing_layers.tcl
+global_route -start_incremental -congestion_iterations 15 -allow_congestion
 
 # Clock skew at the port registers
 # Sign-off asks every register at a port to see its clock within 0.5 ns of their mean arrival at the slow corner (3%
@@ -162,28 +193,11 @@ dict for {clock entries} $arrivals {
 # -0.261 ns in the stage against -1.168 ns at sign-off. The global route's estimate is made the resizer's source, so
 # that each changed net is routed again globally and estimated, and the extracted values are then read back over the
 # estimate for every net that the repairs leave alone.
-# ECO_ESTIMATE chooses that source. The base's closure stage (make close) uses the global route, on the flow's routed
-# database, whose stored guides match its cells. The 7.5 ns revision starts from the closed database, where the
-# closure stage's own placements (its cells, then the antenna diodes) have moved cells after their nets' guides were
-# saved: the detailed route follows the cells, the guides do not. With those guides loaded by an incremental route,
-# the global-route estimate missed a pin on 13 nets (EST-0026) of the closed database of 56d1096, and repair_design
-# stopped with RSZ-0074 (no tree from the global route) first on one of them and, with those 13 held dont_touch, on
-# a fourteenth that the estimate had not flagged; with placement parasitics selected and the guides still loaded,
-# repair_timing stopped the same way on a fifteenth. Moving one of a net's cells to and fro, disconnecting and
-# connecting a pin, and ending and starting the incremental route again gave none of them a new global route. make
-# eco therefore loads no stored guide and estimates the changed nets from placement (Steiner trees over the pins,
-# with the flow's layer resistance and fitted capacitance); the changed nets are routed globally after the repairs.
-if {$::env(ECO_ESTIMATE) eq "placement"} {
-    estimate_parasitics -placement
-} elseif {$::env(ECO_ESTIMATE) eq "global_routing"} {
-    estimate_parasitics -global_routing
-} else {
-    error "ECO_ESTIMATE must be placement or global_routing, not $::env(ECO_ESTIMATE)"
-}
+estimate_parasitics -global_routing
 foreach corner {slow typ fast} {
     read_spef -corner $corner $::env(ECO_SPEF)/$corner.spef
 }
-timing_summary "$::env(ECO_ESTIMATE) estimate for changed nets, extracted for the rest"
+timing_summary "global-route estimate for changed nets, extracted for the rest"
 
 # Slew and capacitance
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
@@ -396,12 +410,7 @@ dict for {name net} $touched {
     }
 }
 puts "ECO: [dict size $touched] nets to route again, $clock_nets of them clock nets"
-# make eco's route is a plain global route, which routes only the nets without wires: those just cleared.
-if {$::env(ECO_ESTIMATE) eq "global_routing"} {
-    global_route -end_incremental -congestion_iterations 15 -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
-} else {
-    global_route -congestion_iterations 15 -allow_congestion -congestion_report_file $reports/eco_congestion.rpt -verbose
-}
+global_route -end_incremental -congestion_iterations 15 -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
 
 # Detailed route, then antennas
 set route_args [list -output_drc $reports/eco_route_drc.rpt -output_maze $results/eco_maze.log {*}$::env(DETAILED_ROUTE_ARGS)]
