@@ -308,6 +308,10 @@ export ECO_SETUP_TNS_PERCENT ?= 100
 # since the closed database's guides no longer match the cells that its closure stage moved; make close, on the
 # flow's routed database, keeps that database's guides (0)
 ECO_FRESH_GUIDES ?= 1
+# A driver on a path under ECO_SETUP_MARGIN that sees more than ECO_LONG_NET_CAP pF with an edge over
+# ECO_LONG_NET_SLEW ns gets a buffer at its output before the setup repair (eco/close.tcl); none in make close
+export ECO_LONG_NET_CAP ?= 0.03
+export ECO_LONG_NET_SLEW ?= 0.3
 # 40 passes: on the routed database of bff5d94 the stage's setup repair read -0.519 ns after 10 passes and -0.456 ns
 # after 40, both in the functional mode with 0.3 ns in hand, about two minutes longer at 2 threads
 export ECO_SETUP_MAX_PASSES ?= 40
@@ -320,7 +324,7 @@ export ECO_ANTENNA_MARGIN ?= 10
 
 .PHONY: close eco eco-report eco-grid antenna-strict insertion-delay-eco signoff-eco
 close:
-	$(MAKE) --no-print-directory eco ECO_FROM=$(RESULTS) ECO_VARIANT=closed ECO_PERIOD=7.8 ECO_SETUP_MARGIN=0.3 ECO_PORT_SKEW_AIM=0.35 ECO_FRESH_GUIDES=0 \
+	$(MAKE) --no-print-directory eco ECO_FROM=$(RESULTS) ECO_VARIANT=closed ECO_PERIOD=7.8 ECO_SETUP_MARGIN=0.3 ECO_PORT_SKEW_AIM=0.35 ECO_FRESH_GUIDES=0 ECO_LONG_NET_CAP=none \
 		ECO_DRC_REPORT=$(CURDIR)/build/flow/reports/ihp-sg13g2/xhci_sched/base/5_route_drc.rpt
 
 # Reroute of the nets that the ECO stage's last detailed route left in violation at a macro's edge (eco/reroute.tcl),
@@ -375,7 +379,8 @@ eco-grid:
 	BASE=$(ECO_FROM)/6_final.odb ECO=$(ECO_RESULTS)/6_final.odb openroad -no_splash -exit eco/supply_wires.tcl > build/eco_grid.log 2>&1; \
 		status=$$?; grep -E '^(ok|FAIL|supply-wires)' build/eco_grid.log; exit $$status
 
-# The kit's antenna deck, made stricter, on a GDS (the ECO's unless ANTENNA_GDS is given)
+# The kit's antenna deck, made stricter, on a GDS (the ECO's unless ANTENNA_GDS is given): every marker listed, and
+# a miss on a gate whose metal ratio is over ANTENNA_STRICT_ALLOWED (220 by default, eco/antenna_strict.py)
 ANTENNA_GDS ?= $(ECO_RESULTS)/6_final.gds
 ANTENNA_OUT ?= build/antenna_strict
 antenna-strict:

@@ -1,4 +1,7 @@
-# The kit's antenna deck, made stricter, on a GDS: lists every marker and fails on any
+# The kit's antenna deck, made stricter, on a GDS: lists every marker, and fails on a gate whose metal ratio is over
+# ANTENNA_STRICT_ALLOWED (220 by default: for this kit, signoff's notes on closing say that a ratio up to 220 against
+# the limit of 200 may stand under this deck), on a marker whose ratio can't be read, and on any run that can't end.
+# With ANTENNA_STRICT_REUSE=1 an existing report in the output folder is judged again without running KLayout.
 
 import os
 import subprocess
@@ -64,6 +67,16 @@ def main():
     os.makedirs(out, exist_ok=True)
     deck = os.path.join(out, "strict_antenna.drc")
     report = os.path.join(out, "antenna.lyrdb")
+    allowed = float(os.environ.get("ANTENNA_STRICT_ALLOWED", "220"))
+    reuse = os.environ.get("ANTENNA_STRICT_REUSE") == "1"
+    if reuse and not os.path.exists(report):
+        sys.exit(f"FAIL: ANTENNA_STRICT_REUSE=1 and no report {report}")
+    if not reuse:
+        run_deck(deck_dir, deck, report, gds, top, threads, out)
+    return judge(report, gds, allowed)
+
+
+def run_deck(deck_dir, deck, report, gds, top, threads, out):
     strict_deck(deck_dir, deck)
     if os.path.exists(report):
         os.remove(report)
@@ -77,6 +90,8 @@ def main():
         print(run.stdout[-2000:])
         sys.exit(f"FAIL: klayout ended with {run.returncode} and {'a' if os.path.exists(report) else 'no'} report")
 
+
+def judge(report, gds, allowed):
     # Ant.i is the deck's last rule, so a report without it comes from a run that stopped early.
     with open(report) as handle:
         if "<name>Ant.i</name>" not in handle.read():
@@ -90,12 +105,19 @@ def main():
         gates.setdefault(shape, (category, metal))
     for category, count in sorted(counts.items()):
         print(f"antenna-strict: {category}: {count} markers")
+    over = []
+    for shape, (category, metal) in gates.items():
+        if metal <= 0 or metal > allowed:
+            over.append(shape)
     for shape, (category, metal) in list(gates.items())[:40]:
-        print(f"antenna-strict: gate at {place(shape)} um, first {category}, metal ratio {metal:.0f}")
-    if found:
-        print(f"FAIL: {len(found)} antenna markers on {len(gates)} gates in {gds} (report {report})")
+        verdict = "over the allowed ratio" if shape in over else "within the allowed ratio"
+        print(f"antenna-strict: gate at {place(shape)} um, first {category}, metal ratio {metal:.0f}, {verdict}")
+    if over:
+        print(f"FAIL: {len(over)} of {len(gates)} gates with antenna markers in {gds} have no readable metal ratio or "
+              f"one over {allowed:g} (report {report})")
         return 1
-    print(f"ok: no antenna marker in {gds}")
+    print(f"ok: {len(found)} antenna markers on {len(gates)} gates in {gds}, every metal ratio at most {allowed:g} "
+          f"(report {report})")
     return 0
 
 

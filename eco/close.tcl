@@ -211,6 +211,52 @@ timing_summary "after slew and capacitance repair"
 set test_ports [get_ports {scan_en test_mode}]
 set_case_analysis 0 $test_ports
 timing_summary "in the functional mode"
+
+# Weak drivers of long nets on the failing paths (ECO_LONG_NET_CAP, none to skip)
+# On the closed database of 56d1096 at 7.5 ns, the worst path (action_pending to s2_grant) spent 0.74 ns in an
+# sg13g2_a22oi_1 driving 64 fF with a 0.86 ns edge, and 0.51 ns in an sg13g2_o21ai_1 driving 56 fF; repair_timing
+# did not buffer either net, and its pin swaps and upsized loads made the path 0.09 ns worse once routed and
+# extracted (the record First timing ECO round). Before repair_timing, each stage of a path under ECO_SETUP_MARGIN
+# at the slow corner whose driver sees more than ECO_LONG_NET_CAP pF with an output edge over ECO_LONG_NET_SLEW ns
+# gets an sg13g2_buf_8 at the driver's output pin, which takes over every load of the net. Sign-off's path report
+# (fields fanout, cap and slew) gives the stages.
+set long_net_buffers 0
+if {$::env(ECO_LONG_NET_CAP) ne "none"} {
+    set stages {}
+    # The endpoints are named first: each report_checks is a search of its own, which frees the paths found before.
+    set endpoints [lmap path [find_timing_paths -path_delay max -scenes slow -slack_max $::env(ECO_SETUP_MARGIN) \
+                                  -group_path_count 200 -endpoint_path_count 1] {
+        get_full_name [get_property $path endpoint]
+    }]
+    foreach endpoint $endpoints {
+        sta::redirect_string_begin
+        report_checks -path_delay max -scenes slow -to [get_pins $endpoint] -format full \
+            -fields {fanout cap slew} -digits 3
+        set report [sta::redirect_string_end]
+        foreach line [split $report "\n"] {
+            if {![regexp {^\s*\d+\s+([\d.]+)\s+([\d.]+)\s+[\d.-]+\s+[\d.-]+\s+[v^]\s+(\S+)\s+\((\S+)\)} \
+                    $line -> cap slew pin cell]} continue
+            if {$cap > $::env(ECO_LONG_NET_CAP) && $slew > $::env(ECO_LONG_NET_SLEW)} {
+                dict set stages $pin [list $cap $slew $cell]
+            }
+        }
+    }
+    dict for {pin_name stage} $stages {
+        lassign $stage cap slew cell
+        set driver [get_pins $pin_name]
+        if {[get_property $driver direction] ne "output"} continue
+        set net [get_nets -of_objects $driver]
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        if {![llength $loads] || [llength [get_ports -quiet -of_objects $net]]} continue
+        lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+        set name eco_long_net_[incr long_net_buffers]
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -buffer_name $name -net_name ${name}_net \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        puts [format "ECO long net: %s (%s) drove %.3f pF with a %.3f ns edge; %s takes its %d loads" \
+            $pin_name $cell $cap $slew $name [llength $loads]]
+    }
+    timing_summary "after $long_net_buffers buffers on long nets"
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_SETUP_TNS_PERCENT) \
     -max_passes $::env(ECO_SETUP_MAX_PASSES) -skip_buffer_removal -skip_gate_cloning -skip_vt_swap -verbose
 timing_summary "after setup repair, functional mode"

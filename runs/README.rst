@@ -358,3 +358,13 @@ does not apply. Each name links to its record in this folder.
      - 0 after detailed routing and after the closure stage
      - 0.49% of standard cells changed by the closure stage
      - SIGNOFF PASS on full_skew (setup +0.194 ns, port skew 0.382 ns); on full_hitwrite setup +0.201 ns and port skew 0.521 ns on one register before the closure stage's port-register move; clock slew 88.5 ps with far clock sinks in groups
+   * - `eco_round1 <eco_round1.rst>`_
+     - closed database of 56d1096, ECO stage of 91218ce, 8 threads
+     - first timing ECO round at 7.5 ns and sign-off (eco_r1, stopped in its DRC check)
+     - -0.188 after the round (sign-off -0.18822), -0.097 at its start
+     - -0.629 after, -0.370 at the start
+     - met (+0.051 fast)
+     - congestion in the incremental route (allowed)
+     - not judged (sign-off stopped in drc)
+     - 0.10% of standard cells changed (20 added, 40 resized, 21 moved)
+     - lost slack and stopped: repair_timing's pin swaps and upsized loads slowed the worst path by 0.09 ns; every other sign-off check that ended passed
