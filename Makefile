@@ -182,6 +182,12 @@ views:
 
 views-files: $(VIEW_FILES)
 
+# The ECO revision's views, with its core period
+.PHONY: views-eco
+views-eco:
+	CORE_PERIOD=$(ECO_PERIOD) $(MAKE) --no-print-directory views VIEWS_ODB=$(ECO_RESULTS)/6_final.odb \
+		VIEWS_GDS=$(ECO_RESULTS)/6_final.gds VIEWS=build/views/$(ECO_VARIANT)
+
 $(VIEWS)/xhci_sched_%.spef: $(SRAM_VIEWS)
 	$(VIEW_ENV) CORNER=$* $(VIEW_OPENROAD) scripts/views_corner.tcl > $(VIEWS_WORK)/spef_$*.log 2>&1
 

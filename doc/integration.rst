@@ -19,13 +19,17 @@ the generated file names the database it read.
 Hand-off views
 --------------
 
-``make views`` writes the views of one routed revision into ``build/views/base``
-and reads each one back with the tool that consumes it. Its sessions are
-independent where they can be, so ``make -j2 views NUM_CORES=1`` runs two at
-once. ``VIEWS_ODB`` and
-``VIEWS_GDS`` name another revision's database and GDS, and ``VIEWS`` its
-folder. The logs and the files of the read-back go beside it, in
-``build/views/base_work``. Any miss fails the target at the end.
+``make views`` writes the views of the base into ``build/views/base`` and
+reads each one back with the tool that consumes it; ``make views-eco`` does
+the same for the ECO revision into ``build/views/eco``, with ``core_clk`` at
+7.5 ns in the SDCs and in the read-back. Their sessions are independent
+where they can be, so ``make -j2 views NUM_CORES=1`` runs two at once.
+``VIEWS_ODB`` and ``VIEWS_GDS`` name another database and GDS, and ``VIEWS``
+its folder. The logs and the files of the read-back go beside it, in
+``build/views/base_work`` and ``build/views/eco_work``. Any miss fails the
+target at the end. Every read-back passed on the signed-off base (the closed
+database of ``56d1096``) and on the ECO revision's database of the record
+Second timing ECO round.
 
 ==========================  ====================================  ============================================
 view                        written by                            read back by
@@ -367,10 +371,11 @@ database. The table sums the wire over the layers.
 Base and ECO revisions
 ----------------------
 
-The ECO revision is made from the signed-off base database by scripted rounds
-of resizing, buffering and local placement, and is proved equivalent to the
-base netlist and signed off at its own level (``xhci_sched_eco``). The table
-gives what changes for the chip.
+The ECO revision is made from the signed-off base database by a scripted
+round of buffering, sizing and local placement (``make eco``, the run
+records First timing ECO round and Second timing ECO round), and is proved
+equivalent to the base netlist and signed off at its own level
+(``xhci_sched_eco``). The table gives what changes for the chip.
 
 ================================  ==================  ==========================================
 item                              base                ECO
@@ -384,16 +389,25 @@ crossing and reset bounds         7.8 ns              7.5 ns
 SRAM read margin (the             1.59 ns             1.30 ns
 specification, section SRAM
 read path)
-outline, pins, macros, power      the base's          unchanged, so the LEF abstract is the same
-grid, clock tree
-standard cells                    the base's          at most 4% of the instances resized, added
-                                                      or moved
+outline, pins, macros, power      the base's          unchanged, so the LEF abstract is the same;
+grid, clock tree                                      sign-off's frozen check passes
+standard cells                    the base's          46 ``sg13g2_buf_8`` and one delay cell
+                                                      added, none resized or moved: 0.06% of
+                                                      81,052 (at most 4%)
 function                          the base's          the same netlist function, proved
                                                       equivalent to the base
+insertion delay, port-register    as in the section   the same to 1 ps at each corner (``make
+means                             Clocks              insertion-delay-eco``)
+setup, slow corner                +0.194 ns           +0.0297 ns
+hold, fast corner                 +0.050 ns           +0.050 ns
+block drop, VDD / VSS             2.28 / 1.72 mV      2.37 / 1.76 mV at 77.5 mW
+                                  at 74.4 mW
 views that change                 --                  GDS, netlists, Liberty, SPEF and SDC
-sign-off                          not yet signed off  not yet signed off
+sign-off                          SIGNOFF PASS, run   every check passed in run ``eco_r2``
+                                  ``full_skew``       but ``record`` (no row yet); see the
+                                                      README for the recorded run
 ================================  ==================  ==========================================
 
-The ECO revision's views come from the same target, pointed at the ECO's
-database and GDS and read with its constraints. Its figures are not yet
-measured.
+The ECO revision's views come from ``make views-eco``, read with its
+constraints (``core_clk`` at 7.5 ns); every read-back passed on the database
+of the record Second timing ECO round.

@@ -1124,6 +1124,14 @@ SDCs read the core period and the crossing bound from ``CORE_PERIOD``, which
 is 7.8 ns when it is unset, so both revisions share one set of constraints.
 ``make eco-limits`` holds the ECO configuration to the limits file.
 
+The ECO stage on the closed database first routes every net globally again
+in a session of its own and starts its incremental route from those guides,
+since the closure stage's placements left stored guides that miss moved
+cells. Before ``repair_timing`` it gives each weak driver of a long net on a
+path under the setup margin (more than 30 fF, an edge over 0.3 ns) a
+``sg13g2_buf_8`` at its output. The run records First timing ECO round and
+Second timing ECO round give the reasons and the results.
+
 At most 4% of the standard-cell instances may be resized, added or moved.
 We count the base's standard cells by LEF class: every instance of a master
 of class CORE. Fill and decap cells (CORE SPACER), antenna diodes (CORE

@@ -368,3 +368,13 @@ does not apply. Each name links to its record in this folder.
      - not judged (sign-off stopped in drc)
      - 0.10% of standard cells changed (20 added, 40 resized, 21 moved)
      - lost slack and stopped: repair_timing's pin swaps and upsized loads slowed the worst path by 0.09 ns; every other sign-off check that ended passed
+   * - `eco_round2 <eco_round2.rst>`_
+     - closed database of 56d1096, ECO stage of 033b011, 8 threads (make eco ECO_VARIANT=eco2)
+     - second timing ECO round at 7.5 ns and full sign-off (eco_r2)
+     - +0.0297 at sign-off, +0.030 extracted in the flow; -0.097 at its start
+     - 0
+     - met (+0.050 fast)
+     - congestion in the incremental route (allowed)
+     - 0 after the ECO's detailed route; kit deck passes at sign-off
+     - 0.06% of standard cells changed (47 added)
+     - every sign-off check passed but record (the level had no row in runs/signoff.csv); 46 buffers on weak drivers of long nets
