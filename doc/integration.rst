@@ -403,9 +403,8 @@ hold, fast corner                 +0.050 ns           +0.050 ns
 block drop, VDD / VSS             2.28 / 1.72 mV      2.37 / 1.76 mV at 77.5 mW
                                   at 74.4 mW
 views that change                 --                  GDS, netlists, Liberty, SPEF and SDC
-sign-off                          SIGNOFF PASS, run   every check passed in run ``eco_r2``
-                                  ``full_skew``       but ``record`` (no row yet); see the
-                                                      README for the recorded run
+sign-off                          SIGNOFF PASS, run   SIGNOFF PASS, run ``eco_r2_record``
+                                  ``full_skew``
 ================================  ==================  ==========================================
 
 The ECO revision's views come from ``make views-eco``, read with its

@@ -117,8 +117,10 @@ goals                           7 of 7, ``eco_changed_pct`` 0.058 (at most 4)
 ==============================  ===============================================================
 
 The flow's extracted view and sign-off agree: +0.030 against +0.0297 ns.
-The run with ``--record`` that adds the level's rows to ``runs/signoff.csv``
-is named in the README.
+A second run on the same database with ``--record`` (``--out
+build/signoff/eco_r2_record``) printed SIGNOFF PASS (30 passed; rebuilt,
+levels, faults and record not applicable) with the same figures, and added
+the level's rows to ``runs/signoff.csv``.
 
 What went unchecked
 -------------------

@@ -11,11 +11,12 @@ revisions: the base at 7.8 ns on `core_clk`, and the timing ECO revision at
 ![Closed database of the record Slot-A hit write per head, and far clock sinks in groups (make final and make close on the RTL of d71c5b0 with the flow of 56d1096): the twelve SRAMs, standard-cell density in 40 um squares and the pins on each edge, drawn by scripts/readme_picture.py](runs/layout_final.png)
 
 Both revisions are signed off. The base: `signoff run signoff/xhci_sched.toml` printed SIGNOFF PASS in the run
-`full_skew` on the closed database of commit `56d1096`. The ECO revision: `signoff run signoff/xhci_sched_eco.toml`
-passed every check in the run `eco_r2` on the database of the record Second timing ECO round (ECO stage of
-`033b011`, from the base's closed database), all but `record`, which wanted the level's first rows in
-`runs/signoff.csv`, which a run with `--record` adds (Status). The release (`--release` runs, the clean-clone
-rebuild and the tag) is described under Status.
+`full_skew` on the closed database of commit `56d1096`. The ECO revision: `signoff run signoff/xhci_sched_eco.toml
+--record` printed SIGNOFF PASS (30 passed; rebuilt, levels, faults and record not applicable) in the run
+`eco_r2_record` on the database of the record Second timing ECO round (ECO stage of `033b011`, from the base's
+closed database), which added the level's rows to `runs/signoff.csv`; the run `eco_r2` before it on the same
+database had passed every check but `record`. The release (`--release` runs, the clean-clone rebuild and the tag)
+is described under Status.
 
 Figures of the base come from `full_skew` (RTL of `d71c5b0`; flow, closure stage and sign-off configuration of
 `56d1096`; `make final` then `make close` at 8 threads), those of the ECO revision from `eco_r2` (`make eco` at 8
@@ -25,7 +26,7 @@ threads with the ECO stage of `033b011`), unless a row names another run. Rows n
 
 | target | limit | base, 7.8 ns | ECO revision, 7.5 ns | record (run) |
 |---|---|---|---|---|
-| core clock, setup at the slow corner | the period | +0.194 ns, action_pending to s2_grant | +0.0297 ns, a4_kind[2] to head 24's next gate; -0.097 ns at the round's start, -0.188 ns after the first round | hit_write_clock_groups (full_skew), eco_round2 (eco_r2), eco_round1 (eco_r1) |
+| core clock, setup at the slow corner | the period | +0.194 ns, action_pending to s2_grant | +0.0297 ns, a4_kind[2] to head 24's next gate; -0.097 ns at the round's start, -0.188 ns after the first round | hit_write_clock_groups (full_skew), eco_round2 (eco_r2, eco_r2_record), eco_round1 (eco_r1) |
 | hold, every corner and mode | met | +0.050 ns (fast corner) | +0.050 ns (fast corner) | full_skew, eco_r2 |
 | cells changed by the ECO | at most 4% of 81,052 standard cells | -- | 0.06%: 46 buffers and 1 delay cell added, none resized or moved | eco_round2 (eco_r2) |
 | frozen logic, pins, outline, clock tree, grid | kept | -- | kept (frozen 7 of 7, `make eco-grid`: 67,502 supply shapes equal) | eco_round2 |
