@@ -51,6 +51,16 @@ threads with the ECO stage of `033b011`), unless a row names another run. Rows n
 
 ## Status
 
+Release: both levels pass `signoff run --release` in a clean clone of `6ed1cd9` with an empty build folder, at 8
+threads: `xhci_sched` printed SIGNOFF PASS (30 passed; setup +0.19391 ns, hold +0.049963 ns, 74.438 mW, the
+figures of `full_skew`) on the clone's `make final` and `make close`, whose routed and closed DEF and netlists are
+byte for byte those of the databases signed off here (the GDS files differ in bytes and were not compared shape by
+shape), and `xhci_sched_eco` printed SIGNOFF PASS (31 passed, record included; setup +0.029708 ns) on the clone's
+`make eco`, whose DEF and netlist equal those of the record Second timing ECO round. The steps of `make signoff` were
+run one by one in that clone; its own checks fifo-depths, four-state, seeds, check-floorplan, scan-shift-final,
+insertion-delay and power-sources pass, and `make mutant-proofs` fails (Open), so `make signoff` would fail and no
+`v1.0` tag is set.
+
 Closed:
 
 - The ECO revision at 7.5 ns (records First timing ECO round, Second timing ECO round): from the signed-off base,
@@ -133,6 +143,11 @@ Closed:
 - The project's own checks, each seen to fail once on a bad input, and CI.
 
 Open (`signoff/pending` holds the placed target):
+
+- `make mutant-proofs` fails on its check of sign-off's former mutant 17 (`pick_same` in the ready lists): the proof
+  now ends with a counterexample in its base case, at the RTL assertion that the hit vector is one-hot or zero
+  (added with `d71c5b0`), which the proof's free start state does not hold; the check was last run before that
+  change. Not investigated further; the release waits on it.
 
 - Placed WNS misses its target of about -0.39 ns: -1.33 ns (TNS -557.6 ns) on the RTL of `d71c5b0` with the
   fitted capacitance, after three RTL rounds; the routed database meets setup by +0.194 ns.
