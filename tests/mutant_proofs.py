@@ -110,6 +110,12 @@ CHECKS = [
 ]
 
 
+# Where each check asserts, so that a counterexample counts only at the check's own assertion: the miters' files, and
+# for the ready-list checks the line that lists_check finds in its copy
+OWN_ASSERTION = {item: "tracker_miter.sv:" for item in TRACKER_MUTANTS}
+OWN_ASSERTION.update({item: "fifo_miter.sv:" for item in FIFO_MUTANTS})
+
+
 def fail(message):
     print(f"FAIL: {message}")
     sys.exit(1)
@@ -240,7 +246,17 @@ def lists_check(folder, item):
 endmodule
 """
     head, _, _ = source.rpartition("endmodule")
-    (folder / "ready_lists_check.sv").write_text(head + checker)
+    # The module's own assertions hold only in reachable states, while this check starts from free register values,
+    # so they are left out of the copy (the bench evaluates them); each is replaced by an empty statement on its line.
+    own = re.findall(r"^ *assert \(.*\);$", head, flags=re.M)
+    if len(own) != head.count("assert ("):
+        fail(f"{item}: ready_lists has an assertion that is not on one line of its own")
+    head = re.sub(r"^( *)assert \(.*\);$", r"\1; // assertion of the module left out of this check", head, flags=re.M)
+    text = head + checker
+    (folder / "ready_lists_check.sv").write_text(text)
+    line = text[:text.index(f"    assert ({mutated} == {original});")].count("\n") + 1
+    print(f"{item}: {len(own)} assertion(s) of ready_lists left out of the check, which asserts at line {line}")
+    OWN_ASSERTION[item] = f"ready_lists_check.sv:{line}."
     keep = " ".join(["w:proof_first"] + [f"w:{name} %u" for name in kept])
     # Every register but those of the checked logic is cut to a free value in every cycle, which covers all the
     # values that the rest of the design can give them.
@@ -300,6 +316,10 @@ for mutant, kind, item, port, expected in CHECKS:
     (folder / "sby.log").write_text(log)
     status = re.findall(r"DONE \((PASS|FAIL|ERROR|UNKNOWN)[^)]*\)", log)
     verdict = {"PASS": "proved", "FAIL": "counterexample"}.get(status[-1] if status else "", "undecided")
+    failed_at = re.findall(r"failed assertion \S+ at (\S+)", log)
+    if verdict == "counterexample" and (not failed_at or
+                                        any(not place.startswith(OWN_ASSERTION[item]) for place in failed_at)):
+        verdict = "other-assertion"
     seconds = re.findall(r"summary: Elapsed clock time \[H:MM:SS \(secs\)\]: [0-9:]+ \(([0-9]+)\)", log)
     elapsed = f"{seconds[-1]} s" if seconds else "-"
     label = f"mutant {mutant}" if mutant != "reachable" else "reachable mutant"
