@@ -442,3 +442,64 @@ figures did not change.
 It was last run on ``d21c36c``, which holds the same scheduler and completion
 intake, and proved mutants 1, 27 and 17 there (1, 28 and 18 here). It was not
 run again on this RTL.
+
+Mutant proofs on the RTL of d71c5b0
+-----------------------------------
+
+The RTL of ``d71c5b0`` added an assertion to ``ready_lists`` that the hit
+vector is one-hot or zero. The ready-list checks of ``make mutant-proofs``
+copy the module whole and cut every register but those of the checked logic
+to a free value, so the copy carried that assertion into states that the
+design never reaches. In a clean clone of ``6ed1cd9`` the check of former
+mutant 17 (``pick_same``) then ended with a counterexample in its base case
+at the module's assertion (``ready_lists_check.sv:531``), and so did the
+check of the reachable ``pick_other`` mutant, which thus passed as expected
+without its own assertion having failed.
+
+Now the ready-list checks leave the module's own assertions out of their copy
+(each becomes an empty statement on its line; the bench evaluates them in
+simulation), and a counterexample counts only where it fails the check's own
+assertion: the miter's file for the tracker and FIFO checks, the line that
+the check wrote for the ready-list checks. With the module's assertion left
+in (a scratch copy of the script), both pick checks end as
+``other-assertion`` and the run fails::
+
+    mutant 17        lists    pick_same         other-assertion expected proved          2 s
+    reachable mutant lists    pick_other        other-assertion expected counterexample  2 s
+    mutant 16        lists    head_hit_word     counterexample  expected counterexample  1 s
+    FAIL: mutant 17 (pick_same): other-assertion, expected proved, see /tmp/mp_bad/lists_pick_same/sby.log
+    FAIL: reachable mutant (pick_other): other-assertion, expected counterexample, see /tmp/mp_bad/lists_pick_other/sby.log
+
+The checks now name the mutants by sign-off's draw on the RTL of
+``d71c5b0`` (run ``full_skew``), whose survivors are 1 (tracker 1's
+``read_pending`` never reset), 16 (bit 12 of the head-hit OR) and 29 (tracker
+3's ``stale_completion`` never reset); ``read_pointer_sync`` and
+``pick_same`` keep their checks as former mutants 4 and 17 of earlier draws.
+
+Mutant 16 drops bit 12 of the hits OR-ed in ahead of chain 12's term, so it
+differs from the original only with two chains hit at once, which the
+module's assertion rules out. A new check assumes that assertion and proves
+mutant 16 equal to the original under it; a control mutant that drops bit 12
+of chain 0's own word, which differs with chain 0 alone hit, gives a
+counterexample under the same assumption, so the assumption leaves the check
+able to fail. The assertion itself is evaluated by the bench and proved by no
+check here, so mutant 16 stays a survivor: equal to the original where the
+hit vector is one-hot or zero, which no proof holds.
+
+``make mutant-proofs`` on the RTL of ``d71c5b0`` (this script, one thread,
+beside a flow run)::
+
+    mutant 1          tracker  read_pending           proved          expected proved          211 s
+    mutant 29         tracker  stale_completion       proved          expected proved          359 s
+    reachable mutant  tracker  free_count             counterexample  expected counterexample  6 s
+    former mutant 4   fifo     read_pointer_sync      proved          expected proved          36 s
+    reachable mutant  fifo     read_lap               counterexample  expected counterexample  37 s
+    former mutant 17  lists    pick_same              proved          expected proved          3 s
+    reachable mutant  lists    pick_other             counterexample  expected counterexample  3 s
+    mutant 16         lists    head_hit_word          counterexample  expected counterexample  2 s
+    mutant 16         lists    head_hit_word_one_hot  proved          expected proved          3 s
+    control mutant    lists    head_hit_word_chain_0  counterexample  expected counterexample  2 s
+    PASS: every check ended as expected
+
+Sign-off's own mutant check still counts 1, 16 and 29 as survivors (27 of
+30); the proofs above do not change its figures.

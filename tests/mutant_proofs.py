@@ -87,6 +87,10 @@ HEAD_HIT_WITHOUT_BIT_12 = """
   endfunction
 """
 
+HEAD_HIT_WITHOUT_CHAIN_0_BIT_12 = HEAD_HIT_WITHOUT_BIT_12.replace(
+    "word = (c == 12 ? word & ~(48'd1 << 12) : word) | head_word[c];",
+    "word = word | (c == 0 ? head_word[c] & ~(48'd1 << 12) : head_word[c]);")
+
 EXPRESSIONS = {
     "pick_same": (FIRST_FROM_WITHOUT_LOW_ZERO, "first_from_mutant(waiting, pick_chain)", "pick_same",
                   ["waiting", "pick_valid", "pick_chain"]),
@@ -94,19 +98,34 @@ EXPRESSIONS = {
                    "first_from_mutant(waiting & ~(CHAINS'(1) << pick_chain), pick_chain + 1'b1)", "pick_other",
                    ["waiting", "pick_valid", "pick_chain"]),
     "head_hit_word": (HEAD_HIT_WITHOUT_BIT_12, "head_hit_mutant()", "head_hit_word", []),
+    "head_hit_word_one_hot": (HEAD_HIT_WITHOUT_BIT_12, "head_hit_mutant()", "head_hit_word", []),
+    "head_hit_word_chain_0": (HEAD_HIT_WITHOUT_CHAIN_0_BIT_12, "head_hit_mutant()", "head_hit_word", []),
 }
 
-# Each check: sign-off's mutant number (or the reachable mutant that shows the check can fail), its kind, the
-# changed item, the tracker's port, and the verdict expected
+# Checks that assume what the module's own assertion states, that the hit vector is one-hot or zero. That assertion
+# is evaluated by the bench in simulation and proved by no check here, so such a check proves a mutant equal to the
+# original only under it. Mutant 16 drops bit 12 of the hits OR-ed in before chain 12's term, so it differs only
+# with two chains hit; the mutant of head_hit_word_chain_0 drops bit 12 of chain 0's own word instead, which differs
+# with chain 0 alone hit, so it shows that the assumption leaves the check able to fail.
+ASSUMPTIONS = {
+    "head_hit_word_one_hot": "(hit_vector & (hit_vector - 1'b1)) == '0",
+    "head_hit_word_chain_0": "(hit_vector & (hit_vector - 1'b1)) == '0",
+}
+
+# Each check: the mutant (its number in sign-off's draw of the RTL of d71c5b0, "former" for a survivor of an earlier
+# draw, or the reachable mutant that shows the check can fail), its kind, the changed item, the tracker's port, and
+# the verdict expected
 CHECKS = [
-    ("1", "tracker", "read_pending", 1, "proved"),
-    ("27", "tracker", "stale_completion", 3, "proved"),
-    ("reachable", "tracker", "free_count", 0, "counterexample"),
-    ("4", "fifo", "read_pointer_sync", None, "proved"),
-    ("reachable", "fifo", "read_lap", None, "counterexample"),
-    ("17", "lists", "pick_same", None, "proved"),
-    ("reachable", "lists", "pick_other", None, "counterexample"),
-    ("16", "lists", "head_hit_word", None, "counterexample"),
+    ("mutant 1", "tracker", "read_pending", 1, "proved"),
+    ("mutant 29", "tracker", "stale_completion", 3, "proved"),
+    ("reachable mutant", "tracker", "free_count", 0, "counterexample"),
+    ("former mutant 4", "fifo", "read_pointer_sync", None, "proved"),
+    ("reachable mutant", "fifo", "read_lap", None, "counterexample"),
+    ("former mutant 17", "lists", "pick_same", None, "proved"),
+    ("reachable mutant", "lists", "pick_other", None, "counterexample"),
+    ("mutant 16", "lists", "head_hit_word", None, "counterexample"),
+    ("mutant 16", "lists", "head_hit_word_one_hot", None, "proved"),
+    ("control mutant", "lists", "head_hit_word_chain_0", None, "counterexample"),
 ]
 
 
@@ -227,6 +246,7 @@ opt_clean
 
 def lists_check(folder, item):
     functions, mutated, original, kept = EXPRESSIONS[item]
+    assumption = f"    assume ({ASSUMPTIONS[item]});\n" if item in ASSUMPTIONS else ""
     source = (ROOT / "rtl" / "ready_lists.sv").read_text()
     checker = f"""{functions}
   // Formal check of the mutated expression
@@ -240,7 +260,7 @@ def lists_check(folder, item):
     if (proof_first) begin
       assume (!reset_n);
     end
-    assert ({mutated} == {original});
+{assumption}    assert ({mutated} == {original});
   end
 
 endmodule
@@ -293,7 +313,7 @@ if not (sram / "RM_IHPSG13_1P_64x64_c2_bm_bist.v").is_file():
     fail(f"no tracker SRAM model in {sram}")
 
 problems = []
-for mutant, kind, item, port, expected in CHECKS:
+for label, kind, item, port, expected in CHECKS:
     if args.only and item not in args.only.split(","):
         continue
     name = f"{kind}_{item}"
@@ -322,8 +342,7 @@ for mutant, kind, item, port, expected in CHECKS:
         verdict = "other-assertion"
     seconds = re.findall(r"summary: Elapsed clock time \[H:MM:SS \(secs\)\]: [0-9:]+ \(([0-9]+)\)", log)
     elapsed = f"{seconds[-1]} s" if seconds else "-"
-    label = f"mutant {mutant}" if mutant != "reachable" else "reachable mutant"
-    print(f"{label:16s} {kind:8s} {item:17s} {verdict:15s} expected {expected:15s} {elapsed}")
+    print(f"{label:17s} {kind:8s} {item:22s} {verdict:15s} expected {expected:15s} {elapsed}")
     if verdict != expected:
         problems.append(f"{label} ({item}): {verdict}, expected {expected}, see {folder / 'sby.log'}")
 

@@ -74,6 +74,10 @@ Closed:
   annotated now that the plain netlist keeps the antenna diodes that the SPEF names (151 drivers were partly
   annotated without them). The integration notes give the pins, insertion delays at three corners, port budgets,
   supplies, drop and scan from the signed-off databases.
+- `make mutant-proofs` passes on the RTL of `d71c5b0` (record Mutants, Mutant proofs on the RTL of d71c5b0): the
+  ready-list checks leave the module's own assertions out of their free-state copy, and a counterexample counts
+  only at the check's own assertion, which the pick checks had missed since `d71c5b0` (seen to fail with the
+  module's assertion left in).
 - The base at 7.8 ns: SIGNOFF PASS in the run `full_skew` (commit `56d1096`, record Slot-A hit write per head, and
   far clock sinks in groups), with `signoff/pending` holding only the placed target, which sign-off does not judge.
   The project's own checks pass on the same database: `make insertion-delay`, `make scan-shift-final` (16 chains),
@@ -144,11 +148,6 @@ Closed:
 
 Open (`signoff/pending` holds the placed target):
 
-- `make mutant-proofs` fails on its check of sign-off's former mutant 17 (`pick_same` in the ready lists): the proof
-  now ends with a counterexample in its base case, at the RTL assertion that the hit vector is one-hot or zero
-  (added with `d71c5b0`), which the proof's free start state does not hold; the check was last run before that
-  change. Not investigated further; the release waits on it.
-
 - Placed WNS misses its target of about -0.39 ns: -1.33 ns (TNS -557.6 ns) on the RTL of `d71c5b0` with the
   fitted capacitance, after three RTL rounds; the routed database meets setup by +0.194 ns.
 - Correlation at global route: -0.44 ns against -0.137 ns extracted before the closure stage on this build
@@ -159,8 +158,10 @@ Open (`signoff/pending` holds the placed target):
   this kit under that deck.
 - The closure stage's incremental route ends with congestion (GRT-0115, allowed); the guides that the antenna
   repair's route then marks congested are made again unmarked, and where the congestion lies is not known.
-- Mutant survivors 1, 16 and 29 (27 of 30 caught); 1 and 29 are the unreset tracker flags that `make
-  mutant-proofs` proved on earlier RTL, unchanged since.
+- Mutant survivors 1, 16 and 29 in sign-off's draw (27 of 30 caught). `make mutant-proofs` proves 1 and 29, the
+  unreset tracker flags, equal to the original under the reset assumption; 16 (bit 12 of the head-hit OR) differs
+  only with two chains hit, and is proved equal only under the one-hot hit vector that the RTL asserts and the bench
+  evaluates, which no proof holds (record Mutants, Mutant proofs on the RTL of d71c5b0).
 - The first ECO round (record First timing ECO round) lost slack and was stopped; it stays as a record. The second
   round's worst endpoint, head 24's next gate, lost 0.047 ns (to +0.030 ns) while every failing endpoint gained.
 
@@ -177,7 +178,7 @@ the mutant proofs.
 | `make ci` | the test command: reference-model tests, the FIFO test at every depth, the four-state reset check, sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, `signoff run --early` on the placed database, the floorplan check and the scan flush |
 | `make model` | both Murphi models with rumur (outside CI, about three minutes) |
 | `make bench` | sign-off's bench check alone |
-| `make mutant-proofs` | formal checks of the surviving mutants against their original modules (SymbiYosys, about 19 minutes on one thread) |
+| `make mutant-proofs` | formal checks of the surviving mutants against their original modules, with mutants that each kind of check must catch (SymbiYosys, about 8 minutes on one thread) |
 | `make rtl-equiv` | equivalence of the checkout's RTL with a git revision's (`EQUIV_REVISION`) for a change that keeps every register: the same registers, next-state functions and SRAM inputs (Yosys, about 10 minutes on one thread) |
 | `make seeds` | the workload run on seeds 2 to 21, with the minimum and median of both rates; fails under 99% (`SEEDS_ARGS=--trace` names each lost cycle) |
 | `make` | both revisions from committed files: `make final`, `make close` and `make eco` (8 threads, which the results depend on) |
