@@ -98,7 +98,14 @@ picture: place
 
 # README picture of the routed design
 README_ODB ?= $(CLOSED)/6_final.odb
-.PHONY: readme-picture
+.PHONY: readme-picture congestion-markers
+# Congestion that the last global route of a database left (default the closed base), from its markers
+CONGESTION_ODB ?= $(CLOSED)/6_final.odb
+congestion-markers:
+	mkdir -p build
+	ODB=$(CONGESTION_ODB) openroad -no_splash -exit -threads 1 scripts/congestion_markers.tcl > build/congestion_markers.log 2>&1; \
+		status=$$?; grep -E '^(congestion|FAIL)' build/congestion_markers.log; exit $$status
+
 readme-picture:
 	$(PYTHON_EXE) scripts/readme_picture.py $(README_ODB) runs/layout_final.png
 

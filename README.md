@@ -156,8 +156,12 @@ Open (`signoff/pending` holds the placed target):
   Metal4, on the GDS of `full_skew`, of `full_hitwrite` and of both ECO rounds), which the kit's deck and sign-off
   pass; listed, not repaired. `make antenna-strict` fails only over a ratio of 220, which signoff's notes allow for
   this kit under that deck.
-- The closure stage's incremental route ends with congestion (GRT-0115, allowed); the guides that the antenna
-  repair's route then marks congested are made again unmarked, and where the congestion lies is not known.
+- The closure stage's incremental route ends with congestion (GRT-0115, allowed), as does make final's incremental
+  route after its repairs at global route (whose first route had no overflow). The databases of make final, make
+  close and the ECO keep one congestion marker of their last global route (`make congestion-markers`): one
+  horizontal track over (capacity 19, usage 20) in the gcell (590.4 1000.8)-(597.6 1008.0) um, in the channel
+  between banks 3 and 2, 42.9 um above bank 3. The marker does not tell which of the incremental routes wrote it.
+  Detailed routing leaves no violation there (sign-off's routing and DRC checks pass); not repaired.
 - Mutant survivors 1, 16 and 29 in sign-off's draw (27 of 30 caught). `make mutant-proofs` proves 1 and 29, the
   unreset tracker flags, equal to the original under the reset assumption; 16 (bit 12 of the head-hit OR) differs
   only with two chains hit, and is proved equal only under the one-hot hit vector that the RTL asserts and the bench
@@ -189,6 +193,7 @@ the mutant proofs.
 | `make scan-shift-final` | the scan flush of the routed netlist (after `make final`) |
 | `make unit-cells` | logic cells per top-level unit from a hierarchical synthesis, as the plan's planned size counts them |
 | `make clock-tree-report` | arrivals per clock and gated subtree, clock slew and port skew of the tree database at the slow, typical and fast corners |
+| `make congestion-markers` | the global-route congestion markers that a database keeps (`CONGESTION_ODB`, default the closed base), with the SRAMs beside each; fails on a database without them |
 | `make readme-picture` | the layout picture of a database (`README_ODB`): macros, cell density and the pins on each edge |
 | `make views`, `views-eco` | the hand-off views of the base or of the ECO revision (GDS, LEF, Liberty and SPEF at three corners, netlists, SDCs), each read back by the tool that consumes it |
 | `make integration-tables` | the pin, supply and scan tables of the integration notes, from a database |
