@@ -413,3 +413,28 @@ signoff-eco: eco
 	done; \
 	signoff run $(ECO_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/eco || status=1; \
 	exit $$status
+
+# Setup of one routed database under the flow's global-route estimate and under sign-off's extraction, with the
+# worst paths' cell and wire delay and their nets' wire capacitance compared (default the closed base)
+GRT_ODB ?= $(CLOSED)/6_final.odb
+GRT_SPEF ?= $(ECO_RESULTS)/start_spef/slow.spef
+GRT_PATHS ?= 50
+GRT_RESISTANCE ?=
+GRT_CAP_SCALE ?= 1.0
+.PHONY: grt-correlation
+grt-correlation:
+	test -f $(GRT_ODB) && test -f $(GRT_SPEF)
+	GRT_ODB=$(CURDIR)/$(GRT_ODB) GRT_SPEF=$(CURDIR)/$(GRT_SPEF) GRT_PATHS=$(GRT_PATHS) GRT_RESISTANCE="$(GRT_RESISTANCE)" GRT_CAP_SCALE=$(GRT_CAP_SCALE) \
+		$(ORFS) FLOW_VARIANT=grt_correlation RUN_SCRIPT=$(CURDIR)/scripts/grt_correlation.tcl RUN_LOG_NAME_STEM=grt_correlation run
+	grep -E '^(grt_correlation|  |\[INFO GRT-0018\])' $(FLOW_WORK)/logs/ihp-sg13g2/xhci_sched/grt_correlation/grt_correlation.log
+
+# Wire and via resistance of a routed database's extraction, fitted per layer, against the platform's values
+RESISTANCE_ODB ?= $(CLOSED)/6_final.odb
+RESISTANCE_SPEF ?= $(ECO_RESULTS)/start_spef/typ.spef
+.PHONY: rc-resistance
+rc-resistance:
+	test -f $(RESISTANCE_ODB) && test -f $(RESISTANCE_SPEF)
+	mkdir -p build/rc_resistance
+	openroad -python -no_splash -exit scripts/wire_layers.py $(RESISTANCE_ODB) build/rc_resistance/wire_layers.csv \
+		> build/rc_resistance/wire_layers.log 2>&1
+	$(PYTHON) scripts/rc_resistance.py $(RESISTANCE_SPEF) build/rc_resistance/wire_layers.csv $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl

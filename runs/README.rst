@@ -378,3 +378,13 @@ does not apply. Each name links to its record in this folder.
      - 0 after the ECO's detailed route; kit deck passes at sign-off
      - 0.06% of standard cells changed (47 added)
      - every sign-off check passed but record (the level had no row in runs/signoff.csv); 46 buffers on weak drivers of long nets
+   * - `grt_correlation <grt_correlation.rst>`_
+     - closed database of 56d1096 (run full_skew), probe of this record, 4 threads
+     - global route of a routed database, estimate against extraction
+     - -0.269 estimated, +0.194 extracted; +0.290 with the capacitance times 0.811
+     - -3.67 estimated, 0 extracted
+     - --
+     - --
+     - --
+     - --
+     - the global route's pessimism is capacitance on guides 23% longer than the routed wires, not resistance; not applied to the flow

@@ -31,7 +31,7 @@ threads with the ECO stage of `033b011`), unless a row names another run. Rows n
 | cells changed by the ECO | at most 4% of 81,052 standard cells | -- | 0.06%: 46 buffers and 1 delay cell added, none resized or moved | eco_round2 (eco_r2) |
 | frozen logic, pins, outline, clock tree, grid | kept | -- | kept (frozen 7 of 7, `make eco-grid`: 67,502 supply shapes equal) | eco_round2 |
 | equivalence | proved | pass | pass, against the base's synthesized netlist | full_skew, eco_r2 |
-| flow against sign-off on one database | within 0.1 ns | closure stage's view +0.154 against +0.194 ns; global route -0.44 against -0.137 ns extracted (open) | `make eco-report` +0.030 against +0.0297 ns; -0.188 against -0.18822 ns on the first round | hit_write_clock_groups, eco_round1, eco_round2 |
+| flow against sign-off on one database | within 0.1 ns | closure stage's view +0.154 against +0.194 ns; global route -0.269 against +0.194 ns extracted on the closed base itself (open; +0.290 with the capacitance scaled to routed length) | `make eco-report` +0.030 against +0.0297 ns; -0.188 against -0.18822 ns on the first round | hit_write_clock_groups, grt_correlation, eco_round1, eco_round2 |
 | endpoints under 0.3 ns of slack | -- | 12 at 7.8 ns | 364 at 7.5 ns, none failing | hit_write_clock_groups, eco_round2 |
 | placed WNS, before the clock tree | about -0.39 ns | -1.33 ns (TNS -557.6 ns), missed after three RTL rounds (pending) | -- | hit_write_clock_groups |
 | event and burst rate on the workload run | at least 99% | 99.52% and 99.57% | 99.52% and 99.57% (the bench at 7.5 ns) | full_skew, eco_r2 |
@@ -150,8 +150,13 @@ Open (`signoff/pending` holds the placed target):
 
 - Placed WNS misses its target of about -0.39 ns: -1.33 ns (TNS -557.6 ns) on the RTL of `d71c5b0` with the
   fitted capacitance, after three RTL rounds; the routed database meets setup by +0.194 ns.
-- Correlation at global route: -0.44 ns against -0.137 ns extracted before the closure stage on this build
-  (pessimistic by 0.3 ns); after routing the closure stage's view (+0.154 ns) is within 0.1 ns of sign-off's.
+- Correlation at global route: on the signed-off base itself the flow's global-route estimate reads setup -0.269 ns
+  against +0.194 ns extracted (record Global-route correlation on the signed-off base, `make grt-correlation`). The
+  cause is capacitance: the guides are 23% longer than the routed wires (9.00 against 7.30 m) while the capacitance
+  per um is fitted to routed length; the platform's resistances (3.5 to 5.8 times the extraction's on Metal2 and
+  Metal3, `make rc-resistance`) move setup by 0.011 ns only. With Metal2 to Metal5 capacitance times 0.811 the same
+  database reads +0.290 ns (0.096 ns optimistic). Not applied, since it would change the signed-off base; after
+  routing the closure stage's view (+0.154 ns) is within 0.1 ns of sign-off's.
 - The strict antenna deck finds 6 gates over the ratio of 200 on the closed GDS (metal ratios 201 and 202 at
   Metal4, on the GDS of `full_skew`, of `full_hitwrite` and of both ECO rounds), which the kit's deck and sign-off
   pass; listed, not repaired. `make antenna-strict` fails only over a ratio of 220, which signoff's notes allow for
@@ -193,6 +198,7 @@ the mutant proofs.
 | `make scan-shift-final` | the scan flush of the routed netlist (after `make final`) |
 | `make unit-cells` | logic cells per top-level unit from a hierarchical synthesis, as the plan's planned size counts them |
 | `make clock-tree-report` | arrivals per clock and gated subtree, clock slew and port skew of the tree database at the slow, typical and fast corners |
+| `make grt-correlation`, `rc-resistance` | setup of a routed database under the flow's global-route estimate against its extraction, path by path (`GRT_RESISTANCE`, `GRT_CAP_SCALE` try other wire values); the extraction's wire and via resistance per layer against the platform's |
 | `make congestion-markers` | the global-route congestion markers that a database keeps (`CONGESTION_ODB`, default the closed base), with the SRAMs beside each; fails on a database without them |
 | `make readme-picture` | the layout picture of a database (`README_ODB`): macros, cell density and the pins on each edge |
 | `make views`, `views-eco` | the hand-off views of the base or of the ECO revision (GDS, LEF, Liberty and SPEF at three corners, netlists, SDCs), each read back by the tool that consumes it |
