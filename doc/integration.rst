@@ -68,7 +68,11 @@ SPEF. The netlist with supplies keeps every instance, because decaps and
 diodes are devices that a layout-versus-schematic run finds in the GDS.
 
 The Liberty models are written one corner per session, since with several
-corners loaded every model would take the slow corner's clock-to-output. Their
+corners loaded every model would take the slow corner's clock-to-output. In
+the views of both revisions (``make views``, ``make views-eco``) the rising
+clock-to-output of ``burst_valid`` at the smallest load and input slew reads
+2.406 ns in the slow model, 1.549 ns in the typical one and 1.066 ns in the
+fast one, so each model carries its own corner's delays. Their
 SDC has no driving cell, because ``write_timing_model`` would count the
 clock port's driver into every arc. ``write_timing_model`` gives VDD and VSS as
 plain inputs, so ``scripts/views_liberty.py`` turns them into the primary power
