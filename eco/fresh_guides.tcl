@@ -8,14 +8,7 @@ set project [file normalize [file join [file dirname [info script]] ..]]
 read_db $::env(ECO_START)
 set block [ord::get_db_block]
 
-set cleared 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-    }
-}
+source $project/eco/clear_wires.tcl
 puts "ECO guides: wires taken off $cleared nets in this session"
 
 source $project/eco/routing_layers.tcl

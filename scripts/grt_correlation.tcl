@@ -18,14 +18,7 @@ source $root/scripts/read_corner.tcl
 set block [ord::get_db_block]
 set paths $::env(GRT_PATHS)
 
-set cleared 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-    }
-}
+source $root/eco/clear_wires.tcl
 puts "grt_correlation: wires taken off $cleared nets in this session"
 source $root/eco/routing_layers.tcl
 global_route -congestion_iterations 15 -allow_congestion -verbose

@@ -36,9 +36,9 @@ def spef_caps(path):
     return caps
 
 
-def main():
-    spef, lengths, source = sys.argv[1:4]
-    caps = spef_caps(spef)
+def net_rows(lengths, values, spef, tool):
+    """(length on Metal2 to Metal5, via count, value) of each net of the CSV with more than 20 um of wire, none on
+    TopMetal1 and a value from the SPEF; fails under MIN_NETS."""
     rows = []
     with open(lengths) as handle:
         reader = csv.reader(handle)
@@ -48,10 +48,16 @@ def main():
         for row in reader:
             name = row[0].replace(";", ",").replace("\\", "")
             length = [float(row[c]) for c in columns]
-            if name in caps and sum(length) > 20 and float(row[top]) == 0:
-                rows.append((length, int(row[vias]), caps[name]))
+            if name in values and sum(length) > 20 and float(row[top]) == 0:
+                rows.append((length, int(row[vias]), values[name]))
     if len(rows) < MIN_NETS:
-        sys.exit("rc_calibrate: %d nets matched between %s and %s, fewer than %d" % (len(rows), spef, lengths, MIN_NETS))
+        sys.exit("%s: %d nets matched between %s and %s, fewer than %d" % (tool, len(rows), spef, lengths, MIN_NETS))
+    return rows
+
+
+def main():
+    spef, lengths, source = sys.argv[1:4]
+    rows = net_rows(lengths, spef_caps(spef), spef, "rc_calibrate")
     length = np.array([r[0] for r in rows])
     via_count = np.array([r[1] for r in rows], dtype=float)
     cap = np.array([r[2] for r in rows])

@@ -8,14 +8,12 @@ total wire and via resistance, so each net with more than 20 um of wire and none
 sum against its length on Metal2 to Metal5 and its via count. The least-squares fit is printed beside the platform's
 set_layer_rc values, which the flow's global-route and placement estimates use.
 """
-import csv
 import re
 import sys
 
 import numpy as np
 
-LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5"]
-MIN_NETS = 10000
+from rc_calibrate import LAYERS, net_rows
 
 
 def spef_resistances(path):
@@ -60,19 +58,7 @@ def main():
     spef, lengths, setrc = sys.argv[1:4]
     resistance = spef_resistances(spef)
     platform = platform_values(setrc)
-    rows = []
-    with open(lengths) as handle:
-        reader = csv.reader(handle)
-        head = next(reader)
-        columns = [head.index(layer) for layer in LAYERS]
-        top, vias = head.index("TopMetal1"), head.index("vias")
-        for row in reader:
-            name = row[0].replace(";", ",").replace("\\", "")
-            length = [float(row[c]) for c in columns]
-            if name in resistance and sum(length) > 20 and float(row[top]) == 0:
-                rows.append((length, int(row[vias]), resistance[name]))
-    if len(rows) < MIN_NETS:
-        sys.exit("rc_resistance: %d nets matched between %s and %s, fewer than %d" % (len(rows), spef, lengths, MIN_NETS))
+    rows = net_rows(lengths, resistance, spef, "rc_resistance")
     matrix = np.column_stack([np.array([r[0] for r in rows]), np.array([r[1] for r in rows], dtype=float)])
     total = np.array([r[2] for r in rows])
     fit, *_ = np.linalg.lstsq(matrix, total, rcond=None)
