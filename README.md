@@ -51,15 +51,22 @@ threads with the ECO stage of `033b011`), unless a row names another run. Rows n
 
 ## Status
 
-Release: both levels pass `signoff run --release` in a clean clone of `6ed1cd9` with an empty build folder, at 8
-threads: `xhci_sched` printed SIGNOFF PASS (30 passed; setup +0.19391 ns, hold +0.049963 ns, 74.438 mW, the
-figures of `full_skew`) on the clone's `make final` and `make close`, whose routed and closed DEF and netlists are
-byte for byte those of the databases signed off here (the GDS files differ in bytes and were not compared shape by
-shape), and `xhci_sched_eco` printed SIGNOFF PASS (31 passed, record included; setup +0.029708 ns) on the clone's
-`make eco`, whose DEF and netlist equal those of the record Second timing ECO round. The steps of `make signoff` were
-run one by one in that clone; its own checks fifo-depths, four-state, seeds, check-floorplan, scan-shift-final,
-insertion-delay and power-sources pass, and `make mutant-proofs` fails (Open), so `make signoff` would fail and no
-`v1.0` tag is set.
+Release `v1.0`: in a clean clone of `96e3fb5` with an empty build folder, `make signoff NUM_CORES=8
+SIGNOFF_ARGS=--release` ran every stage, the project's own checks and both levels' sign-off runs in 198 minutes and
+ended without a failure: `make final` and `make close` rebuilt the base's routed and closed DEF and netlists byte
+for byte, and `make eco` the ECO revision's (those of the runs `full_skew` and `eco_r2_record`; the GDS files differ
+in bytes and were not compared shape by shape). The own checks fifo-depths, four-state, seeds, mutant-proofs,
+check-floorplan, scan-shift-final, insertion-delay, power-sources, eco-limits, eco-grid, antenna-strict and
+insertion-delay-eco passed. `xhci_sched` printed SIGNOFF PASS (29 passed, setup +0.19391 ns, hold +0.049963 ns,
+74.438 mW), with `lock` not applicable since no copy of the locked limits stood beside that clone; it passed alone
+once the copy was there (`--only lock`), and a second `signoff run signoff/xhci_sched.toml --release` of the same
+database then printed SIGNOFF PASS with 30 passed, lock included (run `release_base` in that clone).
+`xhci_sched_eco` printed SIGNOFF PASS (31 passed, lock included; setup +0.029708 ns, hold +0.05015 ns, 77.49 mW,
+0.058% of cells changed). The commits after `96e3fb5` add probes, records and docs; of the inputs of a build they
+change only the Makefile (new targets) and `eco/fresh_guides.tcl`, whose wire removal moved into
+`eco/clear_wires.tcl` and whose guides of the closed base are byte for byte those of make eco's run. `make
+mutant-proofs` of `d3774fc` passed in the same clone. The tag `v1.0` is on the commit that says so, and its figures
+are those of this table.
 
 Closed:
 
