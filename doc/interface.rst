@@ -369,12 +369,76 @@ Every register is zero after a core reset, ``STATUS`` aside.
      - ``STALE_CPL``
      - RW
      - [15:0] completions for a free tag, saturating; a write clears it
+   * - 0x068
+     - ``PORT_PAUSE``
+     - RW
+     - [3:0] bit p pauses root port p (third revision only, see Port pause)
 
 A context write through ``CTX_CMD`` replaces the word except ``listed``, which
 the block always keeps, and ``next``, which it keeps while the context is
 listed. Like any other change, a write that leaves a context ready with work and
 credits appends it if it is not listed. Writing state disabled to a listed
 context leaves it listed until the scheduler drops it from its chain.
+
+Port pause (third revision)
+---------------------------
+
+The third revision (the port-pause revision, at 7.5 ns) adds ``PORT_PAUSE``.
+In the first two revisions 0x068 is an undefined address: it reads zero and a
+write there is ignored.
+
+In this section cycle a is the cycle of the ``reg_ack`` that acknowledges a
+write to ``PORT_PAUSE``. A head is granted or dropped when the scheduler's S1
+stage takes the action into S2 (the plan, Ready lists and scheduler, The
+scheduler steps), which happens in every cycle in which no slot-A update
+holds the scheduler. Call t the first such cycle from a on, which is a itself
+when nothing holds the scheduler in cycle a.
+
+1. ``PORT_PAUSE`` at 0x068 is RW. Bit p, for root port p in [3:0], pauses
+   port p. Bits [31:4] read zero and their write data is ignored. The register
+   is zero after a core reset. A write takes effect in cycle a: a read
+   acknowledged after a returns the written value.
+2. The pause acts on the scheduler's S0 step, so S1 sees it one step later.
+   After a write that sets bit p, at most one head of port p is granted or
+   dropped from cycle a on, and only in cycle t. After t, and for as long as
+   the bit stays set, no head of port p is granted or dropped. A paused port
+   takes no turn in the round-robin over ports, so the other ports keep one
+   grant per cycle while they have work and the skid buffer has room, and
+   the ERDY latency limit of 10 cycles (Endpoint context) holds on every port
+   whose bit is clear: a paused port is not contention.
+3. Everything else of a paused port goes on. Its headers are taken from its
+   intake FIFO at the usual rate; events, doorbells, completions, host-credit
+   returns and ``CTX_CMD`` writes update its contexts and its lists as usual
+   (an ERDY still appends its context); completions and host-credit returns
+   retire its bursts; ``PARKED``, ``ACTIVE``, ``HOST_CREDITS`` and
+   ``IN_FLIGHT`` keep counting.
+4. Commands of port p granted before the pause took hold are still offered
+   and transferred under the valid/ready rules. At most **3** commands of
+   port p are transferred in cycle a or later while bit p stays set, however
+   long ``burst_ready`` stays low: up to two that are in S2 and the skid
+   buffer in cycle a, and the one that cycle t can grant. Three are reached
+   when, for example, S2 holds a grant of port p and the skid buffer one
+   command of port p in cycle a, that command is transferred in cycle a, and
+   port p has another eligible head. After them no command of port p is
+   offered until the bit is cleared.
+5. After a write that clears bit p, port p's heads can be granted again from
+   the cycle after t on. A command granted in a cycle c is offered on
+   ``burst_valid`` in cycle c + 2 at the earliest, so the first command of
+   port p granted after the clear is offered in cycle **a + 3** or later. It
+   is offered in cycle a + 3 when, from cycle a on, port p has an eligible
+   head (ready, ``work``, device credits, a host credit and a free tag) and
+   no head waiting to be dropped, no other port has a head to grant or drop,
+   S2 and the skid buffer are empty, and no slot-A update holds the
+   scheduler in cycles a to a + 2.
+6. No listed endpoint of a paused port is lost, duplicated or reordered. The
+   round-robin pointers do not move while a port takes no turn, so after the
+   clear the port's heads are granted in the order in which they stood, and
+   its turn among the ports comes where it stood. A head that was waiting to
+   be dropped when the port was paused is dropped after the clear.
+7. Writing bit p again while it is set, or clearing a bit that is clear,
+   changes nothing. A core reset clears every bit, and a write to
+   ``PORT_PAUSE`` requested in the first cycle after a core reset ends is
+   served like any other access.
 
 Endpoint context
 ----------------

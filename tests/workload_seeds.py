@@ -36,13 +36,23 @@ parser.add_argument("--threshold", type=float, default=99.0,
                     help="least event and burst rate in percent, default 99 (the specification's)")
 parser.add_argument("--trace", action="store_true",
                     help="bind tests/stall_monitor.sv into the design and summarize the stalls of each run")
-parser.add_argument("--rtl", type=Path, default=ROOT / "rtl",
-                    help="folder of the RTL files that design.json names under rtl/, to measure a copy")
+parser.add_argument("--design", type=Path, default=ROOT / "design.json",
+                    help="design file whose RTL, bench and first clock are run, default design.json")
+parser.add_argument("--rtl", type=Path,
+                    help="folder that replaces the folder of every RTL file of the design file, to measure a copy")
 parser.add_argument("--jobs", type=int, default=int(os.environ.get("NUM_CORES", "2")))
-parser.add_argument("--out", type=Path, default=ROOT / "build" / "seeds")
+parser.add_argument("--out", type=Path,
+                    help="output folder, default build/seeds, or build/seeds/NAME for another design file NAME.json")
 args = parser.parse_args()
 
-design = json.loads((ROOT / "design.json").read_text())
+design_file = args.design.resolve()
+if not design_file.is_file():
+    fail(f"{args.design} not found")
+design = json.loads(design_file.read_text())
+if args.out is None:
+    args.out = ROOT / "build" / "seeds"
+    if design_file != (ROOT / "design.json").resolve():
+        args.out = args.out / design_file.stem
 bench = design["bench"]
 period = design["clocks"][0]["period_ns"]
 if 1 in args.seeds:
@@ -56,7 +66,7 @@ if len(args.seeds) < 10:
 sram = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "verilog"
 models = [ROOT / "tests" / "slgcp_model.v", sram / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 models += [sram / f"{macro}.v" for macro in design["macros"]]
-rtl = [args.rtl.resolve() / Path(f).relative_to("rtl") for f in design["files"]]
+rtl = [args.rtl.resolve() / Path(f).name if args.rtl else ROOT / f for f in design["files"]]
 sources = models + rtl + [ROOT / f for f in bench["files"]]
 out = args.out / ("trace" if args.trace else "plain")
 if args.trace:
