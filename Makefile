@@ -12,10 +12,12 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flo
 
 .PHONY: all model cases test-model fifo-depths bench seeds mutants mutant-proofs rtl-equiv synth floorplan place cts route final early check-floorplan placed-timing scan-shift scan-shift-final four-state insertion-delay power-sources signoff ci clock-tree-report unit-cells
 
-# Both revisions: the flow's routed database, the base's closure stage (the signed-off base) and the 7.5 ns ECO
+# Every revision: the flow's routed database, the base's closure stage (the signed-off base), the 7.5 ns ECO and the
+# port pause
 all: final
 	$(MAKE) --no-print-directory close
 	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory pause
 
 # Models and directed cases
 model:
@@ -272,22 +274,38 @@ four-state:
 	sh scripts/four_state_sim.sh
 
 # Full sign-off from a clean checkout
-# The project's own checks and the sign-off run all run, and a miss in any of them fails the target at the end.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv. Both revisions: the base's own checks and sign-off, then make
-# signoff-eco, which makes the ECO revision from the closed base and signs it off. Any miss fails the target at the end.
+# The project's own checks and the sign-off runs of all three revisions, and a miss in any of them fails the target
+# at the end. SIGNOFF_ARGS=--record renews runs/signoff.csv. Once the base is closed, its checks and sign-off run
+# beside the 7.5 ns revision's build, and that revision's checks and sign-off beside the port-pause build and its
+# own; each branch logs to build/signoff_logs. Every stage keeps its NUM_CORES threads, so the databases are those
+# of a run one after another.
 OWN_CHECKS := fifo-depths four-state seeds mutant-proofs check-floorplan scan-shift-final insertion-delay power-sources
 signoff: final
 	$(MAKE) --no-print-directory close
+	mkdir -p build/signoff_logs
+	status=0; \
+	$(MAKE) --no-print-directory signoff-base > build/signoff_logs/base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory eco > build/signoff_logs/eco_stage.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory signoff-eco-level > build/signoff_logs/eco.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory signoff-pause > build/signoff_logs/pause.log 2>&1 || status=1; \
+	wait $$base || status=1; \
+	wait $$eco || status=1; \
+	grep -h -E '^(FAIL|SIGNOFF|ok:)' build/signoff_logs/base.log build/signoff_logs/eco_stage.log build/signoff_logs/eco.log \
+		build/signoff_logs/pause.log; \
+	exit $$status
+
+# The base's own checks and sign-off run, on the closed base
+.PHONY: signoff-base
+signoff-base:
 	status=0; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "FAIL: make $$check"; status=1; }; \
 	done; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || { echo "FAIL: make signoff-eco"; status=1; }; \
 	exit $$status
 
 # Continuous integration
-ci: test-model fifo-depths four-state mutants early check-floorplan scan-shift
+ci: test-model fifo-depths four-state mutants early check-floorplan scan-shift pause-model pause-bench
 
 # Timing ECO
 ECO_CONFIG := signoff/xhci_sched_eco.toml
@@ -296,6 +314,8 @@ ECO_CONFIG := signoff/xhci_sched_eco.toml
 .PHONY: eco-limits
 eco-limits:
 	$(PYTHON) eco/check_limits.py $(ECO_CONFIG) signoff/xhci_sched.limits.toml $(SIGNOFF_CONFIG)
+	$(PYTHON) eco/check_limits.py $(PAUSE_CONFIG) signoff/xhci_sched.limits.toml $(SIGNOFF_CONFIG) \
+		--design eco/pause_design.json --synth $(PAUSE_SYNTH)
 
 # ECO stage on a routed database (eco/close.tcl)
 # It starts from ECO_FROM's 6_final.odb, reads parasitics as sign-off extracts them, repairs slew, capacitance,
@@ -334,6 +354,8 @@ export ECO_FORCED_HOLD_MARGIN ?= 0.02
 export ECO_ANTENNA_ROUNDS ?= 3
 # Diodes for a ratio 10% under the limit, so that the route after a repair does not leave nets over it again
 export ECO_ANTENNA_MARGIN ?= 10
+# The start's fill, where an earlier step took it out (make pause)
+export ECO_FILL_LIST ?=
 
 .PHONY: close eco eco-report eco-grid antenna-strict insertion-delay-eco signoff-eco
 close:
@@ -389,8 +411,8 @@ eco-report:
 
 # Supply wiring of the ECO's database against the base's
 eco-grid:
-	BASE=$(ECO_FROM)/6_final.odb ECO=$(ECO_RESULTS)/6_final.odb openroad -no_splash -exit eco/supply_wires.tcl > build/eco_grid.log 2>&1; \
-		status=$$?; grep -E '^(ok|FAIL|supply-wires)' build/eco_grid.log; exit $$status
+	BASE=$(ECO_FROM)/6_final.odb ECO=$(ECO_RESULTS)/6_final.odb openroad -no_splash -exit eco/supply_wires.tcl > build/eco_grid_$(ECO_VARIANT).log 2>&1; \
+		status=$$?; grep -E '^(ok|FAIL|supply-wires)' build/eco_grid_$(ECO_VARIANT).log; exit $$status
 
 # The kit's antenna deck, made stricter, on a GDS (the ECO's unless ANTENNA_GDS is given): every marker listed, and
 # a miss on a gate whose metal ratio is over ANTENNA_STRICT_ALLOWED (220 by default, eco/antenna_strict.py)
@@ -407,6 +429,10 @@ insertion-delay-eco:
 # The ECO level's own checks and its sign-off run; any miss fails the target at the end
 ECO_CHECKS := eco-limits eco-grid antenna-strict insertion-delay-eco
 signoff-eco: eco
+	$(MAKE) --no-print-directory signoff-eco-level
+
+.PHONY: signoff-eco-level
+signoff-eco-level:
 	status=0; \
 	for check in $(ECO_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "FAIL: make $$check"; status=1; }; \
@@ -438,3 +464,100 @@ rc-resistance:
 	openroad -python -no_splash -exit scripts/wire_layers.py $(RESISTANCE_ODB) build/rc_resistance/wire_layers.csv \
 		> build/rc_resistance/wire_layers.log 2>&1
 	$(PYTHON) scripts/rc_resistance.py $(RESISTANCE_SPEF) build/rc_resistance/wire_layers.csv $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# Port pause: the third revision, a functional ECO on the 7.5 ns revision's routed database
+# The RTL, reference model and bench changes are patches (eco/pause_*.patch) applied to copies under PAUSE_SRC, which
+# eco/pause_design.json names, with the directed cases that the patched model generates. Files whose content does not
+# change keep their dates.
+PAUSE_SRC := build/pause/src
+PAUSE_PATCHES := $(wildcard eco/pause_rtl.patch eco/pause_model.patch eco/pause_bench.patch)
+.PHONY: pause-sources
+pause-sources:
+	rm -rf build/pause/src.new
+	mkdir -p build/pause/src.new $(PAUSE_SRC)
+	cp -r rtl tb model build/pause/src.new/
+	for patch in $(PAUSE_PATCHES); do patch -p1 -s -N -r - -d build/pause/src.new < $$patch || exit 1; done
+	$(PYTHON) build/pause/src.new/model/gen_cases.py --out build/pause/src.new/tests/cases --listing ""
+	rsync -rc --delete build/pause/src.new/ $(PAUSE_SRC)/
+	rm -rf build/pause/src.new
+
+# The patched copy's synthesis, with the base's script and settings: the pause level's reference netlist
+PAUSE_CONFIG := signoff/xhci_sched_pause.toml
+PAUSE_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("eco/pause_design.json"))["files"]))')
+PAUSE_SYNTH := build/flow/results/ihp-sg13g2/xhci_sched/pause_synth/1_2_yosys.v
+.PHONY: pause-synth
+pause-synth: pause-sources
+	$(ORFS) FLOW_VARIANT=pause_synth VERILOG_FILES="$(addprefix $(CURDIR)/,$(PAUSE_FILES))" synth
+
+# The port-pause revision from the 7.5 ns revision's routed database
+# make pause-patch adds the cells by hand (eco/pause_patch.tcl) into the variant pause_patch, pause-equiv proves that
+# netlist equivalent to the patched synthesized netlist with sign-off's equiv check, and make pause then runs the
+# ECO stage on it: repairs of the paths that the new cells touch, incremental route, antennas and fill.
+PAUSE_PATCHED := build/flow/results/ihp-sg13g2/xhci_sched/pause_patch
+PAUSE_RESULTS := build/flow/results/ihp-sg13g2/xhci_sched/pause
+.PHONY: pause pause-patch pause-equiv
+pause-patch: pause-synth
+	test -f $(ECO_RESULTS)/6_final.odb && test -f $(RESULTS)/scan_chains.txt
+	rm -rf $(PAUSE_PATCHED)
+	mkdir -p $(PAUSE_PATCHED)
+	PAUSE_START=$(ECO_RESULTS)/6_final.odb PAUSE_CHAINS=$(RESULTS)/scan_chains.txt PAUSE_OUT=$(PAUSE_PATCHED) \
+		openroad -no_splash -exit -threads $(NUM_CORES) eco/pause_patch.tcl > $(PAUSE_PATCHED)/patch.log 2>&1; \
+		status=$$?; grep '^pause patch' $(PAUSE_PATCHED)/patch.log; exit $$status
+
+pause-equiv:
+	signoff run $(PAUSE_CONFIG) -D variant=pause_patch --only equiv -j $(NUM_CORES) --out build/signoff/pause_patch_equiv
+
+pause: pause-patch
+	$(MAKE) --no-print-directory pause-equiv
+	$(MAKE) --no-print-directory eco ECO_FROM=$(PAUSE_PATCHED) ECO_VARIANT=pause ECO_PERIOD=7.5 \
+		ECO_FILL_LIST=$(CURDIR)/$(PAUSE_PATCHED)/start_fill.txt \
+		ECO_DRC_REPORT=$(CURDIR)/build/flow/reports/ihp-sg13g2/xhci_sched/eco/eco_route_drc.rpt
+	cp $(PAUSE_PATCHED)/scan_chains.txt $(PAUSE_RESULTS)/scan_chains.txt
+
+# The pause level's own checks on its routed database
+.PHONY: check-floorplan-pause scan-shift-pause insertion-delay-pause views-pause signoff-pause
+check-floorplan-pause:
+	RESULTS=$(RESULTS) PLACED=$(CURDIR)/$(PAUSE_RESULTS)/6_final.odb SYNTH=$(PAUSE_SYNTH) \
+		openroad -no_splash -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
+
+scan-shift-pause:
+	NUM_CORES=$(NUM_CORES) BUILD_DIR=build/scan_shift_pause sh scripts/scan_shift_sim.sh $(PAUSE_RESULTS)/6_final.odb \
+		$(PAUSE_RESULTS)/scan_chains.txt
+
+insertion-delay-pause:
+	$(MAKE) --no-print-directory insertion-delay INSERTION_ODB=$(PAUSE_RESULTS)/6_final.odb INSERTION_PERIOD=7.5 \
+		INSERTION_OUT=build/insertion_delay_pause
+
+views-pause:
+	CORE_PERIOD=7.5 $(MAKE) --no-print-directory views VIEWS_ODB=$(PAUSE_RESULTS)/6_final.odb \
+		VIEWS_GDS=$(PAUSE_RESULTS)/6_final.gds VIEWS=build/views/pause
+
+# The pause level's own checks and its sign-off run; any miss fails the target at the end
+PAUSE_CHECKS := eco-limits check-floorplan-pause scan-shift-pause insertion-delay-pause
+signoff-pause: pause
+	$(MAKE) --no-print-directory signoff-pause-level
+
+.PHONY: signoff-pause-level
+signoff-pause-level:
+	status=0; \
+	for check in $(PAUSE_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || { echo "FAIL: make $$check"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory eco-grid ECO_FROM=$(ECO_RESULTS) ECO_VARIANT=pause || { echo "FAIL: make eco-grid (pause)"; status=1; }; \
+	$(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(PAUSE_RESULTS)/6_final.gds ANTENNA_OUT=build/antenna_strict_pause \
+		|| { echo "FAIL: make antenna-strict (pause)"; status=1; }; \
+	signoff run $(PAUSE_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/pause || status=1; \
+	exit $$status
+
+# The pause level's reference model tests and bench, on the patched copies
+.PHONY: pause-model pause-bench
+pause-model: pause-sources
+	cd $(PAUSE_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider model
+
+pause-bench: pause-sources
+	signoff run $(PAUSE_CONFIG) --only lock,design,bench --out build/signoff/pause_bench
+
+# The workload on seeds 2 to 21 on the pause level's RTL, at its 7.5 ns period
+.PHONY: pause-seeds
+pause-seeds: pause-sources
+	$(PYTHON) tests/workload_seeds.py --design eco/pause_design.json --jobs $(NUM_CORES) $(SEEDS_ARGS)

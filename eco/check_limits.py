@@ -1,5 +1,6 @@
 # The ECO's sign-off configuration against the base revision's limits file and configuration
 
+import argparse
 import sys
 import tomllib
 
@@ -58,7 +59,7 @@ def expected_limits(limits, problems):
     return expected
 
 
-def compare(eco, limits, base):
+def compare(eco, limits, base, design="design.json", synth=None):
     problems = []
     expected = expected_limits(limits, problems)
 
@@ -95,15 +96,18 @@ def compare(eco, limits, base):
 
     # The implementation part, as the base configuration gives it
     for key, value in base.items():
-        if key in BY_REVISION or key in expected:
+        if key in BY_REVISION or key in expected or key == "design":
             continue
         if key == "timing":
             continue
         problems += differences(key, eco.get(key), value)
     for name, value in base_timing_extra.items():
         problems += differences(f"timing.{name}", eco.get("timing", {}).get(name), value)
-    if eco.get("files", {}).get("synth") != base.get("files", {}).get("synth"):
-        problems.append("files.synth: not the base's synthesized netlist")
+    if eco.get("design", "design.json") != design:
+        problems.append(f"design: {eco.get('design')!r}, expected {design!r}")
+    if eco.get("files", {}).get("synth") != (synth or base.get("files", {}).get("synth")):
+        problems.append(f"files.synth: {eco.get('files', {}).get('synth')!r}, expected "
+                        f"{synth or 'the base configuration synthesized netlist'!r}")
 
     # Modes with the ECO's period
     base_modes = [(mode["name"], mode["sdc"]) for mode in base.get("mode", [])]
@@ -123,8 +127,17 @@ def compare(eco, limits, base):
 
 
 def main():
-    eco_path, limits_path, base_path = sys.argv[1:4]
-    problems = compare(load(eco_path), load(limits_path), load(base_path))
+    # A functional ECO names its own design file and reference netlist (--design, --synth); the timing ECO takes the
+    # base's.
+    parser = argparse.ArgumentParser()
+    parser.add_argument("eco")
+    parser.add_argument("limits")
+    parser.add_argument("base")
+    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--synth")
+    arguments = parser.parse_args()
+    eco_path, limits_path, base_path = arguments.eco, arguments.limits, arguments.base
+    problems = compare(load(eco_path), load(limits_path), load(base_path), arguments.design, arguments.synth)
     for problem in problems:
         print(f"eco-limits: {problem}")
     if problems:

@@ -85,6 +85,13 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $inst
 }
 puts "ECO: [llength $fillers] fill cells taken out"
+# A start whose fill an earlier step took out (ECO_FILL_LIST, as eco/pause_patch.tcl writes it) gives that list instead.
+if {[info exists ::env(ECO_FILL_LIST)] && $::env(ECO_FILL_LIST) ne ""} {
+    set handle [open $::env(ECO_FILL_LIST)]
+    foreach line [split [string trim [read $handle]] "\n"] { lappend fillers $line }
+    close $handle
+    puts "ECO: [llength $fillers] fill cells of the start from $::env(ECO_FILL_LIST)"
+}
 
 # Guides of a fresh global route (ECO_GUIDES)
 # The incremental route below starts from the guides stored with the database. The flow's routed database (make

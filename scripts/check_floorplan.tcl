@@ -1,6 +1,7 @@
 # Holds the placed design and the flow settings to the floorplan and scan targets of the plan.
 # Usage: openroad -exit -no_init scripts/check_floorplan.tcl, with RESULTS set to the flow's results folder
-# (PLACED and FLOORPLAN name other databases in it, CONFIG another flow configuration).
+# (PLACED and FLOORPLAN name other databases in it, CONFIG another flow configuration, SYNTH another synthesized
+# netlist).
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set results $::env(RESULTS)
@@ -273,7 +274,8 @@ foreach inst [$block getInsts] {
     if {$master eq "sg13g2_slgcp_1"} { incr gates }
 }
 expect {$plain == 0} "no register without scan ($plain)"
-set synthesized_gates [llength [regexp -all -inline {sg13g2_slgcp_1 } [exec cat [file join $results 1_2_yosys.v]]]]
+set synthesized [expr {[info exists ::env(SYNTH)] ? $::env(SYNTH) : [file join $results 1_2_yosys.v]}]
+set synthesized_gates [llength [regexp -all -inline {sg13g2_slgcp_1 } [exec cat $synthesized]]]
 expect {$gates == $synthesized_gates && $gates > 0} "clock gates kept ($gates of $synthesized_gates)"
 
 proc clock_of {inst} {
