@@ -264,13 +264,14 @@ expect {[dict exists $strap_layers Metal5] && [dict exists $strap_layers Metal1]
 expect {$metal5_across >= 2 * floor([$core dy] / (15.12 * $um)) - 2} "Metal5 stripes across the core every four rows, open only at the channel mouths ($metal5_across)"
 
 # Scan: every flop replaced, chains traced from scan_in to scan_out
+# Delay cells (sg13g2_dlygate*), which the routed databases hold, are not registers.
 set flops {}
 set plain 0
 set gates 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_sdf* $master]} { dict set flops $inst 1 }
-    if {[regexp {^sg13g2_(df|dl)} $master]} { incr plain }
+    if {[regexp {^sg13g2_(df|dl[hl])} $master]} { incr plain }
     if {$master eq "sg13g2_slgcp_1"} { incr gates }
 }
 expect {$plain == 0} "no register without scan ($plain)"
