@@ -414,3 +414,55 @@ sign-off                          SIGNOFF PASS, run   SIGNOFF PASS, run ``eco_r2
 The ECO revision's views come from ``make views-eco``, read with its
 constraints (``core_clk`` at 7.5 ns); every read-back passed on the database
 of the record Second timing ECO round.
+
+Port-pause revision
+-------------------
+
+The third revision adds the ``PORT_PAUSE`` register (the interface
+specification, Port pause). It is made from the 7.5 ns revision's routed
+database by a netlist patch written at nets found by register name
+(``eco/pause_patch.tcl``): four scan flops on ungated ``core_clk`` leaves of
+the register block, their write decode, a read select into
+``reg_rdata[3:0]`` and a mask gate at the input of each of the scheduler's 64
+S0 eligible and droppable registers. The ECO stage then repairs the paths that
+the new cells touch and routes them (``make pause``). The patched netlist is
+proved equivalent to the synthesized netlist of the patched RTL before it is
+placed, and the routed revision is signed off at its own level
+(``xhci_sched_pause``).
+
+For the chip, the change is a register and its timing. Software can stop a
+root port's burst commands in one write. After the acknowledge of the write
+that sets a port's bit, at most three of that port's commands are still
+transferred, and after the acknowledge of the clearing write the port's next
+command is offered three cycles later at the earliest. The pins, their order,
+the outline, the macros, the power grid and the clock tree are those of the
+7.5 ns revision, so the LEF abstract does not change. The Liberty models,
+SPEF, netlists, SDCs and GDS do, and come from ``make views-pause``.
+
+The base was built without spare cells, so no change on these steppings can be
+metal-only: every functional ECO adds cells and takes every layer, as this one
+does.
+
+================================  ======================  ==========================================
+item                              7.5 ns revision         port pause
+================================  ======================  ==========================================
+``core_clk`` period and budgets   7.5 ns                  the same
+registers                         as the specification    ``PORT_PAUSE`` at 0x068 added
+                                  gives them
+outline, pins, macros, power      the base's              unchanged, so the LEF abstract is the same;
+grid, clock tree                                          the four new flops are new clock sinks
+standard cells                    81,099                  104 added, none removed, resized or moved:
+                                                          0.128% (at most 1%)
+insertion delay, port-register    as in the section       the same to 1 ps at each corner (``make
+means                             Clocks                  insertion-delay-pause``)
+setup, slow corner                +0.0297 ns              +0.0463 ns
+hold, fast corner                 +0.050 ns               +0.0497 ns
+block drop, VDD / VSS             2.37 / 1.76 mV          2.37 / 1.76 mV at 77.5 mW
+                                  at 77.5 mW
+scan chains                       16                      16, the new flops one each in core chains
+                                                          6, 7, 8 and 13 (555 or 556 flops a core
+                                                          chain)
+views that change                 --                      GDS, netlists, Liberty, SPEF and SDC
+sign-off                          SIGNOFF PASS, run       SIGNOFF PASS, run ``pause_record``
+                                  ``eco_r2_record``
+================================  ======================  ==========================================

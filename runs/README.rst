@@ -388,3 +388,354 @@ does not apply. Each name links to its record in this folder.
      - --
      - --
      - the global route's pessimism is capacitance on guides 23% longer than the routed wires, not resistance; not applied to the flow
+   * - `rtl_points <rtl_points.rst>`_, rtl_points_eco
+     - 1dd065b, rebuilt by make all at 8 threads
+     - sign-off's rtl check of both released levels
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 22 of 29,022 points on random cycles: registers without reset that only load zero
+   * - `pause_try1, pause_record <pause_round1.rst>`_
+     - 5547bb2
+     - port-pause revision, patch, ECO stage and route
+     - +0.0463
+     - 0
+     - +0.0497
+     - 0
+     - 0
+     - 1,393,964
+     - 104 cells added (0.128%); pause_try1 passed 30 checks, failed record only (no rows yet)
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``1dd065b``. Its figures are those of the README's
+table, from the sign-off runs named here.
+
+The base was signed off at 7.8 ns when ``signoff run signoff/xhci_sched.toml``
+printed SIGNOFF PASS in the run ``full_skew`` on the closed database of
+``56d1096``. That database was built from the RTL of ``d71c5b0`` with the flow,
+closure stage and sign-off configuration of ``56d1096`` (``make final``, then
+``make close``, at 8 threads). The 7.5 ns revision was signed off when
+``signoff run signoff/xhci_sched_eco.toml --record`` printed SIGNOFF PASS (30
+passed, with rebuilt, levels, faults and record not applicable) in the run
+``eco_r2_record``. Its database is that of the record `Second timing ECO round
+<eco_round2.rst>`_ (``make eco`` at 8 threads with the ECO stage of
+``033b011``, from the base's closed database), and the run added the level's
+rows to ``signoff.csv``. The run ``eco_r2`` before it, on the same database,
+had passed every check but ``record``.
+
+For the release, ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--release`` ran in a
+clean clone of ``96e3fb5`` with an empty build folder. It ran every stage, the
+project's own checks and both levels' sign-off runs in 198 minutes, and ended
+without a failure. ``make final`` and ``make close`` rebuilt the base's routed
+and closed DEF files and netlists byte for byte, and ``make eco`` those of the
+7.5 ns revision (the databases of the runs ``full_skew`` and
+``eco_r2_record``). The GDS files differ in bytes and were not compared shape by
+shape. The own checks fifo-depths, four-state, seeds, mutant-proofs,
+check-floorplan, scan-shift-final, insertion-delay, power-sources, eco-limits,
+eco-grid, antenna-strict and insertion-delay-eco passed.
+
+In that run ``xhci_sched`` printed SIGNOFF PASS (29 passed, setup +0.19391 ns,
+hold +0.049963 ns, 74.438 mW) with ``lock`` not applicable, because no copy of
+the locked limits stood beside the clone. Once the copy was there, ``lock``
+passed alone (``--only lock``), and a second ``signoff run
+signoff/xhci_sched.toml --release`` of the same database printed SIGNOFF PASS
+with 30 passed, lock included (run ``release_base`` in that clone).
+``xhci_sched_eco`` printed SIGNOFF PASS (31 passed, lock included, setup
++0.029708 ns, hold +0.05015 ns, 77.49 mW, 0.058% of cells changed).
+``make mutant-proofs`` of ``d3774fc`` passed in the same clone.
+
+The commits after ``96e3fb5`` add probes, records and documents. Of the inputs
+of a build they change only the Makefile (new targets) and
+``eco/fresh_guides.tcl``, whose wire removal moved into ``eco/clear_wires.tcl``.
+The guides that it gives on the closed base are byte for byte those of make
+eco's run.
+
+Figures behind the README's table
+---------------------------------
+
+The README gives one figure per target. These are the details that stood
+beside them in earlier versions of that table.
+
+* Setup: the base's worst path runs from ``action_pending`` to ``s2_grant``
+  (+0.194 ns, ``full_skew``). The 7.5 ns revision's worst path runs from
+  ``a4_kind[2]`` to head 24's next gate (+0.0297 ns, ``eco_r2``). Its
+  database started at -0.097 ns and read -0.188 ns after the first round
+  (``eco_r1``, `First timing ECO round <eco_round1.rst>`_).
+* Changes of the 7.5 ns revision: 46 buffers and 1 delay cell added, none
+  resized or moved, 0.06% of 81,052 standard cells (``eco_r2``). Sign-off's
+  frozen check kept 7 of 7 items, and ``make eco-grid`` found 67,502 supply
+  shapes equal.
+* Equivalence of the 7.5 ns revision is proved against the base's synthesized
+  netlist (``eco_r2``).
+* Flow against sign-off: ``make eco-report`` read +0.030 ns against
+  +0.0297 ns at sign-off (``eco_r2``), and -0.188 ns against -0.18822 ns on
+  the first ECO round (``eco_r1``). On the base, the closure stage's view read
+  +0.154 ns against +0.194 ns (``hit_write_clock_groups``).
+* Endpoints under 0.3 ns of slack: 12 at 7.8 ns (``hit_write_clock_groups``),
+  364 at 7.5 ns with none failing (``eco_r2``).
+* Rates of the 7.5 ns revision come from the bench at 7.5 ns. The base's
+  mutant survivors are 1, 16 and 29 (`Mutants <mutants.rst>`_).
+* Size: about 64,000 logic cells planned, 64,229 at the freeze
+  (``signoff_first``), and 124,118 synthesized cells with buffers
+  (``hit_write_clock_groups``).
+* Outline: die 2,207.04 x 1,655.64 um (``base_route``), unchanged by the ECO.
+* Static IR drop at 74.4 mW for the base (``full_skew``) and 77.5 mW for the
+  7.5 ns revision (``eco_r2``).
+* Insertion delay: ``core_clk`` 1.201 to 2.329 ns at the slow corner (2.445 ns
+  derated) and ``link_clk`` 1.140 to 1.536 ns (``hit_write_clock_groups``),
+  the same to 1 ps in the 7.5 ns revision (``make insertion-delay-eco``,
+  ``eco_round2``).
+* Strict antenna deck: 24 markers on 6 gates, the same gates in both revisions
+  (``hit_write_clock_groups``, ``eco_round1``, ``eco_round2``).
+* Hand-off views: the integration notes give the read-back of both revisions.
+
+Closed work
+-----------
+
+The base and the 7.5 ns revision were closed through the following steps,
+each with its record.
+
+* The 7.5 ns revision (`First timing ECO round <eco_round1.rst>`_, `Second
+  timing ECO round <eco_round2.rst>`_): from the signed-off base, a second
+  round of 47 added cells (0.06% of 81,052 standard cells) met setup by
+  +0.0297 ns and hold by +0.050 ns. Sign-off's frozen check keeps logic, pins,
+  pin order, outline, clock tree and the TopMetal1 grid, and equivalence is
+  proved against the base's synthesized netlist. The ECO stage starts its
+  incremental route from the guides of a fresh global route of its start
+  (``eco/fresh_guides.tcl``), since the closed database's guides miss the
+  cells that the closure stage moved. It buffers weak drivers of long nets on
+  the failing paths before its setup repair. ``make`` and ``make signoff``
+  build and sign off both revisions.
+* The first ECO round lost slack and was stopped. It stays as a record. The
+  second round's worst endpoint, head 24's next gate, lost 0.047 ns (to
+  +0.030 ns) while every failing endpoint gained.
+* The hand-off views of both revisions (``make views``, ``make views-eco``):
+  every read-back passes. The SPEF is fully annotated now that the plain
+  netlist keeps the antenna diodes that the SPEF names (151 drivers were
+  partly annotated without them). The integration notes give the pins,
+  insertion delays at three corners, port budgets, supplies, drop and scan
+  from the signed-off databases.
+* ``make mutant-proofs`` passes on the RTL of ``d71c5b0`` (`Mutants
+  <mutants.rst>`_, section Mutant proofs on the RTL of d71c5b0). The
+  ready-list checks leave the module's own assertions out of their free-state
+  copy, and a counterexample counts only at the check's own assertion. The
+  pick checks had missed that since ``d71c5b0`` (seen to fail with the
+  module's assertion left in).
+* The base at 7.8 ns: SIGNOFF PASS in the run ``full_skew`` (commit
+  ``56d1096``, `Slot-A hit write per head, and far clock sinks in groups
+  <hit_write_clock_groups.rst>`_), with ``signoff/pending`` holding only the
+  placed target, which sign-off does not judge. The project's own checks pass
+  on the same database: ``make insertion-delay``, ``make scan-shift-final``
+  (16 chains) and ``make power-sources``. The floorplan, four-state, FIFO and
+  seeds checks pass on its RTL and placement.
+* Slot A's write for a head hit is decided per head (``d71c5b0``). The heads'
+  next-gate enables, at -0.254 ns on ``full_refill``, pass with the rest. The
+  write pointer's top Gray bit is held in ``write_lap`` alone, so the crossing
+  list names ``write_gray`` and ``write_lap`` on every build.
+* Far clock sinks in groups (``584ff8a``): clock slew 88.5 ps against
+  197.7 ps, and ``core_clk`` insertion 2.329 ns at the slow corner against
+  2.922 ns.
+* The closure stage's DRT-0352 stops: the guides that the antenna repair's own
+  global route marks congested are made again unmarked (``b9532db``). The
+  port register that the tree left 0.521 ns late gets its clock buffer one
+  level up (``56d1096``).
+* The specification, the interface specification and the review table with
+  findings R1 to R11, cases C1 to C5 and B1. The specification gives the
+  planned size by unit from a hierarchical synthesis (``make unit-cells``),
+  about 64,000 logic cells, and says where the first estimate of 31,000 went
+  wrong.
+* Both Murphi models (``make model``: no error, 8,385,624 and 2,447,843
+  states), and the Python reference model with its directed cases.
+* The RTL with the timing round after the freeze (`RTL round 5 after the
+  freeze <rtl_round5.rst>`_, `Event arbiter round <event_arbiter_round.rst>`_,
+  `SRAM inputs from registers at the pins <sram_inputs.rst>`_), the C1 rule
+  that took the workload over 99% on every seed (`Workload on other seeds
+  <seeds.rst>`_), and the scheduler's late freeze select, proved equal to the
+  round's RTL by ``make rtl-equiv`` (`Late freeze select in the scheduler
+  <s2_late_select.rst>`_). The scheduler's credit compare per port is proved
+  equal likewise (`Credit compare per port and list tails per chain
+  <compare_and_tails.rst>`_). The testbench passes, and sign-off's mutant
+  check catches 26 of 30 with the credits case that catches the compare's new
+  mutant (`Mutants <mutants.rst>`_).
+* The slot-B refill decision from registered one-hot bank codes (``eface34``,
+  `Slot-B refill decision from registered bank codes <refill_decision.rst>`_):
+  sign-off's bench, coverage and mutant checks pass (27 of 30), and the
+  functional view at global route reads -0.41 ns (TNS -12.50 ns) against
+  -0.92 ns (TNS -88.24 ns) for the RTL before with the same flow.
+* The flow on sign-off's view: every estimate with the capacitance times 1.12,
+  0.3 ns of setup margin in the repairs, slew margins, the channel mouths'
+  grid, tracker channel blockages, scan chains by clock subtree, the clock tree
+  built from its sinks, the outline of the freeze as numbers in the floorplan,
+  ABC's delay script, tie cells shared within a register, buffers on every scan
+  port, and antenna diodes counted as sign-off counts them (`Fourth route
+  <route_fourth.rst>`_, `Global route trials <grt_trials.rst>`_, `Second clock
+  tree <cts_second.rst>`_, `Global route of the timing round
+  <grt_round5.rst>`_, `Base route with shared tie cells <base_route.rst>`_,
+  `Route of the late freeze select and second closure stage
+  <close_second.rst>`_).
+* Flow-to-sign-off correlation: on the routed database of `Base route with
+  shared tie cells <base_route.rst>`_ the flow's extracted timing and
+  sign-off's agree on setup WNS, TNS and endpoint count and on slow and typical
+  hold, and within 17 ps on fast hold.
+* The clock tree: sign-off's clocks check passes on the closed database of
+  ``full_skew``. ``core_clk`` arrives by 2.329 ns at the slow corner (2.445 ns
+  derated, ``make insertion-delay``) and ``link_clk`` by 1.536 ns. Clock slew
+  is 88.5 ps at the typical corner, and port skew 0.382 and 0.262 ns.
+* Hold at every corner in both modes, routing, LVS, antennas, slew,
+  capacitance, fanout and the scan ports' buffers on the closed database, and
+  the kit's DRC deck on its GDS (`SRAM tie cells at their pins, and the
+  estimate's wire capacitance <tie_place_route.rst>`_, run ``full_tie``). Each
+  SRAM input's tie cell now stands in front of its pin
+  (``flow/tie_place.tcl``). The tracker channels' blockage had put 141 of them
+  on the far side of their macro and a tie net onto tracker 3's ``VDD``.
+* The estimate's wire capacitance fitted to the extraction (``make
+  rc-calibrate``, ``flow/layer_cap.tcl``).
+* The ECO level at 7.5 ns (``signoff/xhci_sched_eco.toml``, ``make
+  eco-limits``, seen to fail on five bad copies), the functional SDC's period
+  from one place (``CORE_PERIOD``), and the ECO stage (``make close`` for the
+  base at 7.8 ns, ``make eco`` for the 7.5 ns revision) with setup repair in
+  the functional mode, the global route's parasitics for the nets it changes,
+  and its report, grid and strict antenna checks.
+* The hand-off views (``make views``) with their read-back, each seen to fail
+  on a broken view, and the integration notes.
+* The project's own checks, each seen to fail once on a bad input, and CI.
+
+Open items in detail
+--------------------
+
+The README lists these with their best figure. ``signoff/pending`` holds the
+placed target.
+
+* Placed WNS misses its target of about -0.39 ns: -1.33 ns (TNS -557.6 ns) on
+  the RTL of ``d71c5b0`` with the fitted capacitance, after three RTL rounds.
+  The routed database meets setup by +0.194 ns.
+* Correlation at global route: on the signed-off base itself the flow's
+  global-route estimate reads setup -0.269 ns against +0.194 ns extracted
+  (`Global-route correlation on the signed-off base <grt_correlation.rst>`_,
+  ``make grt-correlation``). The cause is capacitance. The guides are 23%
+  longer than the routed wires (9.00 against 7.30 m), while the capacitance per
+  um is fitted to routed length. The platform's resistances (3.5 to 5.8 times
+  the extraction's on Metal2 and Metal3, ``make rc-resistance``) move setup by
+  0.011 ns only. With Metal2 to Metal5 capacitance times 0.811 the same
+  database reads +0.290 ns (0.096 ns optimistic). This is not applied, since it
+  would change the signed-off base. After routing, the closure stage's view
+  (+0.154 ns) is within 0.1 ns of sign-off's.
+* The strict antenna deck finds 6 gates over the ratio of 200 on the closed
+  GDS (metal ratios 201 and 202 at Metal4, on the GDS of ``full_skew``, of
+  ``full_hitwrite`` and of both ECO rounds), which the kit's deck and sign-off
+  pass. They are listed, not repaired. ``make antenna-strict`` fails only over
+  a ratio of 220, which sign-off's notes allow for this kit under that deck.
+* The closure stage's incremental route ends with congestion (GRT-0115,
+  allowed), as does make final's incremental route after its repairs at global
+  route, whose first route had no overflow. The databases of make final, make
+  close and the ECO keep one congestion marker of their last global route
+  (``make congestion-markers``): one horizontal track over (capacity 19, usage
+  20) in the gcell (590.4 1000.8)-(597.6 1008.0) um, in the channel between
+  banks 3 and 2, 42.9 um above bank 3. The marker does not tell which of the
+  incremental routes wrote it. Detailed routing leaves no violation there
+  (sign-off's routing and DRC checks pass). Not repaired.
+* Mutant survivors 1, 16 and 29 in sign-off's draw (27 of 30 caught). ``make
+  mutant-proofs`` proves 1 and 29, the unreset tracker flags, equal to the
+  original under the reset assumption. Mutant 16 (bit 12 of the head-hit OR)
+  differs only with two chains hit, and is proved equal only under the one-hot
+  hit vector that the RTL asserts and the bench evaluates, which no proof
+  holds (`Mutants <mutants.rst>`_, section Mutant proofs on the RTL of d71c5b0).
+* Sign-off's RTL check on both released levels notes "not a full proof: 22 of
+  29022 compare points rest on 20000 random cycles", the trackers'
+  ``store_data`` bits among them. They are registers without reset that only
+  load zero, which synthesis keeps as flops, and no proof from matched start
+  states decides them (`Undecided points of the RTL check <rtl_points.rst>`_).
+  They rest on 64 random runs of 20,000 cycles, with no difference found.
+
+Make targets
+------------
+
+The README names the main targets. The others, used by the records above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - what it does
+   * - ``make bench``
+     - sign-off's bench check alone
+   * - ``make mutant-proofs``
+     - formal checks of the surviving mutants against their original modules,
+       with mutants that each kind of check must catch (SymbiYosys, about 8
+       minutes on one thread)
+   * - ``make rtl-equiv``
+     - equivalence of the checkout's RTL with a git revision's
+       (``EQUIV_REVISION``) for a change that keeps every register: the same
+       registers, next-state functions and SRAM inputs (Yosys, about 10 minutes
+       on one thread)
+   * - ``make seeds``
+     - the workload run on seeds 2 to 21, with the minimum and median of both
+       rates; fails under 99% (``SEEDS_ARGS=--trace`` names each lost cycle)
+   * - ``make synth``, ``floorplan``, ``place``, ``cts``, ``route``, ``final``
+     - flow stages, each saving its database under ``build/flow``
+   * - ``make placed-timing``
+     - slow-corner setup of the placed database with the functional constraints
+   * - ``make insertion-delay``, ``insertion-delay-eco``
+     - insertion delay and port-register clock skew of the signed-off base (or
+       ``INSERTION_ODB``), or of the ECO revision, at the slow, typical and fast
+       corners
+   * - ``make power-sources``
+     - the supply feed points of the routed database against the sign-off
+       configuration (after ``make final``)
+   * - ``make scan-shift-final``
+     - the scan flush of the routed netlist (after ``make final``)
+   * - ``make unit-cells``
+     - logic cells per top-level unit from a hierarchical synthesis, as the
+       specification's planned size counts them
+   * - ``make clock-tree-report``
+     - arrivals per clock and gated subtree, clock slew and port skew of the
+       tree database at the slow, typical and fast corners
+   * - ``make grt-correlation``, ``rc-resistance``
+     - setup of a routed database under the flow's global-route estimate against
+       its extraction, path by path (``GRT_RESISTANCE``, ``GRT_CAP_SCALE`` try
+       other wire values), and the extraction's wire and via resistance per
+       layer against the platform's
+   * - ``make congestion-markers``
+     - the global-route congestion markers that a database keeps
+       (``CONGESTION_ODB``, default the closed base), with the SRAMs beside
+       each; fails on a database without them
+   * - ``make readme-picture``
+     - the layout picture of a database (``README_ODB``): macros, cell density
+       and the pins on each edge
+   * - ``make integration-tables``
+     - the pin, supply and scan tables of the integration notes, from a database
+   * - ``make eco-limits``
+     - the ECO level's configuration against the locked limits: only the 7.5 ns
+       period, its uncertainty, the crossing bound and the workload's period may
+       differ
+   * - ``make close``, ``reroute``
+     - the base's closure stage at 7.8 ns on make final's database (a port
+       register more than 0.35 ns late gets its clock buffer one level up the
+       tree, then setup in the functional mode with 0.3 ns in hand, slew,
+       capacitance, hold and antennas, and an incremental route), into the
+       database that the base sign-off reads; ``make reroute`` routes again the
+       nets that its route left in violation at a macro's edge
+   * - ``make eco``, ``eco-report``, ``eco-grid``, ``antenna-strict``
+     - the 7.5 ns ECO revision from the closed base (fresh guides, buffers on
+       weak drivers of long nets, setup and hold repair, incremental route), its
+       report, its supply-shape check against the base, and the kit's antenna
+       deck with diodes counted only where they join (fails over a ratio of 220)
+   * - ``make signoff-eco``
+     - the ECO stage, its checks and the ECO level's sign-off run
+   * - ``make pause``, ``pause-patch``, ``pause-equiv``, ``pause-synth``, ``pause-sources``
+     - the port-pause revision: patched copies of the RTL, model and bench,
+       their synthesis, the hand-written netlist patch, sign-off's equiv check
+       on it before placement, and the ECO stage on the patched database
+   * - ``make signoff-pause``, ``check-floorplan-pause``, ``scan-shift-pause``, ``insertion-delay-pause``, ``pause-model``, ``pause-bench``, ``pause-seeds``
+     - the pause level's build, own checks and sign-off run, and its checks on
+       the patched sources
+   * - ``make signoff``
+     - every stage to GDS, the closure stage, then the base's own checks and
+       sign-off run beside ``make eco``, ``signoff-eco-level`` and
+       ``signoff-pause`` (``SIGNOFF_ARGS=--record`` renews ``signoff.csv``);
+       any miss fails it at the end
