@@ -436,8 +436,10 @@ that sets a port's bit, at most three of that port's commands are still
 transferred, and after the acknowledge of the clearing write the port's next
 command is offered three cycles later at the earliest. The pins, their order,
 the outline, the macros, the power grid and the clock tree are those of the
-7.5 ns revision, so the LEF abstract does not change. The Liberty models,
-SPEF, netlists, SDCs and GDS do, and come from ``make views-pause``.
+7.5 ns revision, so the LEF abstract does not change: ``make views-pause``
+and ``make views-eco`` wrote the same file byte for byte, and every read-back
+of both passed. The Liberty models, SPEF, netlists and GDS change, and come
+from ``make views-pause``.
 
 The base was built without spare cells, so no change on these steppings can be
 metal-only: every functional ECO adds cells and takes every layer, as this one

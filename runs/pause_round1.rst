@@ -111,6 +111,12 @@ the check counted every cell whose name begins ``sg13g2_dl`` as a latch,
 which takes in the routed database's ``sg13g2_dlygate*`` delay cells. It now
 counts ``sg13g2_dl[hl]*`` latches only.
 
+``make eco-limits`` holds the pause configuration to the limits file with
+its own design file and netlist (``--design eco/pause_design.json --synth``
+the patched synthesis). A copy with ``max_delay_ns = 7.8`` failed with
+"timing.max_delay_ns: 7.8, expected 7.5", and a copy naming ``design.json``
+failed with "design: 'design.json', expected 'eco/pause_design.json'".
+
 Not checked
 -----------
 
