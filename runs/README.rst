@@ -398,6 +398,16 @@ does not apply. Each name links to its record in this folder.
      - --
      - --
      - 22 of 29,022 points on random cycles: registers without reset that only load zero
+   * - release_1_1
+     - clean clone of 5547bb2, fast-forwarded to 70cfc88 before sign-off
+     - make signoff NUM_CORES=8 SIGNOFF_ARGS=--release, all three levels
+     - +0.19391, +0.029708, +0.046281
+     - 0
+     - +0.049963, +0.05015, +0.049746
+     - 0
+     - 0
+     - --
+     - exit 0 in 176 min; SIGNOFF PASS at each level with --release (30, 31, 31 passed); DEF files and netlists byte for byte those of this project's own build
    * - `pause_try1, pause_record <pause_round1.rst>`_
      - 5547bb2
      - port-pause revision, patch, ECO stage and route

@@ -22,7 +22,8 @@ Base figures come from sign-off run `full_skew` (RTL of `d71c5b0`, flow and
 closure stage of `56d1096`) and 7.5 ns figures from run `eco_r2` (ECO stage of
 `033b011`), unless a cell names another run or make target. `runs/README.rst`
 leads from each run to its record. Port-pause figures come from run
-`pause_record` on the build of `5547bb2` (record Port pause, first round).
+`pause_record` on the build of `5547bb2` (record Port pause, first round), and
+run `release_1_1` repeated all three columns' sign-off figures.
 
 | target | limit | base, 7.8 ns | timing ECO, 7.5 ns | port pause, 7.5 ns |
 |---|---|---|---|---|
@@ -51,14 +52,19 @@ leads from each run to its record. Port-pause figures come from run
 
 ## Release
 
-Release 1.1 adds the port-pause level to the two levels of release 1.0. Its
-build inputs are those of commit `5547bb2`, and `runs/signoff.csv` carries the
-pause level's figures from run `pause_record` (SIGNOFF PASS, 30 passed).
-A clean clone of `5547bb2` with an empty build folder runs `make signoff
-NUM_CORES=8 SIGNOFF_ARGS=--release`, fast-forwarded before any sign-off run
-to the commit that adds those figures, which changes no build input. That run
-has not ended at this commit, so release 1.1 is not yet signed off at all
-three levels with `--release`.
+Release 1.1 is commit `5547bb2` (every build input), with the pause level's
+figures in `runs/signoff.csv` from commit `70cfc88`. A clean clone of
+`5547bb2` with an empty build folder and the locked limits beside it,
+fast-forwarded to `70cfc88` during its first flow stage and before any
+sign-off run (that commit changes no build input), ran `make signoff
+NUM_CORES=8 SIGNOFF_ARGS=--release` to exit 0 in 176 minutes (run
+`release_1_1`). All three levels printed SIGNOFF PASS with `--release`:
+`xhci_sched` 30 passed (+0.19391 ns, 74.438 mW), `xhci_sched_eco` 31 passed
+(+0.029708 ns, 77.49 mW) and `xhci_sched_pause` 31 passed (+0.046281 ns,
+77.533 mW), record and lock included, and every own check of the three
+branches passed. The DEF files and netlists of the base, closed, 7.5 ns and
+port-pause databases are byte for byte those of this project's own build of
+the same inputs.
 
 Release 1.0 is commit `1dd065b`, with the figures of the base and 7.5 ns
 columns above (runs `full_skew` and `eco_r2`). In a clean clone of `96e3fb5`,
