@@ -64,7 +64,10 @@ NUM_CORES=8 SIGNOFF_ARGS=--release` to exit 0 in 176 minutes (run
 77.533 mW), record and lock included, and every own check of the three
 branches passed. The DEF files and netlists of the base, closed, 7.5 ns and
 port-pause databases are byte for byte those of this project's own build of
-the same inputs.
+the same inputs. Since release 1.0 the base's and 7.5 ns revision's build
+inputs have changed only by a branch of `eco/close.tcl` that their empty
+`ECO_FILL_LIST` skips. The files of release 1.0's own run were not on the
+machine of this run, so they were not compared with it file by file.
 
 Release 1.0 is commit `1dd065b`, with the figures of the base and 7.5 ns
 columns above (runs `full_skew` and `eco_r2`). In a clean clone of `96e3fb5`,
