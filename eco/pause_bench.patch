@@ -17,7 +17,7 @@ diff -ru a/tb/xhci_sched_tb.sv b/tb/xhci_sched_tb.sv
    bit checks_on = 1'b0;
    int fifo_depth = 0;
    string test_name = "workload";
-@@ -806,6 +808,81 @@
+@@ -821,6 +823,81 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -99,7 +99,7 @@ diff -ru a/tb/xhci_sched_tb.sv b/tb/xhci_sched_tb.sv
    // reset tracking
  
    int core_fall = 1;
-@@ -848,6 +925,7 @@
+@@ -863,6 +940,7 @@
    logic [63:0] bd_wait = '0;
    int b_first = 0;
    int req_start = 0;
@@ -107,7 +107,7 @@ diff -ru a/tb/xhci_sched_tb.sv b/tb/xhci_sched_tb.sv
    bit req_q = 1'b0;
    bit ack_q = 1'b0;
    int acks = 0;
-@@ -858,6 +936,7 @@
+@@ -873,6 +951,7 @@
    int win_credits = 0;
    int win_cycles = 0;
    int win_port [4];
@@ -115,7 +115,7 @@ diff -ru a/tb/xhci_sched_tb.sv b/tb/xhci_sched_tb.sv
    int win_held = 0;
    int win_max_flight = 0;
    int win_min_host = 1000;
-@@ -882,6 +961,9 @@
+@@ -898,6 +977,9 @@
      core_pin_q = core_rst_n;
  
      if (checks_on) begin
@@ -125,7 +125,7 @@ diff -ru a/tb/xhci_sched_tb.sv b/tb/xhci_sched_tb.sv
        // quiet ports while in core reset
        if (core_ports_blocked()) begin
          if (burst_valid)
-@@ -908,6 +990,7 @@
+@@ -924,6 +1006,7 @@
          if (burst_ready) begin
            if (win_on)
              win_bursts++;
@@ -133,7 +133,7 @@ diff -ru a/tb/xhci_sched_tb.sv b/tb/xhci_sched_tb.sv
            on_burst(burst_data, b_first);
          end
        end
-@@ -937,8 +1020,10 @@
+@@ -955,8 +1038,10 @@
        end
  
        // register port protocol
@@ -145,7 +145,7 @@ diff -ru a/tb/xhci_sched_tb.sv b/tb/xhci_sched_tb.sv
        if (reg_ack) begin
          acks++;
          if (first_ack < 0)
-@@ -1134,8 +1219,10 @@
+@@ -1154,8 +1239,10 @@
          credits_epoch[p]++;
          credits_since[p]++;
          last_activity = cyc;
@@ -157,7 +157,7 @@ diff -ru a/tb/xhci_sched_tb.sv b/tb/xhci_sched_tb.sv
          if (cyc >= credit_quiet_from && cyc <= credit_quiet_to)
            fail($sformatf("hdr%0d_credit returned while the FIFO read side is in core reset", p));
          if (fifo_depth > 0 && lcredit[p] > fifo_depth)
-@@ -1197,8 +1284,14 @@
+@@ -1217,8 +1304,14 @@
    logic [11:0] ra_addr = 12'h0;
    logic [31:0] ra_wdata = 32'h0;
    logic [31:0] ra_rdata = 32'h0;
@@ -172,7 +172,7 @@ diff -ru a/tb/xhci_sched_tb.sv b/tb/xhci_sched_tb.sv
      if (reg_req && reg_ack) begin
        ra_rdata = reg_rdata;
        ra_done = ra_done + 1;
-@@ -1207,7 +1300,7 @@
+@@ -1227,7 +1320,7 @@
        reg_addr <= 12'h0;
        reg_wdata <= 32'h0;
      end
@@ -181,7 +181,7 @@ diff -ru a/tb/xhci_sched_tb.sv b/tb/xhci_sched_tb.sv
        reg_req <= 1'b1;
        reg_write <= ra_wr;
        reg_addr <= ra_addr;
-@@ -1316,7 +1409,8 @@
+@@ -1336,7 +1429,8 @@
    endtask
  
    function automatic bit port_settled(int p);
@@ -191,7 +191,7 @@ diff -ru a/tb/xhci_sched_tb.sv b/tb/xhci_sched_tb.sv
    endfunction
  
    function automatic bit eligible_word(logic [47:0] w);
-@@ -1349,6 +1443,7 @@
+@@ -1369,6 +1463,7 @@
        end
      end
      retire_all(1'b1);
@@ -199,7 +199,7 @@ diff -ru a/tb/xhci_sched_tb.sv b/tb/xhci_sched_tb.sv
    endtask
  
    task automatic send_hdr(int p, logic [39:0] h, int gap = 0, int tag = 0);
-@@ -1506,6 +1601,9 @@
+@@ -1526,6 +1621,9 @@
      exp_stale = 0;
      dropped_exact = 1'b1;
      stage_valid = 1'b0;
@@ -209,7 +209,7 @@ diff -ru a/tb/xhci_sched_tb.sv b/tb/xhci_sched_tb.sv
    endtask
  
    // core reset pin low for n core cycles, changed between edges
-@@ -1852,8 +1950,10 @@
+@@ -1887,8 +1985,10 @@
      win_max_flight = 0;
      win_min_host = 1000;
      win_fifo_low = 0;
@@ -221,16 +221,16 @@ diff -ru a/tb/xhci_sched_tb.sv b/tb/xhci_sched_tb.sv
      @(posedge core_clk);
      win_on = 1'b1;
      win_first = cyc;
-@@ -1874,7 +1974,7 @@
-   task automatic t_workload();
-     real event_rate;
+@@ -1911,7 +2011,7 @@
      real burst_rate;
+     real rotation_event;
+     real rotation_burst;
 -    watchdog = 16000;
 +    watchdog = test_base + 16000;
      for (int p = 0; p < 4; p++) begin
        setup_set(p, 8 * p, 8, 1, 4, 3, 25);
        for (int k = 0; k < 6; k++)
-@@ -1988,7 +2088,7 @@
+@@ -2188,7 +2288,7 @@
  
    task automatic t_stream_one();
      logic [47:0] w;
@@ -239,7 +239,7 @@ diff -ru a/tb/xhci_sched_tb.sv b/tb/xhci_sched_tb.sv
      stream_setup();
      setup_set(1, 16, 8, 1, 3, 0, 0);
      wait_mq_empty();
-@@ -2011,7 +2111,7 @@
+@@ -2211,7 +2311,7 @@
    endtask
  
    task automatic t_stream_two();
@@ -248,7 +248,7 @@ diff -ru a/tb/xhci_sched_tb.sv b/tb/xhci_sched_tb.sv
      stream_setup();
      setup_set(0, 0, 8, 5, 3, 0, 0);
      setup_set(3, 40, 8, 5, 3, 0, 0);
-@@ -2027,7 +2127,7 @@
+@@ -2227,7 +2327,7 @@
      int worst;
      int count;
      logic [47:0] w;
@@ -257,7 +257,7 @@ diff -ru a/tb/xhci_sched_tb.sv b/tb/xhci_sched_tb.sv
      for (int p = 0; p < 4; p++) begin
        for (int k = 0; k < 4; k++) begin
          int ctx;
-@@ -2191,7 +2291,7 @@
+@@ -2391,7 +2491,7 @@
      int lat_ctxs [$];
      logic [47:0] w;
      long_chains();
@@ -266,7 +266,7 @@ diff -ru a/tb/xhci_sched_tb.sv b/tb/xhci_sched_tb.sv
      for (int p = 0; p < 4; p++) begin
        for (int k = 0; k < 4; k++) begin
          int ctx;
-@@ -2286,7 +2386,7 @@
+@@ -2486,7 +2586,7 @@
      int hot [4][$];
      int fill0 [$];
      logic [47:0] w;
@@ -275,7 +275,7 @@ diff -ru a/tb/xhci_sched_tb.sv b/tb/xhci_sched_tb.sv
  
      // bank 3 contexts on every port, with work clear and no host credits
      for (int p = 0; p < 4; p++)
-@@ -2788,7 +2888,7 @@
+@@ -2988,7 +3088,7 @@
      int y;
      int z;
      logic [47:0] w;
@@ -284,7 +284,7 @@ diff -ru a/tb/xhci_sched_tb.sv b/tb/xhci_sched_tb.sv
      host_return(0, 255);
      host_return(2, 255);
      wait_mq_empty();
-@@ -2991,7 +3091,7 @@
+@@ -3191,7 +3291,7 @@
      int b;
      int tags [$];
      logic [47:0] w;
@@ -293,7 +293,7 @@ diff -ru a/tb/xhci_sched_tb.sv b/tb/xhci_sched_tb.sv
  
      // device credits run out
      x = ctx_of(2, 3);
-@@ -3459,7 +3559,7 @@
+@@ -3659,7 +3759,7 @@
    task automatic t_backpressure();
      int idle [4][$];
      logic [47:0] w;
@@ -302,7 +302,7 @@ diff -ru a/tb/xhci_sched_tb.sv b/tb/xhci_sched_tb.sv
      for (int p = 0; p < 4; p++)
        host_return(p, 255);
      setup_set(0, 0, 4, 2, 3, 2, 0);
-@@ -3537,7 +3637,7 @@
+@@ -3737,7 +3837,7 @@
      int cs [$];
      int ctx;
      int x;
@@ -311,7 +311,7 @@ diff -ru a/tb/xhci_sched_tb.sv b/tb/xhci_sched_tb.sv
  
      // status and read-only registers
      expect_reg(A_STATUS, 32'h1F01, {19'h0, 5'(fifo_depth), 8'h01}, "STATUS");
-@@ -3654,7 +3754,7 @@
+@@ -3854,7 +3954,7 @@
      // undefined addresses
      for (int i = 0; i < 10; i++) begin
        logic [11:0] a;
@@ -320,7 +320,7 @@ diff -ru a/tb/xhci_sched_tb.sv b/tb/xhci_sched_tb.sv
            i == 5 ? 12'h070 : i == 6 ? 12'h080 : i == 7 ? 12'h100 : i == 8 ? 12'h7F0 : 12'hFFC;
        reg_wr(a, 32'hFFFF_FFFF);
        expect_reg(a, 32'hFFFF_FFFF, 32'h0, $sformatf("undefined address %h", a));
-@@ -3662,6 +3762,15 @@
+@@ -3862,6 +3962,15 @@
      expect_reg(A_INDEX, 32'h7FF, 32'h5A5, "CTX_INDEX after undefined writes");
      expect_reg(A_LO, 32'hFFFF_FFFF, 32'hDEAD_BEEF, "CTX_DATA_LO after undefined writes");
  
@@ -336,7 +336,7 @@ diff -ru a/tb/xhci_sched_tb.sv b/tb/xhci_sched_tb.sv
      // context words through the window
      for (int i = 0; i < 24; i++) begin
        int st;
-@@ -3798,7 +3907,7 @@
+@@ -3998,7 +4107,7 @@
      logic [31:0] d;
      logic [47:0] w;
      int ctxs [$];
@@ -345,7 +345,7 @@ diff -ru a/tb/xhci_sched_tb.sv b/tb/xhci_sched_tb.sv
  
      for (int p = 0; p < 4; p++) begin
        setup_set(p, 8 * p, 4, 1, 3, 3, 25);
-@@ -3921,7 +4030,7 @@
+@@ -4121,7 +4230,7 @@
      int parked [4];
      logic [47:0] w;
      int t;
@@ -354,7 +354,7 @@ diff -ru a/tb/xhci_sched_tb.sv b/tb/xhci_sched_tb.sv
      for (int p = 0; p < 4; p++) begin
        setup_set(p, 8 * p, 2, 2, 2, 0, 0);
        for (int k = 0; k < 4; k++)
-@@ -3992,6 +4101,558 @@
+@@ -4192,6 +4301,558 @@
      check_rest("after the link resets", 1'b1);
    endtask
  
@@ -913,7 +913,7 @@ diff -ru a/tb/xhci_sched_tb.sv b/tb/xhci_sched_tb.sv
    // ---------------------------------------------------------------- directed case files
  
    logic [127:0] case_mem [0:4095];
-@@ -4131,6 +4792,47 @@
+@@ -4331,6 +4992,48 @@
      endcase
    endtask
  
@@ -939,6 +939,7 @@ diff -ru a/tb/xhci_sched_tb.sv b/tb/xhci_sched_tb.sv
 +  task automatic run_test(string name);
 +    case (name)
 +      "workload": t_workload();
++      "rotation": t_rotation();
 +      "stream_one": t_stream_one();
 +      "stream_two": t_stream_two();
 +      "latency": t_latency();
@@ -961,12 +962,13 @@ diff -ru a/tb/xhci_sched_tb.sv b/tb/xhci_sched_tb.sv
    task automatic reset_bench_state();
      te_on = 1'b0;
      te_fixed_status = 1'b1;
-@@ -4215,21 +4917,30 @@
+@@ -4417,22 +5120,30 @@
        x_expect_reg(A_STATUS, 32'h1, 32'h1, "STATUS after the directed case");
        reset_bench_state();
      end
 -    case (test_name)
 -      "workload": t_workload();
+-      "rotation": t_rotation();
 -      "stream_one": t_stream_one();
 -      "stream_two": t_stream_two();
 -      "latency": t_latency();

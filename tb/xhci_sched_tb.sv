@@ -552,6 +552,7 @@ module xhci_sched_tb;
   logic [31:0] te_word [NTE];
   bit te_used [NTE];
   int te_count = 0;
+  bit te_spread = 1'b0;
 
   // manual completion words and host returns
   logic [31:0] mq [$];
@@ -571,6 +572,20 @@ module xhci_sched_tb;
         te_count++;
         return;
       end
+  endfunction
+
+  // The completion port takes one word a cycle, so completions fall behind
+  // bursts of one packet. With te_spread the port with the most bursts in
+  // flight is served first, so that no port runs out of tags while the
+  // others have plenty.
+  function automatic bit te_before(int i, int j);
+    int flight_i;
+    int flight_j;
+    flight_i = inflight_n[te_word[i][2:1]];
+    flight_j = inflight_n[te_word[j][2:1]];
+    if (te_spread && flight_i != flight_j)
+      return flight_i > flight_j;
+    return te_due[i] < te_due[j];
   endfunction
 
   task automatic on_burst(logic [63:0] bd, int first);
@@ -863,6 +878,7 @@ module xhci_sched_tb;
   int win_min_host = 1000;
   int win_fifo_low = 0;
   int win_first = 0;
+  int win_doorbells = 0;
 
   always @(posedge core_clk) begin
     cyc = cyc + 1;
@@ -932,6 +948,8 @@ module xhci_sched_tb;
       if (db_valid && db_ready) begin
         if (first_db < 0)
           first_db = cyc;
+        if (win_on)
+          win_doorbells++;
         on_doorbell(db_data);
         void'(dq.pop_front());
       end
@@ -988,7 +1006,7 @@ module xhci_sched_tb;
         best = -1;
         if (te_count > 0)
           for (int i = 0; i < NTE; i++)
-            if (te_used[i] && te_due[i] <= cyc && (best < 0 || te_due[i] < te_due[best]))
+            if (te_used[i] && te_due[i] <= cyc && (best < 0 || te_before(i, best)))
               best = i;
         if (best >= 0) begin
           w = te_word[best];
@@ -1103,6 +1121,8 @@ module xhci_sched_tb;
   endtask
 
   function automatic logic [39:0] gen_header(int p);
+    if (gen_mode == 3)
+      return gen_rotation(p);
     return gen_mode == 1 ? gen_workload(p) : gen_stream(p);
   endfunction
 
@@ -1687,6 +1707,20 @@ module xhci_sched_tb;
     return filler(p);
   endfunction
 
+  // an ERDY or ACK for any context of the port, so that the port sends in
+  // every link cycle in which it holds a credit
+  function automatic logic [39:0] gen_rotation(int p);
+    int start;
+    start = rndr(gen_n[p] > 0 ? gen_n[p] : 1);
+    for (int k = 0; k < gen_n[p]; k++) begin
+      int c;
+      c = gen_ctx[p][(start + k) % gen_n[p]];
+      if (pn[c] < NPEND - 4)
+        return mkh(rndr(100) < 80 ? 2 : 0, c, rndr(32), 16 + rndr(16), rndr(65536));
+    end
+    return filler(p);
+  endfunction
+
   task automatic gen_stop();
     for (int p = 0; p < 4; p++)
       gen_on[p] = 1'b0;
@@ -1847,6 +1881,7 @@ module xhci_sched_tb;
   task automatic start_window();
     win_bursts = 0;
     win_credits = 0;
+    win_doorbells = 0;
     win_cycles = 0;
     win_held = 0;
     win_max_flight = 0;
@@ -1874,6 +1909,8 @@ module xhci_sched_tb;
   task automatic t_workload();
     real event_rate;
     real burst_rate;
+    real rotation_event;
+    real rotation_burst;
     watchdog = 16000;
     for (int p = 0; p < 4; p++) begin
       setup_set(p, 8 * p, 8, 1, 4, 3, 25);
@@ -1897,16 +1934,16 @@ module xhci_sched_tb;
     start_window();
     wait_cycles(2100);
     stop_window();
-    event_rate = 100.0 * real'(win_credits) / real'(win_cycles);
+    event_rate = 100.0 * real'(win_credits + win_doorbells) / real'(win_cycles);
     burst_rate = 100.0 * real'(win_bursts) / real'(win_cycles);
     $display("workload window of %0d cycles: %0d credits returned, %0d bursts (ports %0d %0d %0d %0d), %0d fillers",
              win_cycles, win_credits, win_bursts, win_port[0], win_port[1], win_port[2], win_port[3], gen_fill);
-    $display("FIGURE event_rate_pct %0.2f", event_rate);
-    $display("FIGURE burst_rate_pct %0.2f", burst_rate);
+    $display("FIGURE mixed_event_rate_pct %0.2f", event_rate);
+    $display("FIGURE mixed_burst_rate_pct %0.2f", burst_rate);
     if (event_rate < 99.0)
-      fail($sformatf("event rate %0.2f%% is below 99%%", event_rate));
+      fail($sformatf("mixed traffic: event rate %0.2f%% is below 99%%", event_rate));
     if (burst_rate < 99.0)
-      fail($sformatf("burst rate %0.2f%% is below 99%%", burst_rate));
+      fail($sformatf("mixed traffic: burst rate %0.2f%% is below 99%%", burst_rate));
     for (int p = 0; p < 4; p++)
       if (win_port[p] < win_bursts / 8)
         fail($sformatf("port %0d got only %0d of %0d bursts in the window", p, win_port[p], win_bursts));
@@ -1936,6 +1973,169 @@ module xhci_sched_tb;
         doorbell(known_list[i], rndr(65536));
     check_rest("workload", 1'b1);
     check_some("workload", 24);
+
+    // Rotation traffic from a fresh core. The transfer engine model stops
+    // first, because it would return host credits during the sweep.
+    reset_bench_state();
+    pulse_core_reset(4);
+    expect_reg(A_STATUS, 32'h1, 32'h1, "STATUS before the rotation traffic");
+    rotation_phase(rotation_event, rotation_burst);
+    $display("FIGURE event_rate_pct %0.2f", rotation_event < event_rate ? rotation_event : event_rate);
+    $display("FIGURE burst_rate_pct %0.2f", rotation_burst < burst_rate ? rotation_burst : burst_rate);
+  endtask
+
+  // ---------------------------------------------------------------- rotation
+
+  // Every port has two control chains of two and six bulk chains of four,
+  // whose contexts take one packet a burst, so every grant rotates its chain
+  // and needs a refill. The links send ERDYs and ACKs at their full rate.
+  // Variant a places the contexts at random, b puts exactly 14 in every
+  // bank, and c sends the headers and doorbells to idle contexts instead, so
+  // that no event meets a granted one.
+
+  int rotation_variant = 0;
+  bit rotation_taken [NCTX];
+  int rotation_backlog = 0;
+
+  function automatic int rotation_index(int bank);
+    int ctx;
+    do
+      ctx = ctx_of(rndr(64), 1 + rndr(31));
+    while (rotation_taken[ctx] || (bank >= 0 && bank_of(ctx) != bank));
+    rotation_taken[ctx] = 1'b1;
+    return ctx;
+  endfunction
+
+  task automatic rotation_setup();
+    int per_bank [8];
+    for (int c = 0; c < NCTX; c++)
+      rotation_taken[c] = 1'b0;
+    for (int b = 0; b < 8; b++)
+      per_bank[b] = 0;
+
+    // 28 contexts a port, every seventh of them control, written while no
+    // port has host credits so that the chains fill in append order
+    for (int p = 0; p < 4; p++) begin
+      int banks [28];
+      int n;
+      n = 0;
+      for (int b = 0; b < 8; b++)
+        for (int k = 0; k < (b % 2 == p % 2 ? 4 : 3); k++) begin
+          banks[n] = b;
+          n++;
+        end
+      for (int i = 27; i > 0; i--) begin
+        int j;
+        int b;
+        j = rndr(i + 1);
+        b = banks[i];
+        banks[i] = banks[j];
+        banks[j] = b;
+      end
+      for (int i = 0; i < 28; i++) begin
+        int ctx;
+        ctx = rotation_index(rotation_variant == 1 ? banks[i] : -1);
+        ctx_write(ctx, mkw(S_READY, p, i % 7 == 0, 0, 31, rndr(65536), 1, rndr(32)));
+        per_bank[bank_of(ctx)]++;
+        if (rotation_variant != 2) begin
+          gen_ctx[p][gen_n[p]] = ctx;
+          gen_n[p]++;
+        end
+      end
+    end
+    if (rotation_variant == 2)
+      for (int p = 0; p < 4; p++)
+        for (int i = 0; i < 16; i++) begin
+          int ctx;
+          ctx = rotation_index(-1);
+          ctx_write(ctx, mkw(S_IDLE, p, rndr(2), rndr(16), rndr(32), rndr(65536), rndr(2), rndr(32)));
+          gen_ctx[p][gen_n[p]] = ctx;
+          gen_n[p]++;
+        end
+    $display("rotation variant %s: granted contexts per bank %0d %0d %0d %0d %0d %0d %0d %0d",
+             rotation_variant == 0 ? "a" : (rotation_variant == 1 ? "b" : "c"), per_bank[0], per_bank[1],
+             per_bank[2], per_bank[3], per_bank[4], per_bank[5], per_bank[6], per_bank[7]);
+    if (rotation_variant == 1)
+      for (int b = 0; b < 8; b++)
+        if (per_bank[b] != 14)
+          fail($sformatf("bench: %0d rotation contexts in bank %0d, not 14", per_bank[b], b));
+  endtask
+
+  // cycles with a doorbell in about one in fifty
+  task automatic rotation_cycles(int n);
+    repeat (n) begin
+      if (rndr(100) < 2) begin
+        int p;
+        int ctx;
+        p = rndr(4);
+        ctx = gen_ctx[p][rndr(gen_n[p])];
+        if (pn[ctx] < NPEND - 4)
+          doorbell(ctx, rndr(65536));
+      end
+      if (win_on && te_count > rotation_backlog)
+        rotation_backlog = te_count;
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic rotation_phase(output real event_rate, output real burst_rate);
+    watchdog = cyc + 16000;
+    for (int p = 0; p < 4; p++)
+      expect_reg(A_HOST + 12'(4 * p), 32'hFF, 32'h0, "HOST_CREDITS before the rotation traffic");
+    rotation_setup();
+
+    // the transfer engine keeps every port in host credits and tags
+    te_on = 1'b1;
+    te_lat_min = 4;
+    te_lat_max = 4;
+    te_fixed_status = 1'b1;
+    te_status = 0;
+    te_spread = 1'b1;
+    ready_mode = 1;
+    for (int p = 0; p < 4; p++)
+      host_return(p, 255);
+    while (mq.size() > 0)
+      @(posedge core_clk);
+    auto_host = 1'b1;
+    auto_host_floor = 40;
+    gen_mode = 3;
+    for (int p = 0; p < 4; p++)
+      gen_on[p] = 1'b1;
+
+    rotation_cycles(400);
+    rotation_backlog = 0;
+    start_window();
+    rotation_cycles(2500);
+    stop_window();
+    event_rate = 100.0 * real'(win_credits + win_doorbells) / real'(win_cycles);
+    burst_rate = 100.0 * real'(win_bursts) / real'(win_cycles);
+    $display("rotation window of %0d cycles: %0d credits returned, %0d doorbells, %0d bursts (ports %0d %0d %0d %0d), at most %0d completions waiting",
+             win_cycles, win_credits, win_doorbells, win_bursts, win_port[0], win_port[1], win_port[2],
+             win_port[3], rotation_backlog);
+    $display("FIGURE rotation_event_rate_pct %0.2f", event_rate);
+    $display("FIGURE rotation_burst_rate_pct %0.2f", burst_rate);
+    if (event_rate < 99.0)
+      fail($sformatf("rotation traffic: event rate %0.2f%% is below 99%%", event_rate));
+    if (burst_rate < 99.0)
+      fail($sformatf("rotation traffic: burst rate %0.2f%% is below 99%%", burst_rate));
+    if (win_min_host <= 0 || win_max_flight > 60)
+      fail($sformatf("rotation traffic: a port came near the end of its host credits or tags (host credits down to %0d, %0d bursts in flight)",
+                     win_min_host, win_max_flight));
+    for (int p = 0; p < 4; p++)
+      if (win_port[p] < win_bursts / 8)
+        fail($sformatf("rotation traffic: port %0d got only %0d of %0d bursts in the window", p, win_port[p],
+                       win_bursts));
+
+    // the granted contexts run out of credits and leave their chains
+    gen_stop();
+    check_rest("rotation", 1'b1);
+    check_known("rotation");
+  endtask
+
+  task automatic t_rotation();
+    real event_rate;
+    real burst_rate;
+    rotation_phase(event_rate, burst_rate);
   endtask
 
   // ---------------------------------------------------------------- streams
@@ -4136,6 +4336,7 @@ module xhci_sched_tb;
     te_fixed_status = 1'b1;
     te_status = 0;
     te_re_pct = 0;
+    te_spread = 1'b0;
     ready_mode = 1;
     auto_host = 1'b0;
     for (int p = 0; p < 4; p++) begin
@@ -4206,6 +4407,7 @@ module xhci_sched_tb;
     void'($value$plusargs("seed=%d", seed));
     rng_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
     void'(rnd());
+    rotation_variant = seed % 3;
 
     power_on();
     if ($value$plusargs("case=%s", case_file)) begin
@@ -4217,6 +4419,7 @@ module xhci_sched_tb;
     end
     case (test_name)
       "workload": t_workload();
+      "rotation": t_rotation();
       "stream_one": t_stream_one();
       "stream_two": t_stream_two();
       "latency": t_latency();

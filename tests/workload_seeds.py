@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Workload run of the testbench on other seeds, with the event and burst rates of each."""
+"""Workload run of the testbench on other seeds, with the event and burst rates of each and of both of its phases."""
 
 import argparse
 import json
@@ -86,18 +86,29 @@ if status != 0:
 
 # Runs
 workload = next(p for p in bench["plusargs"] if "+test=workload" in p.split()).split()
-figure_line = re.compile(r"^FIGURE (event_rate_pct|burst_rate_pct) ([0-9.]+)$")
+# The run prints each phase's rates and, as event_rate_pct and burst_rate_pct, the lower of the two phases
+figure_names = ["event_rate_pct", "burst_rate_pct", "rotation_event_rate_pct", "rotation_burst_rate_pct",
+                "mixed_event_rate_pct", "mixed_burst_rate_pct"]
+figure_line = re.compile(r"^FIGURE (" + "|".join(figure_names) + r") ([0-9.]+)$")
+variant_line = re.compile(r"^rotation variant ([abc]):")
 window_line = re.compile(r"^window: cycles ([0-9]+) to ([0-9]+)$")
 
 
 def trace_summary(lines):
-    first, last = None, None
+    windows = []
     for line in lines:
         match = window_line.match(line)
         if match:
-            first, last = int(match.group(1)), int(match.group(2))
-    if first is None:
+            windows.append((int(match.group(1)), int(match.group(2))))
+    if not windows:
         return ["  no window line in the trace"]
+    summary = []
+    for first, last in windows:
+        summary += window_summary(lines, first, last)
+    return summary
+
+
+def window_summary(lines, first, last):
     stalls = {}
     reads_a = [0] * 8
     reads_b = [0] * 8
@@ -126,6 +137,7 @@ def trace_summary(lines):
 
 
 results = []
+print("Event and burst rates in percent, the lower of the two phases, then the rotation and the mixed phase's own")
 for seed in args.seeds:
     run = [str(out / "obj" / "bench")] + workload + [f"+seed={seed}", f"+period_ns={period}"]
     try:
@@ -144,31 +156,41 @@ for seed in args.seeds:
     verdict = "BENCH PASS" if verdicts[-1:] == ["BENCH PASS"] else ("BENCH FAIL" if verdicts else "no verdict")
     errors = [line for line in lines if line.startswith("BENCH FAIL") and not line.endswith(" errors")]
     other_errors = [line for line in errors if not re.search(r"(event|burst) rate [0-9.]+% is below 99%", line)]
-    results.append((seed, figures.get("event_rate_pct"), figures.get("burst_rate_pct"), verdict, other_errors))
-    event = f"{figures['event_rate_pct']:6.2f}" if "event_rate_pct" in figures else "     -"
-    burst = f"{figures['burst_rate_pct']:6.2f}" if "burst_rate_pct" in figures else "     -"
-    print(f"seed {seed:3d}  event_rate_pct {event}  burst_rate_pct {burst}  {verdict}")
+    variants = [match.group(1) for match in map(variant_line.match, lines) if match]
+    variant = variants[-1] if variants else None
+    results.append((seed, figures, variant, verdict, other_errors))
+    shown = {name: f"{figures[name]:6.2f}" if name in figures else "     -" for name in figure_names}
+    print(f"seed {seed:3d}  variant {variant or '-'}  event_rate_pct {shown['event_rate_pct']}  "
+          f"burst_rate_pct {shown['burst_rate_pct']}  rotation {shown['rotation_event_rate_pct']} "
+          f"{shown['rotation_burst_rate_pct']}  mixed {shown['mixed_event_rate_pct']} {shown['mixed_burst_rate_pct']}  "
+          f"{verdict}")
     if args.trace:
         print("\n".join(trace_summary(lines)))
 
 # Verdict
 problems = []
-for seed, event, burst, verdict, other_errors in results:
-    if event is None or burst is None:
-        problems.append(f"seed {seed} printed no rate figures")
-        continue
-    if event < args.threshold:
-        problems.append(f"seed {seed} event rate {event:.2f}% is below {args.threshold:g}%")
-    if burst < args.threshold:
-        problems.append(f"seed {seed} burst rate {burst:.2f}% is below {args.threshold:g}%")
+for seed, figures, variant, verdict, other_errors in results:
+    missing = [name for name in figure_names if name not in figures]
+    if missing:
+        problems.append(f"seed {seed} printed no {', '.join(missing)}")
+    if variant is None:
+        problems.append(f"seed {seed} printed no rotation variant")
+    for name in ("event_rate_pct", "burst_rate_pct"):
+        if name in figures and figures[name] < args.threshold:
+            problems.append(f"seed {seed} {name.split('_')[0]} rate {figures[name]:.2f}% is below {args.threshold:g}%")
     if verdict == "no verdict":
         problems.append(f"seed {seed} ended without a verdict, see {out / f'seed_{seed}.log'}")
     problems += [f"seed {seed}: {line}" for line in other_errors]
-events = [r[1] for r in results if r[1] is not None]
-bursts = [r[2] for r in results if r[2] is not None]
-if events and bursts:
-    print(f"{len(results)} seeds: event_rate_pct minimum {min(events):.2f} median {statistics.median(events):.2f}, "
-          f"burst_rate_pct minimum {min(bursts):.2f} median {statistics.median(bursts):.2f}")
+for name in figure_names:
+    values = [r[1][name] for r in results if name in r[1]]
+    if values:
+        print(f"{len(values)} seeds: {name} minimum {min(values):.2f} median {statistics.median(values):.2f}")
+for variant in "abc":
+    values = [min(r[1]["rotation_event_rate_pct"], r[1]["rotation_burst_rate_pct"]) for r in results
+              if r[2] == variant and "rotation_event_rate_pct" in r[1] and "rotation_burst_rate_pct" in r[1]]
+    if values:
+        print(f"rotation variant {variant} on {len(values)} seeds: lower rate minimum {min(values):.2f} "
+              f"median {statistics.median(values):.2f}")
 for problem in problems:
     print(f"FAIL: {problem}")
 if problems:
