@@ -229,9 +229,22 @@ to the port's host-buffer credit count, which saturates at 255. Host credits
 are zero after a core reset, so no burst is granted on a port until its first
 host-credit return.
 
-``cpl_ready`` is low while in core reset. It may also be low for a cycle while
-a tracker stores a burst command, and while the queue of context updates from
-completions is full. The transfer engine holds the word until it is taken.
+A word taken in cycle c acts in cycle c + 1, and a ring-empty completion acts
+in the first cycle from c + 1 in which its port's tracker stores no command.
+Call that cycle f. The host-credit count, ``HOST_CREDITS`` and ``IN_FLIGHT``
+change at the end of f. Returned credits already count toward the length of a
+command granted in f, but a port that had no host credit can be granted only
+from f + 1. A freed tag can be allocated from f + 1 (in S2, the cycle after the
+grant), so a command that carries it is offered on ``burst_valid`` from f + 2.
+A port that had no free tag can be granted again from f + 1, and that command
+is offered from f + 3.
+
+``cpl_ready`` is low while in core reset. It is also low while a ring-empty
+completion waits for its port's tracker, and while the queue of context
+updates from completions is full. A tracker stores each command in the cycle
+after S2 allocates its tag, so the wait lasts while that port is granted in
+consecutive cycles, at most 64 cycles because no tag is freed meanwhile. The
+transfer engine holds the word until it is taken.
 
 Doorbells (east edge, ``core_clk``)
 -----------------------------------
@@ -378,7 +391,12 @@ A context write through ``CTX_CMD`` replaces the word except ``listed``, which
 the block always keeps, and ``next``, which it keeps while the context is
 listed. Like any other change, a write that leaves a context ready with work and
 credits appends it if it is not listed. Writing state disabled to a listed
-context leaves it listed until the scheduler drops it from its chain.
+context leaves it listed until the scheduler drops it from its chain. A listed
+context stays on the list it is on until it leaves its chain, whatever
+``port`` and ``class`` a write gives it, and until then its commands carry the
+port of that list and the class of the new word. To change ``port`` or
+``class``, software therefore first writes the context disabled and reads it
+until ``listed`` is 0.
 
 Port pause (third revision)
 ---------------------------
@@ -556,11 +574,14 @@ Collisions
    * - a register write and an event on one context
      - both are slot-A operations and are applied in slot-A order; the order
        between them is free.
-   * - a grant and a host-credit return on one port in the same cycle
-     - both apply: the new count is the old one minus ``length`` plus
-       ``credits``.
-   * - a grant and a completion on one port's tags in the same cycle
-     - both apply. A tag freed in a cycle can be allocated from the next.
+   * - a grant in S2 and a host-credit return that acts in the same cycle
+       on one port
+     - both apply: the new count is min(255, old - ``length`` + ``credits``).
+   * - a grant in S2 and a completion that acts in the same cycle on one
+       port's tags
+     - both apply, and the grant takes another free tag. The first cycle in
+       which the freed tag can be allocated is given under Completions and
+       host-credit returns.
    * - a completion for a free tag
      - dropped and counted; no tag and no context changes.
 

@@ -400,14 +400,17 @@ waits for a whole burst's worth.
 
 The compare against the host credits is made in S1, a cycle before the length
 is used. The completion intake gives the value that its host-credit register
-loads at the end of the cycle, which already counts the S2 grant and any
-credit return of this cycle, and these are exactly the credits that S2 will
-see. S1 compares each head's device limit with that value and registers two
-bits for the chosen head, whether the credits cover the limit and whether they
-exceed it. S2 then takes the length from the device limit or from the host
-credits by the first bit, and the second tells S1 whether a grant leaves the
-port a credit. While the pipeline is frozen, S2 keeps its action but credit
-returns go on, so both bits are computed again in each frozen cycle.
+loads at the end of the cycle, which already counts the S2 grant and the credit
+return that acts in this cycle (one taken at the port in the cycle before), and
+these are exactly the credits that S2 will see. The eligibility of a port with
+no host credit comes from the register itself, so a return lets such a port be
+granted from the cycle after it acts. S1 compares each head's device limit with
+that value and registers two bits for the chosen head, whether the credits
+cover the limit and whether they exceed it. S2 then takes the length from the
+device limit or from the host credits by the first bit, and the second tells S1
+whether a grant leaves the port a credit. While the pipeline is frozen, S2
+keeps its action but credit returns go on, so both bits are computed again in
+each frozen cycle.
 
 Output
 ~~~~~~
@@ -429,13 +432,17 @@ which S2 grants on its port, frozen or not, and its own lowest free tag in
 every cycle. The store's data and address then come from registers at the
 tracker's pins, and only the cycle after an allocation writes them.
 
-A burst completion looks its tag up. If the tag is allocated, it is freed and
-can be allocated from the next cycle. A done completion needs nothing more. A
-ring-empty completion reads the tracker entry (registered at the macro) for the
-context index and queues a ring-empty update for slot A. A command store takes
-the tracker SRAM first, and a lookup that meets one waits a cycle, with
-``cpl_ready`` low. A host-credit return adds its count to the port's host
-credits, saturating at 255, and a grant in the same cycle is subtracted.
+The completion intake registers each word, and a burst completion looks its
+tag up in the next cycle. If the tag is allocated, it is freed and can be
+allocated from the cycle after the lookup. A done completion needs nothing
+more. A ring-empty completion reads the tracker entry (registered at the
+macro) for the context index and queues a ring-empty update for slot A. A
+command store takes the tracker SRAM first, so a ring-empty lookup waits in the
+intake register, with ``cpl_ready`` low, for as long as its port's tracker
+stores. The bound on that wait is given in the interface specification,
+section Completions and host-credit returns. A host-credit return adds its
+count to the port's host credits, and a grant in S2 in the same cycle is
+subtracted before the sum is limited to 255.
 
 A doorbell that arrives while a burst is in flight may have added work after the
 transfer engine found the ring empty. Each tag therefore has a doorbell flag.
@@ -1369,11 +1376,11 @@ The models forced these rules, which the RTL follows:
 * A single head stays resident on a grant that leaves credits, with no
   write-back and no refill.
 * Any accepted doorbell marks every allocated tag and the ring-empty update on
-  its way to slot A, and a marked update changes nothing. Software rewrites a
-  context to idle or ready only while it is not listed.
+  its way to slot A, and a marked update changes nothing.
 
 No disagreement between the context pipeline model and these rules was found at
-this size.
+this size. The ``flow_control`` model writes idle or ready to endpoint 1 only
+while it is not listed, so it does not check writes to a listed context.
 
 Reference model
 ~~~~~~~~~~~~~~~
