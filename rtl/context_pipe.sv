@@ -2,9 +2,10 @@
 // events, doorbells, completion updates and register accesses, and slot B the
 // head refills of the ready lists. Both read at C1, capture at C2, forward at
 // C3 and resolve at C4, where ready_lists applies heads, appends and links and
-// hands back up to four writes for C5. Writes wait in a three-entry queue per
-// bank and drain when the bank has no read, and a C5 write that does not fit
-// freezes C1 to C4 and the scheduler until it does.
+// hands back up to four writes for C5. Writes wait in a four-entry queue per
+// bank and drain when the bank has no read. Slot A waits while its bank must
+// drain for the C5 writes, and a C5 write that does not fit even then freezes
+// C1 to C4 and the scheduler until it does.
 module context_pipe (
   input  logic                   clk,
   input  logic                   reset_n,
@@ -60,6 +61,7 @@ module context_pipe (
   output logic [7:0]             refill_blocked,
   input  logic                   refill_valid,
   input  logic [7:0]             refill_banks,
+  input  logic [7:0][7:0]        refill_rows,
   input  logic [10:0]            refill_index,
   input  logic [4:0]             refill_chain,
   output logic                   install_valid,
@@ -79,7 +81,7 @@ module context_pipe (
 );
 
   localparam int BANKS = 8;
-  localparam int QUEUE_DEPTH = 3;
+  localparam int QUEUE_DEPTH = 4;
   localparam int QUEUE_INDEX = QUEUE_DEPTH > 2 ? 2 : 1;
   localparam int WRITE_PORTS = 4;
   localparam int FULL_PORTS = 2;
@@ -140,7 +142,7 @@ module context_pipe (
   // the bank does in the same cycle and only the pointers follow the drain.
   // The entries are packed arrays and are written entry by entry, so that
   // synthesis keeps them as plain flops with their own enables.
-  logic [BANKS-1:0][1:0]                   queue_count;
+  logic [BANKS-1:0][2:0]                   queue_count;
   logic [BANKS-1:0][QUEUE_INDEX-1:0]       queue_head;
   logic [BANKS-1:0][QUEUE_DEPTH-1:0][7:0]  queue_row;
   logic [BANKS-1:0][QUEUE_DEPTH-1:0][47:0] queue_data;
@@ -177,9 +179,10 @@ module context_pipe (
   logic [BANKS-1:0]                  bank_overflow;
 
   // Queue room
-  // A bank that slot A does not read drains this cycle, and its freed entry
-  // counts as room. Slot B is kept off a bank whose drain is counted on, and
-  // a freeze only adds drains, so the freeze depends on registers alone.
+  // A bank that slot A does not read, or waits on, drains this cycle, and its
+  // freed entry counts as room. Slot B is kept off a bank whose drain is
+  // counted on, and a freeze only adds drains, so the freeze depends on
+  // registers alone.
   // The writes to a bank are compared with its room as thresholds rather
   // than counted, which keeps the freeze a few gates deep.
   logic [BANKS-1:0][2:0] queue_room;
@@ -229,27 +232,28 @@ module context_pipe (
     return result;
   endfunction
 
-  // The overflow is worked out with and without a read from slot A, which
-  // comes from another unit and so picks one last.
+  // Slot A waits a cycle rather than read a bank whose drain the C5 writes
+  // need, so that bank drains and only slot A loses the cycle. A freeze is
+  // left for writes that exceed the room even with the drain.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       logic                   free_drain;
       logic [2:0]             drained_room;
       logic                   drained_overflow;
-      free_drain = queue_count[b] != 2'd0 && !(opa_valid && opa_banks[b]);
-      queue_room[b] = 3'(QUEUE_DEPTH) - 3'(queue_count[b]) + 3'(free_drain);
-      drained_room = 3'(QUEUE_DEPTH) - 3'(queue_count[b]) + 3'(queue_count[b] != 2'd0);
+      drained_room = 3'(QUEUE_DEPTH) - 3'(queue_count[b]) + 3'(queue_count[b] != 3'd0);
       drained_overflow = 1'b0;
       drain_needed[b] = 1'b0;
-      for (int r = 0; r <= QUEUE_DEPTH; r++) begin
+      for (int r = 0; r < WRITE_PORTS; r++) begin
         if (drained_room == 3'(r) && c5_at_least[b][r + 1]) begin
           drained_overflow = 1'b1;
         end
-        if (queue_count[b] == 2'(QUEUE_DEPTH - r) && c5_at_least[b][r + 1]) begin
+        if (queue_count[b] == 3'(QUEUE_DEPTH - r) && c5_at_least[b][r + 1]) begin
           drain_needed[b] = 1'b1;
         end
       end
-      bank_overflow[b] = (opa_valid && opa_banks[b]) ? drain_needed[b] : drained_overflow;
+      bank_overflow[b] = drained_overflow;
+      free_drain = queue_count[b] != 3'd0 && !(opa_valid && opa_banks[b] && !drain_needed[b]);
+      queue_room[b] = 3'(QUEUE_DEPTH) - 3'(queue_count[b]) + 3'(free_drain);
     end
     for (int k = 0; k < WRITE_PORTS; k++) begin
       c5_rank[k] = '0;
@@ -315,11 +319,11 @@ module context_pipe (
   end
 
   // Queue update
-  logic [BANKS-1:0][1:0] queue_count_next;
+  logic [BANKS-1:0][2:0] queue_count_next;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      queue_count_next[b] = queue_count[b] - 2'(drain_taken[b]);
+      queue_count_next[b] = queue_count[b] - 3'(drain_taken[b]);
       for (int k = 0; k < WRITE_PORTS; k++) begin
         if (c5_enqueue[b][k]) begin
           queue_count_next[b] = queue_count_next[b] + 1'b1;
@@ -390,27 +394,19 @@ module context_pipe (
   logic [47:0] b4_base;
 
   // C1 bank arbitration
-  // Slot A wins a bank over slot B, and no read enters a bank whose queue is
-  // full, so that the queue can drain. Slot B picks its request among the
-  // banks that are left.
+  // Slot A wins a bank over slot B. Slot B stays off a bank whose queue holds
+  // three writes or more, so that the queue drains ahead of refills and slot
+  // A seldom waits. Slot B picks its request among the banks that are left.
   logic                  take_a;
   logic [BANKS-1:0]      read_request;
   logic [BANKS-1:0][7:0] read_row;
   logic [47:0]           opa_payload;
 
-  logic [BANKS-1:0] queue_at_depth;
-
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      queue_at_depth[b] = queue_count[b] == 2'(QUEUE_DEPTH);
-    end
-  end
-
-  assign opa_ready = init_done && !freeze;
+  assign opa_ready = init_done && !freeze && (opa_banks & drain_needed) == '0;
   assign take_a = opa_valid && opa_ready;
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      refill_blocked[b] = !init_done || queue_at_depth[b] || drain_needed[b] || (opa_valid && opa_banks[b]);
+      refill_blocked[b] = !init_done || queue_count[b] >= 3'd3 || drain_needed[b] || (opa_valid && opa_banks[b]);
     end
   end
 
@@ -419,7 +415,7 @@ module context_pipe (
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       read_request[b] = (take_a && opa_banks[b]) || (refill_banks[b] && !freeze);
-      read_row[b] = (opa_valid && opa_banks[b]) ? opa_index[10:3] : refill_index[10:3];
+      read_row[b] = (opa_valid && opa_banks[b]) ? opa_index[10:3] : refill_rows[b];
     end
   end
 
@@ -436,7 +432,7 @@ module context_pipe (
       .scan_en(scan_en),
       .read_request(read_request[b]),
       .read_row(read_row[b]),
-      .drain_request(queue_count[b] != 2'd0),
+      .drain_request(queue_count[b] != 3'd0),
       .drain_row(drain_row[b]),
       .drain_data(drain_data[b]),
       .drain_full(drain_full[b]),
@@ -603,7 +599,7 @@ module context_pipe (
       for (int age = 0; age < QUEUE_DEPTH; age++) begin
         logic [QUEUE_INDEX-1:0] e;
         e = ring_slot(queue_head[b], 3'(age));
-        if (2'(age) < queue_count[b] && entry_match[b][e]) begin
+        if (3'(age) < queue_count[b] && entry_match[b][e]) begin
           bank_word[b] = apply_write(bank_word[b], queue_data[b][e], queue_full[b][e]);
         end
       end

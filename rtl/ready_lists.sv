@@ -34,6 +34,7 @@ module ready_lists (
   input  logic [7:0]             refill_blocked,
   output logic                   refill_valid,
   output logic [7:0]             refill_banks,
+  output logic [7:0][7:0]        refill_rows,
   output logic [10:0]            refill_index,
   output logic [4:0]             refill_chain,
   input  logic                   install_valid,
@@ -537,9 +538,11 @@ module ready_lists (
 
   // Refill requests
   // The chain that S2 rotates or drops asks in the S2 cycle itself. A chain
-  // whose bank is taken waits, and the waiting chains are served in the
-  // cycles that the first does not use, round-robin. The waiting chain to
-  // try is registered a cycle ahead, so that the choice only checks banks.
+  // whose bank is taken waits. Each bank keeps one of its waiting chains as a
+  // candidate, chosen a cycle ahead with its row, and in a cycle that the
+  // fresh request leaves free the first candidate whose bank is open goes,
+  // round-robin over the banks. A waiting chain then goes in the first free
+  // cycle in which its bank is open, whatever the other waiting chains need.
   function automatic logic [5:0] first_from(input logic [CHAINS-1:0] mask, input logic [4:0] start);
     logic [5:0] found_low;
     logic [5:0] found_high;
@@ -560,20 +563,16 @@ module ready_lists (
   logic              fresh_refill;
   logic              fresh_go;
   logic [CHAINS-1:0] fresh_open;
-  logic              pick_valid;
-  logic              pick_go;
-  logic              pick_sent;
-  logic [4:0]        pick_chain;
-  logic [10:0]       pick_index;
-  logic [2:0]        pick_bank;
   logic [CHAINS-1:0] waiting_next;
 
   assign fresh_request = action_pending && !action_single;
   assign fresh_refill = fresh_request && !freeze;
+
   // Each chain looks up the bank of its own next head, so that the refill
   // decision does not wait for the selected index. The bank is decoded, one-hot,
   // when the next field loads (next_bank_hot), so that the decision starts from
-  // registers.
+  // registers. A waiting chain's next head is its head, so the same bank serves
+  // its retry.
   always_comb begin
     for (int c = 0; c < CHAINS; c++) begin
       fresh_open[c] = !single[c] && (next_bank_hot[c] & refill_blocked) == 8'd0;
@@ -582,7 +581,7 @@ module ready_lists (
 
   assign fresh_go = |(action_select & fresh_open);
 
-  // The bank of the slot-B read, one-hot, from each chain's own next head
+  // Fresh request's bank and row
   logic [7:0] fresh_banks;
 
   always_comb begin
@@ -592,57 +591,110 @@ module ready_lists (
         fresh_banks = fresh_banks | next_bank_hot[c];
       end
     end
+  end
+
+  // Candidates
+  // A bank whose candidate goes has none in the next cycle, so that the next
+  // candidates come from registers alone.
+  logic [7:0]       retry_valid;
+  logic [7:0][4:0]  retry_chain;
+  logic [7:0][7:0]  retry_row;
+  logic [2:0]       retry_start;
+  logic [4:0]       retry_pointer;
+  logic [7:0]       retry_open;
+  logic [3:0]       retry_low;
+  logic [3:0]       retry_high;
+  logic [3:0]       retry_first;
+  logic [7:0]       retry_hot;
+  logic             retry_go;
+  logic             retry_sent;
+  logic [4:0]       retry_sent_chain;
+  logic [10:0]      retry_index;
+
+  always_comb begin
+    retry_open = retry_valid & ~refill_blocked;
+    retry_low = '0;
+    retry_high = '0;
+    for (int b = 7; b >= 0; b--) begin
+      if (retry_open[b]) begin
+        retry_low = {1'b1, 3'(b)};
+        if (3'(b) >= retry_start) begin
+          retry_high = {1'b1, 3'(b)};
+        end
+      end
+    end
+    retry_first = retry_high[3] ? retry_high : retry_low;
+    retry_hot = retry_first[3] ? 8'd1 << retry_first[2:0] : 8'd0;
+    retry_sent_chain = '0;
+    retry_index = '0;
     for (int b = 0; b < 8; b++) begin
-      refill_banks[b] = (fresh_banks[b] || (pick_valid && !fresh_go && pick_bank == 3'(b))) && !refill_blocked[b];
+      if (retry_hot[b]) begin
+        retry_sent_chain = retry_sent_chain | retry_chain[b];
+        retry_index = retry_index | {retry_row[b], 3'(b) ^ retry_row[b][4:2]};
+      end
     end
   end
-  assign pick_go = pick_valid && !fresh_go && !refill_blocked[pick_bank];
-  assign pick_sent = pick_go && !freeze;
 
-  assign refill_valid = fresh_go || pick_go;
-  assign refill_chain = fresh_go ? action_chain : pick_chain;
-  assign refill_index = fresh_go ? action_new_head : pick_index;
+  assign retry_go = retry_first[3] && !fresh_go;
+  assign retry_sent = retry_go && !freeze;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      refill_banks[b] = (fresh_banks[b] && !refill_blocked[b]) || (retry_hot[b] && !fresh_go);
+      refill_rows[b] = fresh_banks[b] ? action_new_head[10:3] : retry_row[b];
+    end
+  end
+
+  assign refill_valid = fresh_go || retry_go;
+  assign refill_chain = fresh_go ? action_chain : retry_sent_chain;
+  assign refill_index = fresh_go ? action_new_head : retry_index;
 
   always_comb begin
     waiting_next = waiting;
-    if (pick_sent) begin
-      waiting_next[pick_chain] = 1'b0;
+    if (retry_sent) begin
+      waiting_next[retry_sent_chain] = 1'b0;
     end
     if (fresh_refill && !fresh_go) begin
       waiting_next[action_chain] = 1'b1;
     end
   end
 
-  // Next waiting chain to try, with and without the one tried now
-  logic [5:0] pick_same;
-  logic [5:0] pick_other;
-  logic [5:0] pick_next;
+  // Next candidate of each bank, round-robin over the chains that wait on it
+  logic [7:0][5:0] bank_pick;
 
-  assign pick_same = first_from(waiting, pick_chain);
-  assign pick_other = first_from(waiting & ~(CHAINS'(1) << pick_chain), pick_chain + 1'b1);
-  assign pick_next = pick_sent ? pick_other : pick_same;
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      logic [CHAINS-1:0] on_bank;
+      for (int c = 0; c < CHAINS; c++) begin
+        on_bank[c] = waiting[c] && next_bank_hot[c][b];
+      end
+      bank_pick[b] = first_from(on_bank, retry_pointer);
+    end
+  end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       waiting <= '0;
-      pick_valid <= 1'b0;
-      pick_chain <= '0;
+      retry_valid <= '0;
+      retry_pointer <= '0;
+      retry_start <= '0;
     end else begin
       waiting <= waiting_next;
-      pick_valid <= pick_next[5];
-      pick_chain <= pick_next[4:0];
+      retry_valid <= {bank_pick[7][5], bank_pick[6][5], bank_pick[5][5], bank_pick[4][5],
+                      bank_pick[3][5], bank_pick[2][5], bank_pick[1][5], bank_pick[0][5]}
+                     & ~(retry_sent ? retry_hot : 8'd0);
+      if (retry_sent) begin
+        retry_pointer <= retry_sent_chain + 1'b1;
+        retry_start <= retry_first[2:0] + 1'b1;
+      end
     end
   end
 
-  logic [10:0] same_index;
-  logic [10:0] other_index;
-
-  assign same_index = head_index[pick_same[4:0]];
-  assign other_index = head_index[pick_other[4:0]];
-
   always_ff @(posedge clk) begin
-    pick_index <= pick_sent ? other_index : same_index;
-    pick_bank <= pick_sent ? other_index[2:0] ^ other_index[7:5] : same_index[2:0] ^ same_index[7:5];
+    for (int b = 0; b < 8; b++) begin
+      retry_chain[b] <= bank_pick[b][4:0];
+      retry_row[b] <= head_index[bank_pick[b][4:0]][10:3];
+    end
   end
 
   // Drop link toward slot A

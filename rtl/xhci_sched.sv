@@ -366,6 +366,7 @@ module xhci_sched #(
   logic [10:0]           link_next;
   logic                  refill_valid;
   logic [7:0]            refill_banks;
+  logic [7:0][7:0]       refill_rows;
   logic [10:0]           refill_index;
   logic [4:0]            refill_chain;
   logic [7:0]            refill_blocked;
@@ -425,6 +426,7 @@ module xhci_sched #(
     .link_next(link_next),
     .refill_valid(refill_valid),
     .refill_banks(refill_banks),
+    .refill_rows(refill_rows),
     .refill_index(refill_index),
     .refill_chain(refill_chain),
     .refill_blocked(refill_blocked),
@@ -475,6 +477,7 @@ module xhci_sched #(
     .head_hit_word(head_hit_word),
     .refill_valid(refill_valid),
     .refill_banks(refill_banks),
+    .refill_rows(refill_rows),
     .refill_index(refill_index),
     .refill_chain(refill_chain),
     .refill_blocked(refill_blocked),

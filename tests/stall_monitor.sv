@@ -10,7 +10,7 @@ module stall_monitor (
   input logic             opa_ready,
   input logic [7:0]       opa_banks,
   input logic             freeze,
-  input logic [7:0][1:0]  queue_count,
+  input logic [7:0][2:0]  queue_count,
   input logic [3:0]       c5_valid,
   input logic [3:0][7:0]  c5_banks,
   input logic [7:0]       bank_overflow,
