@@ -313,7 +313,8 @@ ECO_CONFIG := signoff/xhci_sched_eco.toml
 # ECO configuration against the limits file and the base configuration
 .PHONY: eco-limits
 eco-limits:
-	$(PYTHON) eco/check_limits.py $(ECO_CONFIG) signoff/xhci_sched.limits.toml $(SIGNOFF_CONFIG)
+	$(PYTHON) eco/check_limits.py $(ECO_CONFIG) signoff/xhci_sched.limits.toml $(SIGNOFF_CONFIG) \
+		--design eco/eco_design.json --design-from design.json
 	$(PYTHON) eco/check_limits.py $(PAUSE_CONFIG) signoff/xhci_sched.limits.toml $(SIGNOFF_CONFIG) \
 		--design eco/pause_design.json --synth $(PAUSE_SYNTH)
 
@@ -427,7 +428,7 @@ insertion-delay-eco:
 		INSERTION_OUT=build/insertion_delay_$(ECO_VARIANT)
 
 # The ECO level's own checks and its sign-off run; any miss fails the target at the end
-ECO_CHECKS := eco-limits eco-grid antenna-strict insertion-delay-eco
+ECO_CHECKS := eco-limits eco-grid antenna-strict insertion-delay-eco eco-seeds
 signoff-eco: eco
 	$(MAKE) --no-print-directory signoff-eco-level
 
@@ -439,6 +440,11 @@ signoff-eco-level:
 	done; \
 	signoff run $(ECO_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/eco || status=1; \
 	exit $$status
+
+# The workload on seeds 2 to 21 at the ECO's 7.5 ns period
+.PHONY: eco-seeds
+eco-seeds:
+	$(PYTHON) tests/workload_seeds.py --design eco/eco_design.json --jobs $(NUM_CORES) $(SEEDS_ARGS)
 
 # Setup of one routed database under the flow's global-route estimate and under sign-off's extraction, with the
 # worst paths' cell and wire delay and their nets' wire capacitance compared (default the closed base)
@@ -533,7 +539,7 @@ views-pause:
 		VIEWS_GDS=$(PAUSE_RESULTS)/6_final.gds VIEWS=build/views/pause
 
 # The pause level's own checks and its sign-off run; any miss fails the target at the end
-PAUSE_CHECKS := eco-limits check-floorplan-pause scan-shift-pause insertion-delay-pause
+PAUSE_CHECKS := eco-limits check-floorplan-pause scan-shift-pause insertion-delay-pause pause-seeds
 signoff-pause: pause
 	$(MAKE) --no-print-directory signoff-pause-level
 

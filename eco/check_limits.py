@@ -1,6 +1,7 @@
 # The ECO's sign-off configuration against the base revision's limits file and configuration
 
 import argparse
+import json
 import sys
 import tomllib
 
@@ -126,6 +127,22 @@ def compare(eco, limits, base, design="design.json", synth=None):
     return problems
 
 
+def compare_design(design_path, base_design_path):
+    # The level's design file is the base's with the first clock at the ECO's period, so that its bench runs and
+    # gate-level runs are judged at that period.
+    with open(design_path) as handle:
+        design = json.load(handle)
+    with open(base_design_path) as handle:
+        expected = json.load(handle)
+    clock = dict(expected["clocks"][0], period_ns=ECO_PERIOD, target_ns=ECO_PERIOD)
+    expected["clocks"] = [clock] + expected["clocks"][1:]
+    problems = []
+    for key in sorted(set(design) | set(expected)):
+        if design.get(key) != expected.get(key):
+            problems.append(f"{design_path}: {key} is {design.get(key)!r}, expected {expected.get(key)!r}")
+    return problems
+
+
 def main():
     # A functional ECO names its own design file and reference netlist (--design, --synth); the timing ECO takes the
     # base's.
@@ -135,9 +152,12 @@ def main():
     parser.add_argument("base")
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--synth")
+    parser.add_argument("--design-from", help="base design file that --design restates with the ECO's period")
     arguments = parser.parse_args()
     eco_path, limits_path, base_path = arguments.eco, arguments.limits, arguments.base
     problems = compare(load(eco_path), load(limits_path), load(base_path), arguments.design, arguments.synth)
+    if arguments.design_from:
+        problems += compare_design(arguments.design, arguments.design_from)
     for problem in problems:
         print(f"eco-limits: {problem}")
     if problems:

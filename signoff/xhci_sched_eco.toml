@@ -5,7 +5,7 @@
 
 kind = "block"
 kit = "ihp-sg13g2"
-design = "design.json"
+design = "eco/eco_design.json"
 patience = 4
 cells = 62000
 
