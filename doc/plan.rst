@@ -183,16 +183,21 @@ C3 in the same cycle, and ACK b's write at its C4 in cycle 6.
 Write queues and patches
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each bank has a posted write queue of three entries (row, data, mask kind). A
+Each bank has a posted write queue of four entries (row, data, mask kind). A
 read takes the bank first, and the oldest queued write drains in a cycle with
-no read to its bank. A C1 read to a bank whose queue is full goes ahead: a
-cycle whose C5 writes need that queue's room freezes the pipeline anyway, and
-the queue drains then. A refill to a bank whose queue is full waits. An
-earlier rule held the read at C1 until the queue had room, and on two of
-twenty workload seeds those holds took the event rate under 99% (the record
-Workload on other seeds). Two entries would be enough on average, but writes come in bursts,
-and with two entries the workload run measured an event rate of 96.67%. The
-third entry brings it to 99.24% (the design review, finding B1).
+no read to its bank. Slot A's read goes ahead on a bank whose queue is full
+unless this cycle's C5 writes need that bank's drain, in which case slot A
+waits for the cycle (see Freeze). A refill waits while its bank's queue holds
+three writes or more, so that the queue keeps room for the next cycle's
+writes and drains ahead of refills.
+
+Two entries would be enough on average, but writes come in bursts of up to
+four a cycle, and a bank that slot A reads often drains only in its other
+cycles. With two entries the workload run measured an event rate of 96.67%
+(the design review, finding B1). On the rotation traffic, where every grant
+writes back a head and needs a refill, three entries gave event rates down to
+99.08% over twenty seeds and four entries down to 99.40% (the record Rotation
+traffic).
 
 A read samples the SRAM at the end of its C1 cycle, and its word is captured at
 the end of C2. A write to the same row that drains in C2 or later is therefore
@@ -216,15 +221,17 @@ Freeze
 
 Up to four writes can reach C5 in one cycle. They are slot A's write, the
 write-back of a head that leaves, the link write of a drop and the link write
-of an append. A bank has room for 3 minus its queue count, plus one if its
-queue is not empty and slot A's registered operation does not read that bank,
-because the bank will then drain in this cycle. Slot B is kept off any bank
-whose drain the room counts on. The room is computed from registers alone (the
-queue counts, the C5 writes and slot A's operation register), so the freeze is
-known early in the cycle.
+of an append. A bank has room for 4 minus its queue count, plus one if its
+queue is not empty and slot A does not read that bank in this cycle, because
+the bank will then drain. Slot B is kept off any bank whose drain the room
+counts on. When slot A's registered operation wants a bank whose C5 writes
+need that drain, slot A takes no operation in the cycle, the bank drains, and
+the rest of the pipeline goes on. The room is computed from registers alone
+(the queue counts, the C5 writes and slot A's operation register), so the wait
+and the freeze are known early in the cycle.
 
-When the C5 writes to a bank exceed its room, the pipeline freezes for the
-cycle. C1 to C4, S0 to S2, the head registers and the chains hold, and slot A
+When the C5 writes to a bank exceed its room even with the drain, the pipeline
+freezes for the cycle. C1 to C4, S0 to S2, the head registers and the chains hold, and slot A
 takes no new operation. Nothing is lost. During a freeze:
 
 * The writes that fit enter their queues in port order (slot A, write-back,
@@ -362,14 +369,22 @@ Refills
 
 The chain that S2 rotates, removes or drops asks for its refill in the S2
 cycle, with the old head's ``next`` as the address. Slot B takes it unless its
-bank is taken by slot A's read, by a full queue, or by a drain that the freeze
-counts on. A chain whose bank is taken waits. Waiting chains are retried
-round-robin in the cycles that the fresh S2 request does not use, and the chain
-to try next is chosen a cycle ahead, so that the choice only checks banks,
-which each chain gives one-hot. A waiting chain is therefore retried before any
-other waiting chain is retried twice. A chain whose refill is issued in its S2
-cycle can be granted again five cycles later, so a longer gap at the port,
-beyond S1's round-robin wait, shows a refill that waited.
+bank is taken by slot A's read, by a queue of three writes or more, or by a
+drain that the room counts on. A chain whose bank is taken waits.
+
+Each bank keeps one of the chains that wait on it as its candidate, chosen a
+cycle ahead round-robin from the chain after the last one that went, and
+registers the candidate's row. In a cycle that the fresh request does not use,
+the first candidate whose bank is open goes, round-robin over the banks. A
+waiting chain therefore goes in the first free cycle in which its bank is open
+and its turn has come, whatever banks the other waiting chains need. A bank
+whose candidate went has none in the next cycle, so the candidates come from
+registers alone. Each bank's address multiplexer takes the fresh request's row
+or its own candidate's row, so the row never waits for the choice.
+
+A chain whose refill is issued in its S2 cycle can be granted again five
+cycles later, so a longer gap at the port, beyond S1's round-robin wait, shows
+a refill that waited.
 
 Appends
 ~~~~~~~
@@ -1027,7 +1042,7 @@ above the plan's ratio. Their flops are few next to the logic that decides what
 each flop loads.
 
 * ``context_pipe`` merges every field of a context at C3 and C4 from the
-  captured word, the bank's patch, the three queue entries of its row and the
+  captured word, the bank's patch, the queue entries of its row and the
   four C5 write ports, for both slots, behind a 48-bit select of one of eight
   banks. Each merge step needs a compare of a row or an index and a 48-bit
   multiplexer. The freeze adds the room counts of all eight banks.
@@ -1051,14 +1066,15 @@ Throughput
 Slot A takes one operation per cycle, so the block absorbs one event per cycle
 when its sources offer at least that. One port at the link rate offers
 7.8 / 8.0 = 0.975 headers per core cycle, so two streaming ports saturate slot
-A. Slot A never loses a bank to slot B. It stalls only in a freeze.
+A. Slot A never loses a bank to slot B. It waits only for a drain that the C5
+writes need, or in a freeze.
 
 At full rate the pipeline makes two reads per cycle (slot A and a refill) and
 about three writes (slot A, a write-back, and on average under one link write).
 Spread over eight banks, that is a read in a quarter of the cycles and up to
 3/8 of a write per bank per cycle, while three quarters of the cycles are free
 to drain. The queues therefore drain twice as fast as they fill on average, but
-up to four writes can reach one bank in a cycle, which is why a queue has three
+up to four writes can reach one bank in a cycle, which is why a queue has four
 entries. A stream of events on one bank needs a read and a write per event on
 that bank, so it runs at one event per two cycles, which the same-endpoint run
 checks for correctness rather than rate. A bulk list whose contexts all sit in
@@ -1069,10 +1085,14 @@ gives one grant per two cycles. The same-endpoint run checks at least 48% over
 S1 takes one grant per cycle. A granted chain's refill is issued in the S2
 cycle, reaches C4 four cycles after S1, is registered by S0 in that cycle and
 can be granted in the fifth. One chain thus gives one grant in five cycles, and
-the six chains of a bulk list give a grant every cycle with one cycle in six to
-spare for a refill that waits for its bank. A chain of one entry needs no
-refill and can be granted again two cycles later. Four ports together need far
-less than that.
+a chain of one entry needs no refill and can be granted again two cycles later.
+When every grant rotates its chain, slot B needs a refill in nearly every
+cycle. A fresh refill whose bank is taken waits, and the cycles in which a
+waiting refill can go are mostly the cycles in which the fresh one waits. Slot
+B keeps up only if some waiting chain can go in nearly each of those cycles,
+which is why every bank offers a candidate. With a single candidate, tried
+whatever its bank, the rotation traffic lost up to 6.2% of its grants (the
+record Rotation traffic).
 
 ==================  ===============================================  ========  ========
 figure              target                                           run       measured
@@ -1202,14 +1222,14 @@ The ``context_pipe`` model runs the pipeline cycle by cycle with the rules of
 the RTL as built. It has three contexts (0 and 2 in bank 0, 1 in bank 1) and
 one list of two chains. At the start chain 0 holds 0 then 2 and chain 1 holds 1
 alone, every context ready with two credits. It contains slot A from C1 to C4,
-slot B from C2 to C4, three-entry write queues that drain when their bank has
+slot B from C2 to C4, four-entry write queues that drain when their bank has
 no read, each bank's read-capture register and patch, the C3 merge with the
-hold registers, the C4 bases, the four C5 write ports, the freeze with its room
-rule, the head snoop and hit registers, S1 and S2 with round-robin over the
+hold registers, the C4 bases, the four C5 write ports, the room rule with the
+slot-A wait and the freeze, the head snoop and hit registers, S1 and S2 with round-robin over the
 chains, grants that rotate a head, keep a single head resident or remove the
 head with its last credit, drops with their link write, appends with their link
 write, installation into an empty chain, and refills that are issued in the S2
-cycle or wait and are retried round-robin. C0 offers an ERDY (ready, two
+cycle or wait and go later as their bank's candidate. C0 offers an ERDY (ready, two
 credits), an NRDY (parked, no credits) or nothing in each cycle, on any
 context, and at most four events in a run. Bursts are one packet long, and the
 port always has a host credit and a free tag.
@@ -1225,7 +1245,7 @@ data       Every operation at C4, every refill it installs, every head that S2
            the value that a read would give (head register, else SRAM with the
            queue and C5 laid over it) is the true value.
 order      When the last pending write of a context drains, the SRAM word is
-           the true value. No queue takes a fourth entry.
+           the true value. No queue takes a fifth entry.
 ownership  Every chain closes on its head through the true ``next`` fields, a
            context is listed exactly when it is in one chain, a resident head
            has no refill in flight and a pending head exactly one. S2 never
@@ -1241,13 +1261,19 @@ control list, the other ports and six of the eight banks. It is also cut to
 four events in a run. In trial runs with fewer events the state count grew 10
 to 14 times with each event (16,905 states at two events, 236,239 at three), so
 five events would run well past five minutes, and collisions that need five or
-more slot-A operations in one run are not checked. One-off runs with a probe
+more slot-A operations in one run are not checked. On the model's earlier
+form, with three-entry queues and one retried chain, one-off runs with a probe
 assertion, which are not kept in ``models/run.sh``, showed that four events
 reach a freeze, a C3 hold, a C4 base that absorbs C5, a patch hit, three writes
 to one bank at C5, a full queue, a refill that waits and is picked later, an
 append whose tail is a refill being installed, an append to a single resident
 head, and head hits on a context installed in the same cycle by a refill or an
-append.
+append. On the present form, such probes showed
+slot A waiting, a freeze with an operation frozen at C3, a queue of four, and
+a candidate that is blocked and one that goes. They also showed that two
+chains never wait at once, so the choice between candidates of different
+banks and the order within a bank are left to the testbench's rotation
+traffic.
 
 Results
 ^^^^^^^
@@ -1257,8 +1283,8 @@ From ``make model`` with rumur 2025.02.02 on 4 threads:
 ==================  ===========  ======  ========
 model               states       time    result
 ==================  ===========  ======  ========
-``flow_control``    8,385,624    139 s   no error
-``context_pipe``    2,397,713    34 s    no error
+``flow_control``    8,385,624    132 s   no error
+``context_pipe``    3,411,844    48 s    no error
 ==================  ===========  ======  ========
 
 From ``models/run.sh variants`` on one thread, every variant fails as it must:
@@ -1268,9 +1294,10 @@ rule turned off                  what rumur reports                          sta
 ===============================  ==========================================  =======
 doorbell flags                   a lost doorbell                             12,626
 drained-write patch              a stale read at C4                          14,402
-freeze                           a lost link write                           240,637
-C3 hold register                 another read in the capture register at C3  454,847
-slot B kept off a counted drain  a fourth write in a queue                   294,158
+freeze                           a lost link write                           498,616
+C3 hold register                 another read in the capture register at C3  1,292,172
+slot-A wait                      a fifth write in a queue                    393,671
+slot B kept off a counted drain  a fifth write in a queue                    393,827
 S1 skip of the head under C3     a stale read at C4                          3,906
 ===============================  ==========================================  =======
 
@@ -1301,48 +1328,23 @@ Stale read at C4, without the patch:
 #. ERDY(0) is at C3. W(0) is in neither the captured word nor the queue.
 #. ERDY(0) reads two credits at C4 instead of one.
 
-Lost link write, without the freeze:
+The step listings of the next four are in the logs that ``models/run.sh
+variants`` writes.
 
-#. S1 picks chain 0.
-#. S2 grants head 0 and rotates chain 0 (W(0) issued), and the refill of 2
-   reads bank 0. C0 takes NRDY(2).
-#. NRDY(2) reads bank 0, and W(0) waits in its queue. S2 grants head 1, which
-   stays resident. C0 takes ERDY(0).
-#. ERDY(0) reads bank 0. C0 takes ERDY(1), and S1 picks chain 1.
-#. S2 grants the last credit of head 1 and removes it (W(1)). The refill of 2
-   is installed, and bank 0 drains W(0).
-#. NRDY(2) at C4 hits head 2 and parks it in the head registers.
-#. ERDY(0) at C4 issues W(0). S1 picks chain 0 to drop head 2.
-#. S2 drops head 2, issuing W(2) and L(0) (``next`` = 0), and the refill of 0
-   reads bank 0. ERDY(1) at C4 is appended behind 0, issuing W(1) and L(0)
-   (``next`` = 1). W(0) from cycle 7 enters the queue of bank 0. C0 takes
-   ERDY(0).
-#. Three writes for bank 0 are at C5, and the queue holds one entry. ERDY(0)
-   is the registered slot-A operation for bank 0, so no drain is counted and
-   the room is two. Without the freeze the append link is lost, and context 1
-   drops out of chain 0.
-
-C3 hold, without the hold register (from cycle 8):
-
-8. ERDY(2) reads bank 0, and S1 picks chain 0 to drop head 2.
-9. S2 drops head 2 (W(2), L(0)), and ERDY(0) at C4 issues W(0). The refill of
-   0 reads bank 0.
-10. Three writes for bank 0 are at C5 and its queue holds two entries, so the
-    room is two and the pipeline freezes. ERDY(2) is frozen at C3, and the
-    refill of 0 is captured in bank 0's capture register at the end of the
-    cycle.
-11. The freeze ends. ERDY(2) at C3 reads the capture register again and finds
-    the word of context 0.
-
-Fourth write in a queue, without slot B kept off a counted drain (from cycle 8):
-
-8. S2 drops head 2 (W(2), L(0)), and chain 0 keeps 0 alone. Its refill finds
-   bank 0 taken by ERDY(0) and waits.
-9. ERDY(2) at C4 is appended to chain 0, issuing W(2) and L(0), and S2 removes
-   head 1 (W(1)). The queue of bank 0 holds W(2) and L(0).
-10. Two writes for bank 0 are at C5 and the room of two counts on a drain. The
-    waiting refill of 0 is picked and reads bank 0, so the bank does not drain,
-    and the queue takes a fourth entry.
+* Lost link write, without the freeze: the queue of bank 0 holds four writes,
+  and two writes meet it at C5 with room for one after the drain, so the
+  append link write is lost.
+* C3 hold, without the hold register: a read issued just before a freeze is
+  captured while an operation waits frozen at C3, which then reads the capture
+  register again and finds another context's word.
+* Fifth write in a queue, without the slot-A wait: the queue of bank 0 holds
+  three writes and two more are at C5, and ERDY(0) reads bank 0, so the bank
+  cannot drain.
+* Fifth write in a queue, without slot B kept off a counted drain: the same
+  cycle, with chain 0's retry candidate reading bank 0 instead. The model
+  reaches this only with refills allowed up to a full queue, since at its size
+  no more than three writes reach one bank in a cycle, so this variant raises
+  that limit as well.
 
 Stale read at C4, without the S1 skip of a head under C3:
 
@@ -1366,12 +1368,13 @@ The models forced these rules, which the RTL follows:
   a read issued just before the freeze overwrites the capture register. An
   operation frozen in C4 absorbs the C5 writes into its base in every frozen
   cycle, since they leave C5 as they enter a queue.
-* The room of a bank is 3 minus its count, plus one for the drain when the
-  queue is not empty and slot A's registered operation does not read the bank.
-  Slot B is kept off a bank whose drain the room counts on. The writes that fit
-  enter in port order (slot A, write-back, drop link, append link).
-* A refill whose bank is taken waits, and waiting chains are retried
-  round-robin in the cycles that the fresh S2 request does not use.
+* The room of a bank is 4 minus its count, plus one for the drain when the
+  queue is not empty and slot A does not read the bank. Slot A waits on a bank
+  whose drain the writes need, and slot B is kept off a bank whose drain the
+  room counts on. The writes that fit enter in port order (slot A, write-back,
+  drop link, append link).
+* A refill whose bank is taken waits, and waiting chains go as their bank's
+  candidate in the cycles that the fresh S2 request does not use.
 * S1 skips the heads under slot A at C3 and C4 and the chain in S2.
 * A single head stays resident on a grant that leaves credits, with no
   write-back and no refill.

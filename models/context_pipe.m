@@ -4,7 +4,8 @@ const
   CONTEXTS: 3;
   BANKS: 2;
   CHAINS: 2;
-  QUEUE_DEPTH: 3;
+  QUEUE_DEPTH: 4;
+  REFILL_QUEUE_LIMIT: 3;
   CREDIT_MAX: 2;
   EVENTS: 4;
 
@@ -20,6 +21,7 @@ const
   FREEZE: true;
   HOLD: true;
   DRAIN_GUARD: true;
+  SLOT_A_WAIT: true;
   SNOOP_SKIP: true;
 
   -- slot A operation codes; NONE is an empty C0
@@ -122,8 +124,10 @@ var
   chain: array [chain_t] of chain_reg_t;
   hit: array [chain_t] of boolean;
   waiting: array [chain_t] of boolean;
-  pick_valid: boolean;
-  pick_chain: chain_t;
+  retry_valid: array [bank_t] of boolean;
+  retry_chain: array [bank_t] of chain_t;
+  retry_pointer: chain_t;
+  retry_start: bank_t;
   s2: action_t;
   grant_pointer: chain_t;
   append_pointer: chain_t;
@@ -321,6 +325,7 @@ procedure cycle(op: 0 .. NONE);
 var
   room: array [bank_t] of count_t;
   needed: array [bank_t] of count_t;
+  entering: array [bank_t] of count_t;
   accepted: array [port_t] of boolean;
   drain_needed: array [bank_t] of boolean;
   blocked: array [bank_t] of boolean;
@@ -330,7 +335,9 @@ var
   fresh_request: boolean;
   fresh_go: boolean;
   fresh_index: context_t;
-  pick_go: boolean;
+  retry_first: 0 .. BANKS;
+  retry_go: boolean;
+  retry_sent: boolean;
   refill_index: context_t;
   refill_chain: chain_t;
   reading: array [bank_t] of boolean;
@@ -357,8 +364,8 @@ var
   found: boolean;
   next_a4: slot_a_t;
   next_b4: slot_b_t;
-  pick_next: 0 .. CHAINS;
-  other: chain_flags_t;
+  bank_pick: array [bank_t] of 0 .. CHAINS;
+  on_bank: chain_flags_t;
   start_waiting: chain_flags_t;
   previous: chain_t;
   merged_a3: word_t;
@@ -367,38 +374,50 @@ var
   y: context_t;
   t: context_t;
   k: chain_t;
+  r: bank_t;
   w: word_t;
   v: word_t;
 begin
-  -- queue room from registers: a bank that slot A does not read drains in this cycle
+  -- C5 writes to each bank
   for b: bank_t do
-    room[b] := QUEUE_DEPTH - queue_count[b];
-    if queue_count[b] > 0 & !(a1.valid & bank(a1.index) = b) then
-      room[b] := room[b] + 1;
-    end;
     needed[b] := 0;
+    entering[b] := 0;
   end;
   for p: port_t do
-    accepted[p] := false;
     if c5[p].valid then
-      if needed[bank(c5[p].index)] < room[bank(c5[p].index)] then
-        accepted[p] := true;
-      end;
       needed[bank(c5[p].index)] := needed[bank(c5[p].index)] + 1;
     end;
   end;
+
+  -- queue room from registers: a bank that slot A does not read, or waits on, drains in this cycle
   frozen := false;
   for b: bank_t do
     drain_needed[b] := needed[b] > QUEUE_DEPTH - queue_count[b];
+    room[b] := QUEUE_DEPTH - queue_count[b];
+    if queue_count[b] > 0 & !(a1.valid & bank(a1.index) = b & !drain_needed[b]) then
+      room[b] := room[b] + 1;
+    end;
     if needed[b] > room[b] & FREEZE then
       frozen := true;
     end;
   end;
+  for p: port_t do
+    accepted[p] := false;
+    if c5[p].valid then
+      if entering[bank(c5[p].index)] < room[bank(c5[p].index)] then
+        accepted[p] := true;
+      end;
+      entering[bank(c5[p].index)] := entering[bank(c5[p].index)] + 1;
+    end;
+  end;
 
-  -- C1 bank arbitration: slot A first, slot B on the banks that are left
+  -- C1 bank arbitration: slot A first unless its bank must drain, slot B on the banks that are left
   take_a := a1.valid & !frozen;
+  if take_a & SLOT_A_WAIT then
+    take_a := !drain_needed[bank(a1.index)];
+  end;
   for b: bank_t do
-    blocked[b] := queue_count[b] = QUEUE_DEPTH | (a1.valid & bank(a1.index) = b);
+    blocked[b] := queue_count[b] >= REFILL_QUEUE_LIMIT | (a1.valid & bank(a1.index) = b);
     if DRAIN_GUARD & drain_needed[b] then
       blocked[b] := true;
     end;
@@ -417,21 +436,30 @@ begin
       fresh_go := !blocked[bank(fresh_index)];
     end;
   end;
-  pick_go := false;
-  if pick_valid then
-    assert "the refill pick is not a waiting chain" waiting[pick_chain] & chain[pick_chain].status = PENDING;
-    pick_go := !fresh_go & !blocked[bank(chain[pick_chain].head)];
+
+  -- retry: the first open candidate from the bank after the last one sent
+  retry_first := BANKS;
+  for i := 0 to BANKS - 1 do
+    r := (retry_start + i) % BANKS;
+    if retry_valid[r] then
+      assert "a retry candidate is not a waiting chain of its bank"
+        waiting[retry_chain[r]] & chain[retry_chain[r]].status = PENDING & bank(chain[retry_chain[r]].head) = r;
+      if retry_first = BANKS & !blocked[r] then
+        retry_first := r;
+      end;
+    end;
   end;
+  retry_go := retry_first < BANKS & !fresh_go;
   undefine refill_index;
   undefine refill_chain;
   if fresh_go then
     refill_index := fresh_index;
     refill_chain := s2.chain;
-  elsif pick_go then
-    refill_index := chain[pick_chain].head;
-    refill_chain := pick_chain;
+  elsif retry_go then
+    refill_chain := retry_chain[retry_first];
+    refill_index := chain[refill_chain].head;
   end;
-  read_b := (fresh_go | pick_go) & !frozen;
+  read_b := (fresh_go | retry_go) & !frozen;
 
   for b: bank_t do
     reading[b] := false;
@@ -662,18 +690,20 @@ begin
     s2.valid := found;
   end;
 
-  -- refill picks are chosen a cycle ahead from the chains that were waiting at the start of the cycle
-  for j: chain_t do
-    other[j] := false;
-  end;
-  if pick_go & !frozen then
+  -- Retry candidates are chosen a cycle ahead, one a bank, from the chains that were waiting at the start of
+  -- the cycle. A bank whose candidate goes has none in the next cycle.
+  for b: bank_t do
     for j: chain_t do
-      other[j] := start_waiting[j] & j != pick_chain;
+      on_bank[j] := start_waiting[j] & bank(chain[j].head) = b;
     end;
-    pick_next := first_from(other, (pick_chain + 1) % CHAINS);
-    waiting[pick_chain] := false;
-  else
-    pick_next := first_from(start_waiting, pick_chain);
+    bank_pick[b] := first_from(on_bank, retry_pointer);
+  end;
+  retry_sent := retry_go & !frozen;
+  if retry_sent then
+    waiting[refill_chain] := false;
+    bank_pick[retry_first] := CHAINS;
+    retry_pointer := (refill_chain + 1) % CHAINS;
+    retry_start := (retry_first + 1) % BANKS;
   end;
   if fresh_request & !fresh_go & !frozen then
     waiting[previous] := true;
@@ -790,11 +820,13 @@ begin
     end;
   end;
 
-  pick_valid := pick_next < CHAINS;
-  if pick_valid then
-    pick_chain := pick_next;
-  else
-    pick_chain := 0;
+  for b: bank_t do
+    retry_valid[b] := bank_pick[b] < CHAINS;
+    if retry_valid[b] then
+      retry_chain[b] := bank_pick[b];
+    else
+      undefine retry_chain[b];
+    end;
   end;
 
   -- C0 fills an empty C1 or follows the operation that C1 issued
@@ -822,9 +854,8 @@ end;
 function idle(): boolean;
 begin
   return !a1.valid & !a2.valid & !a3.valid & !a4.valid & !b2.valid & !b3.valid & !b4.valid & !s2.valid &
-         !pick_valid &
          forall p: port_t do !c5[p].valid end &
-         forall b: bank_t do queue_count[b] = 0 & !read_last[b] end &
+         forall b: bank_t do queue_count[b] = 0 & !read_last[b] & !retry_valid[b] end &
          forall k: chain_t do chain[k].status = EMPTY & !waiting[k] end;
 end;
 
@@ -848,6 +879,8 @@ begin
     end;
     queue_count[b] := 0;
     read_last[b] := false;
+    retry_valid[b] := false;
+    undefine retry_chain[b];
     undefine pins[b];
     undefine pins_index[b];
     captured[b] := false;
@@ -877,8 +910,8 @@ begin
     hit[k] := false;
     waiting[k] := false;
   end;
-  pick_valid := false;
-  pick_chain := 0;
+  retry_pointer := 0;
+  retry_start := 0;
   s2.valid := false;
   undefine s2.chain;
   undefine s2.drop;
