@@ -488,8 +488,11 @@ beside them in earlier versions of that table.
   +0.154 ns against +0.194 ns (``hit_write_clock_groups``).
 * Endpoints under 0.3 ns of slack: 12 at 7.8 ns (``hit_write_clock_groups``),
   364 at 7.5 ns with none failing (``eco_r2``).
-* Rates of the 7.5 ns revision come from the bench at 7.5 ns. The base's
-  mutant survivors are 1, 16 and 29 (`Mutants <mutants.rst>`_).
+* Rates of the 7.5 ns revision in these runs and in ``release_1_1`` came from
+  the bench at 7.8 ns, because the ECO level named ``design.json``, whose first
+  clock sign-off gives every bench run; only its power workload ran at 7.5 ns.
+  The ECO level names ``eco/eco_design.json`` (7.5 ns) from ``dd36283`` on.
+  The base's mutant survivors were 1, 16 and 29 (`Mutants <mutants.rst>`_).
 * Size: about 64,000 logic cells planned, 64,229 at the freeze
   (``signoff_first``), and 124,118 synthesized cells with buffers
   (``hit_write_clock_groups``).

@@ -503,3 +503,124 @@ beside a flow run)::
 
 Sign-off's own mutant check still counts 1, 16 and 29 as survivors (27 of
 30); the proofs above do not change its figures.
+
+Refill candidates per bank
+--------------------------
+
+Commit ``5d44cf2`` replaced the refill retry. Every bank now keeps one of the
+chains that wait on it as a candidate, the write queues have four entries, a
+refill stays off a queue of three writes, and slot A waits for a drain that
+the C5 writes need. The ``pick_same`` and ``pick_other`` search is gone, and
+the draw moved. Sign-off's mutant check on the checkout of ``4ad543d`` (the
+RTL of ``5d44cf2`` and the bench of ``24e9540``, whose workload run has the
+rotation traffic), ``signoff run signoff/xhci_sched.toml --only
+lock,design,bench,coverage,mutants -j 3 --out build/mutants_new/run_final``,
+gave::
+
+    PASS  bench        16 of 16 items passed, 187 s
+    PASS  coverage     3 of 3 items passed, 194 s
+    PASS  mutants      2 of 2 items passed, 557 s
+            note: survivor 1 (all): rtl/burst_tracker.sv:183: g_tracker[1].u_burst_tracker.read_pending is never reset
+            note: survivor 6 (all): rtl/sync_2ff.sv:14: g_port[2].u_intake_fifo.u_read_pointer_sync.data_out is never reset
+            note: survivor 15 (all): rtl/ready_lists.sv:177: bit 12 of the value after 'head_hit_word = head_hit_word | head_word[c];' stuck at 0 [...]
+            note: survivor 26 (all): rtl/burst_tracker.sv:183: g_tracker[3].u_burst_tracker.stale_completion is never reset
+    figures: bench_event_rate_pct=99.86 bench_burst_rate_pct=99.95 bench_cycles=18621 bench_erdy_latency_cycles=8
+
+That is 26 of 30 (86.67%) and 20 of 20 in control logic, where sign-off
+proved control mutant 107 equivalent. An exported copy of the same commit gave
+the same draw and survivors. The four survivors make the changes of survivors
+of earlier draws, none of which shows at a port, so the bench was left as it
+is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - handling
+   * - 1
+     - ``read_pending`` of tracker 1 never reset
+     - proved equal under the reset assumption
+   * - 6
+     - ``data_out`` of port 2's read-pointer synchronizer never reset
+     - proved equal with both clocks and the reset pin free (sign-off's own
+       proof left it undecided in this run)
+   * - 15
+     - bit 12 of the OR into ``head_hit_word`` stuck at 0 in chain 12's term
+     - equal where the hit vector is one-hot or zero, stays open
+   * - 26
+     - ``stale_completion`` of tracker 3 never reset
+     - proved equal under the reset assumption
+
+Coverage fell to 99.83% of lines (1,192 of 1,194) and 99.08% of branches (432
+of 436). The new miss is ``rtl/ready_lists.sv:289``, the branch in which an
+append links to the tail that slot B installs as a head in the same cycle.
+The runs reached it on earlier RTL (1,194 of 1,194 lines on the working copy
+below) but on no run of ``5d44cf2``. No run was added for it, so a mutant in
+that branch would survive, and it stays listed here as a weakness of the
+bench. The twelve runs took 5.95 s of simulation.
+
+A first run of the same command, on the working copy just before
+``5d44cf2`` whose refills still stayed off a queue of two writes, drew
+differently. Its survivor 30 sticks chain 23's state test in the hit write
+(``rtl/ready_lists.sv:348``) at the enabled case, so that a disabled head hit
+by an event or a ring-empty completion loads slot A's word and its readiness
+follows slot A's rule. That line is unchanged in ``5d44cf2``, so ``make
+mutant-proofs`` keeps a check of it as former mutant 30. Its survivor 7, the
+select of queue entry 0 of bank 6 stuck on for the head write-back, is not
+drawn on ``5d44cf2``, and our own Verilator build of ``5d44cf2`` with that
+fault put in by hand fails the workload run.
+
+Formal checks on the refill candidates
+--------------------------------------
+
+``make mutant-proofs`` no longer checks ``pick_same`` and ``pick_other``, and
+names the survivors by the draw above. For former mutant 30, slot A's word and
+its write states come from ``context_pipe``, so the copy of ``ready_lists``
+sits in the whole design. Every register is cut to a free value in every step,
+except the hit vector, the hit flag and the check's own, which load through
+the lists' clock gate with the clock modelled as it is. The check computes
+chain 23's enables and readiness with the mutated test and asserts that the
+readiness agrees, that any register whose enable differs would load what it
+already holds, and that a hit on the chain sets the hit flag. A disabled head
+keeps its word for every kind but a register write, and a register write
+opens the write in both, so the mutant loads the head's own word whenever the
+hit names one head. Without the one-hot assumption the check finds two heads
+hit at once. A control mutant that selects the disabled case for every head
+gives a counterexample under the same assumption, where an enabled head
+misses an event's update. Former mutant 30 thus stays where mutant 15 is,
+equal only under the module's own assertion.
+
+``make mutant-proofs`` (the script with ``--out build/mutants_new/proofs``) on
+the checkout of ``4ad543d`` took 1,133 s on one thread beside a flow run::
+
+    mutant 1          tracker  read_pending             proved          expected proved          374 s
+    mutant 26         tracker  stale_completion         proved          expected proved          592 s
+    reachable mutant  tracker  free_count               counterexample  expected counterexample  9 s
+    mutant 6          fifo     read_pointer_sync        proved          expected proved          51 s
+    reachable mutant  fifo     read_lap                 counterexample  expected counterexample  51 s
+    mutant 15         lists    head_hit_word            counterexample  expected counterexample  5 s
+    mutant 15         lists    head_hit_word_one_hot    proved          expected proved          5 s
+    control mutant    lists    head_hit_word_chain_0    counterexample  expected counterexample  4 s
+    former mutant 30  core     hit_write_state          counterexample  expected counterexample  11 s
+    former mutant 30  core     hit_write_state_one_hot  proved          expected proved          11 s
+    control mutant    core     hit_write_state_stuck_1  counterexample  expected counterexample  12 s
+    PASS: every check ended as expected
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - all modules
+     - control logic
+     - proved equal by make mutant-proofs
+     - open
+   * - 5d44cf2
+     - 26 of 30
+     - 20 of 20
+     - 1, 6 and 26
+     - 15
+
+Sign-off's own figures do not change with these proofs. The proofs were not
+run on the netlists, and the cut registers are free in every step, which
+covers more than the design can do.

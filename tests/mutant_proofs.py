@@ -2,6 +2,7 @@
 """Formal checks of the mutants that survive sign-off's mutant check, each against its original module."""
 
 import argparse
+import json
 import os
 import re
 import shutil
@@ -11,6 +12,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 FORMAL = ROOT / "tests" / "formal"
+DESIGN_FILES = [Path(name).name for name in json.loads((ROOT / "design.json").read_text())["files"]]
 
 # Tracker mutants remove the reset of one flop, which then loads its next value in every cycle, reset or not.
 TRACKER_MUTANTS = {
@@ -56,24 +58,6 @@ FIFO_MUTANTS = {
 
 # Ready-list mutants change one expression and add no register. The copy of ready_lists evaluates the mutated
 # expression beside the original one and asserts that they agree.
-FIRST_FROM_WITHOUT_LOW_ZERO = """
-  function automatic logic [5:0] first_from_mutant(input logic [CHAINS-1:0] mask, input logic [4:0] start);
-    logic [5:0] found_low;
-    logic [5:0] found_high;
-    found_low = '0;
-    found_high = '0;
-    for (int c = CHAINS - 1; c >= 0; c--) begin
-      if (mask[c] && c != 0) begin
-        found_low = {1'b1, 5'(c)};
-      end
-      if (mask[c] && 5'(c) >= start) begin
-        found_high = {1'b1, 5'(c)};
-      end
-    end
-    return found_high[5] ? found_high : found_low;
-  endfunction
-"""
-
 HEAD_HIT_WITHOUT_BIT_12 = """
   function automatic logic [47:0] head_hit_mutant();
     logic [47:0] word;
@@ -92,11 +76,6 @@ HEAD_HIT_WITHOUT_CHAIN_0_BIT_12 = HEAD_HIT_WITHOUT_BIT_12.replace(
     "word = word | (c == 0 ? head_word[c] & ~(48'd1 << 12) : head_word[c]);")
 
 EXPRESSIONS = {
-    "pick_same": (FIRST_FROM_WITHOUT_LOW_ZERO, "first_from_mutant(waiting, pick_chain)", "pick_same",
-                  ["waiting", "pick_valid", "pick_chain"]),
-    "pick_other": (FIRST_FROM_WITHOUT_LOW_ZERO,
-                   "first_from_mutant(waiting & ~(CHAINS'(1) << pick_chain), pick_chain + 1'b1)", "pick_other",
-                   ["waiting", "pick_valid", "pick_chain"]),
     "head_hit_word": (HEAD_HIT_WITHOUT_BIT_12, "head_hit_mutant()", "head_hit_word", []),
     "head_hit_word_one_hot": (HEAD_HIT_WITHOUT_BIT_12, "head_hit_mutant()", "head_hit_word", []),
     "head_hit_word_chain_0": (HEAD_HIT_WITHOUT_CHAIN_0_BIT_12, "head_hit_mutant()", "head_hit_word", []),
@@ -104,28 +83,103 @@ EXPRESSIONS = {
 
 # Checks that assume what the module's own assertion states, that the hit vector is one-hot or zero. That assertion
 # is evaluated by the bench in simulation and proved by no check here, so such a check proves a mutant equal to the
-# original only under it. Mutant 16 drops bit 12 of the hits OR-ed in before chain 12's term, so it differs only
+# original only under it. Mutant 15 drops bit 12 of the hits OR-ed in before chain 12's term, so it differs only
 # with two chains hit; the mutant of head_hit_word_chain_0 drops bit 12 of chain 0's own word instead, which differs
-# with chain 0 alone hit, so it shows that the assumption leaves the check able to fail.
+# with chain 0 alone hit, so it shows that the assumption leaves the check able to fail. Former mutant 30 lets a
+# disabled head of chain 23 load slot A's word for an event, which is then the head's own word as long as no other
+# head is hit; the control selects the disabled case for every head, so an enabled head misses an event's update.
 ASSUMPTIONS = {
     "head_hit_word_one_hot": "(hit_vector & (hit_vector - 1'b1)) == '0",
     "head_hit_word_chain_0": "(hit_vector & (hit_vector - 1'b1)) == '0",
+    "hit_write_state_one_hot": "(hit_vector & (hit_vector - 1'b1)) == '0",
+    "hit_write_state_stuck_1": "(hit_vector & (hit_vector - 1'b1)) == '0",
 }
 
-# Each check: the mutant (its number in sign-off's draw of the RTL of d71c5b0, "former" for a survivor of an earlier
-# draw, or the reachable mutant that shows the check can fail), its kind, the changed item, the tracker's port, and
-# the verdict expected
+# Hit-write mutants change the state test of one head's slot-A write, which decides whether a head that slot A hits
+# loads slot A's word. Each entry gives the chain and the write-state bit that the test then selects. Slot A's word
+# and its write states come from context_pipe, so the copy of ready_lists sits in the whole design, where every
+# register but the hit vector, the hit flag and the check's own is cut to a free value in every step. The check
+# computes the chain's enables and readiness with the mutated test and asserts that, wherever an enable differs, the
+# registers would load what they already hold, and that the readiness agrees, so the module keeps every register and
+# output equal. It also asserts that a hit on the chain sets the hit flag, which holds because both registers load
+# from the same terms.
+HIT_WRITE_MUTANTS = {
+    "hit_write_state": (23, "slot_a_write_state[0]"),
+    "hit_write_state_one_hot": (23, "slot_a_write_state[0]"),
+    "hit_write_state_stuck_1": (23, "slot_a_write_state[1]"),
+}
+
+HIT_WRITE_CHECK = """
+  // Formal check of the chain's slot-A write with the mutated state test
+  localparam int CHECKED = {chain};
+  logic proof_first = 1'b1;
+  logic mutant_hit_write;
+  logic mutant_word_enable;
+  logic mutant_next_enable;
+  logic mutant_ready;
+  logic agree;
+
+  always_ff @(posedge clk) begin
+    proof_first <= 1'b0;
+  end
+
+  assign mutant_hit_write = slot_a_valid && hit_vector[CHECKED] && {state};
+  assign mutant_word_enable = install_a[CHECKED] || install_b[CHECKED] || stay_update[CHECKED] || mutant_hit_write;
+  assign mutant_next_enable = install_b[CHECKED] || mutant_hit_write || action_select[CHECKED] || append_here[CHECKED];
+
+  always_comb begin
+    if (install_b[CHECKED]) begin
+      mutant_ready = install_ready;
+    end else if (stay_update[CHECKED]) begin
+      mutant_ready = word_active(head_word[CHECKED]);
+    end else if (install_a[CHECKED]) begin
+      mutant_ready = slot_a_ready;
+    end else if (mutant_hit_write) begin
+      mutant_ready = rule_ready(head_word[CHECKED], slot_a_rule);
+    end else begin
+      mutant_ready = word_ready(head_word[CHECKED]);
+    end
+  end
+
+  always_comb begin
+    agree = mutant_ready == head_ready_next[CHECKED] && (!hit_vector[CHECKED] || hit_any);
+    if (mutant_word_enable != word_enable[CHECKED] && !freeze) begin
+      agree = agree && head_load[CHECKED][47:NEXT_HIGH+1] == head_word[CHECKED][47:NEXT_HIGH+1]
+              && head_load[CHECKED][NEXT_LOW-1:0] == head_word[CHECKED][NEXT_LOW-1:0];
+    end
+    if (mutant_next_enable != next_enable[CHECKED] && !freeze) begin
+      agree = agree && next_load[CHECKED] == head_word[CHECKED][NEXT_HIGH:NEXT_LOW]
+              && next_bank_load[CHECKED] == next_bank_hot[CHECKED]
+              && (install_a[CHECKED] ? slot_a_index : head_after[CHECKED]) == head_index[CHECKED]
+              && (append_to[CHECKED] ? slot_a_index : tail_after[CHECKED]) == tail_index[CHECKED];
+    end
+  end
+
+  always_comb begin
+    if (proof_first) begin
+      assume (!reset_n);
+    end
+{assumption}    assert (agree);
+  end
+
+endmodule
+"""
+
+# Each check: the mutant (its number in sign-off's draw of the RTL of 5d44cf2, "former" for a survivor of an earlier
+# draw, or the reachable or control mutant that shows the check can fail), its kind, the changed item, the tracker's
+# port, and the verdict expected
 CHECKS = [
     ("mutant 1", "tracker", "read_pending", 1, "proved"),
-    ("mutant 29", "tracker", "stale_completion", 3, "proved"),
+    ("mutant 26", "tracker", "stale_completion", 3, "proved"),
     ("reachable mutant", "tracker", "free_count", 0, "counterexample"),
-    ("former mutant 4", "fifo", "read_pointer_sync", None, "proved"),
+    ("mutant 6", "fifo", "read_pointer_sync", None, "proved"),
     ("reachable mutant", "fifo", "read_lap", None, "counterexample"),
-    ("former mutant 17", "lists", "pick_same", None, "proved"),
-    ("reachable mutant", "lists", "pick_other", None, "counterexample"),
-    ("mutant 16", "lists", "head_hit_word", None, "counterexample"),
-    ("mutant 16", "lists", "head_hit_word_one_hot", None, "proved"),
+    ("mutant 15", "lists", "head_hit_word", None, "counterexample"),
+    ("mutant 15", "lists", "head_hit_word_one_hot", None, "proved"),
     ("control mutant", "lists", "head_hit_word_chain_0", None, "counterexample"),
+    ("former mutant 30", "core", "hit_write_state", None, "counterexample"),
+    ("former mutant 30", "core", "hit_write_state_one_hot", None, "proved"),
+    ("control mutant", "core", "hit_write_state_stuck_1", None, "counterexample"),
 ]
 
 
@@ -244,10 +298,25 @@ opt_clean
 """
 
 
+def write_lists_copy(folder, item, checker, assertion):
+    source = (ROOT / "rtl" / "ready_lists.sv").read_text()
+    head, _, _ = source.rpartition("endmodule")
+    # The module's own assertions hold only in reachable states, while this check starts from free register values,
+    # so they are left out of the copy (the bench evaluates them); each is replaced by an empty statement on its line.
+    own = re.findall(r"^ *assert \(.*\);$", head, flags=re.M)
+    if len(own) != head.count("assert ("):
+        fail(f"{item}: ready_lists has an assertion that is not on one line of its own")
+    head = re.sub(r"^( *)assert \(.*\);$", r"\1; // assertion of the module left out of this check", head, flags=re.M)
+    text = head + checker
+    (folder / "ready_lists_check.sv").write_text(text)
+    line = text[:text.index(assertion)].count("\n") + 1
+    print(f"{item}: {len(own)} assertion(s) of ready_lists left out of the check, which asserts at line {line}")
+    OWN_ASSERTION[item] = f"ready_lists_check.sv:{line}."
+
+
 def lists_check(folder, item):
     functions, mutated, original, kept = EXPRESSIONS[item]
     assumption = f"    assume ({ASSUMPTIONS[item]});\n" if item in ASSUMPTIONS else ""
-    source = (ROOT / "rtl" / "ready_lists.sv").read_text()
     checker = f"""{functions}
   // Formal check of the mutated expression
   logic proof_first = 1'b1;
@@ -265,18 +334,7 @@ def lists_check(folder, item):
 
 endmodule
 """
-    head, _, _ = source.rpartition("endmodule")
-    # The module's own assertions hold only in reachable states, while this check starts from free register values,
-    # so they are left out of the copy (the bench evaluates them); each is replaced by an empty statement on its line.
-    own = re.findall(r"^ *assert \(.*\);$", head, flags=re.M)
-    if len(own) != head.count("assert ("):
-        fail(f"{item}: ready_lists has an assertion that is not on one line of its own")
-    head = re.sub(r"^( *)assert \(.*\);$", r"\1; // assertion of the module left out of this check", head, flags=re.M)
-    text = head + checker
-    (folder / "ready_lists_check.sv").write_text(text)
-    line = text[:text.index(f"    assert ({mutated} == {original});")].count("\n") + 1
-    print(f"{item}: {len(own)} assertion(s) of ready_lists left out of the check, which asserts at line {line}")
-    OWN_ASSERTION[item] = f"ready_lists_check.sv:{line}."
+    write_lists_copy(folder, item, checker, f"    assert ({mutated} == {original});")
     keep = " ".join(["w:proof_first"] + [f"w:{name} %u" for name in kept])
     # Every register but those of the checked logic is cut to a free value in every cycle, which covers all the
     # values that the rest of the design can give them.
@@ -300,17 +358,51 @@ ready_lists_check.sv
 """
 
 
+def hit_write_check(folder, item, sram):
+    chain, state = HIT_WRITE_MUTANTS[item]
+    assumption = f"    assume ({ASSUMPTIONS[item]});\n" if item in ASSUMPTIONS else ""
+    checker = HIT_WRITE_CHECK.replace("{chain}", str(chain)).replace("{state}", state)
+    checker = checker.replace("{assumption}", assumption)
+    write_lists_copy(folder, item, checker, "    assert (agree);")
+    rtl = " ".join(str(ROOT / "rtl" / name) if name != "ready_lists.sv" else "ready_lists_check.sv"
+                   for name in DESIGN_FILES)
+    # The hit registers load through the lists' clock gate, so the gate is modelled with the clock as it is. A cut
+    # register takes a free value in every step, which covers all the values that the rest of the design can give.
+    return f"""[options]
+mode prove
+depth 4
+multiclock on
+
+[engines]
+smtbmc yices
+
+[script]
+read_verilog -lib -DFUNCTIONAL {sram}/RM_IHPSG13_1P_256x48_c2_bm_bist.v {sram}/RM_IHPSG13_1P_64x64_c2_bm_bist.v
+read_verilog -sv {ROOT}/tests/slgcp_model.v
+read_slang {rtl} --top xhci_sched
+prep -top xhci_sched
+flatten
+select -set kept w:u_ready_lists.proof_first w:u_ready_lists.hit_vector %u w:u_ready_lists.hit_any %u %ci1:+[Q]
+cutpoint t:$*dff* t:$dlatch %u @kept %d
+opt_clean
+
+[files]
+ready_lists_check.sv
+"""
+
+
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--out", type=Path, default=ROOT / "build" / "mutant_proofs")
-parser.add_argument("--only", help="changed items to check, with commas between them, such as free_count,pick_same")
+parser.add_argument("--only", help="changed items to check, with commas between them, such as free_count,head_hit_word")
 args = parser.parse_args()
 
 for tool in ("sby", "yosys", "yosys-abc", "yices-smt2"):
     if shutil.which(tool) is None:
         fail(f"{tool} not found")
 sram = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "verilog"
-if not (sram / "RM_IHPSG13_1P_64x64_c2_bm_bist.v").is_file():
-    fail(f"no tracker SRAM model in {sram}")
+for macro in ("RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist"):
+    if not (sram / f"{macro}.v").is_file():
+        fail(f"no model of {macro} in {sram}")
 
 problems = []
 for label, kind, item, port, expected in CHECKS:
@@ -324,6 +416,8 @@ for label, kind, item, port, expected in CHECKS:
         config = tracker_check(folder, item, port, sram)
     elif kind == "fifo":
         config = fifo_check(folder, item)
+    elif kind == "core":
+        config = hit_write_check(folder, item, sram)
     else:
         config = lists_check(folder, item)
     (folder / f"{name}.sby").write_text(config)
@@ -342,7 +436,7 @@ for label, kind, item, port, expected in CHECKS:
         verdict = "other-assertion"
     seconds = re.findall(r"summary: Elapsed clock time \[H:MM:SS \(secs\)\]: [0-9:]+ \(([0-9]+)\)", log)
     elapsed = f"{seconds[-1]} s" if seconds else "-"
-    print(f"{label:17s} {kind:8s} {item:22s} {verdict:15s} expected {expected:15s} {elapsed}")
+    print(f"{label:17s} {kind:8s} {item:24s} {verdict:15s} expected {expected:15s} {elapsed}")
     if verdict != expected:
         problems.append(f"{label} ({item}): {verdict}, expected {expected}, see {folder / 'sby.log'}")
 
