@@ -83,14 +83,9 @@ add_cell sg13g2_and2_1 pause_decode_write [list A $hit B $write X $write_pause]
 add_cell sg13g2_nor2b_1 pause_decode_read [list A $write B_N $hit Y $read_pause]
 
 # Clock leaves
-# Each flop joins an ungated core_clk leaf of the register block. The leaf nearest the register pins is the access
-# capture gate's, which opens only in a capture cycle, so a flop there would miss the write.
-set leaves {
-    clknet_leaf_221_clock_port_net_core_clk_regs
-    clknet_leaf_204_clock_port_net_core_clk_regs
-    clknet_leaf_193_clock_port_net_core_clk_regs
-    clknet_leaf_188_clock_port_net_core_clk_regs
-}
+# Each flop joins an ungated core_clk leaf of the register block, the one nearest its write data register that no
+# other bit took. The leaf nearest the register pins is the access capture gate's, which opens only in a capture
+# cycle, so a flop there would miss the write.
 proc ungated_core_leaf {net} {
     for {set depth 0} {$depth < 32} {incr depth} {
         foreach bterm [$net getBTerms] { return [expr {[$bterm getName] eq "core_clk"}] }
@@ -111,14 +106,34 @@ proc leaf_register {net} {
     }
     return ""
 }
+set candidates {}
+foreach net [$block getNets] {
+    if {![string match clknet_leaf_* [$net getName]]} continue
+    if {[leaf_register $net] eq "" || ![ungated_core_leaf $net]} continue
+    lappend candidates $net
+}
+if {[llength $candidates] < 4} { error "pause patch: [llength $candidates] ungated core_clk leaves of the register block, 4 needed" }
+set leaves {}
+for {set bit 0} {$bit < 4} {incr bit} {
+    lassign [[instance "$registers.access_wdata\[$bit\]\$_DFF_P_"] getLocation] x y
+    set best ""
+    foreach net $candidates {
+        if {[lsearch -exact $leaves $net] >= 0} continue
+        lassign [[[$net getFirstOutput] getInst] getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    lappend leaves $best
+}
 
 # Flops, write enable and read select
 set pause {}
 for {set bit 0} {$bit < 4} {incr bit} {
-    set leaf [$block findNet [lindex $leaves $bit]]
-    if {$leaf eq "NULL" || ![ungated_core_leaf $leaf]} { error "pause patch: [lindex $leaves $bit] is not an ungated core_clk leaf" }
+    set leaf [lindex $leaves $bit]
     set neighbour [leaf_register $leaf]
-    if {$neighbour eq ""} { error "pause patch: [lindex $leaves $bit] clocks no register of the register block with a reset" }
     set value [new_net "u_reg_block.port_pause\[$bit\]"]
     set next [new_net "pause_next_$bit"]
     lappend pause $value
