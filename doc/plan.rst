@@ -1094,17 +1094,19 @@ which is why every bank offers a candidate. With a single candidate, tried
 whatever its bank, the rotation traffic lost up to 6.2% of its grants (the
 record Rotation traffic).
 
-==================  ===============================================  ========  ========
-figure              target                                           run       measured
-==================  ===============================================  ========  ========
-``event_rate_pct``  at least 99 over at least 2,000 steady cycles    workload  99.52
-``burst_rate_pct``  at least 99 over at least 2,000 steady cycles    workload  99.57
-==================  ===============================================  ========  ========
+==================  =============================================  ===========  ===========
+figure              target                                         7.8 ns       7.5 ns
+==================  =============================================  ===========  ===========
+``event_rate_pct``  at least 99 over at least 2,000 steady cycles  99.86        99.88
+``burst_rate_pct``  at least 99 over at least 2,000 steady cycles  99.95        99.96
+==================  =============================================  ===========  ===========
 
-The measured figures come from the workload run in sign-off's bench check of the
-current RTL, at ``FIFO_DEPTH`` 8. On seeds 2 to 21 (``make seeds``) both rates
-range from 99.24% to 99.90% with a median of 99.71%, so every seed meets the
-target (the run record Workload on other seeds).
+The figures come from the workload run in sign-off's bench check of the
+current RTL at ``FIFO_DEPTH`` 8, each the lower of its mixed phase and its
+rotation phase, in which every grant rotates its chain. On seeds 2 to 21 the
+least rates are 99.40% (events) and 99.88% (bursts) at 7.8 ns (``make seeds``)
+and 99.60% and 99.81% at 7.5 ns (``make eco-seeds``), so every seed meets the
+target (the record Rotation traffic).
 
 ERDY latency
 ~~~~~~~~~~~~

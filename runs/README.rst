@@ -418,6 +418,36 @@ does not apply. Each name links to its record in this folder.
      - 0
      - 1,393,964
      - 104 cells added (0.128%); pause_try1 passed 30 checks, failed record only (no rows yet)
+   * - `rotation_traffic <rotation_traffic.rst>`_
+     - 8c52a5e, trials, 5d44cf2
+     - RTL bench, seeds 2 to 21
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - rotation traffic: 17 of 20 seeds under 99% on 8c52a5e at 7.8 ns; the repaired RTL at least 99.40% events and 99.88% bursts at 7.8 ns, 99.60% and 99.81% at 7.5 ns
+   * - full_rotation
+     - build inputs of 5d44cf2, make final and make close at 8 threads
+     - base sign-off with --record
+     - met
+     - 0
+     - met
+     - 0
+     - 0
+     - --
+     - clocks failed (one sink's slew 214.97 ps at the typical corner), DRC not ended when recorded, every other check passed; starting utilization 56.3% (pending)
+   * - eco stage on full_rotation's base
+     - build inputs of 5d44cf2, make eco at 8 threads
+     - 7.5 ns ECO stage and route, not signed off
+     - +0.015 before the route
+     - --
+     - --
+     - 0
+     - 0
+     - --
+     - 66 cells added, 13 resized (0.10% of 86,067); sign-off run and port-pause rebuild not run
 
 Release 1.0
 -----------
@@ -689,6 +719,8 @@ The README names the main targets. The others, used by the records above:
    * - ``make seeds``
      - the workload run on seeds 2 to 21, with the minimum and median of both
        rates; fails under 99% (``SEEDS_ARGS=--trace`` names each lost cycle)
+   * - ``make eco-seeds``
+     - the same at the ECO level's 7.5 ns period (``eco/eco_design.json``)
    * - ``make synth``, ``floorplan``, ``place``, ``cts``, ``route``, ``final``
      - flow stages, each saving its database under ``build/flow``
    * - ``make placed-timing``
