@@ -6,8 +6,10 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/xhci_sched.toml
 FLOW_WORK := $(CURDIR)/build/flow
 RESULTS := build/flow/results/ihp-sg13g2/xhci_sched/base
-# The signed-off base: make final's routed database after the closure stage (make close)
+# The signed-off base: make final's routed database after the closure stage and its clock-sink step (make close)
 CLOSED := build/flow/results/ihp-sg13g2/xhci_sched/closed
+# The closure stage's routed database, before the clock-sink step
+CLOSURE := build/flow/results/ihp-sg13g2/xhci_sched/closure
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
 .PHONY: all model cases test-model fifo-depths bench seeds mutants mutant-proofs rtl-equiv synth floorplan place cts route final early check-floorplan placed-timing scan-shift scan-shift-final four-state insertion-delay power-sources signoff ci clock-tree-report unit-cells
@@ -360,8 +362,26 @@ export ECO_FILL_LIST ?=
 
 .PHONY: close eco eco-report eco-grid antenna-strict insertion-delay-eco signoff-eco
 close:
-	$(MAKE) --no-print-directory eco ECO_FROM=$(RESULTS) ECO_VARIANT=closed ECO_PERIOD=7.8 ECO_SETUP_MARGIN=0.3 ECO_PORT_SKEW_AIM=0.35 ECO_FRESH_GUIDES=0 ECO_LONG_NET_CAP=none \
+	$(MAKE) --no-print-directory eco ECO_FROM=$(RESULTS) ECO_VARIANT=closure ECO_PERIOD=7.8 ECO_SETUP_MARGIN=0.3 ECO_PORT_SKEW_AIM=0.35 ECO_FRESH_GUIDES=0 ECO_LONG_NET_CAP=none \
 		ECO_DRC_REPORT=$(CURDIR)/build/flow/reports/ihp-sg13g2/xhci_sched/base/5_route_drc.rpt
+	$(MAKE) --no-print-directory clock-sinks
+
+# Clock-sink step of make close (eco/clock_sinks.tcl): a register that the tree builder hung on a branch net, with a
+# clock slew over ECO_CLOCK_SLEW_AIM ns at the typical corner of the closure stage's extraction, moves onto a leaf
+# buffer of that net; the two nets are routed again, into the variant closed
+export ECO_CLOCK_SLEW_AIM ?= 0.12
+.PHONY: clock-sinks
+clock-sinks:
+	test -f $(CLOSURE)/6_final.odb
+	mkdir -p $(CLOSED)
+	ODB=$(CLOSURE)/6_final.odb SPEF_DIR=$(CLOSED)/start_spef RCX_RULES=$(RCX_RULES) \
+		openroad -no_splash -exit -threads $(NUM_CORES) eco/extract.tcl > $(CLOSED)/start_extract.log 2>&1
+	rm -f $(CLOSED)/6_1_fill.odb
+	CORE_PERIOD=7.8 ECO_START=$(CURDIR)/$(CLOSURE)/6_final.odb ECO_SPEF=$(CURDIR)/$(CLOSED)/start_spef \
+		ECO_SDC=$(CURDIR)/constraints/flow.sdc \
+		$(ORFS) FLOW_VARIANT=closed RUN_SCRIPT=$(CURDIR)/eco/clock_sinks.tcl RUN_LOG_NAME_STEM=6_clock_sinks run
+	test -f $(CLOSED)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=closed do-6_report do-gds
 
 # Reroute of the nets that the ECO stage's last detailed route left in violation at a macro's edge (eco/reroute.tcl),
 # on ECO_VARIANT's database; nothing to do when that route ended clean. It is not part of make close: on the

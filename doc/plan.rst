@@ -954,6 +954,18 @@ its registers nearest the free registers' mean. A leaf sink more than 200 um
 from its buffer gets a buffer of its own, and no clock net drives more than
 eight loads.
 
+The tree builder also hangs some registers straight on a branch net, beside
+the next level's buffers: 309 of them on the closed database of ``5d44cf2``.
+The level-7 buffers stand on the tree's branch points, which there lie along
+the SRAM row at the bottom edge, so some level-7 nets run round an SRAM; one
+of them had 947 um of wire, and the register on it saw 214.97 ps of clock
+slew at the typical corner against 150 ps. The last step of ``make close``
+(``eco/clock_sinks.tcl``) therefore moves each branch register whose clock
+slew at the typical corner of the closure stage's extraction is over 0.12 ns
+onto the nearest leaf buffer of that branch net with room for a load, and
+routes the two nets again. The other branch registers keep their place in the
+tree, since a move makes a register's clock one buffer later.
+
 The tree builder would also put the SRAMs on its macro tree, balanced against
 the clock gates, and a trial tree clocked one bank 3.02 ns late, after its own
 capture flops. The flow therefore takes the twelve ``A_CLK`` pins off before

@@ -758,11 +758,14 @@ The README names the main targets. The others, used by the records above:
      - the ECO level's configuration against the locked limits: only the 7.5 ns
        period, its uncertainty, the crossing bound and the workload's period may
        differ
-   * - ``make close``, ``reroute``
+   * - ``make close``, ``clock-sinks``, ``reroute``
      - the base's closure stage at 7.8 ns on make final's database (a port
        register more than 0.35 ns late gets its clock buffer one level up the
        tree, then setup in the functional mode with 0.3 ns in hand, slew,
        capacitance, hold and antennas, and an incremental route), into the
+       variant ``closure``; then its clock-sink step (``make clock-sinks``): a
+       register on a branch net of the tree with a clock slew over 0.12 ns at
+       the typical corner moves onto a leaf buffer of that net, into the
        database that the base sign-off reads; ``make reroute`` routes again the
        nets that its route left in violation at a macro's edge
    * - ``make eco``, ``eco-report``, ``eco-grid``, ``antenna-strict``
