@@ -1178,22 +1178,23 @@ We count the base's standard cells by LEF class: every instance of a master
 of class CORE. Fill and decap cells (CORE SPACER), antenna diodes (CORE
 ANTENNACELL) and the twelve SRAMs (BLOCK) are left out, and the kit has no
 tap cells. The count below is the one that ``make eco`` prints at its start
-on the signed-off base, the closed database of ``56d1096`` (sign-off run
-``full_skew``): 81,052 of its 210,288 instances, the rest being fill,
+on the signed-off base, the closed database of the RTL of ``5d44cf2`` (sign-off
+run ``full_sinks``): 86,067 of its 206,685 instances, the rest being fill,
 diodes and the SRAMs. The closure stage that made that database added delay
-cells and buffers to the 80,914 standard cells of the flow's routed database;
-the ECO rounds start from the closed database, so its count is the base. The goal below is renewed
-from that line whenever the base is rebuilt with another flow or RTL.
+cells and buffers to the 85,984 standard cells of the flow's routed database;
+the ECO rounds start from the closed database, so its count is the base. The
+goal below is renewed from that line whenever the base is rebuilt with another
+flow or RTL.
 
 ====================================  ==========
 figure                                value
 ====================================  ==========
-standard cells of the base            81,052
-4% of them                            3,242
+standard cells of the base            86,067
+4% of them                            3,442
 ====================================  ==========
 
 The ECO level's goal ``eco_changed_pct`` is 100 x (``cells_added`` +
-``cells_resized`` + ``cells_moved``) / 81,052, at most 4. New delay cells,
+``cells_resized`` + ``cells_moved``) / 86,067, at most 4. New delay cells,
 buffers and diodes count as added, and a resized cell that moves counts
 twice.
 
