@@ -325,7 +325,8 @@ eco-limits:
 # setup with ECO_SETUP_MARGIN in hand, hold and antennas, routes again and writes the flow variant ECO_VARIANT,
 # whose final report and GDS merge are the flow's. ECO_PERIOD is the core period that its repairs keep.
 # make close is the base's closure stage: 7.8 ns from make final's database, 0.3 ns of setup in hand for the 7.5 ns
-# revision, into the variant closed that the base sign-off reads. make eco is the 7.5 ns revision from that base.
+# revision, into the variant closure that the clock-sink step reads. make eco is the 7.5 ns revision from the closed
+# base, in two rounds of the stage.
 ECO_FROM ?= $(CLOSED)
 # The start's last detailed-route report, whose nets are routed again
 ECO_DRC_REPORT ?= $(CURDIR)/build/flow/reports/ihp-sg13g2/xhci_sched/closed/eco_route_drc.rpt
@@ -362,7 +363,7 @@ export ECO_FILL_LIST ?=
 
 .PHONY: close eco eco-report eco-grid antenna-strict insertion-delay-eco signoff-eco
 close:
-	$(MAKE) --no-print-directory eco ECO_FROM=$(RESULTS) ECO_VARIANT=closure ECO_PERIOD=7.8 ECO_SETUP_MARGIN=0.3 ECO_PORT_SKEW_AIM=0.35 ECO_FRESH_GUIDES=0 ECO_LONG_NET_CAP=none \
+	$(MAKE) --no-print-directory eco-stage ECO_FROM=$(RESULTS) ECO_VARIANT=closure ECO_PERIOD=7.8 ECO_SETUP_MARGIN=0.3 ECO_PORT_SKEW_AIM=0.35 ECO_FRESH_GUIDES=0 ECO_LONG_NET_CAP=none \
 		ECO_DRC_REPORT=$(CURDIR)/build/flow/reports/ihp-sg13g2/xhci_sched/base/5_route_drc.rpt
 	$(MAKE) --no-print-directory clock-sinks
 
@@ -400,7 +401,20 @@ reroute:
 		echo "reroute: the ECO stage's route ended clean"; \
 	fi
 
+# The 7.5 ns revision: a first round of the ECO stage from the closed base into the variant eco_first, and a second
+# from that round's routed database, with parasitics extracted from it, into the variant eco. The first round's view
+# estimates the nets that it changes from their global routes: on the build of 5d44cf2 it ended at +0.015 ns, and
+# sign-off read -0.0356 ns on its routed database (4 endpoints, by 0.086 ns in all, behind an sg13g2_nand4_1 with a
+# 1.1 ns edge on a 60 fF net that the round had routed again). The second round starts from those misses as
+# extracted.
+ECO_FIRST := build/flow/results/ihp-sg13g2/xhci_sched/eco_first
+.PHONY: eco-stage
 eco:
+	$(MAKE) --no-print-directory eco-stage ECO_VARIANT=eco_first
+	$(MAKE) --no-print-directory eco-stage ECO_FROM=$(ECO_FIRST) ECO_VARIANT=eco \
+		ECO_DRC_REPORT=$(CURDIR)/build/flow/reports/ihp-sg13g2/xhci_sched/eco_first/eco_route_drc.rpt
+
+eco-stage:
 	test -f $(ECO_FROM)/6_final.odb
 	mkdir -p $(ECO_RESULTS)
 	ODB=$(ECO_FROM)/6_final.odb SPEF_DIR=$(ECO_RESULTS)/start_spef RCX_RULES=$(RCX_RULES) \
@@ -535,7 +549,7 @@ pause-equiv:
 
 pause: pause-patch
 	$(MAKE) --no-print-directory pause-equiv
-	$(MAKE) --no-print-directory eco ECO_FROM=$(PAUSE_PATCHED) ECO_VARIANT=pause ECO_PERIOD=7.5 \
+	$(MAKE) --no-print-directory eco-stage ECO_FROM=$(PAUSE_PATCHED) ECO_VARIANT=pause ECO_PERIOD=7.5 \
 		ECO_FILL_LIST=$(CURDIR)/$(PAUSE_PATCHED)/start_fill.txt \
 		ECO_DRC_REPORT=$(CURDIR)/build/flow/reports/ihp-sg13g2/xhci_sched/eco/eco_route_drc.rpt
 	cp $(PAUSE_PATCHED)/scan_chains.txt $(PAUSE_RESULTS)/scan_chains.txt

@@ -84,8 +84,10 @@ add_cell sg13g2_nor2b_1 pause_decode_read [list A $write B_N $hit Y $read_pause]
 
 # Clock leaves
 # Each flop joins an ungated core_clk leaf of the register block, the one nearest its write data register that no
-# other bit took. The leaf nearest the register pins is the access capture gate's, which opens only in a capture
-# cycle, so a flop there would miss the write.
+# other bit took and that has room for one more load under the fanout limit of 8 (antenna diodes aside, as sign-off
+# counts them). The leaf nearest the register pins is the access capture gate's, which opens only in a capture
+# cycle, so a flop there would miss the write. On the 7.5 ns database of the RTL of 5d44cf2 the nearest leaf of bit 1
+# already had 8 loads, and sign-off's fanout check failed on it at 9.
 proc ungated_core_leaf {net} {
     for {set depth 0} {$depth < 32} {incr depth} {
         foreach bterm [$net getBTerms] { return [expr {[$bterm getName] eq "core_clk"}] }
@@ -106,10 +108,19 @@ proc leaf_register {net} {
     }
     return ""
 }
+proc leaf_loads {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
+        incr loads
+    }
+    return $loads
+}
 set candidates {}
 foreach net [$block getNets] {
     if {![string match clknet_leaf_* [$net getName]]} continue
-    if {[leaf_register $net] eq "" || ![ungated_core_leaf $net]} continue
+    if {[leaf_register $net] eq "" || ![ungated_core_leaf $net] || [leaf_loads $net] >= 8} continue
     lappend candidates $net
 }
 if {[llength $candidates] < 4} { error "pause patch: [llength $candidates] ungated core_clk leaves of the register block, 4 needed" }

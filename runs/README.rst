@@ -437,17 +437,47 @@ does not apply. Each name links to its record in this folder.
      - 0
      - 0
      - --
-     - clocks failed (one sink's slew 214.97 ps at the typical corner), DRC not ended when recorded, every other check passed; starting utilization 56.3% (pending)
-   * - eco stage on full_rotation's base
-     - build inputs of 5d44cf2, make eco at 8 threads
-     - 7.5 ns ECO stage and route, not signed off
-     - +0.015 before the route
+     - clocks failed (one sink's slew 214.97 ps at the typical corner); the run was stopped in its DRC check, and every other check passed; its database is the closure stage's, the variant ``closure`` since d536b0b; starting utilization 56.3% (pending)
+   * - clock-sink step
+     - build inputs of 5d44cf2, d536b0b; make clock-sinks at 8 threads on the closure stage's database
+     - base, incremental route
+     - --
      - --
      - --
      - 0
      - 0
      - --
-     - 66 cells added, 13 resized (0.10% of 86,067); sign-off run and port-pause rebuild not run
+     - of 309 registers on branch nets of the clock tree, one over 0.12 ns of clock slew at the typical corner (``queue_data[1263]``, 0.215 ns) moved onto a leaf buffer; 2 nets routed again, 0 antenna nets
+   * - full_sinks
+     - build inputs of 5d44cf2, d536b0b; make close at 8 threads
+     - base sign-off with --record (make signoff-base NUM_CORES=6)
+     - +0.055713
+     - 0
+     - +0.044064
+     - 0
+     - 0
+     - 1,528,140
+     - SIGNOFF PASS (29 passed); worst register clock slew 76.7 ps at the typical corner, port skew 0.373 ns, IR drop 0.29%, 80.8 mW; own checks pass
+   * - eco_first
+     - build inputs of 5d44cf2, d536b0b; first round of make eco at 8 threads
+     - 7.5 ns ECO stage and route, then ECO-level sign-off (stopped in DRC)
+     - -0.03559 (sign-off; +0.015 in the stage's view before the route)
+     - -0.086
+     - --
+     - 0
+     - 0
+     - --
+     - 66 cells added, 13 resized, 8 of them moved (0.10% of 86,067); sign-off's slack check failed on 4 endpoints behind an sg13g2_nand4_1 with a 1.1 ns edge on a 60 fF net; every other finished check passed
+   * - pause on eco_first
+     - build inputs of 5d44cf2, d536b0b; make pause at 8 threads
+     - port-pause patch and ECO stage, then sign-off (stopped in DRC)
+     - -0.006628
+     - -0.0066
+     - --
+     - 0
+     - 0
+     - --
+     - patch of 94 cells, ECO stage 21 added and 6 resized; sign-off failed fanout (port_pause[1] put on a clock leaf that had 8 loads, 9 against 8) and setup on one endpoint; the patch now takes only leaves with room
 
 Release 1.0
 -----------
@@ -768,11 +798,13 @@ The README names the main targets. The others, used by the records above:
        the typical corner moves onto a leaf buffer of that net, into the
        database that the base sign-off reads; ``make reroute`` routes again the
        nets that its route left in violation at a macro's edge
-   * - ``make eco``, ``eco-report``, ``eco-grid``, ``antenna-strict``
-     - the 7.5 ns ECO revision from the closed base (fresh guides, buffers on
-       weak drivers of long nets, setup and hold repair, incremental route), its
-       report, its supply-shape check against the base, and the kit's antenna
-       deck with diodes counted only where they join (fails over a ratio of 220)
+   * - ``make eco``, ``eco-stage``, ``eco-report``, ``eco-grid``, ``antenna-strict``
+     - the 7.5 ns ECO revision from the closed base, two rounds of the ECO stage
+       (``eco-stage``: fresh guides, buffers on weak drivers of long nets, setup
+       and hold repair, incremental route), the first into ``eco_first`` and the
+       second from its routed database into ``eco``; its report, its
+       supply-shape check against the base, and the kit's antenna deck with
+       diodes counted only where they join (fails over a ratio of 220)
    * - ``make signoff-eco``
      - the ECO stage, its checks and the ECO level's sign-off run
    * - ``make pause``, ``pause-patch``, ``pause-equiv``, ``pause-synth``, ``pause-sources``
