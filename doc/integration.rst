@@ -9,9 +9,12 @@ on TopMetal2. Two revisions are handed off: the base, signed off with
 ``core_clk`` at 7.8 ns, and the ECO revision at 7.5 ns, which keeps the outline,
 pins, macros, power grid and clock tree of the base.
 
-The base is signed off (run ``full_skew``, commit ``56d1096``), and its
-figures here come from its closed database unless a run record is named. The
-ECO revision's figures are in the section Base and ECO revisions. The tables under Pins,
+The base is signed off on the RTL of ``5d44cf2`` (run ``full_sinks``), and its
+figures here come from that closed database unless a run record is named. The
+sections Base and ECO revisions and Port-pause revision give the figures of the
+7.5 ns and port-pause revisions of release 1.1, on the RTL before the
+throughput repair; the README gives the state of their rebuilds on the repaired
+RTL. The tables under Pins,
 Supply pins, Scan and Antenna areas are generated from a database by ``make
 integration-tables`` (``scripts/pin_dump.tcl`` and ``scripts/pins.py``), and
 the generated file names the database it read.
@@ -28,8 +31,8 @@ where they can be, so ``make -j2 views NUM_CORES=1`` runs two at once.
 its folder. The logs and the files of the read-back go beside it, in
 ``build/views/base_work`` and ``build/views/eco_work``. Any miss fails the
 target at the end. Every read-back passed on the signed-off base (the closed
-database of ``56d1096``) and on the ECO revision's database of the record
-Second timing ECO round.
+database of run ``full_sinks``), and on the ECO revision's database of the
+record Second timing ECO round (release 1.1).
 
 ==========================  ====================================  ============================================
 view                        written by                            read back by
@@ -171,26 +174,26 @@ the tree at the early end of the registers (the specification, section Clock
 tree). ``make insertion-delay`` measures the signed-off base at the slow,
 typical and fast corners, on its extraction with sign-off's capacitance scale
 (1.12, 1.0, 0.88) and without the derates for on-chip variation; the derated
-latest arrival at the slow corner is 2.445 ns on ``core_clk`` and 1.612 ns on
+latest arrival at the slow corner is 2.387 ns on ``core_clk`` and 1.561 ns on
 ``link_clk``. The port-register mean is the arrival that the port budgets count
-from (section Port budgets). The ECO revision keeps the tree; its own figures
+from (section Port budgets). The ECO revisions keep the tree; their own figures
 are in the section Base and ECO revisions.
 
 ==============  ================  ================  ================  ================
 clock           figure            slow              typical           fast
 ==============  ================  ================  ================  ================
-``core_clk``    earliest to       1.201 to          0.784 to          0.541 to
-                latest register   2.329 ns          1.600 ns          1.162 ns
-``core_clk``    port registers,   1.576 ns          1.048 ns          0.746 ns
+``core_clk``    earliest to       1.224 to          0.786 to          0.541 to
+                latest register   2.273 ns          1.541 ns          1.106 ns
+``core_clk``    port registers,   1.712 ns          1.132 ns          0.800 ns
                 mean arrival
-``core_clk``    port registers,   0.446 ns          0.324 ns          0.238 ns
+``core_clk``    port registers,   0.248 ns          0.151 ns          0.117 ns
                 furthest from
                 the mean
-``link_clk``    earliest to       1.140 to          0.783 to          0.575 to
-                latest register   1.536 ns          1.032 ns          0.740 ns
-``link_clk``    port registers,   1.413 ns          0.944 ns          0.667 ns
+``link_clk``    earliest to       0.889 to          0.573 to          0.389 to
+                latest register   1.487 ns          1.033 ns          0.762 ns
+``link_clk``    port registers,   1.265 ns          0.841 ns          0.591 ns
                 mean arrival
-``link_clk``    port registers,   0.269 ns          0.159 ns          0.092 ns
+``link_clk``    port registers,   0.376 ns          0.269 ns          0.202 ns
                 furthest from
                 the mean
 ==============  ================  ================  ================  ================
@@ -345,15 +348,15 @@ block and the chip's grid together, because their drops add. Fed only at
 those crossings, sign-off measured the block's own share below, on the
 workload run's activity at the typical corner: on the database of the first
 complete pass (the run record First sign-off run) and on the signed-off base
-(run ``full_skew``). The rest of the 36 mV is the chip's, from its supply pads
+(run ``full_sinks``). The rest of the 36 mV is the chip's, from its supply pads
 to the strap crossings.
 
 ========  ==============================  ==============================  ==========================
 rail      block, first complete pass      block, signed-off base          left for the chip's grid
-                                          (``full_skew``)                 (signed-off base)
+                                          (``full_sinks``)                (signed-off base)
 ========  ==============================  ==============================  ==========================
-VDD       2.41 mV (0.20%) at 75.2 mW      2.28 mV (0.19%) at 74.4 mW      33.7 mV
-VSS       1.60 mV (0.13%) at 75.2 mW      1.72 mV (0.14%) at 74.4 mW      34.3 mV
+VDD       2.41 mV (0.20%) at 75.2 mW      3.52 mV (0.29%) at 80.8 mW      32.5 mV
+VSS       1.60 mV (0.13%) at 75.2 mW      2.30 mV (0.19%) at 80.8 mW      33.7 mV
 ========  ==============================  ==============================  ==========================
 
 Antenna areas
