@@ -406,12 +406,14 @@ reroute:
 # estimates the nets that it changes from their global routes: on the build of 5d44cf2 it ended at +0.015 ns, and
 # sign-off read -0.0356 ns on its routed database (4 endpoints, by 0.086 ns in all, behind an sg13g2_nand4_1 with a
 # 1.1 ns edge on a 60 fF net that the round had routed again). The second round starts from those misses as
-# extracted.
+# extracted, with ECO_SECOND_MARGIN ns of setup in hand: with 0.05 ns it ended at +0.046 ns in its view, and sign-off
+# read -0.0026 ns on its routed database (u_event_arbiter.opa_banks[4] to u_context_pipe.queue_count[4]).
 ECO_FIRST := build/flow/results/ihp-sg13g2/xhci_sched/eco_first
+ECO_SECOND_MARGIN ?= 0.1
 .PHONY: eco-stage
 eco:
 	$(MAKE) --no-print-directory eco-stage ECO_VARIANT=eco_first
-	$(MAKE) --no-print-directory eco-stage ECO_FROM=$(ECO_FIRST) ECO_VARIANT=eco \
+	$(MAKE) --no-print-directory eco-stage ECO_FROM=$(ECO_FIRST) ECO_VARIANT=eco ECO_SETUP_MARGIN=$(ECO_SECOND_MARGIN) \
 		ECO_DRC_REPORT=$(CURDIR)/build/flow/reports/ihp-sg13g2/xhci_sched/eco_first/eco_route_drc.rpt
 
 eco-stage:
@@ -549,7 +551,7 @@ pause-equiv:
 
 pause: pause-patch
 	$(MAKE) --no-print-directory pause-equiv
-	$(MAKE) --no-print-directory eco-stage ECO_FROM=$(PAUSE_PATCHED) ECO_VARIANT=pause ECO_PERIOD=7.5 \
+	$(MAKE) --no-print-directory eco-stage ECO_FROM=$(PAUSE_PATCHED) ECO_VARIANT=pause ECO_PERIOD=7.5 ECO_SETUP_MARGIN=$(ECO_SECOND_MARGIN) \
 		ECO_FILL_LIST=$(CURDIR)/$(PAUSE_PATCHED)/start_fill.txt \
 		ECO_DRC_REPORT=$(CURDIR)/build/flow/reports/ihp-sg13g2/xhci_sched/eco/eco_route_drc.rpt
 	cp $(PAUSE_PATCHED)/scan_chains.txt $(PAUSE_RESULTS)/scan_chains.txt

@@ -468,6 +468,16 @@ does not apply. Each name links to its record in this folder.
      - 0
      - --
      - 66 cells added, 13 resized, 8 of them moved (0.10% of 86,067); sign-off's slack check failed on 4 endpoints behind an sg13g2_nand4_1 with a 1.1 ns edge on a 60 fF net; every other finished check passed
+   * - eco second round, 0.05 ns in hand
+     - build inputs of 5d44cf2, 8241d4b; second round of make eco at 8 threads
+     - 7.5 ns ECO stage and route, then ECO-level sign-off (stopped in DRC)
+     - -0.002567 (sign-off; +0.046 in the stage's view)
+     - -0.0026
+     - met
+     - 0
+     - 0
+     - --
+     - 22 cells added, 5 resized, 2 of them moved; sign-off's slack check failed on one endpoint, every other check that ended passed; bench 99.88% events, 99.96% bursts at 7.5 ns (record `Rebuild on the repaired RTL <rebuild_rotation.rst>`_)
    * - pause on eco_first
      - build inputs of 5d44cf2, d536b0b; make pause at 8 threads
      - port-pause patch and ECO stage, then sign-off (stopped in DRC)

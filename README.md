@@ -17,40 +17,43 @@ The RTL of `5d44cf2` repairs the throughput on traffic in which every grant
 rotates its chain (record Rotation traffic): each bank keeps a refill
 candidate, slot A waits for a needed drain instead of freezing the pipeline,
 and the write queues have four entries. All three revisions carry it, so each
-is rebuilt from it: `make final` and `make close` for the base, `make eco` from
-the new closed base, and `make pause` from the new 7.5 ns database.
+is rebuilt from it: `make final` and `make close` for the base, `make eco` (two
+rounds of the ECO stage) from the new closed base, and `make pause` from the
+new 7.5 ns database. The record Rebuild on the repaired RTL gives the runs.
 
-![The closed base of run full_skew, the RTL before the repair: the twelve SRAMs, standard-cell density in 40 um squares and the pins on each edge (make readme-picture)](runs/layout_final.png)
+![The closed base of run full_sinks, the RTL of 5d44cf2: the twelve SRAMs, standard-cell density in 40 um squares and the pins on each edge (make readme-picture)](runs/layout_final.png)
 
 ## Targets and results
 
-The base column comes from sign-off run `full_rotation` (`signoff run
-signoff/xhci_sched.toml --record`) on the closed database that `make final` and
-`make close` built at 8 threads from the build inputs of `5d44cf2` (the same at the last commit), with its own checks from
-`make signoff` of the same build. The 7.5 ns column gives the ECO stage's own
-figures on the database that `make eco` built from that base. Its sign-off run,
-the port-pause revision's rebuild and that level's sign-off were not run on the
-repaired RTL yet, so those levels are not signed off at this commit. Their
-released figures (releases 1.0 and 1.1, RTL before the repair) are in
-`runs/README.rst`.
+The base is signed off on the repaired RTL: `signoff run signoff/xhci_sched.toml
+--record` printed SIGNOFF PASS (29 passed) in run `full_sinks`, on the closed
+database that `make final` and `make close` built at 8 threads from the build
+inputs of `5d44cf2` with the flow of `d536b0b` (the same at the last commit),
+and its own checks passed in the same `make signoff-base` run. The 7.5 ns and
+port-pause levels are not signed off on the repaired RTL at this commit: the
+first ECO round's database failed sign-off's setup check by 0.0356 ns, a
+second round with 0.05 ns in hand by 0.0026 ns, and the second round with
+0.1 ns in hand is being built (record Rebuild on the repaired RTL). Their
+columns give the figures measured so far; the released figures (releases 1.0
+and 1.1, RTL before the repair) are in `runs/README.rst`.
 
 | target | limit | base, 7.8 ns | timing ECO, 7.5 ns | port pause, 7.5 ns |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | not signed off: run `full_rotation` failed `clocks` (one sink's slew, below), and its DRC had not ended when this table was written; every other check passed | not run on the repaired RTL | not rebuilt on the repaired RTL |
-| setup, slow corner | met at the period | met (sign-off's slack check, 39 of 39 items) | +0.015 ns in the ECO stage's view before its route (extracted view not run) | -- |
-| hold, every corner and mode | met | met (the same check) | -- | -- |
-| cells changed by the ECO | 4% of the base's cells (timing ECO), 1% of the 7.5 ns revision's (pause) | -- | 0.10% of 86,067 (66 added, 13 resized, 8 of them moved) | -- |
-| event and burst rate, workload run (lower of its mixed and rotation phases) | at least 99% each | 99.86%, 99.95% | 99.88%, 99.96% at 7.5 ns (bench alone, `--only lock,design,bench`) | 99.88%, 99.96% at 7.5 ns (`make pause-bench`) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, run `full_sinks` | not signed off: the second round with 0.05 ns in hand failed `slack` (below), and the round with 0.1 ns has no sign-off run yet | not signed off: not rebuilt on the second ECO round |
+| setup, slow corner | met at the period | +0.0557 ns | -0.0026 ns on one endpoint (second round, 0.05 ns in hand) | -- |
+| hold, every corner and mode | met | +0.0441 ns | met on the second round (0.05 ns in hand) | -- |
+| cells changed by the ECO | 4% of the base's cells (timing ECO), 1% of the 7.5 ns revision's (pause) | -- | first round 66 added, 13 resized, 8 of them moved; second round (0.05 ns) 22 added, 5 resized, 2 moved: 0.12% of 86,067 in all | -- |
+| event and burst rate, workload run (lower of its mixed and rotation phases) | at least 99% each | 99.86%, 99.95% | 99.88%, 99.96% at 7.5 ns (sign-off's bench check on the second round) | 99.88%, 99.96% at 7.5 ns (`make pause-bench`) |
 | workload on seeds 2 to 21 | at least 99% | events 99.40% and bursts 99.88% at least (`make seeds`) | 99.60% and 99.81% at least at 7.5 ns (`make eco-seeds`) | 99.60% and 99.81% at least (`make pause-seeds`) |
 | ERDY latency without contention | at most 10 cycles | 8 cycles | 8 cycles at 7.5 ns | 8 cycles at 7.5 ns |
 | bench runs, coverage, mutants caught | all, 90%, 85% | 16 of 16, lines 99.83% and branches 99.08%, 26 of 30 and 20 of 20 | 16 of 16 | 16 of 16 in 12 runs |
 | die, 4:3 | 3,654,000 to 3,654,130 um2 | 2,207.04 x 1,655.64 um | unchanged | -- |
 | starting utilization | 52% | 56.3%, missed (`make check-floorplan`, pending) | -- | -- |
-| static IR drop | 3% (36 mV) per rail | within the limit (sign-off's ir check passed) | -- | -- |
-| insertion delay, slow corner | at most 3.0 ns | `core_clk` 2.273 ns, `link_clk` 1.487 ns (`make insertion-delay`) | -- | -- |
-| clock slew, typical corner | at most 150 ps | 214.97 ps at one sink, missed: `u_context_pipe.queue_data[1263]` hangs on the level-7 tree net `clknet_7_2__leaf_...` (7 sinks over 140 x 23 um, 155 um from its `sg13g2_buf_16`); every other of 9,166 pins within the limit | -- | -- |
-| port-register clock skew, slow corner | at most 0.5 ns | 0.248 ns `core_clk`, 0.376 ns `link_clk` from the mean (`make insertion-delay`) | -- | -- |
-| size, SRAM area, crossings, port budgets, slew, capacitance, fanout, routing, DRC, LVS, antennas | sign-off's limits | pass, DRC not ended (see the verdict) | -- | -- |
+| static IR drop | 3% (36 mV) per rail | 0.29% (VDD 3.52 mV, VSS 2.30 mV) at 80.8 mW | -- | -- |
+| insertion delay, slow corner | at most 3.0 ns | `core_clk` 2.273 ns, `link_clk` 1.487 ns (`make insertion-delay`) | 2.270 ns and 1.486 ns on the first round (`make insertion-delay-eco`) | -- |
+| clock slew, typical corner | at most 150 ps | 76.7 ps at the worst register | within the limit on the second round (0.05 ns in hand) | -- |
+| port-register clock skew, slow corner | at most 0.5 ns | 0.248 ns `core_clk`, 0.376 ns `link_clk` from the mean (`make insertion-delay`) | 0.248 ns and 0.378 ns on the first round | -- |
+| size, SRAM area, crossings, port budgets, slew, capacitance, fanout, routing, DRC, LVS, antennas | sign-off's limits | pass | passed on the second round (0.05 ns in hand) where they ended; its run was stopped in DRC, LVS and routing | -- |
 | scan flush of the routed netlist | pass | pass, 16 chains (`make scan-shift-final`) | -- | -- |
 | placed WNS, before the clock tree | about -0.39 ns | -1.19 ns, missed (`make placed-timing`, pending) | -- | -- |
 
@@ -88,14 +91,15 @@ The other make targets are listed in `runs/README.rst`.
 
 | item | best figure (run) | what limits it |
 |---|---|---|
-| sign-off of the 7.5 ns and port-pause levels on the repaired RTL | the 7.5 ns database is built (`make eco`, +0.015 ns in the ECO stage's view); no sign-off run yet, and the port-pause revision not rebuilt | the rebuild of all three revisions ran out of session time after the base's sign-off; `eco/pause_patch.tcl` now picks its clock leaves by position and has not run on the new database |
-| clock slew at one sink of the repaired base | 214.97 ps against 150 ps at the typical corner (`full_rotation`, sign-off's clocks check) | the clock tree hung one write-queue flop on a level-7 net 155 um from its buffer; a scripted ECO on the routed database (a clock buffer beside the sink) is the fix, not yet made |
+| sign-off of the 7.5 ns level on the repaired RTL | -0.0026 ns setup on one endpoint after the second ECO round with 0.05 ns in hand (ECO-level sign-off, record Rebuild on the repaired RTL); every other check that ended passed | the stage times the nets it changes on their global routes, and its view read +0.046 ns where sign-off read -0.0026 ns; the second round now keeps 0.1 ns in hand, and its sign-off had not run at this commit |
+| sign-off of the port-pause level on the repaired RTL | built once on the first ECO round: sign-off failed fanout (9 against 8 on one clock leaf) and setup (-0.0066 ns) | the patch now takes only clock leaves with room; not rebuilt on the final 7.5 ns database at this commit |
+| views of the rebuilt 7.5 ns and port-pause revisions | the base's views read back (`make views`, run `full_sinks`'s database) | waits for those levels' sign-off |
 | starting utilization, in `signoff/pending` | 56.3% against 52% (`make check-floorplan`) | the die area is a locked goal, and the repair took synthesis from 124,118 to 131,337 cells |
 | placed WNS, in `signoff/pending` | -1.19 ns against about -0.39 ns (`make placed-timing`) | logic-bound paths, while routed setup is met |
 | mutant 15 | 26 of 30 caught (`make mutants`) | equal to the original only under the one-hot hit vector that `ready_lists` asserts, which no proof holds (record Mutants) |
 | coverage of the refill link into an installed head | lines 99.83%, branches 99.08% | no bench run appends to a tail that slot B installs in the same cycle (`ready_lists`, `refill_link`) |
 | global-route correlation | -0.269 ns estimated against +0.194 ns extracted on the released base (`grt_correlation`) | guides longer than the routed wires; not remeasured on the repaired RTL |
-| strict antenna deck | 6 gates at 201 and 202 on the released databases | not run on the repaired RTL |
+| strict antenna deck | 6 gates at 200 to 202 on the first ECO round's database (`make antenna-strict`) | within the allowed ratio of 220; not run on the second round |
 | RTL check of every level | 22 compare points on random cycles on the released levels (`rtl_points`) | registers without reset that only load zero (record Undecided points of the RTL check) |
 
 ## Folders
