@@ -478,6 +478,16 @@ does not apply. Each name links to its record in this folder.
      - 0
      - --
      - 22 cells added, 5 resized, 2 of them moved; sign-off's slack check failed on one endpoint, every other check that ended passed; bench 99.88% events, 99.96% bursts at 7.5 ns (record `Rebuild on the repaired RTL <rebuild_rotation.rst>`_)
+   * - eco_margin
+     - build inputs of 5d44cf2, f218662; second round of make eco at 8 threads, 0.1 ns in hand
+     - 7.5 ns ECO stage and route, ECO-level sign-off with --record
+     - +0.032703
+     - 0
+     - +0.040645
+     - 0
+     - 0
+     - --
+     - 80 cells added, 14 resized, 5 of them moved (0.11% of 86,133), +0.103 ns in the stage's view; sign-off see the README
    * - pause on eco_first
      - build inputs of 5d44cf2, d536b0b; make pause at 8 threads
      - port-pause patch and ECO stage, then sign-off (stopped in DRC)

@@ -123,3 +123,17 @@ clock, through 6.56 ns of logic, and its end register needs 0.345 ns of setup.
 The stage's view read +0.046 ns where sign-off read -0.0026 ns, so the second
 round now keeps 0.1 ns in hand (``ECO_SECOND_MARGIN``), and so does the
 port-pause revision's ECO stage.
+
+With 0.1 ns in hand (``ECO_SECOND_MARGIN``), the second round added 80 cells
+and resized 14, 5 of them moved (0.11% of 86,133), ended at +0.103 ns at the
+slow corner in its view, and routed with 0 violations and 0 antenna nets. In
+its sign-off run ``eco_margin`` (``signoff run signoff/xhci_sched_eco.toml -j 6
+--record``)::
+
+    PASS  slack        39 of 39 items passed, 341 s
+    PASS  frozen       7 of 7 items passed, 836 s
+    PASS  routing      6 of 6 items passed, 1372 s
+
+with setup +0.0327 ns at the slow corner and hold +0.0406 ns at the fast
+corner in the functional mode: the stage's view was 0.07 ns over sign-off's
+on this database.
