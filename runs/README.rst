@@ -487,7 +487,17 @@ does not apply. Each name links to its record in this folder.
      - 0
      - 0
      - --
-     - 80 cells added, 14 resized, 5 of them moved (0.11% of 86,133), +0.103 ns in the stage's view; sign-off see the README
+     - SIGNOFF PASS (30 passed); 80 cells added, 14 resized, 5 of them moved in the round (0.11% of 86,133), +0.103 ns in the stage's view; 0.227% changed against the closed base in both rounds; bench 99.88% events, 99.96% bursts at 7.5 ns; own checks pass
+   * - pause_margin
+     - build inputs of 5d44cf2, f218662; make pause at 8 threads on eco_margin's database
+     - port-pause patch and ECO stage (0.1 ns in hand), sign-off with --record
+     - +0.05838
+     - 0
+     - +0.040056
+     - 0
+     - 0
+     - --
+     - patch of 94 cells with the four flops on leaves with room, ECO stage 22 added and 8 resized, 4 of them moved (+0.103 ns in its view); sign-off see the README
    * - pause on eco_first
      - build inputs of 5d44cf2, d536b0b; make pause at 8 threads
      - port-pause patch and ECO stage, then sign-off (stopped in DRC)

@@ -137,3 +137,28 @@ its sign-off run ``eco_margin`` (``signoff run signoff/xhci_sched_eco.toml -j 6
 with setup +0.0327 ns at the slow corner and hold +0.0406 ns at the fast
 corner in the functional mode: the stage's view was 0.07 ns over sign-off's
 on this database.
+
+The run ended with::
+
+    PASS  drc          3 of 3 items passed, 5706 s
+    SIGNOFF PASS xhci_sched_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+with 0.227% of the base's cells changed by both rounds (146 added, 25
+resized, 13 moved), the bench at 7.5 ns at 99.88% events and 99.96% bursts,
+ERDY latency 8 cycles, and IR drop 0.30% (VDD 3.64 mV, VSS 2.38 mV) at
+83.9 mW. The level's own checks passed: eco-limits, eco-grid (67,502 supply
+shapes equal), antenna-strict (28 markers on 6 gates, every metal ratio at
+most 220), insertion-delay-eco (``core_clk`` 2.269 ns, ``link_clk`` 1.486 ns
+at the slow corner; port skew 0.248 and 0.378 ns) and eco-seeds (events at
+least 99.60%, bursts at least 99.81% at 7.5 ns).
+
+Port pause on the second round
+------------------------------
+
+``make pause`` on ``eco_margin``'s database: the same patch of 94 cells, with
+the four flops on clock leaves that had room (leaves 213, 218, 212 and 208),
+proved equivalent to the patched RTL's netlist before placement; its ECO
+stage, with 0.1 ns in hand, added 22 cells and resized 8, 4 of them moved
+(+0.103 ns in its view), and routed with 0 violations. In its sign-off run
+``pause_margin`` setup read +0.0584 ns at the slow corner and hold +0.0401 ns
+at the fast corner.
