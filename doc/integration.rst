@@ -11,10 +11,10 @@ pins, macros, power grid and clock tree of the base.
 
 The base is signed off on the RTL of ``5d44cf2`` (run ``full_sinks``), and its
 figures here come from that closed database unless a run record is named. The
-sections Base and ECO revisions and Port-pause revision give the figures of the
-7.5 ns and port-pause revisions of release 1.1, on the RTL before the
-throughput repair; the README gives the state of their rebuilds on the repaired
-RTL. The tables under Pins,
+section Base and ECO revisions gives the 7.5 ns revision rebuilt on the same
+RTL (run ``eco_margin``). The section Port-pause revision gives the figures of
+release 1.1, on the RTL before the throughput repair; the README gives the
+state of its rebuild. The tables under Pins,
 Supply pins, Scan and Antenna areas are generated from a database by ``make
 integration-tables`` (``scripts/pin_dump.tcl`` and ``scripts/pins.py``), and
 the generated file names the database it read.
@@ -31,8 +31,8 @@ where they can be, so ``make -j2 views NUM_CORES=1`` runs two at once.
 its folder. The logs and the files of the read-back go beside it, in
 ``build/views/base_work`` and ``build/views/eco_work``. Any miss fails the
 target at the end. Every read-back passed on the signed-off base (the closed
-database of run ``full_sinks``), and on the ECO revision's database of the
-record Second timing ECO round (release 1.1).
+database of run ``full_sinks``) and on the ECO revision's database (run
+``eco_margin``).
 
 ==========================  ====================================  ============================================
 view                        written by                            read back by
@@ -378,11 +378,12 @@ database. The table sums the wire over the layers.
 Base and ECO revisions
 ----------------------
 
-The ECO revision is made from the signed-off base database by a scripted
-round of buffering, sizing and local placement (``make eco``, the run
-records First timing ECO round and Second timing ECO round), and is proved
-equivalent to the base netlist and signed off at its own level
-(``xhci_sched_eco``). The table gives what changes for the chip.
+The ECO revision is made from the signed-off base database by two scripted
+rounds of buffering, sizing and local placement (``make eco``, the run
+records First timing ECO round, Second timing ECO round and Rebuild on the
+repaired RTL), and is proved equivalent to the base netlist and signed off at
+its own level (``xhci_sched_eco``, run ``eco_margin``). The table gives what
+changes for the chip.
 
 ================================  ==================  ==========================================
 item                              base                ECO
@@ -396,27 +397,30 @@ crossing and reset bounds         7.8 ns              7.5 ns
 SRAM read margin (the             1.59 ns             1.30 ns
 specification, section SRAM
 read path)
-outline, pins, macros, power      the base's          unchanged, so the LEF abstract is the same;
-grid, clock tree                                      sign-off's frozen check passes
-standard cells                    the base's          46 ``sg13g2_buf_8`` and one delay cell
-                                                      added, none resized or moved: 0.06% of
-                                                      81,052 (at most 4%)
+outline, pins, macros, power      the base's          unchanged, and sign-off's frozen check
+grid, clock tree                                      passes; the LEF differs from the base's only
+                                                      in the antenna areas of a few pins
+standard cells                    the base's          146 added (mostly ``sg13g2_buf_8`` and
+                                                      ``sg13g2_buf_1``), 25 resized, 13 moved:
+                                                      0.227% of 86,067 (at most 4%)
 function                          the base's          the same netlist function, proved
                                                       equivalent to the base
-insertion delay, port-register    as in the section   the same to 1 ps at each corner (``make
-means                             Clocks              insertion-delay-eco``)
-setup, slow corner                +0.194 ns           +0.0297 ns
-hold, fast corner                 +0.050 ns           +0.050 ns
-block drop, VDD / VSS             2.28 / 1.72 mV      2.37 / 1.76 mV at 77.5 mW
-                                  at 74.4 mW
+insertion delay, port-register    as in the section   within 4 ps at the slow corner (``make
+means                             Clocks              insertion-delay-eco``: latest register
+                                                      2.269 ns, port-register means 1.708 ns
+                                                      and 1.265 ns)
+setup, slow corner                +0.0557 ns          +0.0327 ns
+hold, fast corner                 +0.0441 ns          +0.0406 ns
+block drop, VDD / VSS             3.52 / 2.30 mV      3.64 / 2.38 mV at 83.9 mW
+                                  at 80.8 mW
 views that change                 --                  GDS, netlists, Liberty, SPEF and SDC
-sign-off                          SIGNOFF PASS, run   SIGNOFF PASS, run ``eco_r2_record``
-                                  ``full_skew``
+sign-off                          SIGNOFF PASS, run   SIGNOFF PASS, run ``eco_margin``
+                                  ``full_sinks``
 ================================  ==================  ==========================================
 
 The ECO revision's views come from ``make views-eco``, read with its
 constraints (``core_clk`` at 7.5 ns); every read-back passed on the database
-of the record Second timing ECO round.
+of run ``eco_margin``.
 
 Port-pause revision
 -------------------

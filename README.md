@@ -94,13 +94,13 @@ The other make targets are listed in `runs/README.rst`.
 | item | best figure (run) | what limits it |
 |---|---|---|
 | sign-off of the port-pause level on the repaired RTL | every check that had ended passed in run `pause_margin` (setup +0.0584 ns, hold +0.0401 ns) | its run had not ended at this commit |
-| views of the rebuilt 7.5 ns and port-pause revisions | the base's views read back (`make views`, run `full_sinks`'s database) | waits for those levels' sign-off |
+| views of the rebuilt port-pause revision | the base's and the 7.5 ns revision's views read back (`make views`, `make views-eco`) | `make views-pause` not run on the rebuilt revision |
 | starting utilization, in `signoff/pending` | 56.3% against 52% (`make check-floorplan`) | the die area is a locked goal, and the repair took synthesis from 124,118 to 131,337 cells |
 | placed WNS, in `signoff/pending` | -1.19 ns against about -0.39 ns (`make placed-timing`) | logic-bound paths, while routed setup is met |
 | mutant 15 | 26 of 30 caught (`make mutants`) | equal to the original only under the one-hot hit vector that `ready_lists` asserts, which no proof holds (record Mutants) |
 | coverage of the refill link into an installed head | lines 99.83%, branches 99.08% | no bench run appends to a tail that slot B installs in the same cycle (`ready_lists`, `refill_link`) |
 | global-route correlation | -0.269 ns estimated against +0.194 ns extracted on the released base (`grt_correlation`) | guides longer than the routed wires; not remeasured on the repaired RTL |
-| strict antenna deck | 6 gates at 200 to 202 on the first ECO round's database (`make antenna-strict`) | within the allowed ratio of 220; not run on the second round |
+| strict antenna deck | 6 gates at metal ratios of 200 to 202 on the 7.5 ns database (`make antenna-strict`) | within the allowed ratio of 220, over the kit deck's 200 |
 | RTL check of every level | 22 compare points on random cycles on the released levels (`rtl_points`) | registers without reset that only load zero (record Undecided points of the RTL check) |
 
 ## Folders
