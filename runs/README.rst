@@ -497,7 +497,7 @@ does not apply. Each name links to its record in this folder.
      - 0
      - 0
      - --
-     - patch of 94 cells with the four flops on leaves with room, ECO stage 22 added and 8 resized, 4 of them moved (+0.103 ns in its view); sign-off see the README
+     - patch of 94 cells with the four flops on leaves with room, ECO stage 22 added and 8 resized, 4 of them moved (+0.103 ns in its view); SIGNOFF PASS (30 passed), 0.155% changed against the 7.5 ns revision, IR drop 0.30% at 84.0 mW; own checks pass
    * - pause on eco_first
      - build inputs of 5d44cf2, d536b0b; make pause at 8 threads
      - port-pause patch and ECO stage, then sign-off (stopped in DRC)

@@ -162,3 +162,15 @@ stage, with 0.1 ns in hand, added 22 cells and resized 8, 4 of them moved
 (+0.103 ns in its view), and routed with 0 violations. In its sign-off run
 ``pause_margin`` setup read +0.0584 ns at the slow corner and hold +0.0401 ns
 at the fast corner.
+
+The run ended with::
+
+    PASS  drc          3 of 3 items passed, 5431 s
+    SIGNOFF PASS xhci_sched_pause: 30 passed
+
+with 0.155% of the 7.5 ns revision's cells changed and IR drop 0.30%
+(VDD 3.64 mV, VSS 2.38 mV) at 84.0 mW. The level's own checks passed:
+check-floorplan-pause (the starting utilization OPEN, as listed),
+scan-shift-pause (16 chains with the four new flops), insertion-delay-pause
+(``core_clk`` 2.276 ns, ``link_clk`` 1.486 ns at the slow corner),
+pause-seeds, eco-grid against the 7.5 ns revision and antenna-strict.

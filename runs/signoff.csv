@@ -42,21 +42,25 @@ xhci_sched_eco,setup_slack_ns,0.032703
 xhci_sched_eco,synth_cells,131325
 xhci_sched_eco,timed_endpoints,42315
 xhci_sched_eco,wire_length_um,7.64101e+06
-xhci_sched_pause,bench_burst_rate_pct,99.81
-xhci_sched_pause,bench_cycles,7404
+xhci_sched_pause,bench_burst_rate_pct,99.96
+xhci_sched_pause,bench_cycles,18578
 xhci_sched_pause,bench_erdy_latency_cycles,8
-xhci_sched_pause,bench_event_rate_pct,99.76
-xhci_sched_pause,cell_area_um2,1.39396e+06
+xhci_sched_pause,bench_event_rate_pct,99.88
+xhci_sched_pause,bench_mixed_burst_rate_pct,100
+xhci_sched_pause,bench_mixed_event_rate_pct,99.95
+xhci_sched_pause,bench_rotation_burst_rate_pct,99.96
+xhci_sched_pause,bench_rotation_event_rate_pct,99.88
+xhci_sched_pause,cell_area_um2,1.53303e+06
 xhci_sched_pause,core_area_um2,3.53739e+06
 xhci_sched_pause,die_area_um2,3.65406e+06
-xhci_sched_pause,eco_changed_pct,0.128238
-xhci_sched_pause,excepted_endpoints,3682
+xhci_sched_pause,eco_changed_pct,0.155366
+xhci_sched_pause,excepted_endpoints,3718
 xhci_sched_pause,exceptions,16
-xhci_sched_pause,hold_slack_ns,0.049746
+xhci_sched_pause,hold_slack_ns,0.040056
 xhci_sched_pause,max_delays_ns,7.5
 xhci_sched_pause,period_ns,7.5
-xhci_sched_pause,power_mw,77.5326
-xhci_sched_pause,setup_slack_ns,0.046281
-xhci_sched_pause,synth_cells,122570
-xhci_sched_pause,timed_endpoints,40015
-xhci_sched_pause,wire_length_um,7.30918e+06
+xhci_sched_pause,power_mw,83.9571
+xhci_sched_pause,setup_slack_ns,0.05838
+xhci_sched_pause,synth_cells,130433
+xhci_sched_pause,timed_endpoints,42339
+xhci_sched_pause,wire_length_um,7.65333e+06

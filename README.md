@@ -34,28 +34,30 @@ level is signed off on it: `signoff run signoff/xhci_sched_eco.toml --record`
 printed SIGNOFF PASS (30 passed) in run `eco_margin`, on the database of `make
 eco` at 8 threads from that base (two rounds of the ECO stage, the second with
 0.1 ns of setup in hand), and its own checks (eco-limits, eco-grid,
-antenna-strict, insertion-delay-eco, eco-seeds) passed. The port-pause column
-comes from run `pause_margin` on the database of `make pause` from that 7.5 ns
-revision (record Rebuild on the repaired RTL); the released figures (releases
-1.0 and 1.1, RTL before the repair) are in `runs/README.rst`.
+antenna-strict, insertion-delay-eco, eco-seeds) passed. The port-pause level
+is signed off on that revision: `signoff run signoff/xhci_sched_pause.toml
+--record` printed SIGNOFF PASS (30 passed) in run `pause_margin`, on the
+database of `make pause` from it, and the level's own checks passed (record
+Rebuild on the repaired RTL). The released figures (releases 1.0 and 1.1, RTL
+before the repair) are in `runs/README.rst`.
 
 | target | limit | base, 7.8 ns | timing ECO, 7.5 ns | port pause, 7.5 ns |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, run `full_sinks` | SIGNOFF PASS, run `eco_margin` | not signed off at this commit: run `pause_margin` had passed every check that had ended, DRC, LVS, power, IR, gate-level and RTL checks still running |
-| setup, slow corner | met at the period | +0.0557 ns | +0.0327 ns | +0.0584 ns (`pause_margin`) |
-| hold, every corner and mode | met | +0.0441 ns | +0.0406 ns | +0.0401 ns (`pause_margin`) |
-| cells changed by the ECO | 4% of the base's cells (timing ECO), 1% of the 7.5 ns revision's (pause) | -- | 0.227% (146 added, 25 resized, 13 moved; two rounds) | patch of 94 cells, then 22 added and 8 resized, 4 of them moved, by the ECO stage |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, run `full_sinks` | SIGNOFF PASS, run `eco_margin` | SIGNOFF PASS, run `pause_margin` |
+| setup, slow corner | met at the period | +0.0557 ns | +0.0327 ns | +0.0584 ns |
+| hold, every corner and mode | met | +0.0441 ns | +0.0406 ns | +0.0401 ns |
+| cells changed by the ECO | 4% of the base's cells (timing ECO), 1% of the 7.5 ns revision's (pause) | -- | 0.227% (146 added, 25 resized, 13 moved; two rounds) | 0.155% of the 7.5 ns revision's cells: a patch of 94, then 22 added and 8 resized, 4 of them moved, by the ECO stage |
 | event and burst rate, workload run (lower of its mixed and rotation phases) | at least 99% each | 99.86%, 99.95% | 99.88%, 99.96% at 7.5 ns | 99.88%, 99.96% at 7.5 ns (`make pause-bench`); sign-off's bench check passed in `pause_margin` |
 | workload on seeds 2 to 21 | at least 99% | events 99.40% and bursts 99.88% at least (`make seeds`) | 99.60% and 99.81% at least at 7.5 ns (`make eco-seeds`) | 99.60% and 99.81% at least (`make pause-seeds`) |
 | ERDY latency without contention | at most 10 cycles | 8 cycles | 8 cycles at 7.5 ns | 8 cycles at 7.5 ns |
 | bench runs, coverage, mutants caught | all, 90%, 85% | 16 of 16, lines 99.83% and branches 99.08%, 26 of 30 and 20 of 20 | 16 of 16 | 16 of 16 in 12 runs |
 | die, 4:3 | 3,654,000 to 3,654,130 um2 | 2,207.04 x 1,655.64 um | unchanged | -- |
 | starting utilization | 52% | 56.3%, missed (`make check-floorplan`, pending) | -- | -- |
-| static IR drop | 3% (36 mV) per rail | 0.29% (VDD 3.52 mV, VSS 2.30 mV) at 80.8 mW | 0.30% (VDD 3.64 mV, VSS 2.38 mV) at 83.9 mW | -- |
+| static IR drop | 3% (36 mV) per rail | 0.29% (VDD 3.52 mV, VSS 2.30 mV) at 80.8 mW | 0.30% (VDD 3.64 mV, VSS 2.38 mV) at 83.9 mW | 0.30% (VDD 3.64 mV, VSS 2.38 mV) at 84.0 mW |
 | insertion delay, slow corner | at most 3.0 ns | `core_clk` 2.273 ns, `link_clk` 1.487 ns (`make insertion-delay`) | 2.269 ns and 1.486 ns (`make insertion-delay-eco`) | 2.276 ns and 1.486 ns (`make insertion-delay-pause`) |
-| clock slew, typical corner | at most 150 ps | 76.7 ps at the worst register | 76.7 ps | within the limit (`pause_margin`, clocks check) |
+| clock slew, typical corner | at most 150 ps | 76.7 ps at the worst register | 76.7 ps | within the limit |
 | port-register clock skew, slow corner | at most 0.5 ns | 0.248 ns `core_clk`, 0.376 ns `link_clk` from the mean (`make insertion-delay`) | 0.248 ns and 0.378 ns | 0.248 ns and 0.378 ns |
-| size, SRAM area, crossings, port budgets, slew, capacitance, fanout, routing, DRC, LVS, antennas | sign-off's limits | pass | pass | size, crossings, port budgets, electrical and antennas pass (`pause_margin`); DRC and LVS still running |
+| size, SRAM area, crossings, port budgets, slew, capacitance, fanout, routing, DRC, LVS, antennas | sign-off's limits | pass | pass | pass |
 | scan flush of the routed netlist | pass | pass, 16 chains (`make scan-shift-final`) | not run at this level | pass, 16 chains with the 4 new flops (`make scan-shift-pause`) |
 | placed WNS, before the clock tree | about -0.39 ns | -1.19 ns, missed (`make placed-timing`, pending) | -- | -- |
 
@@ -93,7 +95,6 @@ The other make targets are listed in `runs/README.rst`.
 
 | item | best figure (run) | what limits it |
 |---|---|---|
-| sign-off of the port-pause level on the repaired RTL | every check that had ended passed in run `pause_margin` (setup +0.0584 ns, hold +0.0401 ns) | its run had not ended at this commit |
 | views of the rebuilt port-pause revision | the base's and the 7.5 ns revision's views read back (`make views`, `make views-eco`) | `make views-pause` not run on the rebuilt revision |
 | starting utilization, in `signoff/pending` | 56.3% against 52% (`make check-floorplan`) | the die area is a locked goal, and the repair took synthesis from 124,118 to 131,337 cells |
 | placed WNS, in `signoff/pending` | -1.19 ns against about -0.39 ns (`make placed-timing`) | logic-bound paths, while routed setup is met |
