@@ -44,6 +44,12 @@ bench:
 seeds:
 	$(PYTHON) tests/workload_seeds.py --jobs $(NUM_CORES) $(SEEDS_ARGS)
 
+# Refill wait order on the rotation run with events to idle contexts, seeds 1 to 6 at 7.8 ns and 7.5 ns, with
+# tests/refill_monitor.sv bound into ready_lists. REFILL_ARGS passes options, such as --rtl FOLDER for a copy of the RTL.
+.PHONY: refill-bound
+refill-bound:
+	$(PYTHON) tests/refill_bound.py --jobs $(NUM_CORES) $(REFILL_ARGS)
+
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/mutants
 
@@ -281,7 +287,7 @@ four-state:
 # beside the 7.5 ns revision's build, and that revision's checks and sign-off beside the port-pause build and its
 # own; each branch logs to build/signoff_logs. Every stage keeps its NUM_CORES threads, so the databases are those
 # of a run one after another.
-OWN_CHECKS := fifo-depths four-state seeds mutant-proofs check-floorplan scan-shift-final insertion-delay power-sources
+OWN_CHECKS := fifo-depths four-state seeds refill-bound mutant-proofs check-floorplan scan-shift-final insertion-delay power-sources
 signoff: final
 	$(MAKE) --no-print-directory close
 	mkdir -p build/signoff_logs
@@ -307,7 +313,7 @@ signoff-base:
 	exit $$status
 
 # Continuous integration
-ci: test-model fifo-depths four-state mutants early check-floorplan scan-shift pause-model pause-bench
+ci: test-model fifo-depths four-state refill-bound mutants early check-floorplan scan-shift pause-model pause-bench
 
 # Timing ECO
 ECO_CONFIG := signoff/xhci_sched_eco.toml

@@ -191,6 +191,11 @@ waits for the cycle (see Freeze). A refill waits while its bank's queue holds
 three writes or more, so that the queue keeps room for the next cycle's
 writes and drains ahead of refills.
 
+Each entry loads through its own clock gate. At C3 the newest matching entry
+gives the word's ``next`` field and the newest matching full write gives the
+rest, both picked one-hot by age, so that no entry's data passes through a
+multiplexer by age.
+
 Two entries would be enough on average, but writes come in bursts of up to
 four a cycle, and a bank that slot A reads often drains only in its other
 cycles. With two entries the workload run measured an event rate of 96.67%
@@ -373,14 +378,22 @@ bank is taken by slot A's read, by a queue of three writes or more, or by a
 drain that the room counts on. A chain whose bank is taken waits.
 
 Each bank keeps one of the chains that wait on it as its candidate, chosen a
-cycle ahead round-robin from the chain after the last one that went, and
-registers the candidate's row. In a cycle that the fresh request does not use,
-the first candidate whose bank is open goes, round-robin over the banks. A
-waiting chain therefore goes in the first free cycle in which its bank is open
-and its turn has come, whatever banks the other waiting chains need. A bank
+cycle ahead round-robin from the chain after the last one that went from that
+bank, and registers the candidate's row. Each bank has its own pointer for
+this, moved only when its own candidate goes. In a cycle that the fresh
+request does not use, the first candidate whose bank is open goes,
+round-robin over the banks. A waiting chain therefore goes before any other
+chain goes twice from its bank: while it waits, its bank serves at most one
+retry of each of the other chains that wait on it, so at most 31 retries,
+and the retries of other banks do not change its place in that order. It goes in
+the first free cycle in which its bank is open and its turn has come. A bank
 whose candidate went has none in the next cycle, so the candidates come from
-registers alone. Each bank's address multiplexer takes the fresh request's row
-or its own candidate's row, so the row never waits for the choice.
+registers alone. In that cycle the lists search the waiting chains for that
+bank only, and a chain that starts to wait is compared with its bank's
+candidate. The other candidates hold, because a waiting chain's head does not
+change, so one search serves all eight banks. Each bank's address multiplexer
+takes the fresh request's row or its own candidate's row, so the row never
+waits for the choice.
 
 A chain whose refill is issued in its S2 cycle can be granted again five
 cycles later, so a longer gap at the port, beyond S1's round-robin wait, shows
@@ -654,10 +667,10 @@ the word and one for ``next``, because an append to a chain of one rewrites only
 the head's ``next``), the trackers (4), the register block (1), the
 registers that the freeze holds in the context pipeline, the scheduler and the
 ready lists (3, open whenever the pipeline is not frozen), each bank's drain
-patch (8, open when a write drains) and the arbiter's slot-A operation
-register (1, open on a take). That is 4 x ``FIFO_DEPTH`` + 89 gates, 121 at
-depth 8. The first synthesis, at depth 16, counted 141, before the last 12
-were added.
+patch (8, open when a write drains), each write-queue entry (32, open when a
+C5 write enters it) and the arbiter's slot-A operation register (1, open on a
+take). That is 4 x ``FIFO_DEPTH`` + 121 gates, 153 at depth 8. The first
+synthesis, at depth 16, counted 141, and later changes added 44 at that depth.
 
 The heads' chain indices sit behind the ``next`` gate as well. That gate also
 opens in a cycle in which its head is granted, dropped or appended to, and the
@@ -1297,7 +1310,7 @@ slot A waiting, a freeze with an operation frozen at C3, a queue of four, and
 a candidate that is blocked and one that goes. They also showed that two
 chains never wait at once, so the choice between candidates of different
 banks and the order within a bank are left to the testbench's rotation
-traffic.
+traffic and ``make refill-bound``.
 
 Results
 ^^^^^^^
@@ -1307,8 +1320,8 @@ From ``make model`` with rumur 2025.02.02 on 4 threads:
 ==================  ===========  ======  ========
 model               states       time    result
 ==================  ===========  ======  ========
-``flow_control``    8,385,624    132 s   no error
-``context_pipe``    3,411,844    48 s    no error
+``flow_control``    8,385,624    163 s   no error
+``context_pipe``    3,434,013    52 s    no error
 ==================  ===========  ======  ========
 
 From ``models/run.sh variants`` on one thread, every variant fails as it must:
@@ -1548,6 +1561,13 @@ floorplan check                 make                utilization, keep-outs, pin 
                                 check-floorplan     orientation, chains, routing layers, grid
 workload on other seeds         make seeds          event and burst rates of at least 99% in the
                                                     workload run on seeds 2 to 21
+refill wait order               make refill-bound   in the rotation run with events to idle contexts
+                                                    (seeds 1 to 6, at 7.8 and 7.5 ns), no chain goes
+                                                    twice from a bank while another chain waits on
+                                                    it, each bank's candidate is the first waiting
+                                                    chain from its pointer, with 100 waits or more
+                                                    a run and both rates at 99% or more (a monitor
+                                                    bound into ``ready_lists``)
 mutant proofs                   make mutant-proofs  mutants 1, 4, 17 and 27 equal their original
                                                     modules, and three reachable mutants give
                                                     counterexamples (SymbiYosys)

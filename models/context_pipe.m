@@ -126,7 +126,7 @@ var
   waiting: array [chain_t] of boolean;
   retry_valid: array [bank_t] of boolean;
   retry_chain: array [bank_t] of chain_t;
-  retry_pointer: chain_t;
+  retry_pointer: array [bank_t] of chain_t;
   retry_start: bank_t;
   s2: action_t;
   grant_pointer: chain_t;
@@ -691,18 +691,18 @@ begin
   end;
 
   -- Retry candidates are chosen a cycle ahead, one a bank, from the chains that were waiting at the start of
-  -- the cycle. A bank whose candidate goes has none in the next cycle.
+  -- the cycle, from each bank's own pointer. A bank whose candidate goes has none in the next cycle.
   for b: bank_t do
     for j: chain_t do
       on_bank[j] := start_waiting[j] & bank(chain[j].head) = b;
     end;
-    bank_pick[b] := first_from(on_bank, retry_pointer);
+    bank_pick[b] := first_from(on_bank, retry_pointer[b]);
   end;
   retry_sent := retry_go & !frozen;
   if retry_sent then
     waiting[refill_chain] := false;
     bank_pick[retry_first] := CHAINS;
-    retry_pointer := (refill_chain + 1) % CHAINS;
+    retry_pointer[retry_first] := (refill_chain + 1) % CHAINS;
     retry_start := (retry_first + 1) % BANKS;
   end;
   if fresh_request & !fresh_go & !frozen then
@@ -910,7 +910,9 @@ begin
     hit[k] := false;
     waiting[k] := false;
   end;
-  retry_pointer := 0;
+  for b: bank_t do
+    retry_pointer[b] := 0;
+  end;
   retry_start := 0;
   s2.valid := false;
   undefine s2.chain;

@@ -140,8 +140,6 @@ module context_pipe (
   // Write queues
   // Each queue is a ring, so that an entry is written at its place whatever
   // the bank does in the same cycle and only the pointers follow the drain.
-  // The entries are packed arrays and are written entry by entry, so that
-  // synthesis keeps them as plain flops with their own enables.
   logic [BANKS-1:0][2:0]                   queue_count;
   logic [BANKS-1:0][QUEUE_INDEX-1:0]       queue_head;
   logic [BANKS-1:0][QUEUE_DEPTH-1:0][7:0]  queue_row;
@@ -346,16 +344,37 @@ module context_pipe (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
-      for (int e = 0; e < QUEUE_DEPTH; e++) begin
+  // Queue entries
+  // Each entry takes at most one C5 write, so the write is picked one-hot,
+  // and the entry loads through its own clock gate.
+  for (genvar b = 0; b < BANKS; b++) begin : g_queue
+    for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry
+      logic [WRITE_PORTS-1:0] take;
+      logic [7:0]             row;
+      logic [47:0]            data;
+      logic                   entry_clk;
+
+      always_comb begin
+        row = '0;
+        data = '0;
         for (int k = 0; k < WRITE_PORTS; k++) begin
-          if (c5_enqueue[b][k] && ring_slot(queue_head[b], 3'(queue_count[b]) + c5_rank[k]) == QUEUE_INDEX'(e)) begin
-            queue_row[b][e] <= c5_index[k][10:3];
-            queue_data[b][e] <= c5_word[k];
-            queue_full[b][e] <= k < FULL_PORTS;
-          end
+          take[k] = c5_enqueue[b][k] && ring_slot(queue_head[b], 3'(queue_count[b]) + c5_rank[k]) == QUEUE_INDEX'(e);
+          row = row | ({8{take[k]}} & c5_index[k][10:3]);
+          data = data | ({48{take[k]}} & c5_word[k]);
         end
+      end
+
+      clock_gate u_entry_gate (
+        .clk(clk),
+        .enable(take != '0),
+        .test_enable(scan_en),
+        .gated_clk(entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        queue_row[b][e] <= row;
+        queue_data[b][e] <= data;
+        queue_full[b][e] <= take[FULL_PORTS-1:0] != '0;
       end
     end
   end
@@ -587,8 +606,42 @@ module context_pipe (
     end
   end
 
+  // Queue forwarding
+  // The newest matching entry gives the next field and the newest matching
+  // full write the rest, each picked one-hot by age, so that no entry's data
+  // passes through a multiplexer by age.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
+      logic [QUEUE_DEPTH-1:0][2:0] age;
+      logic [QUEUE_DEPTH-1:0]      hit;
+      logic [QUEUE_DEPTH-1:0]      newest;
+      logic [QUEUE_DEPTH-1:0]      newest_full;
+      logic [47:0]                 queued_word;
+      logic [NEXT_HIGH:NEXT_LOW]   queued_next;
+
+      for (int e = 0; e < QUEUE_DEPTH; e++) begin
+        age[e] = 3'(e) >= 3'(queue_head[b]) ? 3'(e) - 3'(queue_head[b])
+                                             : 3'(e) + 3'(QUEUE_DEPTH) - 3'(queue_head[b]);
+        hit[e] = age[e] < queue_count[b] && entry_match[b][e];
+      end
+      for (int e = 0; e < QUEUE_DEPTH; e++) begin
+        newest[e] = hit[e];
+        newest_full[e] = hit[e] && queue_full[b][e];
+        for (int f = 0; f < QUEUE_DEPTH; f++) begin
+          if (f != e && age[f] > age[e]) begin
+            newest[e] = newest[e] && !hit[f];
+            newest_full[e] = newest_full[e] && !(hit[f] && queue_full[b][f]);
+          end
+        end
+      end
+
+      queued_word = '0;
+      queued_next = '0;
+      for (int e = 0; e < QUEUE_DEPTH; e++) begin
+        queued_word = queued_word | ({48{newest_full[e]}} & queue_data[b][e]);
+        queued_next = queued_next | ({11{newest[e]}} & queue_data[b][e][NEXT_HIGH:NEXT_LOW]);
+      end
+
       bank_word[b] = capture_data[b];
       if (patch_rest_valid[b]) begin
         bank_word[b] = patch_data[b];
@@ -596,12 +649,11 @@ module context_pipe (
       if (patch_next_valid[b]) begin
         bank_word[b][NEXT_HIGH:NEXT_LOW] = patch_data[b][NEXT_HIGH:NEXT_LOW];
       end
-      for (int age = 0; age < QUEUE_DEPTH; age++) begin
-        logic [QUEUE_INDEX-1:0] e;
-        e = ring_slot(queue_head[b], 3'(age));
-        if (3'(age) < queue_count[b] && entry_match[b][e]) begin
-          bank_word[b] = apply_write(bank_word[b], queue_data[b][e], queue_full[b][e]);
-        end
+      if (newest_full != '0) begin
+        bank_word[b] = queued_word;
+      end
+      if (newest != '0) begin
+        bank_word[b][NEXT_HIGH:NEXT_LOW] = queued_next;
       end
     end
   end

@@ -539,26 +539,11 @@ module ready_lists (
   // Refill requests
   // The chain that S2 rotates or drops asks in the S2 cycle itself. A chain
   // whose bank is taken waits. Each bank keeps one of its waiting chains as a
-  // candidate, chosen a cycle ahead with its row, and in a cycle that the
+  // candidate, chosen a cycle ahead with its row, round-robin from the chain
+  // after the last one that went from that bank, and in a cycle that the
   // fresh request leaves free the first candidate whose bank is open goes,
-  // round-robin over the banks. A waiting chain then goes in the first free
-  // cycle in which its bank is open, whatever the other waiting chains need.
-  function automatic logic [5:0] first_from(input logic [CHAINS-1:0] mask, input logic [4:0] start);
-    logic [5:0] found_low;
-    logic [5:0] found_high;
-    found_low = '0;
-    found_high = '0;
-    for (int c = CHAINS - 1; c >= 0; c--) begin
-      if (mask[c]) begin
-        found_low = {1'b1, 5'(c)};
-        if (5'(c) >= start) begin
-          found_high = {1'b1, 5'(c)};
-        end
-      end
-    end
-    return found_high[5] ? found_high : found_low;
-  endfunction
-
+  // round-robin over the banks. A waiting chain therefore goes from its bank
+  // before any other chain goes from that bank twice.
   logic              fresh_request;
   logic              fresh_refill;
   logic              fresh_go;
@@ -600,7 +585,7 @@ module ready_lists (
   logic [7:0][4:0]  retry_chain;
   logic [7:0][7:0]  retry_row;
   logic [2:0]       retry_start;
-  logic [4:0]       retry_pointer;
+  logic [7:0][4:0]  retry_pointer;
   logic [7:0]       retry_open;
   logic [3:0]       retry_low;
   logic [3:0]       retry_high;
@@ -659,17 +644,68 @@ module ready_lists (
     end
   end
 
-  // Next candidate of each bank, round-robin over the chains that wait on it
-  logic [7:0][5:0] bank_pick;
+  // Candidate updates
+  // A bank's candidate is the first chain that waits on it from the bank's
+  // own pointer, which moves only when that bank's candidate goes. In a cycle
+  // at most one candidate goes and at most one chain starts to wait, so the
+  // next cycle searches the waiting chains for the bank that lost its
+  // candidate and compares the new chain with its bank's candidate. The other
+  // candidates hold, because a waiting chain's head and bank do not change.
+  logic       search_valid;
+  logic [7:0] search_bank;
+  logic       search_found;
+  logic [4:0] search_chain;
+  logic [7:0] search_row;
+  logic       join_valid;
+  logic [4:0] join_chain;
+  logic [7:0] join_bank;
+  logic [7:0] join_row;
+  logic       join_first;
 
   always_comb begin
+    logic [4:0]        pointer;
+    logic [CHAINS-1:0] on_bank;
+    logic [CHAINS-1:0] from_pointer;
+    logic [CHAINS-1:0] search;
+    logic [CHAINS-1:0] pick;
+    logic              seen;
+
+    pointer = '0;
     for (int b = 0; b < 8; b++) begin
-      logic [CHAINS-1:0] on_bank;
-      for (int c = 0; c < CHAINS; c++) begin
-        on_bank[c] = waiting[c] && next_bank_hot[c][b];
-      end
-      bank_pick[b] = first_from(on_bank, retry_pointer);
+      pointer = pointer | ({5{search_bank[b]}} & retry_pointer[b]);
     end
+    for (int c = 0; c < CHAINS; c++) begin
+      on_bank[c] = waiting[c] && (next_bank_hot[c] & search_bank) != '0;
+      from_pointer[c] = 5'(c) >= pointer;
+    end
+    search = (on_bank & from_pointer) != '0 ? on_bank & from_pointer : on_bank;
+
+    seen = 1'b0;
+    search_chain = '0;
+    search_row = '0;
+    for (int c = 0; c < CHAINS; c++) begin
+      pick[c] = search[c] && !seen;
+      seen = seen || search[c];
+      search_chain = search_chain | ({5{pick[c]}} & 5'(c));
+      search_row = search_row | ({8{pick[c]}} & head_index[c][10:3]);
+    end
+    search_found = seen;
+  end
+
+  // The new chain goes ahead of the candidate when it comes first from the
+  // pointer, counted round the 32 chains.
+  always_comb begin
+    logic       held;
+    logic [4:0] held_chain;
+    logic [4:0] pointer;
+    held = (retry_valid & join_bank) != '0;
+    held_chain = '0;
+    pointer = '0;
+    for (int b = 0; b < 8; b++) begin
+      held_chain = held_chain | ({5{join_bank[b]}} & retry_chain[b]);
+      pointer = pointer | ({5{join_bank[b]}} & retry_pointer[b]);
+    end
+    join_first = !held || 5'(join_chain - pointer) < 5'(held_chain - pointer);
   end
 
   always_ff @(posedge clk or negedge reset_n) begin
@@ -678,13 +714,31 @@ module ready_lists (
       retry_valid <= '0;
       retry_pointer <= '0;
       retry_start <= '0;
+      search_valid <= 1'b0;
+      search_bank <= '0;
+      join_valid <= 1'b0;
+      join_chain <= '0;
+      join_bank <= '0;
+      join_row <= '0;
     end else begin
       waiting <= waiting_next;
-      retry_valid <= {bank_pick[7][5], bank_pick[6][5], bank_pick[5][5], bank_pick[4][5],
-                      bank_pick[3][5], bank_pick[2][5], bank_pick[1][5], bank_pick[0][5]}
-                     & ~(retry_sent ? retry_hot : 8'd0);
+      search_valid <= retry_sent;
+      search_bank <= retry_hot;
+      join_valid <= fresh_refill && !fresh_go;
+      join_chain <= action_chain;
+      join_bank <= fresh_banks;
+      join_row <= action_new_head[10:3];
+      for (int b = 0; b < 8; b++) begin
+        if (retry_sent && retry_hot[b]) begin
+          retry_valid[b] <= 1'b0;
+          retry_pointer[b] <= retry_chain[b] + 1'b1;
+        end else if (search_valid && search_bank[b]) begin
+          retry_valid[b] <= search_found;
+        end else if (join_valid && join_bank[b] && join_first) begin
+          retry_valid[b] <= 1'b1;
+        end
+      end
       if (retry_sent) begin
-        retry_pointer <= retry_sent_chain + 1'b1;
         retry_start <= retry_first[2:0] + 1'b1;
       end
     end
@@ -692,8 +746,13 @@ module ready_lists (
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 8; b++) begin
-      retry_chain[b] <= bank_pick[b][4:0];
-      retry_row[b] <= head_index[bank_pick[b][4:0]][10:3];
+      if (search_valid && search_bank[b]) begin
+        retry_chain[b] <= search_chain;
+        retry_row[b] <= search_row;
+      end else if (join_valid && join_bank[b] && join_first) begin
+        retry_chain[b] <= join_chain;
+        retry_row[b] <= join_row;
+      end
     end
   end
 

@@ -508,6 +508,26 @@ does not apply. Each name links to its record in this folder.
      - 0
      - --
      - patch of 94 cells, ECO stage 21 added and 6 resized; sign-off failed fanout (port_pause[1] put on a clock leaf that had 8 loads, 9 against 8) and setup on one endpoint; the patch now takes only leaves with room
+   * - `refill_bound <refill_bound.rst>`_
+     - a4948d1 and the per-bank pointers
+     - RTL bench, rotation variant c, seeds 1 to 6 at 7.8 and 7.5 ns
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - on a4948d1 every run fails (a chain went twice from a bank during another's wait, up to 1,703-cycle waits); with per-bank pointers every run passes, longest wait 477 cycles, at most one retry of each other chain
+   * - `refill_area <refill_area.rst>`_
+     - a4948d1, trials, the chosen RTL
+     - synthesis and floorplan of RTL copies; RTL bench
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - starting utilization 56.2% with per-bank pointers, 52.7% with the rewritten queue forwarding and enqueue, the entry clock gates and one candidate search for all banks; three queue entries missed the rates on one seed in twenty at each period
 
 Release 1.0
 -----------

@@ -1991,7 +1991,8 @@ module xhci_sched_tb;
   // and needs a refill. The links send ERDYs and ACKs at their full rate.
   // Variant a places the contexts at random, b puts exactly 14 in every
   // bank, and c sends the headers and doorbells to idle contexts instead, so
-  // that no event meets a granted one.
+  // that no event meets a granted one. The seed picks the variant unless
+  // +rotation_variant=a, b or c names it.
 
   int rotation_variant = 0;
   bit rotation_taken [NCTX];
@@ -4356,6 +4357,7 @@ module xhci_sched_tb;
 
   initial begin : main
     int seed;
+    string variant;
     for (int c = 0; c < NCTX; c++) begin
       pn[c] = 0;
       cand_n[c] = 1;
@@ -4408,6 +4410,13 @@ module xhci_sched_tb;
     rng_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
     void'(rnd());
     rotation_variant = seed % 3;
+    if ($value$plusargs("rotation_variant=%s", variant))
+      case (variant)
+        "a": rotation_variant = 0;
+        "b": rotation_variant = 1;
+        "c": rotation_variant = 2;
+        default: fail($sformatf("unknown rotation variant %s", variant));
+      endcase
 
     power_on();
     if ($value$plusargs("case=%s", case_file)) begin

@@ -1,0 +1,130 @@
+Refill candidates and area
+==========================
+
+The throughput repair of ``5d44cf2`` (record Rotation traffic) left two
+faults. Its retry candidates were chosen from one pointer shared by the eight
+banks, so a chain that waited on a busy bank could be passed over by the same
+other chains again and again (record Refill wait order). It also took the
+starting utilization from 53.0% to 56.3% in the locked outline, against
+52% +- 1. This record covers the RTL change that mends both, made once and
+laid out once.
+
+Cause of the area
+-----------------
+
+We synthesized copies of the RTL with the flow's own script and read the
+starting utilization that the floorplan step prints. The same script with
+every module kept showed where the area went between the RTL before the
+repair (``ac54b4c``) and the repaired RTL with per-bank pointers, in um2
+without buffers:
+
+===============  ==========  ===========  ========
+module           ``ac54b4c`` per-bank     change
+===============  ==========  ===========  ========
+context_pipe     376,545     346,011 [1]  -30,534
+ready_lists      314,892     373,877      +58,985
+===============  ==========  ===========  ========
+
+[1] already with the queue rewrite below; with the RTL of ``5d44cf2`` the
+context pipeline was about 75,000 um2 larger than before the repair.
+
+In the context pipeline the fourth queue entry cost little as flops. Most of
+its area was the forwarding, which applied the entries to the captured word
+one after another in age order, each through a multiplexer by age, and the
+enqueue, which chained one multiplexer per C5 write port in front of every
+entry. In the ready lists each bank searched all 32 chains for its candidate
+in every cycle and selected the candidate's row through a 32-way multiplexer.
+The flow maps for delay, so these wide, deep selects grew well beyond their
+size under an area mapping. With the modules synthesized alone, the rows
+cost 45,000 um2 and the pointer compares 31,000 um2.
+
+Fix
+---
+
+* Each bank has its own retry pointer, moved only when its own candidate
+  goes.
+* In a cycle at most one candidate goes and at most one chain starts to
+  wait, so the next cycle searches the waiting chains for that one bank, and
+  the new chain is compared with its bank's candidate. The other candidates
+  hold, because a waiting chain's head does not change. The pick is one-hot
+  and selects the row without a decode.
+* The queue forwarding takes the newest matching entry for the ``next`` field
+  and the newest matching full write for the rest of the word, one-hot.
+* Each queue entry takes its C5 write one-hot and loads through its own clock
+  gate (32 gates).
+
+The four-entry queues stay. Three entries with per-bank pointers missed the
+rates on the rotation traffic (below).
+
+Trials
+------
+
+Starting utilization printed by the floorplan step for copies of the RTL,
+each with the flow of ``a4948d1``:
+
+==================================================  ===========
+RTL                                                 utilization
+==================================================  ===========
+``ac54b4c``, before the repair                      53.0%
+``5d44cf2`` with per-bank pointers                  56.2%
+the same, ABC's delay target at 7.8 ns              56.2%
+the same, ABC's area script                         55.8%
+the same, three queue entries                       54.7%
+forwarding one-hot                                  54.9%
+forwarding one-hot, three queue entries             53.6%
+forwarding and enqueue one-hot                      54.0%
+the same, entry clock gates                         53.7%
+the same, ABC's area script                         53.8%
+entry clock gates, candidate rows one-hot           53.3%
+one search for all banks (chosen)                   52.7%
+==================================================  ===========
+
+The flow's ABC script got a delay target of 0, since the platform reads the
+period from a number in the constraints and ours computes it. A target of
+7.8 ns changed nothing, because the target only steers ABC's buffering and
+sizing and the flow removes the buffers before the floorplan.
+
+Three queue entries with per-bank pointers, workload on seeds 2 to 21, least
+rate of the event and burst rates:
+
+=========================================  ========  ===============================
+refill kept off a queue of                 period    result
+=========================================  ========  ===============================
+two writes or more                         7.8 ns    seed 8: 98.40% / 94.32%, failed
+two writes or more                         7.5 ns    seed 11: 98.16% / 96.52%, failed
+one write or more                          7.8 ns    seed 8: 99.52% / 98.72%, failed
+one write or more                          7.5 ns    seed 2: 99.04% / 97.60%, failed
+=========================================  ========  ===============================
+
+Every failing seed ran variant c, with the events sent to idle contexts.
+
+Checks of the rewrite
+---------------------
+
+The forwarding and enqueue rewrite was proved equal to the context pipeline
+of ``a4948d1`` with Yosys (``equiv_make``, ``equiv_simple -seq 2``,
+``equiv_induct``, 8,138 points proved). On a copy that takes the oldest
+matching entry instead of the newest, the same script leaves 384 points
+unproven and fails. The clock gates of the
+entries were not part of a formal comparison. The bench, the seeds and the
+four-state run cover them.
+
+The one-hot rows were proved equal to the per-bank-pointer RTL with binary
+rows, whose row of a bank without a candidate was masked to 0 for the proof.
+That row only reaches the bank's address pins when the bank is not read for a
+retry.
+
+The single search changes the candidate registers only where the full search
+would. Traces of the refill requests, candidates, rows and waiting chains in
+every cycle were equal to those of the full search on twelve bench runs
+(rotation variant c at 7.8 and 7.5 ns, the same-endpoint test and the workload
+on seeds 3 to 11). ``make refill-bound`` now also checks, in every cycle, that
+each bank's candidate is the first chain from its pointer among the chains
+that waited on it a cycle before, and it fails a copy of the RTL in which a
+new chain never replaces its bank's candidate.
+
+Not checked
+-----------
+
+The Murphi model keeps the full search of every bank in every cycle, so it
+checks the candidate order and not the single search.

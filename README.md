@@ -13,29 +13,35 @@ database that adds the `PORT_PAUSE` register, which stops grants to a root port
 while its state keeps updating (the interface specification, Port pause). Its
 RTL, model and bench changes are patches in `eco/` applied to copies.
 
-The RTL of `5d44cf2` repairs the throughput on traffic in which every grant
+The RTL of `5d44cf2` repaired the throughput on traffic in which every grant
 rotates its chain (record Rotation traffic): each bank keeps a refill
 candidate, slot A waits for a needed drain instead of freezing the pipeline,
-and the write queues have four entries. All three revisions carry it, so each
-is rebuilt from it: `make final` and `make close` for the base, `make eco` (two
-rounds of the ECO stage) from the new closed base, and `make pause` from the
-new 7.5 ns database. The record Rebuild on the repaired RTL gives the runs.
+and the write queues have four entries. The present RTL gives each bank its own
+retry pointer, so that a chain waiting on a bank goes before any other chain
+goes twice from that bank (record Refill wait order), and it rewrites the
+write-queue forwarding and enqueue and the candidate search, which brings the
+starting utilization from 56.3% back to 52.7% (record Refill candidates and
+area). The design is not signed off on the present RTL. Its three revisions are
+being rebuilt from it (`make final`, `make close`, `make eco`, `make pause`),
+and until they are signed off the table below gives the figures of the
+revisions built from the RTL of `5d44cf2` (record Rebuild on the repaired RTL).
 
 ![The closed base of run full_sinks, the RTL of 5d44cf2: the twelve SRAMs, standard-cell density in 40 um squares and the pins on each edge (make readme-picture)](runs/layout_final.png)
 
 ## Targets and results
 
-The base is signed off on the repaired RTL: `signoff run signoff/xhci_sched.toml
+The figures below come from the RTL of `5d44cf2`, before the present RTL.
+The base was signed off on it: `signoff run signoff/xhci_sched.toml
 --record` printed SIGNOFF PASS (29 passed) in run `full_sinks`, on the closed
 database that `make final` and `make close` built at 8 threads from the build
 inputs of `5d44cf2` with the flow of `d536b0b` (the same at the last commit),
 and its own checks passed in the same `make signoff-base` run. The 7.5 ns
-level is signed off on it: `signoff run signoff/xhci_sched_eco.toml --record`
+level was signed off on it: `signoff run signoff/xhci_sched_eco.toml --record`
 printed SIGNOFF PASS (30 passed) in run `eco_margin`, on the database of `make
 eco` at 8 threads from that base (two rounds of the ECO stage, the second with
 0.1 ns of setup in hand), and its own checks (eco-limits, eco-grid,
 antenna-strict, insertion-delay-eco, eco-seeds) passed. The port-pause level
-is signed off on that revision: `signoff run signoff/xhci_sched_pause.toml
+was signed off on that revision: `signoff run signoff/xhci_sched_pause.toml
 --record` printed SIGNOFF PASS (30 passed) in run `pause_margin`, on the
 database of `make pause` from it, and the level's own checks passed (record
 Rebuild on the repaired RTL). The released figures (releases 1.0 and 1.1, RTL
@@ -95,6 +101,7 @@ The other make targets are listed in `runs/README.rst`.
 
 | item | best figure (run) | what limits it |
 |---|---|---|
+| sign-off of all three levels on the present RTL | the RTL's own checks pass: the workload on seeds 2 to 21 at least 99.71% events and 99.92% bursts at 7.8 ns (`make seeds`), `make refill-bound` on 12 runs, `make four-state`, sign-off's bench, coverage and mutant checks (`make mutants`) | the layout of the present RTL is being rebuilt |
 | views of the rebuilt port-pause revision | the base's and the 7.5 ns revision's views read back (`make views`, `make views-eco`) | `make views-pause` not run on the rebuilt revision |
 | starting utilization, in `signoff/pending` | 56.3% against 52% (`make check-floorplan`) | the die area is a locked goal, and the repair took synthesis from 124,118 to 131,337 cells |
 | placed WNS, in `signoff/pending` | -1.19 ns against about -0.39 ns (`make placed-timing`) | logic-bound paths, while routed setup is met |
