@@ -1489,13 +1489,11 @@ testbench passes, and a surviving mutant gets a better test. Line and branch
 coverage is judged from RTL freeze on. Excluded code is listed in the sign-off
 configuration with its reason.
 
-Five mutants of the current draw survive sign-off's mutant check, one more
-than its bar allows, so the check misses (25 of 30 against 26, with 20 of 20 in
-control logic) and stands on the pending list. We know of no input at the ports
-that shows any of them. Our own formal check (``make mutant-proofs``) proves
-four of them equal to their original modules. Sign-off still counts all five as
-survivors, because its own proof of none of them ends within its time limit
-on the full design.
+Three mutants of the current draw survive sign-off's mutant check, which
+catches 27 of 30 (its bar is 26) and 20 of 20 in control logic. We know of no
+input at the ports that shows any of them. Our own formal check (``make
+mutant-proofs``) proves two of them equal to their original modules, and it
+keeps the proofs of earlier survivors whose lines are unchanged.
 
 * Two drop the reset of a tracker flop (``read_pending`` of tracker 1 and
   ``stale_completion`` of tracker 3). Their next value is zero in reset,
@@ -1507,20 +1505,6 @@ on the full design.
   synchronizers rule that out in the functional mode (section Reset
   synchronizers). The check proves both with resets that change only right
   after a clock edge and last whole cycles.
-* One drops the reset of the second stage of the synchronizer that takes port
-  2's read pointer into the link domain. In a link reset that stage loads the
-  first stage, which the reset holds at its reset value, at the next link
-  edge. Until then its only reader, the credit return, is held off by the
-  running flag that the same reset clears, and the link half's reset lasts
-  whole link cycles. The check proves it on one intake FIFO with
-  both synchronizers of ``link_rst_n``, with both clocks and the reset pin free
-  in every step.
-* One hides chain 0 in the wrap-around part of the search that picks the next
-  waiting refill to retry (``pick_same``). The search starts at the pointer,
-  which is a waiting chain whenever ``pick_valid`` is set and chain 0 when it
-  is not, so it always finds a waiting chain before it would wrap around. The
-  check proves that the mutated search gives the same chain in every
-  reachable state.
 * One clears a bit of the OR that merges the hit head words into
   ``head_hit_word``, in the term of chain 12. It matters only when chain 12
   and a lower chain hit one slot-A operation, which needs one context
@@ -1568,8 +1552,10 @@ refill wait order               make refill-bound   in the rotation run with eve
                                                     chain from its pointer, with 100 waits or more
                                                     a run and both rates at 99% or more (a monitor
                                                     bound into ``ready_lists``)
-mutant proofs                   make mutant-proofs  mutants 1, 4, 17 and 27 equal their original
-                                                    modules, and three reachable mutants give
+mutant proofs                   make mutant-proofs  mutants 1 and 28 and former mutant 6 equal
+                                                    their original modules, mutant 16 and former
+                                                    mutant 30 only where the hit vector is one-hot,
+                                                    and reachable and control mutants give
                                                     counterexamples (SymbiYosys)
 RTL equivalence                 make rtl-equiv      the checkout's RTL keeps the registers of a git
                                                     revision (EQUIV_REVISION) with the same

@@ -651,45 +651,58 @@ module ready_lists (
   // next cycle searches the waiting chains for the bank that lost its
   // candidate and compares the new chain with its bank's candidate. The other
   // candidates hold, because a waiting chain's head and bank do not change.
-  logic       search_valid;
-  logic [7:0] search_bank;
-  logic       search_found;
-  logic [4:0] search_chain;
-  logic [7:0] search_row;
-  logic       join_valid;
-  logic [4:0] join_chain;
-  logic [7:0] join_bank;
-  logic [7:0] join_row;
-  logic       join_first;
+  logic              search_valid;
+  logic [7:0]        search_bank;
+  logic [CHAINS-1:0] search_from;
+  logic [CHAINS-1:0] search_column;
+  logic              search_found;
+  logic [4:0]        search_chain;
+  logic [7:0]        search_row;
+  logic              join_valid;
+  logic [4:0]        join_chain;
+  logic [CHAINS-1:0] join_hot;
+  logic [7:0]        join_bank;
+  logic [7:0]        join_row;
+  logic              join_first;
 
+  // The search starts from registers. The retry registers the chains from
+  // the searched bank's new pointer on and the chains whose head is in that
+  // bank, except a chain that starts to wait in the same cycle, whose bank
+  // comes with it. The chains from the pointer on and the wrap-around are
+  // searched side by side.
   always_comb begin
-    logic [4:0]        pointer;
+    logic              join_here;
     logic [CHAINS-1:0] on_bank;
-    logic [CHAINS-1:0] from_pointer;
-    logic [CHAINS-1:0] search;
-    logic [CHAINS-1:0] pick;
-    logic              seen;
+    logic [CHAINS-1:0] high;
+    logic [CHAINS-1:0] pick_high;
+    logic [CHAINS-1:0] pick_low;
+    logic              seen_high;
+    logic              seen_low;
 
-    pointer = '0;
-    for (int b = 0; b < 8; b++) begin
-      pointer = pointer | ({5{search_bank[b]}} & retry_pointer[b]);
-    end
+    join_here = (join_bank & search_bank) != '0;
     for (int c = 0; c < CHAINS; c++) begin
-      on_bank[c] = waiting[c] && (next_bank_hot[c] & search_bank) != '0;
-      from_pointer[c] = 5'(c) >= pointer;
+      on_bank[c] = waiting[c] && (join_hot[c] ? join_here : search_column[c]);
     end
-    search = (on_bank & from_pointer) != '0 ? on_bank & from_pointer : on_bank;
+    high = on_bank & search_from;
 
-    seen = 1'b0;
+    seen_high = 1'b0;
+    seen_low = 1'b0;
+    for (int c = 0; c < CHAINS; c++) begin
+      pick_high[c] = high[c] && !seen_high;
+      pick_low[c] = on_bank[c] && !seen_low;
+      seen_high = seen_high || high[c];
+      seen_low = seen_low || on_bank[c];
+    end
+
+    search_found = seen_low;
     search_chain = '0;
     search_row = '0;
     for (int c = 0; c < CHAINS; c++) begin
-      pick[c] = search[c] && !seen;
-      seen = seen || search[c];
-      search_chain = search_chain | ({5{pick[c]}} & 5'(c));
-      search_row = search_row | ({8{pick[c]}} & head_index[c][10:3]);
+      logic pick;
+      pick = seen_high ? pick_high[c] : pick_low[c];
+      search_chain = search_chain | ({5{pick}} & 5'(c));
+      search_row = search_row | ({8{pick}} & head_index[c][10:3]);
     end
-    search_found = seen;
   end
 
   // The new chain goes ahead of the candidate when it comes first from the
@@ -716,6 +729,9 @@ module ready_lists (
       retry_start <= '0;
       search_valid <= 1'b0;
       search_bank <= '0;
+      search_from <= '0;
+      search_column <= '0;
+      join_hot <= '0;
       join_valid <= 1'b0;
       join_chain <= '0;
       join_bank <= '0;
@@ -724,6 +740,11 @@ module ready_lists (
       waiting <= waiting_next;
       search_valid <= retry_sent;
       search_bank <= retry_hot;
+      for (int c = 0; c < CHAINS; c++) begin
+        search_from[c] <= 5'(c) >= retry_sent_chain + 1'b1;
+        search_column[c] <= (next_bank_hot[c] & retry_hot) != '0;
+        join_hot[c] <= fresh_refill && !fresh_go && action_chain == 5'(c);
+      end
       join_valid <= fresh_refill && !fresh_go;
       join_chain <= action_chain;
       join_bank <= fresh_banks;

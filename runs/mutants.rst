@@ -624,3 +624,107 @@ the checkout of ``4ad543d`` took 1,133 s on one thread beside a flow run::
 Sign-off's own figures do not change with these proofs. The proofs were not
 run on the netlists, and the cut registers are free in every step, which
 covers more than the design can do.
+
+Write-back and refill in bank 6
+-------------------------------
+
+``make mutants`` on ``7ec172c`` passed with survivors 1, 17, 24 and 29, of
+which 24 is new::
+
+    24,all,survived,,"rtl/context_pipe.sv:601: 'ring_slot(queue_head[b], 3'(queue_count[b]) + c5_rank[k]) == QUEUE_INDEX'(e)' stuck at 1 in 'c5_enqueue[b][k] && ring_slot(queue_head[b], 3'(queue_count[b]) + c5_rank[k]) == QUEUE_INDEX'(e)', in the logic of u_context_pipe.entry_match"
+
+The line is the registered match of each queue entry with the captured row
+(the plan, sections Write queues and patches and Forwarding). Sign-off mutates
+one bit of one operator in the design as Yosys reads it, with the loops
+unrolled, and its mutated netlist shows which compare it took: bank 6, entry 0
+and write port 1, the write-back of a head that leaves. Whenever a write-back
+enters bank 6's queue, entry 0 then takes the write-back's row match instead
+of its own. C3 misses a write only when entry 0 holds the newest write to the
+captured row and a write-back to another row enters the queue in the capture
+cycle.
+
+We put the same fault into a copy of the RTL by hand. All twelve runs pass on
+it, and a scratch copy that merged the C3 word both ways found no cycle in any
+run in which the two differ. A copy with the compare stuck for every bank,
+entry and port already fails the same_endpoint run at line 113 of its case
+file, so only the single term of the draw escaped.
+
+Such a meeting comes with every rotation in one bank. The rotated head's
+write-back is at C5 in the cycle after the grant, and the refill of the
+chain's next context is at C2 in that cycle. If slot A's write to that next
+context reaches C5 in the same cycle, it enters the queue ahead of the
+write-back, and only its entry's match carries it into the installed head.
+The same_endpoint run now ends with this case (``queued_write_refill``). Two
+control endpoints of port 0 in bank 6 share one chain, and port 0 gets one
+host credit a round, so the head is granted and rotated. A doorbell to the
+other endpoint is sent two cycles before the host credit. The bench checks
+that the head's burst follows the doorbell's acceptance by 6 cycles, which is
+when the two writes meet, and then reads the new head and compares it with its
+scoreboard and with the doorbell's stream. A write takes the entry given by
+the number of earlier writes to its bank, modulo 4. Zero to three doorbells
+to an idle context in bank 6 precede each meeting, so the eight rounds put the
+doorbell's write in each entry twice, whatever the count of writes a round
+makes.
+
+On the copy with the fault the run fails in round 4, and again in round 7::
+
+    BENCH FAIL [same_endpoint] t=165567000 cycle 21226: queued write before a refill, round 4: context 1769 reads {st2 l1 p0 c1 mb0 cr29 str6d02 nx1736 w1 sq2}
+    BENCH FAIL [same_endpoint] t=165567000 cycle 21226: queued write before a refill, round 4: context 1769 {st2 l1 p0 c1 mb0 cr29 str6d02 nx1736 w1 sq2} should be listed with stream 6d04
+    BENCH FAIL [same_endpoint] t=165707000 cycle 21245: burst 00001b40841a7700 (ctx 1769 len 1 seq 2) fits no state of the context (host 0..1)
+
+Sign-off's mutated netlist with ``+signoff_mutant=24`` fails with the same
+lines in the same cycle, and passes with no mutant on. That netlist came from
+a later ``make mutants`` on a working copy whose ``ready_lists`` differed from
+``7ec172c`` in the refill search. With the doorbell sent three cycles before
+the host credit in a scratch copy of the bench, the premise check fails in
+every round::
+
+    BENCH FAIL [same_endpoint] t=162977000 cycle 20894: bench: queued write before a refill, round 0: burst 7 cycles after the doorbell, not 6
+
+All runs below were Verilator builds of the RTL of ``7ec172c`` (our build
+command of ``tests/workload_seeds.py``) at 7.8 ns and seed 1 unless noted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - bench of 7ec172c
+     - with the new case
+   * - the twelve runs of ``design.json``
+     - 12 pass
+     - 12 pass
+   * - the twelve runs, mutant 24 by hand
+     - 12 pass
+     - same_endpoint fails, 11 pass
+   * - same_endpoint, seeds 1 to 6 at 7.8 and 7.5 ns
+     - not run
+     - RTL passes, mutant 24 fails in round 4
+   * - same_endpoint cycles
+     - 20,668
+     - 21,546
+
+The case adds 878 cycles to the same_endpoint run, about 0.05 s of
+simulation. The same_endpoint run of the port-pause level, with the bench and
+RTL patched by ``eco/pause_bench.patch`` and ``eco/pause_rtl.patch``, passes
+at 7.5 ns with the new case. We did not run ``make mutants``, coverage or
+sign-off's gate-level runs on this bench, so sign-off's figures for it are
+still to come.
+
+Refill candidates with per-bank pointers
+----------------------------------------
+
+The draw moves with each change of the RTL. On the RTL of the record Refill
+candidates and area, with the bench that holds the case above, ``make
+mutants`` gave::
+
+    PASS  bench        16 of 16 items passed, 92 s
+    PASS  coverage     3 of 3 items passed, 104 s
+    PASS  mutants      2 of 2 items passed, 287 s
+            note: survivor 1 (all): rtl/burst_tracker.sv:183: g_tracker[1].u_burst_tracker.read_pending is never reset
+            note: survivor 16 (all): rtl/ready_lists.sv:177: bit 12 of the value after 'head_hit_word = head_hit_word | head_word[c];' stuck at 0 [...]
+            note: survivor 28 (all): rtl/burst_tracker.sv:183: g_tracker[3].u_burst_tracker.stale_completion is never reset
+
+That is 27 of 30 and 20 of 20 in control logic, with lines at 99.84% (1,267
+of 1,269) and branches at 99.10% (439 of 443). The three survivors make the
+same changes as mutants 1, 26 and 15 of the draw of ``5d44cf2``, and ``make
+mutant-proofs`` names them by this draw.

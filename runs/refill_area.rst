@@ -46,8 +46,12 @@ Fix
 * In a cycle at most one candidate goes and at most one chain starts to
   wait, so the next cycle searches the waiting chains for that one bank, and
   the new chain is compared with its bank's candidate. The other candidates
-  hold, because a waiting chain's head does not change. The pick is one-hot
-  and selects the row without a decode.
+  hold, because a waiting chain's head does not change. The search starts
+  from registers loaded with the retry: the chains from the bank's new
+  pointer on, the chains whose head is in that bank, and the chain that
+  starts to wait, whose bank comes with it. The chains from the pointer on
+  and the wrap-around are searched side by side, and the one-hot pick selects
+  the row without a decode.
 * The queue forwarding takes the newest matching entry for the ``next`` field
   and the newest matching full write for the rest of the word, one-hot.
 * Each queue entry takes its C5 write one-hot and loads through its own clock
@@ -76,8 +80,12 @@ forwarding and enqueue one-hot                      54.0%
 the same, entry clock gates                         53.7%
 the same, ABC's area script                         53.8%
 entry clock gates, candidate rows one-hot           53.3%
-one search for all banks (chosen)                   52.7%
+one search for all banks                            52.7%
 ==================================================  ===========
+
+Two more one-hot selects, the new chain decoded in the search instead of
+registered and each slot's C3 bank word picked from a decoded bank, made the
+modules larger when synthesized alone and were dropped.
 
 The flow's ABC script got a delay target of 0, since the platform reads the
 period from a number in the constraints and ours computes it. A target of
@@ -97,6 +105,32 @@ one write or more                          7.5 ns    seed 2: 99.04% / 97.60%, fa
 =========================================  ========  ===============================
 
 Every failing seed ran variant c, with the events sent to idle contexts.
+
+The search took two more builds to come off the worst path. Its first form
+selected the searched bank's pointer and compared it with every chain in the
+search cycle (``make placed-timing``)::
+
+    u_ready_lists.retry_row[57]$_DFFE_PP_/D (sg13g2_sdfrbpq_1)    7.20    8.63   -1.43 (VIOLATED)
+
+With the chains from the pointer on registered, the same endpoints read -3.87
+ns. The path then began at ``search_bank``, which selected each chain's bank
+bit through a buffer tree of 256 loads, and went through the wrap-around
+choice and a long carry of the pick. We stopped both builds after their clock
+tree. The third form registers each chain's bank bit and the new chain with
+the retry and searches both halves side by side. Its placement reads -1.01 ns
+(TNS -125.8 ns), at ``s2_grant`` of the scheduler as before the change, and
+no retry register is among the worst paths.
+
+========================================  ===========  ===========  ==========
+search                                    utilization  placed WNS   placed TNS
+========================================  ===========  ===========  ==========
+pointer selected and compared             52.7%        -1.43 ns     -871.8 ns
+chains from the pointer registered        52.8%        -3.87 ns     -410.2 ns
+bank bits and new chain registered        52.9%        -1.01 ns     -125.8 ns
+========================================  ===========  ===========  ==========
+
+The utilization is the floorplan step's print. ``make check-floorplan`` on
+the third build reads 53.0%, inside 52% +- 1.
 
 Checks of the rewrite
 ---------------------
@@ -118,7 +152,8 @@ The single search changes the candidate registers only where the full search
 would. Traces of the refill requests, candidates, rows and waiting chains in
 every cycle were equal to those of the full search on twelve bench runs
 (rotation variant c at 7.8 and 7.5 ns, the same-endpoint test and the workload
-on seeds 3 to 11). ``make refill-bound`` now also checks, in every cycle, that
+on seeds 3 to 11), and on four of them again after each of the two later
+forms. ``make refill-bound`` now also checks, in every cycle, that
 each bank's candidate is the first chain from its pointer among the chains
 that waited on it a cycle before, and it fails a copy of the RTL in which a
 new chain never replaces its bank's candidate.

@@ -2688,6 +2688,7 @@ module xhci_sched_tb;
     refill_order();
     control_turns();
     lone_refill();
+    queued_write_refill();
   endtask
 
   // ---------------------------------------------------------------- refill order and chain turns
@@ -2964,6 +2965,86 @@ module xhci_sched_tb;
       check_ctx(second, CMP_MASK, "lone refill", w);
     end
     check_rest("lone refill", 1'b1);
+  endtask
+
+  // A doorbell's write reaches C5 in the cycle in which the head ahead of it
+  // in its chain is written back, both in bank 6. The doorbell's context is
+  // the chain's refill, at C2 in that cycle, so only its queue entry, matched
+  // with the captured row a cycle ahead, brings the doorbell's fields to C3.
+  // Two control endpoints share one chain and take turns as head, one grant a
+  // round from a single host credit. The doorbell is sent two cycles before
+  // the host credit, and the head's burst must follow its acceptance by
+  // DOORBELL_BURST_GAP cycles, or the two did not meet. A write takes the
+  // entry given by the number of earlier writes to its bank, modulo 4, so
+  // zero to three doorbells to an idle context move it, and eight rounds put
+  // the doorbell's write in every entry.
+  localparam int DOORBELL_BURST_GAP = 6;
+
+  task automatic queued_write_refill();
+    int head;
+    int next;
+    int spacer;
+    int idle;
+    int sink;
+    logic [47:0] w;
+
+    watchdog = cyc + 3000;
+
+    head = ctx_of(54, 8);
+    next = ctx_of(55, 9);
+    spacer = ctx_of(54, 17);
+    idle = ctx_of(63, 17);
+    sink = ctx_of(63, 20);
+    if (bank_of(head) != 6 || bank_of(next) != 6 || bank_of(idle) != 6)
+      fail("bench: queued-write contexts outside bank 6");
+    ctx_write(sink, mkw(S_READY, 0, 0, 15, 0, 16'h3F50, 1, 0));
+    drain_host(0, sink);
+    ctx_write(idle, mkw(S_IDLE, 0, 0, 0, 0, 16'h6F00, 0, 0));
+
+    // head and next in one chain, the spacer alone in the other and dropped
+    ctx_write(head, mkw(S_READY, 0, 1, 0, 0, 16'h6A00, 1, 0));
+    ctx_write(spacer, mkw(S_READY, 0, 1, 0, 0, 16'h6B00, 1, 0));
+    ctx_write(next, mkw(S_READY, 0, 1, 0, 0, 16'h6C00, 1, 0));
+    send_hdr(0, mkh(0, head, 0, 31, 0));
+    send_hdr(0, mkh(0, spacer, 0, 31, 0));
+    send_hdr(0, mkh(0, next, 0, 31, 0));
+    send_hdr(0, mkh(1, spacer, 0, 0, 0));
+    wait_quiet(20);
+    expect_listed(next, 1'b1, "queued write before a refill");
+    expect_listed(spacer, 1'b0, "queued write before a refill");
+
+    for (int round = 0; round < 8; round++) begin
+      int count;
+      int gap;
+      int swap;
+      for (int k = 0; k < round % 4; k++)
+        doorbell(idle, 16'h6F10 + 16'(k));
+      wait_quiet(8);
+      count = burst_cnt[head];
+      @(posedge core_clk);
+      doorbell(next, 16'h6D00 + 16'(round));
+      wait_cycles(2);
+      host_return(0, 1);
+      wait_quiet(16);
+
+      // the doorbell must have met the grant
+      gap = last_burst_cyc[head] - db_log[db_log_n - 1];
+      if (burst_cnt[head] != count + 1)
+        fail($sformatf("queued write before a refill, round %0d: context %0d got %0d bursts, expected one", round,
+                       head, burst_cnt[head] - count));
+      else if (gap != DOORBELL_BURST_GAP)
+        fail($sformatf("bench: queued write before a refill, round %0d: burst %0d cycles after the doorbell, not %0d",
+                       round, gap, DOORBELL_BURST_GAP));
+
+      check_ctx(next, CMP_MASK, $sformatf("queued write before a refill, round %0d", round), w);
+      if (!w[2] || w[30:15] != 16'h6D00 + 16'(round))
+        fail($sformatf("queued write before a refill, round %0d: context %0d %s should be listed with stream %h",
+                       round, next, wstr(w), 16'h6D00 + 16'(round)));
+      swap = head;
+      head = next;
+      next = swap;
+    end
+    check_rest("queued write before a refill", 1'b1);
   endtask
 
   // ---------------------------------------------------------------- collisions

@@ -20,8 +20,8 @@ and the write queues have four entries. The present RTL gives each bank its own
 retry pointer, so that a chain waiting on a bank goes before any other chain
 goes twice from that bank (record Refill wait order), and it rewrites the
 write-queue forwarding and enqueue and the candidate search, which brings the
-starting utilization from 56.3% back to 52.7% (record Refill candidates and
-area). The design is not signed off on the present RTL. Its three revisions are
+starting utilization from 56.3% back to 53.0%, inside 52% +- 1 (`make
+check-floorplan`, record Refill candidates and area). The design is not signed off on the present RTL. Its three revisions are
 being rebuilt from it (`make final`, `make close`, `make eco`, `make pause`),
 and until they are signed off the table below gives the figures of the
 revisions built from the RTL of `5d44cf2` (record Rebuild on the repaired RTL).
@@ -105,7 +105,7 @@ The other make targets are listed in `runs/README.rst`.
 | views of the rebuilt port-pause revision | the base's and the 7.5 ns revision's views read back (`make views`, `make views-eco`) | `make views-pause` not run on the rebuilt revision |
 | starting utilization, in `signoff/pending` | 56.3% against 52% (`make check-floorplan`) | the die area is a locked goal, and the repair took synthesis from 124,118 to 131,337 cells |
 | placed WNS, in `signoff/pending` | -1.19 ns against about -0.39 ns (`make placed-timing`) | logic-bound paths, while routed setup is met |
-| mutant 15 | 26 of 30 caught (`make mutants`) | equal to the original only under the one-hot hit vector that `ready_lists` asserts, which no proof holds (record Mutants) |
+| mutant 16 | 27 of 30 caught (`make mutants`) | equal to the original only under the one-hot hit vector that `ready_lists` asserts, which no proof holds (record Mutants) |
 | coverage of the refill link into an installed head | lines 99.83%, branches 99.08% | no bench run appends to a tail that slot B installs in the same cycle (`ready_lists`, `refill_link`) |
 | global-route correlation | -0.269 ns estimated against +0.194 ns extracted on the released base (`grt_correlation`) | guides longer than the routed wires; not remeasured on the repaired RTL |
 | strict antenna deck | 6 gates at metal ratios of 200 to 202 on the 7.5 ns database (`make antenna-strict`) | within the allowed ratio of 220, over the kit deck's 200 |
