@@ -728,3 +728,19 @@ That is 27 of 30 and 20 of 20 in control logic, with lines at 99.84% (1,267
 of 1,269) and branches at 99.10% (439 of 443). The three survivors make the
 same changes as mutants 1, 26 and 15 of the draw of ``5d44cf2``, and ``make
 mutant-proofs`` names them by this draw.
+
+``make mutant-proofs`` on the same RTL took 1,322 s on one thread beside a
+flow run::
+
+    mutant 1          tracker  read_pending             proved          expected proved          579 s
+    mutant 28         tracker  stale_completion         proved          expected proved          508 s
+    reachable mutant  tracker  free_count               counterexample  expected counterexample  12 s
+    former mutant 6   fifo     read_pointer_sync        proved          expected proved          81 s
+    reachable mutant  fifo     read_lap                 counterexample  expected counterexample  66 s
+    mutant 16         lists    head_hit_word            counterexample  expected counterexample  5 s
+    mutant 16         lists    head_hit_word_one_hot    proved          expected proved          5 s
+    control mutant    lists    head_hit_word_chain_0    counterexample  expected counterexample  6 s
+    former mutant 30  core     hit_write_state          counterexample  expected counterexample  16 s
+    former mutant 30  core     hit_write_state_one_hot  proved          expected proved          17 s
+    control mutant    core     hit_write_state_stuck_1  counterexample  expected counterexample  18 s
+    PASS: every check ended as expected
