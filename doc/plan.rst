@@ -191,9 +191,9 @@ waits for the cycle (see Freeze). A refill waits while its bank's queue holds
 three writes or more, so that the queue keeps room for the next cycle's
 writes and drains ahead of refills.
 
-Each entry loads through its own clock gate. At C3 the newest matching entry
-gives the word's ``next`` field and the newest matching full write gives the
-rest, both picked one-hot by age, so that no entry's data passes through a
+Each entry takes its C5 write one-hot. At C3 the newest matching entry gives
+the word's ``next`` field and the newest matching full write gives the rest,
+both picked one-hot by age, so that no entry's data passes through a
 multiplexer by age.
 
 Two entries would be enough on average, but writes come in bursts of up to
@@ -667,10 +667,10 @@ the word and one for ``next``, because an append to a chain of one rewrites only
 the head's ``next``), the trackers (4), the register block (1), the
 registers that the freeze holds in the context pipeline, the scheduler and the
 ready lists (3, open whenever the pipeline is not frozen), each bank's drain
-patch (8, open when a write drains), each write-queue entry (32, open when a
-C5 write enters it) and the arbiter's slot-A operation register (1, open on a
-take). That is 4 x ``FIFO_DEPTH`` + 121 gates, 153 at depth 8. The first
-synthesis, at depth 16, counted 141, and later changes added 44 at that depth.
+patch (8, open when a write drains) and the arbiter's slot-A operation
+register (1, open on a take). That is 4 x ``FIFO_DEPTH`` + 89 gates, 121 at
+depth 8. The first synthesis, at depth 16, counted 141, before the last 12
+were added.
 
 The heads' chain indices sit behind the ``next`` gate as well. That gate also
 opens in a cycle in which its head is granted, dropped or appended to, and the

@@ -140,6 +140,8 @@ module context_pipe (
   // Write queues
   // Each queue is a ring, so that an entry is written at its place whatever
   // the bank does in the same cycle and only the pointers follow the drain.
+  // The entries are packed arrays and are written entry by entry, so that
+  // synthesis keeps them as plain flops with their own enables.
   logic [BANKS-1:0][2:0]                   queue_count;
   logic [BANKS-1:0][QUEUE_INDEX-1:0]       queue_head;
   logic [BANKS-1:0][QUEUE_DEPTH-1:0][7:0]  queue_row;
@@ -344,17 +346,13 @@ module context_pipe (
     end
   end
 
-  // Queue entries
-  // Each entry takes at most one C5 write, so the write is picked one-hot,
-  // and the entry loads through its own clock gate.
-  for (genvar b = 0; b < BANKS; b++) begin : g_queue
-    for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry
-      logic [WRITE_PORTS-1:0] take;
-      logic [7:0]             row;
-      logic [47:0]            data;
-      logic                   entry_clk;
-
-      always_comb begin
+  // Each entry takes at most one C5 write, so the write is picked one-hot.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int e = 0; e < QUEUE_DEPTH; e++) begin
+        logic [WRITE_PORTS-1:0] take;
+        logic [7:0]             row;
+        logic [47:0]            data;
         row = '0;
         data = '0;
         for (int k = 0; k < WRITE_PORTS; k++) begin
@@ -362,19 +360,11 @@ module context_pipe (
           row = row | ({8{take[k]}} & c5_index[k][10:3]);
           data = data | ({48{take[k]}} & c5_word[k]);
         end
-      end
-
-      clock_gate u_entry_gate (
-        .clk(clk),
-        .enable(take != '0),
-        .test_enable(scan_en),
-        .gated_clk(entry_clk)
-      );
-
-      always_ff @(posedge entry_clk) begin
-        queue_row[b][e] <= row;
-        queue_data[b][e] <= data;
-        queue_full[b][e] <= take[FULL_PORTS-1:0] != '0;
+        if (take != '0) begin
+          queue_row[b][e] <= row;
+          queue_data[b][e] <= data;
+          queue_full[b][e] <= take[FULL_PORTS-1:0] != '0;
+        end
       end
     end
   end

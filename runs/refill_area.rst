@@ -6,8 +6,8 @@ faults. Its retry candidates were chosen from one pointer shared by the eight
 banks, so a chain that waited on a busy bank could be passed over by the same
 other chains again and again (record Refill wait order). It also took the
 starting utilization from 53.0% to 56.3% in the locked outline, against
-52% +- 1. This record covers the RTL change that mends both, made once and
-laid out once.
+52% +- 1. This record covers the RTL change that mends the first and brings
+the second to 53.4%, made once and laid out once.
 
 Cause of the area
 -----------------
@@ -54,8 +54,7 @@ Fix
   the row without a decode.
 * The queue forwarding takes the newest matching entry for the ``next`` field
   and the newest matching full write for the rest of the word, one-hot.
-* Each queue entry takes its C5 write one-hot and loads through its own clock
-  gate (32 gates).
+* Each queue entry takes its C5 write one-hot.
 
 The four-entry queues stay. Three entries with per-bank pointers missed the
 rates on the rotation traffic (below).
@@ -81,6 +80,8 @@ the same, entry clock gates                         53.7%
 the same, ABC's area script                         53.8%
 entry clock gates, candidate rows one-hot           53.3%
 one search for all banks                            52.7%
+the search from registered inputs                   52.9%
+the same without the entry clock gates              53.4%
 ==================================================  ===========
 
 Two more one-hot selects, the new chain decoded in the search instead of
@@ -131,6 +132,23 @@ bank bits and new chain registered        52.9%        -1.01 ns     -125.8 ns
 
 The utilization is the floorplan step's print. ``make check-floorplan`` on
 the third build reads 53.0%, inside 52% +- 1.
+
+That build also gave every queue entry its own clock gate, 32 gates that took
+the place of the entries' load multiplexers. Its global route failed. The tree
+builder gave each entry's gate a tree of its own over the 57 flops of the
+entry, which sit beside their bank's logic, and the first global route left
+196 overflow in Metal3 to Metal5 at the mouth of the bank column (x 590 um, y
+965 to 1,065 um), where the congestion report names the entries' clock nets::
+
+    Metal5          682673        216686           31.74%             5 /  0 / 181
+    violation type: Horizontal congestion
+        srcs: ... net:clknet_4_4__leaf_u_context_pipe.g_queue\[3\].g_entry\[2\].entry_clk ...
+
+The gated entries also started 470 hold misses at global route (-0.99 ns at
+``queue_data``, 387 hold buffers). After the antenna repair's diodes the
+incremental route stopped with ``GRT-0232 Routing congestion too high``. We
+took the gates out again. The floorplan step then reads 53.4%, over the
+target by 0.4%, and the miss stays on the pending list.
 
 Checks of the rewrite
 ---------------------

@@ -20,8 +20,8 @@ and the write queues have four entries. The present RTL gives each bank its own
 retry pointer, so that a chain waiting on a bank goes before any other chain
 goes twice from that bank (record Refill wait order), and it rewrites the
 write-queue forwarding and enqueue and the candidate search, which brings the
-starting utilization from 56.3% back to 53.0%, inside 52% +- 1 (`make
-check-floorplan`, record Refill candidates and area). The design is not signed off on the present RTL. Its three revisions are
+starting utilization from 56.3% to 53.4%, still over 52% +- 1 (pending, record
+Refill candidates and area). The design is not signed off on the present RTL. Its three revisions are
 being rebuilt from it (`make final`, `make close`, `make eco`, `make pause`),
 and until they are signed off the table below gives the figures of the
 revisions built from the RTL of `5d44cf2` (record Rebuild on the repaired RTL).
@@ -101,9 +101,9 @@ The other make targets are listed in `runs/README.rst`.
 
 | item | best figure (run) | what limits it |
 |---|---|---|
+| starting utilization, in `signoff/pending` | 53.4% against 52% +- 1 (the flow's floorplan step); 53.0% with clock gates on the queue entries, whose global route failed | the per-bank retry candidates and the fourth queue entry; three attempts are in the record Refill candidates and area |
 | sign-off of all three levels on the present RTL | the RTL's own checks pass: the workload on seeds 2 to 21 at least 99.71% events and 99.92% bursts at 7.8 ns (`make seeds`), `make refill-bound` on 12 runs, `make four-state`, sign-off's bench, coverage and mutant checks (`make mutants`) | the layout of the present RTL is being rebuilt |
 | views of the rebuilt port-pause revision | the base's and the 7.5 ns revision's views read back (`make views`, `make views-eco`) | `make views-pause` not run on the rebuilt revision |
-| starting utilization, in `signoff/pending` | 56.3% against 52% (`make check-floorplan`) | the die area is a locked goal, and the repair took synthesis from 124,118 to 131,337 cells |
 | placed WNS, in `signoff/pending` | -1.19 ns against about -0.39 ns (`make placed-timing`) | logic-bound paths, while routed setup is met |
 | mutant 16 | 27 of 30 caught (`make mutants`) | equal to the original only under the one-hot hit vector that `ready_lists` asserts, which no proof holds (record Mutants) |
 | coverage of the refill link into an installed head | lines 99.83%, branches 99.08% | no bench run appends to a tail that slot B installs in the same cycle (`ready_lists`, `refill_link`) |
