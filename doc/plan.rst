@@ -1489,11 +1489,11 @@ testbench passes, and a surviving mutant gets a better test. Line and branch
 coverage is judged from RTL freeze on. Excluded code is listed in the sign-off
 configuration with its reason.
 
-Three mutants of the current draw survive sign-off's mutant check, which
-catches 27 of 30 (its bar is 26) and 20 of 20 in control logic. We know of no
+Four mutants of the current draw survive sign-off's mutant check, which
+catches 26 of 30 (its bar is 26) and 20 of 20 in control logic. We know of no
 input at the ports that shows any of them. Our own formal check (``make
-mutant-proofs``) proves two of them equal to their original modules, and it
-keeps the proofs of earlier survivors whose lines are unchanged.
+mutant-proofs``) proves three of them equal to their original modules, and it
+keeps the proof of an earlier survivor whose line is unchanged.
 
 * Two drop the reset of a tracker flop (``read_pending`` of tracker 1 and
   ``stale_completion`` of tracker 3). Their next value is zero in reset,
@@ -1505,6 +1505,14 @@ keeps the proofs of earlier survivors whose lines are unchanged.
   synchronizers rule that out in the functional mode (section Reset
   synchronizers). The check proves both with resets that change only right
   after a clock edge and last whole cycles.
+* One drops the reset of the second stage of the synchronizer that takes port
+  2's read pointer into the link domain. In a link reset that stage loads the
+  first stage, which the reset holds at its reset value, at the next link
+  edge. Until then its only reader, the credit return, is held off by the
+  running flag that the same reset clears, and the link half's reset lasts
+  whole link cycles. The check proves it on one intake FIFO with
+  both synchronizers of ``link_rst_n``, with both clocks and the reset pin free
+  in every step.
 * One clears a bit of the OR that merges the hit head words into
   ``head_hit_word``, in the term of chain 12. It matters only when chain 12
   and a lower chain hit one slot-A operation, which needs one context
@@ -1552,9 +1560,9 @@ refill wait order               make refill-bound   in the rotation run with eve
                                                     chain from its pointer, with 100 waits or more
                                                     a run and both rates at 99% or more (a monitor
                                                     bound into ``ready_lists``)
-mutant proofs                   make mutant-proofs  mutants 1 and 28 and former mutant 6 equal
-                                                    their original modules, mutant 16 and former
-                                                    mutant 30 only where the hit vector is one-hot,
+mutant proofs                   make mutant-proofs  mutants 1, 6 and 26 equal their original
+                                                    modules, mutant 15 and former mutant 30 only
+                                                    where the hit vector is one-hot,
                                                     and reachable and control mutants give
                                                     counterexamples (SymbiYosys)
 RTL equivalence                 make rtl-equiv      the checkout's RTL keeps the registers of a git

@@ -713,34 +713,20 @@ still to come.
 Refill candidates with per-bank pointers
 ----------------------------------------
 
-The draw moves with each change of the RTL. On the RTL of the record Refill
-candidates and area, with the bench that holds the case above, ``make
-mutants`` gave::
+The draw moves with each change of the RTL. On the RTL of ``3c14dc4``, whose
+queue entries had clock gates, ``make mutants`` with the bench that holds the
+case above caught 27 of 30, with survivors 1, 16 and 28. Its queue entries
+load through multiplexers again in ``d11d724``, and on that RTL the same
+command gave::
 
-    PASS  bench        16 of 16 items passed, 92 s
-    PASS  coverage     3 of 3 items passed, 104 s
-    PASS  mutants      2 of 2 items passed, 287 s
+    PASS  bench        16 of 16 items passed, 78 s
+    PASS  coverage     3 of 3 items passed, 89 s
+    PASS  mutants      2 of 2 items passed, 243 s
             note: survivor 1 (all): rtl/burst_tracker.sv:183: g_tracker[1].u_burst_tracker.read_pending is never reset
-            note: survivor 16 (all): rtl/ready_lists.sv:177: bit 12 of the value after 'head_hit_word = head_hit_word | head_word[c];' stuck at 0 [...]
-            note: survivor 28 (all): rtl/burst_tracker.sv:183: g_tracker[3].u_burst_tracker.stale_completion is never reset
+            note: survivor 6 (all): rtl/sync_2ff.sv:14: g_port[2].u_intake_fifo.u_read_pointer_sync.data_out is never reset
+            note: survivor 15 (all): rtl/ready_lists.sv:177: bit 12 of the value after 'head_hit_word = head_hit_word | head_word[c];' stuck at 0 [...]
+            note: survivor 26 (all): rtl/burst_tracker.sv:183: g_tracker[3].u_burst_tracker.stale_completion is never reset
 
-That is 27 of 30 and 20 of 20 in control logic, with lines at 99.84% (1,267
-of 1,269) and branches at 99.10% (439 of 443). The three survivors make the
-same changes as mutants 1, 26 and 15 of the draw of ``5d44cf2``, and ``make
-mutant-proofs`` names them by this draw.
-
-``make mutant-proofs`` on the same RTL took 1,322 s on one thread beside a
-flow run::
-
-    mutant 1          tracker  read_pending             proved          expected proved          579 s
-    mutant 28         tracker  stale_completion         proved          expected proved          508 s
-    reachable mutant  tracker  free_count               counterexample  expected counterexample  12 s
-    former mutant 6   fifo     read_pointer_sync        proved          expected proved          81 s
-    reachable mutant  fifo     read_lap                 counterexample  expected counterexample  66 s
-    mutant 16         lists    head_hit_word            counterexample  expected counterexample  5 s
-    mutant 16         lists    head_hit_word_one_hot    proved          expected proved          5 s
-    control mutant    lists    head_hit_word_chain_0    counterexample  expected counterexample  6 s
-    former mutant 30  core     hit_write_state          counterexample  expected counterexample  16 s
-    former mutant 30  core     hit_write_state_one_hot  proved          expected proved          17 s
-    control mutant    core     hit_write_state_stuck_1  counterexample  expected counterexample  18 s
-    PASS: every check ended as expected
+That is 26 of 30 (86.67%) and 20 of 20 in control logic, with lines at 99.84%
+(1,270 of 1,272) and branches at 99.10% (441 of 445). The survivors are those
+of the draw of ``5d44cf2``, and ``make mutant-proofs`` names them as before.

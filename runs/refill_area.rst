@@ -147,8 +147,10 @@ entry, which sit beside their bank's logic, and the first global route left
 The gated entries also started 470 hold misses at global route (-0.99 ns at
 ``queue_data``, 387 hold buffers). After the antenna repair's diodes the
 incremental route stopped with ``GRT-0232 Routing congestion too high``. We
-took the gates out again. The floorplan step then reads 53.4%, over the
-target by 0.4%, and the miss stays on the pending list.
+took the gates out again (``d11d724``). ``make check-floorplan`` then reads
+53.4%, over the target by 0.4%, and the miss stays on the pending list. That
+build places at -0.89 ns (TNS -115.8 ns), at the C5 write counts of the
+context pipeline.
 
 Checks of the rewrite
 ---------------------

@@ -83,7 +83,7 @@ EXPRESSIONS = {
 
 # Checks that assume what the module's own assertion states, that the hit vector is one-hot or zero. That assertion
 # is evaluated by the bench in simulation and proved by no check here, so such a check proves a mutant equal to the
-# original only under it. Mutant 16 drops bit 12 of the hits OR-ed in before chain 12's term, so it differs only
+# original only under it. Mutant 15 drops bit 12 of the hits OR-ed in before chain 12's term, so it differs only
 # with two chains hit; the mutant of head_hit_word_chain_0 drops bit 12 of chain 0's own word instead, which differs
 # with chain 0 alone hit, so it shows that the assumption leaves the check able to fail. Former mutant 30 lets a
 # disabled head of chain 23 load slot A's word for an event, which is then the head's own word as long as no other
@@ -170,12 +170,12 @@ endmodule
 # port, and the verdict expected
 CHECKS = [
     ("mutant 1", "tracker", "read_pending", 1, "proved"),
-    ("mutant 28", "tracker", "stale_completion", 3, "proved"),
+    ("mutant 26", "tracker", "stale_completion", 3, "proved"),
     ("reachable mutant", "tracker", "free_count", 0, "counterexample"),
-    ("former mutant 6", "fifo", "read_pointer_sync", None, "proved"),
+    ("mutant 6", "fifo", "read_pointer_sync", None, "proved"),
     ("reachable mutant", "fifo", "read_lap", None, "counterexample"),
-    ("mutant 16", "lists", "head_hit_word", None, "counterexample"),
-    ("mutant 16", "lists", "head_hit_word_one_hot", None, "proved"),
+    ("mutant 15", "lists", "head_hit_word", None, "counterexample"),
+    ("mutant 15", "lists", "head_hit_word_one_hot", None, "proved"),
     ("control mutant", "lists", "head_hit_word_chain_0", None, "counterexample"),
     ("former mutant 30", "core", "hit_write_state", None, "counterexample"),
     ("former mutant 30", "core", "hit_write_state_one_hot", None, "proved"),

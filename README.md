@@ -101,11 +101,11 @@ The other make targets are listed in `runs/README.rst`.
 
 | item | best figure (run) | what limits it |
 |---|---|---|
-| starting utilization, in `signoff/pending` | 53.4% against 52% +- 1 (the flow's floorplan step); 53.0% with clock gates on the queue entries, whose global route failed | the per-bank retry candidates and the fourth queue entry; three attempts are in the record Refill candidates and area |
+| starting utilization, in `signoff/pending` | 53.4% against 52% +- 1 (`make check-floorplan`); 53.0% with clock gates on the queue entries, whose global route failed | the per-bank retry candidates and the fourth queue entry; three attempts are in the record Refill candidates and area |
 | sign-off of all three levels on the present RTL | the RTL's own checks pass: the workload on seeds 2 to 21 at least 99.71% events and 99.92% bursts at 7.8 ns (`make seeds`), `make refill-bound` on 12 runs, `make four-state`, sign-off's bench, coverage and mutant checks (`make mutants`) | the layout of the present RTL is being rebuilt |
 | views of the rebuilt port-pause revision | the base's and the 7.5 ns revision's views read back (`make views`, `make views-eco`) | `make views-pause` not run on the rebuilt revision |
-| placed WNS, in `signoff/pending` | -1.19 ns against about -0.39 ns (`make placed-timing`) | logic-bound paths, while routed setup is met |
-| mutant 16 | 27 of 30 caught (`make mutants`) | equal to the original only under the one-hot hit vector that `ready_lists` asserts, which no proof holds (record Mutants) |
+| placed WNS, in `signoff/pending` | -0.89 ns against about -0.39 ns (`make placed-timing`) | logic-bound paths, while routed setup is met |
+| mutant 15 | 26 of 30 caught (`make mutants`) | equal to the original only under the one-hot hit vector that `ready_lists` asserts, which no proof holds (record Mutants) |
 | coverage of the refill link into an installed head | lines 99.83%, branches 99.08% | no bench run appends to a tail that slot B installs in the same cycle (`ready_lists`, `refill_link`) |
 | global-route correlation | -0.269 ns estimated against +0.194 ns extracted on the released base (`grt_correlation`) | guides longer than the routed wires; not remeasured on the repaired RTL |
 | strict antenna deck | 6 gates at metal ratios of 200 to 202 on the 7.5 ns database (`make antenna-strict`) | within the allowed ratio of 220, over the kit deck's 200 |
