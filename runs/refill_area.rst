@@ -82,6 +82,7 @@ entry clock gates, candidate rows one-hot           53.3%
 one search for all banks                            52.7%
 the search from registered inputs                   52.9%
 the same without the entry clock gates              53.4%
+the same, ABC's area script                         53.2%
 ==================================================  ===========
 
 Two more one-hot selects, the new chain decoded in the search instead of
