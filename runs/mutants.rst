@@ -730,3 +730,19 @@ command gave::
 That is 26 of 30 (86.67%) and 20 of 20 in control logic, with lines at 99.84%
 (1,270 of 1,272) and branches at 99.10% (441 of 445). The survivors are those
 of the draw of ``5d44cf2``, and ``make mutant-proofs`` names them as before.
+
+``make mutant-proofs`` on ``d11d724`` took 1,602 s on one thread beside a
+flow run::
+
+    mutant 1          tracker  read_pending             proved          expected proved          726 s
+    mutant 26         tracker  stale_completion         proved          expected proved          644 s
+    reachable mutant  tracker  free_count               counterexample  expected counterexample  10 s
+    mutant 6          fifo     read_pointer_sync        proved          expected proved          79 s
+    reachable mutant  fifo     read_lap                 counterexample  expected counterexample  71 s
+    mutant 15         lists    head_hit_word            counterexample  expected counterexample  5 s
+    mutant 15         lists    head_hit_word_one_hot    proved          expected proved          6 s
+    control mutant    lists    head_hit_word_chain_0    counterexample  expected counterexample  5 s
+    former mutant 30  core     hit_write_state          counterexample  expected counterexample  17 s
+    former mutant 30  core     hit_write_state_one_hot  proved          expected proved          17 s
+    control mutant    core     hit_write_state_stuck_1  counterexample  expected counterexample  14 s
+    PASS: every check ended as expected
