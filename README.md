@@ -21,14 +21,33 @@ retry pointer, so that a chain waiting on a bank goes before any other chain
 goes twice from that bank (record Refill wait order), and it rewrites the
 write-queue forwarding and enqueue and the candidate search, which brings the
 starting utilization from 56.3% to 53.4%, still over 52% +- 1 (pending, record
-Refill candidates and area). The design is not signed off on the present RTL. Its three revisions are
-being rebuilt from it (`make final`, `make close`, `make eco`, `make pause`),
-and until they are signed off the table below gives the figures of the
-revisions built from the RTL of `5d44cf2` (record Rebuild on the repaired RTL).
+Refill candidates and area). The present RTL is that of `d11d724`. The design
+is not signed off on it: its base is being laid out, and its 7.5 ns and
+port-pause revisions are not rebuilt yet. The signed-off revisions below are
+those built from the RTL of `5d44cf2` (record Rebuild on the repaired RTL).
 
 ![The closed base of run full_sinks, the RTL of 5d44cf2: the twelve SRAMs, standard-cell density in 40 um squares and the pins on each edge (make readme-picture)](runs/layout_final.png)
 
 ## Targets and results
+
+### Present RTL
+
+Measured on the RTL of `d11d724` with the bench of the same commit:
+
+| target | limit | present RTL |
+|---|---|---|
+| sign-off verdict | SIGNOFF PASS | not run; the base is being laid out (`make final` at 8 threads) |
+| event and burst rate, workload run (sign-off's bench) | at least 99% each | 99.86%, 99.95% at 7.8 ns; 99.95% and 100% at 7.5 ns on the port-pause RTL (`make pause-bench`) |
+| workload on seeds 2 to 21 | at least 99% | events 99.71% and bursts 99.92% at least at 7.8 ns (`make seeds`), 99.68% and 99.76% at 7.5 ns (`make eco-seeds`) |
+| ERDY latency without contention | at most 10 cycles | 8 cycles |
+| one-bank bulk list | one grant per two cycles | 372 bursts in 746 cycles (744 on `5d44cf2`) |
+| refill wait (plan, Refills) | no chain goes twice from a bank while another waits on it | met on 12 runs of rotation traffic at 7.8 and 7.5 ns (`make refill-bound`), longest wait 477 cycles |
+| bench runs, coverage, mutants caught | all, 90%, 85% | 16 of 16, lines 99.84% and branches 99.10%, 26 of 30 and 20 of 20 (`make mutants`) |
+| starting utilization | 52% +- 1 | 53.4%, missed (`make check-floorplan`, pending) |
+| placed WNS, before the clock tree | about -0.39 ns | -0.89 ns, missed (`make placed-timing`, pending) |
+| global route of the base | no overflow | 0 overflow |
+
+### Revisions of `5d44cf2`
 
 The figures below come from the RTL of `5d44cf2`, before the present RTL.
 The base was signed off on it: `signoff run signoff/xhci_sched.toml
@@ -101,12 +120,13 @@ The other make targets are listed in `runs/README.rst`.
 
 | item | best figure (run) | what limits it |
 |---|---|---|
-| starting utilization, in `signoff/pending` | 53.4% against 52% +- 1 (`make check-floorplan`); 53.0% with clock gates on the queue entries, whose global route failed | the per-bank retry candidates and the fourth queue entry; three attempts are in the record Refill candidates and area |
-| sign-off of all three levels on the present RTL | the RTL's own checks pass: the workload on seeds 2 to 21 at least 99.71% events and 99.92% bursts at 7.8 ns (`make seeds`), `make refill-bound` on 12 runs, `make four-state`, sign-off's bench, coverage and mutant checks (`make mutants`) | the layout of the present RTL is being rebuilt |
+| starting utilization, in `signoff/pending` | 53.4% against 52% +- 1 (`make check-floorplan`); 53.0% with clock gates on the queue entries, whose global route failed; 53.2% with ABC's area script | the per-bank retry candidates and the fourth queue entry, which the rotation traffic needs; the attempts are in the record Refill candidates and area |
+| sign-off of all three levels on the present RTL | the present RTL's own checks pass (table above) | the base is being laid out; the 7.5 ns and port-pause revisions are not rebuilt |
+| one-bank bulk list | 372 bursts in 746 cycles, 2 cycles more than on `5d44cf2` | the per-bank retry pointers are the only change in function, and the same bench gives 744 cycles with one pointer for all banks; the bench's bar is 48% |
 | views of the rebuilt port-pause revision | the base's and the 7.5 ns revision's views read back (`make views`, `make views-eco`) | `make views-pause` not run on the rebuilt revision |
 | placed WNS, in `signoff/pending` | -0.89 ns against about -0.39 ns (`make placed-timing`) | logic-bound paths, while routed setup is met |
 | mutant 15 | 26 of 30 caught (`make mutants`) | equal to the original only under the one-hot hit vector that `ready_lists` asserts, which no proof holds (record Mutants) |
-| coverage of the refill link into an installed head | lines 99.83%, branches 99.08% | no bench run appends to a tail that slot B installs in the same cycle (`ready_lists`, `refill_link`) |
+| coverage of the refill link into an installed head | lines 99.84%, branches 99.10% | no bench run appends to a tail that slot B installs in the same cycle (`ready_lists`, `refill_link`) |
 | global-route correlation | -0.269 ns estimated against +0.194 ns extracted on the released base (`grt_correlation`) | guides longer than the routed wires; not remeasured on the repaired RTL |
 | strict antenna deck | 6 gates at metal ratios of 200 to 202 on the 7.5 ns database (`make antenna-strict`) | within the allowed ratio of 220, over the kit deck's 200 |
 | RTL check of every level | 22 compare points on random cycles on the released levels (`rtl_points`) | registers without reset that only load zero (record Undecided points of the RTL check) |
