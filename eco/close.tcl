@@ -138,8 +138,11 @@ global_route -start_incremental -congestion_iterations 15 -allow_congestion
 # u_ready_lists.g_head[29].next_field[3] (2.161 ns against a mean of 1.640 ns), behind head 29's next gate, whose
 # registers spread over about 1,000 um. A port register later than the mean by more than ECO_PORT_SKEW_AIM ns has
 # its clock buffer moved up one level of the tree, onto the input net of the buffer that drove it, where that net
-# has room for one more load and is driven by a buffer; the buffer's registers then skip that buffer's delay. Both
-# nets are routed again; ECO_PORT_SKEW_AIM none leaves the tree as it is. The moves come before the parasitics
+# has room for one more load and is driven by a buffer; the buffer's registers then skip that buffer's delay. A
+# buffer moves once a round. On the build of d11d724 a leaf buffer moved for one register of its net and again for
+# the next, onto the output of u_burst_scheduler.u_advance_gate (sg13g2_slgcp_1), which then drove 157 fF with a
+# 0.98 ns edge; sign-off read -0.203 ns of hold and -0.470 ns of setup on that gate's registers. Both nets are routed
+# again; ECO_PORT_SKEW_AIM none leaves the tree as it is. The moves come before the parasitics
 # below: made after them, the next timing update stopped with EST-0104 (inconsistent parasitics state). The
 # extraction read there still holds the two nets as they were, so the stage times them so until the route;
 # sign-off extracts them again.
@@ -165,6 +168,7 @@ foreach inst $port_registers {
         [list [expr {[$path arrival] * 1e9}] [get_full_name $clock_pin] [sta::sta_to_db_pin $clock_pin]]
 }
 set skew_nets {}
+set moved_leaves {}
 dict for {clock entries} $arrivals {
     if {$::env(ECO_PORT_SKEW_AIM) eq "none" || ![llength $entries]} continue
     set mean [expr {[tcl::mathop::+ {*}[lmap entry $entries { lindex $entry 0 }]] / double([llength $entries])}]
@@ -178,7 +182,10 @@ dict for {clock entries} $arrivals {
         set leaf_input [$leaf findITerm A]
         set feed [[$leaf_input getNet] getFirstOutput]
         if {$feed eq "NULL" || ![clock_buffer [$feed getInst]]} continue
+        if {[dict exists $moved_leaves [$leaf getName]]} continue
         set upper_net [[[$feed getInst] findITerm A] getNet]
+        set upper_driver [$upper_net getFirstOutput]
+        if {$upper_driver eq "NULL" || ![clock_buffer [$upper_driver getInst]]} continue
         set loads 0
         foreach load [$upper_net getITerms] { if {[$load isInputSignal]} { incr loads } }
         if {$loads >= 8} continue
@@ -187,6 +194,7 @@ dict for {clock entries} $arrivals {
         $leaf_input connect $upper_net
         dict set skew_nets [$lower_net getName] $lower_net
         dict set skew_nets [$upper_net getName] $upper_net
+        dict set moved_leaves [$leaf getName] 1
         incr moved
         puts [format "ECO port skew: %s %.3f ns after the mean of %.3f ns; %s moved from %s to %s" $pin_name \
             [expr {$arrival - $mean}] $mean [$leaf getName] [$lower_net getName] [$upper_net getName]]
