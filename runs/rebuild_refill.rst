@@ -1,0 +1,99 @@
+Rebuild on the per-bank retry RTL
+=================================
+
+The three revisions rebuilt from the RTL of ``d11d724`` (record Refill
+candidates and area), at 8 threads on an empty build folder: ``make final``
+and ``make close`` for the base, ``make eco`` for the 7.5 ns revision and
+``make pause`` for the port-pause revision, each run through its level's
+sign-off with ``--record``. Excerpts are from the logs of the runs named here.
+
+Base
+----
+
+``make final`` (flow of ``9296c64``) took 64 minutes from synthesis to the
+GDS, 35 of them in detailed routing. The placement is the one that ``make
+check-floorplan`` and ``make placed-timing`` read on the same RTL (53.4%
+starting utilization, -0.89 ns and TNS -115.8 ns before the clock tree).
+Global routing ended with no overflow, and detailed routing with 0
+violations.
+
+First closure stage
+~~~~~~~~~~~~~~~~~~~
+
+``make close`` with the closure stage of ``9296c64`` moved 12 clock buffers
+of ``core_clk`` up the tree for port-register skew. One of them,
+``clkbuf_5_12_0_u_burst_scheduler.advance_clk``, moved twice, once for each
+of two registers on its net, the second time onto the output net of the
+scheduler's advance clock gate::
+
+    ECO port skew: u_burst_scheduler.action_select[8]$_DFF_PN0_/CLK 0.365 ns after the mean of 1.767 ns;
+      clkbuf_5_12_0_u_burst_scheduler.advance_clk moved from clock_fanout_net_275 to clknet_0_u_burst_scheduler.advance_clk
+    ECO port skew: u_burst_scheduler.action_select[10]$_DFF_PN0_/CLK 0.365 ns after the mean of 1.767 ns;
+      clkbuf_5_12_0_u_burst_scheduler.advance_clk moved from clknet_0_u_burst_scheduler.advance_clk to u_burst_scheduler.advance_clk
+
+The stage's own view read setup -0.124 ns after its repair in the functional
+mode and hold +0.050 ns. Sign-off on that closed database (run ``full``,
+stopped results not kept) failed ``slack`` and ``clocks``::
+
+    fail setup/func/slow_1p08V_125C: -0.46993 ns (at least 0), u_burst_scheduler.s2_credit_limited$_DFF_P_/Q
+      to u_context_pipe.c5_at_least[30]$_DFF_PN0_/D; 71 of 19766 endpoints miss, by 8.144 ns in all
+    fail hold/func/slow_1p08V_125C: -0.20292 ns (at least 0), u_burst_scheduler.skid_count[0]$_DFF_PN0_/Q
+      to u_burst_scheduler.action_pending$_DFF_PN0_/D; 8 of 19727 endpoints miss, by 0.3548 ns in all
+    fail port_skew/func/slow_1p08V_125C/core_clk: 1.0563 ns (at most 0.5),
+      u_burst_scheduler.action_select[29]$_DFF_PN0_/CLK at 2.829, mean 1.773; 52 of 444 port registers over
+
+Every other check passed, the kit's DRC deck among them (3,087 s). Both
+timing paths start behind the clock gate, whose ``sg13g2_slgcp_1`` now drove
+five buffers::
+
+     5  157.0761    0.9828    0.9451    2.0921 ^ u_burst_scheduler.u_advance_gate.u_cell/GCLK (sg13g2_slgcp_1)
+     4  137.5431    0.1067    0.3994    2.4915 ^ clkbuf_0_u_burst_scheduler.advance_clk/X (sg13g2_buf_16)
+
+The stage's comment said that a buffer moves only onto a net that a buffer
+drives, but the script checked only the driver of the buffer's own input.
+Since ``b884a78`` it checks the driver of the net that the buffer moves onto,
+and moves each buffer at most once a round.
+
+Second closure stage
+~~~~~~~~~~~~~~~~~~~~
+
+``make close`` again, from the same routed database, with the stage of
+``b884a78``::
+
+    ECO port skew: core_clk, 515 port registers, 5 clock buffers moved up
+    ECO in the functional mode:                  slow: setup -0.202 ns
+    ECO after setup repair, functional mode:     slow: setup 0.307 ns
+    ECO after hold repair:                       hold 0.050 ns at every corner
+    ECO: 366 nets to route again, 4 of them clock nets
+    ECO antenna round 1: 80 nets over the ratio
+    ECO antenna round 2: 8 nets over the ratio
+    ECO antenna round 3: 0 nets over the ratio
+    ECO changes: 309 cells added, 59 resized, 23 of them moved
+    ECO changed share: 0.49% of 79663 standard cells
+    Clock sinks: 1776 leaf nets, 374 registers on branch nets
+    Clock sinks: worst branch register slew 0.131 ns at the typical corner, 3 over 0.12 ns
+    Clock sinks: 3 moved, 2 nets to route again
+
+Run ``full`` (``signoff run signoff/xhci_sched.toml -j 6 --record``) on that
+closed database::
+
+    PASS  slack        39 of 39 items passed, 435 s
+    PASS  clocks       16 of 16 items passed, 655 s
+    PASS  lvs          11 of 11 items passed, 1210 s
+    PASS  ir           2 of 2 items passed, 1545 s
+    PASS  drc          3 of 3 items passed, 3425 s
+    SIGNOFF PASS xhci_sched: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with setup +0.2488 ns, hold +0.0287 ns, 121,240 synthesized cells, IR drop
+0.23% (VDD 2.70 mV, VSS 2.11 mV) at 81.0 mW, and the bench at 99.86% events
+and 99.95% bursts with an ERDY latency of 8 cycles. The base's own checks,
+each run alone at one thread on the same build: ``make power-sources`` (the
+feed points equal the configuration's), ``make scan-shift-final`` (16 chains
+shift), ``make insertion-delay`` (``core_clk`` 1.177 to 2.446 ns, 2.568 ns
+derated, ``link_clk`` up to 1.464 ns; port registers within 0.389 ns of
+their mean for ``core_clk`` and 0.160 ns for ``link_clk``, slow corner),
+``make check-floorplan`` (every check passes but the starting utilization,
+53.4%, listed in ``signoff/pending``), ``make four-state``, ``make
+fifo-depths``, ``make refill-bound``, ``make mutant-proofs`` (every check
+ended as expected) and ``make seeds`` (events at least 99.71% and bursts at
+least 99.92% on seeds 2 to 21).
