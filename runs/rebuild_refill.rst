@@ -32,8 +32,9 @@ scheduler's advance clock gate::
       clkbuf_5_12_0_u_burst_scheduler.advance_clk moved from clknet_0_u_burst_scheduler.advance_clk to u_burst_scheduler.advance_clk
 
 The stage's own view read setup -0.124 ns after its repair in the functional
-mode and hold +0.050 ns. Sign-off on that closed database (run ``full``,
-stopped results not kept) failed ``slack`` and ``clocks``::
+mode and hold +0.050 ns. Sign-off on that closed database (run ``full``, whose
+folder and rows the run below replaced) printed SIGNOFF FAIL, with ``slack``
+and ``clocks`` failed::
 
     fail setup/func/slow_1p08V_125C: -0.46993 ns (at least 0), u_burst_scheduler.s2_credit_limited$_DFF_P_/Q
       to u_context_pipe.c5_at_least[30]$_DFF_PN0_/D; 71 of 19766 endpoints miss, by 8.144 ns in all
@@ -97,3 +98,47 @@ their mean for ``core_clk`` and 0.160 ns for ``link_clk``, slow corner),
 fifo-depths``, ``make refill-bound``, ``make mutant-proofs`` (every check
 ended as expected) and ``make seeds`` (events at least 99.71% and bursts at
 least 99.92% on seeds 2 to 21).
+
+7.5 ns revision
+---------------
+
+``make eco`` from that closed base, at 8 threads: two rounds of the ECO stage,
+the second from the first round's routed database with 0.1 ns of setup in
+hand::
+
+    round 1  ECO in the functional mode:                slow: setup -0.042 ns
+             ECO after setup repair, functional mode:   slow: setup 0.027 ns, hold 0.050 ns
+             ECO antenna round 1: 0 nets over the ratio
+             ECO changes: 80 cells added, 22 resized, 11 of them moved
+    round 2  ECO in the functional mode:                slow: setup -0.016 ns
+             ECO after setup repair, functional mode:   slow: setup 0.100 ns, hold 0.053 ns
+             ECO antenna round 1: 2 nets over the ratio
+             ECO antenna round 2: 0 nets over the ratio
+             ECO changes: 49 cells added, 7 resized, 2 of them moved
+
+Run ``eco`` (``signoff run signoff/xhci_sched_eco.toml -j 5 --record``)::
+
+    PASS  slack        39 of 39 items passed, 435 s
+    PASS  frozen       7 of 7 items passed, 461 s
+    PASS  clocks       16 of 16 items passed, 766 s
+    SIGNOFF PASS xhci_sched_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+with setup +0.1025 ns, hold +0.0506 ns, 0.202% of the base's cells changed,
+IR drop 0.23% (VDD 2.81 mV, VSS 2.20 mV) at 83.9 mW, and the bench at 99.95%
+events and 100% bursts at 7.5 ns. Own checks of the level, each alone at one
+or two threads: ``make eco-limits`` and ``make eco-grid`` (67,502 supply
+shapes equal) pass, ``make insertion-delay-eco`` passes (``core_clk`` up to
+2.446 ns, port registers within 0.387 ns of their mean), ``make eco-seeds``
+passes (events at least 99.68% and bursts at least 99.76% on seeds 2 to 21).
+``make antenna-strict`` fails::
+
+    antenna-strict: gate at (393.40, 1111.85) um, first Ant.b_Metal3, metal ratio 222, over the allowed ratio
+    antenna-strict: gate at (393.40, 1113.66) um, first Ant.b_Metal3, metal ratio 222, over the allowed ratio
+    FAIL: 2 of 12 gates with antenna markers in .../eco/6_final.gds have no readable metal ratio or one over 220
+
+The other ten gates read ratios of 200 to 202. Both gates over 220 lie inside
+bank 2's SRAM, 30 um above its bottom-edge pins at x 392 to 396 um (``A_CLK``,
+``A_MEN`` and the BIST clock and enables); the database does not say which of
+those pins' nets reaches them. The kit's antenna deck in sign-off passes, as
+does OpenROAD's check in the ECO stage. This miss stays listed; no diode was
+added for it in this build.
