@@ -968,7 +968,7 @@ from its buffer gets a buffer of its own, and no clock net drives more than
 eight loads.
 
 The tree builder also hangs some registers straight on a branch net, beside
-the next level's buffers: 309 of them on the closed database of ``5d44cf2``.
+the next level's buffers: 374 of them on the closed database of ``d11d724``.
 The level-7 buffers stand on the tree's branch points, which there lie along
 the SRAM row at the bottom edge, so some level-7 nets run round an SRAM; one
 of them had 947 um of wire, and the register on it saw 214.97 ps of clock
@@ -1122,16 +1122,17 @@ record Rotation traffic).
 ==================  =============================================  ===========  ===========
 figure              target                                         7.8 ns       7.5 ns
 ==================  =============================================  ===========  ===========
-``event_rate_pct``  at least 99 over at least 2,000 steady cycles  99.86        99.88
-``burst_rate_pct``  at least 99 over at least 2,000 steady cycles  99.95        99.96
+``event_rate_pct``  at least 99 over at least 2,000 steady cycles  99.86        99.95
+``burst_rate_pct``  at least 99 over at least 2,000 steady cycles  99.95        100
 ==================  =============================================  ===========  ===========
 
 The figures come from the workload run in sign-off's bench check of the
-current RTL at ``FIFO_DEPTH`` 8, each the lower of its mixed phase and its
-rotation phase, in which every grant rotates its chain. On seeds 2 to 21 the
-least rates are 99.40% (events) and 99.88% (bursts) at 7.8 ns (``make seeds``)
-and 99.60% and 99.81% at 7.5 ns (``make eco-seeds``), so every seed meets the
-target (the record Rotation traffic).
+current RTL at ``FIFO_DEPTH`` 8 (sign-off runs ``full`` and ``eco``), each the
+lower of its mixed phase and its rotation phase, in which every grant rotates
+its chain. On seeds 2 to 21 the least rates are 99.71% (events) and 99.92%
+(bursts) at 7.8 ns (``make seeds``) and 99.68% and 99.76% at 7.5 ns (``make
+eco-seeds``), so every seed meets the target (the records Rotation traffic and
+Rebuild on the per-bank retry RTL).
 
 ERDY latency
 ~~~~~~~~~~~~
@@ -1192,7 +1193,7 @@ times the nets that it changes on their global routes, and the rest on the
 start's extraction. On the closed database of the RTL of ``5d44cf2`` the
 first round ended at +0.015 ns in that view, and sign-off read -0.0356 ns on
 its routed database (4 endpoints), behind an ``sg13g2_nand4_1`` with a 1.1 ns
-edge on a 60 fF net. The second round starts from an extraction of the first
+edge on a 60 fF net (record Rebuild on the repaired RTL). The second round starts from an extraction of the first
 round's routed database, so it sees those misses as sign-off does.
 
 At most 4% of the standard-cell instances may be resized, added or moved.
@@ -1200,10 +1201,10 @@ We count the base's standard cells by LEF class: every instance of a master
 of class CORE. Fill and decap cells (CORE SPACER), antenna diodes (CORE
 ANTENNACELL) and the twelve SRAMs (BLOCK) are left out, and the kit has no
 tap cells. The count below is the one that ``make eco`` prints at its start
-on the signed-off base, the closed database of the RTL of ``5d44cf2`` (sign-off
-run ``full_sinks``): 86,067 of its 206,685 instances, the rest being fill,
+on the signed-off base, the closed database of the RTL of ``d11d724`` (sign-off
+run ``full``): 79,781 of its 206,879 instances, the rest being fill,
 diodes and the SRAMs. The closure stage that made that database added delay
-cells and buffers to the 85,984 standard cells of the flow's routed database;
+cells and buffers to the 79,663 standard cells of the flow's routed database;
 the ECO rounds start from the closed database, so its count is the base. The
 goal below is renewed from that line whenever the base is rebuilt with another
 flow or RTL.
@@ -1211,12 +1212,12 @@ flow or RTL.
 ====================================  ==========
 figure                                value
 ====================================  ==========
-standard cells of the base            86,067
-4% of them                            3,442
+standard cells of the base            79,781
+4% of them                            3,191
 ====================================  ==========
 
 The ECO level's goal ``eco_changed_pct`` is 100 x (``cells_added`` +
-``cells_resized`` + ``cells_moved``) / 86,067, at most 4. New delay cells,
+``cells_resized`` + ``cells_moved``) / 79,781, at most 4. New delay cells,
 buffers and diodes count as added, and a resized cell that moves counts
 twice.
 
