@@ -9,12 +9,12 @@ on TopMetal2. Two revisions are handed off: the base, signed off with
 ``core_clk`` at 7.8 ns, and the ECO revision at 7.5 ns, which keeps the outline,
 pins, macros, power grid and clock tree of the base.
 
-The base is signed off on the RTL of ``5d44cf2`` (run ``full_sinks``), and its
+The base is signed off on the RTL of ``d11d724`` (run ``full``), and its
 figures here come from that closed database unless a run record is named. The
-section Base and ECO revisions gives the 7.5 ns revision rebuilt on the same
-RTL (run ``eco_margin``). The section Port-pause revision gives the figures of
-release 1.1, on the RTL before the throughput repair; the README gives the
-state of its rebuild. The tables under Pins,
+section Base and ECO revisions gives the 7.5 ns revision built on the same
+RTL (run ``eco``), and the section Port-pause revision the port-pause revision
+built from it (run ``pause``); the run record Rebuild on the per-bank retry
+RTL holds all three. The tables under Pins,
 Supply pins, Scan and Antenna areas are generated from a database by ``make
 integration-tables`` (``scripts/pin_dump.tcl`` and ``scripts/pins.py``), and
 the generated file names the database it read.
@@ -31,8 +31,7 @@ where they can be, so ``make -j2 views NUM_CORES=1`` runs two at once.
 its folder. The logs and the files of the read-back go beside it, in
 ``build/views/base_work`` and ``build/views/eco_work``. Any miss fails the
 target at the end. Every read-back passed on the signed-off base (the closed
-database of run ``full_sinks``) and on the ECO revision's database (run
-``eco_margin``).
+database of run ``full``) and on the ECO revision's database (run ``eco``).
 
 ==========================  ====================================  ============================================
 view                        written by                            read back by
@@ -174,7 +173,7 @@ the tree at the early end of the registers (the specification, section Clock
 tree). ``make insertion-delay`` measures the signed-off base at the slow,
 typical and fast corners, on its extraction with sign-off's capacitance scale
 (1.12, 1.0, 0.88) and without the derates for on-chip variation; the derated
-latest arrival at the slow corner is 2.387 ns on ``core_clk`` and 1.561 ns on
+latest arrival at the slow corner is 2.568 ns on ``core_clk`` and 1.537 ns on
 ``link_clk``. The port-register mean is the arrival that the port budgets count
 from (section Port budgets). The ECO revisions keep the tree; their own figures
 are in the section Base and ECO revisions.
@@ -182,18 +181,18 @@ are in the section Base and ECO revisions.
 ==============  ================  ================  ================  ================
 clock           figure            slow              typical           fast
 ==============  ================  ================  ================  ================
-``core_clk``    earliest to       1.224 to          0.786 to          0.541 to
-                latest register   2.273 ns          1.541 ns          1.106 ns
-``core_clk``    port registers,   1.712 ns          1.132 ns          0.800 ns
+``core_clk``    earliest to       1.177 to          0.762 to          0.525 to
+                latest register   2.446 ns          1.654 ns          1.176 ns
+``core_clk``    port registers,   1.684 ns          1.122 ns          0.798 ns
                 mean arrival
-``core_clk``    port registers,   0.248 ns          0.151 ns          0.117 ns
+``core_clk``    port registers,   0.389 ns          0.250 ns          0.178 ns
                 furthest from
                 the mean
-``link_clk``    earliest to       0.889 to          0.573 to          0.389 to
-                latest register   1.487 ns          1.033 ns          0.762 ns
-``link_clk``    port registers,   1.265 ns          0.841 ns          0.591 ns
+``link_clk``    earliest to       1.194 to          0.775 to          0.528 to
+                latest register   1.464 ns          0.984 ns          0.706 ns
+``link_clk``    port registers,   1.355 ns          0.899 ns          0.630 ns
                 mean arrival
-``link_clk``    port registers,   0.376 ns          0.269 ns          0.202 ns
+``link_clk``    port registers,   0.160 ns          0.124 ns          0.102 ns
                 furthest from
                 the mean
 ==============  ================  ================  ================  ================
@@ -348,15 +347,15 @@ block and the chip's grid together, because their drops add. Fed only at
 those crossings, sign-off measured the block's own share below, on the
 workload run's activity at the typical corner: on the database of the first
 complete pass (the run record First sign-off run) and on the signed-off base
-(run ``full_sinks``). The rest of the 36 mV is the chip's, from its supply pads
+(run ``full``). The rest of the 36 mV is the chip's, from its supply pads
 to the strap crossings.
 
 ========  ==============================  ==============================  ==========================
 rail      block, first complete pass      block, signed-off base          left for the chip's grid
-                                          (``full_sinks``)                (signed-off base)
+                                          (``full``)                      (signed-off base)
 ========  ==============================  ==============================  ==========================
-VDD       2.41 mV (0.20%) at 75.2 mW      3.52 mV (0.29%) at 80.8 mW      32.5 mV
-VSS       1.60 mV (0.13%) at 75.2 mW      2.30 mV (0.19%) at 80.8 mW      33.7 mV
+VDD       2.41 mV (0.20%) at 75.2 mW      2.70 mV (0.23%) at 81.0 mW      33.3 mV
+VSS       1.60 mV (0.13%) at 75.2 mW      2.11 mV (0.18%) at 81.0 mW      33.9 mV
 ========  ==============================  ==============================  ==========================
 
 Antenna areas
@@ -381,8 +380,8 @@ Base and ECO revisions
 The ECO revision is made from the signed-off base database by two scripted
 rounds of buffering, sizing and local placement (``make eco``, the run
 records First timing ECO round, Second timing ECO round and Rebuild on the
-repaired RTL), and is proved equivalent to the base netlist and signed off at
-its own level (``xhci_sched_eco``, run ``eco_margin``). The table gives what
+per-bank retry RTL), and is proved equivalent to the base netlist and signed
+off at its own level (``xhci_sched_eco``, run ``eco``). The table gives what
 changes for the chip.
 
 ================================  ==================  ==========================================
@@ -400,27 +399,27 @@ read path)
 outline, pins, macros, power      the base's          unchanged, and sign-off's frozen check
 grid, clock tree                                      passes; the LEF differs from the base's only
                                                       in the antenna areas of a few pins
-standard cells                    the base's          146 added (mostly ``sg13g2_buf_8`` and
-                                                      ``sg13g2_buf_1``), 25 resized, 13 moved:
-                                                      0.227% of 86,067 (at most 4%)
+standard cells                    the base's          129 added, 29 resized, 13 moved in two
+                                                      rounds: 0.206% by sign-off's count
+                                                      (at most 4%)
 function                          the base's          the same netlist function, proved
                                                       equivalent to the base
-insertion delay, port-register    as in the section   within 4 ps at the slow corner (``make
-means                             Clocks              insertion-delay-eco``: latest register
-                                                      2.269 ns, port-register means 1.708 ns
-                                                      and 1.265 ns)
-setup, slow corner                +0.0557 ns          +0.0327 ns
-hold, fast corner                 +0.0441 ns          +0.0406 ns
-block drop, VDD / VSS             3.52 / 2.30 mV      3.64 / 2.38 mV at 83.9 mW
-                                  at 80.8 mW
+insertion delay, port-register    as in the section   within 2 ps at the slow corner
+means                             Clocks              (``make insertion-delay-eco``: latest
+                                                      register 2.446 ns, port-register means
+                                                      1.684 ns and 1.355 ns)
+setup, slow corner                +0.2488 ns          +0.1025 ns
+hold, every corner                +0.0287 ns          +0.0506 ns
+block drop, VDD / VSS             2.70 / 2.11 mV      2.81 / 2.20 mV at 83.9 mW
+                                  at 81.0 mW
 views that change                 --                  GDS, netlists, Liberty, SPEF and SDC
-sign-off                          SIGNOFF PASS, run   SIGNOFF PASS, run ``eco_margin``
-                                  ``full_sinks``
+sign-off                          SIGNOFF PASS, run   SIGNOFF PASS, run ``eco``
+                                  ``full``
 ================================  ==================  ==========================================
 
 The ECO revision's views come from ``make views-eco``, read with its
 constraints (``core_clk`` at 7.5 ns); every read-back passed on the database
-of run ``eco_margin``.
+of run ``eco``.
 
 Port-pause revision
 -------------------
@@ -443,10 +442,10 @@ that sets a port's bit, at most three of that port's commands are still
 transferred, and after the acknowledge of the clearing write the port's next
 command is offered three cycles later at the earliest. The pins, their order,
 the outline, the macros, the power grid and the clock tree are those of the
-7.5 ns revision, so the LEF abstract does not change: ``make views-pause``
-and ``make views-eco`` wrote the same file byte for byte, and every read-back
-of both passed. The Liberty models, SPEF, netlists and GDS change, and come
-from ``make views-pause``.
+7.5 ns revision, so the LEF abstract does not change. The Liberty models,
+SPEF, netlists and GDS change, and come from ``make views-pause``. Every read-back passed
+on the database of run ``pause``, and its LEF abstract is byte for byte that
+of ``make views-eco``.
 
 The base was built without spare cells, so no change on these steppings can be
 metal-only: every functional ECO adds cells and takes every layer, as this one
@@ -460,18 +459,20 @@ registers                         as the specification    ``PORT_PAUSE`` at 0x06
                                   gives them
 outline, pins, macros, power      the base's              unchanged, so the LEF abstract is the same;
 grid, clock tree                                          the four new flops are new clock sinks
-standard cells                    81,099                  104 added, none removed, resized or moved:
-                                                          0.128% (at most 1%)
-insertion delay, port-register    as in the section       the same to 1 ps at each corner (``make
-means                             Clocks                  insertion-delay-pause``)
-setup, slow corner                +0.0297 ns              +0.0463 ns
-hold, fast corner                 +0.050 ns               +0.0497 ns
-block drop, VDD / VSS             2.37 / 1.76 mV          2.37 / 1.76 mV at 77.5 mW
-                                  at 77.5 mW
+standard cells                    79,905                  a patch of 94, then 14 added by the ECO
+                                                          stage, none resized or moved: 0.126%
+                                                          by sign-off's count (at most 1%)
+insertion delay, port-register    as in the section       latest register the same, ``core_clk``
+means                             Clocks                  port-register mean 3 ps later at the slow
+                                                          corner (``make insertion-delay-pause``)
+setup, slow corner                +0.1025 ns              +0.0945 ns
+hold, every corner                +0.0506 ns              +0.0506 ns
+block drop, VDD / VSS             2.81 / 2.20 mV          2.81 / 2.20 mV at 84.0 mW
+                                  at 83.9 mW
 scan chains                       16                      16, the new flops one each in core chains
-                                                          6, 7, 8 and 13 (555 or 556 flops a core
+                                                          4, 8, 13 and 15 (607 or 608 flops a core
                                                           chain)
 views that change                 --                      GDS, netlists, Liberty, SPEF and SDC
-sign-off                          SIGNOFF PASS, run       SIGNOFF PASS, run ``pause_record``
-                                  ``eco_r2_record``
+sign-off                          SIGNOFF PASS, run       SIGNOFF PASS, run ``pause``
+                                  ``eco``
 ================================  ======================  ==========================================

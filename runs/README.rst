@@ -528,6 +528,46 @@ does not apply. Each name links to its record in this folder.
      - --
      - --
      - starting utilization 56.2% with per-bank pointers, 52.7% with the rewritten queue forwarding and enqueue, the entry clock gates and one candidate search for all banks; three queue entries missed the rates on one seed in twenty at each period
+   * - first closure of d11d724
+     - RTL of d11d724, flow of 9296c64; make final and make close at 8 threads
+     - base sign-off with --record (run full, replaced below)
+     - -0.46993
+     - -8.144
+     - -0.20292
+     - 0
+     - 0
+     - --
+     - SIGNOFF FAIL: slack and clocks (port skew 1.056 ns); the closure stage moved one clock buffer twice, onto the output of the scheduler's advance clock gate (sg13g2_slgcp_1, 157 fF, 0.98 ns edge); every other check passed, DRC in 3,087 s (record `Rebuild on the per-bank retry RTL <rebuild_refill.rst>`_)
+   * - full
+     - RTL of d11d724, flow of b884a78; make close again at 8 threads
+     - base sign-off with --record
+     - +0.248842
+     - 0
+     - +0.028744
+     - 0
+     - 0
+     - 1,420,080
+     - SIGNOFF PASS (29 passed); closure stage 309 added, 59 resized, 23 moved (0.49%), 5 clock buffers moved up; IR drop 0.23% at 81.0 mW; own checks pass, starting utilization 53.4% (pending)
+   * - eco
+     - RTL of d11d724, flow of b884a78; make eco at 8 threads from full's database
+     - 7.5 ns ECO stage in two rounds and route, ECO-level sign-off with --record
+     - +0.10254
+     - 0
+     - +0.05055
+     - 0
+     - 0
+     - 1,422,900
+     - SIGNOFF PASS (30 passed); 129 added, 29 resized, 13 moved in both rounds, 0.206% changed against the closed base by sign-off's count (0.202% with the earlier divisor); bench 99.95% events, 100% bursts; own checks pass but antenna-strict (metal ratio 222 at two gates inside bank 2's SRAM)
+   * - pause
+     - RTL of d11d724, flow of b884a78; make pause at 8 threads on eco's database
+     - port-pause patch and ECO stage (0.1 ns in hand), sign-off with --record
+     - +0.0945
+     - 0
+     - +0.050625
+     - 0
+     - 0
+     - 1,424,200
+     - SIGNOFF PASS (30 passed); patch of 94 cells, ECO stage 14 added; 0.126% changed against the 7.5 ns revision's 79,905 cells; IR drop 0.23% at 84.0 mW; own checks pass but antenna-strict (the same two gates, also on the closed base); eco and pause were signed off again with the goals' divisors renewed to this build's counts
 
 Release 1.0
 -----------

@@ -142,3 +142,60 @@ bank 2's SRAM, 30 um above its bottom-edge pins at x 392 to 396 um (``A_CLK``,
 those pins' nets reaches them. The kit's antenna deck in sign-off passes, as
 does OpenROAD's check in the ECO stage. This miss stays listed; no diode was
 added for it in this build.
+
+``make antenna-strict`` on the closed base's GDS and on the port-pause
+revision's reads the same two gates at 222, so the base's route made them,
+not the ECO rounds.
+
+Port-pause revision
+-------------------
+
+``make pause`` at 8 threads from the 7.5 ns revision's routed database::
+
+    pause patch: port_pause[0] on clknet_leaf_230_clock_port_net_core_clk_regs beside u_reg_block.parked_count\[10\]$_DFFE_PN0P_
+    pause patch: 64 mask gates
+    pause patch: core chains of 607 to 608 flops, candidates 4 8 11 13 15
+    pause patch: 94 cells added (... sg13g2_nor2b_1 65, sg13g2_mux2_1 4, sg13g2_sdfrbpq_1 4 ...), 194 nets to route
+    PASS  equiv        6 of 6 items passed, 53 s
+    ECO in the functional mode:                slow: setup 0.103 ns, hold 0.051 ns
+    ECO antenna round 1: 5 nets over the ratio
+    ECO antenna round 2: 0 nets over the ratio
+    ECO changes: 14 cells added, 0 resized, 0 of them moved
+
+The four new flops went one each into core chains 4, 8, 13 and 15. Run
+``pause`` (``signoff run signoff/xhci_sched_pause.toml -j 6 --record``)
+printed SIGNOFF PASS (30 passed), with setup +0.0945 ns, hold +0.0506 ns, IR
+drop 0.23% (VDD 2.81 mV, VSS 2.20 mV) at 84.0 mW and the bench at 99.95%
+events and 100% bursts. Own checks: ``make eco-limits``, ``make
+check-floorplan-pause`` (every check but the listed starting utilization),
+``make scan-shift-pause`` (16 chains shift), ``make insertion-delay-pause``,
+``make eco-grid`` against the 7.5 ns revision (67,502 supply shapes equal)
+and ``make pause-seeds`` (events at least 99.68% and bursts at least 99.76%)
+pass; ``make antenna-strict`` fails on the same two gates as above.
+
+Share of changed cells
+----------------------
+
+The goals ``eco_changed_pct`` of the 7.5 ns and port-pause levels divided by
+81,052 and 81,099 standard cells, counts of earlier builds. The first runs
+``eco`` and ``pause`` above read 0.20234% and 0.12454% with those. The
+divisors are now the counts of this build, taken by master class CORE on the
+routed databases: 79,781 for the closed base and 79,905 for the 7.5 ns
+revision (the port-pause revision has 80,006). Both levels' sign-off runs
+were repeated with ``--record`` on the same databases:
+
+    eco    SIGNOFF PASS xhci_sched_eco: 30 passed; eco_changed_pct=0.20556, DRC in 2,871 s
+    pause  SIGNOFF PASS xhci_sched_pause: 30 passed; eco_changed_pct=0.1264, DRC in 2,821 s
+
+Every other figure was the same as in the first runs (setup +0.10254 and
++0.0945 ns, hold +0.05055 and +0.050625 ns). ``runs/signoff.csv`` holds the
+repeated runs' rows.
+
+Hand-off views
+--------------
+
+``make views``, ``make views-eco`` and ``make views-pause`` wrote the views
+of the three databases, and every read-back passed. The port-pause revision's
+LEF abstract is byte for byte the 7.5 ns revision's. Read back on the base's
+views with its constraints: functional setup +0.2488 ns at the slow corner,
+hold +0.0287 ns at the fast corner.

@@ -31,7 +31,7 @@ xhci_sched_eco,bench_rotation_event_rate_pct,99.96
 xhci_sched_eco,cell_area_um2,1.42291e+06
 xhci_sched_eco,core_area_um2,3.53739e+06
 xhci_sched_eco,die_area_um2,3.65406e+06
-xhci_sched_eco,eco_changed_pct,0.202339
+xhci_sched_eco,eco_changed_pct,0.205563
 xhci_sched_eco,excepted_endpoints,4040
 xhci_sched_eco,exceptions,16
 xhci_sched_eco,hold_slack_ns,0.05055
@@ -42,25 +42,25 @@ xhci_sched_eco,setup_slack_ns,0.102545
 xhci_sched_eco,synth_cells,121240
 xhci_sched_eco,timed_endpoints,43288
 xhci_sched_eco,wire_length_um,7.45502e+06
-xhci_sched_pause,bench_burst_rate_pct,99.96
-xhci_sched_pause,bench_cycles,18578
+xhci_sched_pause,bench_burst_rate_pct,100
+xhci_sched_pause,bench_cycles,18585
 xhci_sched_pause,bench_erdy_latency_cycles,8
-xhci_sched_pause,bench_event_rate_pct,99.88
+xhci_sched_pause,bench_event_rate_pct,99.95
 xhci_sched_pause,bench_mixed_burst_rate_pct,100
 xhci_sched_pause,bench_mixed_event_rate_pct,99.95
-xhci_sched_pause,bench_rotation_burst_rate_pct,99.96
-xhci_sched_pause,bench_rotation_event_rate_pct,99.88
-xhci_sched_pause,cell_area_um2,1.53303e+06
+xhci_sched_pause,bench_rotation_burst_rate_pct,100
+xhci_sched_pause,bench_rotation_event_rate_pct,99.96
+xhci_sched_pause,cell_area_um2,1.42416e+06
 xhci_sched_pause,core_area_um2,3.53739e+06
 xhci_sched_pause,die_area_um2,3.65406e+06
-xhci_sched_pause,eco_changed_pct,0.155366
-xhci_sched_pause,excepted_endpoints,3718
+xhci_sched_pause,eco_changed_pct,0.1264
+xhci_sched_pause,excepted_endpoints,4048
 xhci_sched_pause,exceptions,16
-xhci_sched_pause,hold_slack_ns,0.040056
+xhci_sched_pause,hold_slack_ns,0.050625
 xhci_sched_pause,max_delays_ns,7.5
 xhci_sched_pause,period_ns,7.5
-xhci_sched_pause,power_mw,83.9571
-xhci_sched_pause,setup_slack_ns,0.05838
-xhci_sched_pause,synth_cells,130433
-xhci_sched_pause,timed_endpoints,42339
-xhci_sched_pause,wire_length_um,7.65333e+06
+xhci_sched_pause,power_mw,83.9889
+xhci_sched_pause,setup_slack_ns,0.0945
+xhci_sched_pause,synth_cells,120905
+xhci_sched_pause,timed_endpoints,43312
+xhci_sched_pause,wire_length_um,7.46967e+06

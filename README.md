@@ -16,75 +16,67 @@ RTL, model and bench changes are patches in `eco/` applied to copies.
 The RTL of `5d44cf2` repaired the throughput on traffic in which every grant
 rotates its chain (record Rotation traffic): each bank keeps a refill
 candidate, slot A waits for a needed drain instead of freezing the pipeline,
-and the write queues have four entries. The present RTL gives each bank its own
-retry pointer, so that a chain waiting on a bank goes before any other chain
-goes twice from that bank (record Refill wait order), and it rewrites the
-write-queue forwarding and enqueue and the candidate search, which brings the
-starting utilization from 56.3% to 53.4%, still over 52% +- 1 (pending, record
-Refill candidates and area). The present RTL is that of `d11d724`. The design
-is not signed off on it: its base is being laid out, and its 7.5 ns and
-port-pause revisions are not rebuilt yet. The signed-off revisions below are
-those built from the RTL of `5d44cf2` (record Rebuild on the repaired RTL).
+and the write queues have four entries. The present RTL, that of `d11d724`,
+gives each bank its own retry pointer, so that a chain waiting on a bank goes
+before any other chain goes twice from that bank (record Refill wait order),
+and it rewrites the write-queue forwarding and enqueue and the candidate
+search, which brings the starting utilization from 56.3% to 53.4%, still over
+52% +- 1 (pending, record Refill candidates and area).
 
-![The closed base of run full_sinks, the RTL of 5d44cf2: the twelve SRAMs, standard-cell density in 40 um squares and the pins on each edge (make readme-picture)](runs/layout_final.png)
+All three revisions were rebuilt from the RTL of `d11d724` (record Rebuild on
+the per-bank retry RTL), and each printed SIGNOFF PASS. The design is still
+not signed off as a whole: the starting utilization and the placed WNS stay in
+`signoff/pending`, and the project's stricter antenna deck (`make
+antenna-strict`) fails on all three databases. All three are under Open items.
+
+![The closed base of run full, the RTL of d11d724: the twelve SRAMs, standard-cell density in 40 um squares and the pins on each edge (make readme-picture)](runs/layout_final.png)
 
 ## Targets and results
 
-### Present RTL
-
-Measured on the RTL of `d11d724` with the bench of the same commit:
-
-| target | limit | present RTL |
-|---|---|---|
-| sign-off verdict | SIGNOFF PASS | not run; the base is being laid out (`make final` at 8 threads) |
-| event and burst rate, workload run (sign-off's bench) | at least 99% each | 99.86%, 99.95% at 7.8 ns; 99.95% and 100% at 7.5 ns on the port-pause RTL (`make pause-bench`) |
-| workload on seeds 2 to 21 | at least 99% | events 99.71% and bursts 99.92% at least at 7.8 ns (`make seeds`), 99.68% and 99.76% at 7.5 ns (`make eco-seeds`) |
-| ERDY latency without contention | at most 10 cycles | 8 cycles |
-| one-bank bulk list | one grant per two cycles | 372 bursts in 746 cycles (744 on `5d44cf2`) |
-| refill wait (plan, Refills) | no chain goes twice from a bank while another waits on it | met on 12 runs of rotation traffic at 7.8 and 7.5 ns (`make refill-bound`), longest wait 477 cycles |
-| bench runs, coverage, mutants caught | all, 90%, 85% | 16 of 16, lines 99.84% and branches 99.10%, 26 of 30 and 20 of 20 (`make mutants`) |
-| starting utilization | 52% +- 1 | 53.4%, missed (`make check-floorplan`, pending) |
-| placed WNS, before the clock tree | about -0.39 ns | -0.89 ns, missed (`make placed-timing`, pending) |
-| global route of the base | no overflow | 0 overflow |
-
-### Revisions of `5d44cf2`
-
-The figures below come from the RTL of `5d44cf2`, before the present RTL.
-The base was signed off on it: `signoff run signoff/xhci_sched.toml
---record` printed SIGNOFF PASS (29 passed) in run `full_sinks`, on the closed
-database that `make final` and `make close` built at 8 threads from the build
-inputs of `5d44cf2` with the flow of `d536b0b` (the same at the last commit),
-and its own checks passed in the same `make signoff-base` run. The 7.5 ns
-level was signed off on it: `signoff run signoff/xhci_sched_eco.toml --record`
-printed SIGNOFF PASS (30 passed) in run `eco_margin`, on the database of `make
-eco` at 8 threads from that base (two rounds of the ECO stage, the second with
-0.1 ns of setup in hand), and its own checks (eco-limits, eco-grid,
-antenna-strict, insertion-delay-eco, eco-seeds) passed. The port-pause level
-was signed off on that revision: `signoff run signoff/xhci_sched_pause.toml
---record` printed SIGNOFF PASS (30 passed) in run `pause_margin`, on the
-database of `make pause` from it, and the level's own checks passed (record
-Rebuild on the repaired RTL). The released figures (releases 1.0 and 1.1, RTL
-before the repair) are in `runs/README.rst`.
+The base was built by `make final` and `make close` at 8 threads from the
+build inputs of `b884a78`, whose closure stage moves a clock buffer up the
+tree once a round and only onto a net that a buffer drives. `signoff run
+signoff/xhci_sched.toml --record` printed SIGNOFF PASS (29 passed) in run
+`full`, and the base's own checks (`make signoff-base`'s list) passed on the
+same build, `make check-floorplan` with the starting utilization listed. The
+7.5 ns level, `make eco` at 8 threads from that base (two
+rounds of the ECO stage, the second with 0.1 ns of setup in hand), printed
+SIGNOFF PASS (30 passed) in run `eco` with `signoff run
+signoff/xhci_sched_eco.toml --record`. The port-pause level, `make pause` at 8
+threads from the 7.5 ns revision, printed SIGNOFF PASS (30 passed) in run
+`pause` with `signoff run signoff/xhci_sched_pause.toml --record`. Those two runs were made after the goals' divisors were renewed to this build's cell counts (79,781 and 79,905); the first runs with the old divisors had also passed.
+Both later levels' own checks passed but `make antenna-strict`, which also
+fails on the base's database, though the base's list leaves it out. Figures
+below are from those runs and from the tests named in the table, on the RTL
+and bench of `d11d724`.
 
 | target | limit | base, 7.8 ns | timing ECO, 7.5 ns | port pause, 7.5 ns |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, run `full_sinks` | SIGNOFF PASS, run `eco_margin` | SIGNOFF PASS, run `pause_margin` |
-| setup, slow corner | met at the period | +0.0557 ns | +0.0327 ns | +0.0584 ns |
-| hold, every corner and mode | met | +0.0441 ns | +0.0406 ns | +0.0401 ns |
-| cells changed by the ECO | 4% of the base's cells (timing ECO), 1% of the 7.5 ns revision's (pause) | -- | 0.227% (146 added, 25 resized, 13 moved; two rounds) | 0.155% of the 7.5 ns revision's cells: a patch of 94, then 22 added and 8 resized, 4 of them moved, by the ECO stage |
-| event and burst rate, workload run (lower of its mixed and rotation phases) | at least 99% each | 99.86%, 99.95% | 99.88%, 99.96% at 7.5 ns | 99.88%, 99.96% at 7.5 ns (`make pause-bench`); sign-off's bench check passed in `pause_margin` |
-| workload on seeds 2 to 21 | at least 99% | events 99.40% and bursts 99.88% at least (`make seeds`) | 99.60% and 99.81% at least at 7.5 ns (`make eco-seeds`) | 99.60% and 99.81% at least (`make pause-seeds`) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, run `full` | SIGNOFF PASS, run `eco` | SIGNOFF PASS, run `pause` |
+| setup, slow corner | met at the period | +0.2488 ns | +0.1025 ns | +0.0945 ns |
+| hold, every corner and mode | met | +0.0287 ns | +0.0506 ns | +0.0506 ns |
+| cells changed by the ECO | 4% of the base's cells (timing ECO), 1% of the 7.5 ns revision's (pause) | -- | 0.206% (129 added, 29 resized, 13 moved in the ECO stage; two rounds) | 0.126% of the 7.5 ns revision's cells: a patch of 94, then 14 added by the ECO stage, none resized or moved |
+| event and burst rate, workload run (lower of its mixed and rotation phases) | at least 99% each | 99.86%, 99.95% | 99.95%, 100% at 7.5 ns | 99.95%, 100% at 7.5 ns (`make pause-bench`) |
+| workload on seeds 2 to 21 | at least 99% | events 99.71% and bursts 99.92% at least (`make seeds`) | 99.68% and 99.76% at least at 7.5 ns (`make eco-seeds`) | 99.68% and 99.76% at least (`make pause-seeds`) |
 | ERDY latency without contention | at most 10 cycles | 8 cycles | 8 cycles at 7.5 ns | 8 cycles at 7.5 ns |
-| bench runs, coverage, mutants caught | all, 90%, 85% | 16 of 16, lines 99.83% and branches 99.08%, 26 of 30 and 20 of 20 | 16 of 16 | 16 of 16 in 12 runs |
-| die, 4:3 | 3,654,000 to 3,654,130 um2 | 2,207.04 x 1,655.64 um | unchanged | -- |
-| starting utilization | 52% | 56.3%, missed (`make check-floorplan`, pending) | -- | -- |
-| static IR drop | 3% (36 mV) per rail | 0.29% (VDD 3.52 mV, VSS 2.30 mV) at 80.8 mW | 0.30% (VDD 3.64 mV, VSS 2.38 mV) at 83.9 mW | 0.30% (VDD 3.64 mV, VSS 2.38 mV) at 84.0 mW |
-| insertion delay, slow corner | at most 3.0 ns | `core_clk` 2.273 ns, `link_clk` 1.487 ns (`make insertion-delay`) | 2.269 ns and 1.486 ns (`make insertion-delay-eco`) | 2.276 ns and 1.486 ns (`make insertion-delay-pause`) |
-| clock slew, typical corner | at most 150 ps | 76.7 ps at the worst register | 76.7 ps | within the limit |
-| port-register clock skew, slow corner | at most 0.5 ns | 0.248 ns `core_clk`, 0.376 ns `link_clk` from the mean (`make insertion-delay`) | 0.248 ns and 0.378 ns | 0.248 ns and 0.378 ns |
+| one-bank bulk list | one grant per two cycles | 372 bursts in 746 cycles | -- | -- |
+| refill wait (plan, Refills) | no chain goes twice from a bank while another waits on it | met on 12 runs of rotation traffic at 7.8 and 7.5 ns, longest wait 477 cycles (`make refill-bound`) | -- | -- |
+| bench runs, coverage, mutants caught | all, 90%, 85% | 16 of 16, lines 99.84% and branches 99.10%, 26 of 30 and 20 of 20 (`make mutants`) | 16 of 16 | 16 of 16 |
+| die, 4:3 | 3,654,000 to 3,654,130 um2 | 2,207.04 x 1,655.64 um | unchanged | unchanged |
+| starting utilization | 52% +- 1 | 53.4%, missed (`make check-floorplan`, pending) | -- | -- |
+| static IR drop | 3% (36 mV) per rail | 0.23% (VDD 2.70 mV, VSS 2.11 mV) at 81.0 mW | 0.23% (VDD 2.81 mV, VSS 2.20 mV) at 83.9 mW | 0.23% (VDD 2.81 mV, VSS 2.20 mV) at 84.0 mW |
+| insertion delay, slow corner | at most 3.0 ns | `core_clk` 2.446 ns (2.568 ns derated), `link_clk` 1.464 ns (`make insertion-delay`) | 2.446 ns and 1.464 ns (`make insertion-delay-eco`) | 2.446 ns and 1.464 ns (`make insertion-delay-pause`) |
+| clock slew, typical corner | at most 150 ps | within the limit (sign-off's clocks check) | within the limit | within the limit |
+| port-register clock skew, slow corner | at most 0.5 ns | 0.389 ns `core_clk`, 0.160 ns `link_clk` from the mean (`make insertion-delay`) | 0.387 ns and 0.160 ns | 0.384 ns and 0.160 ns |
 | size, SRAM area, crossings, port budgets, slew, capacitance, fanout, routing, DRC, LVS, antennas | sign-off's limits | pass | pass | pass |
 | scan flush of the routed netlist | pass | pass, 16 chains (`make scan-shift-final`) | not run at this level | pass, 16 chains with the 4 new flops (`make scan-shift-pause`) |
-| placed WNS, before the clock tree | about -0.39 ns | -1.19 ns, missed (`make placed-timing`, pending) | -- | -- |
+| placed WNS, before the clock tree | about -0.39 ns | -0.89 ns, TNS -115.8 ns, missed (`make placed-timing`, pending) | -- | -- |
+
+The revisions of `5d44cf2`, the RTL before the per-bank retry pointers, were
+signed off at all three levels (runs `full_sinks`, `eco_margin` and
+`pause_margin`, record Rebuild on the repaired RTL); the released figures
+(releases 1.0 and 1.1, RTL before the throughput repair) are in
+`runs/README.rst`.
 
 ## Release
 
@@ -114,21 +106,24 @@ The flow's results depend on the thread count, so only a build with the pinned
 `NUM_CORES=8` reproduces the released databases byte for byte.
 `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, and `--release` applies the
 release bars. A level is signed off only when `signoff` prints SIGNOFF PASS.
-The other make targets are listed in `runs/README.rst`.
+The other make targets are listed in `runs/README.rst`. `make reroute`
+(`eco/reroute.tcl`) stays in the tree outside the build and CI: no revision of
+`d11d724` needs it, and it last ran on the late-select build with the script
+of `d890b01`, where the router still crossed its blockages (record Route of
+the late freeze select and second closure stage).
 
 ## Open items
 
 | item | best figure (run) | what limits it |
 |---|---|---|
 | starting utilization, in `signoff/pending` | 53.4% against 52% +- 1 (`make check-floorplan`); 53.0% with clock gates on the queue entries, whose global route failed; 53.2% with ABC's area script | the per-bank retry candidates and the fourth queue entry, which the rotation traffic needs; the attempts are in the record Refill candidates and area |
-| sign-off of all three levels on the present RTL | the present RTL's own checks pass (table above) | the base is being laid out; the 7.5 ns and port-pause revisions are not rebuilt |
 | one-bank bulk list | 372 bursts in 746 cycles, 2 cycles more than on `5d44cf2` | the per-bank retry pointers are the only change in function, and the same bench gives 744 cycles with one pointer for all banks; the bench's bar is 48% |
-| views of the rebuilt port-pause revision | the base's and the 7.5 ns revision's views read back (`make views`, `make views-eco`) | `make views-pause` not run on the rebuilt revision |
-| placed WNS, in `signoff/pending` | -0.89 ns against about -0.39 ns (`make placed-timing`) | logic-bound paths, while routed setup is met |
+| views of the revisions of `d11d724` | `make views`, `make views-eco` and `make views-pause` wrote every view and each read back on the databases of runs `full`, `eco` and `pause`; the port-pause LEF is byte for byte the 7.5 ns revision's | hand-off views are not part of sign-off |
+| placed WNS, in `signoff/pending` | -0.89 ns against about -0.39 ns (`make placed-timing`) | logic-bound paths, while routed setup is met (+0.249 ns in run `full`) |
 | mutant 15 | 26 of 30 caught (`make mutants`) | equal to the original only under the one-hot hit vector that `ready_lists` asserts, which no proof holds (record Mutants) |
 | coverage of the refill link into an installed head | lines 99.84%, branches 99.10% | no bench run appends to a tail that slot B installs in the same cycle (`ready_lists`, `refill_link`) |
 | global-route correlation | -0.269 ns estimated against +0.194 ns extracted on the released base (`grt_correlation`) | guides longer than the routed wires; not remeasured on the repaired RTL |
-| strict antenna deck | 6 gates at metal ratios of 200 to 202 on the 7.5 ns database (`make antenna-strict`) | within the allowed ratio of 220, over the kit deck's 200 |
+| strict antenna deck (`make antenna-strict`), failed | 2 gates at a metal ratio of 222 on Metal3 inside bank 2's SRAM on the 7.5 ns database, over the allowed 220; 10 more at 200 to 202 (record Rebuild on the per-bank retry RTL); the same two gates read 222 on the closed base's and the port-pause revision's databases, so the base's route made them | the nets from the SRAM's pins at x 392 to 396 um; no diode was added for them in this build, and the kit's deck in sign-off passes |
 | RTL check of every level | 22 compare points on random cycles on the released levels (`rtl_points`) | registers without reset that only load zero (record Undecided points of the RTL check) |
 
 ## Folders
