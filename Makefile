@@ -50,6 +50,11 @@ seeds:
 refill-bound:
 	$(PYTHON) tests/refill_bound.py --jobs $(NUM_CORES) $(REFILL_ARGS)
 
+# Event and burst rates of the rotation run with one hot bank, seeds 1 to 64 at 7.8 ns and 7.5 ns and FIFO depths 8 and 24
+.PHONY: hot-bank
+hot-bank:
+	$(PYTHON) tests/hot_bank.py --jobs $(NUM_CORES) $(HOT_BANK_ARGS)
+
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/mutants
 
@@ -287,7 +292,7 @@ four-state:
 # beside the 7.5 ns revision's build, and that revision's checks and sign-off beside the port-pause build and its
 # own; each branch logs to build/signoff_logs. Every stage keeps its NUM_CORES threads, so the databases are those
 # of a run one after another.
-OWN_CHECKS := fifo-depths four-state seeds refill-bound mutant-proofs check-floorplan scan-shift-final insertion-delay power-sources
+OWN_CHECKS := fifo-depths four-state seeds refill-bound hot-bank mutant-proofs check-floorplan scan-shift-final insertion-delay power-sources
 signoff: final
 	$(MAKE) --no-print-directory close
 	mkdir -p build/signoff_logs
@@ -313,7 +318,7 @@ signoff-base:
 	exit $$status
 
 # Continuous integration
-ci: test-model fifo-depths four-state refill-bound mutants early check-floorplan scan-shift pause-model pause-bench
+ci: test-model fifo-depths four-state refill-bound hot-bank mutants early check-floorplan scan-shift pause-model pause-bench
 
 # Timing ECO
 ECO_CONFIG := signoff/xhci_sched_eco.toml

@@ -42,11 +42,12 @@ run of the testbench then found B1 in the RTL.
        cycles ahead and stalls. With uniform banks one read in eight stalls,
        so intake tops out near 89%.
      - serious
-     - Each bank has a posted write queue, of three entries since B1. Reads
-       take the bank first, writes drain in free cycles, and forwarding
-       searches the queues.
+     - Each bank has a posted write queue, of four entries since the rotation
+       repair. Reads take the bank first, writes drain in free cycles, and
+       forwarding searches the queues. Refills stay off a queue of two
+       writes, so that a busy bank drains.
      - workload (``event_rate_pct``), same_endpoint (back-to-back and hot
-       bank)
+       bank), ``make hot-bank`` (rotation run with one hot bank)
    * - R4
      - Port 0 is empty with both pointers at 10 and all 16 credits out. A core
        reset moves the read pointer to 0, the link side counts 22 freed

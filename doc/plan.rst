@@ -104,7 +104,10 @@ register, computed for both outcomes of the arbiter's pop, which arrives late
 in the cycle. Both units hold their ready low while in core reset.
 
 ``reg_block`` decodes the register port, keeps the counters and the context
-staging word, and turns ``CTX_CMD`` into slot-A register operations.
+staging word, and turns ``CTX_CMD`` into slot-A register operations. The
+register port takes no access while a command is in the pipeline, so the
+staging word holds still until the command is done, and a register write takes
+its word from it at C4 rather than carrying it down the pipeline.
 
 ``sync_2ff``, ``reset_sync`` and ``clock_gate`` wrap plain flops and
 ``sg13g2_slgcp_1``, so that synchronizers and gates can be found by name in the
@@ -188,7 +191,7 @@ read takes the bank first, and the oldest queued write drains in a cycle with
 no read to its bank. Slot A's read goes ahead on a bank whose queue is full
 unless this cycle's C5 writes need that bank's drain, in which case slot A
 waits for the cycle (see Freeze). A refill waits while its bank's queue holds
-three writes or more, so that the queue keeps room for the next cycle's
+two writes or more, so that the queue keeps room for the next cycle's
 writes and drains ahead of refills.
 
 Each entry takes its C5 write one-hot. At C3 the newest matching entry gives
@@ -231,7 +234,8 @@ queue is not empty and slot A does not read that bank in this cycle, because
 the bank will then drain. Slot B is kept off any bank whose drain the room
 counts on. When slot A's registered operation wants a bank whose C5 writes
 need that drain, slot A takes no operation in the cycle, the bank drains, and
-the rest of the pipeline goes on. The room is computed from registers alone
+the rest of the pipeline goes on. Because slot B stays off a queue of two
+writes, such cycles are rare. The room is computed from registers alone
 (the queue counts, the C5 writes and slot A's operation register), so the wait
 and the freeze are known early in the cycle.
 
@@ -374,7 +378,7 @@ Refills
 
 The chain that S2 rotates, removes or drops asks for its refill in the S2
 cycle, with the old head's ``next`` as the address. Slot B takes it unless its
-bank is taken by slot A's read, by a queue of three writes or more, or by a
+bank is taken by slot A's read, by a queue of two writes or more, or by a
 drain that the room counts on. A chain whose bank is taken waits.
 
 Each bank keeps one of the chains that wait on it as its candidate, chosen a
@@ -1107,6 +1111,16 @@ one bank needs a refill read and a write-back in that bank for each grant, so it
 gives one grant per two cycles. The same-endpoint run checks at least 48% over
 372 such grants.
 
+A random placement spreads the traffic unevenly, and the busiest bank
+typically carries 1.5 to 2 times the average share. Its queue then fills more
+often, and slot A waits for its drain. With refills allowed up to a queue of
+three, slot A lost over 1% of its cycles on such a bank in some placements.
+Keeping refills off a queue of two writes leaves the busy bank more cycles to
+drain, and the refills that wait are retried from the other banks' free
+cycles. The rotation run with one hot bank, which holds 17 of the 112 granted
+contexts and 14 of the 64 event targets, checks at least 99% events and
+bursts on 64 seeds at each period and at ``FIFO_DEPTH`` 8 and 24.
+
 S1 takes one grant per cycle. A granted chain's refill is issued in the S2
 cycle, reaches C4 four cycles after S1, is registered by S0 in that cycle and
 can be granted in the fifth. One chain thus gives one grant in five cycles, and
@@ -1321,8 +1335,8 @@ From ``make model`` with rumur 2025.02.02 on 4 threads:
 ==================  ===========  ======  ========
 model               states       time    result
 ==================  ===========  ======  ========
-``flow_control``    8,385,624    163 s   no error
-``context_pipe``    3,434,013    52 s    no error
+``flow_control``    8,385,624    131 s   no error
+``context_pipe``    3,538,887    43 s    no error
 ==================  ===========  ======  ========
 
 From ``models/run.sh variants`` on one thread, every variant fails as it must:
@@ -1332,9 +1346,9 @@ rule turned off                  what rumur reports                          sta
 ===============================  ==========================================  =======
 doorbell flags                   a lost doorbell                             12,626
 drained-write patch              a stale read at C4                          14,402
-freeze                           a lost link write                           498,616
-C3 hold register                 another read in the capture register at C3  1,292,172
-slot-A wait                      a fifth write in a queue                    393,671
+freeze                           a lost link write                           502,052
+C3 hold register                 another read in the capture register at C3  1,320,897
+slot-A wait                      a fifth write in a queue                    394,003
 slot B kept off a counted drain  a fifth write in a queue                    393,827
 S1 skip of the head under C3     a stale read at C4                          3,906
 ===============================  ==========================================  =======
@@ -1490,11 +1504,11 @@ testbench passes, and a surviving mutant gets a better test. Line and branch
 coverage is judged from RTL freeze on. Excluded code is listed in the sign-off
 configuration with its reason.
 
-Four mutants of the current draw survive sign-off's mutant check, which
-catches 26 of 30 (its bar is 26) and 20 of 20 in control logic. We know of no
+Three mutants of the current draw survive sign-off's mutant check, which
+catches 27 of 30 (its bar is 26) and 20 of 20 in control logic. We know of no
 input at the ports that shows any of them. Our own formal check (``make
-mutant-proofs``) proves three of them equal to their original modules, and it
-keeps the proof of an earlier survivor whose line is unchanged.
+mutant-proofs``) proves two of them equal to their original modules, and it
+keeps the proofs of earlier survivors whose lines are unchanged.
 
 * Two drop the reset of a tracker flop (``read_pending`` of tracker 1 and
   ``stale_completion`` of tracker 3). Their next value is zero in reset,
@@ -1506,8 +1520,9 @@ keeps the proof of an earlier survivor whose line is unchanged.
   synchronizers rule that out in the functional mode (section Reset
   synchronizers). The check proves both with resets that change only right
   after a clock edge and last whole cycles.
-* One drops the reset of the second stage of the synchronizer that takes port
-  2's read pointer into the link domain. In a link reset that stage loads the
+* An earlier draw's survivor, whose line is unchanged, drops the reset of the
+  second stage of the synchronizer that takes port 2's read pointer into the
+  link domain. In a link reset that stage loads the
   first stage, which the reset holds at its reset value, at the next link
   edge. Until then its only reader, the credit return, is held off by the
   running flag that the same reset clears, and the link half's reset lasts
@@ -1554,6 +1569,9 @@ floorplan check                 make                utilization, keep-outs, pin 
                                 check-floorplan     orientation, chains, routing layers, grid
 workload on other seeds         make seeds          event and burst rates of at least 99% in the
                                                     workload run on seeds 2 to 21
+events with one hot bank         make hot-bank       event and burst rates of at least 99% in the
+                                                    rotation run with one hot bank (seeds 1 to 64,
+                                                    at 7.8 and 7.5 ns, ``FIFO_DEPTH`` 8 and 24)
 refill wait order               make refill-bound   in the rotation run with events to idle contexts
                                                     (seeds 1 to 6, at 7.8 and 7.5 ns), no chain goes
                                                     twice from a bank while another chain waits on
@@ -1561,8 +1579,9 @@ refill wait order               make refill-bound   in the rotation run with eve
                                                     chain from its pointer, with 100 waits or more
                                                     a run and both rates at 99% or more (a monitor
                                                     bound into ``ready_lists``)
-mutant proofs                   make mutant-proofs  mutants 1, 6 and 26 equal their original
-                                                    modules, mutant 15 and former mutant 30 only
+mutant proofs                   make mutant-proofs  mutants 1 and 25 and former mutant 6 equal
+                                                    their original modules, mutant 15 and former
+                                                    mutant 30 only
                                                     where the hit vector is one-hot,
                                                     and reachable and control mutants give
                                                     counterexamples (SymbiYosys)

@@ -69,6 +69,8 @@ export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/floorplan_post.tcl
 # Tie cells are shared by up to 8 loads (flow/tie_share.tcl) in place of the stock copy for every load.
 export SKIP_REPAIR_TIE_FANOUT = 1
 export TIE_FANOUT = 8
+# Eight tied inputs of a bank SRAM, its A_BIST_DIN and A_BIST_BM of four bits, lie within 40 um.
+export TIE_SRAM_SPAN = 40
 export CORE_UTILIZATION_TARGET = 52
 export CORE_ASPECT = 0.75
 export FIFO_INSTANCE_PATTERN = *u_intake_fifo*

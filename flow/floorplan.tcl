@@ -36,18 +36,20 @@ foreach inst [$block getInsts] {
     }
     set area [master_area $master]
 
-    # After the floorplan a tie cell drives up to TIE_FANOUT standard-cell pins, and each SRAM pin and output port
-    # has its own (flow/tie_share.tcl).
+    # After the floorplan a tie cell drives up to TIE_FANOUT standard-cell pins or SRAM pins, and each output port
+    # has its own (flow/tie_share.tcl). The SRAM pins' count is a lower bound, since their groups end at each macro.
     if {$name in {sg13g2_tiehi sg13g2_tielo}} {
         set net [[lindex [$inst getITerms] 0] getNet]
         foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set net [$iterm getNet] } }
         set cells 0
+        set sram_pins 0
         set own [llength [$net getBTerms]]
         foreach iterm [$net getITerms] {
             if {[$iterm getInst] eq $inst} { continue }
-            if {[[[$iterm getInst] getMaster] isBlock]} { incr own } else { incr cells }
+            if {[[[$iterm getInst] getMaster] isBlock]} { incr sram_pins } else { incr cells }
         }
-        set area [expr {$area * max(1, $own + ($cells + $::env(TIE_FANOUT) - 1) / $::env(TIE_FANOUT))}]
+        set fanout $::env(TIE_FANOUT)
+        set area [expr {$area * max(1, $own + ($sram_pins + $fanout - 1) / $fanout + ($cells + $fanout - 1) / $fanout)}]
     }
     set cell_area [expr {$cell_area + $area}]
     if {[string match $fifo_pattern [$inst getName]]} {

@@ -4,8 +4,9 @@
 # the core, nearly all on the reset pins of registers that have no reset. Here a tie cell drives up to TIE_FANOUT
 # standard-cell pins (Liberty's default fanout limit is 8) of one register, so that the placer puts it among them. A
 # tie shared in name order across registers ran from one port's FIFO to the next and broke the antenna rule on
-# Metal2 (the record Base route with shared tie cells). A pin of an SRAM and an output port keep a tie cell of their
-# own, as before, so that no tie net runs along a bank's edge.
+# Metal2 (the record Base route with shared tie cells). The tied inputs of an SRAM share a tie cell by up to TIE_FANOUT
+# neighbours along its pin edge, within TIE_SRAM_SPAN um, so that a tie net stays in front of one stretch of pins.
+# flow/sram_antenna.tcl gives each such net a diode. An output port keeps a tie cell of its own.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -13,11 +14,13 @@ set fanout $::env(TIE_FANOUT)
 if {$fanout < 1 || $fanout > 8} {
     error "tie_share: TIE_FANOUT $fanout is outside 1 to 8"
 }
+set span [expr {round($::env(TIE_SRAM_SPAN) * [$block getDbUnitsPerMicron])}]
 
 foreach {master_name port kind} {sg13g2_tiehi L_HI hi sg13g2_tielo L_LO lo} {
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} { error "tie_share: no master $master_name" }
     set shared {}
+    set sram {}
     set own {}
     set before 0
     foreach inst [$block getInsts] {
@@ -32,7 +35,7 @@ foreach {master_name port kind} {sg13g2_tiehi L_HI hi sg13g2_tielo L_LO lo} {
         foreach iterm [$net getITerms] {
             if {[$iterm getInst] eq $inst} { continue }
             if {[[[$iterm getInst] getMaster] isBlock]} {
-                lappend own $iterm
+                lappend sram [list [[$iterm getInst] getName] [[[$iterm getMTerm] getBBox] xMin] $iterm]
             } else {
                 set register [[$iterm getInst] getName]
                 regsub {\$.*$} $register {} register
@@ -63,6 +66,23 @@ foreach {master_name port kind} {sg13g2_tiehi L_HI hi sg13g2_tielo L_LO lo} {
         set last $register
     }
     if {[llength $group]} { lappend groups $group }
+    set shared_groups [llength $groups]
+
+    # SRAM pins in order along each macro's edge, from the master's pin positions
+    set group {}
+    set last ""
+    foreach entry [lsort -dictionary -index 0 [lsort -integer -index 1 $sram]] {
+        lassign $entry macro x iterm
+        if {[llength $group] == $fanout || ($macro ne $last && [llength $group]) || ([llength $group] && $x - $first_x > $span)} {
+            lappend groups $group
+            set group {}
+        }
+        if {![llength $group]} { set first_x $x }
+        lappend group $iterm
+        set last $macro
+    }
+    if {[llength $group]} { lappend groups $group }
+    set sram_groups [expr {[llength $groups] - $shared_groups}]
     foreach iterm $own { lappend groups [list $iterm] }
     foreach group $groups {
         set name "tie_share_${kind}_$count"
@@ -72,6 +92,6 @@ foreach {master_name port kind} {sg13g2_tiehi L_HI hi sg13g2_tielo L_LO lo} {
         foreach iterm $group { $iterm connect $net }
         incr count
     }
-    puts [format "Tie sharing: %d %s loads in %d cells of up to %d by register, %d SRAM pins with their own; %d %s cells before" \
-        [llength $shared] $master_name [expr {$count - [llength $own]}] $fanout [llength $own] $before $master_name]
+    puts [format "Tie sharing: %d %s loads in %d cells of up to %d by register, %d SRAM pins in %d cells, %d output ports; %d %s cells before" \
+        [llength $shared] $master_name $shared_groups $fanout [llength $sram] $sram_groups [llength $own] $before $master_name]
 }

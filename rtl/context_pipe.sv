@@ -20,7 +20,7 @@ module context_pipe (
   input  logic [4:0]             opa_nump,
   input  logic [4:0]             opa_seq,
   input  logic [15:0]            opa_stream,
-  input  logic [47:0]            opa_wdata,
+  input  logic [47:0]            register_wdata,
   input  logic                   opa_flagged,
   input  logic                   doorbell_accepted,
 
@@ -373,19 +373,19 @@ module context_pipe (
   logic        a2_valid;
   logic [2:0]  a2_kind;
   logic [10:0] a2_index;
-  logic [47:0] a2_payload;
+  logic [25:0] a2_payload;
   logic        a2_flagged;
   logic        a3_valid;
   logic [2:0]  a3_kind;
   logic [10:0] a3_index;
-  logic [47:0] a3_payload;
+  logic [25:0] a3_payload;
   logic        a3_flagged;
   logic        a3_held;
   logic [47:0] a3_hold_word;
   logic        a4_valid;
   logic [2:0]  a4_kind;
   logic [10:0] a4_index;
-  logic [47:0] a4_payload;
+  logic [25:0] a4_payload;
   logic        a4_flagged;
   logic [47:0] a4_base;
 
@@ -404,18 +404,19 @@ module context_pipe (
 
   // C1 bank arbitration
   // Slot A wins a bank over slot B. Slot B stays off a bank whose queue holds
-  // three writes or more, so that the queue drains ahead of refills and slot
-  // A seldom waits. Slot B picks its request among the banks that are left.
+  // two writes or more, so that the queue drains ahead of refills and slot A
+  // seldom waits, even on a bank that carries twice its share. Slot B picks
+  // its request among the banks that are left.
   logic                  take_a;
   logic [BANKS-1:0]      read_request;
   logic [BANKS-1:0][7:0] read_row;
-  logic [47:0]           opa_payload;
+  logic [25:0]           opa_payload;
 
   assign opa_ready = init_done && !freeze && (opa_banks & drain_needed) == '0;
   assign take_a = opa_valid && opa_ready;
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      refill_blocked[b] = !init_done || queue_count[b] >= 3'd3 || drain_needed[b] || (opa_valid && opa_banks[b]);
+      refill_blocked[b] = !init_done || queue_count[b] >= 3'd2 || drain_needed[b] || (opa_valid && opa_banks[b]);
     end
   end
 
@@ -428,8 +429,9 @@ module context_pipe (
     end
   end
 
-  // Register writes carry the whole word, events only their own fields.
-  assign opa_payload = opa_kind == KIND_REG_WRITE ? opa_wdata : {22'd0, opa_stream, opa_seq, opa_nump};
+  // A register write takes its word at C4 straight from the register block,
+  // which holds it until the access is done, so only events carry a payload.
+  assign opa_payload = {opa_stream, opa_seq, opa_nump};
 
   // Banks
   logic [BANKS-1:0][47:0] capture_data;
@@ -797,7 +799,7 @@ module context_pipe (
       // A register write keeps the list membership of a listed context, so
       // that disabling it leaves the chain intact until the scheduler drops it.
       KIND_REG_WRITE: begin
-        new_word = a4_payload;
+        new_word = register_wdata;
         new_word[LISTED] = a4_word_in[LISTED];
         if (a4_word_in[LISTED]) begin
           new_word[NEXT_HIGH:NEXT_LOW] = a4_word_in[NEXT_HIGH:NEXT_LOW];
@@ -838,7 +840,7 @@ module context_pipe (
   // apply the per-kind rule to each head's own word.
   logic payload_ready;
 
-  assign payload_ready = a4_payload[1:0] == STATE_READY && a4_payload[WORK] && a4_payload[14:10] != 5'd0;
+  assign payload_ready = register_wdata[1:0] == STATE_READY && register_wdata[WORK] && register_wdata[14:10] != 5'd0;
 
   always_comb begin
     slot_a_rule = '0;
@@ -865,7 +867,7 @@ module context_pipe (
 
   assign slot_a_ready = forwarded_ready;
   assign slot_a_append = !head_hit && forwarded_ready && !a4_forwarded[LISTED];
-  assign slot_a_list = a4_kind == KIND_REG_WRITE ? a4_payload[5:3] : a4_forwarded[5:3];
+  assign slot_a_list = a4_kind == KIND_REG_WRITE ? register_wdata[5:3] : a4_forwarded[5:3];
 
   // Slot-B install
   assign install_valid = b4_valid;

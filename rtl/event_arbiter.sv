@@ -42,7 +42,6 @@ module event_arbiter (
   input  logic             register_valid,
   input  logic             register_write,
   input  logic [10:0]      register_index,
-  input  logic [47:0]      register_wdata,
   output logic             register_taken,
 
   // slot-A operation
@@ -54,7 +53,6 @@ module event_arbiter (
   output logic [4:0]       opa_nump,
   output logic [4:0]       opa_seq,
   output logic [15:0]      opa_stream,
-  output logic [47:0]      opa_wdata,
   output logic             opa_flagged,
 
   output logic             header_dropped,
@@ -266,7 +264,6 @@ module event_arbiter (
     opa_nump <= header_counts[9:5];
     opa_seq <= header_counts[4:0];
     opa_stream <= winner[SOURCE_DOORBELL] ? doorbell_stream : 16'd0;
-    opa_wdata <= winner[SOURCE_REGISTER] ? register_wdata : 48'd0;
   end
 
   // Ring-empty updates in C2 to C4

@@ -299,7 +299,6 @@ module xhci_sched #(
   logic [4:0]  opa_nump;
   logic [4:0]  opa_seq;
   logic [15:0] opa_stream;
-  logic [47:0] opa_wdata;
   logic        opa_flagged;
 
   event_arbiter u_event_arbiter (
@@ -329,7 +328,6 @@ module xhci_sched #(
     .register_valid(register_valid),
     .register_write(register_write),
     .register_index(register_index),
-    .register_wdata(register_wdata),
     .register_taken(register_taken),
     .opa_valid(opa_valid),
     .opa_ready(opa_ready),
@@ -339,7 +337,6 @@ module xhci_sched #(
     .opa_nump(opa_nump),
     .opa_seq(opa_seq),
     .opa_stream(opa_stream),
-    .opa_wdata(opa_wdata),
     .opa_flagged(opa_flagged),
     .header_dropped(header_dropped),
     .ring_empty_at_c4(ring_empty_at_c4)
@@ -393,7 +390,7 @@ module xhci_sched #(
     .opa_nump(opa_nump),
     .opa_seq(opa_seq),
     .opa_stream(opa_stream),
-    .opa_wdata(opa_wdata),
+    .register_wdata(register_wdata),
     .opa_flagged(opa_flagged),
     .doorbell_accepted(doorbell_accepted),
     .init_done(init_done),

@@ -528,6 +528,16 @@ does not apply. Each name links to its record in this folder.
      - --
      - --
      - starting utilization 56.2% with per-bank pointers, 52.7% with the rewritten queue forwarding and enqueue, the entry clock gates and one candidate search for all banks; three queue entries missed the rates on one seed in twenty at each period
+   * - `hot_bank <hot_bank.rst>`_
+     - d11d724, two fixes on copies, the chosen RTL
+     - RTL bench, rotation variant d (one hot bank), seeds 1 to 64 at 7.8 and 7.5 ns, FIFO depths 8 and 24; placement of the arbiter fix
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - on d11d724 5 of 256 runs under 99% events (least 98.20%); hot banks last in the arbiter reached 99.28% but placed at -1.16 ns on the arbiter's operation register, so refills kept off a queue of two writes were chosen (least 99.24% events, 99.80% bursts)
    * - first closure of d11d724
      - RTL of d11d724, flow of 9296c64; make final and make close at 8 threads
      - base sign-off with --record (run full, replaced below)

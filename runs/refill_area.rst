@@ -184,3 +184,44 @@ Not checked
 
 The Murphi model keeps the full search of every bank in every cycle, so it
 checks the candidate order and not the single search.
+
+Fifth attempt: SRAM tie cells and the register write word
+----------------------------------------------------------
+
+A breakdown of the floorplan database of ``d11d724`` by cell type gave the
+starting utilization of 53.42% as 21.73% SRAMs, 16.75% scan flops (9,328),
+0.61% tie cells (2,956) and the rest logic. Each SRAM input tied off had its
+own tie cell, 1,856 of them, 0.38% of the core. Two registers carried data that
+is already held elsewhere. The arbiter registered the staging word of the
+register block with each operation (48 flops), and C2 to C4 carried it as
+part of a 48-bit payload. The register port takes no access while a context
+command is in the pipeline, so the staging word holds still until the command
+is done, and C4 can take it straight from the register block.
+
+The change shares a tie cell among up to eight tied inputs of one SRAM that
+lie within 40 um along its pin edge (``TIE_SRAM_SPAN``), which is the two
+BIST inputs of four data bits on a bank. The tie cell goes in front of the
+middle of its pins, and ``flow/sram_antenna.tcl`` gives each such net one
+diode there. The
+arbiter's ``opa_wdata`` is gone, and the payload of C2 to C4 keeps only the
+event fields (26 bits).
+
+The floorplan step's print, and the sum of ``make check-floorplan`` (cells and
+macros over the core of ``2_floorplan.odb``), each on a synthesis with the
+flow's own script. The first two rows read that sum with a short OpenROAD
+script, the last with ``make check-floorplan`` itself:
+
+=============================================  ==================  =============
+build                                          floorplan print     cells/core
+=============================================  ==================  =============
+``d11d724``                                    53.4%               53.42%
+tie cells shared at the SRAMs, word from the   52.9%               52.91%
+staging register
+the same with refills kept off a queue of two  52.9%               52.8%
+=============================================  ==================  =============
+
+The SRAM tie cells fell from 1,856 to 292 (100 tiehi, 192 tielo), and the
+flops from 9,328 to 9,214. ``make check-floorplan`` on the build of the
+present RTL passes every item, the starting utilization at 52.8%. Its
+placement reads -0.90 ns (TNS -249.5 ns, ``make placed-timing``), at the C5
+write counts as before.

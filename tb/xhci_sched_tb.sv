@@ -1587,6 +1587,7 @@ module xhci_sched_tb;
 
   task automatic power_on();
     logic [31:0] d;
+    int expected_depth;
     core_rst_n = 1'b0;
     link_rst_n = 1'b0;
     for (int p = 0; p < 4; p++)
@@ -1605,6 +1606,8 @@ module xhci_sched_tb;
     fifo_depth = int'(d[12:8]);
     if (fifo_depth < 8 || fifo_depth > 24)
       fail($sformatf("STATUS gives FIFO_DEPTH %0d, outside 8 to 24", fifo_depth));
+    if ($value$plusargs("fifo_depth=%d", expected_depth) && fifo_depth != expected_depth)
+      fail($sformatf("STATUS gives FIFO_DEPTH %0d, +fifo_depth gives %0d", fifo_depth, expected_depth));
     if (cyc - core_rise < 256)
       fail($sformatf("register access acknowledged %0d cycles after the core reset, before the sweep", cyc - core_rise));
     wait_credits_full();
@@ -1711,6 +1714,21 @@ module xhci_sched_tb;
   // every link cycle in which it holds a credit
   function automatic logic [39:0] gen_rotation(int p);
     int start;
+
+    // variant d: credits for granted contexts that run low
+    if (rotation_variant == 3) begin
+      start = rndr(28);
+      for (int k = 0; k < 28; k++) begin
+        int c;
+        c = rotation_granted[p][(start + k) % 28];
+        if (cand_w[c][0][14:10] < 5'd4 && pn[c] == 0) begin
+          if (win_on)
+            rotation_credit_erdys++;
+          return mkh(2, c, rndr(32), 16 + rndr(16), rndr(65536));
+        end
+      end
+    end
+
     start = rndr(gen_n[p] > 0 ? gen_n[p] : 1);
     for (int k = 0; k < gen_n[p]; k++) begin
       int c;
@@ -1991,28 +2009,60 @@ module xhci_sched_tb;
   // and needs a refill. The links send ERDYs and ACKs at their full rate.
   // Variant a places the contexts at random, b puts exactly 14 in every
   // bank, and c sends the headers and doorbells to idle contexts instead, so
-  // that no event meets a granted one. The seed picks the variant unless
-  // +rotation_variant=a, b or c names it.
+  // that no event meets a granted one. Variant d is c with one hot bank,
+  // which holds 17 of the granted contexts and 14 of the idle ones, and it
+  // sends an ERDY to a granted context whose credits run low, so that the
+  // lists stay full. The seed picks a, b or c unless +rotation_variant=a, b,
+  // c or d names the variant.
 
   int rotation_variant = 0;
   bit rotation_taken [NCTX];
   int rotation_backlog = 0;
+  int rotation_granted [4][28];
+  int rotation_hot = 0;
+  int rotation_places = 0;
+  int rotation_hot_places = 0;
+  int rotation_credit_erdys = 0;
 
-  function automatic int rotation_index(int bank);
+  function automatic int rotation_index(int bank, int avoid = -1);
     int ctx;
     do
       ctx = ctx_of(rndr(64), 1 + rndr(31));
-    while (rotation_taken[ctx] || (bank >= 0 && bank_of(ctx) != bank));
+    while (rotation_taken[ctx] || (bank >= 0 && bank_of(ctx) != bank) || bank_of(ctx) == avoid);
     rotation_taken[ctx] = 1'b1;
+    return ctx;
+  endfunction
+
+  // The hot bank takes each place with the odds of its places left, so it
+  // ends with exactly rotation_hot_places of them.
+  function automatic int rotation_place();
+    int ctx;
+    if (rndr(rotation_places) < rotation_hot_places) begin
+      ctx = rotation_index(rotation_hot);
+      rotation_hot_places--;
+    end else begin
+      ctx = rotation_index(-1, rotation_hot);
+    end
+    rotation_places--;
     return ctx;
   endfunction
 
   task automatic rotation_setup();
     int per_bank [8];
+    int target_bank [8];
+    string name;
     for (int c = 0; c < NCTX; c++)
       rotation_taken[c] = 1'b0;
-    for (int b = 0; b < 8; b++)
+    for (int b = 0; b < 8; b++) begin
       per_bank[b] = 0;
+      target_bank[b] = 0;
+    end
+    rotation_credit_erdys = 0;
+    if (rotation_variant == 3) begin
+      rotation_hot = rndr(8);
+      rotation_places = 112;
+      rotation_hot_places = 17;
+    end
 
     // 28 contexts a port, every seventh of them control, written while no
     // port has host credits so that the chains fill in append order
@@ -2035,31 +2085,55 @@ module xhci_sched_tb;
       end
       for (int i = 0; i < 28; i++) begin
         int ctx;
-        ctx = rotation_index(rotation_variant == 1 ? banks[i] : -1);
+        if (rotation_variant == 3)
+          ctx = rotation_place();
+        else
+          ctx = rotation_index(rotation_variant == 1 ? banks[i] : -1);
         ctx_write(ctx, mkw(S_READY, p, i % 7 == 0, 0, 31, rndr(65536), 1, rndr(32)));
         per_bank[bank_of(ctx)]++;
-        if (rotation_variant != 2) begin
+        rotation_granted[p][i] = ctx;
+        if (rotation_variant < 2) begin
           gen_ctx[p][gen_n[p]] = ctx;
           gen_n[p]++;
         end
       end
     end
-    if (rotation_variant == 2)
+
+    // idle event targets
+    if (rotation_variant == 3) begin
+      rotation_places = 64;
+      rotation_hot_places = 14;
+    end
+    if (rotation_variant >= 2)
       for (int p = 0; p < 4; p++)
         for (int i = 0; i < 16; i++) begin
           int ctx;
-          ctx = rotation_index(-1);
+          if (rotation_variant == 3)
+            ctx = rotation_place();
+          else
+            ctx = rotation_index(-1);
           ctx_write(ctx, mkw(S_IDLE, p, rndr(2), rndr(16), rndr(32), rndr(65536), rndr(2), rndr(32)));
+          target_bank[bank_of(ctx)]++;
           gen_ctx[p][gen_n[p]] = ctx;
           gen_n[p]++;
         end
-    $display("rotation variant %s: granted contexts per bank %0d %0d %0d %0d %0d %0d %0d %0d",
-             rotation_variant == 0 ? "a" : (rotation_variant == 1 ? "b" : "c"), per_bank[0], per_bank[1],
-             per_bank[2], per_bank[3], per_bank[4], per_bank[5], per_bank[6], per_bank[7]);
+
+    name = rotation_variant == 0 ? "a" : (rotation_variant == 1 ? "b" : (rotation_variant == 2 ? "c" : "d"));
+    $display("rotation variant %s: granted contexts per bank %0d %0d %0d %0d %0d %0d %0d %0d", name, per_bank[0],
+             per_bank[1], per_bank[2], per_bank[3], per_bank[4], per_bank[5], per_bank[6], per_bank[7]);
     if (rotation_variant == 1)
       for (int b = 0; b < 8; b++)
         if (per_bank[b] != 14)
           fail($sformatf("bench: %0d rotation contexts in bank %0d, not 14", per_bank[b], b));
+    if (rotation_variant == 3) begin
+      $display("rotation variant d: event targets per bank %0d %0d %0d %0d %0d %0d %0d %0d", target_bank[0],
+               target_bank[1], target_bank[2], target_bank[3], target_bank[4], target_bank[5], target_bank[6],
+               target_bank[7]);
+      $display("rotation variant d: hot bank %0d", rotation_hot);
+      if (per_bank[rotation_hot] != 17 || target_bank[rotation_hot] != 14)
+        fail($sformatf("bench: hot bank %0d holds %0d granted contexts and %0d event targets, not 17 and 14",
+                       rotation_hot, per_bank[rotation_hot], target_bank[rotation_hot]));
+    end
   endtask
 
   // cycles with a doorbell in about one in fifty
@@ -2113,6 +2187,9 @@ module xhci_sched_tb;
     $display("rotation window of %0d cycles: %0d credits returned, %0d doorbells, %0d bursts (ports %0d %0d %0d %0d), at most %0d completions waiting",
              win_cycles, win_credits, win_doorbells, win_bursts, win_port[0], win_port[1], win_port[2],
              win_port[3], rotation_backlog);
+    if (rotation_variant == 3)
+      $display("rotation variant d: %0d ERDYs to granted contexts with credits under 4 in the window",
+               rotation_credit_erdys);
     $display("FIGURE rotation_event_rate_pct %0.2f", event_rate);
     $display("FIGURE rotation_burst_rate_pct %0.2f", burst_rate);
     if (event_rate < 99.0)
@@ -4496,6 +4573,7 @@ module xhci_sched_tb;
         "a": rotation_variant = 0;
         "b": rotation_variant = 1;
         "c": rotation_variant = 2;
+        "d": rotation_variant = 3;
         default: fail($sformatf("unknown rotation variant %s", variant));
       endcase
 

@@ -165,14 +165,14 @@ HIT_WRITE_CHECK = """
 endmodule
 """
 
-# Each check: the mutant (its number in sign-off's draw of the RTL of 5d44cf2, "former" for a survivor of an earlier
-# draw, or the reachable or control mutant that shows the check can fail), its kind, the changed item, the tracker's
-# port, and the verdict expected
+# Each check: the mutant (its number in sign-off's draw of the present RTL, "former" for a survivor of an earlier draw,
+# or the reachable or control mutant that shows the check can fail), its kind, the changed item, the tracker's port,
+# and the verdict expected
 CHECKS = [
     ("mutant 1", "tracker", "read_pending", 1, "proved"),
-    ("mutant 26", "tracker", "stale_completion", 3, "proved"),
+    ("mutant 25", "tracker", "stale_completion", 3, "proved"),
     ("reachable mutant", "tracker", "free_count", 0, "counterexample"),
-    ("mutant 6", "fifo", "read_pointer_sync", None, "proved"),
+    ("former mutant 6", "fifo", "read_pointer_sync", None, "proved"),
     ("reachable mutant", "fifo", "read_lap", None, "counterexample"),
     ("mutant 15", "lists", "head_hit_word", None, "counterexample"),
     ("mutant 15", "lists", "head_hit_word_one_hot", None, "proved"),

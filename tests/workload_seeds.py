@@ -2,7 +2,6 @@
 """Workload run of the testbench on other seeds, with the event and burst rates of each and of both of its phases."""
 
 import argparse
-import json
 import os
 import re
 import statistics
@@ -10,24 +9,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parent.parent
-
-
-def fail(message):
-    print(f"FAIL: {message}")
-    sys.exit(1)
-
-
-def seed_list(text):
-    seeds = []
-    for part in text.split(","):
-        if "-" in part:
-            first, last = part.split("-")
-            seeds.extend(range(int(first), int(last) + 1))
-        else:
-            seeds.append(int(part))
-    return seeds
-
+from bench_runs import ROOT, build, design_sources, fail, read_design, read_figures, seed_list
 
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--seeds", type=seed_list, default=seed_list("2-21"),
@@ -45,10 +27,7 @@ parser.add_argument("--out", type=Path,
                     help="output folder, default build/seeds, or build/seeds/NAME for another design file NAME.json")
 args = parser.parse_args()
 
-design_file = args.design.resolve()
-if not design_file.is_file():
-    fail(f"{args.design} not found")
-design = json.loads(design_file.read_text())
+design_file, design = read_design(args.design)
 if args.out is None:
     args.out = ROOT / "build" / "seeds"
     if design_file != (ROOT / "design.json").resolve():
@@ -61,27 +40,10 @@ if len(args.seeds) < 10:
     fail(f"{len(args.seeds)} seeds given, at least 10 are needed")
 
 # Build
-# The bench and RTL come from design.json, with the kit's SRAM models and our clock-gate model. A run takes under a
-# second, so the C++ is compiled with little optimization.
-sram = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "verilog"
-models = [ROOT / "tests" / "slgcp_model.v", sram / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
-models += [sram / f"{macro}.v" for macro in design["macros"]]
-rtl = [args.rtl.resolve() / Path(f).name if args.rtl else ROOT / f for f in design["files"]]
-sources = models + rtl + [ROOT / f for f in bench["files"]]
+sources = design_sources(design, args.rtl, [ROOT / "tests" / "stall_monitor.sv"] if args.trace else [])
 out = args.out / ("trace" if args.trace else "plain")
-if args.trace:
-    sources.append(ROOT / "tests" / "stall_monitor.sv")
-for source in sources:
-    if not source.is_file():
-        fail(f"{source} not found")
 out.mkdir(parents=True, exist_ok=True)
-command = ["verilator", "--binary", "--timing", "-j", str(args.jobs), "--timescale", bench.get("timescale", "1ns/1ps"),
-           "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-SPECIFYIGN", "-DFUNCTIONAL",
-           "--top-module", bench["top"], "-Mdir", str(out / "obj"), "-o", "bench",
-           "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O0"] + [str(s) for s in sources]
-with open(out / "build.log", "w") as log:
-    status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=ROOT, timeout=1800).returncode
-if status != 0:
+if build(sources, bench["top"], bench.get("timescale", "1ns/1ps"), args.jobs, out / "obj", out / "build.log") != 0:
     fail(f"build failed, see {out / 'build.log'}")
 
 # Runs
@@ -89,7 +51,6 @@ workload = next(p for p in bench["plusargs"] if "+test=workload" in p.split()).s
 # The run prints each phase's rates and, as event_rate_pct and burst_rate_pct, the lower of the two phases
 figure_names = ["event_rate_pct", "burst_rate_pct", "rotation_event_rate_pct", "rotation_burst_rate_pct",
                 "mixed_event_rate_pct", "mixed_burst_rate_pct"]
-figure_line = re.compile(r"^FIGURE (" + "|".join(figure_names) + r") ([0-9.]+)$")
 variant_line = re.compile(r"^rotation variant ([abc]):")
 window_line = re.compile(r"^window: cycles ([0-9]+) to ([0-9]+)$")
 
@@ -147,11 +108,7 @@ for seed in args.seeds:
         output = ""
     (out / f"seed_{seed}.log").write_text(output)
     lines = output.splitlines()
-    figures = {}
-    for line in lines:
-        match = figure_line.match(line)
-        if match:
-            figures[match.group(1)] = float(match.group(2))
+    figures = read_figures(lines, figure_names)
     verdicts = [line for line in lines if line in ("BENCH PASS", "BENCH FAIL") or line.endswith(" errors")]
     verdict = "BENCH PASS" if verdicts[-1:] == ["BENCH PASS"] else ("BENCH FAIL" if verdicts else "no verdict")
     errors = [line for line in lines if line.startswith("BENCH FAIL") and not line.endswith(" errors")]

@@ -5,7 +5,7 @@ controller. It takes ERDY, NRDY and ACK headers from the four root ports on
 `link_clk` (8.0 ns), keeps the flow-control state of 2,048 endpoint contexts in
 eight SRAM banks, tracks the bursts in flight in one SRAM per port, and issues
 one burst command per `core_clk` cycle to the transfer engine. The block is
-built flat in IHP SG13G2 with 12 SRAMs and about 86,000 standard cells.
+built flat in IHP SG13G2 with 12 SRAMs and about 80,000 standard cells.
 
 The base closes `core_clk` at 7.8 ns, and a timing ECO on its routed database
 closes 7.5 ns. A third revision, port pause, is a functional ECO on the 7.5 ns
@@ -16,18 +16,24 @@ RTL, model and bench changes are patches in `eco/` applied to copies.
 The RTL of `5d44cf2` repaired the throughput on traffic in which every grant
 rotates its chain (record Rotation traffic): each bank keeps a refill
 candidate, slot A waits for a needed drain instead of freezing the pipeline,
-and the write queues have four entries. The present RTL, that of `d11d724`,
-gives each bank its own retry pointer, so that a chain waiting on a bank goes
-before any other chain goes twice from that bank (record Refill wait order),
-and it rewrites the write-queue forwarding and enqueue and the candidate
-search, which brings the starting utilization from 56.3% to 53.4%, still over
-52% +- 1 (pending, record Refill candidates and area).
+and the write queues have four entries. The RTL of `d11d724` gave each bank
+its own retry pointer, so that a chain waiting on a bank goes before any other
+chain goes twice from that bank (record Refill wait order). The present RTL
+keeps refills off a bank whose queue holds two writes, so that slot A seldom
+waits on a bank that carries more than its share of the traffic (record Event
+rate with one hot bank, `make hot-bank`), and a register write takes its word
+from the register block's staging word at C4. With the SRAMs' tie cells
+shared and those two registers gone, the starting utilization is 52.8%, inside
+52% +- 1 (record Refill candidates and area). Each shared tie net of an SRAM
+gets an antenna diode, for the project's stricter antenna deck (`make
+antenna-strict`), which failed on two tie nets of bank 2 in the previous
+build.
 
-All three revisions were rebuilt from the RTL of `d11d724` (record Rebuild on
-the per-bank retry RTL), and each printed SIGNOFF PASS. The design is still
-not signed off as a whole: the starting utilization and the placed WNS stay in
-`signoff/pending`, and the project's stricter antenna deck (`make
-antenna-strict`) fails on all three databases. All three are under Open items.
+The present RTL and flow are not laid out yet at every level. The layout
+figures below are from the build of `d11d724`, whose three revisions each
+printed SIGNOFF PASS (record Rebuild on the per-bank retry RTL). The design is
+not signed off as a whole: the placed WNS stays in `signoff/pending`, and
+`make antenna-strict` failed on all three databases of that build.
 
 ![The closed base of run full, the RTL of d11d724: the twelve SRAMs, standard-cell density in 40 um squares and the pins on each edge (make readme-picture)](runs/layout_final.png)
 
@@ -63,7 +69,7 @@ and bench of `d11d724`.
 | refill wait (plan, Refills) | no chain goes twice from a bank while another waits on it | met on 12 runs of rotation traffic at 7.8 and 7.5 ns, longest wait 477 cycles (`make refill-bound`) | -- | -- |
 | bench runs, coverage, mutants caught | all, 90%, 85% | 16 of 16, lines 99.84% and branches 99.10%, 26 of 30 and 20 of 20 (`make mutants`) | 16 of 16 | 16 of 16 |
 | die, 4:3 | 3,654,000 to 3,654,130 um2 | 2,207.04 x 1,655.64 um | unchanged | unchanged |
-| starting utilization | 52% +- 1 | 53.4%, missed (`make check-floorplan`, pending) | -- | -- |
+| starting utilization | 52% +- 1 | 52.8% on the present RTL and flow (`make check-floorplan`); 53.4% on `d11d724` | -- | -- |
 | static IR drop | 3% (36 mV) per rail | 0.23% (VDD 2.70 mV, VSS 2.11 mV) at 81.0 mW | 0.23% (VDD 2.81 mV, VSS 2.20 mV) at 83.9 mW | 0.23% (VDD 2.81 mV, VSS 2.20 mV) at 84.0 mW |
 | insertion delay, slow corner | at most 3.0 ns | `core_clk` 2.446 ns (2.568 ns derated), `link_clk` 1.464 ns (`make insertion-delay`) | 2.446 ns and 1.464 ns (`make insertion-delay-eco`) | 2.446 ns and 1.464 ns (`make insertion-delay-pause`) |
 | clock slew, typical corner | at most 150 ps | within the limit (sign-off's clocks check) | within the limit | within the limit |
@@ -116,11 +122,10 @@ the late freeze select and second closure stage).
 
 | item | best figure (run) | what limits it |
 |---|---|---|
-| starting utilization, in `signoff/pending` | 53.4% against 52% +- 1 (`make check-floorplan`); 53.0% with clock gates on the queue entries, whose global route failed; 53.2% with ABC's area script | the per-bank retry candidates and the fourth queue entry, which the rotation traffic needs; the attempts are in the record Refill candidates and area |
-| one-bank bulk list | 372 bursts in 746 cycles, 2 cycles more than on `5d44cf2` | the per-bank retry pointers are the only change in function, and the same bench gives 744 cycles with one pointer for all banks; the bench's bar is 48% |
+| one-bank bulk list | 372 bursts in 749 cycles on the present RTL (746 on `d11d724`, 744 on `5d44cf2`) | the refills kept off a queue of two writes and the per-bank retry pointers; the bench's bar is 48% |
 | views of the revisions of `d11d724` | `make views`, `make views-eco` and `make views-pause` wrote every view and each read back on the databases of runs `full`, `eco` and `pause`; the port-pause LEF is byte for byte the 7.5 ns revision's | hand-off views are not part of sign-off |
-| placed WNS, in `signoff/pending` | -0.89 ns against about -0.39 ns (`make placed-timing`) | logic-bound paths, while routed setup is met (+0.249 ns in run `full`) |
-| mutant 15 | 26 of 30 caught (`make mutants`) | equal to the original only under the one-hot hit vector that `ready_lists` asserts, which no proof holds (record Mutants) |
+| placed WNS, in `signoff/pending` | -0.90 ns (TNS -249.5 ns) against about -0.39 ns on the present RTL (`make placed-timing`); -0.89 ns on `d11d724` | logic-bound paths at the C5 write counts, while routed setup was met on `d11d724` (+0.249 ns in run `full`) |
+| mutant 15 | 27 of 30 caught on the present RTL (`make mutants`) | equal to the original only under the one-hot hit vector that `ready_lists` asserts, which no proof holds (record Mutants) |
 | coverage of the refill link into an installed head | lines 99.84%, branches 99.10% | no bench run appends to a tail that slot B installs in the same cycle (`ready_lists`, `refill_link`) |
 | global-route correlation | -0.269 ns estimated against +0.194 ns extracted on the released base (`grt_correlation`) | guides longer than the routed wires; not remeasured on the repaired RTL |
 | strict antenna deck (`make antenna-strict`), failed | 2 gates at a metal ratio of 222 on Metal3 inside bank 2's SRAM on the 7.5 ns database, over the allowed 220; 10 more at 200 to 202 (record Rebuild on the per-bank retry RTL); the same two gates read 222 on the closed base's and the port-pause revision's databases, so the base's route made them | the nets from the SRAM's pins at x 392 to 396 um; no diode was added for them in this build, and the kit's deck in sign-off passes |
