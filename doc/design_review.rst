@@ -44,8 +44,8 @@ run of the testbench then found B1 in the RTL.
      - serious
      - Each bank has a posted write queue, of four entries since the rotation
        repair. Reads take the bank first, writes drain in free cycles, and
-       forwarding searches the queues. Refills stay off a queue of two
-       writes, so that a busy bank drains.
+       forwarding searches the queues. While slot A holds an operation,
+       refills stay off a queue of two writes, so that a busy bank drains.
      - workload (``event_rate_pct``), same_endpoint (back-to-back and hot
        bank), ``make hot-bank`` (rotation run with one hot bank)
    * - R4

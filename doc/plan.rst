@@ -191,8 +191,11 @@ read takes the bank first, and the oldest queued write drains in a cycle with
 no read to its bank. Slot A's read goes ahead on a bank whose queue is full
 unless this cycle's C5 writes need that bank's drain, in which case slot A
 waits for the cycle (see Freeze). A refill waits while its bank's queue holds
-two writes or more, so that the queue keeps room for the next cycle's
-writes and drains ahead of refills.
+three writes, or two while slot A holds an operation, so that the queue keeps
+room for the next cycle's writes and drains ahead of refills. With no slot-A
+operation the third write is allowed, so that a list streamed alone, whose
+refills and write-backs may all fall on one or two banks, keeps its chains in
+turn.
 
 Each entry takes its C5 write one-hot. At C3 the newest matching entry gives
 the word's ``next`` field and the newest matching full write gives the rest,
@@ -235,7 +238,7 @@ the bank will then drain. Slot B is kept off any bank whose drain the room
 counts on. When slot A's registered operation wants a bank whose C5 writes
 need that drain, slot A takes no operation in the cycle, the bank drains, and
 the rest of the pipeline goes on. Because slot B stays off a queue of two
-writes, such cycles are rare. The room is computed from registers alone
+writes while slot A holds an operation, such cycles are rare. The room is computed from registers alone
 (the queue counts, the C5 writes and slot A's operation register), so the wait
 and the freeze are known early in the cycle.
 
@@ -378,7 +381,8 @@ Refills
 
 The chain that S2 rotates, removes or drops asks for its refill in the S2
 cycle, with the old head's ``next`` as the address. Slot B takes it unless its
-bank is taken by slot A's read, by a queue of two writes or more, or by a
+bank is taken by slot A's read, by a queue of three writes (two while slot A
+holds an operation), or by a
 drain that the room counts on. A chain whose bank is taken waits.
 
 Each bank keeps one of the chains that wait on it as its candidate, chosen a
@@ -1115,9 +1119,9 @@ A random placement spreads the traffic unevenly, and the busiest bank
 typically carries 1.5 to 2 times the average share. Its queue then fills more
 often, and slot A waits for its drain. With refills allowed up to a queue of
 three, slot A lost over 1% of its cycles on such a bank in some placements.
-Keeping refills off a queue of two writes leaves the busy bank more cycles to
-drain, and the refills that wait are retried from the other banks' free
-cycles. The rotation run with one hot bank, which holds 17 of the 112 granted
+While slot A holds an operation, keeping refills off a queue of two writes
+leaves the busy bank more cycles to drain, and the refills that wait are
+retried from the other banks' free cycles. The rotation run with one hot bank, which holds 17 of the 112 granted
 contexts and 14 of the 64 event targets, checks at least 99% events and
 bursts on 64 seeds at each period and at ``FIFO_DEPTH`` 8 and 24.
 
@@ -1335,8 +1339,8 @@ From ``make model`` with rumur 2025.02.02 on 4 threads:
 ==================  ===========  ======  ========
 model               states       time    result
 ==================  ===========  ======  ========
-``flow_control``    8,385,624    131 s   no error
-``context_pipe``    3,538,887    43 s    no error
+``flow_control``    8,385,624    108 s   no error
+``context_pipe``    3,444,069    36 s    no error
 ==================  ===========  ======  ========
 
 From ``models/run.sh variants`` on one thread, every variant fails as it must:
@@ -1346,9 +1350,9 @@ rule turned off                  what rumur reports                          sta
 ===============================  ==========================================  =======
 doorbell flags                   a lost doorbell                             12,626
 drained-write patch              a stale read at C4                          14,402
-freeze                           a lost link write                           502,052
-C3 hold register                 another read in the capture register at C3  1,320,897
-slot-A wait                      a fifth write in a queue                    394,003
+freeze                           a lost link write                           499,104
+C3 hold register                 another read in the capture register at C3  1,294,381
+slot-A wait                      a fifth write in a queue                    393,799
 slot B kept off a counted drain  a fifth write in a queue                    393,827
 S1 skip of the head under C3     a stale read at C4                          3,906
 ===============================  ==========================================  =======

@@ -5,7 +5,8 @@ const
   BANKS: 2;
   CHAINS: 2;
   QUEUE_DEPTH: 4;
-  REFILL_QUEUE_LIMIT: 2;
+  REFILL_QUEUE_LIMIT: 3;
+  REFILL_QUEUE_LIMIT_BUSY: 2;
   CREDIT_MAX: 2;
   EVENTS: 4;
 
@@ -417,7 +418,8 @@ begin
     take_a := !drain_needed[bank(a1.index)];
   end;
   for b: bank_t do
-    blocked[b] := queue_count[b] >= REFILL_QUEUE_LIMIT | (a1.valid & bank(a1.index) = b);
+    blocked[b] := queue_count[b] >= REFILL_QUEUE_LIMIT | (a1.valid & queue_count[b] >= REFILL_QUEUE_LIMIT_BUSY)
+                  | (a1.valid & bank(a1.index) = b);
     if DRAIN_GUARD & drain_needed[b] then
       blocked[b] := true;
     end;

@@ -101,7 +101,7 @@ variants)
     # At the model's size no refill asks for a bank whose drain is needed while its queue is under the
     # refill limit, so the guard is seen to act only with slot B let up to a full queue.
     variant context_pipe_no_drain_guard "$models/context_pipe.m" 'queue overflow' \
-        's/^  DRAIN_GUARD: true;/  DRAIN_GUARD: false;/; s/^  REFILL_QUEUE_LIMIT: 2;/  REFILL_QUEUE_LIMIT: QUEUE_DEPTH;/'
+        's/^  DRAIN_GUARD: true;/  DRAIN_GUARD: false;/; s/^  REFILL_QUEUE_LIMIT: 3;/  REFILL_QUEUE_LIMIT: QUEUE_DEPTH;/; s/^  REFILL_QUEUE_LIMIT_BUSY: 2;/  REFILL_QUEUE_LIMIT_BUSY: QUEUE_DEPTH;/'
     variant context_pipe_no_snoop_skip "$models/context_pipe.m" 'reads a stale value at C4|head register differs' \
         's/^  SNOOP_SKIP: true;/  SNOOP_SKIP: false;/'
     ;;

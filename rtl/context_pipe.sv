@@ -404,9 +404,11 @@ module context_pipe (
 
   // C1 bank arbitration
   // Slot A wins a bank over slot B. Slot B stays off a bank whose queue holds
-  // two writes or more, so that the queue drains ahead of refills and slot A
-  // seldom waits, even on a bank that carries twice its share. Slot B picks
-  // its request among the banks that are left.
+  // three writes, or two while slot A holds an operation, so that the queue
+  // drains ahead of refills and slot A seldom waits, even on a bank that
+  // carries twice its share. Without slot-A traffic a refill may still go
+  // with two writes queued, so that a list streams its chains in turn. Slot B
+  // picks its request among the banks that are left.
   logic                  take_a;
   logic [BANKS-1:0]      read_request;
   logic [BANKS-1:0][7:0] read_row;
@@ -416,7 +418,8 @@ module context_pipe (
   assign take_a = opa_valid && opa_ready;
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      refill_blocked[b] = !init_done || queue_count[b] >= 3'd2 || drain_needed[b] || (opa_valid && opa_banks[b]);
+      refill_blocked[b] = !init_done || queue_count[b] >= (opa_valid ? 3'd2 : 3'd3) || drain_needed[b]
+                          || (opa_valid && opa_banks[b]);
     end
   end
 

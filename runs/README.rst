@@ -537,7 +537,7 @@ does not apply. Each name links to its record in this folder.
      - --
      - --
      - --
-     - on d11d724 5 of 256 runs under 99% events (least 98.20%); hot banks last in the arbiter reached 99.28% but placed at -1.16 ns on the arbiter's operation register, so refills kept off a queue of two writes were chosen (least 99.24% events, 99.80% bursts)
+     - on d11d724 5 of 256 runs under 99% events (least 98.20%); hot banks last in the arbiter reached 99.28% but placed at -1.16 ns on the arbiter's operation register, so refills kept off a queue of two writes were chosen (least 99.24% events, 99.80% bursts); that limit failed the port-pause bench's pause_order in CI (refills of a list streamed alone waited), so it applies only while slot A holds an operation (least 99.24% events, 99.84% bursts)
    * - first closure of d11d724
      - RTL of d11d724, flow of 9296c64; make final and make close at 8 threads
      - base sign-off with --record (run full, replaced below)

@@ -37,23 +37,25 @@ of ``d11d724`` the hot bank's queue fills often enough that slot A loses over
 Fix
 ---
 
-Two changes were run on the same 256 runs, each on a copy of the RTL:
+Three changes were run on the same 256 runs, each on a copy of the RTL:
 
-=====================================  ==========  =========  ===========  ==========
-RTL                                    events,     events,    runs under   bursts,
-                                       least       mean       99.5%        least
-=====================================  ==========  =========  ===========  ==========
-``d11d724``                            98.20%      99.69%     52           99.68%
-refills kept off a queue of 2 or more  99.24%      99.81%     13           99.80%
-hot banks last in the arbiter          99.28%      99.93%     1            99.60%
-=====================================  ==========  =========  ===========  ==========
+==========================================  ==========  =========  ===========  ==========
+RTL                                         events,     events,    runs under   bursts,
+                                            least       mean       99.5%        least
+==========================================  ==========  =========  ===========  ==========
+``d11d724``                                 98.20%      99.69%     52           99.68%
+hot banks last in the arbiter               99.28%      99.93%     1            99.60%
+refills kept off a queue of 2               99.24%      99.81%     13           99.80%
+the same only while slot A holds an         99.24%      99.81%     13           99.84%
+operation, 3 otherwise
+==========================================  ==========  =========  ===========  ==========
 
-The second change marks a bank hot when its queue will be full in the next
+The arbiter change marks a bank hot when its queue will be full in the next
 cycle unless it drains now, and lets the arbiter take a request on a hot bank
-only when no other request is present. It gave the better rates, and we built
+only when no other request is present. It gave the best rates, and we built
 it. Its placement read -1.16 ns (TNS -287.4 ns, ``scripts/placed_timing.tcl``
 on the base variant's ``3_place.odb``), against -0.89 ns before, on the
-arbiter's operation register and on the FIFOs' read data:
+arbiter's operation register and on the FIFOs' read data::
 
     u_event_arbiter.opa_index[9]$_DFF_P_/D (sg13g2_sdfrbpq_1)    7.20    8.35   -1.16 (VIOLATED)
     g_port[0].u_intake_fifo.read_data[8]$_DFFE_PP_/D (sg13g2_sdfrbpq_1)    7.19    8.26   -1.07 (VIOLATED)
@@ -63,14 +65,23 @@ head's bank after 1.4 ns of wire and buffers, and only then makes the choice
 that selects the operation and pops the FIFOs. Before, the choice came from
 the request registers alone. We stopped that build after placement.
 
-The first change keeps a refill off a bank whose queue holds two writes
-(three before). A busy bank then drains in more of its cycles, and its queue
-is seldom full when slot A comes. Slot A can still wait, but the worst of the
-256 runs reads 99.24% and the burst rate rises. It adds no logic to any path,
-so it is the one kept. With three queue entries the same limit had cost the
-refills too much (record Refill candidates and area). With four it passes
-``make refill-bound`` (longest wait 416 cycles, seed 2 at 7.8 ns), the bench
-(one-bank list 372 bursts in 749 cycles) and ``make seeds``.
+Keeping refills off any queue of two writes (three before) was landed in
+``828eafe`` and laid out to the routed base. CI then failed on the port-pause
+level's bench, in ``pause_order``::
+
+    BENCH FAIL [pause_order] t=32119000 cycle 4282: resume order: grant 9 in cycle 3938 went to context 844, expected 811
+
+That run streams one list of port 2 alone, twelve contexts in six chains of
+two, all of them in banks 2 and 6. Each grant's refill and write-back fall on
+those two banks, a refill now waited on a queue of two, its chain missed its
+turn and the next chain went first. No slot-A operation was involved. The
+limit of two therefore applies only while slot A holds an operation
+(``opa_valid``), which is when slot A can be kept waiting, and the limit of
+three stays otherwise. With that, ``make hot-bank`` passes 256 of 256 runs,
+and the base bench (one-bank list 372 bursts in 746 cycles), the port-pause
+bench and ``make refill-bound`` pass (longest wait 397 cycles, seed 3 at 7.8 ns). The routed base of ``828eafe`` was
+dropped, and the three revisions were built again (record Rebuild on the
+refill queue limit). Neither kept change adds a register.
 
 The first form of variant d sent a refresh ERDY to a low context whether or
 not one was already in flight. That sent 500 to 1,370 ERDYs to granted

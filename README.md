@@ -19,9 +19,10 @@ candidate, slot A waits for a needed drain instead of freezing the pipeline,
 and the write queues have four entries. The RTL of `d11d724` gave each bank
 its own retry pointer, so that a chain waiting on a bank goes before any other
 chain goes twice from that bank (record Refill wait order). The present RTL
-keeps refills off a bank whose queue holds two writes, so that slot A seldom
-waits on a bank that carries more than its share of the traffic (record Event
-rate with one hot bank, `make hot-bank`), and a register write takes its word
+keeps refills off a bank whose queue holds two writes while slot A holds an
+operation (three otherwise), so that slot A seldom waits on a bank that
+carries more than its share of the traffic (record Event rate with one hot
+bank, `make hot-bank`), and a register write takes its word
 from the register block's staging word at C4. With the SRAMs' tie cells
 shared and those two registers gone, the starting utilization is 52.8%, inside
 52% +- 1 (record Refill candidates and area). Each shared tie net of an SRAM
@@ -122,7 +123,7 @@ the late freeze select and second closure stage).
 
 | item | best figure (run) | what limits it |
 |---|---|---|
-| one-bank bulk list | 372 bursts in 749 cycles on the present RTL (746 on `d11d724`, 744 on `5d44cf2`) | the refills kept off a queue of two writes and the per-bank retry pointers; the bench's bar is 48% |
+| one-bank bulk list | 372 bursts in 746 cycles on the present RTL and on `d11d724` (744 on `5d44cf2`) | the per-bank retry pointers; the bench's bar is 48% |
 | views of the revisions of `d11d724` | `make views`, `make views-eco` and `make views-pause` wrote every view and each read back on the databases of runs `full`, `eco` and `pause`; the port-pause LEF is byte for byte the 7.5 ns revision's | hand-off views are not part of sign-off |
 | placed WNS, in `signoff/pending` | -0.90 ns (TNS -249.5 ns) against about -0.39 ns on the present RTL (`make placed-timing`); -0.89 ns on `d11d724` | logic-bound paths at the C5 write counts, while routed setup was met on `d11d724` (+0.249 ns in run `full`) |
 | mutant 15 | 27 of 30 caught on the present RTL (`make mutants`) | equal to the original only under the one-hot hit vector that `ready_lists` asserts, which no proof holds (record Mutants) |
