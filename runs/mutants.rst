@@ -750,19 +750,34 @@ flow run::
 Refill queue limit of two
 -------------------------
 
-The change that keeps refills off a queue of two writes, and takes a register
-write's word from the staging word at C4, moved the draw again. ``make
-mutants`` on it gave::
+The change that keeps refills off a queue of two writes while slot A holds an
+operation, and takes a register write's word from the staging word at C4,
+moved the draw again. ``make mutants`` on the RTL of ``562860f`` gave::
 
-    PASS  bench        16 of 16 items passed, 47 s
-    PASS  coverage     3 of 3 items passed, 57 s
-    PASS  mutants      2 of 2 items passed, 177 s
+    PASS  bench        16 of 16 items passed, 36 s
+    PASS  coverage     3 of 3 items passed, 42 s
+    PASS  mutants      2 of 2 items passed, 152 s
             note: survivor 1 (all): rtl/burst_tracker.sv:183: g_tracker[1].u_burst_tracker.read_pending is never reset
             note: survivor 15 (all): rtl/ready_lists.sv:177: bit 12 of the value after 'head_hit_word = head_hit_word | head_word[c];' stuck at 0 [...]
             note: survivor 25 (all): rtl/burst_tracker.sv:183: g_tracker[3].u_burst_tracker.stale_completion is never reset
 
 That is 27 of 30 (90%) and 20 of 20 in control logic, with lines at 99.84%
-(1,268 of 1,270) and branches at 99.09% (437 of 441). The synchronizer
+(1,269 of 1,271) and branches at 99.09% (437 of 441). The synchronizer
 mutant of the earlier draw is not drawn this time. ``make mutant-proofs``
 keeps its proof and now names it former mutant 6, and the tracker's
 ``stale_completion`` mutant is number 25 of this draw.
+
+``make mutant-proofs`` on ``562860f``, on one thread beside a flow run::
+
+    mutant 1          tracker  read_pending             proved          expected proved          269 s
+    mutant 25         tracker  stale_completion         proved          expected proved          358 s
+    reachable mutant  tracker  free_count               counterexample  expected counterexample  4 s
+    former mutant 6   fifo     read_pointer_sync        proved          expected proved          25 s
+    reachable mutant  fifo     read_lap                 counterexample  expected counterexample  33 s
+    mutant 15         lists    head_hit_word            counterexample  expected counterexample  2 s
+    mutant 15         lists    head_hit_word_one_hot    proved          expected proved          2 s
+    control mutant    lists    head_hit_word_chain_0    counterexample  expected counterexample  3 s
+    former mutant 30  core     hit_write_state          counterexample  expected counterexample  8 s
+    former mutant 30  core     hit_write_state_one_hot  proved          expected proved          8 s
+    control mutant    core     hit_write_state_stuck_1  counterexample  expected counterexample  7 s
+    PASS: every check ended as expected

@@ -218,10 +218,13 @@ build                                          floorplan print     cells/core
 tie cells shared at the SRAMs, word from the   52.9%               52.91%
 staging register
 the same with refills kept off a queue of two  52.9%               52.8%
+the same, that limit only while slot A holds   --                  52.9%
+an operation (``562860f``)
 =============================================  ==================  =============
 
 The SRAM tie cells fell from 1,856 to 292 (100 tiehi, 192 tielo), and the
-flops from 9,328 to 9,214. ``make check-floorplan`` on the build of the
-present RTL passes every item, the starting utilization at 52.8%. Its
-placement reads -0.90 ns (TNS -249.5 ns, ``make placed-timing``), at the C5
-write counts as before.
+flops from 9,328 to 9,214. ``make check-floorplan`` on the build of
+``562860f`` passes every item, the starting utilization at 52.9%. Its
+placement reads -1.38 ns (TNS -49.7 ns, ``make placed-timing``), at the
+scheduler's S2 credits, where that of ``828eafe`` read -0.90 ns (TNS -249.5
+ns) at the C5 write counts.

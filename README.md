@@ -24,7 +24,7 @@ operation (three otherwise), so that slot A seldom waits on a bank that
 carries more than its share of the traffic (record Event rate with one hot
 bank, `make hot-bank`), and a register write takes its word
 from the register block's staging word at C4. With the SRAMs' tie cells
-shared and those two registers gone, the starting utilization is 52.8%, inside
+shared and those two registers gone, the starting utilization is 52.9%, inside
 52% +- 1 (record Refill candidates and area). Each shared tie net of an SRAM
 gets an antenna diode, for the project's stricter antenna deck (`make
 antenna-strict`), which failed on two tie nets of bank 2 in the previous
@@ -70,7 +70,7 @@ and bench of `d11d724`.
 | refill wait (plan, Refills) | no chain goes twice from a bank while another waits on it | met on 12 runs of rotation traffic at 7.8 and 7.5 ns, longest wait 477 cycles (`make refill-bound`) | -- | -- |
 | bench runs, coverage, mutants caught | all, 90%, 85% | 16 of 16, lines 99.84% and branches 99.10%, 26 of 30 and 20 of 20 (`make mutants`) | 16 of 16 | 16 of 16 |
 | die, 4:3 | 3,654,000 to 3,654,130 um2 | 2,207.04 x 1,655.64 um | unchanged | unchanged |
-| starting utilization | 52% +- 1 | 52.8% on the present RTL and flow (`make check-floorplan`); 53.4% on `d11d724` | -- | -- |
+| starting utilization | 52% +- 1 | 52.9% on the present RTL and flow (`make check-floorplan`); 53.4% on `d11d724` | -- | -- |
 | static IR drop | 3% (36 mV) per rail | 0.23% (VDD 2.70 mV, VSS 2.11 mV) at 81.0 mW | 0.23% (VDD 2.81 mV, VSS 2.20 mV) at 83.9 mW | 0.23% (VDD 2.81 mV, VSS 2.20 mV) at 84.0 mW |
 | insertion delay, slow corner | at most 3.0 ns | `core_clk` 2.446 ns (2.568 ns derated), `link_clk` 1.464 ns (`make insertion-delay`) | 2.446 ns and 1.464 ns (`make insertion-delay-eco`) | 2.446 ns and 1.464 ns (`make insertion-delay-pause`) |
 | clock slew, typical corner | at most 150 ps | within the limit (sign-off's clocks check) | within the limit | within the limit |
@@ -125,7 +125,7 @@ the late freeze select and second closure stage).
 |---|---|---|
 | one-bank bulk list | 372 bursts in 746 cycles on the present RTL and on `d11d724` (744 on `5d44cf2`) | the per-bank retry pointers; the bench's bar is 48% |
 | views of the revisions of `d11d724` | `make views`, `make views-eco` and `make views-pause` wrote every view and each read back on the databases of runs `full`, `eco` and `pause`; the port-pause LEF is byte for byte the 7.5 ns revision's | hand-off views are not part of sign-off |
-| placed WNS, in `signoff/pending` | -0.90 ns (TNS -249.5 ns) against about -0.39 ns on the present RTL (`make placed-timing`); -0.89 ns on `d11d724` | logic-bound paths at the C5 write counts, while routed setup was met on `d11d724` (+0.249 ns in run `full`) |
+| placed WNS, in `signoff/pending` | -1.38 ns (TNS -49.7 ns) against about -0.39 ns on the present RTL (`make placed-timing`); -0.89 ns on `d11d724` | logic-bound paths (the scheduler's S2 credits), while routed setup was met on `d11d724` (+0.249 ns in run `full`) |
 | mutant 15 | 27 of 30 caught on the present RTL (`make mutants`) | equal to the original only under the one-hot hit vector that `ready_lists` asserts, which no proof holds (record Mutants) |
 | coverage of the refill link into an installed head | lines 99.84%, branches 99.10% | no bench run appends to a tail that slot B installs in the same cycle (`ready_lists`, `refill_link`) |
 | global-route correlation | -0.269 ns estimated against +0.194 ns extracted on the released base (`grt_correlation`) | guides longer than the routed wires; not remeasured on the repaired RTL |
