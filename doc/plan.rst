@@ -1219,10 +1219,10 @@ We count the base's standard cells by LEF class: every instance of a master
 of class CORE. Fill and decap cells (CORE SPACER), antenna diodes (CORE
 ANTENNACELL) and the twelve SRAMs (BLOCK) are left out, and the kit has no
 tap cells. The count below is the one that ``make eco`` prints at its start
-on the signed-off base, the closed database of the RTL of ``d11d724`` (sign-off
-run ``full``): 79,781 of its 206,879 instances, the rest being fill,
-diodes and the SRAMs. The closure stage that made that database added delay
-cells and buffers to the 79,663 standard cells of the flow's routed database;
+on the closed base of the RTL of ``562860f`` (sign-off run ``full``): 78,460
+of its 205,065 instances, the rest being fill, diodes and the SRAMs. The
+closure stage that made that database added delay cells and buffers to the
+78,329 standard cells of the flow's routed database;
 the ECO rounds start from the closed database, so its count is the base. The
 goal below is renewed from that line whenever the base is rebuilt with another
 flow or RTL.
@@ -1230,12 +1230,12 @@ flow or RTL.
 ====================================  ==========
 figure                                value
 ====================================  ==========
-standard cells of the base            79,781
-4% of them                            3,191
+standard cells of the base            78,460
+4% of them                            3,138
 ====================================  ==========
 
 The ECO level's goal ``eco_changed_pct`` is 100 x (``cells_added`` +
-``cells_resized`` + ``cells_moved``) / 79,781, at most 4. New delay cells,
+``cells_resized`` + ``cells_moved``) / 78,460, at most 4. New delay cells,
 buffers and diodes count as added, and a resized cell that moves counts
 twice.
 

@@ -149,6 +149,10 @@ global_route -start_incremental -congestion_iterations 15 -allow_congestion
 proc clock_buffer {inst} {
     return [expr {$inst ne "NULL" && [string match sg13g2_buf_* [[$inst getMaster] getName]]}]
 }
+proc pin_arrival {iterm} {
+    set pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == [[$iterm getMTerm] getName]"]
+    return [get_property $pin arrival_max_rise]
+}
 set port_inputs {}
 foreach port [all_inputs -no_clocks] {
     if {[get_name $port] ni {scan_en test_mode core_rst_n link_rst_n}} { lappend port_inputs $port }
@@ -200,6 +204,77 @@ dict for {clock entries} $arrivals {
             [expr {$arrival - $mean}] $mean [$leaf getName] [$lower_net getName] [$upper_net getName]]
     }
     puts "ECO port skew: $clock, [llength $entries] port registers, $moved clock buffers moved up"
+
+    # Early gates
+    # A clock gate whose port registers come more than ECO_PORT_SKEW_AIM ns before the mean takes its clock from
+    # a later buffer of the ungated tree, the one nearest the gate whose arrival is within 0.15 ns of what the gate
+    # needs and whose net has room for one more load. On the build of 562860f the tree step had put six of port
+    # 0's FIFO entry gates onto link_clk's port buffer, ahead of the tree's 0.83 ns root, and sign-off read 0.794
+    # ns of port skew at their registers (record Rebuild on the refill queue limit).
+    set ungated {}
+    set pending [list [[[ord::get_db_block] findBTerm $clock] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal] || ![clock_buffer [$load getInst]]} continue
+            set output [[[$load getInst] findITerm X] getNet]
+            if {$output eq "NULL"} continue
+            lappend ungated [$load getInst]
+            lappend pending $output
+        }
+    }
+    set moved_gates {}
+    set retapped 0
+    foreach entry [lsort -real -increasing -index 0 $entries] {
+        lassign $entry arrival pin_name iterm
+        if {$mean - $arrival <= $::env(ECO_PORT_SKEW_AIM)} break
+        set driver [[$iterm getNet] getFirstOutput]
+        while {$driver ne "NULL" && [clock_buffer [$driver getInst]]} {
+            set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+        }
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "sg13g2_slgcp_1"} continue
+        set gate [$driver getInst]
+        if {[dict exists $moved_gates [$gate getName]]} continue
+        dict set moved_gates [$gate getName] 1
+        set gate_clock [$gate findITerm CLK]
+        set gate_arrival [pin_arrival $gate_clock]
+        set want [expr {$gate_arrival + $mean - $arrival}]
+        lassign [$gate_clock getAvgXY] found gate_x gate_y
+        set best ""
+        foreach tap $ungated {
+            set output [[$tap findITerm X] getNet]
+            if {$output eq [$gate_clock getNet]} continue
+            set loads 0
+            foreach load [$output getITerms] { if {[$load isInputSignal]} { incr loads } }
+            if {$loads >= 8} continue
+            set tap_arrival [pin_arrival [$tap findITerm X]]
+            if {abs($tap_arrival - $want) > 0.15} continue
+            lassign [$tap getLocation] x y
+            set reach [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+            if {$best eq "" || $reach < $best_reach} {
+                set best $tap
+                set best_reach $reach
+                set best_arrival $tap_arrival
+            }
+        }
+        if {$best eq ""} {
+            puts [format "ECO port skew: %s %.3f ns before the mean, no tap near %.3f ns for %s" $pin_name \
+                [expr {$mean - $arrival}] $want [$gate getName]]
+            continue
+        }
+        set old_net [$gate_clock getNet]
+        set new_net [[$best findITerm X] getNet]
+        $gate_clock disconnect
+        $gate_clock connect $new_net
+        dict set skew_nets [$old_net getName] $old_net
+        dict set skew_nets [$new_net getName] $new_net
+        incr retapped
+        puts [format "ECO port skew: %s %.3f ns before the mean of %.3f ns; %s moved from %s to %s (%.3f ns, %.0f um)" \
+            $pin_name [expr {$mean - $arrival}] $mean [$gate getName] [$old_net getName] [$new_net getName] \
+            $best_arrival [expr {$best_reach / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+    }
+    puts "ECO port skew: $clock, $retapped early gates given a later tap"
 }
 
 # Parasitics of the nets that the repairs change

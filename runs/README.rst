@@ -578,6 +578,16 @@ does not apply. Each name links to its record in this folder.
      - 0
      - 1,424,200
      - SIGNOFF PASS (30 passed); patch of 94 cells, ECO stage 14 added; 0.126% changed against the 7.5 ns revision's 79,905 cells; IR drop 0.23% at 84.0 mW; own checks pass but antenna-strict (the same two gates, also on the closed base); eco and pause were signed off again with the goals' divisors renewed to this build's counts
+   * - full (562860f)
+     - RTL and flow of 562860f; make final and make close at 8 threads
+     - base sign-off with --record (rows not kept)
+     - +0.142994
+     - 0
+     - +0.014941
+     - 0
+     - 0
+     - 1,406,680
+     - SIGNOFF FAIL (28 passed): clocks, link_clk port skew 0.794 ns at port 0's FIFO entries, whose gates the tree step put on the port buffer; every other check passed, DRC in 2,528 s; IR drop 0.20% at 80.9 mW; make antenna-strict passes on this closed base (record `Rebuild on the refill queue limit <rebuild_queue_limit.rst>`_)
 
 Release 1.0
 -----------

@@ -5,7 +5,7 @@ controller. It takes ERDY, NRDY and ACK headers from the four root ports on
 `link_clk` (8.0 ns), keeps the flow-control state of 2,048 endpoint contexts in
 eight SRAM banks, tracks the bursts in flight in one SRAM per port, and issues
 one burst command per `core_clk` cycle to the transfer engine. The block is
-built flat in IHP SG13G2 with 12 SRAMs and about 80,000 standard cells.
+built flat in IHP SG13G2 with 12 SRAMs and about 78,000 standard cells.
 
 The base closes `core_clk` at 7.8 ns, and a timing ECO on its routed database
 closes 7.5 ns. A third revision, port pause, is a functional ECO on the 7.5 ns
@@ -30,11 +30,18 @@ gets an antenna diode, for the project's stricter antenna deck (`make
 antenna-strict`), which failed on two tie nets of bank 2 in the previous
 build.
 
-The present RTL and flow are not laid out yet at every level. The layout
-figures below are from the build of `d11d724`, whose three revisions each
-printed SIGNOFF PASS (record Rebuild on the per-bank retry RTL). The design is
-not signed off as a whole: the placed WNS stays in `signoff/pending`, and
-`make antenna-strict` failed on all three databases of that build.
+The present RTL and flow (`562860f`) were laid out to the closed base at 8
+threads (record Rebuild on the refill queue limit). Sign-off run `full` on it
+passed every check but `clocks`: the port-register skew of `link_clk` read
+0.794 ns against 0.5 ns, at port 0's FIFO entries, whose clock gates the tree
+step had put ahead of the tree's root. The closure stage now also gives such
+early gates a later tap of the ungated tree. That closure run had not ended
+when these figures were written, so the base of the present RTL is not signed
+off, and its 7.5 ns and port-pause revisions are not built. `make
+antenna-strict` passes on that closed base. The layout figures in the table
+below are from the build of `d11d724`, whose three revisions each printed
+SIGNOFF PASS (record Rebuild on the per-bank retry RTL). The design is not
+signed off as a whole.
 
 ![The closed base of run full, the RTL of d11d724: the twelve SRAMs, standard-cell density in 40 um squares and the pins on each edge (make readme-picture)](runs/layout_final.png)
 
@@ -129,7 +136,8 @@ the late freeze select and second closure stage).
 | mutant 15 | 27 of 30 caught on the present RTL (`make mutants`) | equal to the original only under the one-hot hit vector that `ready_lists` asserts, which no proof holds (record Mutants) |
 | coverage of the refill link into an installed head | lines 99.84%, branches 99.10% | no bench run appends to a tail that slot B installs in the same cycle (`ready_lists`, `refill_link`) |
 | global-route correlation | -0.269 ns estimated against +0.194 ns extracted on the released base (`grt_correlation`) | guides longer than the routed wires; not remeasured on the repaired RTL |
-| strict antenna deck (`make antenna-strict`), failed | 2 gates at a metal ratio of 222 on Metal3 inside bank 2's SRAM on the 7.5 ns database, over the allowed 220; 10 more at 200 to 202 (record Rebuild on the per-bank retry RTL); the same two gates read 222 on the closed base's and the port-pause revision's databases, so the base's route made them | the nets from the SRAM's pins at x 392 to 396 um; no diode was added for them in this build, and the kit's deck in sign-off passes |
+| base of the present RTL, sign-off `clocks` | `link_clk` port skew 0.794 ns against 0.5 ns (run `full`, slow corner; 0.590 ns typical), every other check passed (setup +0.143 ns, hold +0.015 ns, DRC clean); `make insertion-delay` agrees (0.821 ns) | the tree step balances gates against the 85 free `link_clk` registers and put six of port 0's entry gates on the port buffer; the closure stage's early-gate step (this commit) is not yet measured |
+| 7.5 ns and port-pause revisions of the present RTL | not built | the base is not closed yet; the revisions of `d11d724` were signed off, with `make antenna-strict` failing on two tie nets of bank 2, which the shared tie nets' diodes now cover (passes on the present closed base) |
 | RTL check of every level | 22 compare points on random cycles on the released levels (`rtl_points`) | registers without reset that only load zero (record Undecided points of the RTL check) |
 
 ## Folders
