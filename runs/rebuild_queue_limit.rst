@@ -77,11 +77,26 @@ needs and with room for a load. A dry run of that step on the closed database
     ECO port skew: g_port[0].u_intake_fifo.g_entry[4].entry_word[20]$_DFF_P_/CLK 0.862 ns before the mean of 1.822 ns; g_port\[0\].u_intake_fifo.g_entry\[4\].u_gate.u_cell moved from clock_gate_net_9_0 to clock_leaf_net_260 (1.417 ns, 257 um)
     ECO port skew: link_clk, 6 early gates given a later tap
 
-``make close`` with that step was started again from the same routed base.
-It had not ended when this record was written, so the base of ``562860f`` is
-not signed off. Aiming the tree step at the port registers' mean, rather than
-at the free registers', would avoid the early gates in the first place, and
-was not tried.
+``make close`` with that step (``b64b7e2``) ran again from the same routed
+base, made the same repairs (0.52% changed), and moved the six gates as in the
+dry run, five of them onto ``clock_leaf_net_262``. ``make insertion-delay`` on
+the new closed database::
+
+    FAIL slow link_clk: 768 port registers, mean arrival 1.905 ns, furthest 0.732 ns from it (g_port[1].u_intake_fifo.credit$_DFF_PN0_/CLK), limit 0.500 ns
+    FAIL typ link_clk: 768 port registers, mean arrival 1.305 ns, furthest 0.505 ns from it (g_port[1].u_intake_fifo.credit$_DFF_PN0_/CLK), limit 0.500 ns
+    ok   fast link_clk: 768 port registers, mean arrival 0.940 ns, furthest 0.358 ns from it (g_port[1].u_intake_fifo.credit$_DFF_PN0_/CLK), limit 0.500 ns
+
+Port 0's entries now come 0.86 ns later and land a little past the old mean,
+which rises from 1.737 to 1.905 ns. The earliest port registers are now the
+ungated ones, such as port 1's ``credit`` flag at 1.17 ns, which hang on
+leaves of the tree's first levels, and the step moves gates only. So the
+base of ``562860f`` is still not signed off on ``link_clk`` port skew. The
+cause is in the tree step, which aims every gate at the mean of the 85 free
+``link_clk`` registers (1.011 ns) while 736 of the 768 port registers sit
+behind the 32 entry gates. The next attempt should aim the tree step's gates
+and free leaves of ``link_clk`` at one target, the mean of its port registers,
+and let the closure stage delay early free registers as well as early gates.
+Neither was run in this session.
 
 The project's stricter antenna deck passes on the closed base (``make
 antenna-strict`` with its GDS): 24 markers on 6 gates, every metal ratio at

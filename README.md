@@ -35,9 +35,11 @@ threads (record Rebuild on the refill queue limit). Sign-off run `full` on it
 passed every check but `clocks`: the port-register skew of `link_clk` read
 0.794 ns against 0.5 ns, at port 0's FIFO entries, whose clock gates the tree
 step had put ahead of the tree's root. The closure stage now also gives such
-early gates a later tap of the ungated tree. That closure run had not ended
-when these figures were written, so the base of the present RTL is not signed
-off, and its 7.5 ns and port-pause revisions are not built. `make
+early gates a later tap of the ungated tree (`b64b7e2`). Run again, it moved
+those gates, and `make insertion-delay` then read 0.732 ns at the slow corner,
+now at port 1's ungated `credit` flag, which comes early against the new mean.
+The base of the present RTL is therefore not signed off, and its 7.5 ns and
+port-pause revisions are not built. `make
 antenna-strict` passes on that closed base. The layout figures in the table
 below are from the build of `d11d724`, whose three revisions each printed
 SIGNOFF PASS (record Rebuild on the per-bank retry RTL). The design is not
@@ -136,7 +138,7 @@ the late freeze select and second closure stage).
 | mutant 15 | 27 of 30 caught on the present RTL (`make mutants`) | equal to the original only under the one-hot hit vector that `ready_lists` asserts, which no proof holds (record Mutants) |
 | coverage of the refill link into an installed head | lines 99.84%, branches 99.10% | no bench run appends to a tail that slot B installs in the same cycle (`ready_lists`, `refill_link`) |
 | global-route correlation | -0.269 ns estimated against +0.194 ns extracted on the released base (`grt_correlation`) | guides longer than the routed wires; not remeasured on the repaired RTL |
-| base of the present RTL, sign-off `clocks` | `link_clk` port skew 0.794 ns against 0.5 ns (run `full`, slow corner; 0.590 ns typical), every other check passed (setup +0.143 ns, hold +0.015 ns, DRC clean); `make insertion-delay` agrees (0.821 ns) | the tree step balances gates against the 85 free `link_clk` registers and put six of port 0's entry gates on the port buffer; the closure stage's early-gate step (this commit) is not yet measured |
+| base of the present RTL, sign-off `clocks` | `link_clk` port skew 0.794 ns against 0.5 ns (run `full`, slow corner; 0.590 ns typical), every other check passed (setup +0.143 ns, hold +0.015 ns, DRC clean); `make insertion-delay` agrees (0.821 ns) | the tree step balances gates against the 85 free `link_clk` registers and put six of port 0's entry gates on the port buffer; with the closure stage's early-gate step, `make insertion-delay` reads 0.732 ns, at port 1's ungated `credit` flag; the tree step aims gates at the free registers' mean while 736 of the 768 port registers sit behind entry gates |
 | 7.5 ns and port-pause revisions of the present RTL | not built | the base is not closed yet; the revisions of `d11d724` were signed off, with `make antenna-strict` failing on two tie nets of bank 2, which the shared tie nets' diodes now cover (passes on the present closed base) |
 | RTL check of every level | 22 compare points on random cycles on the released levels (`rtl_points`) | registers without reset that only load zero (record Undecided points of the RTL check) |
 
