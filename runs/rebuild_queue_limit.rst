@@ -86,6 +86,15 @@ the new closed database::
     FAIL typ link_clk: 768 port registers, mean arrival 1.305 ns, furthest 0.505 ns from it (g_port[1].u_intake_fifo.credit$_DFF_PN0_/CLK), limit 0.500 ns
     ok   fast link_clk: 768 port registers, mean arrival 0.940 ns, furthest 0.358 ns from it (g_port[1].u_intake_fifo.credit$_DFF_PN0_/CLK), limit 0.500 ns
 
+Sign-off on that database (run ``full`` again, ``-j 8``) read the same in
+``clocks``, at the slow corner only, with 23 registers over where the first
+run had 262; the typical corner now passes::
+
+    fail port_skew/func/slow_1p08V_125C/link_clk: 0.69418 ns (at most 0.5), g_port[1].u_intake_fifo.credit$_DFF_PN0_/CLK at 1.173, mean 1.867; 23 of 768 port registers over
+
+``make antenna-strict`` passes on this closed base as well (24 markers on 6
+gates, every metal ratio at most 220).
+
 Port 0's entries now come 0.86 ns later and land a little past the old mean,
 which rises from 1.737 to 1.905 ns. The earliest port registers are now the
 ungated ones, such as port 1's ``credit`` flag at 1.17 ns, which hang on

@@ -37,7 +37,9 @@ passed every check but `clocks`: the port-register skew of `link_clk` read
 step had put ahead of the tree's root. The closure stage now also gives such
 early gates a later tap of the ungated tree (`b64b7e2`). Run again, it moved
 those gates, and `make insertion-delay` then read 0.732 ns at the slow corner,
-now at port 1's ungated `credit` flag, which comes early against the new mean.
+now at port 1's ungated `credit` flag, which comes early against the new mean;
+sign-off read 0.694 ns there at the slow corner (23 of 768 port registers
+over, the typical corner now within the limit).
 The base of the present RTL is therefore not signed off, and its 7.5 ns and
 port-pause revisions are not built. `make
 antenna-strict` passes on that closed base. The layout figures in the table
