@@ -86,7 +86,9 @@ the new closed database::
     FAIL typ link_clk: 768 port registers, mean arrival 1.305 ns, furthest 0.505 ns from it (g_port[1].u_intake_fifo.credit$_DFF_PN0_/CLK), limit 0.500 ns
     ok   fast link_clk: 768 port registers, mean arrival 0.940 ns, furthest 0.358 ns from it (g_port[1].u_intake_fifo.credit$_DFF_PN0_/CLK), limit 0.500 ns
 
-Sign-off on that database (run ``full`` again, ``-j 8``) read the same in
+Sign-off on that database (run ``full`` again, ``-j 8``, rows not kept)
+printed SIGNOFF FAIL (28 passed), setup +0.150 ns, hold +0.015 ns, DRC clean in
+2,864 s, and read the same in
 ``clocks``, at the slow corner only, with 23 registers over where the first
 run had 262; the typical corner now passes::
 
