@@ -348,9 +348,11 @@ RCX_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 export ECO_SLEW_MARGIN ?= 20
 export ECO_SETUP_MARGIN ?= 0.05
 # Port registers later than their mean clock arrival by more than ECO_PORT_SKEW_AIM ns get their clock buffer one level
-# up the tree, and a clock gate whose port registers are that much early a later tap (eco/close.tcl): 0.35 ns, 0.15 ns
-# inside sign-off's 0.5 ns, in the base's closure stage, and none in the 7.5 ns revision, whose clock tree is frozen
+# up the tree, a clock gate whose port registers are that much early a later tap, and an early port register with no
+# gate above it a delay buffer for each ECO_PORT_DELAY_STAGE ns (eco/close.tcl): 0.35 ns, 0.15 ns inside sign-off's
+# 0.5 ns, in the base's closure stage, and none in the 7.5 ns revision, whose clock tree is frozen
 export ECO_PORT_SKEW_AIM ?= none
+export ECO_PORT_DELAY_STAGE ?= 0.12
 export ECO_SETUP_TNS_PERCENT ?= 100
 # 1: the stage's incremental route starts from the guides of a fresh global route of the start (eco/fresh_guides.tcl),
 # since the closed database's guides no longer match the cells that its closure stage moved; make close, on the

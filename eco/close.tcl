@@ -153,23 +153,16 @@ proc pin_arrival {iterm} {
     set pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == [[$iterm getMTerm] getName]"]
     return [get_property $pin arrival_max_rise]
 }
-set port_inputs {}
-foreach port [all_inputs -no_clocks] {
-    if {[get_name $port] ni {scan_en test_mode core_rst_n link_rst_n}} { lappend port_inputs $port }
-}
-set port_registers [concat [get_fanout -from $port_inputs -flat -endpoints_only -only_cells -trace_arcs enabled] \
-    [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells -trace_arcs enabled]]
+source $project/flow/port_registers.tcl
 set arrivals [dict create core_clk {} link_clk {}]
-foreach inst $port_registers {
-    set clock_pin [get_pins -quiet -of_objects $inst -filter "is_register_clock == 1"]
-    if {[llength $clock_pin] != 1} continue
-    set clocks [get_property $clock_pin clocks]
-    if {[llength $clocks] != 1} continue
-    set vertex [lindex [$clock_pin vertices] 0]
-    set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
-    if {$path eq "NULL"} continue
-    dict lappend arrivals [get_name [lindex $clocks 0]] \
-        [list [expr {[$path arrival] * 1e9}] [get_full_name $clock_pin] [sta::sta_to_db_pin $clock_pin]]
+dict for {clock names} [port_register_clock_pins] {
+    foreach name $names {
+        set clock_pin [get_pins $name]
+        set vertex [lindex [$clock_pin vertices] 0]
+        set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+        if {$path eq "NULL"} continue
+        dict lappend arrivals $clock [list [expr {[$path arrival] * 1e9}] $name [sta::sta_to_db_pin $clock_pin]]
+    }
 }
 set skew_nets {}
 set moved_leaves {}
@@ -225,6 +218,7 @@ dict for {clock entries} $arrivals {
         }
     }
     set moved_gates {}
+    set early_free [dict create]
     set retapped 0
     foreach entry [lsort -real -increasing -index 0 $entries] {
         lassign $entry arrival pin_name iterm
@@ -233,7 +227,11 @@ dict for {clock entries} $arrivals {
         while {$driver ne "NULL" && [clock_buffer [$driver getInst]]} {
             set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
         }
-        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "sg13g2_slgcp_1"} continue
+        if {$driver eq "NULL"} {
+            dict lappend early_free [[$iterm getNet] getName] [list $pin_name $iterm [expr {$mean - $arrival}]]
+            continue
+        }
+        if {[[[$driver getInst] getMaster] getName] ne "sg13g2_slgcp_1"} continue
         set gate [$driver getInst]
         if {[dict exists $moved_gates [$gate getName]]} continue
         dict set moved_gates [$gate getName] 1
@@ -275,6 +273,35 @@ dict for {clock entries} $arrivals {
             $best_arrival [expr {$best_reach / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
     }
     puts "ECO port skew: $clock, $retapped early gates given a later tap"
+
+    # Early free registers
+    # A port register with no gate above it that comes more than ECO_PORT_SKEW_AIM ns before the mean gets a chain
+    # of CTS_PORT_DELAY_BUFFER cells in front of it, one for each ECO_PORT_DELAY_STAGE ns that it is early, shared by
+    # the early free port registers of its net. The tree step gives such registers their chains against its
+    # placement estimate (flow/cts_post.tcl); this step follows the extracted arrivals.
+    set delay_cells 0
+    dict for {net_name group} $early_free {
+        set early [expr {[tcl::mathop::+ {*}[lmap entry $group { lindex $entry 2 }]] / double([llength $group])}]
+        set cells [expr {max(1, round($early / $::env(ECO_PORT_DELAY_STAGE)))}]
+        set xs {}
+        set ys {}
+        foreach entry $group {
+            lassign [[lindex $entry 1] getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set location [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}] \
+            [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]]
+        set loads [get_pins [lmap entry $group { lindex $entry 0 }]]
+        for {set cell 0} {$cell < $cells} {incr cell} {
+            set name eco_port_delay_[incr delay_cells]
+            insert_buffer -buffer_cell $::env(CTS_PORT_DELAY_BUFFER) -load_pins $loads -buffer_name $name \
+                -net_name ${name}_net -location $location
+        }
+        puts [format "ECO port skew: %d free port registers of %s %.3f ns before the mean of %.3f ns, %d cells in front" \
+            [llength $group] $net_name $early $mean $cells]
+    }
+    puts "ECO port skew: $clock, $delay_cells delay cells in front of early free port registers"
 }
 
 # Parasitics of the nets that the repairs change

@@ -125,9 +125,16 @@ export CTS_GATE_CLUSTER_SIZE = 4
 export CTS_GATE_CLUSTER_DIAMETER = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_post.tcl
-# A gate whose registers miss the free registers' mean arrival by more than 0.1 ns moves to a better tap. It hangs
-# on the tap's net within 100 um, and further away through a buffer every SRAM_CLOCK_SPACING um.
+# A gate whose registers miss their clock's target by more than 0.1 ns moves to a better tap. It hangs on the tap's
+# net within 100 um, and further away through a buffer every SRAM_CLOCK_SPACING um. The target is the free registers'
+# mean arrival, and for link_clk, whose port registers sit behind the FIFO entry gates but for 32, the mean arrival of
+# its port registers; a port register of link_clk that is still more than 0.1 ns early then gets a chain of delay
+# buffers in front of it or its gate, starting at 0.1 ns a cell (flow/cts_post.tcl).
 export CTS_GATE_TOLERANCE = 0.1
+export CTS_PORT_TARGET_CLOCKS = link_clk
+export CTS_PORT_DELAY_BUFFER = sg13g2_buf_2
+export CTS_PORT_DELAY_STAGE = 0.1
+export PORT_REGISTERS_TCL = $(PROJECT_ROOT)/flow/port_registers.tcl
 export CTS_GATE_WEIGHT = 1000
 export CTS_GATE_DIRECT_REACH = 100
 export CTS_LOCAL_BUFFER = sg13g2_buf_8

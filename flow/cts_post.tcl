@@ -1,13 +1,14 @@
-# After the tree: delay buffers out, gates hung by target latency, far sinks and wide nets buffered, then the repair
+# After the tree: delay buffers out, gates hung by target latency, far sinks and wide nets buffered, early port
+# registers delayed, then the repair
 # Without its delay buffers, each gated subtree comes later than the free registers by the gate and the subtree below
-# it. Each gate whose registers miss the free registers' mean arrival by more than CTS_GATE_TOLERANCE ns is taken off
-# the gates' tree and fed from the tree buffer whose latency brings its registers nearest that mean: on the buffer's
-# net within CTS_GATE_DIRECT_REACH um, else through a buffer every SRAM_CLOCK_SPACING um. A tap is scored by its
+# it. Each gate whose registers miss the clock's target by more than CTS_GATE_TOLERANCE ns is taken off the gates'
+# tree and fed from the tree buffer whose latency brings its registers nearest the target: on the buffer's net
+# within CTS_GATE_DIRECT_REACH um, else through a buffer every SRAM_CLOCK_SPACING um. A tap is scored by its
 # distance plus CTS_GATE_WEIGHT um for each ns that the estimate misses, and taken when it gains half the tolerance:
 # with the whole tolerance as the bar, the take gate (0.201 ns late, best tap 0.104 ns early) and both advance gates
 # stayed late, and the paths that they launch failed setup by up to 0.92 ns (the record Base route with shared tie
-# cells).
-
+# cells). The target is the mean arrival of the clock's free registers, or for the clocks in CTS_PORT_TARGET_CLOCKS
+# the mean arrival of its port registers, as sign-off's port skew asks.
 set block [ord::get_db_block]
 set ::dbu [$block getDbUnitsPerMicron]
 set tolerance $::env(CTS_GATE_TOLERANCE)
@@ -16,6 +17,9 @@ set spacing $::env(SRAM_CLOCK_SPACING)
 set direct_reach $::env(CTS_GATE_DIRECT_REACH)
 set stage_delay $::env(SRAM_CLOCK_STAGE_DELAY)
 set buffer_master [[ord::get_db] findMaster $::env(CTS_LOCAL_BUFFER)]
+set port_clocks $::env(CTS_PORT_TARGET_CLOCKS)
+source $::env(PORT_REGISTERS_TCL)
+set ::port_pins [port_register_clock_pins]
 estimate_parasitics -placement
 report_clock_latency -scenes slow
 
@@ -63,6 +67,11 @@ proc below {net} {
 
 proc arrival {iterm} {
     return [get_property [get_pins [$iterm getName /]] arrival_max_rise]
+}
+
+# Mean arrival of a clock's port registers
+proc port_mean {clock_name} {
+    return [mean [lmap name [dict get $::port_pins $clock_name] { get_property [get_pins $name] arrival_max_rise }]]
 }
 
 proc mean {values} {
@@ -137,6 +146,11 @@ foreach clock_name {core_clk link_clk} {
     set target [mean [lmap iterm $free_registers { arrival $iterm }]]
     puts [format "Clock gates: %s free registers %d, mean arrival %.3f ns, %d gates" $clock_name \
         [llength $free_registers] $target [llength $gates]]
+    if {$clock_name in $port_clocks} {
+        set target [port_mean $clock_name]
+        puts [format "Clock gates: %s target the mean arrival of its %d port registers, %.3f ns" $clock_name \
+            [llength [dict get $::port_pins $clock_name]] $target]
+    }
     set taps [lmap buffer $buffers { list [$buffer getName] [get_property [get_pins [$buffer getName]/X] arrival_max_rise] }]
 
     foreach gate $gates {
@@ -315,6 +329,126 @@ foreach clock_name {core_clk link_clk} {
         }
         puts [format "Clock fanout: %s drove %d loads, now %d buffers" [$net getName] [llength $loads] $groups]
     }
+}
+
+# Early port registers
+# On a clock of CTS_PORT_TARGET_CLOCKS, a port register that comes more than CTS_GATE_TOLERANCE ns before the mean
+# arrival of the clock's port registers gets a chain of CTS_PORT_DELAY_BUFFER cells in front of it: in front of its
+# clock gate where it has one, else in front of the register, one chain for the gates or the registers of one net.
+# The gate step above hangs gates on the ungated tree only, and the 32 ungated port registers of link_clk (the credit
+# flags among them) hang on leaves that come about 0.7 ns before its 736 FIFO entry registers
+# behind their 32 gates. A chain starts at CTS_PORT_DELAY_STAGE ns a cell and is sized again, up to twice, from the
+# delay that its cells gave.
+set ::delay_master [[ord::get_db] findMaster $::env(CTS_PORT_DELAY_BUFFER)]
+set stage_guess $::env(CTS_PORT_DELAY_STAGE)
+
+# The pin that a chain goes in front of: the clock gate above a register, through buffers, or the register itself
+proc clock_anchor {iterm} {
+    set driver [[$iterm getNet] getFirstOutput]
+    while {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
+        set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    if {$driver ne "NULL" && [is_gate [$driver getInst]]} { return [[$driver getInst] findITerm CLK] }
+    return $iterm
+}
+
+proc chain_build {index} {
+    set block [ord::get_db_block]
+    set chain [dict get $::chains $index]
+    set driver_net [dict get $chain net]
+    for {set stage 0} {$stage < [dict get $chain stages]} {incr stage} {
+        set buffer [odb::dbInst_create $block $::delay_master "clock_port_delay_${index}_$stage"]
+        set output [odb::dbNet_create $block "clock_port_delay_net_${index}_$stage"]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $driver_net
+        [$buffer findITerm X] connect $output
+        $buffer setLocation [dict get $chain x] [dict get $chain y]
+        $buffer setPlacementStatus PLACED
+        set driver_net $output
+    }
+    foreach anchor [dict get $chain anchors] {
+        $anchor disconnect
+        $anchor connect $driver_net
+    }
+}
+
+proc chain_remove {index} {
+    set block [ord::get_db_block]
+    set chain [dict get $::chains $index]
+    foreach anchor [dict get $chain anchors] {
+        $anchor disconnect
+        $anchor connect [dict get $chain net]
+    }
+    for {set stage 0} {$stage < [dict get $chain stages]} {incr stage} {
+        odb::dbInst_destroy [$block findInst "clock_port_delay_${index}_$stage"]
+        odb::dbNet_destroy [$block findNet "clock_port_delay_net_${index}_$stage"]
+    }
+}
+
+proc measured_mean {index} {
+    return [mean [lmap name [dict get $::chains $index measured] { get_property [get_pins $name] arrival_max_rise }]]
+}
+
+set ::chains [dict create]
+estimate_parasitics -placement
+foreach clock_name $port_clocks {
+    set target [port_mean $clock_name]
+    set anchors [dict create]
+    set measured [dict create]
+    foreach name [dict get $::port_pins $clock_name] {
+        set iterm [sta::sta_to_db_pin [get_pins $name]]
+        set anchor [clock_anchor $iterm]
+        set key [list [[$anchor getNet] getName] [expr {$anchor eq $iterm ? "registers" : "gates"}]]
+        dict set anchors $key [$anchor getName /] $anchor
+        dict lappend measured $key $name
+    }
+    dict for {key group} $anchors {
+        set names [dict get $measured $key]
+        set start [mean [lmap name $names { get_property [get_pins $name] arrival_max_rise }]]
+        set early [expr {$target - $start}]
+        if {$early <= $tolerance} continue
+        set xs {}
+        set ys {}
+        foreach anchor [dict values $group] {
+            lassign [$anchor getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set index [dict size $::chains]
+        dict set ::chains $index [dict create clock $clock_name net [$block findNet [lindex $key 0]] \
+            anchors [dict values $group] measured $names start $start \
+            stages [expr {max(1, round($early / $stage_guess))}] \
+            x [expr {round([mean $xs])}] y [expr {round([mean $ys])}]]
+        chain_build $index
+        puts [format "Port delay: %d %s of %s, %d port registers %.3f ns before the mean of %.3f ns, %d cells" \
+            [dict size $group] [lindex $key 1] [lindex $key 0] [llength $names] $early $target \
+            [dict get $::chains $index stages]]
+    }
+}
+for {set pass 0} {$pass < 2 && [dict size $::chains]} {incr pass} {
+    estimate_parasitics -placement
+    set rebuilt 0
+    dict for {index chain} $::chains {
+        set target [port_mean [dict get $chain clock]]
+        set now [measured_mean $index]
+        set stages [dict get $chain stages]
+        set per_stage [expr {max(0.02, ($now - [dict get $chain start]) / $stages)}]
+        set want [expr {max(1, $stages + round(($target - $now) / $per_stage))}]
+        if {$want == $stages} continue
+        chain_remove $index
+        dict set ::chains $index stages $want
+        chain_build $index
+        incr rebuilt
+        puts [format "Port delay: chain %d %+.3f ns from the mean of %.3f ns with %d cells (%.3f ns each), now %d" \
+            $index [expr {$now - $target}] $target $stages $per_stage $want]
+    }
+    if {!$rebuilt} break
+}
+estimate_parasitics -placement
+dict for {index chain} $::chains {
+    puts [format "Port delay: chain %d of %d cells, its port registers %+.3f ns from the mean of %.3f ns" $index \
+        [dict get $chain stages] [expr {[measured_mean $index] - [port_mean [dict get $chain clock]]}] \
+        [port_mean [dict get $chain clock]]]
 }
 
 detailed_placement

@@ -194,19 +194,13 @@ foreach entry [lrange $slews 0 9] {
     puts [format "  %7.1f ps  %s" {*}$entry]
 }
 
-# Port registers, with the derates of the constraints
-set inputs {}
-foreach port [all_inputs -no_clocks] {
-    if {[get_name $port] ni {scan_en test_mode core_rst_n link_rst_n}} { lappend inputs $port }
-}
-set registers [concat [get_fanout -from $inputs -flat -endpoints_only -only_cells -trace_arcs enabled] \
-    [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells -trace_arcs enabled]]
+# Port registers (flow/port_registers.tcl), with the derates of the constraints
+source $root/flow/port_registers.tcl
 set port_pins [dict create]
-foreach inst $registers {
-    set clock_pin [get_pins -quiet -of_objects $inst -filter "is_register_clock == 1"]
-    if {[llength $clock_pin] != 1} continue
-    set name [get_full_name $clock_pin]
-    if {[dict exists $derated $name]} { dict set port_pins $name [dict get $derated $name] }
+dict for {clock names} [port_register_clock_pins] {
+    foreach name $names {
+        if {[dict exists $derated $name]} { dict set port_pins $name [dict get $derated $name] }
+    }
 }
 foreach clock {core_clk link_clk} {
     set values {}

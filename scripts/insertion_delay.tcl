@@ -107,26 +107,12 @@ foreach clock {core_clk link_clk} {
     if {$high > $limit} { fail $message } else { pass $message }
 }
 
-# Port registers
-# The registers that capture a port's input or launch a port's output. The resets are bounded by set_max_delay
-# rather than a port budget, and scan_en and test_mode are held low in the functional mode, so those four are left
-# out.
-set port_registers [dict create core_clk {} link_clk {}]
-set inputs {}
-foreach port [all_inputs -no_clocks] {
-    if {[get_name $port] ni {scan_en test_mode core_rst_n link_rst_n}} { lappend inputs $port }
-}
-set registers [concat [get_fanout -from $inputs -flat -endpoints_only -only_cells -trace_arcs enabled] \
-    [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells -trace_arcs enabled]]
-foreach inst $registers {
-    set clock_pin [get_pins -quiet -of_objects $inst -filter "is_register_clock == 1"]
-    if {[llength $clock_pin] != 1} continue
-    set clocks [get_property $clock_pin clocks]
-    if {[llength $clocks] == 1} { dict lappend port_registers [get_name [lindex $clocks 0]] [get_full_name $clock_pin] }
-}
+# Port registers (flow/port_registers.tcl)
+source $root/flow/port_registers.tcl
+set port_registers [port_register_clock_pins]
 
 foreach clock {core_clk link_clk} {
-    set pins [lsort -unique [dict get $port_registers $clock]]
+    set pins [dict get $port_registers $clock]
     if {![llength $pins]} {
         fail "$corner: no port register found on $clock"
         continue
