@@ -971,9 +971,15 @@ balances gated subtrees with chains of delay buffers at the root of the
 register tree, which made every register as late as the latest gated subtree
 (0.78 ns of them in the record Second clock tree), so the flow takes them out
 after the tree and hangs each late gate on the tree buffer whose latency brings
-its registers nearest the free registers' mean. A leaf sink more than 200 um
-from its buffer gets a buffer of its own, and no clock net drives more than
-eight loads.
+its registers nearest the free registers' mean. On ``link_clk`` 736 of the 768
+port registers are FIFO entries behind 32 gates, so there the gates aim at the
+mean of the port registers instead, and each port register still more than
+0.1 ns before that mean (the credit flags and the other ungated ones) gets a
+short chain of ``sg13g2_buf_2`` cells in front of it, or of its gate, sized
+from the placement estimate. The closure stage adds such cells in front of an
+ungated port register that the extraction still finds more than 0.35 ns early.
+A leaf sink more than 200 um from its buffer gets a buffer of its own, and no
+clock net drives more than eight loads.
 
 The tree builder also hangs some registers straight on a branch net, beside
 the next level's buffers: 374 of them on the closed database of ``d11d724``.
@@ -1219,10 +1225,10 @@ We count the base's standard cells by LEF class: every instance of a master
 of class CORE. Fill and decap cells (CORE SPACER), antenna diodes (CORE
 ANTENNACELL) and the twelve SRAMs (BLOCK) are left out, and the kit has no
 tap cells. The count below is the one that ``make eco`` prints at its start
-on the closed base of the RTL of ``562860f`` (sign-off run ``full``): 78,460
-of its 205,065 instances, the rest being fill, diodes and the SRAMs. The
-closure stage that made that database added delay cells and buffers to the
-78,329 standard cells of the flow's routed database;
+on the closed base of the RTL of ``562860f`` with the flow of ``3c172ee``
+(sign-off run ``full``): 78,435 of its 205,080 instances, the rest being fill,
+diodes and the SRAMs. The closure stage that made that database added delay
+cells and buffers to the 78,309 standard cells of the flow's routed database;
 the ECO rounds start from the closed database, so its count is the base. The
 goal below is renewed from that line whenever the base is rebuilt with another
 flow or RTL.
@@ -1230,12 +1236,12 @@ flow or RTL.
 ====================================  ==========
 figure                                value
 ====================================  ==========
-standard cells of the base            78,460
-4% of them                            3,138
+standard cells of the base            78,435
+4% of them                            3,137
 ====================================  ==========
 
 The ECO level's goal ``eco_changed_pct`` is 100 x (``cells_added`` +
-``cells_resized`` + ``cells_moved``) / 78,460, at most 4. New delay cells,
+``cells_resized`` + ``cells_moved``) / 78,435, at most 4. New delay cells,
 buffers and diodes count as added, and a resized cell that moves counts
 twice.
 

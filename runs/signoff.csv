@@ -1,25 +1,25 @@
 name,figure,value
 xhci_sched,bench_burst_rate_pct,99.95
-xhci_sched,bench_cycles,18708
+xhci_sched,bench_cycles,18659
 xhci_sched,bench_erdy_latency_cycles,8
-xhci_sched,bench_event_rate_pct,99.86
+xhci_sched,bench_event_rate_pct,99.88
 xhci_sched,bench_mixed_burst_rate_pct,99.95
-xhci_sched,bench_mixed_event_rate_pct,99.86
-xhci_sched,bench_rotation_burst_rate_pct,100
-xhci_sched,bench_rotation_event_rate_pct,99.96
-xhci_sched,cell_area_um2,1.42008e+06
+xhci_sched,bench_mixed_event_rate_pct,99.9
+xhci_sched,bench_rotation_burst_rate_pct,99.96
+xhci_sched,bench_rotation_event_rate_pct,99.88
+xhci_sched,cell_area_um2,1.4057e+06
 xhci_sched,core_area_um2,3.53739e+06
 xhci_sched,die_area_um2,3.65406e+06
-xhci_sched,excepted_endpoints,4040
+xhci_sched,excepted_endpoints,4034
 xhci_sched,exceptions,16
-xhci_sched,hold_slack_ns,0.028744
+xhci_sched,hold_slack_ns,0.035759
 xhci_sched,max_delays_ns,7.8
 xhci_sched,period_ns,7.8
-xhci_sched,power_mw,81.0224
-xhci_sched,setup_slack_ns,0.248842
-xhci_sched,synth_cells,121240
-xhci_sched,timed_endpoints,43288
-xhci_sched,wire_length_um,7.45334e+06
+xhci_sched,power_mw,80.9634
+xhci_sched,setup_slack_ns,0.116464
+xhci_sched,synth_cells,120600
+xhci_sched,timed_endpoints,42829
+xhci_sched,wire_length_um,7.35956e+06
 xhci_sched_eco,bench_burst_rate_pct,100
 xhci_sched_eco,bench_cycles,18585
 xhci_sched_eco,bench_erdy_latency_cycles,8

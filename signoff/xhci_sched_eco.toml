@@ -119,11 +119,11 @@ figure = "die_area_um2"
 min = 3654000
 max = 3654130
 
-# Cells resized, added or moved by the ECO, as a share of the base's 78,460 standard cells (the plan, Timing ECO): at
+# Cells resized, added or moved by the ECO, as a share of the base's 78,435 standard cells (the plan, Timing ECO): at
 # most 4%.
 [[goal]]
 figure = "eco_changed_pct"
-value = "100 * (cells_added + cells_resized + cells_moved) / 78460"
+value = "100 * (cells_added + cells_resized + cells_moved) / 78435"
 max = 4
 
 [[mode]]
