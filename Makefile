@@ -337,7 +337,7 @@ eco-limits:
 # whose final report and GDS merge are the flow's. ECO_PERIOD is the core period that its repairs keep.
 # make close is the base's closure stage: 7.8 ns from make final's database, 0.3 ns of setup in hand for the 7.5 ns
 # revision, into the variant closure that the clock-sink step reads. make eco is the 7.5 ns revision from the closed
-# base, in two rounds of the stage.
+# base, in three rounds of the stage.
 ECO_FROM ?= $(CLOSED)
 # The start's last detailed-route report, whose nets are routed again
 ECO_DRC_REPORT ?= $(CURDIR)/build/flow/reports/ihp-sg13g2/xhci_sched/closed/eco_route_drc.rpt
@@ -414,20 +414,22 @@ reroute:
 		echo "reroute: the ECO stage's route ended clean"; \
 	fi
 
-# The 7.5 ns revision: a first round of the ECO stage from the closed base into the variant eco_first, and a second
-# from that round's routed database, with parasitics extracted from it, into the variant eco. The first round's view
-# estimates the nets that it changes from their global routes: on the build of 5d44cf2 it ended at +0.015 ns, and
-# sign-off read -0.0356 ns on its routed database (4 endpoints, by 0.086 ns in all, behind an sg13g2_nand4_1 with a
-# 1.1 ns edge on a 60 fF net that the round had routed again). The second round starts from those misses as
-# extracted, with ECO_SECOND_MARGIN ns of setup in hand: with 0.05 ns it ended at +0.046 ns in its view, and sign-off
-# read -0.0026 ns on its routed database (u_event_arbiter.opa_banks[4] to u_context_pipe.queue_count[4]).
+# The 7.5 ns revision: three rounds of the ECO stage, from the closed base into the variant eco_first, from that
+# into eco_second and from that into eco. A round times the nets that it changes by their global routes, and
+# sign-off, which extracts them as routed, reads less setup on them than the round's view: on the build of 3c172ee
+# the second round ended at +0.059 ns in its view and sign-off read -0.010 ns on its database (one endpoint). Each
+# later round starts from an extraction of the round before, so it sees those misses as sign-off does, and keeps
+# ECO_SECOND_MARGIN ns of setup in hand.
 ECO_FIRST := build/flow/results/ihp-sg13g2/xhci_sched/eco_first
+ECO_SECOND := build/flow/results/ihp-sg13g2/xhci_sched/eco_second
 ECO_SECOND_MARGIN ?= 0.1
 .PHONY: eco-stage
 eco:
 	$(MAKE) --no-print-directory eco-stage ECO_VARIANT=eco_first
-	$(MAKE) --no-print-directory eco-stage ECO_FROM=$(ECO_FIRST) ECO_VARIANT=eco ECO_SETUP_MARGIN=$(ECO_SECOND_MARGIN) \
+	$(MAKE) --no-print-directory eco-stage ECO_FROM=$(ECO_FIRST) ECO_VARIANT=eco_second ECO_SETUP_MARGIN=$(ECO_SECOND_MARGIN) \
 		ECO_DRC_REPORT=$(CURDIR)/build/flow/reports/ihp-sg13g2/xhci_sched/eco_first/eco_route_drc.rpt
+	$(MAKE) --no-print-directory eco-stage ECO_FROM=$(ECO_SECOND) ECO_VARIANT=eco ECO_SETUP_MARGIN=$(ECO_SECOND_MARGIN) \
+		ECO_DRC_REPORT=$(CURDIR)/build/flow/reports/ihp-sg13g2/xhci_sched/eco_second/eco_route_drc.rpt
 
 eco-stage:
 	test -f $(ECO_FROM)/6_final.odb

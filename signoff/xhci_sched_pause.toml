@@ -123,11 +123,11 @@ figure = "die_area_um2"
 min = 3654000
 max = 3654130
 
-# Cells added, removed, resized or moved by the change, as a share of the 7.5 ns revision's 78,519 standard cells
+# Cells added, removed, resized or moved by the change, as a share of the 7.5 ns revision's 78,524 standard cells
 # (the plan, Late change: port pause): at most 1%.
 [[goal]]
 figure = "eco_changed_pct"
-value = "100 * (cells_added + cells_removed + cells_resized + cells_moved) / 78519"
+value = "100 * (cells_added + cells_removed + cells_resized + cells_moved) / 78524"
 max = 1
 
 [[mode]]
