@@ -21,27 +21,27 @@ xhci_sched,synth_cells,120600
 xhci_sched,timed_endpoints,42829
 xhci_sched,wire_length_um,7.35956e+06
 xhci_sched_eco,bench_burst_rate_pct,100
-xhci_sched_eco,bench_cycles,18585
+xhci_sched_eco,bench_cycles,18529
 xhci_sched_eco,bench_erdy_latency_cycles,8
 xhci_sched_eco,bench_event_rate_pct,99.95
 xhci_sched_eco,bench_mixed_burst_rate_pct,100
 xhci_sched_eco,bench_mixed_event_rate_pct,99.95
 xhci_sched_eco,bench_rotation_burst_rate_pct,100
-xhci_sched_eco,bench_rotation_event_rate_pct,99.96
-xhci_sched_eco,cell_area_um2,1.42291e+06
+xhci_sched_eco,bench_rotation_event_rate_pct,100.04
+xhci_sched_eco,cell_area_um2,1.40772e+06
 xhci_sched_eco,core_area_um2,3.53739e+06
 xhci_sched_eco,die_area_um2,3.65406e+06
-xhci_sched_eco,eco_changed_pct,0.205563
-xhci_sched_eco,excepted_endpoints,4040
+xhci_sched_eco,eco_changed_pct,0.154268
+xhci_sched_eco,excepted_endpoints,4034
 xhci_sched_eco,exceptions,16
-xhci_sched_eco,hold_slack_ns,0.05055
+xhci_sched_eco,hold_slack_ns,0.030165
 xhci_sched_eco,max_delays_ns,7.5
 xhci_sched_eco,period_ns,7.5
-xhci_sched_eco,power_mw,83.9464
-xhci_sched_eco,setup_slack_ns,0.102545
-xhci_sched_eco,synth_cells,121240
-xhci_sched_eco,timed_endpoints,43288
-xhci_sched_eco,wire_length_um,7.45502e+06
+xhci_sched_eco,power_mw,84.1759
+xhci_sched_eco,setup_slack_ns,0.100667
+xhci_sched_eco,synth_cells,120600
+xhci_sched_eco,timed_endpoints,42829
+xhci_sched_eco,wire_length_um,7.36073e+06
 xhci_sched_pause,bench_burst_rate_pct,100
 xhci_sched_pause,bench_cycles,18585
 xhci_sched_pause,bench_erdy_latency_cycles,8
