@@ -9,8 +9,16 @@ on TopMetal2. Two revisions are handed off: the base, signed off with
 ``core_clk`` at 7.8 ns, and the ECO revision at 7.5 ns, which keeps the outline,
 pins, macros, power grid and clock tree of the base.
 
-The base is signed off on the RTL of ``d11d724`` (run ``full``), and its
-figures here come from that closed database unless a run record is named. The
+The figures and generated tables here are those of the build of the RTL of
+``d11d724``, whose three revisions were signed off and whose views were made
+and read back. The present build (the RTL of ``562860f`` with the clock-tree
+step and three ECO rounds of the record Port-register skew of link_clk) is
+signed off at its levels as the README gives, but its views and these tables
+have not been made from it, so a hand-off of it needs ``make views``,
+``views-eco``, ``views-pause`` and ``integration-tables`` first.
+
+The base of ``d11d724`` was signed off in run ``full``, and its figures here
+come from that closed database unless a run record is named. The
 section Base and ECO revisions gives the 7.5 ns revision built on the same
 RTL (run ``eco``), and the section Port-pause revision the port-pause revision
 built from it (run ``pause``); the run record Rebuild on the per-bank retry

@@ -1211,14 +1211,16 @@ path under the setup margin (more than 30 fF, an edge over 0.3 ns) a
 ``sg13g2_buf_8`` at its output. The run records First timing ECO round and
 Second timing ECO round give the reasons and the results.
 
-``make eco`` runs the stage twice: from the closed base into the variant
-``eco_first``, and from that round's routed database into ``eco``. A round
-times the nets that it changes on their global routes, and the rest on the
-start's extraction. On the closed database of the RTL of ``5d44cf2`` the
-first round ended at +0.015 ns in that view, and sign-off read -0.0356 ns on
-its routed database (4 endpoints), behind an ``sg13g2_nand4_1`` with a 1.1 ns
-edge on a 60 fF net (record Rebuild on the repaired RTL). The second round starts from an extraction of the first
-round's routed database, so it sees those misses as sign-off does.
+``make eco`` runs the stage three times: from the closed base into the
+variant ``eco_first``, from that round's routed database into
+``eco_second``, and from that into ``eco``. A round times the nets that it
+changes on their global routes, and the rest on the start's extraction, so
+sign-off, which extracts the changed nets as routed, can read less setup than
+the round's view: on the closed base of ``3c172ee`` the second round ended at
++0.059 ns in its view and sign-off read -0.010 ns on its database, at one
+endpoint (record Port-register skew of link_clk). Each later round starts from
+an extraction of the round before, so it sees those misses as sign-off does,
+and keeps 0.1 ns of setup in hand.
 
 At most 4% of the standard-cell instances may be resized, added or moved.
 We count the base's standard cells by LEF class: every instance of a master

@@ -588,6 +588,46 @@ does not apply. Each name links to its record in this folder.
      - 0
      - 1,406,680
      - SIGNOFF FAIL (28 passed): clocks, link_clk port skew 0.794 ns at port 0's FIFO entries, whose gates the tree step put on the port buffer; every other check passed, DRC in 2,528 s; IR drop 0.20% at 80.9 mW; make antenna-strict passes on this closed base (record `Rebuild on the refill queue limit <rebuild_queue_limit.rst>`_)
+   * - full (3c172ee)
+     - RTL of 562860f, flow of 3c172ee; make final and make close at 8 threads
+     - base sign-off with --record
+     - +0.116464
+     - 0
+     - +0.035759
+     - 0
+     - 0
+     - 1,405,700
+     - SIGNOFF PASS (29 passed); link_clk port skew 0.307 ns at the slow corner after the tree step's delay chains in front of its 32 ungated port registers; closure stage 255 added, 93 resized, 33 moved (0.49%); IR drop 0.20% at 80.96 mW; own checks and antenna-strict pass (record `Port-register skew of link_clk <port_register_skew.rst>`_)
+   * - eco, second round (3c172ee)
+     - make eco's first two rounds at 8 threads from full (3c172ee)
+     - ECO-level sign-off, stopped after slack failed (rows not kept)
+     - -0.010075
+     - --
+     - --
+     - 0
+     - --
+     - --
+     - slack failed at one endpoint (init_done to bank 4's patch gate, through a buffer that the round had resized and timed on its global route), +0.059 ns in the round's own view; make eco now runs a third round
+   * - eco (3a2aae5)
+     - make eco at 8 threads (three rounds) from full (3c172ee)
+     - ECO-level sign-off with --record
+     - +0.10067
+     - 0
+     - +0.030165
+     - 0
+     - 0
+     - 1,407,700
+     - SIGNOFF PASS (30 passed); 0.154% of the closed base's 78,435 cells changed; IR drop 0.20% at 84.18 mW; own checks and antenna-strict pass
+   * - pause (3a2aae5)
+     - make pause at 8 threads on eco (3a2aae5)
+     - port-pause patch and ECO stage (0.1 ns in hand), sign-off with --record
+     - +0.017206
+     - 0
+     - +0.033774
+     - 0
+     - 0
+     - 1,409,400
+     - SIGNOFF PASS (30 passed); patch of 94 cells, ECO stage 35 added and 2 resized; 0.159% of the 7.5 ns revision's 78,524 cells; IR drop 0.20% at 84.22 mW; own checks and antenna-strict pass
 
 Release 1.0
 -----------

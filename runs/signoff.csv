@@ -43,24 +43,24 @@ xhci_sched_eco,synth_cells,120600
 xhci_sched_eco,timed_endpoints,42829
 xhci_sched_eco,wire_length_um,7.36073e+06
 xhci_sched_pause,bench_burst_rate_pct,100
-xhci_sched_pause,bench_cycles,18585
+xhci_sched_pause,bench_cycles,18529
 xhci_sched_pause,bench_erdy_latency_cycles,8
 xhci_sched_pause,bench_event_rate_pct,99.95
 xhci_sched_pause,bench_mixed_burst_rate_pct,100
 xhci_sched_pause,bench_mixed_event_rate_pct,99.95
 xhci_sched_pause,bench_rotation_burst_rate_pct,100
-xhci_sched_pause,bench_rotation_event_rate_pct,99.96
-xhci_sched_pause,cell_area_um2,1.42416e+06
+xhci_sched_pause,bench_rotation_event_rate_pct,100.04
+xhci_sched_pause,cell_area_um2,1.40944e+06
 xhci_sched_pause,core_area_um2,3.53739e+06
 xhci_sched_pause,die_area_um2,3.65406e+06
-xhci_sched_pause,eco_changed_pct,0.1264
-xhci_sched_pause,excepted_endpoints,4048
+xhci_sched_pause,eco_changed_pct,0.159187
+xhci_sched_pause,excepted_endpoints,4042
 xhci_sched_pause,exceptions,16
-xhci_sched_pause,hold_slack_ns,0.050625
+xhci_sched_pause,hold_slack_ns,0.033774
 xhci_sched_pause,max_delays_ns,7.5
 xhci_sched_pause,period_ns,7.5
-xhci_sched_pause,power_mw,83.9889
-xhci_sched_pause,setup_slack_ns,0.0945
-xhci_sched_pause,synth_cells,120905
-xhci_sched_pause,timed_endpoints,43312
-xhci_sched_pause,wire_length_um,7.46967e+06
+xhci_sched_pause,power_mw,84.2184
+xhci_sched_pause,setup_slack_ns,0.017206
+xhci_sched_pause,synth_cells,120827
+xhci_sched_pause,timed_endpoints,42853
+xhci_sched_pause,wire_length_um,7.37354e+06

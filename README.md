@@ -13,88 +13,63 @@ database that adds the `PORT_PAUSE` register, which stops grants to a root port
 while its state keeps updating (the interface specification, Port pause). Its
 RTL, model and bench changes are patches in `eco/` applied to copies.
 
-The RTL of `5d44cf2` repaired the throughput on traffic in which every grant
-rotates its chain (record Rotation traffic): each bank keeps a refill
-candidate, slot A waits for a needed drain instead of freezing the pipeline,
-and the write queues have four entries. The RTL of `d11d724` gave each bank
-its own retry pointer, so that a chain waiting on a bank goes before any other
-chain goes twice from that bank (record Refill wait order). The present RTL
-keeps refills off a bank whose queue holds two writes while slot A holds an
-operation (three otherwise), so that slot A seldom waits on a bank that
-carries more than its share of the traffic (record Event rate with one hot
-bank, `make hot-bank`), and a register write takes its word
-from the register block's staging word at C4. With the SRAMs' tie cells
-shared and those two registers gone, the starting utilization is 52.9%, inside
-52% +- 1 (record Refill candidates and area). Each shared tie net of an SRAM
-gets an antenna diode, for the project's stricter antenna deck (`make
-antenna-strict`), which failed on two tie nets of bank 2 in the previous
-build.
+Each bank keeps a refill candidate and its own retry pointer, slot A waits for
+a needed drain instead of freezing the pipeline, and the write queues have
+four entries. Refills stay off a bank whose queue holds two writes while slot
+A holds an operation (three otherwise), and a register write takes its word
+from the register block's staging word at C4 (records Rotation traffic,
+Refill wait order, Event rate with one hot bank). The SRAMs' tied inputs share
+tie cells, each shared tie net has an antenna diode, and the starting
+utilization is 52.9% (record Refill candidates and area). The clock-tree step
+aims `link_clk`'s gates at the mean arrival of its port registers and puts
+short buffer chains in front of its ungated port registers, and `make eco`
+runs three rounds of the ECO stage (record Port-register skew of link_clk).
 
-The present RTL and flow (`562860f`) were laid out to the closed base at 8
-threads (record Rebuild on the refill queue limit). Sign-off run `full` on it
-passed every check but `clocks`: the port-register skew of `link_clk` read
-0.794 ns against 0.5 ns, at port 0's FIFO entries, whose clock gates the tree
-step had put ahead of the tree's root. The closure stage now also gives such
-early gates a later tap of the ungated tree (`b64b7e2`). Run again, it moved
-those gates, and `make insertion-delay` then read 0.732 ns at the slow corner,
-now at port 1's ungated `credit` flag, which comes early against the new mean;
-sign-off read 0.694 ns there at the slow corner (23 of 768 port registers
-over, the typical corner now within the limit).
-The base of the present RTL is therefore not signed off, and its 7.5 ns and
-port-pause revisions are not built. `make
-antenna-strict` passes on that closed base. The layout figures in the table
-below are from the build of `d11d724`, whose three revisions each printed
-SIGNOFF PASS (record Rebuild on the per-bank retry RTL). The design is not
-signed off as a whole.
+All three levels of this build are signed off. The base, built by `make
+final` and `make close` at 8 threads with the flow of `3c172ee`, printed
+SIGNOFF PASS (29 passed) in run `full`; the 7.5 ns revision, `make eco` at 8
+threads in three rounds (`3a2aae5`), printed SIGNOFF PASS (30 passed) in run
+`eco`; and the port-pause revision, `make pause` at 8 threads from it, printed
+SIGNOFF PASS (30 passed) in run `pause`. Each run was made with `--record`, so
+`runs/signoff.csv` holds its figures, and each level's own checks passed on the
+same databases. These stages, checks and runs are the ones that `make signoff`
+runs, but they were run one by one, and `make signoff` itself has not been run
+as one target on this commit.
 
-![The closed base of run full, the RTL of d11d724: the twelve SRAMs, standard-cell density in 40 um squares and the pins on each edge (make readme-picture)](runs/layout_final.png)
+![The closed base of the RTL of 562860f with the flow of 3c172ee (sign-off run full): the twelve SRAMs, standard-cell density in 40 um squares and the pins on each edge (make readme-picture)](runs/layout_final.png)
 
 ## Targets and results
 
-The base was built by `make final` and `make close` at 8 threads from the
-build inputs of `b884a78`, whose closure stage moves a clock buffer up the
-tree once a round and only onto a net that a buffer drives. `signoff run
-signoff/xhci_sched.toml --record` printed SIGNOFF PASS (29 passed) in run
-`full`, and the base's own checks (`make signoff-base`'s list) passed on the
-same build, `make check-floorplan` with the starting utilization listed. The
-7.5 ns level, `make eco` at 8 threads from that base (two
-rounds of the ECO stage, the second with 0.1 ns of setup in hand), printed
-SIGNOFF PASS (30 passed) in run `eco` with `signoff run
-signoff/xhci_sched_eco.toml --record`. The port-pause level, `make pause` at 8
-threads from the 7.5 ns revision, printed SIGNOFF PASS (30 passed) in run
-`pause` with `signoff run signoff/xhci_sched_pause.toml --record`. Those two runs were made after the goals' divisors were renewed to this build's cell counts (79,781 and 79,905); the first runs with the old divisors had also passed.
-Both later levels' own checks passed but `make antenna-strict`, which also
-fails on the base's database, though the base's list leaves it out. Figures
-below are from those runs and from the tests named in the table, on the RTL
-and bench of `d11d724`.
+Figures are from the build of `3a2aae5` (the RTL of `562860f`): sign-off runs
+`full`, `eco` and `pause`, and the make targets named in the cells, run on the
+same databases and RTL.
 
 | target | limit | base, 7.8 ns | timing ECO, 7.5 ns | port pause, 7.5 ns |
 |---|---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, run `full` | SIGNOFF PASS, run `eco` | SIGNOFF PASS, run `pause` |
-| setup, slow corner | met at the period | +0.2488 ns | +0.1025 ns | +0.0945 ns |
-| hold, every corner and mode | met | +0.0287 ns | +0.0506 ns | +0.0506 ns |
-| cells changed by the ECO | 4% of the base's cells (timing ECO), 1% of the 7.5 ns revision's (pause) | -- | 0.206% (129 added, 29 resized, 13 moved in the ECO stage; two rounds) | 0.126% of the 7.5 ns revision's cells: a patch of 94, then 14 added by the ECO stage, none resized or moved |
-| event and burst rate, workload run (lower of its mixed and rotation phases) | at least 99% each | 99.86%, 99.95% | 99.95%, 100% at 7.5 ns | 99.95%, 100% at 7.5 ns (`make pause-bench`) |
-| workload on seeds 2 to 21 | at least 99% | events 99.71% and bursts 99.92% at least (`make seeds`) | 99.68% and 99.76% at least at 7.5 ns (`make eco-seeds`) | 99.68% and 99.76% at least (`make pause-seeds`) |
+| setup, slow corner | met at the period | +0.1165 ns | +0.1007 ns | +0.0172 ns |
+| hold, every corner and mode | met | +0.0358 ns | +0.0302 ns | +0.0338 ns |
+| cells changed by the ECO | 4% of the base's cells (timing ECO), 1% of the 7.5 ns revision's (pause) | -- | 0.154% by sign-off's count (89 added, 23 resized, 11 moved in three rounds of the ECO stage) | 0.159% of the 7.5 ns revision's cells by sign-off's count: a patch of 94, then 35 added and 2 resized by the ECO stage |
+| event and burst rate, workload run (lower of its mixed and rotation phases) | at least 99% each | 99.88%, 99.95% | 99.95%, 100% at 7.5 ns | 99.95%, 100% at 7.5 ns |
+| workload on seeds 2 to 21 | at least 99% | events 99.44% and bursts 99.86% at least (`make seeds`) | 99.64% and 99.92% at least at 7.5 ns (`make eco-seeds`) | 99.64% and 99.92% at least (`make pause-seeds`) |
+| event and burst rate with one hot bank, seeds 1 to 64 at 7.8 and 7.5 ns, FIFO depths 8 and 24 | at least 99% | 99.24% and 99.84% at least in 256 runs (`make hot-bank`) | -- | -- |
 | ERDY latency without contention | at most 10 cycles | 8 cycles | 8 cycles at 7.5 ns | 8 cycles at 7.5 ns |
 | one-bank bulk list | one grant per two cycles | 372 bursts in 746 cycles | -- | -- |
-| refill wait (plan, Refills) | no chain goes twice from a bank while another waits on it | met on 12 runs of rotation traffic at 7.8 and 7.5 ns, longest wait 477 cycles (`make refill-bound`) | -- | -- |
-| bench runs, coverage, mutants caught | all, 90%, 85% | 16 of 16, lines 99.84% and branches 99.10%, 26 of 30 and 20 of 20 (`make mutants`) | 16 of 16 | 16 of 16 |
+| refill wait (plan, Refills) | no chain goes twice from a bank while another waits on it | met on 12 runs of rotation traffic at 7.8 and 7.5 ns, longest wait 397 cycles (`make refill-bound`) | -- | -- |
+| bench runs, coverage, mutants caught | all, 90%, 85% | 16 of 16, lines 99.84% and branches 99.09%, 27 of 30 and 20 of 20 (sign-off's mutants) | 16 of 16, lines 100% and branches 99.32%, 27 of 30 and 20 of 20 | 16 of 16, lines 100% and branches 99.33%, 27 of 30 and 20 of 20 |
 | die, 4:3 | 3,654,000 to 3,654,130 um2 | 2,207.04 x 1,655.64 um | unchanged | unchanged |
-| starting utilization | 52% +- 1 | 52.9% on the present RTL and flow (`make check-floorplan`); 53.4% on `d11d724` | -- | -- |
-| static IR drop | 3% (36 mV) per rail | 0.23% (VDD 2.70 mV, VSS 2.11 mV) at 81.0 mW | 0.23% (VDD 2.81 mV, VSS 2.20 mV) at 83.9 mW | 0.23% (VDD 2.81 mV, VSS 2.20 mV) at 84.0 mW |
-| insertion delay, slow corner | at most 3.0 ns | `core_clk` 2.446 ns (2.568 ns derated), `link_clk` 1.464 ns (`make insertion-delay`) | 2.446 ns and 1.464 ns (`make insertion-delay-eco`) | 2.446 ns and 1.464 ns (`make insertion-delay-pause`) |
-| clock slew, typical corner | at most 150 ps | within the limit (sign-off's clocks check) | within the limit | within the limit |
-| port-register clock skew, slow corner | at most 0.5 ns | 0.389 ns `core_clk`, 0.160 ns `link_clk` from the mean (`make insertion-delay`) | 0.387 ns and 0.160 ns | 0.384 ns and 0.160 ns |
+| starting utilization | 52% +- 1 | 52.9% (`make check-floorplan`) | -- | -- |
+| static IR drop | 3% (36 mV) per rail | 0.20% (VDD 2.35 mV, VSS 1.79 mV) at 80.96 mW | 0.20% (VDD 2.45 mV, VSS 1.83 mV) at 84.18 mW | 0.20% (VDD 2.45 mV, VSS 1.83 mV) at 84.22 mW |
+| insertion delay, slow corner | at most 3.0 ns | `core_clk` 2.029 ns (2.130 ns derated), `link_clk` 1.850 ns (`make insertion-delay`) | 2.029 ns and 1.850 ns (`make insertion-delay-eco`) | 2.029 ns and 1.850 ns (`make insertion-delay-pause`) |
+| clock slew, typical corner | at most 150 ps | 98.6 ps (sign-off's clocks check) | 98.7 ps | 98.7 ps |
+| port-register clock skew, slow corner | at most 0.5 ns | 0.215 ns `core_clk`, 0.307 ns `link_clk` from the mean (sign-off's clocks check) | 0.215 ns and 0.307 ns | 0.216 ns and 0.307 ns |
 | size, SRAM area, crossings, port budgets, slew, capacitance, fanout, routing, DRC, LVS, antennas | sign-off's limits | pass | pass | pass |
+| stricter antenna deck (`make antenna-strict`) | metal ratio at most 220 | 8 markers on 2 gates, at most 220 | 8 markers on 2 gates, at most 220 | 8 markers on 2 gates, at most 220 |
 | scan flush of the routed netlist | pass | pass, 16 chains (`make scan-shift-final`) | not run at this level | pass, 16 chains with the 4 new flops (`make scan-shift-pause`) |
-| placed WNS, before the clock tree | about -0.39 ns | -0.89 ns, TNS -115.8 ns, missed (`make placed-timing`, pending) | -- | -- |
+| placed WNS, before the clock tree | about -0.39 ns | -1.38 ns, TNS -49.7 ns, missed (`make placed-timing`, pending) | -- | -- |
 
-The revisions of `5d44cf2`, the RTL before the per-bank retry pointers, were
-signed off at all three levels (runs `full_sinks`, `eco_margin` and
-`pause_margin`, record Rebuild on the repaired RTL); the released figures
-(releases 1.0 and 1.1, RTL before the throughput repair) are in
-`runs/README.rst`.
+The released figures (releases 1.0 and 1.1, RTL before the throughput repair)
+are in `runs/README.rst`.
 
 ## Release
 
@@ -126,7 +101,7 @@ The flow's results depend on the thread count, so only a build with the pinned
 release bars. A level is signed off only when `signoff` prints SIGNOFF PASS.
 The other make targets are listed in `runs/README.rst`. `make reroute`
 (`eco/reroute.tcl`) stays in the tree outside the build and CI: no revision of
-`d11d724` needs it, and it last ran on the late-select build with the script
+the present build needs it (every ECO route ended with 0 violations), and it last ran on the late-select build with the script
 of `d890b01`, where the router still crossed its blockages (record Route of
 the late freeze select and second closure stage).
 
@@ -134,14 +109,12 @@ the late freeze select and second closure stage).
 
 | item | best figure (run) | what limits it |
 |---|---|---|
-| one-bank bulk list | 372 bursts in 746 cycles on the present RTL and on `d11d724` (744 on `5d44cf2`) | the per-bank retry pointers; the bench's bar is 48% |
-| views of the revisions of `d11d724` | `make views`, `make views-eco` and `make views-pause` wrote every view and each read back on the databases of runs `full`, `eco` and `pause`; the port-pause LEF is byte for byte the 7.5 ns revision's | hand-off views are not part of sign-off |
-| placed WNS, in `signoff/pending` | -1.38 ns (TNS -49.7 ns) against about -0.39 ns on the present RTL (`make placed-timing`); -0.89 ns on `d11d724` | logic-bound paths (the scheduler's S2 credits), while routed setup was met on `d11d724` (+0.249 ns in run `full`) |
-| mutant 15 | 27 of 30 caught on the present RTL (`make mutants`) | equal to the original only under the one-hot hit vector that `ready_lists` asserts, which no proof holds (record Mutants) |
-| coverage of the refill link into an installed head | lines 99.84%, branches 99.10% | no bench run appends to a tail that slot B installs in the same cycle (`ready_lists`, `refill_link`) |
-| global-route correlation | -0.269 ns estimated against +0.194 ns extracted on the released base (`grt_correlation`) | guides longer than the routed wires; not remeasured on the repaired RTL |
-| base of the present RTL, sign-off `clocks` | `link_clk` port skew 0.794 ns against 0.5 ns (run `full`, slow corner; 0.590 ns typical), every other check passed (setup +0.143 ns, hold +0.015 ns, DRC clean); `make insertion-delay` agrees (0.821 ns) | the tree step balances gates against the 85 free `link_clk` registers and put six of port 0's entry gates on the port buffer; with the closure stage's early-gate step, `make insertion-delay` reads 0.732 ns, at port 1's ungated `credit` flag; the tree step aims gates at the free registers' mean while 736 of the 768 port registers sit behind entry gates |
-| 7.5 ns and port-pause revisions of the present RTL | not built | the base is not closed yet; the revisions of `d11d724` were signed off, with `make antenna-strict` failing on two tie nets of bank 2, which the shared tie nets' diodes now cover (passes on the present closed base) |
+| one-bank bulk list | 372 bursts in 746 cycles (bench run `same_endpoint` in run `full`) | the per-bank retry pointers; the bench's bar is 48% |
+| hand-off views | not made on the present build; `make views`, `make views-eco` and `make views-pause` last wrote and read back every view on the build of `d11d724` | hand-off views are not part of sign-off |
+| placed WNS, in `signoff/pending` | -1.38 ns (TNS -49.7 ns) against about -0.39 ns (`make placed-timing`) | logic-bound paths (the scheduler's S2 credits), while routed setup is met at every level |
+| mutant 15 | 27 of 30 caught (sign-off's mutants, run `full`) | equal to the original only under the one-hot hit vector that `ready_lists` asserts, which no proof holds (record Mutants) |
+| coverage of the refill link into an installed head | lines 99.84%, branches 99.09% (run `full`) | no bench run appends to a tail that slot B installs in the same cycle (`ready_lists`, `refill_link`) |
+| global-route correlation | -0.269 ns estimated against +0.194 ns extracted on the released base (`grt_correlation`) | guides longer than the routed wires; not remeasured on the present RTL |
 | RTL check of every level | 22 compare points on random cycles on the released levels (`rtl_points`) | registers without reset that only load zero (record Undecided points of the RTL check) |
 
 ## Folders
